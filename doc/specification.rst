@@ -1,0 +1,711 @@
+Bedstraw-BPF specification
+==========================
+
+Bedstraw-BPF is the bit-plane formatter and phased-reset loader of a pico-projector DMD
+controller. It takes 24-bit RGB video, dithers every pixel to 6 bits per color, run-length
+codes the result and writes it to the chip's frame memory. On the display side it reads the
+codes back into local SRAM, turns them into bit-planes and loads the 960x540 micromirror array
+one 36-row reset block at a time, 160 bits per cycle, pulsing the block's reset when its plane
+is due. The design runs at 120 MHz in IHP SG13G2.
+
+The block is one top level (``bpf_top``) around four instances of one hardened partition
+(``bpf_partition``). Partition ``u_partition_p`` owns the 240 adjacent columns 240p to
+240p + 239, and all four are placed R0. The ports are listed in the Bedstraw-BPF interface.
+
+Data flow
+---------
+
+The write path runs once per video frame. Pixels enter ``video_in`` at the top, which routes
+each one to the partition that owns its column. Inside the partition three ``diffuser`` lanes
+(one per color) dither the pixel, the ``packer`` codes each 40-pixel group, and the write
+queue hands the words to ``fm_arbiter`` at the top, which drives ``fm_wr_*``.
+
+The display path runs once per block plane. The ``reset_sequencer`` at the top sends a fetch to
+all four partitions. Each ``prefetcher`` requests the block's coded stream through
+``fm_arbiter`` and ``fm_rd_*`` and writes the returned groups into an SRAM slot. The sequencer
+then sends a load, each ``plane_reader`` streams one 40-bit plane word a cycle, and ``dmd_port``
+joins the four slices into ``dmd_data``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ``video_in``
+     - Counts columns and rows from ``vid_sof``, checks the 960x540 format, routes each pixel
+       to its partition in stream order through registered stations, and holds ``vid_ready``
+       low while the partition that owns the next pixel cannot take it.
+   * - top
+     - ``reset_sequencer``
+     - Keeps the buffer state and the plane schedule, times the color fields, and issues
+       fetches, loads and block resets.
+   * - top
+     - ``fm_arbiter``
+     - Arbitrates the partitions' read and write requests, forms frame-memory addresses from
+       the base registers, and returns read data in order through a tag FIFO on one 128-bit
+       bus with a valid bit per partition.
+   * - top
+     - ``dmd_port``
+     - Registers the four 40-bit slices with row address, segment and block select, and
+       drives the block resets, ``dmd_color`` and ``dmd_dark``.
+   * - top
+     - ``register_ring``
+     - The ring node on ``ring_clk`` and the configuration and status registers in the
+       ``clk`` domain.
+   * - partition
+     - ``diffuser`` (three)
+     - Frame-rate-control dithering of one color to 6 bits.
+   * - partition
+     - ``packer``
+     - Codes each 40-pixel group of one color as a run group or a raw escape.
+   * - partition
+     - ``fm_interface``
+     - Write queue, residual read queue and prefetch read queue, each ``FM_QUEUE_DEPTH``
+       entries of 128 bits, and their credits.
+   * - partition
+     - ``prefetcher``
+     - Reads one block's coded stream of one color and writes each group into its slot.
+   * - partition
+     - ``code_memory``
+     - Four ``sram_512x64`` macros used as one 256-bit word. Group g of slot s is at address
+       256s + g.
+   * - partition
+     - ``plane_reader``
+     - Reads one slot word a cycle, decodes it and sends one bit of each of its 40 codes.
+
+The SRAM macro ``RM_IHPSG13_1P_512x64_c2_bm_bist`` is used only through ``sram_512x64``,
+which ties ``A_DLY`` to 1, the bit mask to all ones and the BIST inputs inactive. Clock gates
+are used through ``clock_gate`` (``sg13g2_slgcp_1``), and every crossing of clock or reset
+goes through ``synchronizer``, ``reset_synchronizer`` or ``reset_stage``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``scan_shift``
+     - Logic
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - everything except the ring node
+   * - ``ring_clk``
+     - 40 ns, asynchronous to ``clk``
+     - 40 ns
+     - the ring node of ``register_ring``
+
+The two clocks meet only in the ring node's four-phase handshake, described in the
+Bedstraw-BPF interface, section Register ring.
+
+Resets
+------
+
+Both resets are active low. The clock of a domain must run while its reset is asserted.
+
+``rst_n`` is sampled by exactly one ``reset_synchronizer`` in ``bpf_top``, so both its
+assertion and its release take effect at ``clk`` edges. Its output is distributed through two
+``reset_stage`` registers to every ``clk`` flop. Top logic gets both stages in the top. Each
+partition gets one stage in the top and one inside the partition, and the four top stages sit
+at equal distance from the synchronizer. The top and all four partitions therefore enter and
+leave reset in the same cycle, four cycles after the ``rst_n`` edge is sampled. Control flops
+use the distributed reset as an asynchronous clear, and every ready output is a register that
+resets to 0, so no port accepts a transfer while the logic behind it is in reset.
+
+``ring_rst_n`` is sampled by its own ``reset_synchronizer`` on ``ring_clk`` and resets the
+ring node only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Reset
+     - Minimum length
+     - Effect when asserted alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - All ``clk`` logic returns to its reset state, including the buffer state, the
+       schedule and the registers. The ring node keeps running and answers every access
+       with the reset status. The frame-buffer controller's channels to this block are reset
+       too and drop reads in flight.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Only the ring node is reset. It clears its request, byte counters and reply. The
+       registers in the ``clk`` domain keep their values, and an access that the ``clk`` side
+       has already seen completes whole.
+
+The minimum of 8 ``clk`` cycles covers the four distribution cycles and keeps the
+``clk``-domain ready flag low for longer than one ``ring_clk`` period (40 ns), so the ring
+node always sees the reset. The minimum of 4 ``ring_clk`` cycles lets the ``clk`` side see the
+ring request fall and drop its acknowledge before the ring node leaves reset, so the node
+never starts a new access against a stale acknowledge.
+
+In ``scan_mode`` every ``reset_synchronizer`` and ``reset_stage`` passes its input straight
+through, so both resets are controlled directly from their ports.
+
+Frame-buffer controller
+-----------------------
+
+The design assumes that the chip's frame-buffer controller returns reads in order, lets a read
+see every write accepted before it, returns read data within 40 cycles and resets its channels
+to this block with ``rst_n``. These obligations are given exactly in the Bedstraw-BPF
+interface, section Frame-memory ports.
+
+Write path
+----------
+
+Pixels of a video frame reach each partition in stream order, rows 0 to 539 and the
+partition's columns 0 to 239. The partition counts rows and columns itself, and
+``frame_start`` sets both to 0.
+
+Diffuser
+~~~~~~~~
+
+For each pixel and color, with ``p`` the 8-bit input, ``r`` the 2-bit residual of this pixel
+from the last frame (0 when ``frame_residual`` was 0) and ``e`` the 2-bit error of the
+previous pixel of the same row and color, the diffuser computes::
+
+    s            = p + r + e          (0 to 261)
+    t            = min(s, 255)
+    code         = t >> 2             (6 bits)
+    rem          = t & 3
+    error_out    = (rem + 1) >> 1     (0 to 2, to the next pixel)
+    residual_out = rem >> 1           (0 or 1, written back)
+
+The error register feeds the next pixel's adder, so the loop closes in one cycle. At column 0
+of a row, ``e`` is 0 in ``u_partition_0`` (strap ``first_partition`` = 1) and ``err_in``
+otherwise.
+
+Error between partitions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After column 239 of row r a partition sets ``err_out`` to that pixel's three errors,
+``err_out_parity`` to r[0] and ``err_out_valid`` to 1, and holds them until column 239 of the
+next row. A partition with ``first_partition`` = 0 lets the column-0 pixel of row r into its
+diffuser only when ``err_in_valid`` = 1 and ``err_in_parity`` = r[0]. Write back-pressure in
+one partition therefore cannot let its east neighbour use the error of another row.
+
+``frame_start`` clears ``err_out_valid``. Because the top sends ``frame_start`` only when
+every partition has drained, an error left from a truncated frame can never match the parity
+of row 0 of the next frame.
+
+Residual words
+~~~~~~~~~~~~~~
+
+Residuals are packed 16 pixels a word, 15 words per partition row. Word w of row r holds
+columns 16w to 16w + 15, and pixel j of the word (column 16w + j) uses 8 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8j+7 : 8j+6
+     - 0
+   * - 8j+5 : 8j+4
+     - red residual
+   * - 8j+3 : 8j+2
+     - green residual
+   * - 8j+1 : 8j+0
+     - blue residual
+
+Residual reads are issued in order from row 0 word 0, as far ahead as the credits allow, from
+``frame_start`` with ``frame_residual`` = 1, and never beyond row 539. Residual reads still
+outstanding at ``frame_start`` are discarded when their data returns.
+
+Coded groups
+~~~~~~~~~~~~
+
+Each color's row is cut into 6 groups of 40 pixels, and code i of group g is column
+40g + i. A group with n of at most 10 maximal runs of equal codes is one 128-bit run word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127
+     - 0 (run group)
+   * - 126 : 124
+     - 0
+   * - 123 : 120
+     - n - 1
+   * - 119 : 0
+     - run k (0 to 9) at [12k+11 : 12k], value in the upper 6 bits, length (1 to 40) in the
+       lower 6 bits. Runs k >= n are 0.
+
+Any other group is a raw escape of two words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 127
+     - 1 (raw)
+   * - 0
+     - 126 : 120
+     - 0
+   * - 0
+     - 119 : 0
+     - code i (0 to 19) at [6i+5 : 6i]
+   * - 1
+     - 127 : 120
+     - 0
+   * - 1
+     - 119 : 0
+     - code i (20 to 39) at [6(i-20)+5 : 6(i-20)]
+
+A decoder gives position i the value of run k with start_k <= i < start_k + length_k, where
+start_0 = 0 and start_(k+1) = start_k + length_k. Positions past the last run take the last
+run's value.
+
+The stream of one (buffer, color, block, partition) holds the groups of the block's 36 rows
+in row-major order (group index 6 x (row mod 36) + g, 0 to 215), each group's words in order,
+with word numbers counting from 0 at the block start. A stream holds at most 432 words. Writes
+of one stream are issued in word order, while the three colors' streams and the residual
+stream interleave freely.
+
+Frame memory
+------------
+
+Addresses count 128-bit words. The top adds the partition number p and the buffer bit to a
+base register, with a wrapping 24-bit add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Address
+   * - coded
+     - ``CODED_BASE + {buffer, color[1:0], block[3:0], p[1:0], word[8:0]}`` (18 bits)
+   * - residual
+     - ``RESIDUAL_BASE + {buffer, p[1:0], row[9:0], word[3:0]}`` (17 bits)
+
+Every stream has its own region of 512 words, against a worst case of 432.
+
+Buffers and swap
+~~~~~~~~~~~~~~~~
+
+Two buffers of codes and two of residuals alternate. ``reset_sequencer`` holds the write
+buffer W, the display buffer D, one complete flag per buffer and a display-running flag, all
+0 after reset. Coded and residual writes go to buffer W, residual reads come from buffer !W,
+and prefetch reads come from buffer D.
+
+``video_in`` holds every ``vid_sof`` pixel at its input with ``vid_ready`` low and asks the
+sequencer for a grant. The sequencer grants when both of these hold:
+
+* no display frame is running, or the running display frame has just ended;
+* every partition reports ``wr_idle``, the arbiter holds no write, and no pixel is in the
+  top's stations.
+
+At the grant the sequencer does the following, in this order:
+
+1. If the previous video frame had 540 full rows and no format error, it sets complete[W].
+2. If complete[W] is set, it swaps (D becomes W and W becomes !W) and sends
+   ``frame_residual`` = 1. Otherwise W is kept and ``frame_residual`` = 0.
+3. It clears complete of the new W, because writing of that buffer starts.
+4. If complete[D] is set, it starts a display frame from D. This is a new frame after a swap
+   and the same buffer again otherwise.
+
+``video_in`` then sends ``frame_start`` with ``frame_residual`` to all four partitions
+through stations of equal length and accepts the ``vid_sof`` pixel. Because every write of the
+previous frame has been accepted at ``fm_wr_*`` before the swap, the display reads complete
+data. When a display frame ends and no ``vid_sof`` is waiting, the next display frame starts
+at once from D. Nothing is loaded or reset on the DMD until some buffer is complete.
+
+A frame with a format error is never complete, so the next frame writes the same buffer with
+zero residuals. After the first swap D and W always differ, so no read and write of one
+frame meet on one address.
+
+Traffic
+~~~~~~~
+
+In the worst case a 960-cycle line writes 144 coded words and 60 residual words and reads
+60 residual words. A block refill reads at most 4 x 432 = 1,728 words.
+
+Display schedule
+----------------
+
+A display frame is three color fields, red, green and blue (colors 0, 1 and 2), and all 15
+blocks are in the same field. Two registers set the schedule: the unit length U (16 bits) and
+the transition length T (20 bits). The sequencer copies both at every display-frame start, so
+a new value takes effect for the next display frame, with every block phased again.
+
+Planes and phases
+~~~~~~~~~~~~~~~~~
+
+Plane k (0 to 5) has a weight of 2^k units and starts at S_k = (2^k - 1) U within the
+63-unit sequence, with S_6 = 63U. The order is ascending and fixed in hardware, because other
+orders put two blocks' loads in one cycle. The phase step is P = 4U + floor(U/5), and block b
+(0 to 14) has the phase q_b = b x P.
+
+Field timeline
+~~~~~~~~~~~~~~
+
+Time t counts cycles from the field start F.
+
+* During [0, T) the field is in its transition interval. Every block b is loaded with its
+  first plane k0(b), the plane with S_k0 <= q_b < S_(k0+1).
+* The first reset of block b is due at t = T + b.
+* Its later resets are due whenever the rotated position q = q_b + (t - T - b) crosses a
+  plane start S_1 to S_5 or the wrap at 63U, for q < q_b + 63U. At each of them the block
+  moves to the next plane, modulo 6.
+* When q_b is not a plane start, plane k0 is shown in two parts, at the start and at the end,
+  with its full weight in total. Block b then has 7 resets in a field. Block 0, whose phase
+  is a plane start, has 6. Every reset needs one load, so a field has 104 loads.
+* The sequence of block b ends at t = T + b + 63U. The field ends at t = T + 63U + 15, where
+  the next field starts, and the display frame ends after the blue field.
+
+``dmd_dark`` is 1 from t = T + 63U of a field until the cycle after block 14's first reset of
+the next field, and whenever no display frame is running. The light source is therefore dark
+for T + 30 cycles at each color change when no reset is late. ``dmd_color`` gives the color of
+the current field and changes at the field start, inside the dark interval.
+
+Loads
+~~~~~
+
+Each block has exactly one pending load, which is the plane for its next reset. The load
+becomes eligible once the block's previous reset has been pulsed. For the first load of a field
+that is the last reset of the previous field, and in the first field of a display frame the
+first loads are eligible at once. Among the eligible loads whose codes are in a slot, the one
+with the earliest due time is issued. If two are due in the same cycle, the lower block goes
+first. Loads are issued one at a time. The next one can be requested in the cycle in which the
+previous load's last row word leaves the partitions.
+
+A load streams 216 row words (36 rows x 6 segments) in consecutive cycles. Its load latency,
+from the sequencer's request to the first ``dmd_valid``, is 10 cycles against a limit of 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 1
+     - sequencer request
+   * - 2
+     - top station
+   * - 3
+     - partition input
+   * - 4
+     - SRAM address
+   * - 5
+     - SRAM read data, captured at the SRAM pins
+   * - 6, 7
+     - two decode stages
+   * - 8
+     - plane select
+   * - 9
+     - partition output
+   * - 10
+     - DMD output
+
+Block resets
+~~~~~~~~~~~~
+
+Block b's reset is pulsed at its due time if its load has ended, that is, once the load's last
+row word has left ``dmd_port``. Otherwise it is pulsed in the first cycle after the load ends.
+Such a reset is late and is counted in ``LATE_RESETS``. A late reset moves no later due time.
+At most one reset is pulsed in a cycle. When two are ready in the same cycle the lower block
+goes first, and the other is not counted as late for that reason.
+
+Slots and refills
+~~~~~~~~~~~~~~~~~
+
+Each partition has two slots, 0 and 1, and the sequencer tags each with valid, buffer, color
+and block. The wanted blocks are those of the two earliest pending loads, eligible or not. The
+sequencer runs one fetch at a time. When a wanted block is in no slot, it fetches that block
+into a slot that holds no wanted block and is not being loaded. A slot is refilled only after
+its last load has ended. The fetch goes to all four partitions, and the slot is ready when all
+four ``fetch_done`` pulses have arrived.
+
+The prefetcher reads its stream from word 0 upward and never past word 511. After 216 groups
+it discards any further words it requested, and it reports ``fetch_done`` once the slot is
+written and every read of the fetch has returned. During a load the plane reader owns the
+SRAMs for all 216 cycles, and prefetch writes wait. The prefetch queue then fills and its
+credits stop further reads.
+
+Sizes and margins
+-----------------
+
+Refill time
+~~~~~~~~~~~
+
+A partition keeps at most ``FM_QUEUE_DEPTH`` reads of one kind outstanding. A refill of 432
+words with a credit loop of L cycles therefore takes 432 L / ``FM_QUEUE_DEPTH`` cycles, plus
+up to 216 cycles in which a load blocks the prefetch writes. L is the controller's latency of
+40 cycles plus about 8 register stages of the design, so L = 48 and::
+
+    refill = 432 x 48 / FM_QUEUE_DEPTH + 216
+
+Transition interval
+~~~~~~~~~~~~~~~~~~~
+
+In the transition interval all 15 blocks are refilled and loaded one after the other, so::
+
+    T >= 15 x (refill + 216)
+
+At depth 5 this gives T >= 68,688 cycles. The default T = 72,000 leaves 3,312 cycles.
+
+Unit length
+~~~~~~~~~~~
+
+After the transition interval, the due times of any three consecutive loads span at least
+0.6U and consecutive loads are at least 0.2U apart, less a few cycles of block offset. A slot
+released at the end of one load must be refilled and loaded before the load two places later
+is due, so::
+
+    U >= (refill + 216) / 0.6
+
+At depth 5 this gives U >= 7,632 cycles. With the default U = 9,440 the tightest spans are
+5,661 cycles for three loads, against 4,579 needed, and 1,887 cycles between two loads,
+against one load of 216. Because 9,440 is a multiple of 5, P = 4.2U = 39,648 exactly and the
+15 phases divide the 63U sequence evenly.
+
+Queue depth
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FM_QUEUE_DEPTH``
+     - Refill (cycles)
+     - Minimum T
+     - Minimum U
+     - Shortest display frame
+   * - 4
+     - 5,400
+     - 84,240
+     - 9,360
+     - 2,021,805 cycles (59.4 Hz)
+   * - 5
+     - 4,363.2
+     - 68,688
+     - 7,632
+     - 1,648,557 cycles (72.8 Hz)
+   * - 8
+     - 2,808
+     - 45,360
+     - 5,040
+     - 1,088,685 cycles (110.2 Hz)
+
+The table applies both rules at three depths. With a depth of 4 no choice of U and T reaches
+60 Hz, so ``FM_QUEUE_DEPTH`` must be at least 5. Its legal range is 5 to 8. The upper end is
+the largest depth that the requirements accept, and it keeps the three queues (3 x ``FM_QUEUE_DEPTH`` x 128 flops) within the partition's size, and at depth
+8 the four partitions' refills still use only 0.67 of the read port. The residual stream needs
+a depth of only L / 16 = 3, because a partition consumes one residual word every 16 pixels.
+The default is 5, and the final value is set after the first synthesis.
+
+Frame rate
+~~~~~~~~~~
+
+A field lasts T + 63U + 15 cycles and a display frame three fields. With the defaults that is
+3 x (72,000 + 594,720 + 15) = 2,000,205 cycles, or 16.668 ms at 120 MHz (59.99 Hz). This is
+205 cycles longer than one sixtieth of a second. The display frame sets the rate at which
+``vid_sof`` is accepted, so a source slightly faster than the display waits at each
+``vid_sof``, and a source slower than the display sees the displayed frame repeated.
+
+Floorplan
+---------
+
+Block
+~~~~~
+
+The block is a 3:1 rectangle of about 5,570 x 1,855 um. The four partitions stand in one row
+in column order, separated by plain channels of 40 um. A north strip of about 200 um holds
+``fm_arbiter`` and its stations, with ``register_ring`` at its west end. A south strip of about
+110 um holds the stations of ``video_in``, ``reset_sequencer``, ``dmd_port`` and the slice
+registers under each partition. The frame-memory ports are on the north edge at the centre,
+the DMD port and ``clk`` on the south edge, video at the south end of the west edge, and the
+ring at its north end. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Block pins
+     - Count
+   * - north
+     - ``fm_rd_*``, ``fm_wr_*``
+     - 310
+   * - south
+     - ``dmd_*``, ``clk``, ``rst_n``
+     - 189
+   * - west
+     - ``vid_*``, ``ring_*``, ``ring_clk``, ``ring_rst_n``, scan
+     - 88
+
+At the centre of the north strip the shared read bus and the write and
+request buses of two partitions need about 460 wires, on Metal3 and Metal5. The outline is
+fixed at RTL freeze from the measured cell area.
+
+Partition
+~~~~~~~~~
+
+The partition is about 1,360 x 1,545 um, at 53% utilization counted as standard cells plus
+SRAMs over the core area after placement. The four SRAMs are stacked at the east side of the
+lower half, placed R0 or MX only, with their pin edges facing logic. SRAM 0 faces the south
+logic strip, SRAMs 1 and 2 share a middle channel of about 80 um, and SRAM 3 faces the upper
+logic. ``plane_reader`` fills the south strip, ``prefetcher`` and ``fm_interface`` the upper
+region, and the diffusers and ``packer`` the west column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Partition pins
+     - Count
+   * - north
+     - ``fmw_*``, ``fmr_*``
+     - 295
+   * - south
+     - ``pix_*``, ``wr_idle``, ``frame_start``, ``frame_residual``, ``fetch_*``, ``load_*``,
+       ``plane_*``, ``clk``, ``rst_n``, ``first_partition``, scan
+     - 98
+   * - west
+     - ``err_in*``
+     - 8
+   * - east
+     - ``err_out*``
+     - 8
+
+``err_in`` and ``err_out`` are at the same height, so the hop across a channel is straight.
+
+Power
+~~~~~
+
+The partition grid uses Metal5 and TopMetal1, with Metal5 stripes over the SRAMs' Metal4
+supply pins. Its TopMetal1 stripes are its supply pins. The top grid uses TopMetal1 and
+TopMetal2 and connects to the partitions from TopMetal2. The static IR-drop limit of 3% per
+rail is shared between the levels, because their drops add: 2.0% inside a partition and 1.0%
+at the top. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for
+more than 50 um (rule TM2.bR), in stripes and rings too.
+
+Routing
+~~~~~~~
+
+Partitions route signals on Metal1 to Metal4. The top routes signals on Metal1 to Metal5, and
+no top signal crosses a partition.
+
+Clocking
+--------
+
+Each level has one tree per clock. The partition tree is built to about 1.8 ns, and the top
+tree reaches the partition clock pins at about 2.4 ns. Every flop and SRAM clock pin then sits
+near 4.2 ns, within the limit of 5.1 ns through both levels and within a skew of 0.7 ns. The
+DMD PHY and the frame-buffer controller balance their own trees to this insertion delay. Top
+flops that exchange data with a partition are balanced to the partition's internal latency,
+not to its clock pin. ``ring_clk`` has its own small tree at the west end of the top and the
+same limits.
+
+Clock gates are inferred per enable group through ``clock_gate`` in both levels. Register
+banks of 16 or more flops that load on one enable are gated, and every gate takes its test
+enable from ``scan_en``.
+
+Timing budgets
+--------------
+
+The budgets of the top ports are listed in the Bedstraw-BPF interface. Budgets count from the
+mean clock arrival at the registers, after 0.25 ns of setup uncertainty.
+
+SRAM read
+~~~~~~~~~
+
+The SRAM clock-to-output is about 6.5 ns at the slow corner in the kit's model (6.42 to 6.56
+ns). Read data therefore goes straight into capture flops within a few tens of microns of the
+pins, with no logic in between. Of the 8.083 ns period after uncertainty this leaves about
+1.5 ns for the wire, the setup time and on-chip variation. The SRAM clock may be given up to
+0.3 ns of early skew to add margin.
+
+Diffuser loop
+~~~~~~~~~~~~~
+
+The pixel-to-pixel error loop is one adder, a saturation and a split in one cycle, from the
+error register back to itself.
+
+Error hop
+~~~~~~~~~
+
+``err_out`` of partition p is a register that feeds the adder of partition p + 1 directly.
+Of the 8.083 ns the driving side takes 3.0 ns (clock-to-output and a buffered run of up to
+1.4 mm to the east pin), the channel 0.1 ns, tree skew 0.7 ns, and the receiving side
+4.28 ns for the adder, saturation, split and setup. The partition constraints give
+``err_out`` an output delay of 5.0 ns and ``err_in`` an input delay of 3.8 ns.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every other signal between the top and a partition is registered on both sides. The top
+station is within about 400 um of the pin, so the outside takes 2.0 ns on every registered
+partition port: 1.0 ns for clock-to-output and wire, 0.7 ns for skew between the trees and
+0.3 ns of margin. The inside keeps 6.08 ns. Scan ports get half the period outside, because
+the chains are fed from the west edge of the block. The minimum delay on every port is 0. One
+set of partition constraints serves all four instances, and flat timing across both levels
+checks the budgets.
+
+Test
+----
+
+Both levels have full scan, with a shift clock of 25 MHz on both clocks. In ``scan_mode`` the
+synchronizers and reset stages are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock domain
+     - Chains
+     - Ports
+   * - partition
+     - ``clk``
+     - 4
+     - partition ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - top
+     - ``clk``
+     - 2
+     - ``scan_in[17:16]``, ``scan_out[17:16]``
+   * - top
+     - ``ring_clk``
+     - 1
+     - ``scan_in[18]``, ``scan_out[18]``
+
+Chain p x 4 + k of the block ports is chain k of ``u_partition_p``. Within one clock domain of
+a level, chain lengths are within 10% of each other. The ``ring_clk`` domain has about 50
+flops against more than 2,000 in the top's ``clk`` domain, so balance across domains is not
+required. No chain mixes clocks or ends on the first stage of a synchronizer.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Main contents
+     - Measured
+   * - partition
+     - 16,000 and 4 SRAMs
+     - about 4,500 flops in group buffers, the three queues, slot and decode registers
+     - set after the first synthesis
+   * - top
+     - 10,000
+     - stations, schedule state, tag FIFO, DMD registers, ring registers
+     - set after the first synthesis
+   * - block
+     - 74,000 and 16 SRAMs
+     -
+     - set after the first synthesis
+
+``FM_QUEUE_DEPTH`` is chosen within 5 to 8 after the first synthesis, to come nearest these
+sizes.
