@@ -50,6 +50,7 @@ module reset_sequencer (
         STEP_UNIT_SPAN,
         STEP_DARK_START,
         STEP_FIELD_LENGTH,
+        STEP_FIRST_GAP,
         STEP_PHASE,
         STEP_START_PLANES,
         STEP_SCAN,
@@ -65,8 +66,25 @@ module reset_sequencer (
         STEP_WRITE
     } step_t;
 
+    localparam int OPERAND_A_ACC = 0;
+    localparam int OPERAND_A_UNIT_TIMES_64 = 1;
+    localparam int OPERAND_A_UNIT_TIMES_4 = 2;
+    localparam int OPERAND_A_PRODUCT = 3;
+    localparam int OPERAND_A_DUE = 4;
+    localparam int OPERAND_A_FIELD = 5;
+    localparam int OPERAND_B_UNIT = 0;
+    localparam int OPERAND_B_TRANSITION = 1;
+    localparam int OPERAND_B_FIELD_GAP = 2;
+    localparam int OPERAND_B_QUOTIENT = 3;
+    localparam int OPERAND_B_SEARCH = 4;
+    localparam int OPERAND_B_MULTIPLE = 5;
+    localparam int OPERAND_B_ACC = 6;
+    localparam int OPERAND_B_SPAN = 7;
+    localparam int OPERAND_B_BLOCK = 8;
+
     step_t       state;
     step_t       state_next;
+    step_t       state_after;
 
     // Frame buffers and display frame
     logic        display_buffer;
@@ -98,6 +116,8 @@ module reset_sequencer (
     logic [18:0] phase_step;
     logic [23:0] phase_wide;
     logic [23:0] next_time;
+    logic [23:0] time_ahead;
+    logic        candidate_match;
     logic [23:0] field_start_next;
     logic [23:0] dark_start;
     logic        in_tail;
@@ -116,21 +136,32 @@ module reset_sequencer (
 
     // Shared adder
     logic [23:0] acc;
+    logic [5:0]  operand_a;
+    logic [8:0]  operand_b;
+    logic        operand_subtract;
+    logic [5:0]  operand_a_next;
+    logic [8:0]  operand_b_next;
+    logic        select_span;
+    logic        select_phase;
+    logic        operand_subtract_next;
     logic [23:0] alu_a;
     logic [23:0] alu_b;
     logic        alu_subtract;
     logic [23:0] alu_result;
     logic        acc_write;
-    logic [23:0] acc_next;
 
     // Start-plane search
     logic [3:0]  setup_block;
+    logic [23:0] setup_due;
+    logic        setup_room;
     logic [2:0]  setup_plane;
-    logic [23:0] setup_threshold;
+    logic [23:0] span;
+    logic        span_clk;
     logic        setup_above;
     logic        setup_aligned;
     logic        setup_store;
     logic [1:0]  multiply_count;
+    logic [3:0]  multiplier;
 
     // Block state
     logic [23:0] pending_due   [BLOCKS];
@@ -167,12 +198,17 @@ module reset_sequencer (
     logic [1:0]  scan_ready;
 
     // Scan results
+    logic [1:0]  rank_valid;
+    logic [23:0] rank_due   [2];
+    logic [3:0]  rank_block [2];
+    logic [1:0]  rank_field [2];
+    logic        rank_first;
+    logic [1:0]  rank_below;
+    logic        rank_update;
     logic        first_valid;
-    logic [23:0] first_due;
     logic [3:0]  first_block;
     logic [1:0]  first_field;
     logic        second_valid;
-    logic [23:0] second_due;
     logic [3:0]  second_block;
     logic [1:0]  second_field;
     logic        candidate_valid;
@@ -187,8 +223,6 @@ module reset_sequencer (
     logic        candidate_last;
     logic        earlier_first;
     logic        earlier_second;
-    logic        first_update;
-    logic        second_update;
     logic        candidate_update;
 
     // Slots and fetch
@@ -214,6 +248,8 @@ module reset_sequencer (
 
     // Loads in flight
     logic [7:0]  busy_count;
+    logic        busy_zero;
+    logic        busy_short;
     logic        issue;
     logic        hold;
     logic        due_passed;
@@ -240,8 +276,6 @@ module reset_sequencer (
     logic        acc_clk;
     logic        divide_clk;
     logic        stage_clk;
-    logic        first_clk;
-    logic        second_clk;
     logic        candidate_clk;
 
     assign unit_wide = {8'd0, unit};
@@ -265,10 +299,23 @@ module reset_sequencer (
     end
 
     // Detect field and frame ends
-    assign boundary_match = running && (next_time == field_start_next);
+    // Both matches are registered from time_ahead, the frame time of the next cycle. A frame
+    // start, a reload of the compared register and the match itself clear them, because none of
+    // these can be followed by a match one cycle later.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            boundary_match <= 1'b0;
+            dark_match <= 1'b0;
+        end else begin
+            boundary_match <= !start_frame && running && !boundary_match && (state != STEP_FIELD_LENGTH)
+                && (time_ahead == field_start_next);
+            dark_match <= !start_frame && running && !dark_match && (state != STEP_DARK_START)
+                && (time_ahead == dark_start);
+        end
+    end
+
     assign frame_last = boundary_match && (color == 2'd2);
     assign field_boundary = boundary_match && (color != 2'd2);
-    assign dark_match = running && (next_time == dark_start);
 
     // Grant the frame and swap buffers
     assign grant = sof_request && idle_stable && !sof_grant && (!running || frame_last);
@@ -335,14 +382,18 @@ module reset_sequencer (
 
     // Count frame time
     // next_time holds the frame time of the following cycle, so a compare against it sets a
-    // register in exactly the cycle of the event.
+    // register in exactly the cycle of the event. time_ahead is always next_time + 1 and feeds
+    // the due-time compares, so it is counted from next_time to keep its own fanout low.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             next_time <= '0;
+            time_ahead <= 24'd1;
         end else if (start_frame) begin
             next_time <= 24'd1;
+            time_ahead <= 24'd2;
         end else if (running) begin
-            next_time <= next_time + 24'd1;
+            next_time <= time_ahead;
+            time_ahead <= next_time + 24'd2;
         end
     end
 
@@ -466,107 +517,190 @@ module reset_sequencer (
         end
     end
 
+    // Hold the shifted unit length
+    // span is U shifted by setup_plane + 1 during the start-plane search, and by the plane
+    // that the next adder step needs after an issue, so no shifter sits in front of the adder.
+    clock_gate u_span_gate (
+        .clk        (clk),
+        .enable     ((state == STEP_PHASE) || (state == STEP_START_PLANES) || (state == STEP_REMOVE_UNIT)
+                     || (state == STEP_DECIDE) || (state == STEP_HOLD)),
+        .test_enable(scan_en),
+        .gated_clk  (span_clk)
+    );
+
+    always_ff @(posedge span_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            span <= '0;
+        end else if (state == STEP_PHASE) begin
+            span <= unit_wide << 1;
+        end else if (state == STEP_START_PLANES) begin
+            if (setup_above) begin
+                span <= span << 1;
+            end
+        end else if (state == STEP_REMOVE_UNIT) begin
+            span <= unit_wide << (candidate_start_plane + 3'd1);
+        end else begin
+            span <= unit_wide << candidate_plane;
+        end
+    end
+
     // Find each block's start plane
-    assign setup_threshold = unit_wide << (setup_plane + 3'd1);
-    assign setup_above = (setup_plane < 3'd5) && (acc >= setup_threshold);
-    assign setup_aligned = (acc == (unit_wide << setup_plane));
+    // During the search acc holds q_b - S_(k+1) for block b and plane k, so its sign bit
+    // alone tells whether q_b has reached the next plane. Stepping to the next plane subtracts
+    // span; moving to the next block adds P. A block starts exactly on its plane only when the
+    // step onto that plane left acc at zero, or for block 0 on plane 0. setup_room is
+    // setup_plane < 5, kept as a flop because setup_above steers the adder.
+    assign setup_above = setup_room && !acc[23];
+
     assign setup_store = (state == STEP_START_PLANES) && !setup_above;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             setup_block <= '0;
+            setup_due <= '0;
             setup_plane <= '0;
+            setup_room <= 1'b1;
+            setup_aligned <= 1'b0;
             multiply_count <= '0;
+            multiplier <= '0;
         end else begin
             if (state == STEP_PHASE) begin
                 setup_block <= '0;
+                setup_due <= transition_wide;
                 setup_plane <= '0;
+                setup_room <= 1'b1;
+                setup_aligned <= 1'b1;
             end else if (state == STEP_START_PLANES) begin
                 if (setup_above) begin
                     setup_plane <= setup_plane + 3'd1;
+                    setup_room <= (setup_plane < 3'd4);
                 end else begin
                     setup_block <= setup_block + 4'd1;
+                    setup_due <= setup_due + 24'd1;
                 end
+                setup_aligned <= setup_above && (acc == '0);
             end
             if (state == STEP_MULTIPLY) begin
                 multiply_count <= multiply_count + 2'd1;
+                multiplier <= multiplier << 1;
             end else begin
                 multiply_count <= 2'd0;
+                multiplier <= candidate_block;
             end
         end
     end
 
-    // Select adder operands
+    // Select adder operands for the next step
+    // The operand choice is registered one-hot from the next state, so that the wide operand
+    // multiplexers start from flops instead of from the decoded state. No select means zero.
     always_comb begin
-        alu_a = acc;
-        alu_b = '0;
-        alu_subtract = 1'b0;
-        case (state)
+        operand_a_next = '0;
+        operand_b_next = '0;
+        operand_subtract_next = 1'b0;
+        case (state_after)
             STEP_UNIT_SPAN: begin
-                alu_a = unit_wide << 6;
-                alu_b = unit_wide;
-                alu_subtract = 1'b1;
+                operand_a_next[OPERAND_A_UNIT_TIMES_64] = 1'b1;
+                operand_b_next[OPERAND_B_UNIT] = 1'b1;
+                operand_subtract_next = 1'b1;
             end
             STEP_DARK_START: begin
-                alu_b = transition_wide;
+                operand_a_next[OPERAND_A_ACC] = 1'b1;
+                operand_b_next[OPERAND_B_TRANSITION] = 1'b1;
             end
             STEP_FIELD_LENGTH: begin
-                alu_b = 24'd15;
+                operand_a_next[OPERAND_A_ACC] = 1'b1;
+                operand_b_next[OPERAND_B_FIELD_GAP] = 1'b1;
+            end
+            STEP_FIRST_GAP: begin
+                operand_b_next[OPERAND_B_UNIT] = 1'b1;
+                operand_subtract_next = 1'b1;
             end
             STEP_PHASE: begin
-                alu_a = unit_wide << 2;
-                alu_b = {8'd0, divide_shift};
+                operand_a_next[OPERAND_A_UNIT_TIMES_4] = 1'b1;
+                operand_b_next[OPERAND_B_QUOTIENT] = 1'b1;
             end
             STEP_START_PLANES: begin
-                alu_b = phase_wide;
+                operand_a_next[OPERAND_A_ACC] = 1'b1;
+                operand_b_next[OPERAND_B_SEARCH] = 1'b1;
             end
             STEP_MULTIPLY: begin
-                alu_a = (multiply_count == 2'd0) ? 24'd0 : (acc << 1);
-                alu_b = candidate_block[3 - multiply_count] ? phase_wide : 24'd0;
+                operand_a_next[OPERAND_A_PRODUCT] = 1'b1;
+                operand_b_next[OPERAND_B_MULTIPLE] = 1'b1;
             end
             STEP_OFFSET: begin
-                alu_a = candidate_due;
-                alu_b = acc;
-                alu_subtract = 1'b1;
+                operand_a_next[OPERAND_A_DUE] = 1'b1;
+                operand_b_next[OPERAND_B_ACC] = 1'b1;
+                operand_subtract_next = 1'b1;
             end
             STEP_REMOVE_UNIT: begin
-                alu_b = unit_wide;
-                alu_subtract = 1'b1;
+                operand_a_next[OPERAND_A_ACC] = 1'b1;
+                operand_b_next[OPERAND_B_UNIT] = 1'b1;
+                operand_subtract_next = 1'b1;
             end
             STEP_PLANE_END: begin
-                alu_b = unit_wide << (candidate_start_plane + 3'd1);
+                operand_a_next[OPERAND_A_ACC] = 1'b1;
+                operand_b_next[OPERAND_B_SPAN] = 1'b1;
             end
             STEP_NEXT_PLANE: begin
-                alu_a = candidate_due;
-                alu_b = unit_wide << candidate_plane;
+                operand_a_next[OPERAND_A_DUE] = 1'b1;
+                operand_b_next[OPERAND_B_SPAN] = 1'b1;
             end
             STEP_NEXT_FIELD: begin
-                alu_a = (candidate_field == 2'd0) ? field_length : (field_length << 1);
-                alu_b = transition_wide;
+                operand_a_next[OPERAND_A_FIELD] = 1'b1;
+                operand_b_next[OPERAND_B_TRANSITION] = 1'b1;
             end
             STEP_ADD_BLOCK: begin
-                alu_b = {20'd0, candidate_block};
+                operand_a_next[OPERAND_A_ACC] = 1'b1;
+                operand_b_next[OPERAND_B_BLOCK] = 1'b1;
             end
             default: begin
             end
         endcase
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_a <= '0;
+            operand_b <= '0;
+            operand_subtract <= 1'b0;
+        end else begin
+            operand_a <= operand_a_next;
+            operand_b <= operand_b_next;
+            operand_subtract <= operand_subtract_next;
+        end
+    end
+
+    // Drive the adder
+    assign select_span = operand_b[OPERAND_B_SPAN] || (operand_b[OPERAND_B_SEARCH] && setup_above);
+    assign select_phase = (operand_b[OPERAND_B_SEARCH] && !setup_above)
+        || (operand_b[OPERAND_B_MULTIPLE] && multiplier[3]);
+
+    assign alu_a = ({24{operand_a[OPERAND_A_ACC]}} & acc)
+        | ({24{operand_a[OPERAND_A_UNIT_TIMES_64]}} & (unit_wide << 6))
+        | ({24{operand_a[OPERAND_A_UNIT_TIMES_4]}} & (unit_wide << 2))
+        | ({24{operand_a[OPERAND_A_PRODUCT] && (multiply_count != 2'd0)}} & (acc << 1))
+        | ({24{operand_a[OPERAND_A_DUE]}} & candidate_due)
+        | ({24{operand_a[OPERAND_A_FIELD] && (candidate_field == 2'd0)}} & field_length)
+        | ({24{operand_a[OPERAND_A_FIELD] && (candidate_field != 2'd0)}} & (field_length << 1));
+
+    assign alu_b = ({24{operand_b[OPERAND_B_UNIT]}} & unit_wide)
+        | ({24{operand_b[OPERAND_B_TRANSITION]}} & transition_wide)
+        | ({24{operand_b[OPERAND_B_FIELD_GAP]}} & 24'd15)
+        | ({24{operand_b[OPERAND_B_QUOTIENT]}} & {8'd0, divide_shift})
+        | ({24{select_span}} & span)
+        | ({24{select_phase}} & phase_wide)
+        | ({24{operand_b[OPERAND_B_ACC]}} & acc)
+        | ({24{operand_b[OPERAND_B_BLOCK]}} & {20'd0, candidate_block});
+
+    assign alu_subtract = operand_subtract || (operand_b[OPERAND_B_SEARCH] && setup_above);
+
     assign alu_result = alu_a + (alu_b ^ {24{alu_subtract}}) + {23'd0, alu_subtract};
 
     // Load the accumulator
     always_comb begin
         acc_write = 1'b1;
-        acc_next = alu_result;
         case (state)
-            STEP_PHASE: begin
-                acc_write = divide_done;
-                acc_next = unit_wide;
-            end
-            STEP_START_PLANES: begin
-                acc_write = setup_store;
-            end
-            STEP_IDLE, STEP_SCAN, STEP_DECIDE, STEP_HOLD, STEP_WRITE: begin
+            STEP_IDLE, STEP_PHASE, STEP_SCAN, STEP_DECIDE, STEP_HOLD, STEP_WRITE: begin
                 acc_write = 1'b0;
             end
             default: begin
@@ -585,16 +719,16 @@ module reset_sequencer (
         if (!rst_n) begin
             acc <= '0;
         end else begin
-            acc <= acc_next;
+            acc <= alu_result;
         end
     end
 
     // Step the scheduler
     assign candidate_last = (candidate_step == 3'd6) || ((candidate_step == 3'd5) && candidate_start_aligned);
-    assign issue = ((state == STEP_DECIDE) || (state == STEP_HOLD)) && candidate_valid && (busy_count == 8'd0);
+    assign issue = ((state == STEP_DECIDE) || (state == STEP_HOLD)) && candidate_valid && busy_zero;
     // Wait for the streaming load instead of scanning again when it ends within one scan, so
     // that back-to-back requests stay exactly 216 cycles apart.
-    assign hold = (state == STEP_DECIDE) && candidate_valid && (busy_count != 8'd0) && (busy_count <= HOLD_LIMIT);
+    assign hold = (state == STEP_DECIDE) && candidate_valid && busy_short;
 
     always_comb begin
         state_next = state;
@@ -608,6 +742,9 @@ module reset_sequencer (
                 state_next = STEP_FIELD_LENGTH;
             end
             STEP_FIELD_LENGTH: begin
+                state_next = STEP_FIRST_GAP;
+            end
+            STEP_FIRST_GAP: begin
                 state_next = STEP_PHASE;
             end
             STEP_PHASE: begin
@@ -668,30 +805,43 @@ module reset_sequencer (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            state <= STEP_IDLE;
-        end else if (start_frame) begin
-            state <= STEP_UNIT_SPAN;
+    always_comb begin
+        if (start_frame) begin
+            state_after = STEP_UNIT_SPAN;
         end else if (stop_frame) begin
-            state <= STEP_IDLE;
+            state_after = STEP_IDLE;
         end else begin
-            state <= state_next;
+            state_after = state_next;
         end
     end
 
-    assign scan_start = (state_next == STEP_SCAN) && (state != STEP_SCAN);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= STEP_IDLE;
+        end else begin
+            state <= state_after;
+        end
+    end
+
+    // Decode the scan start from registers
+    // This equals a change of state_next to STEP_SCAN, written out so that it does not wait
+    // for issue and the next-state mux.
+    assign scan_start = (state == STEP_WRITE)
+        || ((state == STEP_START_PLANES) && !setup_above && (setup_block == LAST_BLOCK))
+        || ((state == STEP_DECIDE) && !(candidate_valid && (busy_zero || busy_short)));
 
     // Write pending loads
+    // The data select uses the state alone, because setup_store comes late from the start-plane
+    // compare and only the bank enables need it.
     always_comb begin
         pending_write = '0;
         write_due = acc;
         write_plane = candidate_plane;
         write_step = candidate_step;
         write_field = candidate_field;
-        if (setup_store) begin
-            pending_write[setup_block] = 1'b1;
-            write_due = transition_wide + {20'd0, setup_block};
+        if (state == STEP_START_PLANES) begin
+            pending_write[setup_block] = setup_store;
+            write_due = setup_due;
             write_plane = setup_plane;
             write_step = 3'd0;
             write_field = 2'd0;
@@ -720,6 +870,8 @@ module reset_sequencer (
         logic [2:0]  start_plane_bank;
         logic        start_aligned_bank;
         logic [23:0] reset_bank;
+        logic        bank_match;
+        logic        match;
 
         clock_gate u_pending_gate (
             .clk        (clk),
@@ -761,11 +913,38 @@ module reset_sequencer (
             .gated_clk  (reset_clk)
         );
 
+        // Keep the due time of the issued load
+        // The block's own pending due time equals candidate_due at its issue, since no pending
+        // write falls between the scan and the issue. Taking it keeps candidate_due's fanout low.
         always_ff @(posedge reset_clk or negedge rst_n) begin
             if (!rst_n) begin
                 reset_bank <= '0;
             end else begin
-                reset_bank <= candidate_due;
+                reset_bank <= due_bank;
+            end
+        end
+
+        // Compare the due time one cycle early
+        // match is next_time == reset_bank, registered from the values both will have in the
+        // next cycle, so that the reset pick starts from a flop. A block still waiting for its
+        // due time has reset_bank above 1, so a frame start clears match without a compare.
+        always_comb begin
+            if (start_frame) begin
+                bank_match = 1'b0;
+            end else if (reset_write) begin
+                bank_match = candidate_match;
+            end else if (running) begin
+                bank_match = (reset_bank == time_ahead);
+            end else begin
+                bank_match = match;
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                match <= 1'b1;
+            end else begin
+                match <= bank_match;
             end
         end
 
@@ -775,7 +954,7 @@ module reset_sequencer (
         assign pending_field[b] = field_bank;
         assign start_plane[b] = start_plane_bank;
         assign start_aligned[b] = start_aligned_bank;
-        assign hit[b] = awaiting[b] && !reached[b] && (next_time == reset_bank);
+        assign hit[b] = awaiting[b] && !reached[b] && match;
     end
 
     // Scan one block a cycle
@@ -837,29 +1016,37 @@ module reset_sequencer (
     end
 
     // Keep the two earliest pending loads and the earliest ready one
+    // The two earliest loads sit in two rank registers and rank_first names the earlier one. A
+    // new entry always overwrites the later one and becomes first if it beats both, so no
+    // due time moves between the registers and the compares drive only a few enables.
     assign stage_pending = stage_valid && (stage_field != FIELD_NONE);
-    assign earlier_first = !first_valid || (stage_due < first_due);
-    assign earlier_second = !second_valid || (stage_due < second_due);
-    assign first_update = stage_pending && earlier_first;
-    assign second_update = stage_pending && (earlier_first || earlier_second);
+
+    always_comb begin
+        for (int r = 0; r < 2; r++) begin
+            rank_below[r] = !rank_valid[r] || (stage_due < rank_due[r]);
+        end
+    end
+
+    assign earlier_first = rank_below[rank_first];
+    assign earlier_second = rank_below[!rank_first];
+    assign rank_update = stage_pending && (earlier_first || earlier_second);
     assign candidate_update = stage_valid && stage_eligible && (stage_ready != 2'b00)
         && (!candidate_valid || (stage_due < candidate_due));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            first_valid <= 1'b0;
-            second_valid <= 1'b0;
+            rank_valid <= '0;
+            rank_first <= 1'b0;
             candidate_valid <= 1'b0;
         end else if (scan_start) begin
-            first_valid <= 1'b0;
-            second_valid <= 1'b0;
+            rank_valid <= '0;
             candidate_valid <= 1'b0;
         end else if (state == STEP_SCAN) begin
-            if (first_update) begin
-                first_valid <= 1'b1;
+            if (rank_update) begin
+                rank_valid[!rank_first] <= 1'b1;
             end
-            if (second_update) begin
-                second_valid <= first_valid || !earlier_first;
+            if (stage_pending && earlier_first) begin
+                rank_first <= !rank_first;
             end
             if (candidate_update) begin
                 candidate_valid <= 1'b1;
@@ -867,47 +1054,42 @@ module reset_sequencer (
         end
     end
 
-    clock_gate u_first_gate (
-        .clk        (clk),
-        .enable     ((state == STEP_SCAN) && first_update),
-        .test_enable(scan_en),
-        .gated_clk  (first_clk)
-    );
+    for (genvar r = 0; r < 2; r++) begin : g_rank
+        logic        rank_clk;
+        logic [23:0] held_due;
+        logic [3:0]  held_block;
+        logic [1:0]  held_field;
 
-    always_ff @(posedge first_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            first_due <= '0;
-            first_block <= '0;
-            first_field <= '0;
-        end else begin
-            first_due <= stage_due;
-            first_block <= stage_block;
-            first_field <= stage_field;
+        clock_gate u_rank_gate (
+            .clk        (clk),
+            .enable     ((state == STEP_SCAN) && rank_update && (rank_first != 1'(r))),
+            .test_enable(scan_en),
+            .gated_clk  (rank_clk)
+        );
+
+        always_ff @(posedge rank_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                held_due <= '0;
+                held_block <= '0;
+                held_field <= '0;
+            end else begin
+                held_due <= stage_due;
+                held_block <= stage_block;
+                held_field <= stage_field;
+            end
         end
+
+        assign rank_due[r] = held_due;
+        assign rank_block[r] = held_block;
+        assign rank_field[r] = held_field;
     end
 
-    clock_gate u_second_gate (
-        .clk        (clk),
-        .enable     ((state == STEP_SCAN) && second_update),
-        .test_enable(scan_en),
-        .gated_clk  (second_clk)
-    );
-
-    always_ff @(posedge second_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            second_due <= '0;
-            second_block <= '0;
-            second_field <= '0;
-        end else if (earlier_first) begin
-            second_due <= first_due;
-            second_block <= first_block;
-            second_field <= first_field;
-        end else begin
-            second_due <= stage_due;
-            second_block <= stage_block;
-            second_field <= stage_field;
-        end
-    end
+    assign first_valid = rank_valid[rank_first];
+    assign first_block = rank_block[rank_first];
+    assign first_field = rank_field[rank_first];
+    assign second_valid = rank_valid[!rank_first];
+    assign second_block = rank_block[!rank_first];
+    assign second_field = rank_field[!rank_first];
 
     clock_gate u_candidate_gate (
         .clk        (clk),
@@ -1020,7 +1202,10 @@ module reset_sequencer (
     end
 
     // Register load request
+    // busy_zero and busy_short are busy_count == 0 and 1 to HOLD_LIMIT, kept one cycle ahead
+    // because issue fans out widely.
     assign due_passed = (candidate_due <= next_time);
+    assign candidate_match = (candidate_due == time_ahead);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1029,6 +1214,8 @@ module reset_sequencer (
             load_plane <= '0;
             load_block <= '0;
             busy_count <= '0;
+            busy_zero <= 1'b1;
+            busy_short <= 1'b0;
         end else begin
             load_valid <= issue;
             if (issue) begin
@@ -1036,8 +1223,12 @@ module reset_sequencer (
                 load_plane <= candidate_plane;
                 load_block <= candidate_block;
                 busy_count <= LOAD_SPACING;
-            end else if (busy_count != 8'd0) begin
+                busy_zero <= 1'b0;
+                busy_short <= 1'b0;
+            end else if (!busy_zero) begin
                 busy_count <= busy_count - 8'd1;
+                busy_zero <= (busy_count == 8'd1);
+                busy_short <= (busy_count >= 8'd2) && (busy_count <= HOLD_LIMIT + 8'd1);
             end
         end
     end

@@ -1,0 +1,38 @@
+# Partition abstract
+
+source $::env(FLOW_DIR)/common.tcl
+
+# Write the LEF
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_db $::env(BUILD_DIR)/3_place.odb
+write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$::env(DESIGN_NAME).lef
+puts "wrote $::env(DESIGN_NAME).lef"
+
+# Write one timing view a session
+# With several corners loaded, every view gets the slow clock-to-output, which
+# hides hold misses at the top. The clock port drives ideally, because a
+# driving cell there would be counted into every arc.
+foreach corner {slow typ fast} {
+    set script [open $::env(BUILD_DIR)/abstract_$corner.tcl w]
+    puts $script "read_lef $::env(TECH_LEF)"
+    puts $script "read_lef $::env(SC_LEF)"
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        puts $script "read_lef $lef"
+    }
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        puts $script "read_liberty $lib"
+    }
+    puts $script "read_db $::env(BUILD_DIR)/3_place.odb"
+    puts $script "read_sdc $::env(SDC_FILE)"
+    puts $script "set_drive 0 \[get_ports clk\]"
+    puts $script "source $::env(PLATFORM_DIR)/setRC.tcl"
+    puts $script "estimate_parasitics -placement"
+    puts $script "write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(BUILD_DIR)/$::env(DESIGN_NAME)_$corner.lib"
+    close $script
+    exec openroad -exit -no_init -no_splash $::env(BUILD_DIR)/abstract_$corner.tcl >@ stdout 2>@ stderr
+    puts "wrote $::env(DESIGN_NAME)_$corner.lib"
+}

@@ -1,0 +1,67 @@
+# Partition flow settings
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export RTL_DIR ?= $(PROJECT_ROOT)/rtl
+
+export DESIGN_NAME = bpf_partition
+export DESIGN_NICKNAME = bpf_partition
+export PLATFORM = ihp-sg13g2
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(RTL_DIR)/,bpf_partition.sv diffuser.sv packer.sv fm_interface.sv \
+	register_queue.sv prefetcher.sv code_memory.sv sram_512x64.sv plane_reader.sv clock_gate.sv reset_stage.sv)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/bpf_partition.sdc
+
+# Macros
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# Corners
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# Keep the units as modules so that the floorplan can find their cells by name.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Timing checks
+# Every input has an input delay here.
+export ASYNC_INPUTS =
+
+# Run
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# Floorplan
+export DIE_WIDTH = 1360
+export DIE_HEIGHT = 1545
+export CORE_MARGIN = 10
+export TARGET_UTILIZATION = 53
+export MACRO_HALO = 10
+export MACRO_ORIENTATIONS = R0 MX
+export SRAM_CHANNEL = 80
+export SOUTH_STRIP = 100
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4
+export TOP_SUPPLY_LAYER = TopMetal1
+# Crowding Metal2 slows detailed routing. With no Metal5 here, Metal3 keeps
+# most of its tracks.
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.15 Metal4 0.15
+
+# Placement
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,66 @@
+# Top-level flow settings
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export RTL_DIR ?= $(PROJECT_ROOT)/rtl
+
+export DESIGN_NAME = bpf_top
+export DESIGN_NICKNAME = bpf_top
+export PLATFORM = ihp-sg13g2
+
+# Sources
+# The partition is a hard macro here, placed from its abstract. Its RTL is
+# read only for its ports, with the SRAM known from its Liberty.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SYNTH_BLACKBOXES = bpf_partition
+export SDC_FILE = $(PROJECT_ROOT)/constraints/bpf_top.sdc
+
+# Macros
+PARTITION_DIR = $(PROJECT_ROOT)/build/bpf_partition
+export ADDITIONAL_LEFS = $(PARTITION_DIR)/bpf_partition.lef
+
+# Corners
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION_DIR)/bpf_partition_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_DIR)/bpf_partition_fast.lib
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)
+
+# Synthesis
+# Keep the units as modules so that the floorplan can find the stations by name.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Timing checks
+# Inputs bounded by set_max_delay alone, with no input delay
+export ASYNC_INPUTS = rst_n ring_rst_n
+
+# Run
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# Floorplan
+export DIE_WIDTH = 5570
+export DIE_HEIGHT = 1855
+export CORE_MARGIN = 5
+export SOUTH_STRIP = 110
+export NORTH_STRIP = 200
+export PARTITION_CHANNEL = 40
+export MACRO_HALO = 5
+export MACRO_ORIENTATIONS = R0
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export TOP_SUPPLY_LAYER = TopMetal2
+# Crowding Metal2 slows detailed routing.
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# Placement
+export PLACE_DENSITY = 0.6

@@ -1,0 +1,88 @@
+# Top-level floorplan
+
+source $::env(FLOW_DIR)/common.tcl
+
+# Read the netlist
+read_libraries
+read_verilog $::env(BUILD_DIR)/1_synth.v
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Size the die
+set width $::env(DIE_WIDTH)
+set height $::env(DIE_HEIGHT)
+set margin $::env(CORE_MARGIN)
+initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \
+    -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+
+# Lay tracks on the cell grid
+# The platform's tracks miss the cells' pitches, which slows the router.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Clean up the synthesis netlist
+if {$::env(REMOVE_ABC_BUFFERS)} {
+    remove_buffers
+}
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# Place the partitions in one row
+# Partition p owns columns 240p to 240p+239, so the row runs west to east in
+# instance order, with plain channels between neighbours.
+set partitions [instances_of bpf_partition]
+if {[llength $partitions] != 4} {
+    error "expected 4 partitions, found [llength $partitions]"
+}
+set master [[lindex $partitions 0] getMaster]
+set partition_width [microns [$master getWidth]]
+set x $margin
+set y $::env(SOUTH_STRIP)
+foreach inst $partitions {
+    $inst setOrient R0
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    puts "placed [$inst getName] R0 at $x $y"
+    set x [expr {$x + $partition_width + $::env(PARTITION_CHANNEL)}]
+}
+set top_edge [expr {$y + [microns [$master getHeight]] + $::env(NORTH_STRIP)}]
+if {abs($top_edge - $height) > 1.0 || $x - $::env(PARTITION_CHANNEL) > $width - $margin + 0.01} {
+    error "partition row does not match the die ($x, $top_edge)"
+}
+
+# Keep cells off the partition edges
+set halo $::env(MACRO_HALO)
+cut_rows -halo_width_x $halo -halo_width_y $halo
+set block [ord::get_db_block]
+foreach inst $partitions {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
+        [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
+}
+
+# Assign pins by edge
+# Each partition's DMD slice leaves the south edge under its own partition,
+# and the frame-memory ports gather at the centre of the north edge.
+set centre [expr {$width / 2.0}]
+foreach inst $partitions index {0 1 2 3} {
+    set box [$inst getBBox]
+    set slice {}
+    for {set bit [expr {40 * $index}]} {$bit < 40 * ($index + 1)} {incr bit} {
+        lappend slice "dmd_data\[$bit\]"
+    }
+    set_io_pin_constraint -pin_names [get_ports $slice] \
+        -region bottom:[microns [$box xMin]]-[microns [$box xMax]]
+}
+set dmd_control [delete_from_list [get_ports dmd_*] [get_ports dmd_data*]]
+set_io_pin_constraint -pin_names [concat $dmd_control [get_ports {clk rst_n}]] \
+    -region bottom:[expr {$centre - 300}]-[expr {$centre + 300}]
+set_io_pin_constraint -pin_names [get_ports fm_*] -region top:[expr {$centre - 1000}]-[expr {$centre + 1000}]
+set_io_pin_constraint -pin_names [get_ports {vid_* scan_*}] -region left:0-[expr {$::env(SOUTH_STRIP) + 400}]
+set_io_pin_constraint -pin_names [get_ports {ring_*}] -region left:[expr {$height - $::env(NORTH_STRIP) - 200}]-$height
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 1.0 -corner_avoidance 10
+
+save_stage

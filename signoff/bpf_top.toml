@@ -1,0 +1,125 @@
+include = "signoff/bpf_top.limits.toml"
+design = "designs/bpf_top.json"
+
+[files]
+synth = "build/bpf_top/1_synth.v"
+odb = "build/bpf_top/6_final.odb"
+gds = "build/bpf_top/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+]
+
+[[macro]]
+name = "bpf_partition"
+lef = "build/bpf_partition/bpf_partition.lef"
+gds = "build/bpf_partition/6_final.gds"
+lib = { slow = "build/bpf_partition/bpf_partition_slow.lib", typical = "build/bpf_partition/bpf_partition_typ.lib", fast = "build/bpf_partition/bpf_partition_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpf_top.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/bpf_top.sdc"]
+
+# Scan ports, and the functional ports while shifting, keep the budgets of
+# the functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "vid_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fm_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "dmd_*"
+modes = ["scan_shift"]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["scan_shift"]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the scan ports with outputs tied low"
+
+# Resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous pins, each sampled by a reset_synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["scan_shift"]
+reason = "held inactive by the tester while shifting; scan_mode bypasses the synchronizers"
+
+# Register ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_ring.request"]
+modes = ["func"]
+reason = "four-phase request from ring_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_ring.acknowledge", "u_register_ring.clk_ready"]
+modes = ["func"]
+reason = "four-phase acknowledge and the clk-domain-ready flag from clk into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.request_header", "u_register_ring.request_address", "u_register_ring.request_data"]
+modes = ["func"]
+reason = "held from the request until the acknowledge returns; the clk side reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.read_data_hold"]
+modes = ["func"]
+reason = "loaded only at the clk-side access and read by the ring side after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_register_ring.request", "u_register_ring.acknowledge", "u_register_ring.clk_ready", "u_register_ring.request_header", "u_register_ring.request_address", "u_register_ring.request_data", "u_register_ring.read_data_hold"]
+modes = ["scan_shift"]
+reason = "scan_mode bypasses the synchronizers; while shifting only the chains move data, and no chain mixes clocks"
