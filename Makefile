@@ -104,15 +104,15 @@ check-floorplan-bad:
 	@echo "bad floorplan detected"
 
 # Continuous integration
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 12
 ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad
 	@echo "CI PASSED"
 
 ci-signoff: ci-signoff-bpf_partition ci-signoff-bpf_top
 
 ci-signoff-%:
-	@echo "== $*: sign-off of lock, design and bench"
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/$*
+	@echo "== $*: sign-off of lock, design, bench and mutants"
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/$*
 
 ci-flow: place-partition
 

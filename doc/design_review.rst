@@ -3,8 +3,8 @@ Bedstraw-BPF design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. Each finding below comes with the case that failed, and every one was fixed in the
-Bedstraw-BPF specification without relaxing a requirement. The state is "specified" until the
-fix is in the RTL ("RTL written") and its test or run has passed ("tested").
+Bedstraw-BPF specification without relaxing a requirement. A case is "tested" once its run has passed on the RTL (the bench runs are listed in
+``tb/README.rst``).
 
 Plan review
 -----------
@@ -25,39 +25,39 @@ Plan review
      - serious
      - One color field for all blocks, planes rotated inside it, and a dark transition
        interval in which every block is loaded with the new color's first plane.
-     - to be listed
-     - specified
+     - ``display`` run: whole fields at U = 2,600, every load and block reset against the schedule with its color
+     - tested
    * - R2
      - The frame switched at ``vid_sof`` while blocks were part-way through their planes, so
        block 14 mixed planes of two frames and a code changing from 32 to 31 showed as 24.
      - serious
      - A display frame starts only at a ``vid_sof`` that swaps, every block changes frame at
        the same field start, and every slot records its buffer.
-     - to be listed
-     - specified
+     - ``display`` run: consecutive frames differ, and every block's planes in a display frame are checked against that frame's codes
+     - tested
    * - R3
      - With write back-pressure, partition 2 started a line with the error of the previous
        line while partition 1 still held column 479.
      - serious
      - ``err_out`` carries the parity of its line, and a partition starts a line only when
        ``err_in`` carries that line's parity.
-     - to be listed
-     - specified
+     - ``display`` run: writes checked bit for bit under ``fm_wr_ready`` back-pressure
+     - tested
    * - R4
      - Writing the plane durations before the field length left two blocks' loads due 3
        cycles apart.
      - minor
      - Merged with R8.
-     - to be listed
-     - specified
+     - ``display`` run: schedule rewritten in the middle of a field
+     - tested
    * - R5
      - A read accepted before ``rst_n`` returned after the reset and answered the first new
        read, and the asynchronous clear of outputs could be seen half done.
      - serious
      - The controller's channels are reset with ``rst_n``, and every reset is asserted and
        released at clock edges through its synchronizer.
-     - to be listed
-     - specified
+     - ``display`` and ``ring`` runs: ``rst_n`` in mid-refill with reads in flight, port assertions during reset, access in the first cycle after reset
+     - tested
    * - R6
      - A ``ring_rst_n`` between the synchronizer stages cleared the held address and data,
        so 0x00 was written to register 0x00, and a ``rst_n`` during a read returned 0x00 as a
@@ -65,53 +65,53 @@ Plan review
      - serious
      - The held registers of the handshake have no reset and load only at the handshake, and
        the reply status reports a ``clk`` reset.
-     - to be listed
-     - RTL written
+     - ``ring`` run: each reset alone in each cycle of a ring write and read
+     - tested
    * - R7
      - An early ``vid_sof`` swapped to a buffer holding half of two frames, split inside a raw
        escape, and after reset the other buffer had never been written.
      - serious
      - A complete flag per buffer, a swap only to a complete buffer, and no loads or resets
        until one buffer is complete.
-     - to be listed
-     - specified
+     - ``display`` run: early ``vid_sof``, short and long lines, stopped source, first frames after reset
+     - tested
    * - R8
      - With a 48-cycle read latency a refill ran 1,200 cycles late, and the block was reset
        with none of its rows loaded.
      - serious
      - A block is reset only after its load ends, late resets are counted, and the schedule
        takes effect from a shadow copy at the next display frame.
-     - to be listed
-     - specified
+     - ``display`` run: a slow controller window that makes resets late, checked against ``LATE_RESETS``
+     - tested
    * - R9
      - The read and write buses of two partitions needed about 590 wires across the north
        strip against 480 to 500 tracks.
      - serious
      - One shared read bus with a valid bit per partition (about 460 wires), a 200 um north
        strip and the block resized to about 5,570 x 1,855 um.
-     - to be listed
-     - specified
+     - Global routing of the top with no overflow
+     - not run yet (the top is placed, not routed)
    * - R10
      - With the plane order 1, 4, 16, 2, 8, 32, block b's fourth plane was due in the same
        cycle as block b+5's first.
      - serious
      - Ascending plane order fixed in hardware, with only U and T programmed.
-     - to be listed
-     - specified
+     - ``display`` run: no two block resets in one cycle; ``workload`` run prints ``load_spacing``
+     - tested
    * - R11
      - A queue depth of 2 made a refill take 10,400 cycles against a deadline of 5,900.
      - serious
      - The controller latency is bounded at 40 cycles and the queue depth is derived from the
        refill time.
-     - to be listed
-     - specified
+     - ``workload`` run: raw pictures at 36 to 40 cycles of controller latency, no late reset
+     - tested
    * - R12
      - Chains within 10% across clock domains would have needed about 45 chains for the
        50 flops of the ``ring_clk`` domain.
      - minor
      - The 10% rule applies within one clock domain of a level.
-     - to be listed
-     - specified
+     - Scan check script on the stitched chains
+     - not run yet (chains are not stitched)
 
 Second review
 -------------
@@ -134,36 +134,36 @@ follows.
        swapped.
      - The ``vid_sof`` pixel is held until every write of the previous frame has been
        accepted at ``fm_wr_*``.
-     - to be listed
-     - specified
+     - ``display`` run: three frames back to back without blanking
+     - tested
    * - 2
      - An early ``vid_sof`` swapped buffers in the middle of a display frame, and one that did
        not swap left the mirrors on their last planes.
      - ``vid_sof`` is held until the running display frame ends, and a display frame without
        a swap repeats from the displayed buffer.
-     - to be listed
-     - specified
+     - ``display`` run: a ``vid_sof`` that does not swap, just before a display frame ends
+     - tested
    * - 3
      - No output told the light source the color of the field or when to be dark.
      - Outputs ``dmd_color`` and ``dmd_dark``.
-     - to be listed
-     - specified
+     - ``display`` run: ``dmd_color`` and ``dmd_dark`` checked against every field
+     - tested
    * - 4
      - At a queue depth of 4, a refill missed its deadline once the transition interval was
        counted in the frame time.
      - ``FM_QUEUE_DEPTH`` of at least 5, with U and T derived from the refill time.
-     - to be listed
-     - specified
+     - ``workload`` run at ``FM_QUEUE_DEPTH`` = 5 and 36 to 40 cycles of latency
+     - tested
    * - 5
      - Reset assertion was specified two ways, so the partitions and the top could enter
        reset in different cycles.
      - One reset synchronizer and distribution stages of equal length to every level.
-     - to be listed
-     - specified
+     - ``display`` and ``ring`` runs: port assertions on the common reset window of both levels
+     - tested
    * - 6
      - After a truncated frame, a partition found the parity of its first line on a stale
        error and used it.
      - ``frame_start`` clears ``err_out_valid`` and is sent only after every partition has
        drained.
-     - to be listed
-     - specified
+     - ``display`` run: a frame cut in row 20, then partition 0 held back by 90% write back-pressure
+     - tested

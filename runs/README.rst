@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder, in the order they were made. Slack
+is at the slow corner (1.08 V, 125 C) for setup and the worst of both corners for hold, with
+ideal clocks, placement parasitics, 250 ps setup and 50 ps hold uncertainty and 5% OCV
+derates. No run has reached clock-tree synthesis, so the hold figures show only where hold
+repair will be needed, and overflow and DRC columns stay empty until global routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 9 9 9 9 8 8 22
+
+   * - Run
+     - Stage
+     - Commit
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - partition 1
+     - global placement
+     - working tree
+     - 0.000 (+0.43)
+     - 0.000
+     - -0.73
+     - not run
+     - not run
+     - 53.0% of core
+   * - partition 2
+     - placement, repaired
+     - a954793
+     - 0.000 (+0.150)
+     - 0.000
+     - -0.732
+     - not run
+     - not run
+     - 1,081,325 um2, 53.0%
+   * - top 1
+     - global placement
+     - working tree
+     - -1.01
+     - -9.17
+     - not read
+     - not run
+     - not run
+     - not read
+   * - top 2
+     - global placement
+     - working tree
+     - -2.284
+     - -2.302
+     - not read
+     - not run
+     - not run
+     - 8,819,846 um2, 86%
+   * - top 3
+     - placement, repaired
+     - working tree
+     - -0.476
+     - -0.738
+     - -2.682
+     - not run
+     - not run
+     - 8,821,135 um2, 86%
+   * - top 4
+     - placement, repaired
+     - a954793
+     - -0.189
+     - -0.189
+     - -2.690
+     - not run
+     - not run
+     - 8,824,142 um2, 86%
+
+A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
+four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
+units were being integrated and the sequencer restructured; that RTL is not kept.
+
+Records: ``partition_place.rst`` and ``top_place.rst``. Pictures: ``partition_place.png`` and
+``top_place.png`` (cells red, macros blue), drawn by ``scripts/layout_picture.py`` from the
+placed DEF.

@@ -1,0 +1,73 @@
+# Bedstraw-BPF
+
+Bedstraw-BPF is the bit-plane formatter and phased-reset loader of a pico-projector DMD
+controller in IHP SG13G2 at 120 MHz. It dithers 24-bit RGB video to 6 bits per color,
+run-length codes it into the chip's frame memory, reads it back into local SRAM and loads a
+960x540 micromirror array one 36-row reset block and one bit-plane at a time. The block is a
+top level (`bpf_top`) around four copies of one hardened partition (`bpf_partition`, 240
+columns and four 512x64 SRAMs each).
+
+![Placed top level](runs/top_place.png)
+
+The picture shows the top level after placement (run top 4): the four partitions in a row,
+the arbiter's logic in the north strip and the sequencer, video stations and DMD registers in
+the south strip.
+
+**State:** the design is placed at both levels and is not signed off. Clock trees, routing,
+GDS and the full sign-off run are still to come, and every miss is listed in
+`signoff/pending`.
+
+## Targets and results
+
+Figures come from commit a954793 (the flow's runs are in `runs/README.rst`; the bench's
+figures from `signoff run signoff/bpf_top.toml --only lock,design,bench`).
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Main clock, slow corner with OCV | 8.333 ns | partition WNS 0 (+0.150 ns), top WNS -0.189 ns, ideal clocks, placed | partition 2, top 4 |
+| Hold at the fast corner | closed | not measured (no clock tree yet) | |
+| Ring clock, scan shift | 40 ns | constrained, not yet timed after placement | |
+| Clock insertion delay | at most 5.1 ns | not built yet | |
+| Clock skew | within 0.7 ns | not built yet | |
+| Hold buffers | under 10% of cell area | not built yet | |
+| Partition utilization | 53% | 53.0% ((cells + SRAMs) / core) | partition 2 |
+| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 2 |
+| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels | top 4 |
+| Static IR drop | within 3% (2.0% partition, 1.0% top) | not run | |
+| DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
+| Cycles per block plane | at most 216 | 216 | bench `workload` |
+| Cells | partition about 16,000, top about 10,000 | partition 17,011, top 16,242 as synthesized | partition 2, top 4 |
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | self-checking testbench (`tb/README.rst` lists its runs) |
+| `model/` | Python reference model and the case generator |
+| `tests/cases/` | bench inputs and expected outputs written by `model/make_cases.py` |
+| `constraints/` | SDC of each level, covering the modes `func` and `scan_shift` |
+| `flow/` | ORFS settings and the Tcl stages after synthesis |
+| `designs/`, `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | run table, run records and layout pictures |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs:
+
+- `signoff run` on each level with `--only lock,design,bench,mutants`,
+- synthesis and placement of `bpf_partition`, which fails on an unconstrained endpoint, a
+  constraint that matches nothing, an illegal macro or an unconnected supply,
+- `signoff run --early` on the placed partition and on the synthesized top,
+- `scripts/check_floorplan.py` on the placed partition, and once on a bad floorplan that it
+  must reject.
+
+`make place-partition` and `make place-top` run the flow through placement. Each stage
+restarts from the saved database of the stage before it and runs again only when the hash of
+its inputs changes. `tb/run_bench.sh` runs the bench alone.
+
+Required tools: `signoff` (the project's sign-off command, which judges every level), Yosys
+with read_slang, OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5, KLayout with
+its Python module, Python 3.11 and the IHP SG13G2 PDK in `$PDK_ROOT`. Only a `signoff run`
+that ends in SIGNOFF PASS signs a level off.
