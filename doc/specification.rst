@@ -504,7 +504,8 @@ The table applies both rules at three depths. With a depth of 4 no choice of U a
 the largest depth that the requirements accept, and it keeps the three queues (3 x ``FM_QUEUE_DEPTH`` x 128 flops) within the partition's size, and at depth
 8 the four partitions' refills still use only 0.67 of the read port. The residual stream needs
 a depth of only L / 16 = 3, because a partition consumes one residual word every 16 pixels.
-The default is 5, and the final value is set after the first synthesis.
+The depth is 5, the value that came nearest the planned partition size at the first synthesis
+(see Size).
 
 Frame rate
 ~~~~~~~~~~
@@ -697,15 +698,17 @@ Size
    * - partition
      - 16,000 and 4 SRAMs
      - about 4,500 flops in group buffers, the three queues, slot and decode registers
-     - set after the first synthesis
+     - 17,011 with buffers (15,907 without), about 5,100 flops
    * - top
      - 10,000
      - stations, schedule state, tag FIFO, DMD registers, ring registers
-     - set after the first synthesis
+     - 16,238 with buffers, of which the sequencer is about 6,900
    * - block
      - 74,000 and 16 SRAMs
      -
-     - set after the first synthesis
+     - 84,282 with buffers
 
-``FM_QUEUE_DEPTH`` is chosen within 5 to 8 after the first synthesis, to come nearest these
-sizes.
+The measured counts come from ORFS synthesis at commit a954793. Without buffers and tie cells
+the partition had 15,907 cells at ``FM_QUEUE_DEPTH`` = 5, 17,392 at 6, 18,131 at 7 and 19,319
+at 8, so the depth is 5. The top is larger than planned because the sequencer keeps a due time,
+a pending plane and a comparator for each of the 15 blocks.
