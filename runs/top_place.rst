@@ -61,6 +61,18 @@ and the two earliest loads now sit in fixed registers with a flag for which is f
 Run 4 is within the 5% of the period (0.42 ns) that is allowed at placement. The remaining
 path is the sequencer's shared adder, at about 15 levels.
 
+``signoff run signoff/bpf_top.toml --early build/bpf_top/3_place.odb`` on run 4 passed lock,
+sdc, constrained and exceptions in both modes:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed, 18 s
+   PASS  exceptions   3 of 3 items passed, 18 s
+   PASS  sdc          21 of 21 items passed, 19 s
+   figures: timed_endpoints=15992 exceptions=12 excepted_endpoints=500 max_delays_ns=8.333
+
+The partition's early run passes on its placed database in CI at every landing.
+
 Open
 ----
 
