@@ -17,10 +17,10 @@ SCHEDULES = ((64, 4000), (37, 3500), (9440, 72000))
 
 # Case name, pattern, frame, history, codes file wanted
 CASES = (
-    ("gradient_f0_r0", "gradient", 0, 0, False),
+    ("runs_f0_r0", "runs", 0, 0, False),
     ("noise_f0_r0", "noise", 0, 0, False),
+    ("noise_f1_r1", "noise", 1, 1, False),
     ("mixed_f0_r0", "mixed", 0, 0, True),
-    ("mixed_f1_r1", "mixed", 1, 1, True),
     ("mixed_f1_r0", "mixed", 1, 0, False),
 )
 

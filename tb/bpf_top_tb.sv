@@ -7,12 +7,14 @@ module bpf_top_tb;
     localparam int GRADIENT = 0;
     localparam int NOISE = 1;
     localparam int MIXED = 2;
+    localparam int RUNS = 3;
 
     localparam int SHORT_LINE = 1;
     localparam int LONG_LINE = 2;
 
     localparam int KIND_GRADIENT = 0;
     localparam int KIND_CASE = 1;
+    localparam int KIND_RUNS = 2;
 
     // Clocks
     // Toggle clk from a constant delay at the nominal period, because Verilator schedules a
@@ -52,6 +54,7 @@ module bpf_top_tb;
 
     // Ports
     logic         rst_n = 1'b0;
+    logic         scan_mode = 1'b0;
     logic         ring_rst_n = 1'b0;
     logic         vid_valid;
     logic         vid_ready;
@@ -119,7 +122,7 @@ module bpf_top_tb;
         .ring_out_valid  (ring_out_valid),
         .ring_out_data   (ring_out_data),
         .scan_en         (1'b0),
-        .scan_mode       (1'b0),
+        .scan_mode       (scan_mode),
         .scan_in         (19'd0),
         .scan_out        (scan_out)
     );
@@ -185,6 +188,7 @@ module bpf_top_tb;
         .rst_n           (rst_n),
         .ring_clk        (ring_clk),
         .ring_rst_n      (ring_rst_n),
+        .scan_mode       (scan_mode),
         .vid_valid       (vid_valid),
         .vid_ready       (vid_ready),
         .vid_data        (vid_data),
@@ -332,8 +336,8 @@ module bpf_top_tb;
                         input int flaw = 0, input int flaw_row = -1, input int stray = 0);
         frame_slot = slot;
         frame_residual = residual;
-        frame_kind = pattern == GRADIENT ? KIND_GRADIENT : KIND_CASE;
-        frame_index = pattern == GRADIENT ? number : slot;
+        frame_kind = pattern == GRADIENT ? KIND_GRADIENT : pattern == RUNS ? KIND_RUNS : KIND_CASE;
+        frame_index = pattern == GRADIENT || pattern == RUNS ? number : slot;
         u_video.send_frame(pattern, number, last_row, last_column, flaw, flaw_row, stray);
         frame_rows = u_video.complete_rows;
         frame_whole = u_video.whole;
@@ -388,6 +392,120 @@ module bpf_top_tb;
     task automatic wait_cycles(input longint count);
         repeat (count) @(posedge clk);
     endtask
+
+    // Recode every one-run group of a runs frame in frame memory
+    // Each new word decodes to the same codes as the old one: seven empty runs before the
+    // run, a run split so that the first four lengths add up to 64, or a short last run
+    // followed by filled fields past the run count.
+    task automatic recode_runs_frame(input int number, input int buffer);
+        int recoded;
+        recoded = 0;
+        for (int color = 0; color < 3; color++)
+            for (int row = 0; row < 540; row++)
+                for (int group = 0; group < 24; group++) begin
+                    int seed;
+                    logic [5:0] value;
+                    logic [5:0] other;
+                    logic [127:0] word;
+                    logic [23:0] address;
+                    seed = group + row + 7 * color + number;
+                    if (seed % 10 != 0)
+                        continue;
+                    value = 6'(seed % 64);
+                    other = ~value;
+                    word = '0;
+                    case ((row + group) % 3)
+                        0: begin
+                            word[123:120] = 4'd7;
+                            for (int run = 0; run < 7; run++)
+                                word[12 * run +: 12] = {other, 6'd0};
+                            word[84 +: 12] = {value, 6'd40};
+                        end
+                        1: begin
+                            word[123:120] = 4'd4;
+                            word[0 +: 12] = {value, 6'd30};
+                            word[12 +: 12] = {value, 6'd34};
+                            word[24 +: 12] = {other, 6'd0};
+                            word[36 +: 12] = {other, 6'd0};
+                            word[48 +: 12] = {other, 6'd5};
+                        end
+                        default: begin
+                            word[123:120] = 4'd1;
+                            word[0 +: 12] = {value, 6'd20};
+                            word[12 +: 12] = {value, 6'd5};
+                            for (int run = 2; run < 10; run++)
+                                word[12 * run +: 12] = {other, 6'd3};
+                        end
+                    endcase
+                    address = u_cases.coded_base + 24'(buffer << 17 | color << 15 | row / 36 << 11
+                                                       | group / 6 << 9 | 6 * (row % 36) + group % 6);
+                    u_memory.memory[address[19:0]] = word;
+                    recoded++;
+                end
+        $display("bench: cycle %0d %0d groups recoded in buffer %0d", cycle, recoded, buffer);
+    endtask
+
+    // Resets straight from the port in scan_mode
+    // The reset synchronizer and stages pass rst_n through, so every valid and ready output
+    // falls with rst_n and the logic leaves reset with it.
+    task automatic scan_mode_reset();
+        @(negedge clk);
+        scan_mode = 1'b1;
+        rst_n = 1'b0;
+        @(negedge clk);
+        if (vid_ready || fm_rd_req_valid || fm_rd_data_ready || fm_wr_valid || dmd_valid
+                || dmd_reset_valid || dmd_load_start)
+            report("valid or ready output high one cycle after rst_n fell in scan_mode");
+        repeat (8) @(negedge clk);
+        forget_frames();
+        rst_n = 1'b1;
+        repeat (3) @(negedge clk);
+        if (!vid_ready || !fm_rd_data_ready)
+            report($sformatf("vid_ready %0d fm_rd_data_ready %0d three cycles after rst_n rose in scan_mode",
+                             vid_ready, fm_rd_data_ready));
+
+        // Take a short line while still in scan_mode
+        send_async(MIXED, 0, -1, -1, 0, 99);
+        wait_cycles(400);
+        if (sending) begin
+            report("a line offered in scan_mode after rst_n rose was not taken");
+            u_video.stop();
+        end
+        while (sending)
+            @(posedge clk);
+        scan_mode = 1'b0;
+        reset_clk(8);
+        $display("bench: cycle %0d reset in scan_mode done", cycle);
+    endtask
+
+    // Nothing may leave the ports after a reset until new traffic
+    task automatic check_quiet(input int cycles, input string after);
+        repeat (cycles) begin
+            @(posedge clk);
+            if (fm_wr_valid || fm_rd_req_valid || dmd_valid || dmd_reset_valid || dmd_load_start) begin
+                report($sformatf("output active %0s with no new traffic", after));
+                break;
+            end
+        end
+    endtask
+
+    // Pixels refused inside a line
+    // Each partition's registered ready may refuse one pixel as a line enters it, so a line
+    // after the first of a frame may lose three cycles and no more while fm_wr_ready is high.
+    // The first line waits for the first residual reads.
+    bit count_stalls = 0;
+    int line_stalls = 0;
+    int worst_stalls = 0;
+
+    always @(posedge clk) begin
+        if (count_stalls && vid_valid && !vid_ready && u_video.row > 0)
+            line_stalls++;
+        if (vid_valid && vid_ready && vid_eol) begin
+            if (line_stalls > worst_stalls)
+                worst_stalls = line_stalls;
+            line_stalls = 0;
+        end
+    end
 
     // Registers
     localparam logic [7:0] ID = 8'h00;
@@ -518,14 +636,16 @@ module bpf_top_tb;
         check_reset_values();
         set_schedule(9440, workload_transition);
         u_cases.load(0, "noise_f0_r0", 0);
+        u_cases.load(1, "noise_f1_r1", 0);
 
         // Worst-case traffic at the largest controller latency
         u_memory.latency_min = 36;
         u_memory.latency_max = 40;
+        count_stalls = 1;
         fork
             begin
                 send(NOISE, 0, 0, 0);
-                send(NOISE, 1, -1, 1);
+                send(NOISE, 1, 1, 1);
             end
         join_none
 
@@ -539,6 +659,9 @@ module bpf_top_tb;
             report($sformatf("only %0d block resets seen", u_dmd.resets));
         if (u_dmd.plane_cycles() == 0)
             report("no back-to-back loads to measure");
+        if (worst_stalls > 3)
+            report($sformatf("vid_ready low in %0d cycles of a line with fm_wr_ready high", worst_stalls));
+        $display("FIGURE line_stalls %0d", worst_stalls);
         $display("FIGURE plane_cycles %0d", u_dmd.plane_cycles());
         $display("FIGURE load_latency %0d", u_dmd.latency_peak);
         $display("FIGURE load_spacing %0d", u_dmd.start_spacing);
@@ -554,7 +677,7 @@ module bpf_top_tb;
         set_bases(24'h011230, 24'h064560);
         u_cases.load(0, "mixed_f0_r0", 1);
         u_cases.load(1, "mixed_f1_r0", 0);
-        u_cases.load(2, "gradient_f0_r0", 0);
+        u_cases.load(2, "runs_f0_r0", 0);
 
         // Truncated frame under back-pressure on every port
         u_video.stall_percent = 10;
@@ -583,12 +706,13 @@ module bpf_top_tb;
         u_memory.data_gap_percent = 5;
         u_memory.latency_min = 1;
         u_memory.latency_max = 6;
-        send(GRADIENT, 0, 2, 0, 539, 959, 0, -1, 1);
+        send(RUNS, 0, 2, 0, 539, 959, 0, -1, 1);
+        recode_runs_frame(0, write_buffer);
 
         // Second frame while the first is shown, each back to back with the last
         u_video.stall_percent = 0;
         u_memory.write_stall_percent = 5;
-        send_async(GRADIENT, 1, -1, 1);
+        send_async(RUNS, 1, -1, 1);
         wait_display(1, display_transition + 10000);
         check_status();
         check_counters();
@@ -621,7 +745,7 @@ module bpf_top_tb;
             @(posedge clk);
 
         // Third frame, cut short just before the display frame ends
-        send_async(GRADIENT, 2, -1, 1);
+        send_async(RUNS, 2, -1, 1);
         wait_display(2, second_transition + 4000);
         if (u_dmd.record_index[1] != 1)
             report("second display frame does not show the second video frame");
@@ -631,7 +755,7 @@ module bpf_top_tb;
             @(posedge clk);
 
         // A vid_sof that does not swap, then a stopped source
-        send_async(GRADIENT, 3, -1, 0, 2, 959);
+        send_async(RUNS, 3, -1, 0, 2, 959);
         while (u_dmd.record_count < 3)
             @(posedge clk);
         if (u_dmd.record_index[2] != 1)
@@ -641,8 +765,8 @@ module bpf_top_tb;
 
         $display("bench: least spacing between load requests %0d cycles", u_dmd.start_spacing);
 
-        // Reset clk alone with refills in flight
-        while (u_memory.queue_count == 0)
+        // Reset clk alone in a load with refills in flight
+        while (u_memory.queue_count == 0 || !dmd_valid)
             @(posedge clk);
         reset_clk_checked(200);
         first_access_after_reset();
@@ -747,6 +871,24 @@ module bpf_top_tb;
             first_access_after_reset();
             $display("bench: cycle %0d reset from a random state %0d done", cycle, trial);
         end
+
+        // rst_n around the grant of a frame
+        for (int offset = 0; offset < 8; offset++) begin
+            longint taken;
+            taken = u_video.sof_accepted;
+            send_async(MIXED, offset, -1, -1, 1, 959);
+            while (u_video.sof_accepted == taken)
+                @(posedge clk);
+            repeat (offset) @(posedge clk);
+            reset_clk(8);
+            while (sending)
+                @(posedge clk);
+            check_quiet(200, "after a reset at the grant");
+        end
+        $display("bench: cycle %0d resets around the grant done", cycle);
+
+        scan_mode_reset();
+        check_quiet(200, "after a reset in scan_mode");
     endtask
 
     int ring_sweep = 30;

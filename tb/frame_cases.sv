@@ -179,29 +179,50 @@ module frame_cases (
         return result;
     endfunction
 
-    // Code of one pixel
-    function automatic logic [5:0] code(input int kind, input int index, input int color,
-                                        input int row, input int column);
-        if (kind == GRADIENT)
-            return 6'((column / 16 + row / 9 + 21 * color + index) % 64);
-        return codes[index][(540 * color + row) * 24 + column / 40][6 * (column % 40) +: 6];
+    // Codes of one 40-pixel group of the gradient or runs picture
+    function automatic logic [239:0] picture_group(input int kind, input int index, input int color,
+                                                   input int row, input int group);
+        logic [239:0] result;
+        int seed;
+        int count;
+        int start;
+        int run;
+        if (kind == GRADIENT) begin
+            for (int position = 0; position < 40; position++)
+                result[6 * position +: 6] = 6'(((40 * group + position) / 16 + row / 9 + 21 * color + index) % 64);
+            return result;
+        end
+        seed = group + row + 7 * color + index;
+        count = 1 + seed % 10;
+        start = count > 1 ? 1 + seed / 10 % (39 / (count - 1)) : 40;
+        run = 0;
+        for (int position = 0; position < 40; position++) begin
+            if (position == start) begin
+                run++;
+                start = run < count - 1 ? start + 1 + (seed / 10 + 3 * run) % (39 / (count - 1)) : 40;
+            end
+            result[6 * position +: 6] = 6'((seed + 23 * run) % 64);
+        end
+        return result;
+    endfunction
+
+    // Codes of one 40-pixel group
+    function automatic logic [239:0] group_codes(input int kind, input int index, input int color,
+                                                 input int row, input int group);
+        if (kind == CASE)
+            return codes[index][(540 * color + row) * 24 + group];
+        return picture_group(kind, index, color, row, group);
     endfunction
 
     // Row word of one plane, as dmd_data carries it
     function automatic logic [159:0] row_word(input int kind, input int index, input int color,
                                               input int row, input int segment, input int plane);
         logic [159:0] word;
-        for (int position = 0; position < 160; position++) begin
-            int partition;
-            int bit_index;
-            logic [5:0] value;
-            partition = position / 40;
-            bit_index = position % 40;
-            if (kind == GRADIENT)
-                value = code(kind, index, color, row, 240 * partition + 40 * segment + bit_index);
-            else
-                value = codes[index][(540 * color + row) * 24 + 6 * partition + segment][6 * bit_index +: 6];
-            word[position] = value[plane];
+        for (int partition = 0; partition < 4; partition++) begin
+            logic [239:0] group;
+            group = group_codes(kind, index, color, row, 6 * partition + segment);
+            for (int position = 0; position < 40; position++)
+                word[40 * partition + position] = group[6 * position + plane];
         end
         return word;
     endfunction

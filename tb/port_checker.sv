@@ -5,6 +5,7 @@ module port_checker (
     input  logic         rst_n,
     input  logic         ring_clk,
     input  logic         ring_rst_n,
+    input  logic         scan_mode,
 
     input  logic         vid_valid,
     input  logic         vid_ready,
@@ -40,6 +41,7 @@ module port_checker (
     // Reset as the logic behind the ports sees it
     // A reset is taken through a synchronizer and two stages, so the ports are checked from the
     // fifth clk edge after rst_n is sampled low until the fourth edge after it is sampled high.
+    // In scan_mode rst_n reaches the logic directly.
     logic [5:0] rst_history = '1;
     logic [3:0] ring_rst_history = '1;
     logic       in_reset;
@@ -52,7 +54,7 @@ module port_checker (
     always @(posedge ring_clk)
         ring_rst_history <= {ring_rst_history[2:0], ring_rst_n};
 
-    assign in_reset = !rst_history[4];
+    assign in_reset = scan_mode ? !rst_n : !rst_history[4];
     assign near_reset = !rst_n || rst_history != 6'h3F;
     assign in_ring_reset = !ring_rst_history[2];
 

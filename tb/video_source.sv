@@ -15,6 +15,8 @@ module video_source (
     localparam int GRADIENT = 0;
     localparam int NOISE = 1;
     localparam int MIXED = 2;
+    localparam int RUNS = 3;
+    localparam int KIND_RUNS = 2;
 
     localparam int SHORT_LINE = 1;
     localparam int LONG_LINE = 2;
@@ -33,6 +35,7 @@ module video_source (
     longint stop_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
     int     complete_rows = 0;
     bit     whole = 0;
+    logic [239:0] runs_group [3];
 
     initial begin
         vid_valid = 1'b0;
@@ -66,6 +69,7 @@ module video_source (
         case (pattern)
             GRADIENT: return 8'(4 * ((x / 16 + y / 9 + 21 * color + frame) % 64));
             NOISE: return noise_byte;
+            RUNS: return {runs_group[color][6 * (x % 40) +: 6], 2'b00};
             default: begin
                 kind = (x / 40 + y / 36 + frame) % 5;
                 i = x % 40;
@@ -152,6 +156,10 @@ module video_source (
                 if ((row == request_last_row && column > request_last_column) || cycle >= stop_cycle)
                     break;
                 noise = noise_step(noise);
+                if (request_pattern == RUNS && column % 40 == 0)
+                    for (int color = 0; color < 3; color++)
+                        runs_group[color] = bpf_top_tb.u_cases.picture_group(KIND_RUNS, request_frame,
+                                                                             color, row, column / 40);
                 for (int color = 0; color < 3; color++)
                     data[23 - 8 * color -: 8] = pixel_value(request_pattern, request_frame, row,
                                                             column, color, noise);
