@@ -501,7 +501,7 @@ specification, section Timing budgets.
    * - ``pix_ready``
      - out
      - 1
-     - registered ready, with a 2-entry skid buffer behind it
+     - registered ready, with a 5-entry buffer behind it that absorbs the wait for the west error at each line start
      - 2.0 ns
    * - ``wr_idle``
      - out

@@ -48,6 +48,7 @@ module bpf_partition #(
 );
 
     localparam logic [7:0] LAST_COLUMN = 8'd239;
+    localparam int SKID_DEPTH = 5;
 
     // Stage the reset
     logic reset_n;
@@ -146,50 +147,53 @@ module bpf_partition #(
 
     // Buffer pixels behind the input register
     // Keep pix_ready high only while two more pixels fit, because pix_ready is decided
-    // a cycle ahead and every accepted pixel lands a cycle later.
+    // a cycle ahead and every accepted pixel lands a cycle later. The east partitions wait
+    // for the west error at each line start, one cycle more per partition, so partition 3
+    // runs a line three pixels behind its input; five entries hold them with pix_ready high.
     logic        pixel_in;
-    logic [23:0] skid_data [2];
-    logic [1:0]  skid_count;
-    logic        skid_read;
-    logic        skid_write;
+    logic [23:0] skid_data [SKID_DEPTH];
+    logic [2:0]  skid_count;
+    logic [2:0]  skid_read;
+    logic [2:0]  skid_write;
     logic        skid_push;
     logic        skid_pop;
-    logic [1:0]  skid_count_next;
+    logic [2:0]  skid_count_next;
     logic        head_valid;
     logic [23:0] head_data;
     logic        pixel_load;
 
     assign pixel_in = pix_valid_q & pix_ready_seen;
-    assign head_valid = (skid_count != 2'd0) | pixel_in;
-    assign head_data = (skid_count != 2'd0) ? skid_data[skid_read] : pix_data_q;
-    assign skid_pop = pixel_load & (skid_count != 2'd0);
-    assign skid_push = pixel_in & ~(pixel_load & (skid_count == 2'd0));
-    assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+    assign head_valid = (skid_count != 3'd0) | pixel_in;
+    assign head_data = (skid_count != 3'd0) ? skid_data[skid_read] : pix_data_q;
+    assign skid_pop = pixel_load & (skid_count != 3'd0);
+    assign skid_push = pixel_in & ~(pixel_load & (skid_count == 3'd0));
+    assign skid_count_next = skid_count + 3'(skid_push) - 3'(skid_pop);
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            skid_count <= 2'd0;
-            skid_read <= 1'b0;
-            skid_write <= 1'b0;
+            skid_count <= 3'd0;
+            skid_read <= 3'd0;
+            skid_write <= 3'd0;
             pix_ready <= 1'b0;
         end else begin
             skid_count <= skid_count_next;
             if (skid_pop) begin
-                skid_read <= ~skid_read;
+                skid_read <= (skid_read == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_read + 3'd1;
             end
             if (skid_push) begin
-                skid_write <= ~skid_write;
+                skid_write <= (skid_write == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_write + 3'd1;
             end
-            pix_ready <= (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~pix_ready);
+            pix_ready <= (skid_count_next < 3'(SKID_DEPTH - 1))
+                         | ((skid_count_next == 3'(SKID_DEPTH - 1)) & ~pix_ready);
         end
     end
 
-    for (genvar i = 0; i < 2; i++) begin : g_skid
+    for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
         logic skid_clk;
 
         clock_gate u_skid_gate (
             .clk        (clk),
-            .enable     (skid_push & (skid_write == 1'(i))),
+            .enable     (skid_push & (skid_write == 3'(i))),
             .test_enable(scan_en),
             .gated_clk  (skid_clk)
         );
@@ -388,7 +392,7 @@ module bpf_partition #(
         if (!reset_n) begin
             wr_idle <= 1'b0;
         end else begin
-            wr_idle <= ~pixel_in & (skid_count == 2'd0) & ~sum_valid & ~code_valid & packer_idle & write_idle;
+            wr_idle <= ~pixel_in & (skid_count == 3'd0) & ~sum_valid & ~code_valid & packer_idle & write_idle;
         end
     end
 

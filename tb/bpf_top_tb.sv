@@ -490,15 +490,14 @@ module bpf_top_tb;
     endtask
 
     // Pixels refused inside a line
-    // Each partition's registered ready may refuse one pixel as a line enters it, so a line
-    // after the first of a frame may lose three cycles and no more while fm_wr_ready is high.
+    // A line after the first of a frame may not lose a cycle while fm_wr_ready is high.
     // The first line waits for the first residual reads.
     bit count_stalls = 0;
     int line_stalls = 0;
     int worst_stalls = 0;
 
     always @(posedge clk) begin
-        if (count_stalls && vid_valid && !vid_ready && u_video.row > 0)
+        if (count_stalls && vid_valid && !vid_ready && fm_wr_ready && u_video.row > 0)
             line_stalls++;
         if (vid_valid && vid_ready && vid_eol) begin
             if (line_stalls > worst_stalls)
@@ -659,7 +658,7 @@ module bpf_top_tb;
             report($sformatf("only %0d block resets seen", u_dmd.resets));
         if (u_dmd.plane_cycles() == 0)
             report("no back-to-back loads to measure");
-        if (worst_stalls > 3)
+        if (worst_stalls > 0)
             report($sformatf("vid_ready low in %0d cycles of a line with fm_wr_ready high", worst_stalls));
         $display("FIGURE line_stalls %0d", worst_stalls);
         $display("FIGURE plane_cycles %0d", u_dmd.plane_cycles());
