@@ -17,6 +17,20 @@ LEVEL_INPUTS = flow/$(1)/config.mk constraints/$(1).sdc
 
 floorplan_inputs = $(STAGE_COMMON) flow/$(1)/floorplan.tcl flow/scan.tcl flow/$(1)/pdn.tcl $(call LEVEL_INPUTS,$(1))
 place_inputs = $(STAGE_COMMON) flow/place.tcl flow/checks.tcl $(call LEVEL_INPUTS,$(1))
+stitch_inputs = $(STAGE_COMMON) $(addprefix flow/,$(SCAN_STITCH)) $(call LEVEL_INPUTS,$(1))
+cts_inputs = $(STAGE_COMMON) flow/cts.tcl $(call LEVEL_INPUTS,$(1))
+grt_inputs = $(STAGE_COMMON) flow/global_route.tcl flow/block_antennas.tcl $(wildcard flow/$(1)/detours.tcl) $(call LEVEL_INPUTS,$(1))
+route_inputs = $(STAGE_COMMON) flow/detail_route.tcl $(call LEVEL_INPUTS,$(1))
+final_inputs = $(STAGE_COMMON) flow/final.tcl $(call LEVEL_INPUTS,$(1))
+gds_inputs = $(STAGE_COMMON) scripts/check_gds_vias.py $(call LEVEL_INPUTS,$(1))
+
+# Scan stitching
+# Chains are stitched between placement and the clock tree by the stage
+# script named here. With none, the placed database passes unchanged.
+SCAN_STITCH ?=
+
+# The SRAM's LEF names leaf cells that its GDS draws inside the macro only.
+SRAM_LEAF_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # Per-level rules
 # Each stage restarts from the saved database of the stage before it, and
@@ -56,11 +70,60 @@ build/$(1)/3_place.odb: build/$(1)/2_floorplan.odb build/$(1)/place.hash
 	@echo "== $(1): global placement"
 	$$(call run_stage,$(1),place.tcl,3_place)
 
+build/$(1)/3_stitch.odb: build/$(1)/3_place.odb build/$(1)/stitch.hash
+	@echo "== $(1): scan stitching"
+	$(if $(SCAN_STITCH),$$(call run_stage,$(1),$(SCAN_STITCH),3_stitch),cp build/$(1)/3_place.odb $$@)
+
+build/$(1)/4_cts.odb: build/$(1)/3_stitch.odb build/$(1)/cts.hash
+	@echo "== $(1): clock tree and timing repair"
+	$$(call run_stage,$(1),cts.tcl,4_cts)
+
+build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb build/$(1)/grt.hash
+	@echo "== $(1): global routing"
+	$$(call run_stage,$(1),global_route.tcl,5_1_grt)
+
+build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb build/$(1)/route.hash
+	@echo "== $(1): detailed routing"
+	$$(call run_stage,$(1),detail_route.tcl,5_2_route)
+
+build/$(1)/6_final.odb: build/$(1)/5_2_route.odb build/$(1)/final.hash
+	@echo "== $(1): fill, netlist and parasitics"
+	$$(call run_stage,$(1),final.tcl,6_final)
+
+# Stream the layout
+# KLayout finds the LEFs relative to the DEF's folder, so the technology
+# file is written beside the DEF. A GDS streamed without them loses its vias
+# with a warning only, which the via check catches.
+build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/gds.hash
+	@echo "== $(1): GDS"
+	set -a && source <($(SETTINGS) LEVEL=$(1) RTL_DIR=$(RTL_DIR)) && set +a && \
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$$$PLATFORM_DIR/sg13g2.lyt \
+	  --output build/$(1)/6_final.lyt --lef-files $$$$TECH_LEF $$$$SC_LEF $$$$ADDITIONAL_LEFS \
+	  --reference-dir build/$(1) --map-files $$$$PLATFORM_DIR/sg13g2.map && \
+	GDS_ALLOW_EMPTY='$(SRAM_LEAF_CELLS)' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+	  -rd in_files="$$$$PLATFORM_DIR/gds/sg13g2_stdcell.gds $$$$ADDITIONAL_GDS" -rd seal_file= \
+	  -rd out_file=$$@ -rd tech_file=build/$(1)/6_final.lyt -rd layer_map=$$$$PLATFORM_DIR/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/6_gds.log 2>&1 || { tail -30 build/$(1)/6_gds.log; exit 1; }
+	klayout -zz -rd gds=$$@ -rd def_file=build/$(1)/6_final.def -rd top=$(1) -r scripts/check_gds_vias.py \
+	  >> build/$(1)/6_gds.log 2>&1 || { tail -20 build/$(1)/6_gds.log; rm -f $$@; exit 1; }
+	tail -3 build/$(1)/6_gds.log
+
+$(foreach stage,stitch cts grt route final gds,
+build/$(1)/$(stage).hash: FORCE
+	@scripts/update_hash.sh $$@ $$(call $(stage)_inputs,$(1))
+)
+
 synth-$(2): build/$(1)/1_synth.v
 floorplan-$(2): build/$(1)/2_floorplan.odb
 place-$(2): build/$(1)/3_place.odb
-$(2): place-$(2)
-.PHONY: synth-$(2) floorplan-$(2) place-$(2)
+stitch-$(2): build/$(1)/3_stitch.odb
+cts-$(2): build/$(1)/4_cts.odb
+grt-$(2): build/$(1)/5_1_grt.odb
+route-$(2): build/$(1)/5_2_route.odb
+final-$(2): build/$(1)/6_final.odb
+gds-$(2): build/$(1)/6_final.gds
+$(2): gds-$(2)
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) stitch-$(2) cts-$(2) grt-$(2) route-$(2) final-$(2) gds-$(2)
 endef
 
 # Run one stage script in OpenROAD with the level's settings
@@ -82,9 +145,13 @@ SYNTH_FIXUP_bpf_top = perl -0pi -e 's/(\n\s*bpf_partition)\s*\#\((?:[^()]|\([^()
 $(eval $(call LEVEL_RULES,bpf_partition,partition))
 $(eval $(call LEVEL_RULES,bpf_top,top))
 
-$(PARTITION_VIEWS) &: build/bpf_partition/3_place.odb flow/abstract.tcl
+# Write the partition's views from its final database
+$(PARTITION_VIEWS) &: build/bpf_partition/6_final.odb flow/abstract.tcl
 	@echo "== bpf_partition: abstract"
 	$(call run_stage,bpf_partition,abstract.tcl,abstract)
+
+# The top merges the partition's GDS
+build/bpf_top/6_final.gds: build/bpf_partition/6_final.gds
 
 # Floorplan check
 check-floorplan: build/bpf_partition/3_place.odb
@@ -116,10 +183,96 @@ ci-signoff-%:
 
 ci-flow: place-partition
 
-ci-early: place-partition synth-top $(PARTITION_VIEWS)
+ci-early: place-partition synth-top
 	@echo "== sign-off: early constraints"
 	$(SIGNOFF) run signoff/bpf_partition.toml --early build/bpf_partition/3_place.odb -j $(SIGNOFF_CORES) \
 	  --out build/ci/bpf_partition_early
 	$(SIGNOFF) run signoff/bpf_top.toml --early build/bpf_top/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/bpf_top_early
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Own checks of the targets that sign-off does not measure
+# ---------------------------------------------------------------------------
+# The flat checks read the final netlists and parasitics that sign-off
+# writes for both levels. Set FLAT_OPTIONS to read others.
+
+FLAT_OPTIONS ?=
+TARGET_OPTIONS ?=
+FLAT_CASE = --partition-netlist tests/cases/flat_skewed_partition.v --top-netlist tests/cases/flat_skewed_top.v \
+	--partition-spef tests/cases/flat_skewed_partition.spef --top-spef tests/cases/flat_skewed_top.spef
+
+.PHONY: own-checks check-clock-tree check-clock-tree-bad check-flat-timing check-flat-timing-bad \
+	check-targets check-targets-bad check-reset-xcheck check-reset-xcheck-bad
+own-checks: check-clock-tree check-flat-timing check-targets check-reset-xcheck
+
+# Check the clock tree across both levels
+check-clock-tree:
+	@echo "== flat clock tree: insertion delay, skew and clock slew"
+	$(PYTHON) scripts/flat_sessions.py clock_tree $(FLAT_OPTIONS)
+
+# Show that the check catches a long, unbalanced tree
+check-clock-tree-bad:
+	@echo "== flat clock tree on a skewed case, which must fail"
+	mkdir -p build/tests
+	! $(PYTHON) scripts/flat_sessions.py clock_tree $(FLAT_CASE) --sdc tests/cases/flat_clock_slew_bad.sdc \
+	  --out build/tests/flat_clock_tree_bad > build/tests/flat_clock_tree_bad.log 2>&1
+	grep -E '^FAIL' build/tests/flat_clock_tree_bad.log
+	grep -q 'func slow: clk insertion delay' build/tests/flat_clock_tree_bad.log
+	grep -q 'func fast: clk skew' build/tests/flat_clock_tree_bad.log
+	grep -q 'scan_shift slow: clk clock slew over' build/tests/flat_clock_tree_bad.log
+	grep -q 'FLAT CLOCK TREE FAILED' build/tests/flat_clock_tree_bad.log
+	@echo "bad clock tree detected"
+
+# Time both levels flat
+check-flat-timing:
+	@echo "== flat timing in every mode and corner"
+	$(PYTHON) scripts/flat_sessions.py timing $(FLAT_OPTIONS)
+
+# Show that the check catches a hold miss across the boundary
+check-flat-timing-bad:
+	@echo "== flat timing on a skewed case, which must fail"
+	mkdir -p build/tests
+	! $(PYTHON) scripts/flat_sessions.py timing $(FLAT_CASE) --out build/tests/flat_timing_bad \
+	  > build/tests/flat_timing_bad.log 2>&1
+	grep -E '^FAIL' build/tests/flat_timing_bad.log
+	grep -q 'func fast: hold slack' build/tests/flat_timing_bad.log
+	grep -q 'func slow: setup slack' build/tests/flat_timing_bad.log
+	grep -q 'FLAT TIMING FAILED' build/tests/flat_timing_bad.log
+	@echo "bad flat timing detected"
+
+# Check hold buffers, utilization, outlines, channels and TopMetal2 spacing
+check-targets:
+	@echo "== layout targets of both levels"
+	$(PYTHON) scripts/check_targets.py $(TARGET_OPTIONS)
+
+# Show that the check catches every target missed
+check-targets-bad:
+	@echo "== layout targets on bad layouts, which must fail"
+	mkdir -p build/tests
+	! $(PYTHON) scripts/check_targets.py --partition tests/cases/targets_partition_bad.def \
+	  --partition-placed tests/cases/targets_partition_bad.def --top tests/cases/targets_top_bad.def --lef tests/cases/partition_stub.lef > build/tests/targets_bad.log 2>&1
+	grep -E '^FAIL' build/tests/targets_bad.log
+	grep -q 'FAIL  bpf_partition hold buffers 2' build/tests/targets_bad.log
+	grep -q 'FAIL  bpf_partition utilization' build/tests/targets_bad.log
+	grep -q 'FAIL  bpf_partition 1360 x 3000 um, aspect 2.21:1' build/tests/targets_bad.log
+	grep -q 'FAIL  bpf_top 3000 x 1855 um, aspect 1.617:1' build/tests/targets_bad.log
+	grep -q 'FAIL  channel u_partition_0 to u_partition_1 60 um' build/tests/targets_bad.log
+	grep -q 'FAIL  bpf_top TopMetal2 lines 2, 2 wider than 5 um, 1 pairs' build/tests/targets_bad.log
+	grep -q 'TARGET CHECK FAILED' build/tests/targets_bad.log
+	@echo "bad layouts detected"
+
+# Simulate reset in four states
+check-reset-xcheck:
+	@echo "== reset X check"
+	tests/reset_xcheck/run.sh good
+
+# Show that the check catches an undriven input
+check-reset-xcheck-bad:
+	@echo "== reset X check with the ring input undriven, which must fail"
+	mkdir -p build/tests
+	! tests/reset_xcheck/run.sh undriven -DUNDRIVEN_RING_INPUT > build/tests/reset_xcheck_bad.log 2>&1
+	grep -m3 '^ERROR' build/tests/reset_xcheck_bad.log
+	grep -q 'ring_out_valid is z\|ring_out_valid is x' build/tests/reset_xcheck_bad.log
+	grep -q '^XCHECK FAIL' build/tests/reset_xcheck_bad.log
+	@echo "unknown control output detected"

@@ -560,6 +560,12 @@ logic strip, SRAMs 1 and 2 share a middle channel of about 80 um, and SRAM 3 fac
 logic. ``plane_reader`` fills the south strip, ``prefetcher`` and ``fm_interface`` the upper
 region, and the diffusers and ``packer`` the west column.
 
+Note that the first routed pass could not route the 80 um middle channel on Metal1 to Metal4,
+because Metal3 is the only horizontal layer there and about 300 nets leave the channel
+westward. The flow now widens it to 160 um, and even so the channel mouths overflow (see the
+run record of the partition routing). The SRAM arrangement is therefore open, and a change to it
+will be reviewed like any other change of the plan.
+
 .. list-table::
    :header-rows: 1
 

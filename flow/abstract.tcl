@@ -8,7 +8,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-read_db $::env(BUILD_DIR)/3_place.odb
+read_db $::env(BUILD_DIR)/6_final.odb
 write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$::env(DESIGN_NAME).lef
 puts "wrote $::env(DESIGN_NAME).lef"
 
@@ -26,11 +26,12 @@ foreach corner {slow typ fast} {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
         puts $script "read_liberty $lib"
     }
-    puts $script "read_db $::env(BUILD_DIR)/3_place.odb"
+    puts $script "read_db $::env(BUILD_DIR)/6_final.odb"
+    puts $script "set ::clock_tree_built 1"
     puts $script "read_sdc $::env(SDC_FILE)"
     puts $script "set_drive 0 \[get_ports clk\]"
-    puts $script "source $::env(PLATFORM_DIR)/setRC.tcl"
-    puts $script "estimate_parasitics -placement"
+    puts $script "read_spef $::env(BUILD_DIR)/6_final.spef"
+    puts $script "report_clock_latency -include_internal_latency -digits 3"
     puts $script "write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(BUILD_DIR)/$::env(DESIGN_NAME)_$corner.lib"
     close $script
     exec openroad -exit -no_init -no_splash $::env(BUILD_DIR)/abstract_$corner.tcl >@ stdout 2>@ stderr

@@ -47,3 +47,16 @@ proc microns {value} {
 proc dbu {value} {
     ord::microns_to_dbu $value
 }
+
+proc report_stage {} {
+    report_tns -digits 3
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    foreach corner $::env(CORNERS) {
+        puts "worst paths at $corner"
+        report_checks -path_delay max -scenes $corner -format end -group_path_count 3 -digits 3
+        report_checks -path_delay min -scenes $corner -format end -group_path_count 3 -digits 3
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+}

@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow from a clean build folder, in the order they were made. Slack
 is at the slow corner (1.08 V, 125 C) for setup and the worst of both corners for hold, with
 ideal clocks, placement parasitics, 250 ps setup and 50 ps hold uncertainty and 5% OCV
-derates. No run has reached clock-tree synthesis, so the hold figures show only where hold
-repair will be needed, and overflow and DRC columns stay empty until global routing.
+derates. Up to partition 2 and top 4 no run had reached clock-tree synthesis, so their hold
+figures show only where hold repair will be needed. Partition 3 is read on the final database
+with parasitics extracted by the flow's own rules, at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -75,10 +76,30 @@ repair will be needed, and overflow and DRC columns stay empty until global rout
      - not run
      - 8,824,142 um2, 86%
 
+   * - partition 3
+     - final database and GDS (first pass)
+     - working tree
+     - -0.589
+     - -14.605
+     - -0.229
+     - 2,993 at global route
+     - 3,138 after 5 rounds
+     - 1,217,084 um2, 60%
+   * - top 5
+     - global route
+     - working tree
+     - -4.810
+     - -463.226
+     - -2.656
+     - 67,764
+     - not run
+     - not read
+
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
 units were being integrated and the sequencer restructured; that RTL is not kept.
 
-Records: ``partition_place.rst`` and ``top_place.rst``. Pictures: ``partition_place.png`` and
+Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst`` and
+``top_route.rst``. Pictures: ``partition_place.png`` and
 ``top_place.png`` (cells red, macros blue), drawn by ``scripts/layout_picture.py`` from the
 placed DEF.

@@ -52,7 +52,11 @@ export CORE_MARGIN = 10
 export TARGET_UTILIZATION = 53
 export MACRO_HALO = 10
 export MACRO_ORIENTATIONS = R0 MX
-export SRAM_CHANNEL = 80
+# The middle channel takes the pins of SRAMs 1 and 2, about 300 nets, and
+# they leave it westward on Metal3, the only horizontal routing layer here.
+# At 80 um its mouth overflowed in global routing; 160 um gives about 320
+# tracks.
+export SRAM_CHANNEL = 160
 export SOUTH_STRIP = 100
 
 # Routing
@@ -65,3 +69,20 @@ export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.15 Metal4 0.15
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Clock tree
+# The kit's fanout limit of 8 applies to clock nets as well.
+export CTS_CLUSTER_SIZE = 8
+export CLOCK_LAYERS = Metal3 Metal4
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+
+# Routing effort
+# A first pass to GDS caps the rounds of both routers.
+export GRT_ITERATIONS = 10
+export DRT_ITERATIONS = 30
+
+# Timing repair
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.05
+export HOLD_BUFFER_PERCENT = 10

@@ -76,16 +76,18 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Pin the diffuser error hop
 # err_in on the west edge and err_out on the east edge stand at the same
 # heights, so that the hop across the channel to the next partition is straight.
+# Each pin is centred half its length inside the edge, to keep it in the die.
 set pitch 1.26
+set inset 0.6
 set err_y [expr {round($height / 2 / 0.42) * 0.42}]
 foreach {west east} {err_in_valid err_out_valid err_in_parity err_out_parity} {
-    place_pin -pin_name $west -layer Metal3 -location [list 0 $err_y] -pin_size {1.2 0.3}
-    place_pin -pin_name $east -layer Metal3 -location [list $width $err_y] -pin_size {1.2 0.3}
+    place_pin -pin_name $west -layer Metal3 -location [list $inset $err_y] -pin_size {1.2 0.3}
+    place_pin -pin_name $east -layer Metal3 -location [list [expr {$width - $inset}] $err_y] -pin_size {1.2 0.3}
     set err_y [expr {$err_y + $pitch}]
 }
 for {set bit 0} {$bit < 6} {incr bit} {
-    place_pin -pin_name "err_in\[$bit\]" -layer Metal3 -location [list 0 $err_y] -pin_size {1.2 0.3}
-    place_pin -pin_name "err_out\[$bit\]" -layer Metal3 -location [list $width $err_y] -pin_size {1.2 0.3}
+    place_pin -pin_name "err_in\[$bit\]" -layer Metal3 -location [list $inset $err_y] -pin_size {1.2 0.3}
+    place_pin -pin_name "err_out\[$bit\]" -layer Metal3 -location [list [expr {$width - $inset}] $err_y] -pin_size {1.2 0.3}
     set err_y [expr {$err_y + $pitch}]
 }
 

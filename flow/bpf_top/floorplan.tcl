@@ -64,6 +64,18 @@ foreach inst $partitions {
         [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
 }
 
+# Keep the channels between partitions plain
+# The blockage spans the partition row, so no repair or tree buffer lands in
+# a channel. Wires still cross it.
+set previous {}
+foreach inst $partitions {
+    set box [$inst getBBox]
+    if {$previous ne ""} {
+        odb::dbBlockage_create $block [$previous xMax] [$box yMin] [$box xMin] [$box yMax]
+    }
+    set previous $box
+}
+
 # Assign pins by edge
 # Each partition's DMD slice leaves the south edge under its own partition,
 # and the frame-memory ports gather at the centre of the north edge.

@@ -1,0 +1,22 @@
+# Detailed routing
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage 5_1_grt
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Route
+# Signals stay at or below MAX_ROUTING_LAYER.
+set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER)
+set violations $::env(BUILD_DIR)/5_2_route_drc.rpt
+set route_args [list -output_drc $violations -or_seed $::env(OR_SEED) \
+    -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1]
+detailed_route {*}$route_args
+
+# Check antennas
+# The global router did not return from repair_antennas with the overflow
+# left around the SRAM stack, so diodes wait for a routable floorplan.
+check_antennas -report_file $::env(BUILD_DIR)/5_2_route_antennas.rpt
+global_connect
+
+save_stage

@@ -1,0 +1,58 @@
+# Global routing
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage 4_cts
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Protect the hardened blocks' pins
+if {[info exists ::env(BLOCK_MASTER)]} {
+    source $::env(FLOW_DIR)/block_antennas.tcl
+}
+
+# Route around the level's obstacles
+set detours $::env(FLOW_DIR)/$::env(DESIGN_NAME)/detours.tcl
+if {[file exists $detours]} {
+    source $detours
+}
+
+# Set layers and capacity
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock [lindex $::env(CLOCK_LAYERS) 0]-[lindex $::env(CLOCK_LAYERS) end]
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+# The router's rounds against overflow are capped at GRT_ITERATIONS, because
+# routes that cross the SRAM stack do not converge; the congestion report
+# then shows what is left.
+set congestion $::env(BUILD_DIR)/5_1_grt_congestion.rpt
+pin_access
+global_route -congestion_report_file $congestion -congestion_iterations $::env(GRT_ITERATIONS) \
+    -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage
+
+# Repair on routed parasitics
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+global_route -start_incremental
+detailed_placement -max_displacement {1000 800}
+global_route -end_incremental -congestion_report_file $congestion \
+    -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+
+# Check antennas
+# Diodes are inserted after detailed routing. With the overflow that is left
+# here, repair_antennas did not return from its own rerouting.
+check_antennas -report_file $::env(BUILD_DIR)/5_1_grt_antennas.rpt
+check_placement -verbose
+global_connect
+
+# Report
+estimate_parasitics -global_routing
+report_stage
+
+save_stage
