@@ -13,28 +13,34 @@ The picture shows the top level after placement (run top 4): the four partitions
 the arbiter's logic in the north strip and the sequencer, video stations and DMD registers in
 the south strip.
 
-**State:** the design is placed at both levels and is not signed off. Clock trees, routing,
-GDS and the full sign-off run are still to come, and every miss is listed in
-`signoff/pending`.
+**State:** the design is not signed off. Both levels are placed within 5% of the period. A
+first, dirty pass took the partition through its clock tree and routing to a GDS, and its
+sign-off run fails (routing shorts at the SRAM channel mouths, 2.1 ns of clock skew, -0.72 ns
+on the `err_in` line-start path). The top stops at global routing with 67,764 overflow. Every
+miss is listed with its figure in `signoff/pending`, and the run records in `runs/` give the
+causes.
 
 ## Targets and results
 
-Figures come from commit a954793 (the flow's runs are in `runs/README.rst`; the bench's
-figures from `signoff run signoff/bpf_top.toml --only lock,design,bench`).
+Placement figures come from commit a954793 and the routed-pass figures from the scripts of
+commit 2422e2d (the flow's runs are in `runs/README.rst`). The bench's figures come from
+`signoff run signoff/bpf_top.toml --only lock,design,bench` at commit fbdc012.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Main clock, slow corner with OCV | 8.333 ns | partition WNS 0 (+0.150 ns), top WNS -0.189 ns, ideal clocks, placed | partition 2, top 4 |
-| Hold at the fast corner | closed | not measured (no clock tree yet) | |
+| Main clock, routed | 8.333 ns | partition -0.718 ns at sign-off (first routed pass) | partition 3 |
+| Hold at the fast corner | closed | partition -0.116 ns (port outputs), top not routed | partition 3 |
 | Ring clock, scan shift | 40 ns | constrained, not yet timed after placement | |
-| Clock insertion delay | at most 5.1 ns | not built yet | |
-| Clock skew | within 0.7 ns | not built yet | |
-| Hold buffers | under 10% of cell area | not built yet | |
+| Clock insertion delay | at most 5.1 ns | partition tree alone 3.1 to 5.4 ns, flat not measured | partition 3 |
+| Clock skew | within 0.7 ns | partition about 2.1 ns, flat not measured | partition 3 |
+| Hold buffers | under 10% of cell area | partition 2.6% after the clock tree (979 buffers) | partition 3 |
 | Partition utilization | 53% | 53.0% ((cells + SRAMs) / core) | partition 2 |
 | Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 2 |
 | Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels | top 4 |
 | Static IR drop | within 3% (2.0% partition, 1.0% top) | not run | |
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
+| Video input | one pixel per cycle | no refused pixel after a frame's first line | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
 | Cells | partition about 16,000, top about 10,000 | partition 17,011, top 16,242 as synthesized | partition 2, top 4 |
 
@@ -63,7 +69,12 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - `scripts/check_floorplan.py` on the placed partition, and once on a bad floorplan that it
   must reject.
 
-`make place-partition` and `make place-top` run the flow through placement. Each stage
+`make place-partition` and `make place-top` run the flow through placement, and
+`make gds-partition` and `make gds-top` go on through the clock tree, routing and fill to the
+GDS. Scan chains are stitched by location when you add `SCAN_STITCH=stitch.tcl`; the first
+routed pass was made without it, and `scripts/check_scan.py` and `scripts/scan_shift_sim.py`
+check and flush the chains of a stitched database. The project's own checks of the targets that sign-off does not measure run with
+`make own-checks`, and each has a `-bad` target that shows it failing on a bad input. Each stage
 restarts from the saved database of the stage before it and runs again only when the hash of
 its inputs changes. `tb/run_bench.sh` runs the bench alone.
 
