@@ -188,12 +188,15 @@ module bpf_partition #(
         end
     end
 
+    // Every arriving pixel is written at the write pointer, which always names a
+    // free entry; the pointer advances only on a push. The enables then come from
+    // registers alone, and not through pixel_load from err_in.
     for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
         logic skid_clk;
 
         clock_gate u_skid_gate (
             .clk        (clk),
-            .enable     (skid_push & (skid_write == 3'(i))),
+            .enable     (pixel_in & (skid_write == 3'(i))),
             .test_enable(scan_en),
             .gated_clk  (skid_clk)
         );

@@ -17,7 +17,6 @@ module code_memory (
     logic [8:0]   address;
     logic [255:0] macro_data;
     logic         read_pending;
-    logic         capture_clk;
 
     // Give the read port priority
     assign enable = slot_read | slot_write;
@@ -47,16 +46,22 @@ module code_memory (
 
     // Capture read data at the pins
     // The enable acts through the clock gate because the macro output arrives
-    // late in the cycle and must reach the flops with no logic in front.
-    clock_gate u_capture_gate (
-        .clk         (clk),
-        .enable      (read_pending),
-        .test_enable (scan_en),
-        .gated_clk   (capture_clk)
-    );
+    // late in the cycle and must reach the flops with no logic in front. Each
+    // macro has a gate of its own, so that each gated tree stays beside its
+    // macro's pins.
+    for (genvar m = 0; m < 4; m++) begin : g_capture
+        logic capture_clk;
 
-    always_ff @(posedge capture_clk) begin
-        slot_read_data <= macro_data;
+        clock_gate u_capture_gate (
+            .clk         (clk),
+            .enable      (read_pending),
+            .test_enable (scan_en),
+            .gated_clk   (capture_clk)
+        );
+
+        always_ff @(posedge capture_clk) begin
+            slot_read_data[64*m +: 64] <= macro_data[64*m +: 64];
+        end
     end
 
 endmodule
