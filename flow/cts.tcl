@@ -8,16 +8,216 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Clock nets are routed on CLOCK_LAYERS, whose resistance is a quarter of the
 # platform's estimate for clock wires. The kit's fanout limit of 8 binds the
 # clock nets too, so leaves are clustered by 8 and the trunk is buffered every
-# CTS_BUF_DISTANCE. The tree builder hangs clock gates on the macro tree, so
-# levels are balanced across the gated branches. Clock nets get no
+# CTS_BUF_DISTANCE. Clock nets get no
 # non-default rule: with one, the global router strips them one by one while
 # overflow remains and never ends.
 repair_clock_inverters
 set_wire_rc -clock -layers $::env(CLOCK_LAYERS)
+
+# Take the SRAM clock pins off the tree
+# With macros among its sinks, the tree builder puts them and every clock
+# gate on a macro tree of its own and delays the registers to match. The
+# SRAMs are hung on the register tree once it stands instead.
+set early_pins {}
+if {[info exists ::env(EARLY_CLOCK_MACRO)]} {
+    foreach inst [instances_of $::env(EARLY_CLOCK_MACRO)] {
+        set pin [$inst findITerm $::env(EARLY_CLOCK_PIN)]
+        lappend early_pins [list $pin [$pin getNet]]
+        $pin disconnect
+    }
+}
+
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -apply_ndr none \
     -repair_clock_nets
+# Hang the SRAMs on the register tree
+# Each SRAM clock pin joins the ungated tree net near it whose clock arrival
+# comes closest to EARLY_CLOCK_SKEW ahead of the registers' median arrival:
+# the early skew that the plan allows the SRAM read path.
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# A net is ungated when buffers alone lead from it back to the clock port.
+proc ungated {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [string match *gcp* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [input_net $driver]
+    }
+    return 0
+}
+
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_pins [$iterm getName]]
+        }
+    }
+    return ""
+}
+
+# Number the bands that the SRAM stack cuts across its width
+# A point beside the stack counts as band -1, which reaches every band. An
+# SRAM pin counts in the band that its pin edge faces.
+proc band_of {x y} {
+    lassign $::stack_span left right
+    if {$x < $left || $x > $right} {
+        return -1
+    }
+    set band 0
+    foreach sram $::stack {
+        lassign $sram bottom top orient
+        if {$y < $bottom} {
+            return $band
+        }
+        if {$y <= $top} {
+            return [expr {$orient eq "MX" ? $band + 1 : $band}]
+        }
+        incr band
+    }
+    return $band
+}
+
+proc net_bands {net} {
+    set bands {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set band [band_of $x $y]
+        if {$band >= 0 && $band ni $bands} {
+            lappend bands $band
+        }
+    }
+    return $bands
+}
+
+if {[llength $early_pins]} {
+    set ::stack {}
+    set ::stack_span {1e12 -1e12}
+    foreach item $early_pins {
+        set box [[[lindex $item 0] getInst] getBBox]
+        lappend ::stack [list [$box yMin] [$box yMax] [[[lindex $item 0] getInst] getOrient]]
+        lassign $::stack_span left right
+        set ::stack_span [list [expr {min($left, [$box xMin])}] [expr {max($right, [$box xMax])}]]
+    }
+    set ::stack [lsort -integer -index 0 $::stack]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match *gcp* $cell]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            lappend arrivals $arrival
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set target [expr {$median - $::env(EARLY_CLOCK_SKEW)}]
+    puts [format "register clock arrival %.3f to %.3f ns, median %.3f, SRAM target %.3f" \
+        [lindex $arrivals 0] [lindex $arrivals end] $median $target]
+    set candidates {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![ungated $net]} {
+            continue
+        }
+        set driver [driver_pin $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set arrival [get_property $driver arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            lappend candidates [list $net $arrival [net_bands $net]]
+        }
+    }
+    foreach item $early_pins {
+        lassign $item pin root
+        lassign [$pin getAvgXY] found px py
+        set home [band_of $px $py]
+        set best ""
+        set best_cost 1e18
+        foreach candidate $candidates {
+            lassign $candidate net arrival bands
+            # Keep the net inside the SRAM's own band.
+            if {[llength $bands] > 1 || ([llength $bands] == 1 && [lindex $bands 0] != $home)} {
+                continue
+            }
+            set distance 1e18
+            foreach iterm [$net getITerms] {
+                lassign [$iterm getAvgXY] found x y
+                set distance [expr {min($distance, abs($x - $px) + abs($y - $py))}]
+            }
+            # Wire to the pin counts about 1 ps per 10 um at this stage.
+            set cost [expr {abs($arrival - $target) + [microns $distance] * 0.0001 \
+                + ([microns $distance] > $::env(EARLY_CLOCK_REACH) ? 10 : 0)}]
+            if {$cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+                set best_arrival $arrival
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "no ungated clock net for [[$pin getInst] getName]"
+        }
+        $pin connect $best
+        puts [format "hung %s on %s, arrival %.3f ns at its driver, %.1f um away" \
+            [[$pin getInst] getName] [$best getName] $best_arrival [microns $best_distance]]
+    }
+}
+
+# Buffer the clock ports
+# The tree's root stands at the middle of its sinks, so the port alone would
+# drive a wire of a millimetre or more, with a slow edge at the pin.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffer [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)]
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set name [get_full_name $port]
+        set bterm [$block findBTerm $name]
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 5]), [$core xMax] - [dbu 20])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 5]), [$core yMax] - [dbu 20])}]
+        set net [$bterm getNet]
+        set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
+        set buffered [odb::dbNet_create $block ${name}_port]
+        $buffered setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "buffered clock port $name at [microns $x] [microns $y]"
+    }
+}
+global_connect
+
 # Legalize
 # Repair buffers on nets that pass a partition can land over it, 700 um from
 # the nearest row, beyond the legalizer's default reach.

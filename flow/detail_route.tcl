@@ -14,8 +14,6 @@ set route_args [list -output_drc $violations -or_seed $::env(OR_SEED) \
 detailed_route {*}$route_args
 
 # Check antennas
-# The global router did not return from repair_antennas with the overflow
-# left around the SRAM stack, so diodes wait for a routable floorplan.
 check_antennas -report_file $::env(BUILD_DIR)/5_2_route_antennas.rpt
 global_connect
 

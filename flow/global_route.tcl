@@ -44,9 +44,15 @@ detailed_placement -max_displacement {1000 800}
 global_route -end_incremental -congestion_report_file $congestion \
     -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 
-# Check antennas
-# Diodes are inserted after detailed routing. With the overflow that is left
-# here, repair_antennas did not return from its own rerouting.
+# Repair antennas
+# The margin keeps the ratio well under the rule after detailed routing
+# lengthens the wires. The repair reroutes globally, so a level whose global
+# route still ends with overflow turns it off with ANTENNA_REPAIR.
+if {![info exists ::env(ANTENNA_REPAIR)] || $::env(ANTENNA_REPAIR)} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_placement -max_displacement {1000 800}
+    global_connect
+}
 check_antennas -report_file $::env(BUILD_DIR)/5_1_grt_antennas.rpt
 check_placement -verbose
 global_connect

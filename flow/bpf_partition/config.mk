@@ -52,11 +52,10 @@ export CORE_MARGIN = 10
 export TARGET_UTILIZATION = 53
 export MACRO_HALO = 10
 export MACRO_ORIENTATIONS = R0 MX
-# The middle channel takes the pins of SRAMs 1 and 2, about 300 nets, and
-# they leave it westward on Metal3, the only horizontal routing layer here.
-# At 80 um its mouth overflowed in global routing; 160 um gives about 320
-# tracks.
-export SRAM_CHANNEL = 160
+# The middle channel takes the pins of SRAMs 1 and 2, about 300 nets, which
+# leave it on Metal3 at both ends.
+export SRAM_CHANNEL = 140
+export SRAM_FACE_DEPTH = 35
 export SOUTH_STRIP = 100
 
 # Routing
@@ -75,7 +74,15 @@ export PLACE_DENSITY = 0.62
 export CTS_CLUSTER_SIZE = 8
 export CLOCK_LAYERS = Metal3 Metal4
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export CLOCK_PORT_BUFFER = sg13g2_buf_16
+# The SRAMs join the register tree after it is built, on a tree net near them
+# whose arrival is about 0.3 ns ahead of the registers' (flow/cts.tcl), the
+# early skew that the plan allows the SRAM read path.
+export EARLY_CLOCK_MACRO = $(SRAM)
+export EARLY_CLOCK_PIN = A_CLK
+export EARLY_CLOCK_SKEW = 0.3
+export EARLY_CLOCK_REACH = 400
 
 # Routing effort
 # A first pass to GDS caps the rounds of both routers.

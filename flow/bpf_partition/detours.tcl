@@ -1,20 +1,23 @@
 # Detours around the SRAM stack
 
-# The SRAMs block Metal1 to Metal4, so the stack splits the east side into
-# bands (south strip, middle channel, upper region) that reach each other
-# only through the west column. The global router keeps a net inside its
-# bounding box and cannot find that detour for a net whose pins all lie east
-# of the column. Each such net gets a buffer in the column, in the driver's
-# band, for the loads of every other band, so that each piece routes as an L
-# through the column. The buffers stand in 20 columns 10 um apart, to spread
-# the vertical runs, and clock nets are split alike.
+# The SRAMs block Metal1 to Metal4, so the stack splits the width it spans
+# into bands (south strip, middle channel, upper region) that reach each other
+# only through the columns on either side. The global router keeps a net
+# inside its bounding box and does not find the way round for a net whose
+# pins all lie within the stack's width but in different bands. Each such
+# net gets a buffer in the nearer column, in the driver's band, for the loads
+# of every other band, so that each piece routes as an L through the column.
+# The buffers stand in 20 columns 10 um apart, to spread the upright runs.
+# Clock nets are left whole and counted: a buffer would skew the tree.
 set block [ord::get_db_block]
 set stack {}
-set column_edge 1e12
+set stack_left 1e12
+set stack_right -1e12
 foreach inst [instances_of $::env(SRAM)] {
     set box [$inst getBBox]
     lappend stack [list [$box yMin] [$box yMax] [$inst getOrient]]
-    set column_edge [expr {min($column_edge, [$box xMin])}]
+    set stack_left [expr {min($stack_left, [$box xMin])}]
+    set stack_right [expr {max($stack_right, [$box xMax])}]
 }
 set stack [lsort -integer -index 0 $stack]
 
@@ -39,50 +42,62 @@ set margin [dbu 20]
 set master [[ord::get_db] findMaster sg13g2_buf_4]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
-set buffer_x [expr {$column_edge - [dbu 30]}]
 set buffer_step [dbu 10]
 set split 0
+set clock_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
         continue
     }
     set driver_y ""
     set loads {}
-    set east 1
+    set inside 1
+    set sum_x 0
+    set count 0
     foreach pin [$net getITerms] {
         lassign [$pin getAvgXY] found x y
-        if {$x < $column_edge - $margin} {
-            set east 0
+        if {$x < $stack_left - $margin || $x > $stack_right + $margin} {
+            set inside 0
             break
         }
+        set sum_x [expr {$sum_x + $x}]
+        incr count
         if {[$pin isOutputSignal]} {
             set driver_y $y
         } else {
             dict lappend loads [band_of $y] $pin
         }
     }
-    foreach port [$net getBTerms] {
-        set box [$port getBBox]
-        if {[$box xMin] < $column_edge - $margin} {
-            set east 0
-        }
-        # Output ports stay on their net, since a net that keeps a port's
-        # name but loses the port is written as a second driver of the port.
-        if {[$port getIoType] eq "INPUT"} {
-            set driver_y [$box yMin]
-        }
+    if {[llength [$net getBTerms]]} {
+        # Nets on ports are left whole: the pins stand at the edges, outside
+        # the stack's width or at its bands' ends.
+        set inside 0
     }
-    if {!$east || $driver_y eq "" || [dict size $loads] < 1} {
+    if {!$inside || $driver_y eq "" || [dict size $loads] < 1} {
         continue
     }
     set home [band_of $driver_y]
+    set crossing [expr {[llength [dict keys $loads]] > 1 || [lindex [dict keys $loads] 0] != $home}]
+    if {!$crossing} {
+        continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "clock net across bands left whole: [$net getName]"
+        incr clock_nets
+        continue
+    }
+    # The nearer column
+    if {$sum_x / $count - $stack_left < $stack_right - $sum_x / $count} {
+        set x [expr {$stack_left - [dbu 30] - ($split % 20) * $buffer_step}]
+    } else {
+        set x [expr {$stack_right + [dbu 30] + ($split % 20) * $buffer_step}]
+    }
     dict for {band names} $loads {
         if {$band == $home} {
             continue
         }
         set buffer [odb::dbInst_create $block $master detour_buffer_$split]
         set piece [odb::dbNet_create $block detour_net_$split]
-        set x [expr {$buffer_x - ($split % 20) * $buffer_step}]
         $buffer setLocation $x [expr {$driver_y - $driver_y % $row_height}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
@@ -94,6 +109,6 @@ foreach net [$block getNets] {
         incr split
     }
 }
-puts "nets split at the west column $split"
+puts "nets split beside the stack $split, clock nets across bands $clock_nets"
 global_connect
 detailed_placement
