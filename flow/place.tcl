@@ -11,14 +11,86 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 
 # Place
 set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set strips [dict create]
+foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    dict set strips [$group getName] [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$group getInsts]]
+}
+
+# Release the regions
+# The global placer counts every fixed cell of the die against each region,
+# so a region beside the partitions reads a negative free area and the
+# placer diverges. The legalizer would also keep repair and tree buffers out
+# of rows that all belong to regions. Strips are kept by blockages instead.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1
+
+# Move each cell into its strip
+# A cell that the placer left outside its strip keeps its x and moves to the
+# nearer edge of the strip, and the legalizer then spreads it there. A second
+# global placement of each strip, with the other one fixed and blocked, did
+# not converge.
+if {[dict size $strips]} {
+    # Give each cell that the placer's own repair added the nearer strip
+    set held {}
+    dict for {name strip} $strips {
+        foreach inst [lindex $strip 1] {
+            dict set held $inst 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $held $inst] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set nearest ""
+        set nearest_distance 1e18
+        dict for {name strip} $strips {
+            lassign [lindex $strip 0] x0 y0 x1 y1
+            set distance [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+            if {$distance < $nearest_distance} {
+                set nearest $name
+                set nearest_distance $distance
+            }
+        }
+        dict set strips $nearest [list [lindex [dict get $strips $nearest] 0] \
+            [concat [lindex [dict get $strips $nearest] 1] [list $inst]]]
+    }
+    set moved 0
+    dict for {name strip} $strips {
+        lassign [lindex $strip 0] x0 y0 x1 y1
+        foreach inst [lindex $strip 1] {
+            lassign [$inst getLocation] x y
+            set height [[$inst getMaster] getHeight]
+            set clamped [expr {min(max($y, $y0), $y1 - $height)}]
+            if {$clamped != $y} {
+                $inst setLocation $x $clamped
+                incr moved
+            }
+        }
+    }
+    puts "cells moved into their strips $moved"
+    detailed_placement -max_displacement {2000 300}
+}
 
 # Buffer long and high-fanout nets
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Legalize
-detailed_placement
+# Repair buffers on nets between the top's strips can land over a partition,
+# far beyond the legalizer's default reach.
+if {[info exists ::env(PLACE_MAX_DISPLACEMENT)]} {
+    detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+} else {
+    detailed_placement
+}
 global_connect
 estimate_parasitics -placement
 

@@ -50,6 +50,11 @@ export DIE_WIDTH = 5570
 export DIE_HEIGHT = 1855
 export CORE_MARGIN = 5
 export SOUTH_STRIP = 110
+# Units held in each strip, by instance name
+export NORTH_UNITS = u_fm_arbiter/* u_register_ring/* u_ring_reset_synchronizer/* \
+	gen_station?*?.u_write_station/* gen_station?*?.u_read_request_station/*
+export SOUTH_UNITS = u_video_in/* u_reset_sequencer/* u_dmd_port/* gen_station?*?.u_pixel_station/* \
+	gen_station?*?.u_*_register/* u_reset_synchronizer/* u_top_reset_stage_?/* gen_partition_reset?*?.*
 export NORTH_STRIP = 200
 export PARTITION_CHANNEL = 40
 export MACRO_HALO = 5
@@ -64,6 +69,7 @@ export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # Placement
 export PLACE_DENSITY = 0.6
+export PLACE_MAX_DISPLACEMENT = 1000 800
 
 # Clock tree
 # The kit's fanout limit of 8 applies to clock nets as well. The tree builder
@@ -73,19 +79,18 @@ export CTS_CLUSTER_SIZE = 8
 export CLOCK_LAYERS = Metal4 Metal5
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 150
+export CLOCK_PORT_BUFFER = sg13g2_buf_16
 
 # Routing effort
+# Antenna repair waits for a global route without overflow.
+export ANTENNA_REPAIR = 0
 # A first pass to GDS caps the rounds of both routers.
 export GRT_ITERATIONS = 10
 export DRT_ITERATIONS = 30
 
 # Timing repair
 export SETUP_MARGIN = 0.05
-# The partition's views spread its internal clock latency over about 2.7 ns,
-# so top flops beside the partition pins miss hold by up to 2.3 ns. Repairing
-# that here took 2,200 buffers, overfilled the north strip and failed
-# legalization, so this pass repairs only what lies beyond that spread.
-export HOLD_MARGIN = -2.5
+export HOLD_MARGIN = 0.05
 export HOLD_BUFFER_PERCENT = 10
 
 # Global routing

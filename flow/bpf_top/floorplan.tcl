@@ -76,6 +76,90 @@ foreach inst $partitions {
     set previous $box
 }
 
+# Hold the units in their strips
+# The partitions block Metal1 to Metal5, so the strips reach each other only
+# through the channels. Left free, the placer spreads the arbiter and the
+# sequencer over both strips and their nets overflow over the partitions.
+# Every cell is given a strip, since a cell outside both regions finds no
+# room at global placement. Cells of the top module itself follow the
+# majority of their neighbours.
+proc strip_of {name} {
+    foreach pattern $::env(NORTH_UNITS) {
+        if {[string match $pattern $name]} {
+            return north
+        }
+    }
+    foreach pattern $::env(SOUTH_UNITS) {
+        if {[string match $pattern $name]} {
+            return south
+        }
+    }
+    return ""
+}
+
+set first [lindex $partitions 0]
+set row_bottom [[$first getBBox] yMin]
+set row_top [[$first getBBox] yMax]
+set core [$block getCoreArea]
+set strip_boxes [dict create \
+    north [list [$core xMin] [expr {$row_top + [dbu $halo]}] [$core xMax] [$core yMax]] \
+    south [list [$core xMin] [$core yMin] [$core xMax] [expr {$row_bottom - [dbu $halo]}]]]
+set groups [dict create]
+dict for {strip box} $strip_boxes {
+    set region [odb::dbRegion_create $block ${strip}_strip]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    dict set groups $strip [odb::dbGroup_create $region ${strip}_units]
+}
+
+set strip_of_inst [dict create]
+set glue {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set strip [strip_of [$inst getName]]
+    if {$strip eq ""} {
+        lappend glue $inst
+    } else {
+        dict set strip_of_inst [$inst getName] $strip
+    }
+}
+for {set round 0} {$round < 3} {incr round} {
+    set left {}
+    foreach inst $glue {
+        set votes [dict create north 0 south 0]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set name [[$other getInst] getName]
+                if {[dict exists $strip_of_inst $name]} {
+                    dict incr votes [dict get $strip_of_inst $name]
+                }
+            }
+        }
+        if {[dict get $votes north] + [dict get $votes south] == 0 && $round < 2} {
+            lappend left $inst
+            continue
+        }
+        set strip [expr {[dict get $votes north] > [dict get $votes south] ? "north" : "south"}]
+        dict set strip_of_inst [$inst getName] $strip
+    }
+    set glue $left
+}
+set counts [dict create north 0 south 0]
+foreach inst [$block getInsts] {
+    if {[dict exists $strip_of_inst [$inst getName]]} {
+        set strip [dict get $strip_of_inst [$inst getName]]
+        [dict get $groups $strip] addInst $inst
+        dict incr counts $strip
+    }
+}
+puts "cells held in the north strip [dict get $counts north], south strip [dict get $counts south]"
+
 # Assign pins by edge
 # Each partition's DMD slice leaves the south edge under its own partition,
 # and the frame-memory ports gather at the centre of the north edge.
