@@ -25,9 +25,10 @@ final_inputs = $(STAGE_COMMON) flow/final.tcl $(call LEVEL_INPUTS,$(1))
 gds_inputs = $(STAGE_COMMON) scripts/check_gds_vias.py $(call LEVEL_INPUTS,$(1))
 
 # Scan stitching
-# Chains are stitched between placement and the clock tree by the stage
-# script named here. With none, the placed database passes unchanged.
-SCAN_STITCH ?=
+# Chains are stitched by location between placement and the clock tree by
+# the stage script named here. With none, the placed database passes
+# unchanged.
+SCAN_STITCH ?= stitch.tcl
 
 # The SRAM's LEF names leaf cells that its GDS draws inside the macro only.
 SRAM_LEAF_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
@@ -178,8 +179,8 @@ ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad
 ci-signoff: ci-signoff-bpf_partition ci-signoff-bpf_top
 
 ci-signoff-%:
-	@echo "== $*: sign-off of lock, design, bench and mutants"
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/$*
+	@echo "== $*: sign-off of lock, design, bench, coverage and mutants"
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/$*
 
 ci-flow: place-partition
 
@@ -276,3 +277,56 @@ check-reset-xcheck-bad:
 	grep -q 'ring_out_valid is z\|ring_out_valid is x' build/tests/reset_xcheck_bad.log
 	grep -q '^XCHECK FAIL' build/tests/reset_xcheck_bad.log
 	@echo "unknown control output detected"
+
+# ---------------------------------------------------------------------------
+# Sign-off runs and hand-off views
+# ---------------------------------------------------------------------------
+# Both levels are brought up to GDS by their stage rules, so only the stages
+# whose inputs changed run again.
+
+SIGNOFF_RUNS = build/signoff_runs
+HANDOFF = build/handoff
+SIGNOFF_FLAT = --partition-netlist $(SIGNOFF_RUNS)/bpf_partition/layout/final.v \
+	--partition-spef $(SIGNOFF_RUNS)/bpf_partition/parasitics/{corner}.spef \
+	--top-netlist $(SIGNOFF_RUNS)/bpf_top/layout/final.v --top-spef $(SIGNOFF_RUNS)/bpf_top/parasitics/{corner}.spef
+
+.PHONY: signoff handoff views-top
+
+# Judge the partition, then the top, then run the own checks
+# Every step runs after a failure too, so that one pass lists every miss.
+# Only SIGNOFF PASS counts, because an open run also exits with 0.
+signoff: gds-partition gds-top
+	mkdir -p $(SIGNOFF_RUNS)
+	rm -f $(SIGNOFF_RUNS)/failed
+	@echo "== bpf_partition: sign-off"
+	$(SIGNOFF) run signoff/bpf_partition.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/bpf_partition || true
+	grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/bpf_partition/report.json || echo bpf_partition >> $(SIGNOFF_RUNS)/failed
+	@echo "== bpf_top: sign-off"
+	$(SIGNOFF) run signoff/bpf_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/bpf_top || true
+	grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/bpf_top/report.json || echo bpf_top >> $(SIGNOFF_RUNS)/failed
+	$(MAKE) --no-print-directory -k own-checks FLAT_OPTIONS="$(SIGNOFF_FLAT)" || echo own-checks >> $(SIGNOFF_RUNS)/failed
+	@if [ -s $(SIGNOFF_RUNS)/failed ]; then echo "NOT SIGNED OFF:" $$(cat $(SIGNOFF_RUNS)/failed); exit 1; fi
+	@echo "SIGNED OFF"
+
+# Write the top's views from its final database
+# The top's settings name no typical corner, so its libraries are given here.
+TOP_VIEWS = $(addprefix build/bpf_top/bpf_top,.lef _slow.lib _typ.lib _fast.lib)
+TOP_TYP_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(CURDIR)/build/bpf_partition/bpf_partition_typ.lib
+
+$(TOP_VIEWS) &: build/bpf_top/6_final.odb flow/abstract.tcl $(PARTITION_VIEWS)
+	@echo "== bpf_top: abstract"
+	export TYP_LIB_FILES="$(TOP_TYP_LIB_FILES)" && $(call run_stage,bpf_top,abstract.tcl,abstract)
+
+views-top: $(TOP_VIEWS)
+
+# Copy the views of both levels
+handoff: gds-partition gds-top $(PARTITION_VIEWS) $(TOP_VIEWS)
+	@echo "== hand-off views"
+	rm -rf $(HANDOFF)
+	for level in bpf_partition bpf_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for view in gds v spef sdc; do cp build/$$level/6_final.$$view $(HANDOFF)/$$level/$$level.$$view; done; \
+	  cp build/$$level/$$level.lef build/$$level/$${level}_{slow,typ,fast}.lib $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*

@@ -61,29 +61,48 @@ run beside the block's stripes for more than 50 um, keep them 5 um apart (rule T
 Hand-off views
 --------------
 
-``make handoff`` builds the block from a clean checkout and writes its views to
-``build/handoff/``:
+``make handoff`` writes the views of the block to ``build/handoff/bpf_top/`` and those of the
+partition to ``build/handoff/bpf_partition/``. It brings both levels up to GDS first, rerunning
+only the stages whose inputs have changed, so from a clean checkout it builds the whole block.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Block
+     - Partition
    * - layout
-     - ``bpf_top.gds``
+     - ``bpf_top.gds``, with the partition layout merged
+     - ``bpf_partition.gds``
    * - abstract
      - ``bpf_top.lef``
+     - ``bpf_partition.lef``
    * - timing model
-     - ``bpf_top_slow.lib``, ``bpf_top_fast.lib``
+     - ``bpf_top_slow.lib``, ``bpf_top_typ.lib``, ``bpf_top_fast.lib``
+     - ``bpf_partition_slow.lib``, ``bpf_partition_typ.lib``, ``bpf_partition_fast.lib``
    * - netlist
-     - ``bpf_top.v``, with the partition netlist as its own module
+     - ``bpf_top.v``, with the four partitions as macro instances
+     - ``bpf_partition.v``
    * - parasitics
      - ``bpf_top.spef``
+     - ``bpf_partition.spef``
    * - constraints
-     - ``bpf_top_func.sdc``, ``bpf_top_scan_shift.sdc``
+     - ``bpf_top.sdc``
+     - ``bpf_partition.sdc``
 
-The views come from the best routed database. Until ``make signoff`` passes, the README of the
-repository states that the block is not signed off and lists the open items.
+For a flat netlist, read ``bpf_top.v`` together with ``bpf_partition.v``, and the partition
+SPEF once for each instance. The Liberty files are timing models written from the final
+database and its parasitics at the slow, typical (1.20 V, 25 C) and fast corners, each in a
+session of its own, with ``clk`` driven ideally. Note that ``ring_clk`` keeps the driving cell
+of the SDC, so its arcs in the block's models include that cell.
+
+The SDC is the one that the layout was timed with. It holds ``clk`` at the functional period,
+with ``scan_mode`` at 0 and ``scan_en`` left free, so the shift paths are timed at that period
+too. No separate SDC of either mode is handed off yet.
+
+The views are copied from the last build of each level. Until ``make signoff`` ends with
+``SIGNED OFF``, the README of the repository states that the block is not signed off and
+lists the open items.
 
 Constraints by mode
 -------------------

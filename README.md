@@ -62,7 +62,7 @@ commit 2422e2d (the flow's runs are in `runs/README.rst`). The bench's figures c
 
 The test command is `make ci`, which `.ci/run` calls. It runs:
 
-- `signoff run` on each level with `--only lock,design,bench,mutants`,
+- `signoff run` on each level with `--only lock,design,bench,coverage,mutants`,
 - synthesis and placement of `bpf_partition`, which fails on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply,
 - `signoff run --early` on the placed partition and on the synthesized top,
@@ -77,6 +77,8 @@ check and flush the chains of a stitched database. The project's own checks of t
 `make own-checks`, and each has a `-bad` target that shows it failing on a bad input. Each stage
 restarts from the saved database of the stage before it and runs again only when the hash of
 its inputs changes. `tb/run_bench.sh` runs the bench alone.
+`make signoff` rebuilds both levels, judges the partition and then the top into `build/signoff_runs/`
+and runs `make own-checks`, and `make handoff` copies the views of both levels to `build/handoff/`.
 
 Required tools: `signoff` (the project's sign-off command, which judges every level), Yosys
 with read_slang, OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5, KLayout with
