@@ -101,12 +101,13 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[18]}]
 # In the flow's own mode scan_en is free, and its paths into the ring_clk flops
 # would fall under the one-period bound of the clk to ring_clk crossing, which
 # a block-wide scan_en tree cannot meet. scan_en only changes between shifts,
-# so it is timed against ring_clk alone there. Sign-off's modes hold it
-# constant.
+# so it is timed against ring_clk alone there, and against clk alone into the
+# clk flops. Sign-off's modes hold it constant.
 if {$mode eq "flow"} {
     set_input_delay {*}$ring_outside -max 2.0 -add_delay [get_ports scan_en]
     set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports scan_en]
     set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # Asynchronous resets

@@ -169,8 +169,9 @@ if {[llength $early_pins]} {
                 lassign [$iterm getAvgXY] found x y
                 set distance [expr {min($distance, abs($x - $px) + abs($y - $py))}]
             }
-            # Wire to the pin counts about 1 ps per 10 um at this stage.
-            set cost [expr {abs($arrival - $target) + [microns $distance] * 0.0001 \
+            # Wire to the pin counts about 5 ps per 10 um, for its own delay and for
+            # the slower edge that it gives the net's other sinks.
+            set cost [expr {abs($arrival - $target) + [microns $distance] * 0.0005 \
                 + ([microns $distance] > $::env(EARLY_CLOCK_REACH) ? 10 : 0)}]
             if {$cost < $best_cost} {
                 set best $net
@@ -239,9 +240,14 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# The repair stops at HOLD_BUFFER_PERCENT of the cell count, and what is left
+# goes on to the next stage, where the wires are known.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    puts "hold repair stopped: $message"
+}
 detailed_placement -max_displacement {1000 800}
 check_placement -verbose
 estimate_parasitics -placement

@@ -13,7 +13,13 @@ set route_args [list -output_drc $violations -or_seed $::env(OR_SEED) \
     -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1]
 detailed_route {*}$route_args
 
-# Check antennas
+# Repair antennas
+# Detailed routing lengthens some wires past the margin kept at global
+# routing, so diodes are added where the rule breaks and the router runs again.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(BUILD_DIR)/5_2_route_antennas.rpt
 global_connect
 

@@ -36,9 +36,15 @@ estimate_parasitics -global_routing
 report_stage
 
 # Repair on routed parasitics
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# The wires grow between here and extraction, so hold is repaired with the
+# level's routing margin, and a repair that reaches HOLD_BUFFER_PERCENT of
+# the cell count leaves the rest to sign-off.
+if {[catch {repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    puts "hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement -max_displacement {1000 800}
 global_route -end_incremental -congestion_report_file $congestion \

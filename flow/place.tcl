@@ -9,8 +9,13 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Place
+# Buffer the ports
+# Every port meets a buffer of its own before any logic, so the views see
+# one known load and drive at each pin.
 set_dont_use $::env(DONT_USE_CELLS)
+buffer_ports -inputs -outputs
+
+# Place
 set block [ord::get_db_block]
 set strips [dict create]
 foreach group [$block getGroups] {
@@ -32,10 +37,11 @@ foreach region [$block getRegions] {
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1
 
 # Move each cell into its strip
-# A cell that the placer left outside its strip keeps its x and moves to the
-# nearer edge of the strip, and the legalizer then spreads it there. A second
-# global placement of each strip, with the other one fixed and blocked, did
-# not converge.
+# The placer starts every cell at the middle of the die, over the partition
+# row, and spreads each one to whichever strip is nearer, so thousands of
+# cells land in the wrong strip. Each such cell keeps its x and moves into its
+# own strip, and a second global placement from there spreads the cells
+# within their strips, since the partition row between them is a wall.
 if {[dict size $strips]} {
     # Give each cell that the placer's own repair added the nearer strip
     set held {}
@@ -76,12 +82,13 @@ if {[dict size $strips]} {
         }
     }
     puts "cells moved into their strips $moved"
-    detailed_placement -max_displacement {2000 300}
+    global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1 \
+        -skip_initial_place
 }
 
 # Buffer long and high-fanout nets
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 30
 
 # Legalize
 # Repair buffers on nets between the top's strips can land over a partition,

@@ -82,7 +82,7 @@ export CLOCK_PORT_BUFFER = sg13g2_buf_16
 export EARLY_CLOCK_MACRO = $(SRAM)
 export EARLY_CLOCK_PIN = A_CLK
 export EARLY_CLOCK_SKEW = 0.3
-export EARLY_CLOCK_REACH = 400
+export EARLY_CLOCK_REACH = 200
 
 # Routing effort
 # A first pass to GDS caps the rounds of both routers.
@@ -92,4 +92,7 @@ export DRT_ITERATIONS = 30
 # Timing repair
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
+# Scan paths into the latest gated branches lost about 0.15 ns of hold
+# between global routing and extraction.
+export ROUTED_HOLD_MARGIN = 0.15
 export HOLD_BUFFER_PERCENT = 10

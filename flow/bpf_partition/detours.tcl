@@ -8,7 +8,8 @@
 # net gets a buffer in the nearer column, in the driver's band, for the loads
 # of every other band, so that each piece routes as an L through the column.
 # The buffers stand in 20 columns 10 um apart, to spread the upright runs.
-# Clock nets are left whole and counted: a buffer would skew the tree.
+# Clock nets are split alike with a clock buffer, which costs their branch
+# one buffer of latency but keeps the edge within the clock slew limit.
 set block [ord::get_db_block]
 set stack {}
 set stack_left 1e12
@@ -40,6 +41,7 @@ proc band_of {y} {
 
 set margin [dbu 20]
 set master [[ord::get_db] findMaster sg13g2_buf_4]
+set clock_master [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set buffer_step [dbu 10]
@@ -81,11 +83,6 @@ foreach net [$block getNets] {
     if {!$crossing} {
         continue
     }
-    if {[$net getSigType] eq "CLOCK"} {
-        puts "clock net across bands left whole: [$net getName]"
-        incr clock_nets
-        continue
-    }
     # The nearer column
     if {$sum_x / $count - $stack_left < $stack_right - $sum_x / $count} {
         set x [expr {$stack_left - [dbu 30] - ($split % 20) * $buffer_step}]
@@ -96,8 +93,13 @@ foreach net [$block getNets] {
         if {$band == $home} {
             continue
         }
-        set buffer [odb::dbInst_create $block $master detour_buffer_$split]
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        set buffer [odb::dbInst_create $block [expr {$clock ? $clock_master : $master}] detour_buffer_$split]
         set piece [odb::dbNet_create $block detour_net_$split]
+        if {$clock} {
+            $piece setSigType CLOCK
+            incr clock_nets
+        }
         $buffer setLocation $x [expr {$driver_y - $driver_y % $row_height}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
@@ -109,6 +111,6 @@ foreach net [$block getNets] {
         incr split
     }
 }
-puts "nets split beside the stack $split, clock nets across bands $clock_nets"
+puts "nets split beside the stack $split, clock nets among them $clock_nets"
 global_connect
 detailed_placement

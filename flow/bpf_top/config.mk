@@ -65,7 +65,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export TOP_SUPPLY_LAYER = TopMetal2
 # Crowding Metal2 slows detailed routing.
-export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15
 
 # Placement
 export PLACE_DENSITY = 0.6
@@ -78,7 +78,9 @@ export PLACE_MAX_DISPLACEMENT = 1000 800
 export CTS_CLUSTER_SIZE = 8
 export CLOCK_LAYERS = Metal4 Metal5
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 150
+# Long trunk stages on Metal4 and Metal5 keep the top's share of the
+# insertion delay to about 2 ns over the 5.5 mm row.
+export CTS_BUF_DISTANCE = 400
 export CLOCK_PORT_BUFFER = sg13g2_buf_16
 
 # Routing effort
@@ -91,6 +93,7 @@ export DRT_ITERATIONS = 30
 # Timing repair
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = 0.05
 export HOLD_BUFFER_PERCENT = 10
 
 # Global routing

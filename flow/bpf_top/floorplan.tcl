@@ -177,8 +177,10 @@ set dmd_control [delete_from_list [get_ports dmd_*] [get_ports dmd_data*]]
 set_io_pin_constraint -pin_names [concat $dmd_control [get_ports {clk rst_n}]] \
     -region bottom:[expr {$centre - 300}]-[expr {$centre + 300}]
 set_io_pin_constraint -pin_names [get_ports fm_*] -region top:[expr {$centre - 1000}]-[expr {$centre + 1000}]
-set_io_pin_constraint -pin_names [get_ports {vid_* scan_*}] -region left:0-[expr {$::env(SOUTH_STRIP) + 400}]
-set_io_pin_constraint -pin_names [get_ports {ring_*}] -region left:[expr {$height - $::env(NORTH_STRIP) - 200}]-$height
+# The west pins stay beside their strips, since partition 0 stands 5 um from
+# the west edge and leaves no room to reach a strip along it.
+set_io_pin_constraint -pin_names [get_ports {vid_* scan_*}] -region left:0-[microns $row_bottom]
+set_io_pin_constraint -pin_names [get_ports {ring_*}] -region left:[microns $row_top]-$height
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 1.0 -corner_avoidance 10
 
 save_stage
