@@ -167,3 +167,36 @@ follows.
        drained.
      - ``display`` run: a frame cut in row 20, then partition 0 held back by 90% write back-pressure
      - tested
+
+Layout review
+-------------
+
+The first routed pass of the partition showed that the plan's SRAM arrangement could not be
+routed. The specification now places the SRAMs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 36 15 12
+
+   * - Case
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - L1
+     - With the four SRAMs stacked at the east edge, the middle channel and the south strip
+       were closed to the east, so every net out of them left westward on Metal3, the only
+       horizontal signal layer there. Global routing ended with 2,993 units of overflow at
+       the channel mouths and detailed routing with 3,138 markers.
+     - Two back-to-back pairs of SRAMs centred across the width, with a logic column on each
+       side, so every band opens at both ends. The middle channel holds only the cells at the
+       SRAM faces, and each SRAM's read capture flops have a clock gate of their own.
+     - Partition routing run (run partition 4 in the run table)
+     - passed: no overflow, no routing violation
+   * - L2
+     - The tree builder put the SRAMs on the tree of the clock gates and delayed them with
+       chains of buffers to match the gated registers.
+     - The SRAM clock pins are taken off the tree while it is built and joined afterwards to
+       a tree net of their own band, about 0.3 ns ahead of the registers.
+     - Partition routing run, clock latency report of the final database
+     - open: one SRAM is clocked 1.2 ns ahead of the latest register

@@ -554,17 +554,21 @@ Partition
 ~~~~~~~~~
 
 The partition is about 1,360 x 1,545 um, at 53% utilization counted as standard cells plus
-SRAMs over the core area after placement. The four SRAMs are stacked at the east side of the
-lower half, placed R0 or MX only, with their pin edges facing logic. SRAM 0 faces the south
-logic strip, SRAMs 1 and 2 share a middle channel of about 80 um, and SRAM 3 faces the upper
-logic. ``plane_reader`` fills the south strip, ``prefetcher`` and ``fm_interface`` the upper
-region, and the diffusers and ``packer`` the west column.
+SRAMs over the core area after placement. The four SRAMs stand in two back-to-back pairs,
+centred across the width, placed R0 or MX only, with their pin edges facing logic. SRAM 0
+faces the south strip of 100 um, SRAMs 1 and 2 face a middle channel of 140 um, and SRAM 3
+faces the upper region. A logic column of about 270 um runs on each side of the stack, so
+every band between the SRAMs opens into both columns. The SRAMs block Metal1 to Metal4 and
+Metal3 is the only horizontal signal layer, so a band can be left only at its two ends.
+``plane_reader`` fills the south strip, ``prefetcher`` and ``fm_interface`` the upper region,
+and the diffusers and ``packer`` the columns. The middle channel holds only the cells within
+35 um of the two SRAM faces (the read capture flops and the ties of the unused SRAM inputs),
+because a net from inside it to any other band must go round through a column. Each SRAM's
+read capture flops have a clock gate of their own for the same reason.
 
-Note that the first routed pass could not route the 80 um middle channel on Metal1 to Metal4,
-because Metal3 is the only horizontal layer there and about 300 nets leave the channel
-westward. The flow now widens it to 160 um, and even so the channel mouths overflow (see the
-run record of the partition routing). The SRAM arrangement is therefore open, and a change to it
-will be reviewed like any other change of the plan.
+Note that the plan first stacked the SRAMs at the east side with a closed middle channel of
+80 um. That arrangement did not route (see the design review, section Layout review), and
+the centred pairs replace it.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +590,8 @@ will be reviewed like any other change of the plan.
      - ``err_out*``
      - 8
 
-``err_in`` and ``err_out`` are at the same height, so the hop across a channel is straight.
+``err_in`` and ``err_out`` are at the same height, in the middle channel, so the hop across
+a channel is straight and the error path runs across the partition on Metal3.
 
 Power
 ~~~~~
@@ -718,3 +723,30 @@ The measured counts come from ORFS synthesis at commit a954793. Without buffers 
 the partition had 15,907 cells at ``FM_QUEUE_DEPTH`` = 5, 17,392 at 6, 18,131 at 7 and 19,319
 at 8, so the depth is 5. The top is larger than planned because the sequencer keeps a due time,
 a pending plane and a comparator for each of the 15 blocks.
+
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen at commit c35de2f, the last change to ``rtl/`` (the pixel buffer's gate
+enables and one capture gate per SRAM, both called for by the routed partition). A later RTL
+change needs a reason from a report, a review case or a failing test, and is recorded with
+that reason in this section.
+
+The outlines are fixed with the freeze, from the cell area measured on the placed partition
+(run partition 5 in the run table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size
+     - Derivation
+   * - partition die
+     - 1,360 x 1,545 um (2,101,200 um2)
+     - Placed cells and SRAMs take 1,089,111 um2, which is 53.3% of the 1,340 x 1,525 um
+       core inside a 10 um margin. The aspect is 1.14:1.
+   * - block die
+     - 5,570 x 1,855 um (10,332,350 um2)
+     - Four partitions and three 40 um channels give 5,560 um, plus 5 um margins. The
+       height is the partition, the 200 um north strip and the 110 um south strip, so the
+       block is 3.00:1.
