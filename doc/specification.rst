@@ -743,7 +743,7 @@ The outlines are fixed with the freeze, from the cell area measured on the place
      - Derivation
    * - partition die
      - 1,360 x 1,545 um (2,101,200 um2)
-     - Placed cells and SRAMs take 1,089,111 um2, which is 53.3% of the 1,340 x 1,525 um
+     - Placed cells and SRAMs take 1,092,284 um2, which is 53.5% of the 1,340 x 1,525 um
        core inside a 10 um margin. The aspect is 1.14:1.
    * - block die
      - 5,570 x 1,855 um (10,332,350 um2)
