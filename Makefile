@@ -90,6 +90,7 @@ build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb build/$(1)/route.hash
 build/$(1)/6_final.odb: build/$(1)/5_2_route.odb build/$(1)/final.hash
 	@echo "== $(1): fill, netlist and parasitics"
 	$$(call run_stage,$(1),final.tcl,6_final)
+	if [ -f build/$(1)/3_stitch.chains ]; then cp build/$(1)/3_stitch.chains build/$(1)/6_final.chains; fi
 
 # Stream the layout
 # KLayout finds the LEFs relative to the DEF's folder, so the technology

@@ -88,7 +88,9 @@ export CLOCK_PORT_BUFFER = sg13g2_buf_16
 export ANTENNA_REPAIR = 0
 # A first pass to GDS caps the rounds of both routers.
 export GRT_ITERATIONS = 10
-export DRT_ITERATIONS = 30
+# The top still leaves overflow in the south strip, where one round of
+# detailed routing takes about 20 minutes, so a first pass takes two.
+export DRT_ITERATIONS = 2
 
 # Timing repair
 export SETUP_MARGIN = 0.05
