@@ -6,7 +6,9 @@ is at the slow corner (1.08 V, 125 C) for setup and the worst of both corners fo
 ideal clocks, placement parasitics, 250 ps setup and 50 ps hold uncertainty and 5% OCV
 derates. Up to partition 2 and top 4 no run had reached clock-tree synthesis, so their hold
 figures show only where hold repair will be needed. Partition 3 is read on the final database
-with parasitics extracted by the flow's own rules, at both corners.
+with parasitics extracted by the flow's own rules, at both corners. Partition 5 is read by
+sign-off at all three corners, and it and top 6 were made by ``make`` from the floorplan
+stage on, with the synthesized netlist of the same RTL kept.
 
 .. list-table::
    :header-rows: 1
@@ -94,12 +96,21 @@ with parasitics extracted by the flow's own rules, at both corners.
      - 67,764
      - not run
      - not read
+   * - partition 5
+     - final database and GDS (second pass)
+     - 1c5c351
+     - -0.671 (sign-off)
+     - -3.919
+     - met
+     - 0 at global route
+     - 0
+     - 1,092,284 um2, 53.5% (placed)
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
 units were being integrated and the sequencer restructured; that RTL is not kept.
 
-Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst`` and
-``top_route.rst``. Pictures: ``partition_place.png`` and
-``top_place.png`` (cells red, macros blue), drawn by ``scripts/layout_picture.py`` from the
-placed DEF.
+Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst``,
+``top_route.rst``, ``partition_second_pass.rst`` and ``top_second_pass.rst``. Pictures: ``partition_place.png``, ``top_place.png``,
+``partition_route.png`` and ``top_route.png`` (cells red, macros blue), drawn by
+``scripts/layout_picture.py`` from the placed or final DEF.

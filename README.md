@@ -7,42 +7,44 @@ run-length codes it into the chip's frame memory, reads it back into local SRAM 
 top level (`bpf_top`) around four copies of one hardened partition (`bpf_partition`, 240
 columns and four 512x64 SRAMs each).
 
-![Placed top level](runs/top_place.png)
+![Routed partition](runs/partition_route.png)
 
-The picture shows the top level after placement (run top 4): the four partitions in a row,
-the arbiter's logic in the north strip and the sequencer, video stations and DMD registers in
-the south strip.
+The picture shows the routed partition (run partition 5): the four SRAMs in two back-to-back
+pairs across the middle, a logic column on each side, and the rows filled.
 
-**State:** the design is not signed off. Both levels are placed within 5% of the period. A
-first, dirty pass took the partition through its clock tree and routing to a GDS, and its
-sign-off run fails (routing shorts at the SRAM channel mouths, 2.1 ns of clock skew, -0.72 ns
-on the `err_in` line-start path). The top stops at global routing with 67,764 overflow. Every
-miss is listed with its figure in `signoff/pending`, and the run records in `runs/` give the
-causes.
+**State:** the design is not signed off. The RTL is frozen at commit c35de2f, and the
+partition and block outlines are fixed in the specification. The partition routes without a
+violation, and its sign-off run passes routing, DRC, LVS, antenna, power, IR drop and the
+bench on the netlist. It still misses setup by 0.67 ns, clock slew on 18 pins and slew at two
+SRAM pins, and its extracted tree spreads from 0.9 to 4.1 ns. The top now holds its units in
+their strips, and its global route ends with 15,185 units of overflow in the south strip,
+against 67,764 before. Every miss is listed with its figure in `signoff/pending`, and the run
+records in `runs/` give the causes.
 
 ## Targets and results
 
-Placement figures come from commit a954793 and the routed-pass figures from the scripts of
-commit 2422e2d (the flow's runs are in `runs/README.rst`). The bench's figures come from
-`signoff run signoff/bpf_top.toml --only lock,design,bench` at commit fbdc012.
+The partition's figures come from run partition 5 (scripts of commit 1c5c351, RTL of commit
+c35de2f), read by `signoff run signoff/bpf_partition.toml`. The top's figures come from run
+top 6 (scripts of the commit that adds its record). The bench's figures come from
+`signoff run signoff/bpf_top.toml --only lock,design,bench` at commit fbdc012, and the bench
+passes unchanged on the frozen RTL.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock, slow corner with OCV | 8.333 ns | partition WNS 0 (+0.150 ns), top WNS -0.189 ns, ideal clocks, placed | partition 2, top 4 |
-| Main clock, routed | 8.333 ns | partition -0.718 ns at sign-off (first routed pass) | partition 3 |
-| Hold at the fast corner | closed | partition -0.116 ns (port outputs), top not routed | partition 3 |
-| Ring clock, scan shift | 40 ns | constrained, not yet timed after placement | |
-| Clock insertion delay | at most 5.1 ns | partition tree alone 3.1 to 5.4 ns, flat not measured | partition 3 |
-| Clock skew | within 0.7 ns | partition about 2.1 ns, flat not measured | partition 3 |
-| Hold buffers | under 10% of cell area | partition 2.6% after the clock tree (979 buffers) | partition 3 |
-| Partition utilization | 53% | 53.0% ((cells + SRAMs) / core) | partition 2 |
-| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 2 |
-| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels | top 4 |
-| Static IR drop | within 3% (2.0% partition, 1.0% top) | not run | |
+| Main clock, slow corner with OCV | 8.333 ns | partition -0.671 ns at sign-off (18 endpoints), top -1.588 ns at global route | partition 5, top 6 |
+| Hold, every corner | closed | partition met at sign-off, top -0.437 ns at global route | partition 5, top 6 |
+| Ring clock, scan shift | 40 ns | met in the partition's scan-shift mode; top not yet read at sign-off | partition 5 |
+| Clock insertion delay | at most 5.1 ns | partition tree alone 0.9 to 4.1 ns, top tree 2.2 to 6.6 ns at the clock-tree stage, flat not measured | partition 5, top 6 |
+| Clock skew | within 0.7 ns | partition about 3.2 ns with the SRAMs and gates, flat not measured | partition 5 |
+| Hold buffers | under 10% of cell area | partition 850 buffers, under the 10% budget that stops the repair | partition 5 |
+| Partition utilization | 53% | 53.5% ((cells + SRAMs) / core) | partition 5 |
+| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 5 |
+| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 6 |
+| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition passes its 2.0% at sign-off, top not run | partition 5 |
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
 | Video input | one pixel per cycle | no refused pixel after a frame's first line | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
-| Cells | partition about 16,000, top about 10,000 | partition 17,011, top 16,242 as synthesized | partition 2, top 4 |
+| Cells | partition about 16,000, top about 10,000 | partition 17,226, top 16,238 as synthesized | partition 5, top 6 |
 
 ## Layout of the repository
 
@@ -71,9 +73,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 
 `make place-partition` and `make place-top` run the flow through placement, and
 `make gds-partition` and `make gds-top` go on through the clock tree, routing and fill to the
-GDS. Scan chains are stitched by location when you add `SCAN_STITCH=stitch.tcl`; the first
-routed pass was made without it, and `scripts/check_scan.py` and `scripts/scan_shift_sim.py`
-check and flush the chains of a stitched database. The project's own checks of the targets that sign-off does not measure run with
+GDS. Scan chains are stitched by location between placement and the clock tree, and
+`scripts/check_scan.py` and `scripts/scan_shift_sim.py` check and flush the chains of a
+stitched or final database. The project's own checks of the targets that sign-off does not measure run with
 `make own-checks`, and each has a `-bad` target that shows it failing on a bad input. Each stage
 restarts from the saved database of the stage before it and runs again only when the hash of
 its inputs changes. `tb/run_bench.sh` runs the bench alone.
