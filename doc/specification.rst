@@ -523,9 +523,9 @@ Block
 ~~~~~
 
 The block is a 3:1 rectangle of about 5,570 x 1,855 um. The four partitions stand in one row
-in column order, separated by plain channels of 40 um. A north strip of about 200 um holds
+in column order, separated by plain channels of 40 um. A north strip of 175 um holds
 ``fm_arbiter`` and its stations, with ``register_ring`` at its west end. A south strip of about
-110 um holds the stations of ``video_in``, ``reset_sequencer``, ``dmd_port`` and the slice
+135 um holds the stations of ``video_in``, ``reset_sequencer``, ``dmd_port`` and the slice
 registers under each partition. The frame-memory ports are on the north edge at the centre,
 the DMD port and ``clk`` on the south edge, video at the south end of the west edge, and the
 ring at its north end. The east edge has no pins.
@@ -748,5 +748,6 @@ The outlines are fixed with the freeze, from the cell area measured on the place
    * - block die
      - 5,570 x 1,855 um (10,332,350 um2)
      - Four partitions and three 40 um channels give 5,560 um, plus 5 um margins. The
-       height is the partition, the 200 um north strip and the 110 um south strip, so the
-       block is 3.00:1.
+       height is the partition, the 175 um north strip and the 135 um south strip, so the
+       block is 3.00:1. The plan's strips of 200 and 110 um left the south strip's Metal3
+       and Metal5 short of tracks for the sequencer (see the run record of top 7).

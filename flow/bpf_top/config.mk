@@ -49,13 +49,15 @@ export OR_SEED = 1
 export DIE_WIDTH = 5570
 export DIE_HEIGHT = 1855
 export CORE_MARGIN = 5
-export SOUTH_STRIP = 110
+# The south strip holds the sequencer, whose wiring overflowed Metal3 and
+# Metal5 at 110 um, so 25 um of the plan's north strip moves to it.
+export SOUTH_STRIP = 135
 # Units held in each strip, by instance name
 export NORTH_UNITS = u_fm_arbiter/* u_register_ring/* u_ring_reset_synchronizer/* \
 	gen_station?*?.u_write_station/* gen_station?*?.u_read_request_station/*
 export SOUTH_UNITS = u_video_in/* u_reset_sequencer/* u_dmd_port/* gen_station?*?.u_pixel_station/* \
 	gen_station?*?.u_*_register/* u_reset_synchronizer/* u_top_reset_stage_?/* gen_partition_reset?*?.*
-export NORTH_STRIP = 200
+export NORTH_STRIP = 175
 export PARTITION_CHANNEL = 40
 export MACRO_HALO = 5
 export MACRO_ORIENTATIONS = R0
@@ -88,9 +90,9 @@ export CLOCK_PORT_BUFFER = sg13g2_buf_16
 export ANTENNA_REPAIR = 0
 # A first pass to GDS caps the rounds of both routers.
 export GRT_ITERATIONS = 10
-# The top still leaves overflow in the south strip, where one round of
-# detailed routing takes about 20 minutes, so a first pass takes two.
-export DRT_ITERATIONS = 2
+# A round of detailed routing takes up to 20 minutes at the top, so its
+# rounds are capped lower than the partition's.
+export DRT_ITERATIONS = 6
 
 # Timing repair
 export SETUP_MARGIN = 0.05
