@@ -63,22 +63,31 @@ entry per band from a column, is the next step.
 Sign-off
 --------
 
-``signoff run signoff/bpf_partition.toml``, all checks and both modes, on this run:
+``signoff run signoff/bpf_partition.toml --record``, all checks and both modes, on this run
+ends open: 24 checks pass and every failure is on the pending list.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bpf_partition (not signed off): 24 passed; failed: record; open: rtl, slack,
+   clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults
+
+The record check failed only because the pending list still named it, in the run that wrote
+``runs/signoff.csv``; the row is gone since.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, design, size, bench, coverage, mutants
+   * - lock, design, size, structure, equiv, coverage, bench, mutants, gatesim
      - pass
-   * - placement, grid, macros, crossings, parasitics, corners, sdc, exceptions
+   * - placement, grid, macros, crossings, parasitics, corners, sdc, constrained, exceptions
      - pass
-   * - routing, antenna, lvs, drc
-     - pass (the pending rows of the first pass were stale)
+   * - routing, antenna, drc, lvs, power, ir
+     - pass
    * - slack
      - setup -0.671 ns at slow on 18 endpoints (prefetch queue to the prefetcher's write
-       words), hold met at every corner
+       words), hold +0.038 ns
    * - clocks
      - clock slew 229 ps at typical on 18 register clock pins (limit 150 ps), port skew met
    * - electrical
