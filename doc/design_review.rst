@@ -171,8 +171,8 @@ follows.
 Layout review
 -------------
 
-The first routed pass of the partition showed that the plan's SRAM arrangement could not be
-routed. The specification now places the SRAMs as follows.
+The routed passes showed that the plan's SRAM arrangement and strip heights could not be
+routed. The specification now settles them as follows.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +191,7 @@ routed. The specification now places the SRAMs as follows.
      - Two back-to-back pairs of SRAMs centred across the width, with a logic column on each
        side, so every band opens at both ends. The middle channel holds only the cells at the
        SRAM faces, and each SRAM's read capture flops have a clock gate of their own.
-     - Partition routing run (run partition 4 in the run table)
+     - Partition routing run (run partition 5 in the run table)
      - passed: no overflow, no routing violation
    * - L2
      - The tree builder put the SRAMs on the tree of the clock gates and delayed them with
@@ -199,4 +199,13 @@ routed. The specification now places the SRAMs as follows.
      - The SRAM clock pins are taken off the tree while it is built and joined afterwards to
        a tree net of their own band, about 0.3 ns ahead of the registers.
      - Partition routing run, clock latency report of the final database
-     - open: one SRAM is clocked 1.2 ns ahead of the latest register
+     - open: at the slow corner SRAM 0 is clocked at 1.9 ns and the latest register at
+       4.1 ns (run partition 5)
+   * - L3
+     - With the units held in their strips, the 110 um south strip could not carry the
+       sequencer's wiring on Metal3 and Metal5, and global routing of the top ended with
+       15,185 units of overflow there.
+     - The south strip grows to 135 um and the north strip, which R9 sized at 200 um for the
+       frame-memory buses, gives up 25 um, so the block stays 5,570 x 1,855 um.
+     - Global routing of the top (runs top 6 and top 7)
+     - open: 1,213 units of overflow left, 538 of them in the north strip at the centre

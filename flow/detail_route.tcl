@@ -15,8 +15,10 @@ detailed_route {*}$route_args
 
 # Repair antennas
 # Detailed routing lengthens some wires past the margin kept at global
-# routing, so diodes are added where the rule breaks and the router runs again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# routing, so diodes are added where the rule breaks and the router runs again,
+# for up to ANTENNA_ROUNDS rounds (3 unless set).
+set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
 }

@@ -8,7 +8,8 @@ derates. Up to partition 2 and top 4 no run had reached clock-tree synthesis, so
 figures show only where hold repair will be needed. Partition 3 is read on the final database
 with parasitics extracted by the flow's own rules, at both corners. Partition 5 is read by
 sign-off at all three corners, and it and top 6 were made by ``make`` from the floorplan
-stage on, with the synthesized netlist of the same RTL kept.
+stage on, with the synthesized netlist of the same RTL kept. Top 7 is read on its final
+database with the flow's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +106,24 @@ stage on, with the synthesized netlist of the same RTL kept.
      - 0 at global route
      - 0
      - 1,092,284 um2, 53.5% (placed)
+   * - top 6
+     - global route (stopped in detailed routing)
+     - cb9186e
+     - -1.588
+     - -44.964
+     - -0.437
+     - 15,185
+     - not finished
+     - not read
+   * - top 7
+     - final database and GDS (second pass)
+     - bfbf8ec
+     - -1.657
+     - -8.945
+     - -0.305
+     - 1,213 at global route
+     - 4
+     - not read
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
