@@ -115,3 +115,39 @@ The route stage's script was edited while top 7 ran (a variable for the number o
 rounds, which keeps its old value of 3 by default). The interpreter read the changed file after
 the stage had saved its database and stopped with an error, so the final and GDS stages of
 top 7 were run by the same commands as the Makefile's, from the saved database.
+
+Sign-off
+--------
+
+``signoff run signoff/bpf_top.toml`` was started on top 7, with all checks and both modes.
+When this record was written it had passed lock, design, size, bench and coverage, and had
+judged the checks below. DRC, LVS, IR drop, the register check, levels and goals had not
+finished, and are listed as not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -2.237 ns at slow on 135 endpoints (the sequencer's due-time compare), hold
+       -0.247 ns at slow (partition ``plane_data`` into ``dmd_port``) and -0.255 ns at fast
+       on 418 endpoints
+   * - clocks
+     - clock slew 399 ps at typical on 51 of the sequencer's register clock pins
+   * - electrical
+     - slew over on 33 pins at slow, capacitance over on 26, fanout 32 on four gated station
+       clock buffers
+   * - routing, antenna
+     - one Metal1 short against partition 1, one net over the antenna ratio
+   * - crossings
+     - the reset ports and the ring node's handshake registers match no crossing entry
+   * - gatesim
+     - the bench fails from random and all-ones start states on the plane reader's
+       load-spacing assertion in partition 3, and passes from zeros; not yet diagnosed
+
+The project's own flat checks read both levels' netlists and parasitics from the two sign-off
+runs. They put the clock at 4.23 to 7.55 ns at slow with 2.88 ns of skew, and flat hold at
+-1.127 ns, but 109,863 drivers of the flat read have no parasitics, so these figures are
+partial. ``make check-targets`` passes every target but the partition's hold-buffer share
+(10.50%).
