@@ -120,9 +120,9 @@ Sign-off
 --------
 
 ``signoff run signoff/bpf_top.toml`` was started on top 7, with all checks and both modes.
-When this record was written it had passed lock, design, size, bench and coverage, and had
-judged the checks below. DRC, LVS, IR drop, the register check, levels and goals had not
-finished, and are listed as not read.
+When this record was written it had passed lock, design, size, bench, coverage, IR drop and
+mutants, and had judged the checks below. DRC, levels and goals had not finished, and are
+listed as not read.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +145,16 @@ finished, and are listed as not read.
    * - gatesim
      - the bench fails from random and all-ones start states on the plane reader's
        load-spacing assertion in partition 3, and passes from zeros; not yet diagnosed
+   * - lvs
+     - 2,206 faults at the edge of partition 1, along the top wire that makes the short
+   * - rtl
+     - 1,206 of 4,370 registers differ from the RTL, among them the partitions' pipeline
+       registers; not yet diagnosed
 
 The project's own flat checks read both levels' netlists and parasitics from the two sign-off
 runs. They put the clock at 4.23 to 7.55 ns at slow with 2.88 ns of skew, and flat hold at
 -1.127 ns, but 109,863 drivers of the flat read have no parasitics, so these figures are
 partial. ``make check-targets`` passes every target but the partition's hold-buffer share
-(10.50%).
+(10.50%). ``scripts/check_scan.py`` passes on the top's final netlist, with its 16 chains
+passed through the partitions, once antenna diodes beside the partition pins are no longer
+counted as loads (they had made it fail on every pass-through).

@@ -21,6 +21,7 @@ THROUGH = {
 SCAN_WIDTH = {"bpf_partition": 4, "bpf_top": 19}
 BALANCE = 0.10
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+ANTENNA = re.compile(r"^sg13g2_antenna")
 WRAPPER = re.compile(r"^(reset_)?synchronizer($|\$)")
 
 
@@ -84,6 +85,9 @@ def loads_of(net):
         terms += [term for term in net.getBTerms() if term.getIoType() == "OUTPUT"]
         for pin in net.getITerms():
             if not pin.isInputSignal():
+                continue
+            # Antenna diodes beside a partition's pins are no loads
+            if ANTENNA.match(pin.getInst().getMaster().getName()):
                 continue
             if is_buffer(pin.getInst()):
                 pending.append(pin.getInst().findITerm("X").getNet())
