@@ -158,3 +158,5 @@ partial. ``make check-targets`` passes every target but the partition's hold-buf
 (10.50%). ``scripts/check_scan.py`` passes on the top's final netlist, with its 16 chains
 passed through the partitions, once antenna diodes beside the partition pins are no longer
 counted as loads (they had made it fail on every pass-through).
+``scripts/scan_shift_sim.py`` then flushed a pattern through all 19 chains of the final
+netlists of both levels (25,455 flops) with no mismatch.
