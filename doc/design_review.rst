@@ -111,7 +111,8 @@ Plan review
      - minor
      - The 10% rule applies within one clock domain of a level.
      - Scan check script on the stitched chains
-     - not run yet (chains are not stitched)
+     - passed on the final netlists (partition chains of 1,305 and 1,306 flops, runs
+       partition 5 and top 7)
 
 Second review
 -------------
