@@ -121,8 +121,8 @@ Sign-off
 
 ``signoff run signoff/bpf_top.toml`` was started on top 7, with all checks and both modes.
 When this record was written it had passed lock, design, size, bench, coverage, IR drop and
-mutants, and had judged the checks below. DRC, levels and goals had not finished, and are
-listed as not read.
+mutants, and had judged the checks below. It was stopped in DRC after more than 25 minutes
+there, to leave the machine to a CI run, so DRC, levels and goals are listed as not read.
 
 .. list-table::
    :header-rows: 1
