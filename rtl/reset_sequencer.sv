@@ -68,10 +68,8 @@ module reset_sequencer (
 
     localparam int OPERAND_A_ACC = 0;
     localparam int OPERAND_A_UNIT_TIMES_64 = 1;
-    localparam int OPERAND_A_UNIT_TIMES_4 = 2;
-    localparam int OPERAND_A_PRODUCT = 3;
-    localparam int OPERAND_A_DUE = 4;
-    localparam int OPERAND_A_FIELD = 5;
+    localparam int OPERAND_A_DUE = 2;
+    localparam int OPERAND_A_FIELD = 3;
     localparam int OPERAND_B_UNIT = 0;
     localparam int OPERAND_B_TRANSITION = 1;
     localparam int OPERAND_B_FIELD_GAP = 2;
@@ -82,6 +80,9 @@ module reset_sequencer (
     localparam int OPERAND_B_SPAN = 7;
     localparam int OPERAND_B_BLOCK = 8;
 
+    // Keep the state encoding as written, so that the netlist's state registers
+    // match the RTL's one for one.
+    (* fsm_encoding = "none" *)
     step_t       state;
     step_t       state_next;
     step_t       state_after;
@@ -136,10 +137,10 @@ module reset_sequencer (
 
     // Shared adder
     logic [23:0] acc;
-    logic [5:0]  operand_a;
+    logic [3:0]  operand_a;
     logic [8:0]  operand_b;
     logic        operand_subtract;
-    logic [5:0]  operand_a_next;
+    logic [3:0]  operand_a_next;
     logic [8:0]  operand_b_next;
     logic        select_span;
     logic        select_phase;
@@ -232,7 +233,6 @@ module reset_sequencer (
     logic [3:0]  tag_block [2];
     logic [1:0]  slot_ready;
     logic        fetch_busy;
-    logic        fetch_target_slot;
     logic [3:0]  done_mask;
     logic [3:0]  done_seen;
     logic [1:0]  first_in_slot;
@@ -616,7 +616,6 @@ module reset_sequencer (
                 operand_subtract_next = 1'b1;
             end
             STEP_PHASE: begin
-                operand_a_next[OPERAND_A_UNIT_TIMES_4] = 1'b1;
                 operand_b_next[OPERAND_B_QUOTIENT] = 1'b1;
             end
             STEP_START_PLANES: begin
@@ -624,7 +623,6 @@ module reset_sequencer (
                 operand_b_next[OPERAND_B_SEARCH] = 1'b1;
             end
             STEP_MULTIPLY: begin
-                operand_a_next[OPERAND_A_PRODUCT] = 1'b1;
                 operand_b_next[OPERAND_B_MULTIPLE] = 1'b1;
             end
             STEP_OFFSET: begin
@@ -675,10 +673,12 @@ module reset_sequencer (
     assign select_phase = (operand_b[OPERAND_B_SEARCH] && !setup_above)
         || (operand_b[OPERAND_B_MULTIPLE] && multiplier[3]);
 
+    // The phase and multiply steps pick operand A by operand B's select, which is set in
+    // exactly those steps. Separate select flops would be equal, and synthesis merges them.
     assign alu_a = ({24{operand_a[OPERAND_A_ACC]}} & acc)
         | ({24{operand_a[OPERAND_A_UNIT_TIMES_64]}} & (unit_wide << 6))
-        | ({24{operand_a[OPERAND_A_UNIT_TIMES_4]}} & (unit_wide << 2))
-        | ({24{operand_a[OPERAND_A_PRODUCT] && (multiply_count != 2'd0)}} & (acc << 1))
+        | ({24{operand_b[OPERAND_B_QUOTIENT]}} & (unit_wide << 2))
+        | ({24{operand_b[OPERAND_B_MULTIPLE] && (multiply_count != 2'd0)}} & (acc << 1))
         | ({24{operand_a[OPERAND_A_DUE]}} & candidate_due)
         | ({24{operand_a[OPERAND_A_FIELD] && (candidate_field == 2'd0)}} & field_length)
         | ({24{operand_a[OPERAND_A_FIELD] && (candidate_field != 2'd0)}} & (field_length << 1));
@@ -1162,7 +1162,6 @@ module reset_sequencer (
             tag_block[1] <= '0;
             slot_ready <= '0;
             fetch_busy <= 1'b0;
-            fetch_target_slot <= 1'b0;
             done_mask <= '0;
         end else if (fetch_go) begin
             tag_valid[victim] <= 1'b1;
@@ -1171,11 +1170,10 @@ module reset_sequencer (
             tag_block[victim] <= target_block;
             slot_ready[victim] <= 1'b0;
             fetch_busy <= 1'b1;
-            fetch_target_slot <= victim;
             done_mask <= '0;
         end else if (fetch_busy) begin
             if (done_seen == 4'b1111) begin
-                slot_ready[fetch_target_slot] <= 1'b1;
+                slot_ready[fetch_slot] <= 1'b1;
                 fetch_busy <= 1'b0;
             end
             done_mask <= done_seen;

@@ -81,17 +81,13 @@ stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the scan ports with outputs tied low"
 
 # Resets
+# Entries name the func mode alone. The scan_shift mode holds scan_en at 1 and
+# only shifts the chains, so the crossing search leaves it out.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous pins, each sampled by a reset_synchronizer of its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["scan_shift"]
-reason = "held inactive by the tester while shifting; scan_mode bypasses the synchronizers"
 
 # Register ring handshake
 [[crossing]]
@@ -118,8 +114,7 @@ from = ["u_register_ring.read_data_hold"]
 modes = ["func"]
 reason = "loaded only at the clk-side access and read by the ring side after the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["u_register_ring.request", "u_register_ring.acknowledge", "u_register_ring.clk_ready", "u_register_ring.request_header", "u_register_ring.request_address", "u_register_ring.request_data", "u_register_ring.read_data_hold"]
-modes = ["scan_shift"]
-reason = "scan_mode bypasses the synchronizers; while shifting only the chains move data, and no chain mixes clocks"
+# Registers that synthesis merges
+[[retimed]]
+registers = ["u_dmd_port.queued_row*", "u_register_ring.request_address*"]
+reason = "synthesis merges the low row bits into the queued block and registers the ring's address decode"

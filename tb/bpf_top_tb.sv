@@ -210,6 +210,17 @@ module bpf_top_tb;
         .ring_out_valid  (ring_out_valid)
     );
 
+    // Hold assertions until the first reset reaches the logic
+    // The reset synchronizer and stages have no reset, so from a random start state the
+    // logic runs unreset for the first four clk edges with rst_n low, and the partitions'
+    // own assertions would judge that state. They are enabled before the fifth edge.
+    initial begin
+        $assertoff;
+        repeat (4) @(posedge clk iff !rst_n);
+        @(negedge clk);
+        $asserton;
+    end
+
     // Run state
     string  test = "workload";
     int     seed = 1;
