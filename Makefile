@@ -12,17 +12,21 @@ SIGNOFF ?= signoff
 all: partition top
 
 # Stage inputs
-STAGE_COMMON = flow/common.tcl scripts/update_hash.sh
-LEVEL_INPUTS = flow/$(1)/config.mk constraints/$(1).sdc
-
-floorplan_inputs = $(STAGE_COMMON) flow/$(1)/floorplan.tcl flow/scan.tcl flow/$(1)/pdn.tcl $(call LEVEL_INPUTS,$(1))
-place_inputs = $(STAGE_COMMON) flow/place.tcl flow/checks.tcl $(call LEVEL_INPUTS,$(1))
-stitch_inputs = $(STAGE_COMMON) $(addprefix flow/,$(SCAN_STITCH)) $(call LEVEL_INPUTS,$(1))
-cts_inputs = $(STAGE_COMMON) flow/cts.tcl $(call LEVEL_INPUTS,$(1))
-grt_inputs = $(STAGE_COMMON) flow/global_route.tcl flow/block_antennas.tcl $(wildcard flow/$(1)/detours.tcl) $(call LEVEL_INPUTS,$(1))
-route_inputs = $(STAGE_COMMON) flow/detail_route.tcl $(call LEVEL_INPUTS,$(1))
-final_inputs = $(STAGE_COMMON) flow/final.tcl $(call LEVEL_INPUTS,$(1))
-gds_inputs = $(STAGE_COMMON) scripts/check_gds_vias.py $(call LEVEL_INPUTS,$(1))
+# A stage's hash covers its scripts, the constraints and the settings that
+# its scripts read (scripts/stage_settings.sh), so that a setting of a later
+# stage leaves the earlier databases standing.
+STAGE_COMMON = scripts/update_hash.sh scripts/stage_settings.sh
+floorplan_scripts = flow/common.tcl flow/$(1)/floorplan.tcl flow/scan.tcl flow/$(1)/pdn.tcl
+place_scripts = flow/common.tcl flow/place.tcl flow/checks.tcl
+stitch_scripts = flow/common.tcl $(addprefix flow/,$(SCAN_STITCH))
+cts_scripts = flow/common.tcl flow/cts.tcl
+grt_scripts = flow/common.tcl flow/global_route.tcl flow/block_antennas.tcl $(wildcard flow/$(1)/detours.tcl)
+route_scripts = flow/common.tcl flow/detail_route.tcl
+eco_scripts = flow/common.tcl flow/eco.tcl
+final_scripts = flow/common.tcl flow/final.tcl
+stage_inputs = $(STAGE_COMMON) $(call $(2)_scripts,$(1)) constraints/$(1).sdc
+# The GDS recipe reads its settings in the shell.
+gds_inputs = $(STAGE_COMMON) scripts/check_gds_vias.py flow/$(1)/config.mk
 
 # Scan stitching
 # Chains are stitched by location between placement and the clock tree by
@@ -45,11 +49,6 @@ build/$(1)/synth.hash: FORCE
 	@scripts/update_hash.sh $$@ $$$$($(SETTINGS) LEVEL=$(1) RTL_DIR=$(RTL_DIR) | sed -n "s/^VERILOG_FILES='\(.*\)'/\1/p") \
 	  <($(SETTINGS) LEVEL=$(1) RTL_DIR=$(RTL_DIR) | grep -E '^(SYNTH_|ABC_|VERILOG_|DONT_USE|LIB_FILES|ADDITIONAL_LIBS|DESIGN_NAME)')
 
-build/$(1)/floorplan.hash: FORCE
-	@scripts/update_hash.sh $$@ $$(call floorplan_inputs,$(1))
-
-build/$(1)/place.hash: FORCE
-	@scripts/update_hash.sh $$@ $$(call place_inputs,$(1))
 
 build/$(1)/1_synth.v: build/$(1)/synth.hash
 	@echo "== $(1): synthesis"
@@ -87,7 +86,12 @@ build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb build/$(1)/route.hash
 	@echo "== $(1): detailed routing"
 	$$(call run_stage,$(1),detail_route.tcl,5_2_route)
 
-build/$(1)/6_final.odb: build/$(1)/5_2_route.odb build/$(1)/final.hash
+# Repair on the extracted routing
+build/$(1)/5_3_eco.odb: build/$(1)/5_2_route.odb build/$(1)/eco.hash
+	@echo "== $(1): routed ECO"
+	$$(call run_stage,$(1),eco.tcl,5_3_eco)
+
+build/$(1)/6_final.odb: build/$(1)/5_3_eco.odb build/$(1)/final.hash
 	@echo "== $(1): fill, netlist and parasitics"
 	$$(call run_stage,$(1),final.tcl,6_final)
 	if [ -f build/$(1)/3_stitch.chains ]; then cp build/$(1)/3_stitch.chains build/$(1)/6_final.chains; fi
@@ -110,10 +114,14 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/gds.hash
 	  >> build/$(1)/6_gds.log 2>&1 || { tail -20 build/$(1)/6_gds.log; rm -f $$@; exit 1; }
 	tail -3 build/$(1)/6_gds.log
 
-$(foreach stage,stitch cts grt route final gds,
+$(foreach stage,floorplan place stitch cts grt route eco final,
 build/$(1)/$(stage).hash: FORCE
-	@scripts/update_hash.sh $$@ $$(call $(stage)_inputs,$(1))
+	@scripts/update_hash.sh $$@ $$(call stage_inputs,$(1),$(stage)) \
+	  <(scripts/stage_settings.sh $(1) $(RTL_DIR) $$(call $(stage)_scripts,$(1)))
 )
+
+build/$(1)/gds.hash: FORCE
+	@scripts/update_hash.sh $$@ $$(call gds_inputs,$(1))
 
 synth-$(2): build/$(1)/1_synth.v
 floorplan-$(2): build/$(1)/2_floorplan.odb
@@ -122,10 +130,11 @@ stitch-$(2): build/$(1)/3_stitch.odb
 cts-$(2): build/$(1)/4_cts.odb
 grt-$(2): build/$(1)/5_1_grt.odb
 route-$(2): build/$(1)/5_2_route.odb
+eco-$(2): build/$(1)/5_3_eco.odb
 final-$(2): build/$(1)/6_final.odb
 gds-$(2): build/$(1)/6_final.gds
 $(2): gds-$(2)
-.PHONY: synth-$(2) floorplan-$(2) place-$(2) stitch-$(2) cts-$(2) grt-$(2) route-$(2) final-$(2) gds-$(2)
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) stitch-$(2) cts-$(2) grt-$(2) route-$(2) eco-$(2) final-$(2) gds-$(2)
 endef
 
 # Run one stage script in OpenROAD with the level's settings
@@ -205,7 +214,7 @@ FLAT_CASE = --partition-netlist tests/cases/flat_skewed_partition.v --top-netlis
 	--partition-spef tests/cases/flat_skewed_partition.spef --top-spef tests/cases/flat_skewed_top.spef
 
 .PHONY: own-checks check-clock-tree check-clock-tree-bad check-flat-timing check-flat-timing-bad \
-	check-targets check-targets-bad check-reset-xcheck check-reset-xcheck-bad
+	check-flat-parasitics-bad check-targets check-targets-bad check-reset-xcheck check-reset-xcheck-bad
 own-checks: check-clock-tree check-flat-timing check-targets check-reset-xcheck
 
 # Check the clock tree across both levels
@@ -242,6 +251,19 @@ check-flat-timing-bad:
 	grep -q 'func slow: setup slack' build/tests/flat_timing_bad.log
 	grep -q 'FLAT TIMING FAILED' build/tests/flat_timing_bad.log
 	@echo "bad flat timing detected"
+
+# Show that the flat read stops on a partition SPEF cut short
+check-flat-parasitics-bad:
+	@echo "== flat timing with a truncated partition SPEF, which must fail"
+	mkdir -p build/tests
+	! $(PYTHON) scripts/flat_sessions.py timing $(FLAT_CASE) --partition-spef tests/cases/flat_truncated_partition.spef \
+	  --out build/tests/flat_parasitics_bad > build/tests/flat_parasitics_bad.log 2>&1
+	grep -E '^FAIL' build/tests/flat_parasitics_bad.log
+	grep -q 'func slow: 4 drivers without parasitics and 3 with loads off their network' build/tests/flat_parasitics_bad.log
+	grep -q 'scan_shift fast: 4 drivers without parasitics and 3' build/tests/flat_parasitics_bad.log
+	! grep -q 'SESSION PASSED' build/tests/flat_parasitics_bad/*/*/sta.log
+	grep -q 'FLAT TIMING FAILED' build/tests/flat_parasitics_bad.log
+	@echo "truncated parasitics detected"
 
 # Check hold buffers, utilization, outlines, channels and TopMetal2 spacing
 check-targets:

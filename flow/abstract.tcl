@@ -32,6 +32,24 @@ foreach corner {slow typ fast} {
     puts $script "set_drive 0 \[get_ports clk\]"
     puts $script "read_spef $::env(BUILD_DIR)/6_final.spef"
     puts $script "report_clock_latency -include_internal_latency -digits 3"
+    # Note the registers' median latency, to which the top balances its own
+    if {$corner eq "slow"} {
+        puts $script {
+            set arrivals {}
+            foreach pin [get_pins -hierarchical */CLK] {
+                if {![string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                    lappend arrivals [get_property $pin arrival_max_rise]
+                }
+            }
+            set arrivals [lsort -real $arrivals]
+            set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+            puts [format "register clock latency %.3f to %.3f ns, median %.3f ns" \
+                [lindex $arrivals 0] [lindex $arrivals end] $median]
+        }
+        puts $script "set latency \[open $::env(BUILD_DIR)/$::env(DESIGN_NAME)_latency.txt w\]"
+        puts $script {puts $latency [format %.3f $median]}
+        puts $script {close $latency}
+    }
     puts $script "write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(BUILD_DIR)/$::env(DESIGN_NAME)_$corner.lib"
     close $script
     exec openroad -exit -no_init -no_splash $::env(BUILD_DIR)/abstract_$corner.tcl >@ stdout 2>@ stderr

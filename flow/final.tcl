@@ -1,7 +1,7 @@
 # Fill and final views
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage 5_2_route
+load_stage 5_3_eco
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

@@ -237,6 +237,43 @@ foreach item $chains {
     $output connect $previous
 }
 
+# Buffer the chain ports
+# The chains are stitched after the ports were buffered, so each chain's own
+# ports get a buffer beside the pin here.
+set core [$block getCoreArea]
+set port_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach item $chains {
+    set port [lindex $item 0]
+    foreach name [list "scan_in\[$port\]" "scan_out\[$port\]"] {
+        set bterm [$block findBTerm $name]
+        set net [$bterm getNet]
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [dbu 5])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu 5])}]
+        # Keep brackets out of the new names, which parasitics readers would
+        # not match.
+        set base [string map {[ _ ] {}} $name]
+        set buffer [odb::dbInst_create $block $port_master ${base}_buffer]
+        set inner [odb::dbNet_create $block ${base}_buffered]
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+        } else {
+            $bterm disconnect
+            $bterm connect $inner
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "buffered the ports of [llength $chains] chains"
+
 # Step over repair buffers
 proc is_buffer {inst} {
     regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]

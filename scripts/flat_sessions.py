@@ -82,6 +82,7 @@ def main():
                         help="parasitics are a placement estimate, which leaves the clock nets out")
     parser.add_argument("--out", help="folder for logs and reports")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
+    parser.add_argument("--jobs", type=int, default=len(MODES) * len(CORNERS), help="sessions run at once")
     args = parser.parse_args()
     script, header, parse = CHECKS[args.check]
     out = os.path.abspath(args.out or os.path.join(ROOT, "build", "flat", args.check))
@@ -112,7 +113,8 @@ def main():
             environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=role, FLAT_CORNER_NAME=corner,
                                FLAT_LIBERTY=config[libraries], FLAT_NETLISTS=" ".join(netlists),
                                FLAT_PARTITION_SPEF=spefs[0], FLAT_TOP_SPEF=spefs[1],
-                               FLAT_SDC=os.path.join(ROOT, args.sdc), FLAT_CLOCKS=args.clocks, FLAT_OUT=folder)
+                               FLAT_SDC=os.path.join(ROOT, args.sdc), FLAT_CLOCKS=args.clocks, FLAT_OUT=folder,
+                               FLAT_ESTIMATED="1" if args.estimated else "0")
             sessions.append((mode, role, folder, environment))
     if missing:
         for path in sorted(set(missing)):
@@ -122,18 +124,21 @@ def main():
 
     print(f"flat {args.check}: {len(sessions)} sessions, clocks {args.clocks}"
           + (", estimated parasitics" if args.estimated else ""), flush=True)
+    waiting = list(sessions)
     running = []
-    for mode, role, folder, environment in sessions:
-        log = open(os.path.join(folder, "sta.log"), "w")
-        process = subprocess.Popen(["sta", "-no_splash", "-no_init", "-threads", "1", "-exit",
-                                    os.path.join(ROOT, "scripts", script)],
-                                   cwd=folder, env=environment, stdout=log, stderr=subprocess.STDOUT)
-        running.append((mode, role, folder, process, log, time.time()))
-        print(f"started {mode} {role}", flush=True)
-
-    # Collect each session
     rows = []
-    for mode, role, folder, process, log, start in running:
+    while waiting or running:
+        while waiting and len(running) < args.jobs:
+            mode, role, folder, environment = waiting.pop(0)
+            log = open(os.path.join(folder, "sta.log"), "w")
+            process = subprocess.Popen(["sta", "-no_splash", "-no_init", "-threads", "1", "-exit",
+                                        os.path.join(ROOT, "scripts", script)],
+                                       cwd=folder, env=environment, stdout=log, stderr=subprocess.STDOUT)
+            running.append((mode, role, folder, process, log, time.time()))
+            print(f"started {mode} {role}", flush=True)
+
+        # Collect the oldest session
+        mode, role, folder, process, log, start = running.pop(0)
         try:
             process.wait(timeout=max(1, args.timeout - (time.time() - start)))
         except subprocess.TimeoutExpired:
@@ -149,17 +154,31 @@ def main():
         for line in lines:
             if line.startswith(("FAIL ", "ERROR ")):
                 fail(f"{mode} {role}: {line.split(' ', 1)[1]}")
+        stopped = any(line.startswith("ERROR ") for line in lines)
+
+        # Check the parasitic annotation
+        annotation = None
+        for line in lines:
+            match = re.match(r"RESULT parasitics unannotated (\d+) partial (\d+) unloaded (\d+)$", line)
+            if match:
+                annotation = [int(count) for count in match.groups()]
+        if annotation:
+            unannotated, partial, unloaded = annotation
+            print(f"      {mode} {role}: {unannotated} drivers without parasitics, {partial} partly annotated, "
+                  f"{unloaded} drivers with no load", flush=True)
+            if (unannotated or partial) and not args.estimated and not stopped:
+                fail(f"{mode} {role}: {unannotated + partial} drivers not fully annotated, "
+                     f"see {os.path.relpath(os.path.join(folder, 'annotation.rpt'), ROOT)}")
+        elif not stopped:
+            fail(f"{mode} {role}: no parasitic annotation read")
+
+        # A session that stopped has said why
         ended = [line for line in lines if line in ("SESSION PASSED", "SESSION FAILED")]
+        if stopped:
+            continue
         if process.returncode or not ended:
             fail(f"{mode} {role} did not finish, see {os.path.relpath(os.path.join(folder, 'sta.log'), ROOT)}")
             continue
-        annotation = [line for line in lines if line.startswith("RESULT unannotated ")]
-        if not annotation:
-            fail(f"{mode} {role}: no parasitic annotation read")
-        elif int(annotation[0].split()[2]) and not args.estimated:
-            fail(f"{mode} {role}: {annotation[0].split()[2]} drivers have no parasitics")
-        elif int(annotation[0].split()[2]):
-            print(f"      {mode} {role}: {annotation[0].split()[2]} drivers without parasitics in the estimate", flush=True)
         found = parse(lines)
         if found is None:
             fail(f"{mode} {role}: results not found in the log")

@@ -76,6 +76,11 @@ export CLOCK_LAYERS = Metal3 Metal4
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
 export CLOCK_PORT_BUFFER = sg13g2_buf_16
+# Each clock gate drives a buffer beside it. Left to drive the wire to its
+# tree's root alone, the smallest gate cell took up to 0.84 ns, and the nets
+# that crossed the SRAM stack got buffers of their own after the tree was
+# balanced (128 registers 1.5 ns late in partition 5).
+export CLOCK_GATE_BUFFER = sg13g2_buf_8
 # The SRAMs join the register tree after it is built, on a tree net near them
 # whose arrival is about 0.3 ns ahead of the registers' (flow/cts.tcl), the
 # early skew that the plan allows the SRAM read path.
@@ -96,3 +101,7 @@ export HOLD_MARGIN = 0.05
 # between global routing and extraction.
 export ROUTED_HOLD_MARGIN = 0.15
 export HOLD_BUFFER_PERCENT = 10
+# The routed ECO repairs slew and capacitance with this margin in percent,
+# and hold with this margin in ns, on the extracted wires.
+export ECO_SLEW_MARGIN = 20
+export ECO_HOLD_MARGIN = 0.05

@@ -42,7 +42,8 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 export ASYNC_INPUTS = rst_n ring_rst_n
 
 # Run
-export NUM_CORES = 4
+# Detailed routing takes most of the top's run, so it gets eight threads.
+export NUM_CORES = 8
 export OR_SEED = 1
 
 # Floorplan
@@ -66,17 +67,17 @@ export MACRO_ORIENTATIONS = R0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export TOP_SUPPLY_LAYER = TopMetal2
-# Crowding Metal2 slows detailed routing.
-export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15
+# Crowding Metal2 slows detailed routing, but the 5 um gap west of partition
+# 0 carries a dozen upright nets between the strips on it. Metal3 and Metal5
+# carry the strips' buses and keep nearly all their tracks.
+export ROUTING_ADJUSTMENTS = Metal2 0.2 Metal3 0.1 Metal4 0.15 Metal5 0.05
 
 # Placement
 export PLACE_DENSITY = 0.6
 export PLACE_MAX_DISPLACEMENT = 1000 800
 
 # Clock tree
-# The kit's fanout limit of 8 applies to clock nets as well. The tree builder
-# reads each partition's internal latency from its Liberty and reaches its
-# clock pin that much earlier than the top's registers.
+# The kit's fanout limit of 8 applies to clock nets as well.
 export CTS_CLUSTER_SIZE = 8
 export CLOCK_LAYERS = Metal4 Metal5
 export CTS_CLUSTER_DIAMETER = 60
@@ -84,10 +85,18 @@ export CTS_CLUSTER_DIAMETER = 60
 # insertion delay to about 2 ns over the 5.5 mm row.
 export CTS_BUF_DISTANCE = 400
 export CLOCK_PORT_BUFFER = sg13g2_buf_16
+# Each clock gate drives a buffer beside it, as in the partition.
+export CLOCK_GATE_BUFFER = sg13g2_buf_8
+# Each partition's clock pin gets a trunk of its own from the port, and the
+# top's registers are delayed to the pins' arrival plus the partition
+# registers' median latency, which the partition's abstract stage notes.
+export BLOCK_CLOCK_PIN = clk
+export BLOCK_CLOCK_LATENCY = $(shell cat $(PARTITION_DIR)/bpf_partition_latency.txt 2>/dev/null)
+# Hold repair adds no delay at a partition's output pin, so each one drives
+# a buffer first.
+export BLOCK_OUTPUT_BUFFER = sg13g2_buf_2
 
 # Routing effort
-# Antenna repair waits for a global route without overflow.
-export ANTENNA_REPAIR = 0
 # A first pass to GDS caps the rounds of both routers.
 export GRT_ITERATIONS = 10
 # A round of detailed routing takes up to 20 minutes at the top, so its
@@ -99,6 +108,10 @@ export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
 export ROUTED_HOLD_MARGIN = 0.05
 export HOLD_BUFFER_PERCENT = 10
+# The routed ECO repairs slew and capacitance with this margin in percent,
+# and hold with this margin in ns, on the extracted wires.
+export ECO_SLEW_MARGIN = 20
+export ECO_HOLD_MARGIN = 0.05
 
 # Global routing
 # The partition abstract has no antenna values, so its pins get diodes.

@@ -1,0 +1,204 @@
+# Detours between the strips
+
+# The partitions block every routing layer, so the north and south strips
+# reach each other only through the channels between partitions. The global
+# router splits a net into two-pin pieces, and a piece between the strips
+# with no channel inside its box went straight over a partition. Every net
+# with loads in the other strip therefore gets a buffer at each end of the
+# nearest channel, just outside the partition row, and the loads of the
+# other strip move behind them. Clock nets of the top's tree get clock
+# buffers, whose latency the repair after the tree takes into account.
+set block [ord::get_db_block]
+set partitions [lsort -command compare_names [instances_of $::env(BLOCK_MASTER)]]
+set row_bottom 1e12
+set row_top -1e12
+foreach inst $partitions {
+    set box [$inst getBBox]
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    set row_top [expr {max($row_top, [$box yMax])}]
+}
+
+# Find the channels
+set channels {}
+foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
+    set from [[$left getBBox] xMax]
+    set to [[$right getBBox] xMin]
+    if {$to - $from >= [dbu 20]} {
+        lappend channels [expr {($from + $to) / 2}]
+    }
+}
+
+# A partition's own pins on its edges count in the strip that they face.
+proc side_of {y} {
+    set edge [dbu 1]
+    expr {$y < $::row_bottom + $edge ? "south" : ($y > $::row_top - $edge ? "north" : "row")}
+}
+
+proc add_buffer {master name x y input clock} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    if {$clock} {
+        $output setSigType CLOCK
+    }
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+set master [[ord::get_db] findMaster sg13g2_buf_4]
+set clock_master [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)]
+
+# Buffer the inputs that port buffering skipped
+# The placement stage's port buffering and the repair leave out inputs held
+# by case analysis (scan_mode), whose net ran unbuffered across the die with
+# an edge of 8 ns. Its loads are taken in groups 500 um wide, each behind a
+# buffer of its own, and the group buffers are chained from the pin along
+# the pin's strip. Loads in the other strip are then split off below.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [dbu 10])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu 10])}]
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found load_x load_y
+        dict lappend groups [expr {abs($load_x - $port_x) / [dbu 500]}] [list $iterm $load_x $load_y]
+    }
+    set chain [add_buffer $master [$bterm getName]_input_buffer $x $y $net 0]
+    foreach group [lsort -integer [dict keys $groups]] {
+        set items [dict get $groups $group]
+        set sum_x 0
+        foreach item $items {
+            set sum_x [expr {$sum_x + [lindex $item 1]}]
+        }
+        set group_net [add_buffer $master [$bterm getName]_group_$group \
+            [expr {$sum_x / [llength $items]}] $y $chain 0]
+        foreach item $items {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        set chain $group_net
+    }
+    puts "buffered input [$bterm getName] in [dict size $groups] groups"
+}
+# Split the clock nets over the fanout limit
+# The tree builder left a single buffer on a few small gated nets, driving
+# 32 registers against the kit's fanout limit of 8. Their registers are taken
+# in groups of 8 from west to east, each behind a clock buffer of its own.
+set limit $::env(CTS_CLUSTER_SIZE)
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] <= $limit} {
+        continue
+    }
+    set loads [lsort -real -index 1 $loads]
+    set group 0
+    for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+        set items [lrange $loads $first [expr {$first + $limit - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach item $items {
+            set sum_x [expr {$sum_x + [lindex $item 1]}]
+            set sum_y [expr {$sum_y + [lindex $item 2]}]
+        }
+        set name [string map {/ _ [ _ ] _ \\ {}} [$net getName]]_fanout_$group
+        set piece [add_buffer $clock_master $name [expr {$sum_x / [llength $items]}] \
+            [expr {$sum_y / [llength $items]}] $net 1]
+        foreach item $items {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $piece
+        }
+        incr group
+    }
+    puts "split clock net [$net getName] of [llength $loads] loads in $group groups"
+}
+
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+        continue
+    }
+
+    # Sort the pins by strip
+    set driver_side ""
+    set driver_x 0
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {[$iterm isOutputSignal]} {
+            set driver_side [side_of $y]
+            set driver_x $x
+        } else {
+            dict lappend loads [side_of $y] [list $iterm $x]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set driver_side [side_of $y]
+            set driver_x $x
+        } else {
+            dict lappend loads [side_of $y] [list $bterm $x]
+        }
+    }
+    if {$driver_side ni {north south}} {
+        continue
+    }
+    set other [expr {$driver_side eq "south" ? "north" : "south"}]
+    if {![dict exists $loads $other] || [dict exists $loads row]} {
+        continue
+    }
+
+    # Take the channel nearest to the driver and the far loads
+    set sum 0
+    foreach item [dict get $loads $other] {
+        set sum [expr {$sum + [lindex $item 1]}]
+    }
+    set far_x [expr {$sum / [llength [dict get $loads $other]]}]
+    set x [lindex $channels 0]
+    foreach channel $channels {
+        if {abs($channel - $driver_x) + abs($channel - $far_x) < abs($x - $driver_x) + abs($x - $far_x)} {
+            set x $channel
+        }
+    }
+
+    # Put a buffer at each end of the channel
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set cell [expr {$clock ? $clock_master : $master}]
+    set step [dbu [expr {5 + 5 * ($split % 16)}]]
+    set near_y [expr {$driver_side eq "south" ? $row_bottom - $step : $row_top + $step}]
+    set far_y [expr {$driver_side eq "south" ? $row_top + $step : $row_bottom - $step}]
+    set trunk [add_buffer $cell strip_buffer_${split}_near $x $near_y $net $clock]
+    set piece [add_buffer $cell strip_buffer_${split}_far $x $far_y $trunk $clock]
+    foreach item [dict get $loads $other] {
+        set pin [lindex $item 0]
+        $pin disconnect
+        $pin connect $piece
+    }
+    incr split
+}
+puts "nets between the strips taken through a channel $split"
+global_connect
+detailed_placement -max_displacement {1000 800}

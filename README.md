@@ -75,13 +75,16 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
   must reject.
 
 `make place-partition` and `make place-top` run the flow through placement, and
-`make gds-partition` and `make gds-top` go on through the clock tree, routing and fill to the
-GDS. Scan chains are stitched by location between placement and the clock tree, and
+`make gds-partition` and `make gds-top` go on through the clock tree, global and detailed
+routing, a routed ECO (repair of slew, setup and hold on the extracted wires, with the
+changed nets routed again) and fill to the GDS. Scan chains are stitched by location between placement and the clock tree, and
 `scripts/check_scan.py` and `scripts/scan_shift_sim.py` check and flush the chains of a
 stitched or final database. The project's own checks of the targets that sign-off does not measure run with
 `make own-checks`, and each has a `-bad` target that shows it failing on a bad input. Each stage
 restarts from the saved database of the stage before it and runs again only when the hash of
-its inputs changes. `tb/run_bench.sh` runs the bench alone.
+its inputs changes: its scripts, the level's constraints and the settings that its scripts read
+(`scripts/stage_settings.sh`), so a setting of a later stage leaves the earlier databases
+standing. `tb/run_bench.sh` runs the bench alone.
 `make signoff` rebuilds both levels, judges the partition and then the top into `build/signoff_runs/`
 and runs `make own-checks`, and `make handoff` copies the views of both levels to `build/handoff/`.
 
