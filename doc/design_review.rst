@@ -200,8 +200,8 @@ routed. The specification now settles them as follows.
      - The SRAM clock pins are taken off the tree while it is built and joined afterwards to
        a tree net of their own band, about 0.3 ns ahead of the registers.
      - Partition routing run, clock latency report of the final database
-     - open: at the slow corner SRAM 0 is clocked at 1.9 ns and the latest register at
-       4.1 ns (run partition 5)
+     - open: at the slow corner SRAM 0 is clocked at 1.84 ns and the registers at 2.42 to
+       3.00 ns (run partition 6), so SRAM 0 is 0.6 ns early, twice the plan's 0.3 ns
    * - L3
      - With the units held in their strips, the 110 um south strip could not carry the
        sequencer's wiring on Metal3 and Metal5, and global routing of the top ended with
@@ -210,3 +210,32 @@ routed. The specification now settles them as follows.
        frame-memory buses, gives up 25 um, so the block stays 5,570 x 1,855 um.
      - Global routing of the top (runs top 6 and top 7)
      - open: 1,213 units of overflow left, 538 of them in the north strip at the centre
+   * - L4
+     - A clock gate in the partition's middle channel drove the root of its gated tree above
+       the SRAM stack, and each crossing of the stack got a column buffer after the tree was
+       balanced, so 128 prefetcher registers were clocked 1.5 ns after the rest.
+     - Each clock gate drives a clock buffer beside it.
+     - Partition routing run (run partition 6)
+     - passed: registers at 2.42 to 3.00 ns at slow, none late
+   * - L5
+     - The top's tree builder reached the partition clock pins through the macro tree of the
+       clock gates at 2.4 to 3.0 ns and then delayed the top's registers by 35 buffers to the
+       partitions' internal latency, which put the latest sinks at 7.7 ns flat.
+     - Each partition clock pin gets a trunk of its own from the port, and the top's tree is
+       delayed at its root to the pins' arrival plus the partition registers' median latency.
+     - Top routing run (run top 8), flat clock-tree check
+     - see the run record of top 8
+   * - L6
+     - A net between the north and south strips whose pins lie beside one partition has no
+       channel in its box, and the global router took such nets over the partition. One was
+       left as a Metal1 wire through partition 1 (a short, 569 DRC faults and 2,206 LVS faults).
+     - Every net between the strips gets a buffer at each end of the nearest channel.
+     - Top routing run (run top 8), sign-off routing, DRC and LVS
+     - see the run record of top 8
+   * - L7
+     - Hold repair adds no delay at a partition's output pin, so the ``dmd_data`` registers
+       missed hold by up to 0.26 ns at fast.
+     - Each partition output drives a buffer in the strip it faces, behind which the repair
+       adds delay.
+     - Top routing run (run top 8), sign-off slack
+     - see the run record of top 8

@@ -607,18 +607,27 @@ Routing
 ~~~~~~~
 
 Partitions route signals on Metal1 to Metal4. The top routes signals on Metal1 to Metal5, and
-no top signal crosses a partition.
+no top signal crosses a partition. Every net between the north and south strips passes through
+a channel, with a buffer at each end of the channel just outside the partition row, and each
+partition output drives a buffer in the strip it faces.
 
 Clocking
 --------
 
-Each level has one tree per clock. The partition tree is built to about 1.8 ns, and the top
-tree reaches the partition clock pins at about 2.4 ns. Every flop and SRAM clock pin then sits
-near 4.2 ns, within the limit of 5.1 ns through both levels and within a skew of 0.7 ns. The
-DMD PHY and the frame-buffer controller balance their own trees to this insertion delay. Top
-flops that exchange data with a partition are balanced to the partition's internal latency,
-not to its clock pin. ``ring_clk`` has its own small tree at the west end of the top and the
-same limits.
+Each level has one tree per clock. In the partition every clock gate drives a clock buffer
+beside it, so the smallest gate cell never drives a long wire, and the SRAM clock pins join
+the register tree about 0.3 ns ahead of the registers. Clock nets that the SRAM stack cuts
+apart are split in a column like any other net.
+
+At the top each partition clock pin has a trunk of its own from the port buffer, with the same
+number of buffers for every partition, so the four pins are reached together and early. The
+top's own tree is delayed at its root to the pins' arrival plus the median clock latency of the
+registers inside a partition, which the partition's abstract stage writes next to its views.
+Top flops that exchange data with a partition are so balanced to the partition's internal
+latency, not to its clock pin. The limits are 5.1 ns of insertion delay to every flop and SRAM
+clock pin through both levels and 0.7 ns of skew. The DMD PHY and the frame-buffer controller
+balance their own trees to the insertion delay measured on the routed block. ``ring_clk`` has
+its own small tree at the west end of the top and the same limits.
 
 Clock gates are inferred per enable group through ``clock_gate`` in both levels. Register
 banks of 16 or more flops that load on one enable are gated, and every gate takes its test

@@ -4,18 +4,18 @@ bpf_partition,bench_line_stalls,0
 bpf_partition,bench_load_latency,10
 bpf_partition,bench_load_spacing,216
 bpf_partition,bench_plane_cycles,216
-bpf_partition,cell_area_um2,655124
+bpf_partition,cell_area_um2,644279
 bpf_partition,core_area_um2,2.04079e+06
 bpf_partition,die_area_um2,2.1012e+06
 bpf_partition,excepted_endpoints,0
 bpf_partition,exceptions,5
-bpf_partition,hold_slack_ns,0.038149
+bpf_partition,hold_slack_ns,0.016313
 bpf_partition,period_ns,8.333
-bpf_partition,power_mw,16.9888
-bpf_partition,setup_slack_ns,-0.671475
+bpf_partition,power_mw,16.166
+bpf_partition,setup_slack_ns,-0.309831
 bpf_partition,synth_cells,17229
 bpf_partition,timed_endpoints,22598
-bpf_partition,wire_length_um,2.16488e+06
+bpf_partition,wire_length_um,2.1144e+06
 bpf_top,bench_cycles,612032
 bpf_top,bench_line_stalls,0
 bpf_top,bench_load_latency,10

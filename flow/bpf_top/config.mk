@@ -106,7 +106,10 @@ export DRT_ITERATIONS = 6
 # Timing repair
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
-export ROUTED_HOLD_MARGIN = 0.05
+# The partitions' dmd_data paths lost about 0.45 ns of hold at fast between
+# global routing and extraction, and an ECO of over 1,200 hold buffers left
+# the router congested guides.
+export ROUTED_HOLD_MARGIN = 0.3
 export HOLD_BUFFER_PERCENT = 10
 # The routed ECO repairs slew and capacitance with this margin in percent,
 # and hold with this margin in ns, on the extracted wires.
