@@ -413,9 +413,11 @@ from the sequencer's request to the first ``dmd_valid``, is 10 cycles against a 
 Block resets
 ~~~~~~~~~~~~
 
-Block b's reset is pulsed at its due time if its load has ended, that is, once the load's last
-row word has left ``dmd_port``. Otherwise it is pulsed in the first cycle after the load ends.
-Such a reset is late and is counted in ``LATE_RESETS``. A late reset moves no later due time.
+Block b's reset is pulsed at its due time if its load has ended by then. The sequencer sees the
+end of a load two cycles after the load's last row word has left ``dmd_port``, so the reset is
+on time only if that word left at least three cycles before the due time. Otherwise it is
+pulsed three cycles after the last row word. Such a reset is late and is counted in
+``LATE_RESETS``. A late reset moves no later due time.
 At most one reset is pulsed in a cycle. When two are ready in the same cycle the lower block
 goes first, and the other is not counted as late for that reason.
 
@@ -740,6 +742,19 @@ The RTL is frozen at commit c35de2f, the last change to ``rtl/`` (the pixel buff
 enables and one capture gate per SRAM, both called for by the routed partition). A later RTL
 change needs a reason from a report, a review case or a failing test, and is recorded with
 that reason in this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 5734c75
+     - The sequencer keeps its state encoding as written, and its phase and multiply steps
+       pick operand A by operand B's select. The fetch slot copy is replaced by ``fetch_slot``.
+     - Sign-off's register check on top 7: synthesis recoded the state into 18 one-hot flops
+       under the binary names and merged the equal flops, and 1,206 registers could not be
+       matched to the RTL.
 
 The outlines are fixed with the freeze, from the cell area measured on the placed partition
 (run partition 5 in the run table).

@@ -677,10 +677,29 @@ module bpf_top_tb;
         $display("FIGURE load_spacing %0d", u_dmd.start_spacing);
     endtask
 
+    // Pace refills so that block resets run late
+    // The controller answers slowly until a reset is 20,000 cycles overdue, and at once in the
+    // last 15,000 cycles of a field, so that every late reset still falls inside its field.
+    bit pace_late = 0;
+    int pace_stall = 50;
+
+    always @(posedge clk) begin
+        if (pace_late) begin
+            if (u_dmd.overdue() < 20000 && u_dmd.field_left() > 15000) begin
+                u_memory.latency_min = 40;
+                u_memory.latency_max = 40;
+                u_memory.read_stall_percent = pace_stall;
+            end else begin
+                u_memory.latency_min = 1;
+                u_memory.latency_max = 1;
+                u_memory.read_stall_percent = 0;
+            end
+        end
+    end
+
     // Run: frames, fields and errors
     task automatic run_display();
         longint boundary;
-        longint late_before;
         watchdog_limit = 2000000;
         reset_both();
         set_schedule(display_unit, display_transition);
@@ -723,6 +742,7 @@ module bpf_top_tb;
         u_video.stall_percent = 0;
         u_memory.write_stall_percent = 5;
         send_async(RUNS, 1, -1, 1);
+        pace_late = 1;
         wait_display(1, display_transition + 10000);
         check_status();
         check_counters();
@@ -731,23 +751,6 @@ module bpf_top_tb;
         reset_ring(4);
         u_ring.read_expect(UNIT_LO, 8'(display_unit));
         u_ring.read_expect(TRANSITION_1, 8'(display_transition >> 8));
-
-        // Slow the controller until refills run late
-        wait_display(1, display_transition + 20000);
-        late_before = u_dmd.late_resets;
-        u_memory.latency_min = 40;
-        u_memory.latency_max = 40;
-        u_memory.read_stall_percent = 95;
-        u_memory.data_gap_percent = 50;
-        wait_cycles(20000);
-        u_memory.latency_min = 1;
-        u_memory.latency_max = 6;
-        u_memory.read_stall_percent = 5;
-        u_memory.data_gap_percent = 5;
-        wait_cycles(20000);
-        if (u_dmd.late_resets == late_before)
-            report("the slow controller made no block reset late");
-        check_counters();
 
         // Rewrite the schedule in the middle of a field
         set_schedule(second_unit, second_transition);
@@ -768,6 +771,25 @@ module bpf_top_tb;
         send_async(RUNS, 3, -1, 0, 2, 959);
         while (u_dmd.record_count < 3)
             @(posedge clk);
+        while (sending)
+            @(posedge clk);
+
+        // Keep refills late until LATE_RESETS saturates
+        // The source has stopped, so the controller may refuse most reads without holding up
+        // pixels. The run goes past 255 late resets, where the counter must stay at 0xFF.
+        pace_stall = 90;
+        repeat (400000) begin
+            if (u_dmd.late_resets >= 260)
+                break;
+            @(posedge clk);
+        end
+        pace_late = 0;
+        u_memory.latency_min = 1;
+        u_memory.latency_max = 6;
+        u_memory.read_stall_percent = 5;
+        $display("bench: cycle %0d %0d late block resets", cycle, u_dmd.late_resets);
+        if (u_dmd.late_resets < 256)
+            report($sformatf("only %0d late block resets, LATE_RESETS cannot saturate", u_dmd.late_resets));
         if (u_dmd.record_index[2] != 1)
             report("display frame after a vid_sof that does not swap changed its frame");
         check_status();

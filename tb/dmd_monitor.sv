@@ -346,7 +346,7 @@ module dmd_monitor (
             if (cycle < due_at) begin
                 report($sformatf("reset of block %0d at %0d, %0d cycles early", block, cycle, due_at - cycle));
             end else if (cycle > due_at) begin
-                if (block_load_end[block] >= due_at - 1 && cycle <= block_load_end[block] + LATE_WINDOW) begin
+                if (block_load_end[block] >= due_at - 2 && cycle <= block_load_end[block] + LATE_WINDOW) begin
                     late_resets++;
                 end else if (!(cycle == due_at + 1 && last_reset_cycle == due_at)) begin
                     report($sformatf("reset of block %0d at %0d, due %0d, load ended %0d", block, cycle,
@@ -461,6 +461,23 @@ module dmd_monitor (
                 worst = cycle - due_at;
         end
         return worst;
+    endfunction
+
+    // Cycles left in the earliest field that a block is still in, 0 before the frame is anchored
+    function automatic longint field_left();
+        longint least;
+        least = display_on ? NEVER : 0;
+        for (int block = 0; block < BLOCKS && display_on; block++) begin
+            int record;
+            longint left;
+            record = block_record[block] % RECORDS;
+            if (block_record[block] >= record_count || record_start[record] < 0)
+                return 0;
+            left = record_start[record] + (block_field[block] + 1) * (record_length[record] / 3) - cycle;
+            if (left < least)
+                least = left;
+        end
+        return least;
     endfunction
 
     function automatic int plane_cycles();
