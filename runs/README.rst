@@ -124,12 +124,22 @@ database with the flow's own extraction.
      - 1,213 at global route
      - 4
      - not read
+   * - partition 6
+     - final database and GDS (third pass)
+     - 30abdb5
+     - -0.310 (sign-off)
+     - -1.394
+     - +0.016 (sign-off)
+     - 0 at global route
+     - 0
+     - 644,279 um2 of cells (sign-off)
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
 units were being integrated and the sequencer restructured; that RTL is not kept.
 
 Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst``,
-``top_route.rst``, ``partition_second_pass.rst`` and ``top_second_pass.rst``. Pictures: ``partition_place.png``, ``top_place.png``,
-``partition_route.png`` and ``top_route.png`` (cells red, macros blue), drawn by
+``top_route.rst``, ``partition_second_pass.rst``, ``top_second_pass.rst`` and ``third_pass.rst``.
+Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, ``top_route.png``
+and ``partition_third_pass.png`` (cells red, macros blue), drawn by
 ``scripts/layout_picture.py`` from the placed or final DEF.

@@ -4,8 +4,8 @@ Third pass
 Partition 6 and top 8 rebuild both clock trees and close the top's routing. Partition 6 was
 made by ``make gds-partition`` from the stitching stage on (the floorplan and placement of
 partition 5 were kept, since neither their scripts nor their settings changed), and top 8 by
-``make gds-top`` from synthesis, with the scripts of commit 30abdb5 and the sequencer change of
-commit 5734c75.
+``make gds-top`` from synthesis, with the scripts of commit 30abdb5, the sequencer change of
+commit 5734c75 and the top's routed hold margin of commit 15ef02c.
 
 Partition clock tree
 --------------------
@@ -72,3 +72,62 @@ antenna, IR drop, gatesim and equivalence among them, and is open on four:
 
 Hold is met at sign-off (+0.016 ns). The remaining setup path is a port budget against about 20
 levels of logic, which the layout does not shorten.
+
+Top clock tree
+--------------
+
+The tree builder of top 7 put the four partition clock pins on one macro tree with the 78
+clock gates and reached them at 2.4 to 3.0 ns. It then read each partition's internal latency
+from its Liberty and delayed the top's registers by a chain of 35 buffers, so the latest sinks
+sat at 7.7 ns through both levels. The partition pins now come off the tree while it is built,
+and each gets a trunk of seven buffers from the port buffer, spaced along an L from the port to
+the pin. The top's own tree is then delayed at its root to the pins' arrival plus the median
+latency of the registers inside a partition (2.699 ns, written by the partition's abstract
+stage).
+
+.. code-block:: text
+
+   laid 4 block trunks of 7 buffers
+   block pins at 1.080 ns, registers' median 3.151 ns, shift 0.628 ns
+   delay chain of 6 buffers, block pins at 1.080 ns, registers' median 3.753 ns
+
+Hold repair after the tree needed 580 buffers (2,165 in top 7, where it stopped at its budget).
+
+Strips and channels
+-------------------
+
+Top 7 ended global routing with 1,213 units of overflow and left a Metal1 wire straight
+through partition 1. The congestion report of the experiments showed why: the global router
+splits each net into two-pin pieces, and a piece between the north and south strips with no
+channel inside its box was routed over the partition (215 gcells of overflow on one net), most
+often after the repair had rebuffered a net. Every net with loads in the other strip now gets a
+buffer at each end of the nearest channel, just outside the partition row (83 nets in top 8,
+clock nets of the top's tree among them with clock buffers). Three smaller changes came from
+the same reports:
+
+- ``scan_mode`` is held by case analysis in the flow's constraints, so port buffering and the
+  repair left it unbuffered across the die (8 ns edges at partition inputs). It is now buffered
+  at the pin and in groups 500 um wide.
+- Four gated clock nets and the ``ring_clk`` root kept one buffer for 32 and 16 sinks, against
+  the kit's fanout limit of 8. They are split in groups of 8.
+- Each partition output drives a buffer in the strip it faces, since hold repair adds no delay
+  at a macro pin and the ``dmd_data`` registers had been left 0.26 ns short of hold at fast.
+
+With routing adjustments of 0.2 on Metal2, 0.1 on Metal3, 0.15 on Metal4 and 0.05 on Metal5
+(0.3, 0.2, 0.15 and 0.15 in top 7), global routing of top 8 ends without overflow and without
+an antenna violation.
+
+A first routing of top 8 with the routed hold margin of 0.05 ns read -0.413 ns of hold at fast
+on the extracted wires, on the partitions' ``dmd_data`` paths, which global routing had
+estimated at +0.030 ns. Its routed ECO inserted 1,271 hold buffers, detailed routing of the
+changed nets ended with 129 violations after its six rounds, and the router then refused the
+congested guides of the antenna round (DRT-0352), which stopped the stage. Global routing now
+repairs hold with a margin of 0.3 ns, which read +0.153 ns of hold and +0.266 ns of setup at
+the end of the stage.
+
+Top 8 status
+------------
+
+When this record was written, top 8 had finished global routing and was in the antenna rounds
+of detailed routing (8 violations after the first six rounds). Its routed ECO, final database,
+sign-off run and the flat checks were not yet run.

@@ -7,47 +7,49 @@ run-length codes it into the chip's frame memory, reads it back into local SRAM 
 top level (`bpf_top`) around four copies of one hardened partition (`bpf_partition`, 240
 columns and four 512x64 SRAMs each).
 
-![Routed partition](runs/partition_route.png)
+![Routed partition](runs/partition_third_pass.png)
 
-The picture shows the routed partition (run partition 5): the four SRAMs in two back-to-back
+The picture shows the routed partition (run partition 6): the four SRAMs in two back-to-back
 pairs across the middle, a logic column on each side, and the rows filled.
 
-**State:** the design is not signed off. The RTL is frozen at commit c35de2f, and the
-partition and block outlines are fixed in the specification. Both levels now reach a routed
-GDS. The partition routes without a violation, and its sign-off run passes 24 checks,
-among them routing, DRC, LVS, antenna, power, IR drop and the bench on the netlist. It still
-misses setup by 0.67 ns, clock slew on 18 pins and slew at two SRAM pins, and its extracted
-tree spreads from 0.9 to 4.1 ns. The top holds its units in their strips, ends global routing
-with 1,213 units of overflow and detailed routing with one short and one antenna net, and
-misses setup by 2.24 ns and hold by 0.26 ns. Through both levels the clock reaches its sinks
-at 4.2 to 7.6 ns against the limit of 5.1 ns. Every miss is listed with its figure in
-`signoff/pending`, and the run records in `runs/` give the causes.
+**State:** the design is not signed off. The RTL was frozen at commit c35de2f and changed once
+since, at commit 5734c75, for sign-off's register check (see the specification, section RTL
+freeze and outlines). The partition and block outlines are fixed in the specification. Both
+levels reach a routed GDS. The partition's sign-off run (partition 6) passes 24 checks, among
+them routing, DRC, LVS, antenna, power, IR drop, equivalence and the bench on the netlist, and
+misses setup by 0.31 ns on one input budget, clock slew on 17 pins and slew at two SRAM pins.
+Its registers are clocked at 2.42 to 3.00 ns at slow. The top's last whole sign-off run
+(top 7) found one Metal1 wire through partition 1, which made its short, DRC and LVS faults;
+top 8 rebuilds the top's tree from per-partition trunks and routes every net between the
+strips through a channel, and ends global routing without overflow. Every miss is listed with
+its figure in `signoff/pending`, and the run records in `runs/` give the causes.
 
 ## Targets and results
 
-The partition's figures come from run partition 5 (scripts of commit 1c5c351, RTL of commit
-c35de2f) and the top's from run top 7 (scripts of commit bfbf8ec, same RTL), read by
-`signoff run` on each level and by `make check-clock-tree`, `check-flat-timing` and
-`check-targets`. The bench's figures come from `signoff run signoff/bpf_top.toml --only
-lock,design,bench` at commit fbdc012, and the bench passes unchanged on the frozen RTL.
+The partition's figures come from run partition 6 (scripts of commit 30abdb5, RTL of commit
+5734c75) and the top's from run top 7 (scripts of commit bfbf8ec, RTL of commit c35de2f), read
+by `signoff run` on each level and by `make check-clock-tree`, `check-flat-timing` and
+`check-targets`. The flat figures read partition 5 and top 7, the last pair built together.
+The bench's figures come from `signoff run signoff/bpf_top.toml --only lock,design,bench` at
+commit 324723d.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock, slow corner with OCV | 8.333 ns | partition -0.671 ns (18 endpoints), top -2.237 ns (135 endpoints), at sign-off | partition 5, top 7 |
-| Hold, every corner | closed | partition met (+0.038 ns), top -0.255 ns at fast (418 endpoints), at sign-off | partition 5, top 7 |
-| Ring clock, scan shift | 40 ns | scan-shift setup met at sign-off in both levels; ring_clk paths not read apart | partition 5, top 7 |
-| Clock insertion delay | at most 5.1 ns | 4.23 to 7.55 ns flat at slow (partial: many drivers without parasitics) | partition 5, top 7 |
-| Clock skew | within 0.7 ns | 2.88 ns flat at slow, 1.36 ns at fast | partition 5, top 7 |
-| Hold buffers | under 10% of cell area | partition 10.50% (missed), top 8.53% | partition 5, top 7 |
-| Partition utilization | 53% | 53.5% ((cells + SRAMs) / core) | partition 5 |
-| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 5 |
+| Main clock, slow corner with OCV | 8.333 ns | partition -0.310 ns (11 endpoints), top -2.237 ns (135 endpoints), at sign-off | partition 6, top 7 |
+| Hold, every corner | closed | partition met (+0.016 ns), top -0.255 ns at fast (418 endpoints), at sign-off | partition 6, top 7 |
+| Ring clock, scan shift | 40 ns | scan-shift setup met at sign-off in both levels; ring_clk paths not read apart | partition 6, top 7 |
+| Clock insertion delay | at most 5.1 ns | 4.24 to 7.71 ns flat at slow | partition 5, top 7 |
+| Clock skew | within 0.7 ns | 3.03 ns flat at slow, 1.50 ns at fast | partition 5, top 7 |
+| Hold buffers | under 10% of cell area | partition 8.84%, top 8.53% | partition 6, top 7 |
+| Partition utilization | 53% | 53.5% ((cells + SRAMs) / core) | partition 6 |
+| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 6 |
 | Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 7 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 5, top 7 |
-| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition within its 2.0% at sign-off, top not read | partition 5 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 6, top 7 |
+| Static IR drop | within 3% (2.0% partition, 1.0% top) | each level within its share at sign-off (ideal supplies) | partition 6, top 7 |
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
 | Video input | one pixel per cycle | no refused pixel after a frame's first line | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
-| Cells | partition about 16,000, top about 10,000 | partition 17,229, top 16,238 as synthesized | partition 5, top 7 |
+| Cells | partition about 16,000, top about 10,000 | partition 17,229, top 16,238 as synthesized | partition 6, top 7 |
 
 ## Layout of the repository
 
