@@ -93,11 +93,11 @@ set violations $::env(BUILD_DIR)/5_3_eco_drc.rpt
 set route_args [list -output_drc $violations -or_seed $::env(OR_SEED) \
     -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1]
 detailed_route {*}$route_args
-set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
-for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
+
+# Report the antennas
+# Diodes are not added here: after the incremental global route of a large
+# repair the router refuses congested guides (DRT-0352), which would leave
+# the diodes unrouted.
 check_antennas -report_file $::env(BUILD_DIR)/5_3_eco_antennas.rpt
 global_connect
 check_placement -verbose
