@@ -224,18 +224,20 @@ routed. The specification now settles them as follows.
      - Each partition clock pin gets a trunk of its own from the port, and the top's tree is
        delayed at its root to the pins' arrival plus the partition registers' median latency.
      - Top routing run (run top 8), flat clock-tree check
-     - see the run record of top 8
+     - open: flat sinks at 2.88 to 5.55 ns at slow (4.24 to 7.71 ns before) with 2.36 ns of
+       skew, the latest behind channel buffers on the top's tree (run top 8)
    * - L6
      - A net between the north and south strips whose pins lie beside one partition has no
        channel in its box, and the global router took such nets over the partition. One was
        left as a Metal1 wire through partition 1 (a short, 569 DRC faults and 2,206 LVS faults).
      - Every net between the strips gets a buffer at each end of the nearest channel.
      - Top routing run (run top 8), sign-off routing, DRC and LVS
-     - see the run record of top 8
+     - passed: no overflow at global route, and routing and LVS pass at sign-off (run top 8)
    * - L7
      - Hold repair adds no delay at a partition's output pin, so the ``dmd_data`` registers
        missed hold by up to 0.26 ns at fast.
      - Each partition output drives a buffer in the strip it faces, behind which the repair
        adds delay.
      - Top routing run (run top 8), sign-off slack
-     - see the run record of top 8
+     - passed for ``dmd_data`` at sign-off, with global routing's hold margin raised to 0.3 ns,
+       which puts the top's hold buffers at 18% of its cells (run top 8)

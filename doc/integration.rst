@@ -29,9 +29,11 @@ minimum lengths are given in the Bedstraw-BPF specification, section Resets. You
 reset the frame-buffer controller's channels to this block with ``rst_n``, so that reads in
 flight are dropped. At power-up assert both resets while both clocks run.
 
-The clock insertion delay inside the block is about 4.2 ns to every flop and SRAM clock pin,
-and at most 5.1 ns. Balance the DMD PHY and the frame-buffer controller to the figure measured
-on the routed block, which is reported with the runs of the block in ``runs/``.
+The clock insertion delay inside the block is at most 5.1 ns to every flop and SRAM clock pin.
+The last routed block (runs partition 6 and top 8) reaches its sinks at 2.9 to 5.5 ns at the
+slow corner, so it does not meet that limit yet. Balance the DMD PHY and the frame-buffer
+controller to the figure measured on the routed block that you receive, which is reported with
+the runs of the block in ``runs/``.
 
 Pin order
 ---------

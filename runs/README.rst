@@ -8,8 +8,9 @@ derates. Up to partition 2 and top 4 no run had reached clock-tree synthesis, so
 figures show only where hold repair will be needed. Partition 3 is read on the final database
 with parasitics extracted by the flow's own rules, at both corners. Partition 5 is read by
 sign-off at all three corners, and it and top 6 were made by ``make`` from the floorplan
-stage on, with the synthesized netlist of the same RTL kept. Top 7 is read on its final
-database with the flow's own extraction.
+stage on, with the synthesized netlist of the same RTL kept. Top 7 and top 8 are read on
+their final databases with the flow's own extraction, and partition 6 by sign-off. Both were
+made by ``make``.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +134,15 @@ database with the flow's own extraction.
      - 0 at global route
      - 0
      - 644,279 um2 of cells (sign-off)
+   * - top 8
+     - final database and GDS (third pass)
+     - 02c7e34
+     - -0.429
+     - -0.624
+     - +0.034
+     - 0 at global route
+     - 0 after the ECO
+     - not read
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
@@ -141,5 +151,5 @@ units were being integrated and the sequencer restructured; that RTL is not kept
 Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst``,
 ``top_route.rst``, ``partition_second_pass.rst``, ``top_second_pass.rst`` and ``third_pass.rst``.
 Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, ``top_route.png``
-and ``partition_third_pass.png`` (cells red, macros blue), drawn by
+``partition_third_pass.png`` and ``top_third_pass.png`` (cells red, macros blue), drawn by
 ``scripts/layout_picture.py`` from the placed or final DEF.

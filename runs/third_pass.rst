@@ -125,9 +125,96 @@ congested guides of the antenna round (DRT-0352), which stopped the stage. Globa
 repairs hold with a margin of 0.3 ns, which read +0.153 ns of hold and +0.266 ns of setup at
 the end of the stage.
 
+The top's tree crosses between the strips through the channels, and each crossing got a pair
+of clock buffers from the strip detours after the tree was balanced. The capture clock of
+``u_dmd_port/dmd_data[37]`` passes two such pairs on its way from the root (about 0.33 ns each
+at fast on the global-route estimate), so the ``dmd_port`` registers are clocked late against
+the partitions that feed them, and the long channel wires read slower once extracted. A tree
+built for each strip from its own trunk, like the partitions' trunks, is the next step.
+
+The routed ECO's antenna round then stopped the second ECO as well (DRT-0352, after 728 hold
+buffers), so the ECO now only reports antennas (commit 02c7e34). Partition 6's ECO had found
+no antenna violation, so its result does not change with that commit, and its ECO stamp was
+renewed without a rerun.
+
 Top 8 status
 ------------
 
-When this record was written, top 8 had finished global routing and was in the antenna rounds
-of detailed routing (8 violations after the first six rounds). Its routed ECO, final database,
-sign-off run and the flat checks were not yet run.
+Detailed routing of top 8 ended with 8 violations after its six rounds and three antenna rounds
+(the router's rounds are capped at six at the top), and the routed ECO, which read -0.466 ns of
+setup and -0.298 ns of hold on the flow's extraction, inserted 728 hold buffers and routed
+1,618 nets again to no violation. 33 nets are left over the antenna ratio, since the ECO no
+longer repairs antennas. The final database reads -0.429 ns of setup and +0.034 ns of hold on
+the flow's extraction. The picture ``top_third_pass.png`` shows it (cells and fill red,
+partitions hatched).
+
+Top sign-off
+------------
+
+``signoff run signoff/bpf_top.toml --record`` was run on top 8 from a clean checkout of commit
+02c7e34 with the build folder linked in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top 7
+     - Top 8
+   * - routing, LVS
+     - one Metal1 short through partition 1, 2,206 LVS faults along it
+     - passed
+   * - rtl
+     - 1,206 of 4,370 registers differ
+     - passed
+   * - gatesim, crossings
+     - failed from random starts; reset and ring entries unmatched
+     - passed
+   * - slack
+     - setup -2.237 ns (135 endpoints), hold -0.255 ns at fast (418 endpoints)
+     - setup -1.082 ns (51 endpoints, write stations into the arbiter's write stage), hold
+       -0.088 ns at fast (3 endpoints, from ``vid_valid``)
+   * - clocks
+     - slew 399 ps on 51 pins
+     - slew 374 ps on 58 sequencer pins, port-register skew 0.878 ns at slow (limit 0.5)
+   * - electrical
+     - slew on 33 pins, capacitance on 26, fanout 32 on four clock buffers
+     - slew on 45 pins, capacitance on 22 (a ``sg13g2_buf_1`` repair buffer drives 624 fF to
+       two partitions' inputs), no fanout miss
+   * - antenna
+     - 1 net
+     - 33 nets, left by the ECO
+
+The global-route hold margin of 0.3 ns left the top with 6,856 hold buffers in all, 18.07% of
+its cell area against the target of 10% (8.53% in top 7), so the margin traded the ECO's
+congestion for area. The capture clocks that the channel buffers delay are the better place to
+fix that hold.
+
+Flat checks
+-----------
+
+``make check-clock-tree`` and ``make check-flat-timing`` read the sign-off netlists and
+parasitics of partition 6 and top 8. Every driver with a load has parasitics (1,704 drivers
+without a load are counted apart).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner unless noted
+     - Partition 5 and top 7
+     - Partition 6 and top 8
+   * - clk sinks
+     - 4.242 to 7.714 ns
+     - 2.878 to 5.546 ns (limit 5.1)
+   * - skew, slow and fast
+     - 3.026 and 1.498 ns
+     - 2.364 and 1.282 ns (limit 0.7)
+   * - flat setup
+     - -2.237 ns
+     - -1.082 ns
+   * - flat hold, slow and fast
+     - -0.797 and -0.430 ns
+     - -0.379 and -0.479 ns
+
+The earliest sink is an SRAM clock pin of partition 1 and the latest a ``u_dmd_port`` register
+behind two pairs of channel buffers. The worst flat hold path runs from the input
+``vid_valid`` into the video input's skid register.

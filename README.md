@@ -18,38 +18,38 @@ freeze and outlines). The partition and block outlines are fixed in the specific
 levels reach a routed GDS. The partition's sign-off run (partition 6) passes 24 checks, among
 them routing, DRC, LVS, antenna, power, IR drop, equivalence and the bench on the netlist, and
 misses setup by 0.31 ns on one input budget, clock slew on 17 pins and slew at two SRAM pins.
-Its registers are clocked at 2.42 to 3.00 ns at slow. The top's last whole sign-off run
-(top 7) found one Metal1 wire through partition 1, which made its short, DRC and LVS faults;
-top 8 rebuilds the top's tree from per-partition trunks and routes every net between the
-strips through a channel, and ends global routing without overflow. Every miss is listed with
-its figure in `signoff/pending`, and the run records in `runs/` give the causes.
+The top (top 8) now routes without a short: its sign-off run passes routing, LVS, the register
+check, the netlist bench from every start state and the crossing check, and misses setup by
+1.08 ns, hold by 0.09 ns, clock slew and port-register skew, electrical limits on 45 pins and
+the antenna ratio on 33 nets, and its hold buffers take 18% of its cell area. Through both levels the clock reaches its sinks at 2.88 to
+5.55 ns at slow, against 5.1 ns and a skew of 0.7 ns. Every miss is listed with its figure in
+`signoff/pending`, and the run records in `runs/` (last `runs/third_pass.rst`) give the causes.
 
 ## Targets and results
 
-The partition's figures come from run partition 6 (scripts of commit 30abdb5, RTL of commit
-5734c75) and the top's from run top 7 (scripts of commit bfbf8ec, RTL of commit c35de2f), read
-by `signoff run` on each level and by `make check-clock-tree`, `check-flat-timing` and
-`check-targets`. The flat figures read partition 5 and top 7, the last pair built together.
-The bench's figures come from `signoff run signoff/bpf_top.toml --only lock,design,bench` at
-commit 324723d.
+The figures come from runs partition 6 (scripts of commit 30abdb5) and top 8 (scripts of commit
+02c7e34), both on the RTL of commit 5734c75, read by `signoff run` on each level and by
+`make check-clock-tree`, `check-flat-timing` and `check-targets` on the two runs' netlists and
+parasitics. The bench's figures come from `signoff run signoff/bpf_top.toml --only
+lock,design,bench` at commit 324723d.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock, slow corner with OCV | 8.333 ns | partition -0.310 ns (11 endpoints), top -2.237 ns (135 endpoints), at sign-off | partition 6, top 7 |
-| Hold, every corner | closed | partition met (+0.016 ns), top -0.255 ns at fast (418 endpoints), at sign-off | partition 6, top 7 |
-| Ring clock, scan shift | 40 ns | scan-shift setup met at sign-off in both levels; ring_clk paths not read apart | partition 6, top 7 |
-| Clock insertion delay | at most 5.1 ns | 4.24 to 7.71 ns flat at slow | partition 5, top 7 |
-| Clock skew | within 0.7 ns | 3.03 ns flat at slow, 1.50 ns at fast | partition 5, top 7 |
-| Hold buffers | under 10% of cell area | partition 8.84%, top 8.53% | partition 6, top 7 |
+| Main clock, slow corner with OCV | 8.333 ns | partition -0.310 ns (11 endpoints), top -1.082 ns (51 endpoints), at sign-off; -1.082 ns flat | partition 6, top 8 |
+| Hold, every corner | closed | partition met (+0.016 ns), top -0.088 ns at fast (3 endpoints), at sign-off; -0.479 ns flat at fast | partition 6, top 8 |
+| Ring clock, scan shift | 40 ns | scan-shift setup met at sign-off in both levels; ring_clk paths not read apart | partition 6, top 8 |
+| Clock insertion delay | at most 5.1 ns | 2.88 to 5.55 ns flat at slow, 1.30 to 2.72 ns at fast | partition 6, top 8 |
+| Clock skew | within 0.7 ns | 2.36 ns flat at slow, 1.28 ns at fast | partition 6, top 8 |
+| Hold buffers | under 10% of cell area | partition 8.84%, top 18.07% (missed) | partition 6, top 8 |
 | Partition utilization | 53% | 53.5% ((cells + SRAMs) / core) | partition 6 |
 | Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 6 |
-| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 7 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 6, top 7 |
-| Static IR drop | within 3% (2.0% partition, 1.0% top) | each level within its share at sign-off (ideal supplies) | partition 6, top 7 |
+| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 8 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 6, top 8 |
+| Static IR drop | within 3% (2.0% partition, 1.0% top) | each level within its share at sign-off (ideal supplies) | partition 6, top 8 |
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
 | Video input | one pixel per cycle | no refused pixel after a frame's first line | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
-| Cells | partition about 16,000, top about 10,000 | partition 17,229, top 16,238 as synthesized | partition 6, top 7 |
+| Cells | partition about 16,000, top about 10,000 | partition 17,229, top 16,169 as synthesized | partition 6, top 8 |
 
 ## Layout of the repository
 
