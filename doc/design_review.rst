@@ -232,7 +232,7 @@ routed. The specification now settles them as follows.
        left as a Metal1 wire through partition 1 (a short, 569 DRC faults and 2,206 LVS faults).
      - Every net between the strips gets a buffer at each end of the nearest channel.
      - Top routing run (run top 8), sign-off routing, DRC and LVS
-     - passed: no overflow at global route, and routing and LVS pass at sign-off (run top 8)
+     - passed: no overflow at global route, and routing, DRC and LVS pass at sign-off (run top 8)
    * - L7
      - Hold repair adds no delay at a partition's output pin, so the ``dmd_data`` registers
        missed hold by up to 0.26 ns at fast.

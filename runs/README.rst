@@ -142,7 +142,7 @@ made by ``make``.
      - +0.034
      - 0 at global route
      - 0 after the ECO
-     - not read
+     - 619,677 um2 of cells (sign-off)
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the

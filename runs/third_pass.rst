@@ -137,8 +137,8 @@ buffers), so the ECO now only reports antennas (commit 02c7e34). Partition 6's E
 no antenna violation, so its result does not change with that commit, and its ECO stamp was
 renewed without a rerun.
 
-Top 8 status
-------------
+Top 8 routing
+-------------
 
 Detailed routing of top 8 ended with 8 violations after its six rounds and three antenna rounds
 (the router's rounds are capped at six at the top), and the routed ECO, which read -0.466 ns of
@@ -152,7 +152,11 @@ Top sign-off
 ------------
 
 ``signoff run signoff/bpf_top.toml --record`` was run on top 8 from a clean checkout of commit
-02c7e34 with the build folder linked in.
+02c7e34 with the build folder linked in. It passed 24 checks, DRC, routing, LVS, the register
+check, gatesim, crossings, equivalence, IR drop and mutants among them. Its verdict reads FAIL
+only because that commit still listed pending rows for the register check, routing, DRC and
+LVS, under which nothing failed any more; they are removed. It is open on antenna, slack,
+clocks, electrical and levels (the partition is not signed off).
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +164,8 @@ Top sign-off
    * - Check
      - Top 7
      - Top 8
-   * - routing, LVS
-     - one Metal1 short through partition 1, 2,206 LVS faults along it
+   * - routing, DRC, LVS
+     - one Metal1 short through partition 1, 569 DRC and 2,206 LVS faults along it
      - passed
    * - rtl
      - 1,206 of 4,370 registers differ

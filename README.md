@@ -18,8 +18,8 @@ freeze and outlines). The partition and block outlines are fixed in the specific
 levels reach a routed GDS. The partition's sign-off run (partition 6) passes 24 checks, among
 them routing, DRC, LVS, antenna, power, IR drop, equivalence and the bench on the netlist, and
 misses setup by 0.31 ns on one input budget, clock slew on 17 pins and slew at two SRAM pins.
-The top (top 8) now routes without a short: its sign-off run passes routing, LVS, the register
-check, the netlist bench from every start state and the crossing check, and misses setup by
+The top (top 8) now routes without a short: its sign-off run passes routing, DRC, LVS, the
+register check, the netlist bench from every start state and the crossing check, and misses setup by
 1.08 ns, hold by 0.09 ns, clock slew and port-register skew, electrical limits on 45 pins and
 the antenna ratio on 33 nets, and its hold buffers take 18% of its cell area. Through both levels the clock reaches its sinks at 2.88 to
 5.55 ns at slow, against 5.1 ns and a skew of 0.7 ns. Every miss is listed with its figure in
@@ -49,7 +49,7 @@ lock,design,bench` at commit 324723d.
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
 | Video input | one pixel per cycle | no refused pixel after a frame's first line | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
-| Cells | partition about 16,000, top about 10,000 | partition 17,229, top 16,169 as synthesized | partition 6, top 8 |
+| Cells | partition about 16,000, top about 10,000 | partition 17,229, top 16,165 as synthesized | partition 6, top 8 |
 
 ## Layout of the repository
 
