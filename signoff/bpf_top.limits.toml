@@ -80,3 +80,7 @@ max = 216
 [[goal]]
 figure = "bench_load_latency"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 10332350
