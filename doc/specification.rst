@@ -616,20 +616,82 @@ partition output drives a buffer in the strip it faces.
 Clocking
 --------
 
-Each level has one tree per clock. In the partition every clock gate drives a clock buffer
-beside it, so the smallest gate cell never drives a long wire, and the SRAM clock pins join
-the register tree about 0.3 ns ahead of the registers. Clock nets that the SRAM stack cuts
-apart are split in a column like any other net.
+Each level has one tree per clock. The limits are 5.1 ns of insertion delay to every flop and
+SRAM clock pin through both levels and 0.7 ns of skew, at every corner. The DMD PHY and the
+frame-buffer controller balance their own trees to the insertion delay measured on the routed
+block. ``ring_clk`` has its own small tree at the west end of the top and the same limits.
 
-At the top each partition clock pin has a trunk of its own from the port buffer, with the same
-number of buffers for every partition, so the four pins are reached together and early. The
-top's own tree is delayed at its root to the pins' arrival plus the median clock latency of the
-registers inside a partition, which the partition's abstract stage writes next to its views.
-Top flops that exchange data with a partition are so balanced to the partition's internal
-latency, not to its clock pin. The limits are 5.1 ns of insertion delay to every flop and SRAM
-clock pin through both levels and 0.7 ns of skew. The DMD PHY and the frame-buffer controller
-balance their own trees to the insertion delay measured on the routed block. ``ring_clk`` has
-its own small tree at the west end of the top and the same limits.
+Partition tree
+~~~~~~~~~~~~~~
+
+In the partition every clock gate drives a clock buffer beside it, so the smallest gate cell
+never drives a long wire. The SRAM clock pins are taken off the tree while it is built and then
+join the register tree on a net near them whose arrival is 0.15 ns ahead of the registers'
+median. Their early skew is part of the partition's spread below, not an addition to it.
+
+Top tree
+~~~~~~~~
+
+The top tree is laid out before it is balanced, so that no buffer joins a clock net after
+balancing. The clock port drives a buffer, and from that buffer:
+
+- each partition clock pin gets a trunk of its own, with the same number of buffers for all
+  four, and the pins that are reached early get delay stages beside their last trunk buffer,
+- the south strip gets two roots beside the port, one for its registers and one for its clock
+  gates,
+- the north strip gets a trunk up the channel nearest to the port, a buffer at each end of the
+  channel, and the same two roots at its north end.
+
+The tree builder then builds a tree from each root and behind each clock gate. Gates whose
+gated branch is shorter than the reference branch (the 90th percentile of all branches) get
+delay stages in front of them. Finally each root gets a chain of delay stages, so that the
+strips' ungated registers arrive at the partition pins' arrival plus the median clock latency
+of the registers inside a partition, and the gates a reference branch earlier. The partition's
+abstract stage writes that median next to its views. No clock net of the top crosses between
+the strips except the channel trunk.
+
+Clock budget
+~~~~~~~~~~~~
+
+The budget below holds at the slow corner. At the fast corner every figure scales with the cell
+delays, to a little under half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Latency
+     - Spread
+   * - Port buffer and trunk to a partition clock pin
+     - about 1.1 ns
+     - 0.05 ns between the four pins
+   * - Partition registers, from the clock pin
+     - median L, about 2.7 ns
+     - L - 0.25 ns to L + 0.25 ns
+   * - Partition SRAM clock pins, from the clock pin
+     - L - 0.15 ns
+     - inside L - 0.25 ns to L
+   * - Top registers, ungated, from the port
+     - pin arrival + L
+     - 0.05 ns between the strips' medians, 0.25 ns either side over all registers
+   * - Top registers behind a clock gate
+     - pin arrival + L
+     - up to 0.15 ns late where a branch is longer than the reference
+
+Every sink therefore lies within 0.3 ns of the pin arrival plus L, and the four pins within
+0.05 ns of each other, so the skew is at most 0.65 ns of the 0.7 ns. The latest sink arrives at
+about 1.1 + 2.7 + 0.3 = 4.1 ns. The 1.0 ns left under the 5.1 ns limit covers what routing adds
+to the latency estimated at placement, which was 0.2 to 0.4 ns in the partition.
+
+Two paths set the spreads. The SRAM read path has 6.5 ns of clock-to-output and 1.5 ns for wire,
+setup and variation (see Timing budgets). With the SRAM clocked at the registers' median it
+kept 0.64 ns before on-chip variation, and the 5% derate takes about 0.33 ns of it, so the SRAM
+is clocked 0.15 ns early and no later than the median. Its address and data inputs have more
+than 3.5 ns to spare, so the early clock costs them nothing. The boundary between the levels
+sets the rest. Every partition port has a minimum delay of 0 in the partition constraints, so
+hold across a boundary is closed in flat timing by the skew alone: at the fast corner the
+budget allows at most about 0.3 ns between a launching and a capturing register, which the
+top's pin buffer and wire and at most a few hold buffers cover.
 
 Clock gates are inferred per enable group through ``clock_gate`` in both levels. Register
 banks of 16 or more flops that load on one enable are gated, and every gate takes its test

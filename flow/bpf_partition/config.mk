@@ -82,12 +82,18 @@ export CLOCK_PORT_BUFFER = sg13g2_buf_16
 # balanced (128 registers 1.5 ns late in partition 5).
 export CLOCK_GATE_BUFFER = sg13g2_buf_8
 # The SRAMs join the register tree after it is built, on a tree net near them
-# whose arrival is about 0.3 ns ahead of the registers' (flow/cts.tcl), the
-# early skew that the plan allows the SRAM read path.
+# whose arrival is about 0.15 ns ahead of the registers' (flow/cts.tcl). The
+# read path had 0.64 ns to spare with its SRAM clocked at the registers'
+# median (partition 6), and the skew budget keeps every SRAM pin within the
+# registers' spread.
 export EARLY_CLOCK_MACRO = $(SRAM)
 export EARLY_CLOCK_PIN = A_CLK
-export EARLY_CLOCK_SKEW = 0.3
+export EARLY_CLOCK_SKEW = 0.15
 export EARLY_CLOCK_REACH = 200
+# SRAM inputs driven from farther than this reach in um get a buffer beside
+# the macro.
+export SRAM_INPUT_BUFFER = sg13g2_buf_4
+export SRAM_INPUT_REACH = 60
 
 # Routing effort
 # A first pass to GDS caps the rounds of both routers.

@@ -87,14 +87,20 @@ export CTS_BUF_DISTANCE = 400
 export CLOCK_PORT_BUFFER = sg13g2_buf_16
 # Each clock gate drives a buffer beside it, as in the partition.
 export CLOCK_GATE_BUFFER = sg13g2_buf_8
-# Each partition's clock pin gets a trunk of its own from the port, and the
-# top's registers are delayed to the pins' arrival plus the partition
-# registers' median latency, which the partition's abstract stage notes.
+# Each partition's clock pin gets a trunk of its own from the port, and each
+# strip a root of its own (flow/bpf_top/clock_tree.tcl). The strips' registers
+# are delayed to the pins' arrival plus the partition registers' median
+# latency, which the partition's abstract stage notes.
 export BLOCK_CLOCK_PIN = clk
 export BLOCK_CLOCK_LATENCY = $(shell cat $(PARTITION_DIR)/bpf_partition_latency.txt 2>/dev/null)
-# Hold repair adds no delay at a partition's output pin, so each one drives
-# a buffer first.
+# A clock gate moves to an earlier tap of its strip's tree within this reach
+# in um, about the spacing of the tree's upper buffers.
+export GATE_CLOCK_REACH = 400
+# Every partition pin on the strips gets a buffer beside it: outputs so that
+# hold repair can add delay behind them, inputs so that no top driver carries
+# a wire to two partitions.
 export BLOCK_OUTPUT_BUFFER = sg13g2_buf_2
+export BLOCK_INPUT_BUFFER = sg13g2_buf_2
 
 # Routing effort
 # A first pass to GDS caps the rounds of both routers.

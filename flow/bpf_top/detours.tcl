@@ -6,8 +6,8 @@
 # with no channel inside its box went straight over a partition. Every net
 # with loads in the other strip therefore gets a buffer at each end of the
 # nearest channel, just outside the partition row, and the loads of the
-# other strip move behind them. Clock nets of the top's tree get clock
-# buffers, whose latency the repair after the tree takes into account.
+# other strip move behind them. The clock tree crosses through a channel of
+# its own, built before it was balanced, so clock nets are left alone here.
 set block [ord::get_db_block]
 set partitions [lsort -command compare_names [instances_of $::env(BLOCK_MASTER)]]
 set row_bottom 1e12
@@ -34,13 +34,10 @@ proc side_of {y} {
     expr {$y < $::row_bottom + $edge ? "south" : ($y > $::row_top - $edge ? "north" : "row")}
 }
 
-proc add_buffer {master name x y input clock} {
+proc add_buffer {master name x y input} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_net]
-    if {$clock} {
-        $output setSigType CLOCK
-    }
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
@@ -49,7 +46,6 @@ proc add_buffer {master name x y input clock} {
 }
 
 set master [[ord::get_db] findMaster sg13g2_buf_4]
-set clock_master [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)]
 
 # Buffer the inputs that port buffering skipped
 # The placement stage's port buffering and the repair leave out inputs held
@@ -73,7 +69,7 @@ foreach bterm [$block getBTerms] {
         lassign [$iterm getAvgXY] found load_x load_y
         dict lappend groups [expr {abs($load_x - $port_x) / [dbu 500]}] [list $iterm $load_x $load_y]
     }
-    set chain [add_buffer $master [$bterm getName]_input_buffer $x $y $net 0]
+    set chain [add_buffer $master [$bterm getName]_input_buffer $x $y $net]
     foreach group [lsort -integer [dict keys $groups]] {
         set items [dict get $groups $group]
         set sum_x 0
@@ -81,7 +77,7 @@ foreach bterm [$block getBTerms] {
             set sum_x [expr {$sum_x + [lindex $item 1]}]
         }
         set group_net [add_buffer $master [$bterm getName]_group_$group \
-            [expr {$sum_x / [llength $items]}] $y $chain 0]
+            [expr {$sum_x / [llength $items]}] $y $chain]
         foreach item $items {
             set iterm [lindex $item 0]
             $iterm disconnect
@@ -91,51 +87,9 @@ foreach bterm [$block getBTerms] {
     }
     puts "buffered input [$bterm getName] in [dict size $groups] groups"
 }
-# Split the clock nets over the fanout limit
-# The tree builder left a single buffer on a few small gated nets, driving
-# 32 registers against the kit's fanout limit of 8. Their registers are taken
-# in groups of 8 from west to east, each behind a clock buffer of its own.
-set limit $::env(CTS_CLUSTER_SIZE)
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $iterm $x $y]
-        }
-    }
-    if {[llength $loads] <= $limit} {
-        continue
-    }
-    set loads [lsort -real -index 1 $loads]
-    set group 0
-    for {set first 0} {$first < [llength $loads]} {incr first $limit} {
-        set items [lrange $loads $first [expr {$first + $limit - 1}]]
-        set sum_x 0
-        set sum_y 0
-        foreach item $items {
-            set sum_x [expr {$sum_x + [lindex $item 1]}]
-            set sum_y [expr {$sum_y + [lindex $item 2]}]
-        }
-        set name [string map {/ _ [ _ ] _ \\ {}} [$net getName]]_fanout_$group
-        set piece [add_buffer $clock_master $name [expr {$sum_x / [llength $items]}] \
-            [expr {$sum_y / [llength $items]}] $net 1]
-        foreach item $items {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $piece
-        }
-        incr group
-    }
-    puts "split clock net [$net getName] of [llength $loads] loads in $group groups"
-}
-
 set split 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
         continue
     }
 
@@ -185,13 +139,11 @@ foreach net [$block getNets] {
     }
 
     # Put a buffer at each end of the channel
-    set clock [expr {[$net getSigType] eq "CLOCK"}]
-    set cell [expr {$clock ? $clock_master : $master}]
     set step [dbu [expr {5 + 5 * ($split % 16)}]]
     set near_y [expr {$driver_side eq "south" ? $row_bottom - $step : $row_top + $step}]
     set far_y [expr {$driver_side eq "south" ? $row_top + $step : $row_bottom - $step}]
-    set trunk [add_buffer $cell strip_buffer_${split}_near $x $near_y $net $clock]
-    set piece [add_buffer $cell strip_buffer_${split}_far $x $far_y $trunk $clock]
+    set trunk [add_buffer $master strip_buffer_${split}_near $x $near_y $net]
+    set piece [add_buffer $master strip_buffer_${split}_far $x $far_y $trunk]
     foreach item [dict get $loads $other] {
         set pin [lindex $item 0]
         $pin disconnect

@@ -1,0 +1,513 @@
+# Top-level clock tree
+
+set block [ord::get_db_block]
+set partitions [instances_of $::env(BLOCK_MASTER)]
+set ::row_bottom 1e12
+set ::row_top -1e12
+foreach inst $partitions {
+    set box [$inst getBBox]
+    set ::row_bottom [expr {min($::row_bottom, [$box yMin])}]
+    set ::row_top [expr {max($::row_top, [$box yMax])}]
+}
+
+proc strip_of {y} {
+    expr {$y >= $::row_top ? "north" : ($y <= $::row_bottom ? "south" : "row")}
+}
+
+# Registers behind a clock net, through buffers and, unless told, clock gates
+proc tree_sinks {net {through_gates 1}} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *gcp* $master]} {
+                if {$through_gates} {
+                    lappend nets [[$inst findITerm GCLK] getNet]
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks $iterm
+            } elseif {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Ungated clock nets from a net down, through buffers
+proc tree_nets {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [string match *gcp* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst findITerm X]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc median_arrival {iterms} {
+    set arrivals {}
+    foreach iterm $iterms {
+        set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        error "no clock arrival at [llength $iterms] sinks"
+    }
+    set arrivals [lsort -real $arrivals]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# The net above a gate's delay stages
+proc tap_net {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {_clock_\d+_delay_\d+$} [$driver getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+buffer_clock_ports
+
+# Split the main clock by strip and by sink
+# The partitions block every routing layer of the top, so the strips reach
+# each other only through the channels. The north strip gets a trunk of its
+# own up the channel nearest to the port, built before the tree, so that no
+# clock net crosses between the strips once the tree is balanced. In each
+# strip the registers and the clock gates hang on roots of their own, so that
+# the gates can be reached earlier by the length of their gated branches.
+set port_net [$block findNet clk_port]
+set port_box [[$block findInst clk_port_buffer] getBBox]
+set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set start_y [$port_box yMin]
+set channel_x ""
+foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
+    set x [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}]
+    if {$channel_x eq "" || abs($x - $start_x) < abs($channel_x - $start_x)} {
+        set channel_x $x
+    }
+}
+set loads {}
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+    }
+}
+set channel_net [place_buffer clk_channel_south $::env(CLOCK_PORT_BUFFER) $channel_x \
+    [expr {$::row_bottom - [dbu 12]}] $port_net]
+set north_net [place_buffer clk_channel_north $::env(CLOCK_PORT_BUFFER) $channel_x \
+    [expr {$::row_top + [dbu 8]}] $channel_net]
+set root_places [dict create \
+    south [list $port_net $start_x [expr {$start_y + [dbu 10]}]] \
+    north [list $north_net $channel_x [expr {$::row_top + [dbu 20]}]]]
+set roots [dict create]
+dict for {strip place} $root_places {
+    lassign $place net x y
+    foreach kind {registers gates} offset {0 20} {
+        dict set roots $strip $kind [place_buffer clk_${strip}_$kind $::env(CLOCK_PORT_BUFFER) \
+            [expr {$x + [dbu $offset]}] $y $net]
+    }
+}
+set counts [dict create]
+foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set strip [strip_of $y]
+    if {$strip eq "row"} {
+        error "clock sink [[$iterm getInst] getName] stands in the partition row"
+    }
+    set kind [expr {[string match *gcp* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers"}]
+    $iterm disconnect
+    $iterm connect [dict get $roots $strip $kind]
+    dict incr counts "$strip $kind"
+}
+dict for {key count} $counts {
+    puts "clock sinks, $key: $count"
+}
+detailed_placement -max_displacement {1000 800}
+
+# Build a tree from each root
+# Listed roots get a tree each, and the nets behind the clock gates too.
+set tree_roots {}
+dict for {strip kinds} $roots {
+    dict for {kind net} $kinds {
+        lappend tree_roots [$net getName]
+    }
+}
+foreach clock [all_clocks] {
+    if {[get_property $clock name] ne "clk"} {
+        lappend tree_roots [[$block findNet [get_property $clock name]_port] getName]
+    }
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match *gcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {[info exists ::env(CLOCK_GATE_BUFFER)]} {
+        set net [[[$block findInst [$inst getName]_buffer] findITerm X] getNet]
+    }
+    lappend tree_roots [$net getName]
+    lappend gates $inst
+}
+puts "building [llength $tree_roots] clock trees, [llength $gates] behind clock gates"
+clock_tree_synthesis -clk_nets [join $tree_roots " "] -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -repair_clock_nets {*}$::cts_extra
+
+# Split the clock nets over the fanout limit
+# The tree builder leaves a single buffer on some small gated nets, driving
+# up to 32 registers against the kit's fanout limit of 8. Their registers are
+# taken in groups of 8 from west to east, each behind a clock buffer of its
+# own, before the branches are balanced.
+set limit $::env(CTS_CLUSTER_SIZE)
+set clock_master [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] <= $limit} {
+        continue
+    }
+    set loads [lsort -real -index 1 $loads]
+    set group 0
+    for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+        set items [lrange $loads $first [expr {$first + $limit - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach item $items {
+            set sum_x [expr {$sum_x + [lindex $item 1]}]
+            set sum_y [expr {$sum_y + [lindex $item 2]}]
+        }
+        set name [string map {/ _ [ _ ] _ \\ {}} [$net getName]]_fanout_$group
+        set piece [place_buffer $name $::env(CLOCK_PORT_BUFFER) [expr {$sum_x / [llength $items]}] \
+            [expr {$sum_y / [llength $items]}] $net]
+        foreach item $items {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $piece
+        }
+        incr group
+    }
+    puts "split clock net [$net getName] of [llength $loads] loads in $group groups"
+}
+detailed_placement -max_displacement {1000 800}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Even out the gated branches
+# A gate's registers arrive later than the gate's own clock pin by the gate,
+# its buffer and its branch. Gates with a shorter branch than the reference,
+# the 90th percentile, get delay stages in front of them, so that every gated
+# register arrives one reference after its gate's tap. Longer branches stay
+# late by the difference. A second round corrects the stage count by the
+# delay that the first round's stages gave.
+set offsets [dict create]
+foreach gate $gates {
+    set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+    if {[llength $sinks]} {
+        set arrival [get_property [get_pins [[$gate findITerm CLK] getName]] arrival_max_rise]
+        dict set offsets $gate [expr {[median_arrival $sinks] - $arrival}]
+    }
+}
+set sorted [lsort -real [dict values $offsets]]
+set reference [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+puts [format "gated branches %.3f to %.3f ns, reference %.3f ns" [lindex $sorted 0] [lindex $sorted end] $reference]
+set stage_delay 0.1
+set stages [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+    set padded 0
+    dict for {gate offset} $offsets {
+        set count [expr {int(round(($reference - $offset) / $stage_delay))}]
+        if {$count > 0} {
+            set pin [$gate findITerm CLK]
+            lassign [$pin getAvgXY] found x y
+            set first [expr {[dict exists $stages $gate] ? [dict get $stages $gate] : 0}]
+            delay_loads [$gate getName]_clock_$round [$pin getNet] [list $pin] $count $x [expr {$y + [dbu 8]}]
+            dict set stages $gate [expr {$first + $count}]
+            incr padded
+        }
+    }
+    detailed_placement -max_displacement {1000 800}
+    estimate_parasitics -placement
+
+    # Measure the branches from their taps again
+    set gained 0.0
+    dict for {gate offset} $offsets {
+        set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+        set tap_arrival [get_property [driver_pin [tap_net [[$gate findITerm CLK] getNet]]] arrival_max_rise]
+        set new [expr {[median_arrival $sinks] - $tap_arrival}]
+        if {[dict exists $stages $gate] && $round == 1} {
+            set gained [expr {$gained + $new - $offset}]
+        }
+        dict set offsets $gate $new
+    }
+    set count_sum 0
+    dict for {gate count} $stages {
+        incr count_sum $count
+    }
+    if {$round == 1 && $count_sum > 0} {
+        set stage_delay [expr {$gained / $count_sum}]
+    }
+    set sorted [lsort -real [dict values $offsets]]
+    puts [format "round %d: %d gates padded, %.3f ns a stage, branches from their taps %.3f to %.3f ns" \
+        $round $padded $stage_delay [lindex $sorted 0] [lindex $sorted end]]
+}
+dict for {gate offset} $offsets {
+    if {$offset - $reference > 0.15} {
+        puts [format "gated branch of %s %.3f ns over the reference" [$gate getName] [expr {$offset - $reference}]]
+    }
+}
+
+# Drive the blocks from trunks of their own
+# Each block's clock pin gets a chain of the same number of buffers from the
+# port buffer, spaced evenly along an L from the port to the pin, so that the
+# four pins are reached together and early.
+set step [dbu $::env(CTS_BUF_DISTANCE)]
+set stages 1
+foreach pin $block_pins {
+    lassign [$pin getAvgXY] found x y
+    set stages [expr {max($stages, int(ceil(double(abs($x - $start_x) + abs($y - $start_y)) / $step)))}]
+}
+foreach pin $block_pins {
+    set name [[$pin getInst] getName]
+    lassign [$pin getAvgXY] found x y
+    set run_x [expr {$x - $start_x}]
+    set run_y [expr {$y - $start_y}]
+    set length [expr {abs($run_x) + abs($run_y)}]
+    set net $port_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        # Stop the last buffer short of the block's edge, in the rows.
+        set along [expr {$length * ($stage - 0.5) / $stages}]
+        if {$along <= abs($run_x)} {
+            set bx [expr {$start_x + ($run_x < 0 ? -$along : $along)}]
+            set by $start_y
+        } else {
+            set bx $x
+            set by [expr {$start_y + ($run_y < 0 ? -1 : 1) * min($along - abs($run_x), abs($run_y) - [dbu 20])}]
+        }
+        set net [place_buffer ${name}_trunk_$stage $::env(CLOCK_PORT_BUFFER) $bx $by $net]
+    }
+    $pin connect $net
+}
+puts "laid [llength $block_pins] block trunks of $stages buffers"
+
+# Buffer the blocks' pins on the strips
+# Hold repair puts no delay at a block's output pin, so each output on the
+# north and south edges drives a buffer in the strip beside the pin, behind
+# which the repair can add it. Each input there gets a buffer of its own
+# beside the pin, so that no driver in the top carries the wire to two
+# blocks. The east and west pins join neighbouring blocks across the
+# channels, where no rows stand.
+set output_master [[ord::get_db] findMaster $::env(BLOCK_OUTPUT_BUFFER)]
+set input_master [[ord::get_db] findMaster $::env(BLOCK_INPUT_BUFFER)]
+set outputs 0
+set inputs 0
+foreach inst $partitions {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq $::env(BLOCK_CLOCK_PIN)} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$y >= [$box yMax] - [dbu 1]} {
+            set y [expr {[$box yMax] + [dbu 10]}]
+        } elseif {$y <= [$box yMin] + [dbu 1]} {
+            set y [expr {[$box yMin] - [dbu 10]}]
+        } else {
+            continue
+        }
+        set output [$iterm isOutputSignal]
+        if {!$output && [$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set count [expr {$output ? $outputs : $inputs}]
+        set kind [expr {$output ? "output" : "input"}]
+        set buffer [odb::dbInst_create $block [expr {$output ? $output_master : $input_master}] \
+            [$inst getName]_${kind}_$count]
+        set inner [odb::dbNet_create $block [$inst getName]_${kind}_net_$count]
+        $iterm disconnect
+        $iterm connect $inner
+        if {$output} {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm X] connect $net
+            incr outputs
+        } else {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+            incr inputs
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "buffered $outputs block outputs and $inputs block inputs"
+
+# Legalize
+# Repair buffers on nets that pass a partition can land over it, 700 um from
+# the nearest row, beyond the legalizer's default reach.
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {1000 800}
+estimate_parasitics -placement
+
+# Even out the block pins
+# The trunks have the same number of buffers but not the same length, so the
+# earlier pins get delay stages in front of them, beside the last trunk buffer.
+set pin_arrivals {}
+foreach pin $block_pins {
+    lappend pin_arrivals [get_property [get_pins [$pin getName]] arrival_max_rise]
+}
+set latest [tcl::mathfunc::max {*}$pin_arrivals]
+foreach pin $block_pins arrival $pin_arrivals {
+    set count [expr {int(round(($latest - $arrival) / 0.1))}]
+    if {$count > 0} {
+        set name [[$pin getInst] getName]
+        set box [[$block findInst ${name}_trunk_$stages] getBBox]
+        delay_loads ${name}_pin [$pin getNet] [list $pin] $count [$box xMin] [expr {[$box yMin] - [dbu 8]}]
+    }
+}
+detailed_placement -max_displacement {1000 800}
+estimate_parasitics -placement
+
+# Balance the strips against the blocks
+# Each strip's registers are delayed at their root to the blocks' pin arrival
+# plus BLOCK_CLOCK_LATENCY, the median clock latency of the registers inside a
+# block, and its gates to that less the reference branch. If a root is later
+# than its target, the block trunks are delayed too.
+proc pin_arrival {} {
+    set sum 0.0
+    foreach pin $::block_pins {
+        set sum [expr {$sum + [get_property [get_pins [$pin getName]] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $::block_pins]}]
+}
+
+proc root_arrival {kind net} {
+    if {$kind eq "registers"} {
+        return [median_arrival [tree_sinks $net 0]]
+    }
+    # A gate counts from its tap, above its delay stages.
+    set arrivals {}
+    foreach buffer_net [tree_nets $net] {
+        foreach iterm [$buffer_net getITerms] {
+            if {[string match *gcp* [[[$iterm getInst] getMaster] getName]] && ![$iterm isOutputSignal]} {
+                lappend arrivals [get_property [driver_pin [tap_net $buffer_net]] arrival_max_rise]
+            }
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+proc report_roots {target} {
+    dict for {strip kinds} $::roots {
+        dict for {kind net} $kinds {
+            puts [format "%s %s at %.3f ns, target %.3f ns" $strip $kind [root_arrival $kind $net] \
+                [expr {$kind eq "gates" ? $target - $::reference : $target}]]
+        }
+    }
+}
+
+set target [expr {[pin_arrival] + $::env(BLOCK_CLOCK_LATENCY)}]
+puts [format "block pins at %.3f ns, target %.3f ns" [pin_arrival] $target]
+report_roots $target
+set late 0.0
+set shifts [dict create]
+dict for {strip kinds} $roots {
+    dict for {kind net} $kinds {
+        set goal [expr {$kind eq "gates" ? $target - $reference : $target}]
+        set shift [expr {$goal - [root_arrival $kind $net]}]
+        dict set shifts $strip $kind $shift
+        set late [expr {max($late, -$shift)}]
+    }
+}
+set trunk_loads {}
+foreach iterm [$port_net getITerms] {
+    if {[string match *_trunk_1 [[$iterm getInst] getName]]} {
+        lappend trunk_loads $iterm
+    }
+}
+set count [expr {int(ceil($late / 0.1 - 0.3))}]
+delay_loads clk_trunk $port_net $trunk_loads $count $start_x [expr {$start_y + [dbu 30]}]
+set late [expr {$count * 0.1}]
+dict for {strip kinds} $roots {
+    set row 0
+    dict for {kind net} $kinds {
+        set count [expr {int(round(([dict get $shifts $strip $kind] + $late) / 0.1))}]
+        set buffer [$block findInst clk_${strip}_$kind]
+        set input [$buffer findITerm A]
+        lassign [$buffer getLocation] x y
+        set y [expr {$y + [dbu [expr {15 + 15 * $row}]]}]
+        delay_loads clk_${strip}_$kind [$input getNet] [list $input] $count [expr {$x + [dbu 40]}] $y
+        incr row
+    }
+}
+detailed_placement -max_displacement {1000 800}
+estimate_parasitics -placement
+set target [expr {[pin_arrival] + $::env(BLOCK_CLOCK_LATENCY)}]
+foreach pin $block_pins {
+    puts [format "block clock pin %s at %.3f ns" [$pin getName] [get_property [get_pins [$pin getName]] arrival_max_rise]]
+}
+report_roots $target
+dict for {strip kinds} $roots {
+    puts [format "%s strip registers' median %.3f ns, ungated %.3f ns" $strip \
+        [median_arrival [concat [tree_sinks [dict get $kinds registers]] [tree_sinks [dict get $kinds gates]]]] \
+        [median_arrival [tree_sinks [dict get $kinds registers] 0]]]
+}
+
+# Check that no clock net crosses between the strips
+set crossing {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || $net eq $channel_net} {
+        continue
+    }
+    set sides {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set side [strip_of $y]
+        if {$side ne "row" && $side ni $sides} {
+            lappend sides $side
+        }
+    }
+    if {[llength $sides] > 1} {
+        lappend crossing [$net getName]
+    }
+}
+if {[llength $crossing]} {
+    error "clock nets across the strips: [lrange $crossing 0 9]"
+}
