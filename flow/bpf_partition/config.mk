@@ -96,9 +96,10 @@ export SRAM_INPUT_BUFFER = sg13g2_buf_4
 export SRAM_INPUT_REACH = 60
 
 # Routing effort
-# A first pass to GDS caps the rounds of both routers.
-export GRT_ITERATIONS = 10
-export DRT_ITERATIONS = 30
+# Both routers keep their own defaults for the rounds against overflow and
+# violations, so detailed routing ends clean by itself or not at all.
+export GRT_ITERATIONS = 50
+export DRT_ITERATIONS = 64
 
 # Timing repair
 export SETUP_MARGIN = 0.05

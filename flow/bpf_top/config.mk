@@ -103,11 +103,10 @@ export BLOCK_OUTPUT_BUFFER = sg13g2_buf_2
 export BLOCK_INPUT_BUFFER = sg13g2_buf_2
 
 # Routing effort
-# A first pass to GDS caps the rounds of both routers.
-export GRT_ITERATIONS = 10
-# A round of detailed routing takes up to 20 minutes at the top, so its
-# rounds are capped lower than the partition's.
-export DRT_ITERATIONS = 6
+# Both routers keep their own defaults for the rounds against overflow and
+# violations, so detailed routing ends clean by itself or not at all.
+export GRT_ITERATIONS = 50
+export DRT_ITERATIONS = 64
 
 # Timing repair
 export SETUP_MARGIN = 0.05
