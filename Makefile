@@ -302,6 +302,38 @@ check-reset-xcheck-bad:
 	@echo "unknown control output detected"
 
 # ---------------------------------------------------------------------------
+# Integration documents
+# ---------------------------------------------------------------------------
+# Each table of the integration documents is printed by its own script from
+# the final databases and sign-off reports of both levels.
+
+.PHONY: doc-tables doc-tables-bad ir-drop-figures ir-drop-figures-bad layout-pictures
+doc-tables: ir-drop-figures
+doc-tables-bad: ir-drop-figures-bad
+
+# Print each level's static IR drop
+ir-drop-figures:
+	@echo "== static IR drop of both levels"
+	$(PYTHON) scripts/ir_drop_figures.py
+
+# Show that the IR figures stop on a drop line they cannot read
+ir-drop-figures-bad:
+	@echo "== IR drop figures from a garbled report, which must fail"
+	mkdir -p build/tests
+	! $(PYTHON) scripts/ir_drop_figures.py --report bpf_partition=tests/cases/ir_report_bad.json \
+	  > build/tests/ir_drop_bad.log 2>&1
+	grep -q 'drop/VSS not understood' build/tests/ir_drop_bad.log
+	grep -q 'IR DROP FIGURES FAILED' build/tests/ir_drop_bad.log
+	@echo "garbled IR report detected"
+
+# Draw both levels by unit
+layout-pictures:
+	@echo "== layout pictures"
+	$(PYTHON) scripts/layout_picture.py --def build/bpf_partition/6_final.def --out runs/partition_final.png --width 860
+	$(PYTHON) scripts/layout_picture.py --def build/bpf_top/6_final.def --lef build/bpf_partition/bpf_partition.lef \
+	  --out runs/top_final.png --width 1400
+
+# ---------------------------------------------------------------------------
 # Sign-off runs and hand-off views
 # ---------------------------------------------------------------------------
 # Both levels are brought up to GDS by their stage rules, so only the stages
