@@ -304,17 +304,90 @@ check-reset-xcheck-bad:
 # ---------------------------------------------------------------------------
 # Integration documents
 # ---------------------------------------------------------------------------
-# Each table of the integration documents is printed by its own script from
-# the final databases and sign-off reports of both levels.
+# Each table of the integration documents is written by its own script from
+# the final databases, the sign-off reports and the flat report sessions of
+# both levels. The databases do not record their run, so DOC_RUNS must name
+# the runs that wrote them (for example "runs partition 6 and top 8").
 
-.PHONY: doc-tables doc-tables-bad ir-drop-figures ir-drop-figures-bad layout-pictures
-doc-tables: ir-drop-figures
-doc-tables-bad: ir-drop-figures-bad
+DOC_RUNS ?=
+FLAT_REPORT = build/flat/report
+doc_runs_set = test -n "$(DOC_RUNS)" || { echo "set DOC_RUNS to the runs that wrote the databases"; exit 1; }
 
-# Print each level's static IR drop
+.PHONY: doc-tables doc-tables-bad flat-report flat-report-bad flat-tables flat-tables-bad port-budgets \
+	port-budgets-bad pin-order pin-order-bad ir-drop-figures ir-drop-figures-bad layout-pictures
+doc-tables: flat-tables port-budgets pin-order ir-drop-figures
+doc-tables-bad: flat-report-bad flat-tables-bad port-budgets-bad pin-order-bad ir-drop-figures-bad
+
+# Report both levels flat, one session at a time
+flat-report:
+	@echo "== flat report in every mode and corner"
+	$(PYTHON) scripts/flat_sessions.py report --jobs 1 --out $(FLAT_REPORT) $(FLAT_OPTIONS)
+
+# Show that the report stops on a partition port in no group
+flat-report-bad:
+	@echo "== flat report on a partition with unknown ports, which must fail"
+	mkdir -p build/tests
+	! $(PYTHON) scripts/flat_sessions.py report $(FLAT_CASE) --jobs 1 --out build/tests/flat_report_bad \
+	  > build/tests/flat_report_bad.log 2>&1
+	grep -q 'partition port data_in is in no group' build/tests/flat_report_bad.log
+	grep -q 'FLAT REPORT FAILED' build/tests/flat_report_bad.log
+	@echo "unknown partition port detected"
+
+# Write the flat timing and clock insertion tables
+flat-tables:
+	@echo "== flat timing and clock insertion tables"
+	$(doc_runs_set)
+	$(PYTHON) scripts/flat_tables.py --flat $(FLAT_REPORT) --runs "$(DOC_RUNS)" --doc doc/integration.rst
+
+# Show that the tables stop on a report line they cannot read
+flat-tables-bad:
+	@echo "== flat tables from a garbled report, which must fail"
+	mkdir -p build/tests
+	! $(PYTHON) scripts/flat_tables.py --flat tests/cases/flat_report_bad --runs test \
+	  > build/tests/flat_tables_bad.log 2>&1
+	grep -q 'line 4 not understood' build/tests/flat_tables_bad.log
+	grep -q 'FLAT TABLES FAILED' build/tests/flat_tables_bad.log
+	@echo "garbled flat report detected"
+
+# Write the port budget tables
+port-budgets:
+	@echo "== partition port budgets against the flat measurement"
+	$(doc_runs_set)
+	$(PYTHON) scripts/port_budgets.py --flat $(FLAT_REPORT) --runs "$(DOC_RUNS)" --doc doc/budgets.rst \
+	  --summary doc/integration.rst
+
+# Show that the budgets stop on a port delay they cannot read
+port-budgets-bad:
+	@echo "== port budgets from an unreadable SDC, which must fail"
+	mkdir -p build/tests
+	! $(PYTHON) scripts/port_budgets.py --sdc tests/cases/partition_budget_bad.sdc --runs test \
+	  > build/tests/port_budgets_bad.log 2>&1
+	grep -q 'partition_budget_bad.sdc line 77 not understood' build/tests/port_budgets_bad.log
+	grep -q 'PORT BUDGETS FAILED' build/tests/port_budgets_bad.log
+	@echo "unreadable budget detected"
+
+# Write the pin order of both levels
+pin-order:
+	@echo "== pin order of both levels"
+	$(doc_runs_set)
+	$(OPENROAD) -python -no_splash -exit scripts/pin_order.py --runs "$(DOC_RUNS)" --doc doc/pin_order.rst \
+	  --summary doc/integration.rst
+
+# Show that the pin order stops without its database
+pin-order-bad:
+	@echo "== pin order without the top's database, which must fail"
+	mkdir -p build/tests
+	! $(OPENROAD) -python -no_splash -exit scripts/pin_order.py --top build/tests/missing.odb --runs test \
+	  > build/tests/pin_order_bad.log 2>&1
+	grep -q 'no database at build/tests/missing.odb' build/tests/pin_order_bad.log
+	grep -q 'PIN ORDER FAILED' build/tests/pin_order_bad.log
+	@echo "missing database detected"
+
+# Print and write each level's static IR drop
 ir-drop-figures:
 	@echo "== static IR drop of both levels"
-	$(PYTHON) scripts/ir_drop_figures.py
+	$(doc_runs_set)
+	$(PYTHON) scripts/ir_drop_figures.py --runs "$(DOC_RUNS)" --doc doc/integration.rst
 
 # Show that the IR figures stop on a drop line they cannot read
 ir-drop-figures-bad:

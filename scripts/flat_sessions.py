@@ -60,9 +60,24 @@ def parse_clock_tree(lines):
     return rows
 
 
+def parse_report(lines):
+    found = {}
+    for line in lines:
+        match = re.match(r"RESULT slack (\S+) (setup|hold) (?:(\S+) (\S+) (\d+)|none)$", line)
+        if match:
+            clock, check, worst, tns, count = match.groups()
+            found[(clock, check)] = "none" if worst is None else f"{float(worst):.3f} ({float(tns):.3f}, {count})"
+    if ("clk", "setup") not in found or ("clk", "hold") not in found or "wrote report" not in " ".join(lines):
+        return None
+    clocks = sorted({clock for clock, _ in found})
+    return [[clock, found.get((clock, "setup"), "none"), found.get((clock, "hold"), "none")] for clock in clocks]
+
+
 CHECKS = {
     "clock_tree": ("check_clock_tree.tcl", ["Mode", "Corner", "Clock", "Sinks", "Min (ns)", "Max (ns)", "Skew (ns)", "Clock slew (ns)"],
                    parse_clock_tree),
+    "report": ("flat_report.tcl", ["Mode", "Corner", "Capture clock", "Setup WNS (TNS, endpoints)", "Hold WNS (TNS, endpoints)"],
+               parse_report),
     "timing": ("flat_timing.tcl", ["Mode", "Corner", "Setup WNS (ns)", "Setup TNS (ns)", "Hold WNS (ns)", "Hold TNS (ns)"],
                parse_timing),
 }

@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from doc_tables import TableError, list_table, paragraph, replace_region  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ["bpf_partition", "bpf_top"]
 DROP = re.compile(r"(\S+) % \(at most (\S+)\), (\S+) mV at (.+) \((\S+), (\S+)\)$")
@@ -53,7 +56,11 @@ def main():
     parser = argparse.ArgumentParser(description="Print the static IR drop of each level from its sign-off report.")
     parser.add_argument("--report", action="append", metavar="LEVEL=PATH",
                         help="sign-off report of a level (default build/signoff_runs/LEVEL/report.json)")
+    parser.add_argument("--runs", help="the runs that the reports judged, for the document")
+    parser.add_argument("--doc", help="write the table into this document")
     args = parser.parse_args()
+    if args.doc and not args.runs:
+        fail("--doc needs --runs")
 
     paths = {level: os.path.join(ROOT, "build", "signoff_runs", level, "report.json") for level in LEVELS}
     for entry in args.report or []:
@@ -77,11 +84,14 @@ def main():
     print()
     print(f"{'Level':14s} {'Rail':5s} {'Drop (%)':>9s} {'Limit (%)':>9s} {'Drop (mV)':>9s}  Worst instance (x, y in um)")
     over = []
+    rows = []
     for level in LEVELS:
         for rail, drop in sorted(levels[level].items()):
             x, y = drop["at"]
             print(f"{level:14s} {rail:5s} {drop['percent']:9.3f} {drop['limit']:9.1f} {drop['mv']:9.2f}  "
                   f"{drop['instance']} ({x:.1f}, {y:.1f})")
+            rows.append([level, f"``{rail}``", f"{drop['percent']:.3f}", f"{drop['limit']:.1f}", f"{drop['mv']:.2f}",
+                         f"``{drop['instance']}`` ({x:.1f}, {y:.1f})"])
             if drop["percent"] > drop["limit"]:
                 over.append(f"{level} {rail} {drop['percent']:.3f} % over its share of {drop['limit']} %")
     print()
@@ -95,6 +105,18 @@ def main():
         print(f"FIGURE both levels {rail} {percent:.2f} % (limit {BLOCK_LIMIT_PCT} %)")
         if percent > BLOCK_LIMIT_PCT:
             over.append(f"{rail} {percent:.3f} % through both levels, over {BLOCK_LIMIT_PCT} %")
+
+    if args.doc:
+        sums = " and ".join(f"``{rail}`` {percent:.2f}%" for rail, percent in sorted(total.items()))
+        table = list_table(["Level", "Rail", "Drop (%)", "Limit (%)", "Drop (mV)", "Worst instance (x, y in um)"], rows)
+        text = paragraph(f"Written by ``scripts/ir_drop_figures.py`` from the ``ir`` check of the sign-off reports of "
+                f"{args.runs}.")
+        try:
+            replace_region(args.doc, "ir_drop", text + "\n\n" + table + "\n\n"
+                           + paragraph(f"Added up through both levels, the drop is at most {sums}, "
+                                       f"against {BLOCK_LIMIT_PCT:.0f}%."))
+        except TableError as error:
+            fail(str(error))
 
     for message in over:
         print(f"FAIL  {message}")
