@@ -311,6 +311,7 @@ check-reset-xcheck-bad:
 
 DOC_RUNS ?=
 FLAT_REPORT = build/flat/report
+FLAT_REPORT_OPTIONS ?= $(SIGNOFF_FLAT)
 doc_runs_set = test -n "$(DOC_RUNS)" || { echo "set DOC_RUNS to the runs that wrote the databases"; exit 1; }
 
 .PHONY: doc-tables doc-tables-bad flat-report flat-report-bad flat-tables flat-tables-bad port-budgets \
@@ -321,7 +322,7 @@ doc-tables-bad: flat-report-bad flat-tables-bad port-budgets-bad pin-order-bad i
 # Report both levels flat, one session at a time
 flat-report:
 	@echo "== flat report in every mode and corner"
-	$(PYTHON) scripts/flat_sessions.py report --jobs 1 --out $(FLAT_REPORT) $(FLAT_OPTIONS)
+	$(PYTHON) scripts/flat_sessions.py report --jobs 1 --out $(FLAT_REPORT) $(FLAT_REPORT_OPTIONS)
 
 # Show that the report stops on a partition port in no group
 flat-report-bad:

@@ -66,7 +66,7 @@ capturing register's clock) and the data part (the wire, any logic before the ca
 register, and its setup). Hold is measured the same way with early arrivals and the hold
 requirement, and the budget is then a lower bound.
 
-Both figures include the few microns of partition wire between the pin and its buffer. The
+Both figures include the partition's own wire between the pin and its port buffer. The
 margin is the budget less the outside part for setup, and the outside part less the budget
 for hold. A group is a finding when its least margin over the four instances is negative or
 smaller than the 0.7 ns skew budget.
@@ -782,4 +782,5 @@ Regenerating the tables
 ``make flat-report`` runs the four flat sessions (about 1.3 GB each, one at a time) on the
 sign-off netlists and parasitics of both levels, and ``make port-budgets`` writes the tables
 of this document and the summary in the integration notes. Set ``DOC_RUNS`` to the runs
-that wrote the netlists.
+that wrote the netlists. Run both again whenever you change the floorplan or the clock tree
+of either level, because every outside part depends on both.

@@ -209,9 +209,11 @@ Flat timing
 -----------
 
 The table gives the worst slack, the total negative slack and the number of failing
-endpoints, by capture clock, in both modes at the slow and fast corners. The paths captured
-by ``ring_clk`` are listed apart from those of ``clk``. The two clocks are asynchronous, and
-no path between them is timed.
+endpoints in both modes at the slow and fast corners, with the paths of ``clk``, the paths
+of ``ring_clk`` and the crossings between the two clocks apart. The crossings pass the
+synchronized handshake of the register ring, and the constraints bound their data paths to
+one ``clk`` period with ``set_max_delay`` and check no hold on them. Paths from and to the
+ports count with the clock of their port budget.
 
 .. begin generated table flat_timing
 
@@ -223,7 +225,7 @@ and parasitics of runs partition 6 and top 8.
 
    * - Mode
      - Corner
-     - Capture clock
+     - Clocks
      - Setup WNS (TNS, endpoints)
      - Hold WNS (TNS, endpoints)
    * - func
@@ -234,8 +236,18 @@ and parasitics of runs partition 6 and top 8.
    * - func
      - slow
      - ``ring_clk``
-     - 6.448 (0.000, 0)
+     - 20.136 (0.000, 0)
      - 0.722 (0.000, 0)
+   * - func
+     - slow
+     - ``ring_clk`` to ``clk``
+     - 3.408 (0.000, 0)
+     - no path
+   * - func
+     - slow
+     - ``clk`` to ``ring_clk``
+     - 6.448 (0.000, 0)
+     - no path
    * - func
      - fast
      - ``clk``
@@ -244,28 +256,58 @@ and parasitics of runs partition 6 and top 8.
    * - func
      - fast
      - ``ring_clk``
-     - 7.649 (0.000, 0)
+     - 22.364 (0.000, 0)
      - 0.260 (0.000, 0)
+   * - func
+     - fast
+     - ``ring_clk`` to ``clk``
+     - 6.543 (0.000, 0)
+     - no path
+   * - func
+     - fast
+     - ``clk`` to ``ring_clk``
+     - 7.649 (0.000, 0)
+     - no path
    * - scan_shift
      - slow
      - ``clk``
-     - 3.408 (0.000, 0)
+     - 30.586 (0.000, 0)
      - -0.379 (-15.543, 103)
    * - scan_shift
      - slow
      - ``ring_clk``
-     - 5.225 (0.000, 0)
+     - 20.136 (0.000, 0)
      - 0.722 (0.000, 0)
+   * - scan_shift
+     - slow
+     - ``ring_clk`` to ``clk``
+     - 3.408 (0.000, 0)
+     - no path
+   * - scan_shift
+     - slow
+     - ``clk`` to ``ring_clk``
+     - 5.225 (0.000, 0)
+     - no path
    * - scan_shift
      - fast
      - ``clk``
-     - 6.543 (0.000, 0)
+     - 34.545 (0.000, 0)
      - -0.479 (-27.969, 163)
    * - scan_shift
      - fast
      - ``ring_clk``
-     - 7.114 (0.000, 0)
+     - 22.364 (0.000, 0)
      - 0.260 (0.000, 0)
+   * - scan_shift
+     - fast
+     - ``ring_clk`` to ``clk``
+     - 6.543 (0.000, 0)
+     - no path
+   * - scan_shift
+     - fast
+     - ``clk`` to ``ring_clk``
+     - 7.114 (0.000, 0)
+     - no path
 
 .. end generated table flat_timing
 

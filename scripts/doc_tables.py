@@ -56,7 +56,7 @@ NUMBER = r"(-?[0-9.]+|none)"
 REPORT_LINES = {
     "CLOCK": rf"CLOCK (\S+) period {NUMBER} setup_uncertainty {NUMBER} hold_uncertainty {NUMBER}",
     "TIMING": rf"TIMING all setup {NUMBER} {NUMBER} hold {NUMBER} {NUMBER}",
-    "SLACK": rf"SLACK (\S+) (to|from) (setup|hold) (?:none|{NUMBER} {NUMBER} (\d+) (\S+) (\S+))",
+    "SLACK": rf"SLACK (\S+) (\S+) (setup|hold) (?:none|{NUMBER} {NUMBER} (\d+) (\S+) (\S+))",
     "INSERTION": rf"INSERTION (\S+) (\S+) pins (\d+) min {NUMBER} max {NUMBER} mean {NUMBER} skew {NUMBER} "
                  r"earliest (\S+) latest (\S+)",
     "CLOCK_PIN": rf"CLOCK_PIN (\S+) (\S+) {NUMBER}",

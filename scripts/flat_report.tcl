@@ -73,13 +73,13 @@ if {[catch {
     close $stream
     set period [get_property [get_clocks clk] period]
     foreach side {setup hold} {
-        if {![regexp "set_clock_uncertainty -$side (\[0-9.\]+) \[^\n\]*clk" $text -> uncertainty($side)]} {
+        if {![regexp "set_clock_uncertainty -$side (\[0-9.\]+) \[^\n\]*\\mclk\\M" $text -> uncertainty($side)]} {
             error "no $side uncertainty of clk in the constraints"
         }
     }
     puts $report "CLOCK clk period $period setup_uncertainty $uncertainty(setup) hold_uncertainty $uncertainty(hold)"
 
-    # Report slack by capture clock
+    # Report slack by launch and capture clock
     set worst_setup [worst_slack -max]
     set worst_hold [worst_slack -min]
     if {![string is double -strict $worst_setup] || ![string is double -strict $worst_hold]} {
@@ -87,33 +87,27 @@ if {[catch {
     }
     puts $report [format "TIMING all setup %.3f %.3f hold %.3f %.3f" $worst_setup [total_negative_slack -max] \
         $worst_hold [total_negative_slack -min]]
-    foreach clock {clk ring_clk} {
+    foreach {launch capture} {clk clk ring_clk ring_clk ring_clk clk clk ring_clk} {
         foreach {check side} {setup max hold min} {
-            foreach direction {to from} {
-                set ends [find_timing_paths -path_delay $side -$direction [get_clocks $clock] \
-                    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
-                set tns 0.0
-                foreach end $ends {
-                    set tns [expr {$tns + [ns [$end slack]]}]
-                }
-                set worst [find_timing_paths -path_delay $side -$direction [get_clocks $clock] \
-                    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-                if {![llength $worst]} {
-                    puts $report "SLACK $clock $direction $check none"
-                    if {$direction eq "to"} {
-                        puts "RESULT slack $clock $check none"
-                    }
-                    continue
-                }
-                set end [lindex $worst 0]
-                set start [launch_clock_pin [$end path]]
-                set start_name [expr {$start eq "" ? "port" : [get_full_name $start]}]
-                puts $report [format "SLACK %s %s %s %.3f %.3f %d %s %s" $clock $direction $check [ns [$end slack]] \
-                    $tns [llength $ends] $start_name [get_full_name [$end pin]]]
-                if {$direction eq "to"} {
-                    puts [format "RESULT slack %s %s %.3f %.3f %d" $clock $check [ns [$end slack]] $tns [llength $ends]]
-                }
+            set ends [find_timing_paths -path_delay $side -from [get_clocks $launch] -to [get_clocks $capture] \
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+            set tns 0.0
+            foreach end $ends {
+                set tns [expr {$tns + [ns [$end slack]]}]
             }
+            set worst [find_timing_paths -path_delay $side -from [get_clocks $launch] -to [get_clocks $capture] \
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+            if {![llength $worst]} {
+                puts $report "SLACK $launch $capture $check none"
+                puts "RESULT slack $launch $capture $check none"
+                continue
+            }
+            set end [lindex $worst 0]
+            set start [launch_clock_pin [$end path]]
+            set start_name [expr {$start eq "" ? "port" : [get_full_name $start]}]
+            puts $report [format "SLACK %s %s %s %.3f %.3f %d %s %s" $launch $capture $check [ns [$end slack]] \
+                $tns [llength $ends] $start_name [get_full_name [$end pin]]]
+            puts [format "RESULT slack %s %s %s %.3f %.3f %d" $launch $capture $check [ns [$end slack]] $tns [llength $ends]]
         }
     }
     puts "slack by clock written"

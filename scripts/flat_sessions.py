@@ -63,20 +63,22 @@ def parse_clock_tree(lines):
 def parse_report(lines):
     found = {}
     for line in lines:
-        match = re.match(r"RESULT slack (\S+) (setup|hold) (?:(\S+) (\S+) (\d+)|none)$", line)
+        match = re.match(r"RESULT slack (\S+) (\S+) (setup|hold) (?:(\S+) (\S+) (\d+)|none)$", line)
         if match:
-            clock, check, worst, tns, count = match.groups()
-            found[(clock, check)] = "none" if worst is None else f"{float(worst):.3f} ({float(tns):.3f}, {count})"
-    if ("clk", "setup") not in found or ("clk", "hold") not in found or "wrote report" not in " ".join(lines):
+            launch, capture, check, worst, tns, count = match.groups()
+            found[(launch, capture, check)] = "none" if worst is None else f"{float(worst):.3f} ({float(tns):.3f}, {count})"
+    if ("clk", "clk", "setup") not in found or ("clk", "clk", "hold") not in found \
+            or "wrote report" not in " ".join(lines):
         return None
-    clocks = sorted({clock for clock, _ in found})
-    return [[clock, found.get((clock, "setup"), "none"), found.get((clock, "hold"), "none")] for clock in clocks]
+    pairs = sorted({(launch, capture) for launch, capture, _ in found})
+    return [[f"{launch} to {capture}", found.get((launch, capture, "setup"), "none"),
+             found.get((launch, capture, "hold"), "none")] for launch, capture in pairs]
 
 
 CHECKS = {
     "clock_tree": ("check_clock_tree.tcl", ["Mode", "Corner", "Clock", "Sinks", "Min (ns)", "Max (ns)", "Skew (ns)", "Clock slew (ns)"],
                    parse_clock_tree),
-    "report": ("flat_report.tcl", ["Mode", "Corner", "Capture clock", "Setup WNS (TNS, endpoints)", "Hold WNS (TNS, endpoints)"],
+    "report": ("flat_report.tcl", ["Mode", "Corner", "Clocks", "Setup WNS (TNS, endpoints)", "Hold WNS (TNS, endpoints)"],
                parse_report),
     "timing": ("flat_timing.tcl", ["Mode", "Corner", "Setup WNS (ns)", "Setup TNS (ns)", "Hold WNS (ns)", "Hold TNS (ns)"],
                parse_timing),

@@ -43,20 +43,21 @@ def main():
     except TableError as error:
         fail(TITLE, str(error))
 
-    # Slack by mode, corner and capture clock
+    # Slack by mode, corner and clock pair
     timing_rows = []
+    pairs = [("clk", "clk"), ("ring_clk", "ring_clk"), ("ring_clk", "clk"), ("clk", "ring_clk")]
     for (mode, corner), report in reports.items():
         slacks = {}
-        for clock, direction, check, worst, tns, count, _, _ in report["SLACK"]:
-            if direction == "to":
-                slacks[clock, check] = None if worst is None else (float(worst), float(tns), int(count))
-        for clock in ("clk", "ring_clk"):
-            if (clock, "setup") not in slacks or (clock, "hold") not in slacks:
-                fail(TITLE, f"{mode} {corner}: no slack of {clock}")
-            timing_rows.append([mode, corner, f"``{clock}``", slack_cell(slacks[clock, "setup"]),
-                                slack_cell(slacks[clock, "hold"])])
-        print(f"  {mode} {corner}: clk setup {slack_cell(slacks['clk', 'setup'])}, hold "
-              f"{slack_cell(slacks['clk', 'hold'])}", flush=True)
+        for launch, capture, check, worst, tns, count, _, _ in report["SLACK"]:
+            slacks[launch, capture, check] = None if worst is None else (float(worst), float(tns), int(count))
+        for launch, capture in pairs:
+            if (launch, capture, "setup") not in slacks or (launch, capture, "hold") not in slacks:
+                fail(TITLE, f"{mode} {corner}: no slack from {launch} to {capture}")
+            label = f"``{launch}``" if launch == capture else f"``{launch}`` to ``{capture}``"
+            timing_rows.append([mode, corner, label, slack_cell(slacks[launch, capture, "setup"]),
+                                slack_cell(slacks[launch, capture, "hold"])])
+        print(f"  {mode} {corner}: clk setup {slack_cell(slacks['clk', 'clk', 'setup'])}, hold "
+              f"{slack_cell(slacks['clk', 'clk', 'hold'])}", flush=True)
 
     # Insertion delay and skew by owner
     insertion_rows = []
@@ -96,7 +97,7 @@ def main():
     source_text = paragraph(f"Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists "
                    f"and parasitics of {args.runs}.")
     tables = {
-        "flat_timing": list_table(["Mode", "Corner", "Capture clock", "Setup WNS (TNS, endpoints)",
+        "flat_timing": list_table(["Mode", "Corner", "Clocks", "Setup WNS (TNS, endpoints)",
                                    "Hold WNS (TNS, endpoints)"], timing_rows),
         "clock_insertion": list_table(["Corner", "Clock", "Registers of", "Sinks", "Min (ns)", "Max (ns)",
                                        "Mean (ns)", "Skew (ns)", "At partition pin (ns)"], insertion_rows),

@@ -30,6 +30,7 @@ UNITS = [
 ]
 SEQUENCER_STATIONS = {"gen_station.u_fetch_register", "gen_station.u_load_register",
                       "gen_station.u_frame_register", "gen_station.u_status_register"}
+KNOWN = {key for key, _, _ in UNITS}
 FILL = re.compile(r"sg13g2_(fill|decap)_")
 MACRO_COLOUR = "#303030"
 PIN_COLOUR = "#c00000"
@@ -54,8 +55,6 @@ def unit_of(name):
         return head
     return "other"
 
-
-KNOWN = {key for key, _, _ in UNITS}
 
 
 def read_lef(paths):
@@ -110,11 +109,8 @@ def read_def(path):
                     components.append((words[1], words[2], int(match.group(2)), int(match.group(3)), match.group(4)))
             elif section == "PINS":
                 if words[0] == "-":
-                    pin = {"name": words[1], "signal": "USE POWER" not in line and "USE GROUND" not in line,
-                           "layer": None, "box": None}
+                    pin = {"name": words[1], "signal": True, "layer": None, "box": None}
                     pins.append(pin)
-                    if "USE" not in line:
-                        pin["signal"] = True
                 if "USE POWER" in line or "USE GROUND" in line:
                     pin["signal"] = False
                 match = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
@@ -152,7 +148,6 @@ def main():
     # Read the layout
     print(f"reading {arguments.def_file}", flush=True)
     units, die, components, pins = read_def(arguments.def_file)
-    scale = units
     die_box = db.Box(*die)
     print(f"read {len(components)} components and {len(pins)} signal pins", flush=True)
 
@@ -173,7 +168,7 @@ def main():
     for name, master, x, y, orient in components:
         if master not in macros or macros[master]["size"] is None:
             fail(f"no LEF size for {master} ({name})")
-        width, height = (round(size * scale) for size in macros[master]["size"])
+        width, height = (round(size * units) for size in macros[master]["size"])
         box = placed_box(x, y, orient, width, height)
         if macros[master]["block"]:
             blocks.append((name, master, box))

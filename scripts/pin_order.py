@@ -161,7 +161,7 @@ def main():
                 count = max(1, len(run["bits"]))
                 span = f"{run['first']:.2f}" if count == 1 else f"{run['first']:.2f} to {run['last']:.2f}"
                 rows.append([edge, order, f"``{label}``", run["layer"], span, count])
-                pattern, reason = reason_of(level, run["base"] + ("[0]" if run["bits"] else ""), edge)
+                pattern, reason = reason_of(level, run["base"], edge)
                 group = groups.setdefault(pattern, {"edge": edge, "layers": set(), "first": run["first"],
                                                     "last": run["last"], "count": 0, "reason": reason})
                 group["layers"].add(run["layer"])
