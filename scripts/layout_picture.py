@@ -26,7 +26,7 @@ UNITS = [
     ("u_dmd_port", "u_dmd_port", "#edc948"),
     ("u_register_ring", "u_register_ring", "#76b7b2"),
     ("clock_tree", "clock tree", "#000000"),
-    ("other", "top module, buffers, diodes", "#bab0ac"),
+    ("other", "other cells and buffers", "#bab0ac"),
 ]
 SEQUENCER_STATIONS = {"gen_station.u_fetch_register", "gen_station.u_load_register",
                       "gen_station.u_frame_register", "gen_station.u_status_register"}
