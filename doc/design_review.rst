@@ -241,3 +241,60 @@ routed. The specification now settles them as follows.
      - Top routing run (run top 8), sign-off slack
      - passed for ``dmd_data`` at sign-off, with global routing's hold margin raised to 0.3 ns,
        which puts the top's hold buffers at 18% of its cells (run top 8)
+
+Clock structure review
+----------------------
+
+The top tree was rebuilt as a structure of trunks and strip roots with a clock budget (see the
+specification, section Clocking). The structure and budget were reviewed against the
+requirements and the specification alone, before the first full run on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 36 15 12
+
+   * - Case
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - C1
+     - The budget had no line for on-chip variation. Launch and capture across a boundary
+       share only the port buffer, so the 5% derate on about 4 ns of separate clock path adds
+       about 0.4 ns of skew at slow, and the diffuser error hop, budgeted to the picosecond,
+       then fails by about 0.2 ns.
+     - The Clock budget counts the derate (0.4 ns at slow, 0.2 ns at fast) beside the spread,
+       and the boundary paths are checked flat with it. The error hop stays one cycle, as the
+       requirements fix it.
+     - Flat timing across both levels (``make check-flat-timing``)
+     - open
+   * - C2
+     - The specification gave ``err_out`` an output delay of 5.0 ns, which with the 3.8 ns
+       input delay, the channel and the skew adds to 0.083 ns over the period.
+     - The constraints already use 5.08 ns, and the specification now says so.
+     - Partition constraints
+     - fixed
+   * - C3
+     - The SRAM read path kept 0.64 ns only with its capture registers at the median. With
+       them 0.25 ns early and the SRAM at its latest, about 0.06 ns is left after the derate.
+       The early skew also had two bounds (0.3 and 0.25 ns).
+     - One bound of 0.25 ns, and the SRAM clocked 0.15 ns early, placed within 0.03 ns of that
+       target by delay stages beside its pin.
+     - Partition sign-off slack at slow
+     - open
+   * - C4
+     - The skew sum of 0.65 ns assumes that gated branches longer than the reference stay
+       inside the register spread and that nothing moves after the placement estimate, on
+       which the top is balanced.
+     - The tree stage lists every gated branch over the reference. The routed skew is
+       measured flat. A second balancing on the routed wires is not part of the flow.
+     - Flat clock-tree check (``make check-clock-tree``)
+     - open
+   * - C5
+     - The requirements bound the insertion delay at 5.1 ns because the PHY and the
+       frame-buffer controller balance to it, and the block arrives about 1 ns earlier.
+     - The integration notes give the measured insertion delay to balance to, and the port
+       budgets count from the block's mean clock arrival.
+     - Integration notes
+     - stated
+

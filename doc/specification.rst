@@ -683,15 +683,27 @@ Every sink therefore lies within 0.3 ns of the pin arrival plus L, and the four 
 about 1.1 + 2.7 + 0.3 = 4.1 ns. The 1.0 ns left under the 5.1 ns limit covers what routing adds
 to the latency estimated at placement, which was 0.2 to 0.4 ns in the partition.
 
+The constraints derate every cell and wire by 5% either way. Where launch and capture share
+only the port buffer, as across a partition boundary or between two partitions, the derate
+adds about 0.4 ns of skew at slow (5% of each of two 4 ns paths) and 0.2 ns at fast, beyond the
+spread above. The port budgets below leave 0.3 ns of margin for it at slow, and flat timing
+checks every boundary path with the derate.
+
 Two paths set the spreads. The SRAM read path has 6.5 ns of clock-to-output and 1.5 ns for wire,
 setup and variation (see Timing budgets). With the SRAM clocked at the registers' median it
 kept 0.64 ns before on-chip variation, and the 5% derate takes about 0.33 ns of it, so the SRAM
-is clocked 0.15 ns early and no later than the median. Its address and data inputs have more
+is clocked 0.15 ns early and no later than the median. Its capture registers may themselves
+sit 0.25 ns early in the spread, which leaves the read path only a few tens of picoseconds, so
+the partition's sign-off slack at slow is the check that counts here. Its address and data inputs have more
 than 3.5 ns to spare, so the early clock costs them nothing. The boundary between the levels
 sets the rest. Every partition port has a minimum delay of 0 in the partition constraints, so
 hold across a boundary is closed in flat timing by the skew alone: at the fast corner the
-budget allows at most about 0.3 ns between a launching and a capturing register, which the
-top's pin buffer and wire and at most a few hold buffers cover.
+budget allows at most about 0.3 ns between a launching and a capturing register, and the
+derate about 0.2 ns more, which the top's pin buffer and wire and a few hold buffers on each
+boundary path cover.
+
+The DMD PHY and the frame-buffer controller balance their trees to the block's measured
+insertion delay, which the integration notes give. The requirements bound it at 5.1 ns.
 
 Clock gates are inferred per enable group through ``clock_gate`` in both levels. Register
 banks of 16 or more flops that load on one enable are gated, and every gate takes its test
@@ -709,8 +721,8 @@ SRAM read
 The SRAM clock-to-output is about 6.5 ns at the slow corner in the kit's model (6.42 to 6.56
 ns). Read data therefore goes straight into capture flops within a few tens of microns of the
 pins, with no logic in between. Of the 8.083 ns period after uncertainty this leaves about
-1.5 ns for the wire, the setup time and on-chip variation. The SRAM clock may be given up to
-0.3 ns of early skew to add margin.
+1.5 ns for the wire, the setup time and on-chip variation. The SRAM clock is given 0.15 ns of early skew
+to add margin, and never more than 0.25 ns (see Clock budget).
 
 Diffuser loop
 ~~~~~~~~~~~~~
@@ -725,7 +737,9 @@ Error hop
 Of the 8.083 ns the driving side takes 3.0 ns (clock-to-output and a buffered run of up to
 1.4 mm to the east pin), the channel 0.1 ns, tree skew 0.7 ns, and the receiving side
 4.28 ns for the adder, saturation, split and setup. The partition constraints give
-``err_out`` an output delay of 5.0 ns and ``err_in`` an input delay of 3.8 ns.
+``err_out`` an output delay of 5.08 ns and ``err_in`` an input delay of 3.8 ns, so the two
+sides and the channel add up to the 8.083 ns exactly. The hop has no margin for on-chip
+variation of the two partitions' clock paths, which flat timing across both levels checks.
 
 Partition ports
 ~~~~~~~~~~~~~~~
