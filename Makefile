@@ -19,10 +19,10 @@ STAGE_COMMON = scripts/update_hash.sh scripts/stage_settings.sh
 floorplan_scripts = flow/common.tcl flow/$(1)/floorplan.tcl flow/scan.tcl flow/$(1)/pdn.tcl
 place_scripts = flow/common.tcl flow/place.tcl flow/checks.tcl
 stitch_scripts = flow/common.tcl $(addprefix flow/,$(SCAN_STITCH))
-cts_scripts = flow/common.tcl flow/cts.tcl $(wildcard flow/$(1)/clock_tree.tcl)
+cts_scripts = flow/common.tcl flow/cts.tcl flow/clock_procs.tcl $(wildcard flow/$(1)/clock_tree.tcl)
 grt_scripts = flow/common.tcl flow/global_route.tcl flow/block_antennas.tcl $(wildcard flow/$(1)/detours.tcl)
 route_scripts = flow/common.tcl flow/detail_route.tcl
-eco_scripts = flow/common.tcl flow/eco.tcl
+eco_scripts = flow/common.tcl flow/eco.tcl flow/clock_procs.tcl $(wildcard flow/$(1)/rebalance.tcl)
 final_scripts = flow/common.tcl flow/final.tcl
 stage_inputs = $(STAGE_COMMON) $(call $(2)_scripts,$(1)) constraints/$(1).sdc
 # The GDS recipe reads its settings in the shell.

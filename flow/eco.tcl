@@ -35,6 +35,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Balance the level's clock roots again
+set rebalance $::env(FLOW_DIR)/$::env(DESIGN_NAME)/rebalance.tcl
+if {[file exists $rebalance]} {
+    source $rebalance
+}
+
 # Repair on the extracted wires
 # Electrical limits first, then setup, then hold with a small margin.
 global_route -start_incremental
