@@ -233,6 +233,31 @@ module fm_arbiter #(
         end
     end
 
+    // Register write requests beside the arbiter
+    // The write stations sit next to their partitions, up to 2.8 mm away. Each request ends in
+    // a slice here, so that the round robin, data select and stage gate start from local flops.
+    logic [3:0]        slice_valid;
+    logic [3:0]        slice_ready;
+    logic [3:0]        slice_kind;
+    logic [3:0][14:0]  slice_address;
+    logic [3:0][127:0] slice_data;
+
+    for (genvar p = 0; p < 4; p++) begin : gen_write_slice
+        station #(
+            .WIDTH(144)
+        ) u_write_slice (
+            .clk      (clk),
+            .rst_n    (rst_n),
+            .scan_en  (scan_en),
+            .in_valid (write_request_valid[p]),
+            .in_ready (write_request_ready[p]),
+            .in_data  ({write_request_kind[p], write_request_address[p], write_request_data[p]}),
+            .out_valid(slice_valid[p]),
+            .out_ready(slice_ready[p]),
+            .out_data ({slice_kind[p], slice_address[p], slice_data[p]})
+        );
+    end
+
     // Arbitrate writes
     logic [1:0]   write_priority;
     logic [2:0]   write_pick;
@@ -248,10 +273,10 @@ module fm_arbiter #(
     logic         write_advance;
     logic         write_take;
 
-    assign write_pick = round_robin(write_request_valid, write_priority);
+    assign write_pick = round_robin(slice_valid, write_priority);
     assign write_partition = write_pick[1:0];
-    assign write_kind = write_request_kind[write_partition];
-    assign write_address = write_request_address[write_partition];
+    assign write_kind = slice_kind[write_partition];
+    assign write_address = slice_address[write_partition];
 
     assign write_offset = write_kind ?
         {1'b0, write_buffer, write_partition, write_address[13:0]} :
@@ -261,8 +286,8 @@ module fm_arbiter #(
     assign write_take = write_pick[2] & write_advance;
 
     always_comb begin
-        write_request_ready = 4'd0;
-        write_request_ready[write_partition] = write_take;
+        slice_ready = 4'd0;
+        slice_ready[write_partition] = write_take;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -296,7 +321,7 @@ module fm_arbiter #(
         end else begin
             write_stage_coded <= ~write_kind;
             write_stage_offset <= write_offset;
-            write_stage_data <= write_request_data[write_partition];
+            write_stage_data <= slice_data[write_partition];
         end
     end
 
@@ -324,7 +349,7 @@ module fm_arbiter #(
         if (!rst_n) begin
             write_idle <= 1'b0;
         end else begin
-            write_idle <= ~(|write_request_valid) & ~write_stage_valid & ~fm_wr_valid;
+            write_idle <= ~(|write_request_valid) & ~(|slice_valid) & ~write_stage_valid & ~fm_wr_valid;
         end
     end
 
