@@ -276,6 +276,32 @@ with word numbers counting from 0 at the block start. A stream holds at most 432
 of one stream are issued in word order, while the three colors' streams and the residual
 stream interleave freely.
 
+Write latency
+~~~~~~~~~~~~~
+
+A word passes four registers on its way from a partition to the frame memory. With no other
+partition competing and ``fm_wr_ready`` high, a word taken at ``fmw_*`` in cycle c is offered
+at ``fm_wr_*`` in cycle c + 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - c + 1
+     - top write station, next to the partition
+   * - c + 2
+     - write slice in ``fm_arbiter``
+   * - c + 3
+     - write stage, after the round robin
+   * - c + 4
+     - write port station, driving ``fm_wr_*``
+
+The stations and the slice are two-entry skid buffers with registered ready, so the path keeps
+a rate of one word per cycle. No requirement bounds the write latency. The video input only
+needs the partitions to take one pixel per cycle after the first line of a frame, and the
+buffer swap waits until the arbiter reports every station, slice and stage empty.
+
 Frame memory
 ------------
 
@@ -755,6 +781,14 @@ that reason in this section.
      - Sign-off's register check on top 7: synthesis recoded the state into 18 one-hot flops
        under the binary names and merged the equal flops, and 1,206 registers could not be
        matched to the RTL.
+   * - c068265
+     - ``fm_arbiter`` takes each partition's write requests into a two-entry write slice
+       (a ``station`` of 144 bits) and arbitrates from the slices. ``write_idle`` counts the
+       slices. The write latency grows from three cycles to four (section Write latency). The
+       slices add 1,164 flops, and the synthesized top grows from 16,165 to 19,208 cells.
+     - Sign-off's timing check on top 8 missed setup by 1.082 ns at slow on 51 endpoints,
+       from the write stations' ``out_valid`` across the north strip into the round robin,
+       the 128-bit data select and the write-stage gate enable.
 
 The outlines are fixed with the freeze, from the cell area measured on the placed partition
 (run partition 5 in the run table).
