@@ -313,7 +313,7 @@ SIGNOFF_FLAT = --partition-netlist $(SIGNOFF_RUNS)/bpf_partition/layout/final.v 
 	--partition-spef $(SIGNOFF_RUNS)/bpf_partition/parasitics/{corner}.spef \
 	--top-netlist $(SIGNOFF_RUNS)/bpf_top/layout/final.v --top-spef $(SIGNOFF_RUNS)/bpf_top/parasitics/{corner}.spef
 
-.PHONY: signoff handoff views-top
+.PHONY: signoff handoff views-top check-handoff check-handoff-bad
 
 # Judge the partition, then the top, then run the own checks
 # Every step runs after a failure too, so that one pass lists every miss.
@@ -331,25 +331,106 @@ signoff: gds-partition gds-top
 	@if [ -s $(SIGNOFF_RUNS)/failed ]; then echo "NOT SIGNED OFF:" $$(cat $(SIGNOFF_RUNS)/failed); exit 1; fi
 	@echo "SIGNED OFF"
 
-# Write the top's views from its final database
+# Sign-off's parasitics
+# The kit's extraction rules hold a single corner. Sign-off extracts each
+# level once and scales the capacitance for the slow and fast corners, so the
+# hand-off takes sign-off's SPEF rather than extracting again, and needs
+# `make signoff` on the same final databases first.
+HANDOFF_CORNERS = slow typ fast
+SPEF_NAME_slow = slow_1p08V_125C
+SPEF_NAME_typ = typ_1p20V_25C
+SPEF_NAME_fast = fast_1p32V_m40C
+signoff_spef = $(SIGNOFF_RUNS)/$(1)/parasitics/$(SPEF_NAME_$(2)).spef
+level_spef = $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,$(1),$(corner)))
+HANDOFF_SPEF = $(call level_spef,bpf_partition) $(call level_spef,bpf_top)
+
+define SIGNOFF_SPEF_RULE
+$(call level_spef,$(1)): build/$(1)/6_final.odb
+	@echo "$$@ is missing or older than build/$(1)/6_final.odb: run make signoff first"; exit 1
+endef
+$(eval $(call SIGNOFF_SPEF_RULE,bpf_partition))
+$(eval $(call SIGNOFF_SPEF_RULE,bpf_top))
+
+# Run one view session on a level's final database
+# Arguments: level, view, output, extra settings, log name.
+run_view = set -a && source <($(SETTINGS) LEVEL=$(1) RTL_DIR=$(RTL_DIR)) && set +a && \
+	FINAL_ODB=build/$(1)/6_final.odb VIEW=$(2) OUTPUT=$(3) SLOW_SPEF=$(call signoff_spef,$(1),slow) \
+	TYP_SPEF=$(call signoff_spef,$(1),typ) FAST_SPEF=$(call signoff_spef,$(1),fast) $(4) \
+	$(OPENROAD) -exit -no_init -no_splash -threads 2 scripts/handoff_views.tcl > build/$(1)/handoff_$(5).log 2>&1 || \
+	{ tail -30 build/$(1)/handoff_$(5).log; exit 1; }; \
+	if grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' build/$(1)/handoff_$(5).log; then exit 1; fi; \
+	tail -1 build/$(1)/handoff_$(5).log
+
+# Write the top's abstract and timing models
 # The top's settings name no typical corner, so its libraries are given here.
 TOP_VIEWS = $(addprefix build/bpf_top/bpf_top,.lef _slow.lib _typ.lib _fast.lib)
 TOP_TYP_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(CURDIR)/build/bpf_partition/bpf_partition_typ.lib
 
-$(TOP_VIEWS) &: build/bpf_top/6_final.odb flow/abstract.tcl $(PARTITION_VIEWS)
-	@echo "== bpf_top: abstract"
-	export TYP_LIB_FILES="$(TOP_TYP_LIB_FILES)" && $(call run_stage,bpf_top,abstract.tcl,abstract)
+$(TOP_VIEWS) &: build/bpf_top/6_final.odb scripts/handoff_views.tcl constraints/bpf_top.sdc $(PARTITION_VIEWS) \
+		$(call level_spef,bpf_top)
+	@echo "== bpf_top: abstract and timing models"
+	$(call run_view,bpf_top,lef,build/bpf_top/bpf_top.lef,,lef)
+	$(call run_view,bpf_top,liberty,build/bpf_top/bpf_top_slow.lib,CORNER=slow,slow)
+	$(call run_view,bpf_top,liberty,build/bpf_top/bpf_top_typ.lib,CORNER=typ TYP_LIB_FILES="$(TOP_TYP_LIB_FILES)",typ)
+	$(call run_view,bpf_top,liberty,build/bpf_top/bpf_top_fast.lib,CORNER=fast,fast)
 
 views-top: $(TOP_VIEWS)
 
-# Copy the views of both levels
-handoff: gds-partition gds-top $(PARTITION_VIEWS) $(TOP_VIEWS)
+# Collect the views of both levels
+# The partition's abstract and models are the ones that the top was built
+# with. Netlists and the top's constraints by mode are written here.
+handoff: gds-partition gds-top $(PARTITION_VIEWS) $(TOP_VIEWS) $(HANDOFF_SPEF)
 	@echo "== hand-off views"
 	rm -rf $(HANDOFF)
 	for level in bpf_partition bpf_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  for view in gds v spef sdc; do cp build/$$level/6_final.$$view $(HANDOFF)/$$level/$$level.$$view; done; \
+	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp build/$$level/$$level.lef build/$$level/$${level}_{slow,typ,fast}.lib $(HANDOFF)/$$level/; \
 	done
+	$(foreach level,bpf_partition bpf_top,$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(call signoff_spef,$(level),$(corner)) $(HANDOFF)/$(level)/$(level)_$(corner).spef;))
+	$(call run_view,bpf_partition,netlist,$(HANDOFF)/bpf_partition/bpf_partition,,netlist)
+	$(call run_view,bpf_top,netlist,$(HANDOFF)/bpf_top/bpf_top,,netlist)
+	$(call run_view,bpf_top,sdc,$(HANDOFF)/bpf_top/bpf_top_func.sdc,MODE=func,func)
+	$(call run_view,bpf_top,sdc,$(HANDOFF)/bpf_top/bpf_top_scan_shift.sdc,MODE=scan_shift,scan_shift)
 	ls -l $(HANDOFF)/*
+	$(MAKE) --no-print-directory check-handoff
+
+# Read the views back into the tools
+check-handoff:
+	@echo "== hand-off views read back"
+	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF) --out build/handoff_check
+
+# Show that the read-back check catches broken views
+# The copy loses the gate area of vid_valid in the LEF, gets the slow model
+# under the fast model's name, renames one net of the slow SPEF, names an
+# unknown port in the func SDC, has an unknown cell in the netlist with
+# supplies, and gets the partition's GDS as the block's.
+HANDOFF_BAD = build/tests/handoff_bad
+check-handoff-bad:
+	@echo "== hand-off check on broken views, which must fail"
+	test -d $(HANDOFF) || { echo "no views in $(HANDOFF): run make handoff first"; exit 1; }
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	cp -r $(HANDOFF)/bpf_partition $(HANDOFF)/bpf_top $(HANDOFF_BAD)/
+	perl -0pi -e 's/(  PIN vid_valid\n.*\n.*\n)    ANTENNAMODEL OXIDE1 ;\n      ANTENNAGATEAREA \S+ ;\n/$$1/' \
+	  $(HANDOFF_BAD)/bpf_top/bpf_top.lef
+	sed -e 's/bpf_top_slow/bpf_top_fast/' -e 's/nom_voltage .*/nom_voltage : 1.32;/' \
+	  $(HANDOFF)/bpf_top/bpf_top_slow.lib > $(HANDOFF_BAD)/bpf_top/bpf_top_fast.lib
+	perl -pi -e 's/^(\*1 )(\S+)$$/$$1$$2_lost/' $(HANDOFF_BAD)/bpf_top/bpf_top_slow.spef
+	echo 'set_false_path -to [get_ports vid_strobe]' >> $(HANDOFF_BAD)/bpf_top/bpf_top_func.sdc
+	perl -pi -e 's/^ sg13g2_buf_1 / sg13g2_buf_99 / && $$done++ < 1' $(HANDOFF_BAD)/bpf_top/bpf_top.pwr.v
+	cp $(HANDOFF)/bpf_partition/bpf_partition.gds $(HANDOFF_BAD)/bpf_top/bpf_top.gds
+	! $(PYTHON) scripts/check_handoff.py --views $(HANDOFF_BAD) --out $(HANDOFF_BAD)/check \
+	  > build/tests/handoff_bad.log 2>&1
+	grep -E '^FAIL' build/tests/handoff_bad.log
+	grep -q 'FAIL  LEF pin vid_valid: input with no ANTENNAGATEAREA' build/tests/handoff_bad.log
+	grep -q 'FAIL  model: clock to dmd_valid .* ns at fast' build/tests/handoff_bad.log
+	grep -q 'FAIL  bpf_top slow: .*_lost not found' build/tests/handoff_bad.log
+	grep -q 'FAIL  bpf_top SPEF slow: 1 drivers with loads unannotated' build/tests/handoff_bad.log
+	grep -q 'FAIL  SDC func: .*vid_strobe' build/tests/handoff_bad.log
+	grep -q 'FAIL  bpf_top.pwr.v does not link' build/tests/handoff_bad.log
+	grep -q 'FAIL  GDS top cells bpf_partition (expected bpf_top)' build/tests/handoff_bad.log
+	grep -q 'HANDOFF CHECK FAILED' build/tests/handoff_bad.log
+	@echo "broken views detected"
