@@ -172,9 +172,9 @@ Antenna areas
 ~~~~~~~~~~~~~
 
 Every signal pin of the block connects to one cell, a buffer or a delay cell, and eight
-inputs also to an antenna diode. ``ANTENNAGATEAREA`` on an input is the sum of the gate areas, from the kit's cell
-LEF, of the cell inputs on the pin's net. ``ANTENNADIFFAREA`` on an output is the diffusion
-area of its driver, and on an input the area of its diode. The script stops if a cell pin on a
+inputs also to an antenna diode. ``ANTENNAGATEAREA`` on an input is the sum of the gate areas,
+from the kit's cell LEF, of the cell inputs on the pin's net. ``ANTENNADIFFAREA`` on an output
+is the diffusion area of its driver, and on an input the area of its diode. The script stops if a cell pin on a
 port net has no antenna area in its LEF. The abstract gives no ``ANTENNAPARTIALMETALAREA``,
 so the wiring inside the block between the pin and its buffer is not counted in your antenna
 check.
