@@ -259,7 +259,7 @@ module bpf_partition #(
     logic            code_ready;
     logic            residual_ready;
     logic [2:0][5:0] code;
-    logic [5:0]      residual_out;
+    logic [2:0]      residual_out;
     logic [5:0]      error;
     logic [5:0]      line_error;
 
@@ -278,7 +278,7 @@ module bpf_partition #(
             .line_start  (sum_line_start),
             .line_error  (line_error[2*(2-c) +: 2]),
             .code        (code[c]),
-            .residual_out(residual_out[2*(2-c) +: 2]),
+            .residual_out(residual_out[2-c]),
             .error       (error[2*(2-c) +: 2])
         );
     end

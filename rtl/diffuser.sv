@@ -9,7 +9,7 @@ module diffuser (
     input  logic       line_start,
     input  logic [1:0] line_error,
     output logic [5:0] code,
-    output logic [1:0] residual_out,
+    output logic       residual_out,
     output logic [1:0] error
 );
 
@@ -36,7 +36,7 @@ module diffuser (
     always_ff @(posedge clk) begin
         if (step) begin
             code <= saturated[7:2];
-            residual_out <= {1'b0, remainder[1]};
+            residual_out <= remainder[1];
             error <= {remainder[1] & remainder[0], remainder[1] ^ remainder[0]};
         end
     end

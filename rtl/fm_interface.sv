@@ -15,7 +15,7 @@ module fm_interface #(
     output logic         coded_ready,
 
     input  logic         residual_write_valid,
-    input  logic [5:0]   residual_write_data,
+    input  logic [2:0]   residual_write_data,
     output logic         residual_write_ready,
 
     output logic         residual_read_valid,
@@ -53,16 +53,19 @@ module fm_interface #(
     localparam logic [9:0] LAST_ROW = 10'd539;
 
     // Assemble residual words
-    logic [3:0]  write_position;
-    logic [3:0]  write_word;
-    logic [9:0]  write_row;
-    logic [5:0]  assembly [15];
-    logic        residual_accept;
-    logic        residual_complete;
-    logic        hold_valid;
-    logic [95:0] hold_data;
-    logic [14:0] hold_address;
-    logic        hold_push;
+    // Keep one bit per lane, since a written residual is 0 or 1 and its upper bit is
+    // always 0. The assembly is a packed vector so that synthesis keeps it as plain
+    // registers under their own names, not as a memory.
+    logic [3:0]       write_position;
+    logic [3:0]       write_word;
+    logic [9:0]       write_row;
+    logic [14:0][2:0] assembly;
+    logic             residual_accept;
+    logic             residual_complete;
+    logic             hold_valid;
+    logic [15:0][2:0] hold_data;
+    logic [14:0]      hold_address;
+    logic             hold_push;
 
     assign residual_write_ready = ~((write_position == LAST_POSITION) & hold_valid);
     assign residual_accept = residual_write_valid & residual_write_ready;
@@ -88,8 +91,8 @@ module fm_interface #(
         end
     end
 
-    for (genvar j = 0; j < 15; j++) begin : g_assembly
-        always_ff @(posedge clk) begin
+    always_ff @(posedge clk) begin
+        for (int j = 0; j < 15; j++) begin
             if (residual_accept && write_position == 4'(j)) begin
                 assembly[j] <= residual_write_data;
             end
@@ -108,10 +111,7 @@ module fm_interface #(
 
     always_ff @(posedge hold_clk) begin
         hold_address <= {1'b0, write_row, write_word};
-        hold_data[95:90] <= residual_write_data;
-        for (int j = 0; j < 15; j++) begin
-            hold_data[6*j +: 6] <= assembly[j];
-        end
+        hold_data <= {residual_write_data, assembly};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -132,8 +132,9 @@ module fm_interface #(
     logic [143:0] write_head;
     logic [127:0] hold_word;
 
+    // Spread each pixel to its byte
     for (genvar j = 0; j < 16; j++) begin : g_spread
-        assign hold_word[8*j +: 8] = {2'b00, hold_data[6*j +: 6]};
+        assign hold_word[8*j +: 8] = {3'b000, hold_data[j][2], 1'b0, hold_data[j][1], 1'b0, hold_data[j][0]};
     end
 
     assign hold_push = hold_valid & (write_count != DEPTH);
