@@ -49,6 +49,7 @@ module fm_interface #(
 
     localparam logic [3:0] DEPTH = 4'(FM_QUEUE_DEPTH);
     localparam logic [3:0] LAST_POSITION = 4'd15;
+    localparam logic [3:0] LAST_HEAD_POSITION = 4'd14;
     localparam logic [3:0] LAST_WORD = 4'd14;
     localparam logic [9:0] LAST_ROW = 10'd539;
 
@@ -302,17 +303,43 @@ module fm_interface #(
     );
 
     // Unpack the next pixel
-    assign residual_read_valid = ~residual_active | (residual_count != 4'd0);
-    assign residual_read_data = residual_active ? residual_head[6*read_position +: 6] : 6'd0;
-    assign residual_pop = residual_active & residual_read_ready & (read_position == LAST_POSITION) & ~frame_start;
+    // residual_read_ready comes through the err_in parity check at a line start, so it
+    // only sets registers here. The head word is popped in the cycle after its fifteenth
+    // pixel is taken and the sixteenth is served from last_residual, which keeps the
+    // queue and the credit count off that path.
+    logic [5:0] last_residual;
+
+    assign residual_read_valid = ~residual_active | (read_position == LAST_POSITION) | (residual_count != 4'd0);
+
+    always_comb begin
+        if (!residual_active) begin
+            residual_read_data = 6'd0;
+        end else if (read_position == LAST_POSITION) begin
+            residual_read_data = last_residual;
+        end else begin
+            residual_read_data = residual_head[6*read_position +: 6];
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_position <= 4'd0;
+            residual_pop <= 1'b0;
         end else if (frame_start) begin
             read_position <= 4'd0;
-        end else if (residual_active && residual_read_ready) begin
-            read_position <= read_position + 4'd1;
+            residual_pop <= 1'b0;
+        end else begin
+            if (residual_active && residual_read_ready) begin
+                read_position <= read_position + 4'd1;
+            end
+            residual_pop <= residual_active & residual_read_ready & (read_position == LAST_HEAD_POSITION);
+        end
+    end
+
+    // Keep the last pixel of the head word
+    always_ff @(posedge clk) begin
+        if (read_position == LAST_HEAD_POSITION) begin
+            last_residual <= residual_head[90 +: 6];
         end
     end
 
