@@ -755,6 +755,36 @@ that reason in this section.
      - Sign-off's register check on top 7: synthesis recoded the state into 18 one-hot flops
        under the binary names and merged the equal flops, and 1,206 registers could not be
        matched to the RTL.
+   * - b8e1672
+     - ``fm_interface`` keeps its residual assembly as a packed vector, and the assembly, the
+       held word and the diffuser's ``residual_out`` keep one bit per lane. The residual
+       bytes written to frame memory are unchanged.
+     - Sign-off's register check on partition 6: synthesis mapped the unpacked assembly as a
+       memory of two wide rows, so a netlist name such as ``assembly[1][0]`` stood for another
+       RTL bit. 6 registers of ``u_fm_interface`` differed from the RTL and 3 had no
+       partner. The upper bit of each written residual is always 0 and took 93 flops.
+   * - 4d599d3
+     - ``fm_interface`` pops a residual word in the cycle after its fifteenth pixel is taken,
+       from a register (``residual_pop``), and serves the sixteenth pixel from a copy
+       (``last_residual``).
+     - Sign-off's setup check on partition 6: -0.310 ns at slow on 11 endpoints, from
+       ``err_in_parity`` through the line-start check and the residual pop into
+       ``u_fm_interface/residual_used``.
+
+The line-start check (``line_ready``) is the only use of ``err_in_parity``. It gates
+``sum_advance`` and, through it, ``pixel_load``, which enable the diffuser registers,
+``code_valid``, the line-end error capture, the column and row counters, the pixel buffer's
+pointers and ``pix_ready``, and the residual read (``residual_read_ready``). Before commit
+4d599d3 the residual read also popped the residual queue and counted ``residual_used`` in the
+same cycle, about 18 cells behind the input. Only that effect moved. The diffuser still gets
+the same residual in every cycle, because the sixteenth pixel of a word is served from
+``last_residual`` once the word has left the queue, and ``err_in`` still feeds the adder
+directly. A word leaves the queue one cycle after its fifteenth pixel and never after its
+sixteenth, so a residual credit returns no later than before and the credit loop L of the
+refill time does not grow. On the synthesized netlist with ideal clocks, the worst path from
+``err_in_parity`` went from 18 cells and 1.507 ns of slack (into ``residual_used``) to 9 cells
+and 2.285 ns (into the diffuser's ``code``). The routed figure will come from the next
+partition run.
 
 The outlines are fixed with the freeze, from the cell area measured on the placed partition
 (run partition 5 in the run table).
