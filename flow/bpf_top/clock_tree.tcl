@@ -14,6 +14,85 @@ proc strip_of {y} {
     expr {$y >= $::row_top ? "north" : ($y <= $::row_bottom ? "south" : "row")}
 }
 
+# Clone the clock gates whose registers spread along a strip
+# The sequencer's pending gates and the DMD port's word gate each clock
+# registers over 1.6 to 3.6 mm of the south strip, and their branches ran up
+# to 0.6 ns longer than the others'. Each gate's registers are taken in
+# groups no wider than GATE_CLONE_SPAN from west to east. The gate and its
+# buffer move to the middle of the first group, and every other group gets a
+# copy of both at its own middle.
+set span [dbu $::env(GATE_CLONE_SPAN)]
+set clones 0
+foreach gate [$block getInsts] {
+    if {![string match *gcp* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set buffer [$block findInst [$gate getName]_buffer]
+    set net [[$buffer findITerm X] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set sinks [lsort -integer -index 1 $sinks]
+    set groups {}
+    set group {}
+    foreach sink $sinks {
+        if {[llength $group] && [lindex $sink 1] - [lindex $group 0 1] > $span} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $sink
+    }
+    lappend groups $group
+    if {[llength $groups] == 1} {
+        continue
+    }
+    set places {}
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            set sum_x [expr {$sum_x + [lindex $sink 1]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        lappend places [list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
+    }
+
+    # Move the gate itself to its first group
+    foreach inst [list $gate $buffer] {
+        $inst setLocation {*}[lindex $places 0]
+    }
+    foreach group [lrange $groups 1 end] place [lrange $places 1 end] {
+        lassign $place x y
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$clones]
+        foreach pin {GATE SCE CLK} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set inner [odb::dbNet_create $block [$copy getName]_gate]
+        $inner setSigType CLOCK
+        [$copy findITerm GCLK] connect $inner
+        set copy_buffer [odb::dbInst_create $block [$buffer getMaster] [$copy getName]_buffer]
+        [$copy_buffer findITerm A] connect $inner
+        set output [odb::dbNet_create $block [$copy getName]_clock]
+        $output setSigType CLOCK
+        [$copy_buffer findITerm X] connect $output
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $output
+        }
+        foreach inst [list $copy $copy_buffer] {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        incr clones
+    }
+}
+puts "clock gates cloned $clones"
+detailed_placement -max_displacement {1000 800}
+
 buffer_clock_ports
 
 # Split the main clock by strip and by sink

@@ -93,9 +93,9 @@ export CLOCK_GATE_BUFFER = sg13g2_buf_8
 # latency, which the partition's abstract stage notes.
 export BLOCK_CLOCK_PIN = clk
 export BLOCK_CLOCK_LATENCY = $(shell cat $(PARTITION_DIR)/bpf_partition_latency.txt 2>/dev/null)
-# A clock gate moves to an earlier tap of its strip's tree within this reach
-# in um, about the spacing of the tree's upper buffers.
-export GATE_CLOCK_REACH = 400
+# A clock gate whose registers spread wider than this in um gets copies, each
+# with the registers of a stretch of the strip.
+export GATE_CLONE_SPAN = 700
 # Every partition pin on the strips gets a buffer beside it: outputs so that
 # hold repair can add delay behind them, inputs so that no top driver carries
 # a wire to two partitions.
