@@ -24,7 +24,7 @@ grt_scripts = flow/common.tcl flow/global_route.tcl flow/block_antennas.tcl $(wi
 route_scripts = flow/common.tcl flow/detail_route.tcl
 eco_scripts = flow/common.tcl flow/eco.tcl flow/clock_procs.tcl $(wildcard flow/$(1)/rebalance.tcl)
 final_scripts = flow/common.tcl flow/final.tcl
-stage_inputs = $(STAGE_COMMON) $(call $(2)_scripts,$(1)) constraints/$(1).sdc
+stage_inputs = $(STAGE_COMMON) $(call $(2)_scripts,$(1)) $(wildcard flow/$(1)/layer_rc.tcl) constraints/$(1).sdc
 # The GDS recipe reads its settings in the shell.
 gds_inputs = $(STAGE_COMMON) scripts/check_gds_vias.py flow/$(1)/config.mk
 

@@ -19,6 +19,10 @@ proc load_stage {previous} {
     read_db $::env(BUILD_DIR)/$previous.odb
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set layer_rc $::env(FLOW_DIR)/$::env(DESIGN_NAME)/layer_rc.tcl
+    if {[file exists $layer_rc]} {
+        source $layer_rc
+    }
 }
 
 proc save_stage {} {

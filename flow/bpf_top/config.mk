@@ -111,10 +111,11 @@ export DRT_ITERATIONS = 64
 # Timing repair
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
-# The partitions' dmd_data paths lost about 0.45 ns of hold at fast between
-# global routing and extraction, and an ECO of over 1,200 hold buffers left
-# the router congested guides.
-export ROUTED_HOLD_MARGIN = 0.3
+# With the wire estimate fitted to extraction (flow/bpf_top/layer_rc.tcl),
+# hold at global routing read 0.13 ns better than extraction on average on
+# top 8, most of it at the clock's channel crossings, which the top tree now
+# leaves out. The routed ECO repairs what is left on the extracted wires.
+export ROUTED_HOLD_MARGIN = 0.15
 export HOLD_BUFFER_PERCENT = 10
 # The routed ECO repairs slew and capacitance with this margin in percent,
 # and hold with this margin in ns, on the extracted wires.
