@@ -387,13 +387,14 @@ estimate_parasitics -placement
 # Even out the block pins
 # The trunks have the same number of buffers but not the same length, so the
 # earlier pins get delay stages in front of them, beside the last trunk buffer.
+# A stage counts as the delay that the gates' stages were measured to give.
 set pin_arrivals {}
 foreach pin $block_pins {
     lappend pin_arrivals [get_property [get_pins [$pin getName]] arrival_max_rise]
 }
 set latest [tcl::mathfunc::max {*}$pin_arrivals]
 foreach pin $block_pins arrival $pin_arrivals {
-    set count [expr {int(round(($latest - $arrival) / 0.1))}]
+    set count [expr {int(round(($latest - $arrival) / $stage_delay))}]
     if {$count > 0} {
         set name [[$pin getInst] getName]
         set box [[$block findInst ${name}_trunk_$stages] getBBox]
@@ -461,13 +462,13 @@ foreach iterm [$port_net getITerms] {
         lappend trunk_loads $iterm
     }
 }
-set count [expr {int(ceil($late / 0.1 - 0.3))}]
+set count [expr {int(ceil($late / $stage_delay - 0.3))}]
 delay_loads clk_trunk $port_net $trunk_loads $count $start_x [expr {$start_y + [dbu 30]}]
-set late [expr {$count * 0.1}]
+set late [expr {$count * $stage_delay}]
 dict for {strip kinds} $roots {
     set row 0
     dict for {kind net} $kinds {
-        set count [expr {int(round(([dict get $shifts $strip $kind] + $late) / 0.1))}]
+        set count [expr {int(round(([dict get $shifts $strip $kind] + $late) / $stage_delay))}]
         set buffer [$block findInst clk_${strip}_$kind]
         set input [$buffer findITerm A]
         lassign [$buffer getLocation] x y

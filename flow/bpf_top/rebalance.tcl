@@ -17,6 +17,15 @@ foreach pin $pins {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
 }
 set target [expr {$sum / [llength $pins] + $::env(BLOCK_CLOCK_LATENCY)}]
+# Measure a delay stage on the south registers' chain
+set first [get_pins -quiet clk_south_registers_delay_1/X]
+set second [get_pins -quiet clk_south_registers_delay_2/X]
+if {[llength $first] && [llength $second]} {
+    set stage_delay [expr {[get_property $second arrival_max_rise] - [get_property $first arrival_max_rise]}]
+} else {
+    set stage_delay 0.1
+}
+puts [format "routed delay stage %.3f ns" $stage_delay]
 set shifts [dict create]
 set late 0.0
 foreach strip {north south} {
@@ -29,7 +38,7 @@ foreach strip {north south} {
         puts [format "routed %s %s registers at %.3f ns, target %.3f ns" $strip $kind $median $target]
     }
 }
-set count [expr {int(ceil($late / 0.1 - 0.3))}]
+set count [expr {int(ceil($late / $stage_delay - 0.3))}]
 if {$count > 0} {
     foreach inst [$block getInsts] {
         if {[string match *_trunk_1 [$inst getName]]} {
@@ -39,10 +48,10 @@ if {$count > 0} {
         }
     }
 }
-set late [expr {$count * 0.1}]
+set late [expr {$count * $stage_delay}]
 set added 0
 dict for {root shift} $shifts {
-    set count [expr {int(round(($shift + $late) / 0.1))}]
+    set count [expr {int(round(($shift + $late) / $stage_delay))}]
     if {$count > 0} {
         set input [$root findITerm A]
         lassign [$root getLocation] x y
@@ -50,4 +59,4 @@ dict for {root shift} $shifts {
         incr added $count
     }
 }
-puts [format "routed balance: %d stages on the trunks, %d on the strip roots" [expr {int(round($late / 0.1))}] $added]
+puts [format "routed balance: %d stages on the trunks, %d on the strip roots" [expr {int(round($late / $stage_delay))}] $added]
