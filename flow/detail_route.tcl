@@ -16,10 +16,12 @@ detailed_route {*}$route_args
 # Repair antennas
 # Detailed routing lengthens some wires past the margin kept at global
 # routing, so diodes are added where the rule breaks and the router runs again,
-# for up to ANTENNA_ROUNDS rounds (3 unless set).
+# for up to ANTENNA_ROUNDS rounds (3 unless set). The repair allows
+# congestion, because any overflow left in its global route would mark the
+# new guides as congested and stop the router (DRT-0352).
 set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
 for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(BUILD_DIR)/5_2_route_antennas.rpt

@@ -94,10 +94,16 @@ set route_args [list -output_drc $violations -or_seed $::env(OR_SEED) \
     -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1]
 detailed_route {*}$route_args
 
-# Report the antennas
-# Diodes are not added here: after the incremental global route of a large
-# repair the router refuses congested guides (DRT-0352), which would leave
-# the diodes unrouted.
+# Repair antennas on the rerouted nets
+# The incremental global route above may end with overflow, and
+# repair_antennas then marks every guide that it writes as congested, on
+# whichever nets its diodes join. detailed_route refuses such guides
+# (DRT-0352), so the repair allows congestion as the global route did.
+set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
+    repair_antennas -allow_congestion
+    detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(BUILD_DIR)/5_3_eco_antennas.rpt
 global_connect
 check_placement -verbose
