@@ -1,43 +1,28 @@
-# Antenna diodes at hardened blocks
+# Antenna data of hardened blocks
 
-# The block's abstract carries no antenna values, so the router cannot see
-# the gates inside it or the drivers behind its outputs. A diode goes beside
-# each of its input pins and beside each gate that its outputs drive.
-set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set count 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(BLOCK_MASTER)} {
+# Check the block's input pins
+# repair_antennas sees the gates behind a hardened block's input only
+# through the gate area in its abstract, and places diodes where the rule
+# breaks. A block read without that area would leave the nets into it
+# unrepaired, so the stage stops instead.
+set blocks [instances_of $::env(BLOCK_MASTER)]
+if {[llength $blocks] == 0} {
+    error "no instance of $::env(BLOCK_MASTER)"
+}
+set master [[lindex $blocks 0] getMaster]
+set inputs 0
+set bare {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
         continue
     }
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        if {[$pin isInputSignal]} {
-            set places [list [$pin getAvgXY]]
-        } else {
-            set places {}
-            foreach sink [$net getITerms] {
-                if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-                    lappend places [$sink getAvgXY]
-                }
-            }
-        }
-        foreach place $places {
-            lassign $place found x y
-            if {!$found} {
-                continue
-            }
-            set cell [odb::dbInst_create $block $diode "block_antenna_$count"]
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            [$cell findITerm A] connect $net
-            incr count
-        }
+    incr inputs
+    if {![$mterm hasDefaultAntennaModel]} {
+        lappend bare [$mterm getName]
     }
 }
-puts "block antenna diodes $count"
-global_connect
-detailed_placement -max_displacement {1000 800}
+if {[llength $bare] > 0} {
+    error "$::env(BLOCK_MASTER) has no antenna gate area on [llength $bare] of $inputs inputs,\
+        such as [lrange $bare 0 4]"
+}
+puts "$::env(BLOCK_MASTER) has antenna gate areas on all $inputs inputs"

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Protect the hardened blocks' pins
+# Check the hardened blocks' antenna data
 if {[info exists ::env(BLOCK_MASTER)]} {
     source $::env(FLOW_DIR)/block_antennas.tcl
 }
@@ -52,10 +52,11 @@ global_route -end_incremental -congestion_report_file $congestion \
 
 # Repair antennas
 # The margin keeps the ratio well under the rule after detailed routing
-# lengthens the wires. The repair reroutes globally, so a level whose global
-# route still ends with overflow turns it off with ANTENNA_REPAIR.
+# lengthens the wires. When the global route ends with overflow, the repair
+# marks every guide that it writes as congested and detailed_route refuses
+# them (DRT-0352), so the repair allows congestion as the route did.
 if {![info exists ::env(ANTENNA_REPAIR)] || $::env(ANTENNA_REPAIR)} {
-    repair_antennas -iterations 5 -ratio_margin 30
+    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
     detailed_placement -max_displacement {1000 800}
     global_connect
 }

@@ -117,7 +117,8 @@ export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 0.05
 
 # Global routing
-# The partition abstract has no antenna values, so its pins get diodes.
+# Global routing stops unless the partition's abstract gives its inputs an
+# antenna gate area, which the antenna repair needs to see the nets into it.
 export BLOCK_MASTER = bpf_partition
 
 # Layout
