@@ -5,6 +5,7 @@ load_stage 5_2_route
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(ECO_DONT_USE)
 set block [ord::get_db_block]
 
 # Time the routed wires

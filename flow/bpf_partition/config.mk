@@ -111,4 +111,9 @@ export HOLD_BUFFER_PERCENT = 10
 # The routed ECO repairs slew and capacitance with this margin in percent,
 # and hold with this margin in ns, on the extracted wires.
 export ECO_SLEW_MARGIN = 20
+# Nets that the routed ECO adds carry no parasitics while it repairs, so it
+# sized their drivers for no wire: a sg13g2_buf_1 that it added drove 0.21 pF
+# at 1.3 ns of slew once routed (partition 7), and one in top 8 drove 0.62
+# pF. The smallest buffers are kept out of the ECO.
+export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 export ECO_HOLD_MARGIN = 0.05
