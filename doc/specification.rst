@@ -812,30 +812,39 @@ required. No chain mixes clocks or ends on the first stage of a synchronizer.
 Size
 ----
 
+The plan's sizes were estimates made before the RTL existed. The table gives the planned size,
+corrected to what the RTL measures at ``FM_QUEUE_DEPTH`` = 5 after every change recorded in
+section RTL freeze and outlines.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Planned cells
+     - First plan
+     - Corrected plan
      - Main contents
-     - Measured
    * - partition
-     - 16,000 and 4 SRAMs
-     - about 4,500 flops in group buffers, the three queues, slot and decode registers
-     - 17,011 with buffers (15,907 without), about 5,100 flops
+     - 16,000 cells and 4 SRAMs
+     - 17,100 cells and 4 SRAMs
+     - about 5,100 flops in group buffers, the three queues, slot and decode registers
    * - top
-     - 10,000
-     - stations, schedule state, tag FIFO, DMD registers, ring registers
-     - 16,238 with buffers, of which the sequencer is about 6,900
+     - 10,000 cells
+     - 19,200 cells
+     - stations, write slices, schedule state, tag FIFO, DMD registers, ring registers
    * - block
-     - 74,000 and 16 SRAMs
-     -
-     - 84,282 with buffers
+     - 74,000 cells and 16 SRAMs
+     - 87,600 cells and 16 SRAMs
+     - four partitions and the top
 
-The measured counts come from ORFS synthesis at commit a954793. Without buffers and tie cells
-the partition had 15,907 cells at ``FM_QUEUE_DEPTH`` = 5, 17,392 at 6, 18,131 at 7 and 19,319
-at 8, so the depth is 5. The top is larger than planned because the sequencer keeps a due time,
-a pending plane and a comparator for each of the 15 blocks.
+The corrected figures are the synthesized cell counts (with buffers, each partition counted
+once in the top) at commit abe9602: 17,063 for the partition and 19,212 for the top. Without
+buffers and tie cells the partition had 15,907 cells at ``FM_QUEUE_DEPTH`` = 5, 17,392 at 6,
+18,131 at 7 and 19,319 at 8 (commit a954793), so the depth is 5. The top is about twice the
+first plan for two reasons. The sequencer keeps a due time, a pending plane and a comparator
+for each of the 15 blocks (about 6,900 cells), and the frame-memory arbiter takes each
+partition's writes into a two-entry write slice of 144 bits (about 3,100 cells), which the
+routed timing called for. The locked cell limits of the sign-off configuration (20,000 for
+the partition and for the top) are looser than both.
 
 RTL freeze and outlines
 -----------------------
