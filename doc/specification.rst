@@ -843,8 +843,8 @@ buffers and tie cells the partition had 15,907 cells at ``FM_QUEUE_DEPTH`` = 5, 
 first plan for two reasons. The sequencer keeps a due time, a pending plane and a comparator
 for each of the 15 blocks (about 6,900 cells), and the frame-memory arbiter takes each
 partition's writes into a two-entry write slice of 144 bits (about 3,100 cells), which the
-routed timing called for. The locked cell limits of the sign-off configuration (20,000 for
-the partition and for the top) are looser than both.
+routed timing called for. The cell limits of the sign-off configuration (32,000 for the
+partition and 20,000 for the top) are looser than both, and the top's is within 4%.
 
 RTL freeze and outlines
 -----------------------
