@@ -636,8 +636,8 @@ module bpf_top_tb;
     int workload_transition = 80000;
     int display_unit = 2600;
     int display_transition = 18000;
-    int second_unit = 1600;
-    int second_transition = 16000;
+    int second_unit = 1000;
+    int second_transition = 10000;
 
     // Run: sustained workload
     task automatic run_workload();
@@ -678,14 +678,14 @@ module bpf_top_tb;
     endtask
 
     // Pace refills so that block resets run late
-    // The controller answers slowly until a reset is 20,000 cycles overdue, and at once in the
+    // The controller answers slowly until a reset is 12,000 cycles overdue, and at once in the
     // last 15,000 cycles of a field, so that every late reset still falls inside its field.
     bit pace_late = 0;
     int pace_stall = 50;
 
     always @(posedge clk) begin
         if (pace_late) begin
-            if (u_dmd.overdue() < 20000 && u_dmd.field_left() > 15000) begin
+            if (u_dmd.overdue() < 12000 && u_dmd.field_left() > 15000) begin
                 u_memory.latency_min = 40;
                 u_memory.latency_max = 40;
                 u_memory.read_stall_percent = pace_stall;
