@@ -183,7 +183,7 @@ check-floorplan-bad:
 
 # Continuous integration
 SIGNOFF_CORES ?= 12
-ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad
+ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad formal formal-bad
 	@echo "CI PASSED"
 
 ci-signoff: ci-signoff-bpf_partition ci-signoff-bpf_top
@@ -201,6 +201,65 @@ ci-early: place-partition synth-top
 	$(SIGNOFF) run signoff/bpf_top.toml --early build/bpf_top/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/bpf_top_early
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Proofs of the mutant survivors
+# ---------------------------------------------------------------------------
+# Each proof compares a unit with its mutant, or proves that the mutant's
+# condition is never reached, under the guarantees of the logic around it.
+# A proof that times out or is undecided fails. The -bad targets run each
+# proof once on a bad input and pass only when it fails.
+
+FORMAL = build/formal
+PROOFS = plane_reader_start plane_reader_reset prefetcher_start sequencer_guarantees status_register
+SBY = (cd formal && sby -f --prefix ../$(FORMAL)/$(1) $(1).sby $(2))
+
+.PHONY: formal formal-bad $(addprefix proof-,$(PROOFS)) $(addprefix proof-bad-,$(PROOFS))
+formal: $(addprefix proof-,$(PROOFS))
+	@echo "PROOFS PASSED"
+
+formal-bad: $(addprefix proof-bad-,$(PROOFS))
+	@echo "bad proofs detected"
+
+# Write the mutated units
+$(FORMAL)/plane_reader_start_mutant.sv: rtl/plane_reader.sv formal/mutate.py
+	mkdir -p $(FORMAL)
+	$(PYTHON) formal/mutate.py rtl/plane_reader.sv $@ --module plane_reader --name plane_reader_start_mutant \
+	  --replace 'assign start = load_valid & (~slot_read | last_read);' "assign start = load_valid & (1'b1 | last_read);"
+
+# The reader's slot_read moves to a register of its own without reset.
+$(FORMAL)/plane_reader_reset_mutant.sv: rtl/plane_reader.sv formal/mutate.py
+	mkdir -p $(FORMAL)
+	$(PYTHON) formal/mutate.py rtl/plane_reader.sv $@ --module plane_reader --name plane_reader_reset_mutant \
+	  --replace "slot_read <= 1'b0;" "" --replace "slot_read <= 1'b1;" "" --replace "slot_read <= ~last_read;" "" \
+	  --replace "assign reader_busy = slot_read;" \
+	  "assign reader_busy = slot_read; always_ff @(posedge clk) if (start) slot_read <= 1'b1; else if (slot_read) slot_read <= ~last_read;"
+
+$(FORMAL)/status_register_mutant.sv: rtl/pipeline_register.sv formal/mutate.py
+	mkdir -p $(FORMAL)
+	$(PYTHON) formal/mutate.py rtl/pipeline_register.sv $@ --module pipeline_register --name status_register_mutant \
+	  --replace 'posedge clk or negedge rst_n' 'posedge clk' --replace "data_out <= '0;" 'data_out <= data_in;'
+
+MUTANTS_plane_reader_start = $(FORMAL)/plane_reader_start_mutant.sv
+MUTANTS_plane_reader_reset = $(FORMAL)/plane_reader_reset_mutant.sv
+MUTANTS_status_register = $(FORMAL)/status_register_mutant.sv
+
+# Run each proof, then its bad case
+define PROOF_RULES
+proof-$(1): $$(MUTANTS_$(1))
+	@echo "== proof $(1)"
+	$$(call SBY,$(1),proof) > /dev/null || { tail -8 $(FORMAL)/$(1)_proof/logfile.txt; exit 1; }
+	grep -q 'DONE (PASS' $(FORMAL)/$(1)_proof/logfile.txt
+	grep -m1 'summary: Elapsed clock time' $(FORMAL)/$(1)_proof/logfile.txt
+
+proof-bad-$(1): $$(MUTANTS_$(1))
+	@echo "== proof $(1) on a bad input, which must fail"
+	$$(call SBY,$(1),bad) > /dev/null || { tail -8 $(FORMAL)/$(1)_bad/logfile.txt; exit 1; }
+	grep -q 'DONE (FAIL' $(FORMAL)/$(1)_bad/logfile.txt
+	grep -m1 'failed assertion' $(FORMAL)/$(1)_bad/logfile.txt
+endef
+
+$(foreach proof,$(PROOFS),$(eval $(call PROOF_RULES,$(proof))))
 
 # ---------------------------------------------------------------------------
 # Own checks of the targets that sign-off does not measure

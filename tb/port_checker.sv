@@ -89,6 +89,21 @@ module port_checker (
                      vid_valid && !vid_ready |=> vid_valid && $stable({vid_data, vid_sof, vid_eol}))
         else report("video source changed a pixel before it was taken");
 
+    // No load and no read soon after reset
+    // Reset clears both complete flags, and a buffer can be complete again only after a whole
+    // frame, so the first 240 cycles out of reset carry no load request and no read request.
+    int since_reset = 0;
+
+    always @(posedge clk) begin
+        if (in_reset)
+            since_reset <= 0;
+        else if (since_reset < 240)
+            since_reset <= since_reset + 1;
+    end
+
+    assert property (@(posedge clk) !in_reset && since_reset < 240 |-> !dmd_load_start && !fm_rd_req_valid)
+        else report("load or read request within 240 cycles after reset");
+
     // One cycle per block reset
     assert property (@(posedge clk) disable iff (near_reset)
                      dmd_reset_valid |=> !dmd_reset_valid || dmd_reset_block != $past(dmd_reset_block))
