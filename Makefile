@@ -211,7 +211,7 @@ FORCE:
 # proof once on a bad input and pass only when it fails.
 
 FORMAL = build/formal
-PROOFS = plane_reader_start plane_reader_reset prefetcher_start sequencer_guarantees status_register
+PROOFS = plane_reader_start plane_reader_reset prefetcher_start sequencer_guarantees status_register partition_reset
 SBY = (cd formal && sby -f --prefix ../$(FORMAL)/$(1) $(1).sby $(2))
 
 .PHONY: formal formal-bad $(addprefix proof-,$(PROOFS)) $(addprefix proof-bad-,$(PROOFS))
@@ -240,9 +240,16 @@ $(FORMAL)/status_register_mutant.sv: rtl/pipeline_register.sv formal/mutate.py
 	$(PYTHON) formal/mutate.py rtl/pipeline_register.sv $@ --module pipeline_register --name status_register_mutant \
 	  --replace 'posedge clk or negedge rst_n' 'posedge clk' --replace "data_out <= '0;" 'data_out <= data_in;'
 
+# The bad case of partition_reset sets wr_idle in reset.
+$(FORMAL)/partition_reset_mutant.sv: rtl/bpf_partition.sv formal/mutate.py
+	mkdir -p $(FORMAL)
+	$(PYTHON) formal/mutate.py rtl/bpf_partition.sv $@ --module bpf_partition --name partition_reset_mutant \
+	  --replace "wr_idle <= 1'b0;" "wr_idle <= 1'b1;"
+
 MUTANTS_plane_reader_start = $(FORMAL)/plane_reader_start_mutant.sv
 MUTANTS_plane_reader_reset = $(FORMAL)/plane_reader_reset_mutant.sv
 MUTANTS_status_register = $(FORMAL)/status_register_mutant.sv
+MUTANTS_partition_reset = $(FORMAL)/partition_reset_mutant.sv
 
 # Run each proof, then its bad case
 define PROOF_RULES
