@@ -139,6 +139,9 @@ if {$written != [dict size $pin_antennas]} {
     error "antenna areas written to $written of [dict size $pin_antennas] pins"
 }
 file rename -force $abstract.part $abstract
+# Remove the raw abstract, because KLayout reads every LEF beside the DEF
+# when it streams the level's GDS and stops on the repeated macro.
+file delete $raw_abstract
 if {[llength $unconnected] > 0} {
     puts "no antenna area on [llength $unconnected] pins that reach no cell: $unconnected"
 }
