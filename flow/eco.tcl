@@ -5,7 +5,6 @@ load_stage 5_2_route
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use $::env(ECO_DONT_USE)
 set block [ord::get_db_block]
 
 # Time the routed wires
@@ -43,10 +42,16 @@ if {[file exists $rebalance]} {
 }
 
 # Repair on the extracted wires
-# Electrical limits first, then setup, then hold with a small margin.
+# Electrical limits first, then setup, then hold with a small margin. The
+# nets that the repair adds carry no parasitics while it runs, so it would
+# size their drivers for no wire. The cells of ECO_DONT_USE are kept out of
+# the electrical and setup repair, and only hold repair may use delay cells.
 global_route -start_incremental
+set_dont_use $::env(ECO_DONT_USE)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+unset_dont_use $::env(ECO_DONT_USE)
+set_dont_use $::env(DONT_USE_CELLS)
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
         -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
     puts "hold repair stopped: $message"

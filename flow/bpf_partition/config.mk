@@ -113,7 +113,8 @@ export HOLD_BUFFER_PERCENT = 10
 export ECO_SLEW_MARGIN = 20
 # Nets that the routed ECO adds carry no parasitics while it repairs, so it
 # sized their drivers for no wire: a sg13g2_buf_1 that it added drove 0.21 pF
-# at 1.3 ns of slew once routed (partition 7), and one in top 8 drove 0.62
-# pF. The smallest buffers are kept out of the ECO.
-export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+# at 1.3 ns of slew once routed (partition 7), and with that cell barred it
+# took a delay cell (partition 8). These cells are kept out of its electrical
+# and setup repair.
+export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_HOLD_MARGIN = 0.05
