@@ -20,7 +20,9 @@ proc strip_of {y} {
 # to 0.6 ns longer than the others'. Each gate's registers are taken in
 # groups no wider than GATE_CLONE_SPAN from west to east. The gate and its
 # buffer move to the middle of the first group, and every other group gets a
-# copy of both at its own middle.
+# copy of both at its own middle. A gate with a single group moves to its
+# registers too, since placement puts it beside its enable logic, up to
+# 0.66 ns of branch away from them (top 9).
 set span [dbu $::env(GATE_CLONE_SPAN)]
 set clones 0
 foreach gate [$block getInsts] {
@@ -47,9 +49,6 @@ foreach gate [$block getInsts] {
         lappend group $sink
     }
     lappend groups $group
-    if {[llength $groups] == 1} {
-        continue
-    }
     set places {}
     foreach group $groups {
         set sum_x 0
@@ -475,6 +474,34 @@ dict for {strip kinds} $roots {
         set y [expr {$y + [dbu [expr {15 + 15 * $row}]]}]
         delay_loads clk_${strip}_$kind [$input getNet] [list $input] $count [expr {$x + [dbu 40]}] $y
         incr row
+    }
+}
+detailed_placement -max_displacement {1000 800}
+estimate_parasitics -placement
+
+# Add the stages still missing
+# A stage of a root's chain drives the next one 20 um away and gave less
+# delay than a gate's stage (0.107 against 0.122 ns in top 9), so each root
+# that is still early gets more, counted at its own chain's measured delay.
+set target [expr {[pin_arrival] + $::env(BLOCK_CLOCK_LATENCY)}]
+dict for {strip kinds} $roots {
+    dict for {kind net} $kinds {
+        set goal [expr {$kind eq "gates" ? $target - $reference : $target}]
+        set first [get_pins -quiet clk_${strip}_${kind}_delay_1/X]
+        set second [get_pins -quiet clk_${strip}_${kind}_delay_2/X]
+        if {![llength $first] || ![llength $second]} {
+            continue
+        }
+        set chain_delay [expr {[get_property $second arrival_max_rise] - [get_property $first arrival_max_rise]}]
+        set count [expr {int(round(($goal - [root_arrival $kind $net]) / $chain_delay))}]
+        if {$count > 0} {
+            set buffer [$block findInst clk_${strip}_$kind]
+            set input [$buffer findITerm A]
+            lassign [$buffer getLocation] x y
+            delay_loads clk_${strip}_${kind}_more [$input getNet] [list $input] $count [expr {$x + [dbu 40]}] \
+                [expr {$y + [dbu 45]}]
+            puts [format "%s %s: %d more stages of %.3f ns" $strip $kind $count $chain_delay]
+        }
     }
 }
 detailed_placement -max_displacement {1000 800}
