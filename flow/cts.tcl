@@ -204,6 +204,53 @@ proc buffer_clock_ports {} {
     global_connect
 }
 
+# Split the clock nets over the fanout limit
+# The tree builder leaves a single buffer on some small gated nets, driving
+# up to 32 registers against the kit's fanout limit of 8. Their registers are
+# taken in groups of 8 from west to east, each behind a clock buffer of its
+# own, before the branches are balanced.
+proc split_clock_fanout {} {
+    set block [ord::get_db_block]
+    set limit $::env(CTS_CLUSTER_SIZE)
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set loads [lsort -real -index 1 $loads]
+        set group 0
+        for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+            set items [lrange $loads $first [expr {$first + $limit - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach item $items {
+                set sum_x [expr {$sum_x + [lindex $item 1]}]
+                set sum_y [expr {$sum_y + [lindex $item 2]}]
+            }
+            set name [string map {/ _ [ _ ] _ \\ {}} [$net getName]]_fanout_$group
+            set piece [place_buffer $name $::env(CLOCK_PORT_BUFFER) [expr {$sum_x / [llength $items]}] \
+                [expr {$sum_y / [llength $items]}] $net]
+            foreach item $items {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $piece
+            }
+            incr group
+        }
+        puts "split clock net [$net getName] of [llength $loads] loads in $group groups"
+    }
+    detailed_placement -max_displacement {1000 800}
+}
+
 # Build the tree
 # A level with a tree of its own design builds it in its clock_tree.tcl.
 set ::cts_extra [expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : ""}]
@@ -215,6 +262,7 @@ if {[file exists $level_tree]} {
         -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
         -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none \
         -repair_clock_nets {*}$::cts_extra
+    split_clock_fanout
 
     # Hang the SRAMs on the register tree
     # Each SRAM clock pin joins the ungated tree net within EARLY_CLOCK_REACH
@@ -262,39 +310,45 @@ if {[file exists $level_tree]} {
             set best_cost 1e18
             foreach candidate $candidates {
                 lassign $candidate net arrival bands
-                # Keep the net inside the SRAM's own band, and no later than the target.
+                # Keep the net inside the SRAM's own band, no later than the target and
+                # under the fanout limit.
                 if {[llength $bands] > 1 || ([llength $bands] == 1 && [lindex $bands 0] != $home)
-                        || $arrival > $target + 0.02} {
+                        || $arrival > $target + 0.02 || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
                     continue
                 }
                 set distance 1e18
                 foreach iterm [$net getITerms] {
                     lassign [$iterm getAvgXY] found x y
-                    set distance [expr {min($distance, abs($x - $px) + abs($y - $py))}]
+                    if {abs($x - $px) + abs($y - $py) < $distance} {
+                        set distance [expr {abs($x - $px) + abs($y - $py)}]
+                        set tap [list $x $y]
+                    }
                 }
                 if {[microns $distance] > $::env(EARLY_CLOCK_REACH)} {
                     continue
                 }
-                # Wire to the pin counts about 5 ps per 10 um, for its own delay and for
-                # the slower edge that it gives the net's other sinks.
-                set cost [expr {$target - $arrival + [microns $distance] * 0.0005}]
+                # Take the nearest net, since delay stages make up the arrival.
+                set cost [expr {[microns $distance] + 100 * ($target - $arrival)}]
                 if {$cost < $best_cost} {
                     set best $net
                     set best_cost $cost
                     set best_arrival $arrival
                     set best_distance $distance
+                    set best_tap $tap
                 }
             }
             if {$best eq ""} {
                 error "no ungated clock net for [[$pin getInst] getName]"
             }
 
-            # Make up the rest with delay stages beside the pin
+            # Make up the rest with delay stages at the tap
+            # The stages stand beside the tapped net, whose other registers then
+            # see one buffer input and not the wire to the SRAM (the wire to one
+            # SRAM slowed the edge at a register of its net to 317 ps in
+            # partition 9).
             $pin connect $best
-            set count [expr {int(round(($target - $best_arrival - [microns $best_distance] * 0.0005) / 0.1))}]
-            if {$count > 0} {
-                delay_loads [[$pin getInst] getName]_clock $best [list $pin] $count $px [expr {$py - [dbu 10]}]
-            }
+            set count [expr {max(1, int(round(($target - $best_arrival - [microns $best_distance] * 0.0005) / 0.1)))}]
+            delay_loads [[$pin getInst] getName]_clock $best [list $pin] $count {*}$best_tap
             puts [format "hung %s on %s, arrival %.3f ns at its driver, %.1f um away, %d delay stages" \
                 [[$pin getInst] getName] [$best getName] $best_arrival [microns $best_distance] $count]
         }

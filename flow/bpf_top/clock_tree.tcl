@@ -180,50 +180,7 @@ clock_tree_synthesis -clk_nets [join $tree_roots " "] -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -repair_clock_nets {*}$::cts_extra
 
-# Split the clock nets over the fanout limit
-# The tree builder leaves a single buffer on some small gated nets, driving
-# up to 32 registers against the kit's fanout limit of 8. Their registers are
-# taken in groups of 8 from west to east, each behind a clock buffer of its
-# own, before the branches are balanced.
-set limit $::env(CTS_CLUSTER_SIZE)
-set clock_master [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $iterm $x $y]
-        }
-    }
-    if {[llength $loads] <= $limit} {
-        continue
-    }
-    set loads [lsort -real -index 1 $loads]
-    set group 0
-    for {set first 0} {$first < [llength $loads]} {incr first $limit} {
-        set items [lrange $loads $first [expr {$first + $limit - 1}]]
-        set sum_x 0
-        set sum_y 0
-        foreach item $items {
-            set sum_x [expr {$sum_x + [lindex $item 1]}]
-            set sum_y [expr {$sum_y + [lindex $item 2]}]
-        }
-        set name [string map {/ _ [ _ ] _ \\ {}} [$net getName]]_fanout_$group
-        set piece [place_buffer $name $::env(CLOCK_PORT_BUFFER) [expr {$sum_x / [llength $items]}] \
-            [expr {$sum_y / [llength $items]}] $net]
-        foreach item $items {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $piece
-        }
-        incr group
-    }
-    puts "split clock net [$net getName] of [llength $loads] loads in $group groups"
-}
-detailed_placement -max_displacement {1000 800}
+split_clock_fanout
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
