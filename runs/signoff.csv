@@ -9,10 +9,10 @@ bpf_partition,core_area_um2,2.04079e+06
 bpf_partition,die_area_um2,2.1012e+06
 bpf_partition,excepted_endpoints,0
 bpf_partition,exceptions,5
-bpf_partition,hold_slack_ns,0.016313
+bpf_partition,hold_slack_ns,0.050286
 bpf_partition,period_ns,8.333
-bpf_partition,power_mw,16.166
-bpf_partition,setup_slack_ns,-0.309831
+bpf_partition,power_mw,16.8895
+bpf_partition,setup_slack_ns,0.069699
 bpf_partition,synth_cells,17229
 bpf_partition,timed_endpoints,22598
 bpf_partition,wire_length_um,2.1144e+06
