@@ -62,7 +62,8 @@ lock,design,bench` at commit 324723d.
 | `constraints/` | SDC of each level, covering the modes `func` and `scan_shift` |
 | `flow/` | ORFS settings and the Tcl stages after synthesis |
 | `designs/`, `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, integration notes and design review |
+| `formal/` | SymbiYosys proofs of the mutant survivors that no port sequence reaches |
+| `doc/` | specification, interface, integration notes, port budgets, pin order and design review |
 | `runs/` | run table, run records and layout pictures |
 
 ## Building and testing
@@ -74,7 +75,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
   constraint that matches nothing, an illegal macro or an unconnected supply,
 - `signoff run --early` on the placed partition and on the synthesized top,
 - `scripts/check_floorplan.py` on the placed partition, and once on a bad floorplan that it
-  must reject.
+  must reject,
+- the SymbiYosys proofs in `formal/` that show the argued mutant survivors unreachable
+  (`make formal`), and each proof once on a bad input that it must reject (`make formal-bad`).
 
 `make place-partition` and `make place-top` run the flow through placement, and
 `make gds-partition` and `make gds-top` go on through the clock tree, global and detailed
@@ -88,9 +91,14 @@ its inputs changes: its scripts, the level's constraints and the settings that i
 (`scripts/stage_settings.sh`), so a setting of a later stage leaves the earlier databases
 standing. `tb/run_bench.sh` runs the bench alone.
 `make signoff` rebuilds both levels, judges the partition and then the top into `build/signoff_runs/`
-and runs `make own-checks`, and `make handoff` copies the views of both levels to `build/handoff/`.
+and runs `make own-checks`. After it, `make handoff` writes the integrator's views to
+`build/handoff/` (block GDS with the partitions merged, LEF with antenna data, Liberty at three
+corners, netlists, SPEF of each level at each corner and one SDC per mode) and
+`make check-handoff` reads every view back (`check-handoff-bad` shows it failing on broken
+views). `make doc-tables` writes the tables of `doc/budgets.rst`, `doc/pin_order.rst` and the
+integration notes from the final databases and sign-off's parasitics.
 
 Required tools: `signoff` (the project's sign-off command, which judges every level), Yosys
-with read_slang, OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5, KLayout with
-its Python module, Python 3.11 and the IHP SG13G2 PDK in `$PDK_ROOT`. Only a `signoff run`
+with read_slang, SymbiYosys, OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5,
+KLayout with its Python module, Python 3.11 and the IHP SG13G2 PDK in `$PDK_ROOT`. Only a `signoff run`
 that ends in SIGNOFF PASS signs a level off.
