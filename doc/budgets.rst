@@ -79,7 +79,7 @@ The worst outside part of each group in each instance, in ns.
 .. begin generated table budget_setup
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 6 and top 8, with the budgets of
+and parasitics of runs partition 9 and top 9, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -94,123 +94,123 @@ and parasitics of runs partition 6 and top 8, with the budgets of
      - Least margin (ns)
    * - ``pix`` input
      - 2.00
-     - 2.30
-     - 2.76
-     - 2.28
-     - 2.43
-     - -0.76
+     - 1.47
+     - 2.01
+     - 1.57
+     - 1.90
+     - -0.01
    * - ``pix`` output
      - 2.00
-     - 2.71
-     - 1.88
-     - 2.71
-     - 1.15
-     - -0.71
+     - 1.63
+     - 2.05
+     - 2.15
+     - 1.92
+     - -0.15
    * - ``fmw`` input
      - 2.00
-     - 1.62
-     - 1.16
-     - 1.01
-     - 1.27
-     - 0.38
+     - 1.20
+     - 0.93
+     - 1.15
+     - 1.59
+     - 0.41
    * - ``fmw`` output
      - 2.00
-     - 3.39
-     - 4.37
-     - 2.93
-     - 3.90
-     - -2.37
+     - 2.84
+     - 3.55
+     - 4.31
+     - 2.71
+     - -2.31
    * - ``fmr`` input
      - 2.00
-     - 5.44
-     - 5.39
-     - 5.37
-     - 5.50
-     - -3.50
+     - 3.96
+     - 2.88
+     - 2.54
+     - 3.97
+     - -1.97
    * - ``fmr`` output
      - 2.00
-     - 2.94
-     - 2.50
-     - 3.06
-     - 2.76
-     - -1.06
+     - 1.54
+     - 1.91
+     - 2.39
+     - 2.19
+     - -0.39
    * - ``fetch`` input
      - 2.00
-     - 2.87
-     - 2.47
-     - 2.36
-     - 2.48
-     - -0.87
+     - 1.56
+     - 1.30
+     - 1.63
+     - 1.57
+     - 0.37
    * - ``fetch`` output
      - 2.00
-     - 1.47
-     - 1.05
-     - 1.07
-     - 1.44
-     - 0.53
+     - 1.66
+     - 1.57
+     - 0.99
+     - 1.41
+     - 0.34
    * - ``load`` input
      - 2.00
-     - 2.28
-     - 2.29
-     - 1.79
-     - 1.91
-     - -0.29
+     - 1.57
+     - 1.13
+     - 1.20
+     - 1.81
+     - 0.19
    * - ``plane`` output
      - 2.00
-     - 4.63
-     - 3.42
-     - 3.28
-     - 3.29
-     - -2.63
+     - 5.08
+     - 4.37
+     - 3.10
+     - 4.19
+     - -3.08
    * - ``frame`` input
      - 2.00
-     - 2.59
-     - 2.64
-     - 2.57
-     - 2.60
-     - -0.64
+     - 1.92
+     - 1.81
+     - 1.63
+     - 2.06
+     - -0.06
    * - ``wr_idle`` output
      - 2.00
-     - 1.39
-     - 1.52
-     - 1.62
-     - 1.41
-     - 0.38
+     - 1.66
+     - 0.76
+     - 0.82
+     - 1.38
+     - 0.34
    * - ``err_in`` input
      - 3.80
      - none
-     - 2.33
-     - 2.02
-     - 2.01
+     - 1.31
+     - 1.41
      - 1.47
+     - 2.33
    * - ``err_out`` output
      - 5.08
-     - 4.95
-     - 4.31
-     - 4.29
+     - 3.72
+     - 3.81
+     - 3.87
      - none
-     - 0.13
+     - 1.21
    * - ``rst_n`` input
      - 2.00
-     - 1.57
-     - 2.28
-     - 2.06
-     - 1.55
-     - -0.28
+     - 0.96
+     - 1.00
+     - 1.61
+     - 1.34
+     - 0.39
    * - ``scan`` input
      - 20.00
-     - 2.52
-     - 3.46
-     - 4.34
-     - 4.81
-     - 15.19
+     - 2.54
+     - 3.48
+     - 3.83
+     - 4.72
+     - 15.28
    * - ``scan`` output
      - 20.00
-     - 2.60
-     - 3.08
-     - 4.64
-     - 5.11
-     - 14.89
+     - 2.09
+     - 2.98
+     - 4.50
+     - 4.94
+     - 15.06
 
 .. end generated table budget_setup
 
@@ -222,7 +222,7 @@ The least outside part of each group in each instance, in ns.
 .. begin generated table budget_hold
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 6 and top 8, with the budgets of
+and parasitics of runs partition 9 and top 9, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -237,123 +237,123 @@ and parasitics of runs partition 6 and top 8, with the budgets of
      - Least margin (ns)
    * - ``pix`` input
      - 0.00
-     - 0.65
-     - 0.70
-     - 0.65
-     - 0.40
-     - 0.40
+     - 0.07
+     - 0.27
+     - 0.14
+     - 0.20
+     - 0.07
    * - ``pix`` output
      - 0.00
+     - 0.14
+     - 0.53
      - 0.17
-     - 0.21
-     - 0.52
-     - -0.06
-     - -0.06
+     - 0.34
+     - 0.14
    * - ``fmw`` input
      - 0.00
-     - 0.43
+     - 0.27
+     - 0.19
      - 0.28
-     - 0.26
-     - 0.23
-     - 0.23
+     - 0.42
+     - 0.19
    * - ``fmw`` output
      - 0.00
-     - -0.26
-     - -0.23
-     - -0.16
-     - -0.26
-     - -0.26
+     - 0.01
+     - 0.06
+     - 0.06
+     - 0.06
+     - 0.01
    * - ``fmr`` input
      - 0.00
-     - 0.13
-     - 0.24
      - 0.21
-     - 0.16
-     - 0.13
+     - 0.15
+     - 0.15
+     - 0.45
+     - 0.15
    * - ``fmr`` output
      - 0.00
-     - -0.04
-     - -0.07
-     - -0.16
-     - -0.04
-     - -0.16
+     - 0.02
+     - 0.10
+     - 0.07
+     - 0.10
+     - 0.02
    * - ``fetch`` input
      - 0.00
-     - 0.55
-     - 0.52
-     - 0.55
-     - 0.39
-     - 0.39
+     - 0.18
+     - 0.19
+     - 0.15
+     - 0.20
+     - 0.15
    * - ``fetch`` output
      - 0.00
-     - 0.04
-     - -0.04
-     - -0.05
-     - -0.01
-     - -0.05
+     - 0.34
+     - 0.33
+     - 0.16
+     - 0.30
+     - 0.16
    * - ``load`` input
      - 0.00
-     - 0.50
-     - 0.58
-     - 0.54
-     - 0.41
-     - 0.41
+     - 0.26
+     - 0.18
+     - 0.13
+     - 0.29
+     - 0.13
    * - ``plane`` output
      - 0.00
-     - -0.02
-     - -0.13
-     - -0.15
-     - -0.10
-     - -0.15
+     - 0.01
+     - 0.12
+     - 0.08
+     - 0.12
+     - 0.01
    * - ``frame`` input
      - 0.00
-     - 0.84
-     - 0.67
-     - 0.71
-     - 0.51
-     - 0.51
+     - 0.17
+     - 0.23
+     - 0.14
+     - 0.27
+     - 0.14
    * - ``wr_idle`` output
      - 0.00
-     - 0.12
-     - 0.18
-     - 0.22
-     - 0.18
-     - 0.12
+     - 0.32
+     - 0.03
+     - 0.09
+     - 0.27
+     - 0.03
    * - ``err_in`` input
      - 0.00
      - none
-     - 0.48
-     - 0.34
-     - 0.34
-     - 0.34
+     - 0.26
+     - 0.29
+     - 0.32
+     - 0.26
    * - ``err_out`` output
      - 0.00
-     - 0.85
-     - 0.72
-     - 0.72
+     - 0.63
+     - 0.67
+     - 0.69
      - none
-     - 0.72
+     - 0.63
    * - ``rst_n`` input
      - 0.00
-     - 0.48
-     - 0.81
-     - 0.59
-     - 0.37
-     - 0.37
+     - 0.20
+     - 0.18
+     - 0.32
+     - 0.26
+     - 0.18
    * - ``scan`` input
      - 0.00
-     - 0.04
-     - 0.30
-     - 0.41
-     - 0.65
-     - 0.04
+     - 0.01
+     - 0.17
+     - 0.44
+     - 0.77
+     - 0.01
    * - ``scan`` output
      - 0.00
-     - 0.35
-     - 0.32
-     - 0.76
-     - 0.93
-     - 0.32
+     - 0.17
+     - 0.39
+     - 0.65
+     - 0.95
+     - 0.17
 
 .. end generated table budget_hold
 
@@ -367,7 +367,7 @@ arrival is set by the top's own constraints, so it has no split.
 .. begin generated table budget_split
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 6 and top 8, with the budgets of
+and parasitics of runs partition 9 and top 9, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -384,248 +384,248 @@ and parasitics of runs partition 6 and top 8, with the budgets of
    * - ``pix`` input
      - setup
      - u_partition_1
-     - ``pix_data[19]``
-     - 2.76
-     - 1.46
-     - 1.30
-     - ``gen_station[1].u_pixel_station/out_data[19]$_DFF_PN0_/CLK``
+     - ``pix_data[1]``
+     - 2.01
+     - 0.21
+     - 1.80
+     - ``gen_station[1].u_pixel_station/out_data[1]$_DFF_PN0_/CLK``
    * - ``pix`` input
      - hold
-     - u_partition_3
-     - ``pix_valid``
-     - 0.40
+     - u_partition_0
+     - ``pix_data[4]``
      - 0.07
-     - 0.32
-     - ``gen_station[3].u_pixel_station/out_valid$_DFFE_PN0P_/CLK``
-   * - ``pix`` output
-     - setup
-     - u_partition_0
-     - ``pix_ready``
-     - 2.71
-     - -0.53
-     - 3.25
-     - ``gen_station[0].u_pixel_station/in_ready$_DFF_PN0_/D``
-   * - ``pix`` output
-     - hold
-     - u_partition_3
-     - ``pix_ready``
-     - -0.06
-     - -0.43
-     - 0.37
-     - ``gen_station[3].u_pixel_station/gen_gated.u_main_gate/u_cell/GATE``
-   * - ``fmw`` input
-     - setup
-     - u_partition_0
-     - ``fmw_ready``
-     - 1.62
-     - 0.59
-     - 1.04
-     - ``gen_station[0].u_write_station/in_ready$_DFF_PN0_/CLK``
-   * - ``fmw`` input
-     - hold
-     - u_partition_3
-     - ``fmw_ready``
-     - 0.23
      - -0.11
-     - 0.34
-     - ``gen_station[3].u_write_station/in_ready$_DFF_PN0_/CLK``
-   * - ``fmw`` output
+     - 0.18
+     - ``gen_station[0].u_pixel_station/out_data[4]$_DFF_PN0_/CLK``
+   * - ``pix`` output
      - setup
+     - u_partition_2
+     - ``pix_ready``
+     - 2.15
+     - 1.25
+     - 0.90
+     - ``gen_station[2].u_pixel_station/gen_gated.u_skid_gate/u_cell/GATE``
+   * - ``pix`` output
+     - hold
+     - u_partition_0
+     - ``pix_ready``
+     - 0.14
+     - -0.11
+     - 0.25
+     - ``gen_station[0].u_pixel_station/in_ready$_DFF_PN0_/D``
+   * - ``fmw`` input
+     - setup
+     - u_partition_3
+     - ``fmw_ready``
+     - 1.59
+     - 
+     - 
+     - top port
+   * - ``fmw`` input
+     - hold
      - u_partition_1
-     - ``fmw_data[34]``
-     - 4.37
-     - -0.62
-     - 4.99
-     - ``gen_station[1].u_write_station/out_data[34]$_DFF_PN0_/D``
+     - ``fmw_ready``
+     - 0.19
+     - 
+     - 
+     - top port
+   * - ``fmw`` output
+     - setup
+     - u_partition_2
+     - ``fmw_valid``
+     - 4.31
+     - 1.12
+     - 3.20
+     - ``gen_station[2].u_write_station/gen_gated.u_main_gate/u_cell/GATE``
    * - ``fmw`` output
      - hold
-     - u_partition_3
-     - ``fmw_data[121]``
-     - -0.26
-     - -0.54
-     - 0.27
-     - ``gen_station[3].u_write_station/skid_data[121]$_DFF_PN0_/D``
+     - u_partition_0
+     - ``fmw_data[2]``
+     - 0.01
+     - -0.15
+     - 0.16
+     - ``gen_station[0].u_write_station/skid_data[2]$_DFF_PN0_/D``
    * - ``fmr`` input
      - setup
      - u_partition_3
-     - ``fmr_data[61]``
-     - 5.50
-     - 0.95
-     - 4.55
-     - ``u_fm_arbiter/read_data[61]$_DFF_PN0_/CLK``
+     - ``fmr_data[72]``
+     - 3.97
+     - 0.23
+     - 3.73
+     - ``u_fm_arbiter/read_data[72]$_DFF_PN0_/CLK``
    * - ``fmr`` input
      - hold
-     - u_partition_0
+     - u_partition_2
      - ``fmr_req_ready``
-     - 0.13
-     - -0.09
+     - 0.15
+     - -0.07
      - 0.22
-     - ``gen_station[0].u_read_request_station/in_ready$_DFF_PN0_/CLK``
+     - ``gen_station[2].u_read_request_station/in_ready$_DFF_PN0_/CLK``
    * - ``fmr`` output
      - setup
      - u_partition_2
-     - ``fmr_req_addr[14]``
-     - 3.06
-     - -0.70
-     - 3.76
-     - ``gen_station[2].u_read_request_station/skid_data[14]$_DFF_PN0_/D``
+     - ``fmr_req_addr[0]``
+     - 2.39
+     - 0.22
+     - 2.17
+     - ``gen_station[2].u_read_request_station/out_data[0]$_DFF_PN0_/D``
    * - ``fmr`` output
      - hold
-     - u_partition_2
-     - ``fmr_req_kind``
-     - -0.16
-     - -0.60
-     - 0.44
-     - ``gen_station[2].u_read_request_station/skid_data[16]$_DFF_PN0_/D``
-   * - ``fetch`` input
-     - setup
      - u_partition_0
-     - ``fetch_color[1]``
-     - 2.87
-     - 1.26
-     - 1.61
-     - ``gen_station[0].u_fetch_register/data_out[5]$_DFF_PN0_/CLK``
+     - ``fmr_req_addr[3]``
+     - 0.02
+     - -0.14
+     - 0.16
+     - ``gen_station[0].u_read_request_station/skid_data[3]$_DFF_PN0_/D``
+   * - ``fetch`` input
+     - setup
+     - u_partition_2
+     - ``fetch_block[0]``
+     - 1.63
+     - 
+     - 
+     - top port
    * - ``fetch`` input
      - hold
-     - u_partition_3
-     - ``fetch_block[1]``
-     - 0.39
-     - 0.13
-     - 0.26
-     - ``gen_station[3].u_fetch_register/data_out[1]$_DFF_PN0_/CLK``
+     - u_partition_2
+     - ``fetch_color[1]``
+     - 0.15
+     - -0.07
+     - 0.21
+     - ``gen_station[2].u_fetch_register/data_out[5]$_DFF_PN0_/CLK``
    * - ``fetch`` output
      - setup
      - u_partition_0
      - ``fetch_done``
-     - 1.47
-     - -0.88
-     - 2.35
+     - 1.66
+     - 0.25
+     - 1.42
      - ``gen_station[0].u_status_register/data_out[0]$_DFF_PN0_/D``
    * - ``fetch`` output
      - hold
      - u_partition_2
      - ``fetch_done``
-     - -0.05
-     - -0.68
-     - 0.63
+     - 0.16
+     - -0.11
+     - 0.28
      - ``gen_station[2].u_status_register/data_out[0]$_DFF_PN0_/D``
    * - ``load`` input
      - setup
-     - u_partition_1
-     - ``load_plane[2]``
-     - 2.29
-     - 1.24
-     - 1.06
-     - ``gen_station[1].u_load_register/data_out[2]$_DFF_PN0_/CLK``
+     - u_partition_3
+     - ``load_plane[0]``
+     - 1.81
+     - 0.19
+     - 1.62
+     - ``gen_station[3].u_load_register/data_out[0]$_DFF_PN0_/CLK``
    * - ``load`` input
      - hold
-     - u_partition_3
-     - ``load_plane[1]``
-     - 0.41
+     - u_partition_2
+     - ``load_slot``
      - 0.13
-     - 0.28
-     - ``gen_station[3].u_load_register/data_out[1]$_DFF_PN0_/CLK``
+     - -0.07
+     - 0.20
+     - ``gen_station[2].u_load_register/data_out[3]$_DFF_PN0_/CLK``
    * - ``plane`` output
      - setup
      - u_partition_0
      - ``plane_valid``
-     - 4.63
-     - -0.32
-     - 4.95
-     - ``u_dmd_port/load_end$_DFF_PN0_/D``
+     - 5.08
+     - 0.99
+     - 4.10
+     - ``u_dmd_port/u_word_gate/u_cell_clone_4/GATE``
    * - ``plane`` output
      - hold
-     - u_partition_2
-     - ``plane_data[24]``
-     - -0.15
-     - -0.85
-     - 0.70
-     - ``u_dmd_port/dmd_data[104]$_DFF_PN0_/D``
+     - u_partition_0
+     - ``plane_data[22]``
+     - 0.01
+     - -0.17
+     - 0.18
+     - ``u_dmd_port/dmd_data[22]$_DFF_PN0_/D``
    * - ``frame`` input
      - setup
-     - u_partition_1
+     - u_partition_3
      - ``frame_residual``
-     - 2.64
-     - 1.24
-     - 1.41
-     - ``gen_station[1].u_frame_register/data_out[0]$_DFF_PN0_/CLK``
+     - 2.06
+     - 0.18
+     - 1.88
+     - ``gen_station[3].u_frame_register/data_out[0]$_DFF_PN0_/CLK``
    * - ``frame`` input
      - hold
-     - u_partition_3
+     - u_partition_2
      - ``frame_start``
-     - 0.51
-     - 0.23
-     - 0.28
-     - ``gen_station[3].u_frame_register/data_out[1]$_DFF_PN0_/CLK``
+     - 0.14
+     - -0.06
+     - 0.20
+     - ``gen_station[2].u_frame_register/data_out[1]$_DFF_PN0_/CLK``
    * - ``wr_idle`` output
+     - setup
+     - u_partition_0
+     - ``wr_idle``
+     - 1.66
+     - 0.23
+     - 1.43
+     - ``gen_station[0].u_status_register/data_out[1]$_DFF_PN0_/D``
+   * - ``wr_idle`` output
+     - hold
+     - u_partition_1
+     - ``wr_idle``
+     - 0.03
+     - -0.18
+     - 0.21
+     - ``gen_station[1].u_status_register/data_out[1]$_DFF_PN0_/D``
+   * - ``err_in`` input
+     - setup
+     - u_partition_3
+     - ``err_in_valid``
+     - 1.47
+     - 0.19
+     - 1.28
+     - ``u_partition_2/err_out_valid$_DFFE_PN0P_/CLK``
+   * - ``err_in`` input
+     - hold
+     - u_partition_1
+     - ``err_in[4]``
+     - 0.26
+     - -0.19
+     - 0.45
+     - ``u_partition_0/err_out[4]$_DFFE_PN0P_/CLK``
+   * - ``err_out`` output
      - setup
      - u_partition_2
-     - ``wr_idle``
-     - 1.62
-     - -0.76
-     - 2.38
-     - ``gen_station[2].u_status_register/data_out[1]$_DFF_PN0_/D``
-   * - ``wr_idle`` output
+     - ``err_out[1]``
+     - 3.87
+     - 0.36
+     - 3.50
+     - ``u_partition_3/g_lane[2].u_diffuser/error[1]$_DFFE_PP_/D``
+   * - ``err_out`` output
      - hold
      - u_partition_0
-     - ``wr_idle``
+     - ``err_out_valid``
+     - 0.63
+     - -0.27
+     - 0.90
+     - ``u_partition_1/code_valid$_DFF_PN0_/D``
+   * - ``rst_n`` input
+     - setup
+     - u_partition_2
+     - ``rst_n``
+     - 1.61
      - 0.12
-     - -0.59
-     - 0.71
-     - ``gen_station[0].u_status_register/data_out[1]$_DFF_PN0_/D``
-   * - ``err_in`` input
-     - setup
-     - u_partition_1
-     - ``err_in[4]``
-     - 2.33
-     - 0.17
-     - 2.17
-     - ``u_partition_0/err_out[4]$_DFFE_PN0P_/CLK``
-   * - ``err_in`` input
-     - hold
-     - u_partition_3
-     - ``err_in[4]``
-     - 0.34
-     - -0.22
-     - 0.56
-     - ``u_partition_2/err_out[4]$_DFFE_PN0P_/CLK``
-   * - ``err_out`` output
-     - setup
-     - u_partition_0
-     - ``err_out_parity``
-     - 4.95
-     - 0.40
-     - 4.55
-     - ``u_partition_1/u_fm_interface/residual_used[3]$_DFF_PN0_/D``
-   * - ``err_out`` output
-     - hold
-     - u_partition_1
-     - ``err_out[0]``
-     - 0.72
-     - -0.06
-     - 0.78
-     - ``u_partition_2/g_lane[2].u_diffuser/residual_out[0]$_DFFE_PP_/D``
-   * - ``rst_n`` input
-     - setup
-     - u_partition_1
-     - ``rst_n``
-     - 2.28
-     - 1.47
-     - 0.81
-     - ``gen_partition_reset[1].u_partition_reset_stage/stage$_DFF_P_/CLK``
+     - 1.49
+     - ``gen_partition_reset[2].u_partition_reset_stage/stage$_DFF_P_/CLK``
    * - ``rst_n`` input
      - hold
-     - u_partition_3
+     - u_partition_1
      - ``rst_n``
-     - 0.37
-     - 0.07
+     - 0.18
+     - -0.12
      - 0.30
-     - ``gen_partition_reset[3].u_partition_reset_stage/stage$_DFF_P_/CLK``
+     - ``gen_partition_reset[1].u_partition_reset_stage/stage$_DFF_P_/CLK``
    * - ``scan`` input
      - setup
      - u_partition_3
      - ``scan_in[2]``
-     - 4.81
+     - 4.72
      - 
      - 
      - top port
@@ -633,7 +633,7 @@ and parasitics of runs partition 6 and top 8, with the budgets of
      - hold
      - u_partition_0
      - ``scan_in[3]``
-     - 0.04
+     - 0.01
      - 
      - 
      - top port
@@ -641,15 +641,15 @@ and parasitics of runs partition 6 and top 8, with the budgets of
      - setup
      - u_partition_3
      - ``scan_out[3]``
-     - 5.11
+     - 4.94
      - 
      - 
      - top port
    * - ``scan`` output
      - hold
-     - u_partition_1
-     - ``scan_out[1]``
-     - 0.32
+     - u_partition_0
+     - ``scan_out[2]``
+     - 0.17
      - 
      - 
      - top port
@@ -666,7 +666,7 @@ and ``err_out`` of partition 3 has no load, so neither is timed.
 .. begin generated table budget_hop
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 6 and top 8, with the budgets of
+and parasitics of runs partition 9 and top 9, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -677,17 +677,17 @@ and parasitics of runs partition 6 and top 8, with the budgets of
      - err_out outside (ns)
      - err_in outside (ns)
    * - u_partition_0 to u_partition_1
-     - 0.035
-     - 4.95
-     - 2.33
+     - 0.005
+     - 3.72
+     - 1.31
    * - u_partition_1 to u_partition_2
-     - 0.026
-     - 4.31
-     - 2.02
+     - 0.005
+     - 3.81
+     - 1.41
    * - u_partition_2 to u_partition_3
-     - 0.026
-     - 4.29
-     - 2.01
+     - 0.005
+     - 3.87
+     - 1.47
 
 .. end generated table budget_hop
 
@@ -706,72 +706,72 @@ timing does. The constraints have not been changed to match the measurement.
 .. begin generated table budget_findings
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 6 and top 8, with the budgets of
+and parasitics of runs partition 9 and top 9, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
-- ``pix`` input, setup in func: the outside takes 2.76 ns at ``pix_data[19]`` of u_partition_1,
-  against a budget of 2.00 ns (-0.76 ns).
-- ``pix`` input, hold in func: 0.40 ns of margin at ``pix_valid`` of u_partition_3, less than
+- ``pix`` input, setup in func: the outside takes 2.01 ns at ``pix_data[1]`` of u_partition_1,
+  against a budget of 2.00 ns (-0.01 ns).
+- ``pix`` input, hold in func: 0.07 ns of margin at ``pix_data[4]`` of u_partition_0, less than
   the 0.7 ns skew budget.
-- ``pix`` output, setup in func: the outside takes 2.71 ns at ``pix_ready`` of u_partition_0,
-  against a budget of 2.00 ns (-0.71 ns).
-- ``pix`` output, hold in func: the outside takes -0.06 ns at ``pix_ready`` of u_partition_3,
-  against a budget of 0.00 ns (-0.06 ns).
-- ``fmw`` input, setup in func: 0.38 ns of margin at ``fmw_ready`` of u_partition_0, less than
+- ``pix`` output, setup in func: the outside takes 2.15 ns at ``pix_ready`` of u_partition_2,
+  against a budget of 2.00 ns (-0.15 ns).
+- ``pix`` output, hold in func: 0.14 ns of margin at ``pix_ready`` of u_partition_0, less than
   the 0.7 ns skew budget.
-- ``fmw`` input, hold in func: 0.23 ns of margin at ``fmw_ready`` of u_partition_3, less than
+- ``fmw`` input, setup in func: 0.41 ns of margin at ``fmw_ready`` of u_partition_3, less than
   the 0.7 ns skew budget.
-- ``fmw`` output, setup in func: the outside takes 4.37 ns at ``fmw_data[34]`` of
-  u_partition_1, against a budget of 2.00 ns (-2.37 ns).
-- ``fmw`` output, hold in func: the outside takes -0.26 ns at ``fmw_data[121]`` of
-  u_partition_3, against a budget of 0.00 ns (-0.26 ns).
-- ``fmr`` input, setup in func: the outside takes 5.50 ns at ``fmr_data[61]`` of u_partition_3,
-  against a budget of 2.00 ns (-3.50 ns).
-- ``fmr`` input, hold in func: 0.13 ns of margin at ``fmr_req_ready`` of u_partition_0, less
+- ``fmw`` input, hold in func: 0.19 ns of margin at ``fmw_ready`` of u_partition_1, less than
+  the 0.7 ns skew budget.
+- ``fmw`` output, setup in func: the outside takes 4.31 ns at ``fmw_valid`` of u_partition_2,
+  against a budget of 2.00 ns (-2.31 ns).
+- ``fmw`` output, hold in func: 0.01 ns of margin at ``fmw_data[2]`` of u_partition_0, less
   than the 0.7 ns skew budget.
-- ``fmr`` output, setup in func: the outside takes 3.06 ns at ``fmr_req_addr[14]`` of
-  u_partition_2, against a budget of 2.00 ns (-1.06 ns).
-- ``fmr`` output, hold in func: the outside takes -0.16 ns at ``fmr_req_kind`` of
-  u_partition_2, against a budget of 0.00 ns (-0.16 ns).
-- ``fetch`` input, setup in func: the outside takes 2.87 ns at ``fetch_color[1]`` of
-  u_partition_0, against a budget of 2.00 ns (-0.87 ns).
-- ``fetch`` input, hold in func: 0.39 ns of margin at ``fetch_block[1]`` of u_partition_3, less
+- ``fmr`` input, setup in func: the outside takes 3.97 ns at ``fmr_data[72]`` of u_partition_3,
+  against a budget of 2.00 ns (-1.97 ns).
+- ``fmr`` input, hold in func: 0.15 ns of margin at ``fmr_req_ready`` of u_partition_2, less
   than the 0.7 ns skew budget.
-- ``fetch`` output, setup in func: 0.53 ns of margin at ``fetch_done`` of u_partition_0, less
+- ``fmr`` output, setup in func: the outside takes 2.39 ns at ``fmr_req_addr[0]`` of
+  u_partition_2, against a budget of 2.00 ns (-0.39 ns).
+- ``fmr`` output, hold in func: 0.02 ns of margin at ``fmr_req_addr[3]`` of u_partition_0, less
   than the 0.7 ns skew budget.
-- ``fetch`` output, hold in func: the outside takes -0.05 ns at ``fetch_done`` of
-  u_partition_2, against a budget of 0.00 ns (-0.05 ns).
-- ``load`` input, setup in func: the outside takes 2.29 ns at ``load_plane[2]`` of
-  u_partition_1, against a budget of 2.00 ns (-0.29 ns).
-- ``load`` input, hold in func: 0.41 ns of margin at ``load_plane[1]`` of u_partition_3, less
-  than the 0.7 ns skew budget.
-- ``plane`` output, setup in func: the outside takes 4.63 ns at ``plane_valid`` of
-  u_partition_0, against a budget of 2.00 ns (-2.63 ns).
-- ``plane`` output, hold in func: the outside takes -0.15 ns at ``plane_data[24]`` of
-  u_partition_2, against a budget of 0.00 ns (-0.15 ns).
-- ``frame`` input, setup in func: the outside takes 2.64 ns at ``frame_residual`` of
-  u_partition_1, against a budget of 2.00 ns (-0.64 ns).
-- ``frame`` input, hold in func: 0.51 ns of margin at ``frame_start`` of u_partition_3, less
-  than the 0.7 ns skew budget.
-- ``wr_idle`` output, setup in func: 0.38 ns of margin at ``wr_idle`` of u_partition_2, less
-  than the 0.7 ns skew budget.
-- ``wr_idle`` output, hold in func: 0.12 ns of margin at ``wr_idle`` of u_partition_0, less
-  than the 0.7 ns skew budget.
-- ``err_in`` input, hold in func: 0.34 ns of margin at ``err_in[4]`` of u_partition_3, less
-  than the 0.7 ns skew budget.
-- ``err_out`` output, setup in func: 0.13 ns of margin at ``err_out_parity`` of u_partition_0,
+- ``fetch`` input, setup in func: 0.37 ns of margin at ``fetch_block[0]`` of u_partition_2,
   less than the 0.7 ns skew budget.
-- ``rst_n`` input, setup in func: the outside takes 2.28 ns at ``rst_n`` of u_partition_1,
-  against a budget of 2.00 ns (-0.28 ns).
-- ``rst_n`` input, hold in func: 0.37 ns of margin at ``rst_n`` of u_partition_3, less than the
+- ``fetch`` input, hold in func: 0.15 ns of margin at ``fetch_color[1]`` of u_partition_2, less
+  than the 0.7 ns skew budget.
+- ``fetch`` output, setup in func: 0.34 ns of margin at ``fetch_done`` of u_partition_0, less
+  than the 0.7 ns skew budget.
+- ``fetch`` output, hold in func: 0.16 ns of margin at ``fetch_done`` of u_partition_2, less
+  than the 0.7 ns skew budget.
+- ``load`` input, setup in func: 0.19 ns of margin at ``load_plane[0]`` of u_partition_3, less
+  than the 0.7 ns skew budget.
+- ``load`` input, hold in func: 0.13 ns of margin at ``load_slot`` of u_partition_2, less than
+  the 0.7 ns skew budget.
+- ``plane`` output, setup in func: the outside takes 5.08 ns at ``plane_valid`` of
+  u_partition_0, against a budget of 2.00 ns (-3.08 ns).
+- ``plane`` output, hold in func: 0.01 ns of margin at ``plane_data[22]`` of u_partition_0,
+  less than the 0.7 ns skew budget.
+- ``frame`` input, setup in func: the outside takes 2.06 ns at ``frame_residual`` of
+  u_partition_3, against a budget of 2.00 ns (-0.06 ns).
+- ``frame`` input, hold in func: 0.14 ns of margin at ``frame_start`` of u_partition_2, less
+  than the 0.7 ns skew budget.
+- ``wr_idle`` output, setup in func: 0.34 ns of margin at ``wr_idle`` of u_partition_0, less
+  than the 0.7 ns skew budget.
+- ``wr_idle`` output, hold in func: 0.03 ns of margin at ``wr_idle`` of u_partition_1, less
+  than the 0.7 ns skew budget.
+- ``err_in`` input, hold in func: 0.26 ns of margin at ``err_in[4]`` of u_partition_1, less
+  than the 0.7 ns skew budget.
+- ``err_out`` output, hold in func: 0.63 ns of margin at ``err_out_valid`` of u_partition_0,
+  less than the 0.7 ns skew budget.
+- ``rst_n`` input, setup in func: 0.39 ns of margin at ``rst_n`` of u_partition_2, less than
+  the 0.7 ns skew budget.
+- ``rst_n`` input, hold in func: 0.18 ns of margin at ``rst_n`` of u_partition_1, less than the
   0.7 ns skew budget.
 - ``scan`` input: the sign-off configuration gives 2.00 ns and the SDC 20.00 ns as the budget
   in scan_shift.
-- ``scan`` input, hold in scan_shift: 0.04 ns of margin at ``scan_in[3]`` of u_partition_0,
+- ``scan`` input, hold in scan_shift: 0.01 ns of margin at ``scan_in[3]`` of u_partition_0,
   less than the 0.7 ns skew budget.
 - ``scan`` output: the sign-off configuration gives 2.00 ns and the SDC 20.00 ns as the budget
   in scan_shift.
-- ``scan`` output, hold in scan_shift: 0.32 ns of margin at ``scan_out[1]`` of u_partition_1,
+- ``scan`` output, hold in scan_shift: 0.17 ns of margin at ``scan_out[2]`` of u_partition_0,
   less than the 0.7 ns skew budget.
 
 .. end generated table budget_findings

@@ -30,8 +30,9 @@ reset the frame-buffer controller's channels to this block with ``rst_n``, so th
 flight are dropped. At power-up assert both resets while both clocks run.
 
 The clock insertion delay inside the block is at most 5.1 ns to every flop and SRAM clock pin.
-The last routed block (runs partition 6 and top 8) reaches its sinks at 2.9 to 5.5 ns at the
-slow corner, so it does not meet that limit yet. Balance the DMD PHY and the frame-buffer
+The last routed block (runs partition 9 and top 9) reaches its sinks at 3.3 to 4.9 ns at the
+slow corner, within that limit, with 1.28 ns of skew against the 0.7 ns that the block must
+meet. Balance the DMD PHY and the frame-buffer
 controller to the figure measured on the routed block that you receive, which is reported with
 the runs of the block in ``runs/``.
 
@@ -49,7 +50,7 @@ delay.
 .. begin generated table clock_insertion
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 6 and top 8.
+and parasitics of runs partition 9 and top 9.
 
 .. list-table::
    :header-rows: 1
@@ -66,142 +67,138 @@ and parasitics of runs partition 6 and top 8.
    * - slow
      - ``clk``
      - u_partition_0
-     - 5226
-     - 2.994
-     - 4.295
-     - 3.786
-     - 0.986
-     - 1.249
+     - 5140
+     - 3.319
+     - 4.551
+     - 3.857
+     - 0.882
+     - 1.302
    * - slow
      - ``clk``
      - u_partition_1
-     - 5226
-     - 2.878
-     - 4.168
-     - 3.665
-     - 0.986
-     - 1.126
+     - 5140
+     - 3.392
+     - 4.632
+     - 3.934
+     - 0.882
+     - 1.383
    * - slow
      - ``clk``
      - u_partition_2
-     - 5226
-     - 2.976
-     - 4.275
-     - 3.767
-     - 0.986
-     - 1.231
+     - 5140
+     - 3.378
+     - 4.615
+     - 3.919
+     - 0.882
+     - 1.365
    * - slow
      - ``clk``
      - u_partition_3
-     - 5226
-     - 3.084
-     - 4.395
-     - 3.881
-     - 0.986
-     - 1.349
+     - 5140
+     - 3.303
+     - 4.533
+     - 3.840
+     - 0.882
+     - 1.281
    * - slow
      - ``clk``
      - top
-     - 4478
-     - 3.456
-     - 5.546
-     - 4.691
-     - 1.726
+     - 5642
+     - 3.526
+     - 4.928
+     - 3.906
+     - 1.032
      - 
    * - slow
      - ``clk``
      - whole block
-     - 25382
-     - 2.878
-     - 5.546
-     - 3.936
-     - 2.364
+     - 26202
+     - 3.303
+     - 4.928
+     - 3.891
+     - 1.277
      - 
    * - slow
      - ``ring_clk``
      - top
      - 77
-     - 0.885
-     - 1.028
-     - 0.943
-     - 0.050
+     - 0.834
+     - 1.004
+     - 0.898
+     - 0.083
      - 
    * - fast
      - ``clk``
      - u_partition_0
-     - 5226
-     - 1.357
-     - 2.009
-     - 1.722
-     - 0.509
-     - 0.565
+     - 5140
+     - 1.480
+     - 2.103
+     - 1.748
+     - 0.467
+     - 0.585
    * - fast
      - ``clk``
      - u_partition_1
-     - 5226
-     - 1.300
-     - 1.945
-     - 1.662
-     - 0.509
-     - 0.503
+     - 5140
+     - 1.512
+     - 2.138
+     - 1.782
+     - 0.467
+     - 0.620
    * - fast
      - ``clk``
      - u_partition_2
-     - 5226
-     - 1.345
-     - 1.996
-     - 1.710
-     - 0.509
-     - 0.552
-   * - fast
-     - ``clk``
-     - u_partition_3
-     - 5226
-     - 1.403
-     - 2.060
-     - 1.770
-     - 0.509
+     - 5140
+     - 1.508
+     - 2.134
+     - 1.778
+     - 0.467
      - 0.616
    * - fast
      - ``clk``
+     - u_partition_3
+     - 5140
+     - 1.482
+     - 2.106
+     - 1.751
+     - 0.467
+     - 0.586
+   * - fast
+     - ``clk``
      - top
-     - 4478
-     - 1.586
-     - 2.719
-     - 2.215
-     - 0.966
+     - 5642
+     - 1.546
+     - 2.065
+     - 1.771
+     - 0.356
      - 
    * - fast
      - ``clk``
      - whole block
-     - 25382
-     - 1.300
-     - 2.719
-     - 1.804
-     - 1.283
+     - 26202
+     - 1.480
+     - 2.138
+     - 1.766
+     - 0.502
      - 
    * - fast
      - ``ring_clk``
      - top
      - 77
-     - 0.422
-     - 0.492
-     - 0.454
-     - 0.026
+     - 0.356
+     - 0.431
+     - 0.386
+     - 0.037
      - 
 
 Over the limits of the specification:
 
-- ``clk`` at u_partition_0 has 0.986 ns of skew at slow, over 0.7 ns.
-- ``clk`` at u_partition_1 has 0.986 ns of skew at slow, over 0.7 ns.
-- ``clk`` at u_partition_2 has 0.986 ns of skew at slow, over 0.7 ns.
-- ``clk`` at u_partition_3 has 0.986 ns of skew at slow, over 0.7 ns.
-- ``clk`` at top reaches 5.546 ns at slow, over 5.1 ns.
-- ``clk`` at top has 1.726 ns of skew at slow, over 0.7 ns.
-- ``clk`` at whole block reaches 5.546 ns at slow, over 5.1 ns.
-- ``clk`` at whole block has 2.364 ns of skew at slow, over 0.7 ns.
-- ``clk`` at top has 0.966 ns of skew at fast, over 0.7 ns.
-- ``clk`` at whole block has 1.283 ns of skew at fast, over 0.7 ns.
+- ``clk`` at u_partition_0 has 0.882 ns of skew at slow, over 0.7 ns.
+- ``clk`` at u_partition_1 has 0.882 ns of skew at slow, over 0.7 ns.
+- ``clk`` at u_partition_2 has 0.882 ns of skew at slow, over 0.7 ns.
+- ``clk`` at u_partition_3 has 0.882 ns of skew at slow, over 0.7 ns.
+- ``clk`` at top has 1.032 ns of skew at slow, over 0.7 ns.
+- ``clk`` at whole block has 1.277 ns of skew at slow, over 0.7 ns.
 
 .. end generated table clock_insertion
 
@@ -218,7 +215,7 @@ ports count with the clock of their port budget.
 .. begin generated table flat_timing
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 6 and top 8.
+and parasitics of runs partition 9 and top 9.
 
 .. list-table::
    :header-rows: 1
@@ -231,82 +228,82 @@ and parasitics of runs partition 6 and top 8.
    * - func
      - slow
      - ``clk``
-     - -1.082 (-14.185, 71)
-     - -0.379 (-15.543, 103)
+     - -0.407 (-2.975, 34)
+     - 0.123 (0.000, 0)
    * - func
      - slow
      - ``ring_clk``
-     - 20.136 (0.000, 0)
-     - 0.722 (0.000, 0)
+     - 18.565 (0.000, 0)
+     - 0.456 (0.000, 0)
    * - func
      - slow
      - ``ring_clk`` to ``clk``
-     - 3.408 (0.000, 0)
+     - 3.803 (0.000, 0)
      - no path
    * - func
      - slow
      - ``clk`` to ``ring_clk``
-     - 6.448 (0.000, 0)
+     - 6.683 (0.000, 0)
      - no path
    * - func
      - fast
      - ``clk``
-     - 2.878 (0.000, 0)
-     - -0.479 (-27.969, 163)
+     - 2.871 (0.000, 0)
+     - 0.005 (0.000, 0)
    * - func
      - fast
      - ``ring_clk``
-     - 22.364 (0.000, 0)
-     - 0.260 (0.000, 0)
+     - 21.906 (0.000, 0)
+     - 0.158 (0.000, 0)
    * - func
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.543 (0.000, 0)
+     - 6.679 (0.000, 0)
      - no path
    * - func
      - fast
      - ``clk`` to ``ring_clk``
-     - 7.649 (0.000, 0)
+     - 7.720 (0.000, 0)
      - no path
    * - scan_shift
      - slow
      - ``clk``
-     - 30.586 (0.000, 0)
-     - -0.379 (-15.543, 103)
+     - 31.260 (0.000, 0)
+     - 0.123 (0.000, 0)
    * - scan_shift
      - slow
      - ``ring_clk``
-     - 20.136 (0.000, 0)
-     - 0.722 (0.000, 0)
+     - 18.565 (0.000, 0)
+     - 0.456 (0.000, 0)
    * - scan_shift
      - slow
      - ``ring_clk`` to ``clk``
-     - 3.408 (0.000, 0)
+     - 3.803 (0.000, 0)
      - no path
    * - scan_shift
      - slow
      - ``clk`` to ``ring_clk``
-     - 5.225 (0.000, 0)
+     - 5.581 (0.000, 0)
      - no path
    * - scan_shift
      - fast
      - ``clk``
-     - 34.545 (0.000, 0)
-     - -0.479 (-27.969, 163)
+     - 34.538 (0.000, 0)
+     - 0.005 (0.000, 0)
    * - scan_shift
      - fast
      - ``ring_clk``
-     - 22.364 (0.000, 0)
-     - 0.260 (0.000, 0)
+     - 21.906 (0.000, 0)
+     - 0.158 (0.000, 0)
    * - scan_shift
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.543 (0.000, 0)
+     - 6.679 (0.000, 0)
      - no path
    * - scan_shift
      - fast
      - ``clk`` to ``ring_clk``
-     - 7.114 (0.000, 0)
+     - 7.282 (0.000, 0)
      - no path
 
 .. end generated table flat_timing
@@ -336,7 +333,7 @@ edge is in the Bedstraw-BPF pin order.
 .. begin generated table pin_order_summary
 
 Written by ``scripts/pin_order.py`` from the final databases of both levels (``6_final.odb``,
-runs partition 6 and top 8). Offsets are in um from the west end of the north and south edges
+runs partition 9 and top 9). Offsets are in um from the west end of the north and south edges
 and from the south end of the east and west edges, to the pin's centre.
 
 .. list-table::
@@ -519,7 +516,7 @@ longer covers that path and only the flat timing does.
 .. begin generated table port_budgets_summary
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 6 and top 8, with the budgets of
+and parasitics of runs partition 9 and top 9, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -533,173 +530,173 @@ and parasitics of runs partition 6 and top 8, with the budgets of
    * - ``pix`` input
      - setup
      - 2.00
-     - 2.76 (u_partition_1)
-     - -0.76
+     - 2.01 (u_partition_1)
+     - -0.01
    * - ``pix`` input
      - hold
      - 0.00
-     - 0.40 (u_partition_3)
-     - 0.40
+     - 0.07 (u_partition_0)
+     - 0.07
    * - ``pix`` output
      - setup
      - 2.00
-     - 2.71 (u_partition_0)
-     - -0.71
-   * - ``pix`` output
-     - hold
-     - 0.00
-     - -0.06 (u_partition_3)
-     - -0.06
-   * - ``fmw`` input
-     - setup
-     - 2.00
-     - 1.62 (u_partition_0)
-     - 0.38
-   * - ``fmw`` input
-     - hold
-     - 0.00
-     - 0.23 (u_partition_3)
-     - 0.23
-   * - ``fmw`` output
-     - setup
-     - 2.00
-     - 4.37 (u_partition_1)
-     - -2.37
-   * - ``fmw`` output
-     - hold
-     - 0.00
-     - -0.26 (u_partition_3)
-     - -0.26
-   * - ``fmr`` input
-     - setup
-     - 2.00
-     - 5.50 (u_partition_3)
-     - -3.50
-   * - ``fmr`` input
-     - hold
-     - 0.00
-     - 0.13 (u_partition_0)
-     - 0.13
-   * - ``fmr`` output
-     - setup
-     - 2.00
-     - 3.06 (u_partition_2)
-     - -1.06
-   * - ``fmr`` output
-     - hold
-     - 0.00
-     - -0.16 (u_partition_2)
-     - -0.16
-   * - ``fetch`` input
-     - setup
-     - 2.00
-     - 2.87 (u_partition_0)
-     - -0.87
-   * - ``fetch`` input
-     - hold
-     - 0.00
-     - 0.39 (u_partition_3)
-     - 0.39
-   * - ``fetch`` output
-     - setup
-     - 2.00
-     - 1.47 (u_partition_0)
-     - 0.53
-   * - ``fetch`` output
-     - hold
-     - 0.00
-     - -0.05 (u_partition_2)
-     - -0.05
-   * - ``load`` input
-     - setup
-     - 2.00
-     - 2.29 (u_partition_1)
-     - -0.29
-   * - ``load`` input
-     - hold
-     - 0.00
-     - 0.41 (u_partition_3)
-     - 0.41
-   * - ``plane`` output
-     - setup
-     - 2.00
-     - 4.63 (u_partition_0)
-     - -2.63
-   * - ``plane`` output
-     - hold
-     - 0.00
-     - -0.15 (u_partition_2)
+     - 2.15 (u_partition_2)
      - -0.15
+   * - ``pix`` output
+     - hold
+     - 0.00
+     - 0.14 (u_partition_0)
+     - 0.14
+   * - ``fmw`` input
+     - setup
+     - 2.00
+     - 1.59 (u_partition_3)
+     - 0.41
+   * - ``fmw`` input
+     - hold
+     - 0.00
+     - 0.19 (u_partition_1)
+     - 0.19
+   * - ``fmw`` output
+     - setup
+     - 2.00
+     - 4.31 (u_partition_2)
+     - -2.31
+   * - ``fmw`` output
+     - hold
+     - 0.00
+     - 0.01 (u_partition_0)
+     - 0.01
+   * - ``fmr`` input
+     - setup
+     - 2.00
+     - 3.97 (u_partition_3)
+     - -1.97
+   * - ``fmr`` input
+     - hold
+     - 0.00
+     - 0.15 (u_partition_2)
+     - 0.15
+   * - ``fmr`` output
+     - setup
+     - 2.00
+     - 2.39 (u_partition_2)
+     - -0.39
+   * - ``fmr`` output
+     - hold
+     - 0.00
+     - 0.02 (u_partition_0)
+     - 0.02
+   * - ``fetch`` input
+     - setup
+     - 2.00
+     - 1.63 (u_partition_2)
+     - 0.37
+   * - ``fetch`` input
+     - hold
+     - 0.00
+     - 0.15 (u_partition_2)
+     - 0.15
+   * - ``fetch`` output
+     - setup
+     - 2.00
+     - 1.66 (u_partition_0)
+     - 0.34
+   * - ``fetch`` output
+     - hold
+     - 0.00
+     - 0.16 (u_partition_2)
+     - 0.16
+   * - ``load`` input
+     - setup
+     - 2.00
+     - 1.81 (u_partition_3)
+     - 0.19
+   * - ``load`` input
+     - hold
+     - 0.00
+     - 0.13 (u_partition_2)
+     - 0.13
+   * - ``plane`` output
+     - setup
+     - 2.00
+     - 5.08 (u_partition_0)
+     - -3.08
+   * - ``plane`` output
+     - hold
+     - 0.00
+     - 0.01 (u_partition_0)
+     - 0.01
    * - ``frame`` input
      - setup
      - 2.00
-     - 2.64 (u_partition_1)
-     - -0.64
+     - 2.06 (u_partition_3)
+     - -0.06
    * - ``frame`` input
      - hold
      - 0.00
-     - 0.51 (u_partition_3)
-     - 0.51
+     - 0.14 (u_partition_2)
+     - 0.14
    * - ``wr_idle`` output
      - setup
      - 2.00
-     - 1.62 (u_partition_2)
-     - 0.38
+     - 1.66 (u_partition_0)
+     - 0.34
    * - ``wr_idle`` output
      - hold
      - 0.00
-     - 0.12 (u_partition_0)
-     - 0.12
+     - 0.03 (u_partition_1)
+     - 0.03
    * - ``err_in`` input
      - setup
      - 3.80
-     - 2.33 (u_partition_1)
-     - 1.47
+     - 1.47 (u_partition_3)
+     - 2.33
    * - ``err_in`` input
      - hold
      - 0.00
-     - 0.34 (u_partition_3)
-     - 0.34
+     - 0.26 (u_partition_1)
+     - 0.26
    * - ``err_out`` output
      - setup
      - 5.08
-     - 4.95 (u_partition_0)
-     - 0.13
+     - 3.87 (u_partition_2)
+     - 1.21
    * - ``err_out`` output
      - hold
      - 0.00
-     - 0.72 (u_partition_1)
-     - 0.72
+     - 0.63 (u_partition_0)
+     - 0.63
    * - ``rst_n`` input
      - setup
      - 2.00
-     - 2.28 (u_partition_1)
-     - -0.28
+     - 1.61 (u_partition_2)
+     - 0.39
    * - ``rst_n`` input
      - hold
      - 0.00
-     - 0.37 (u_partition_3)
-     - 0.37
+     - 0.18 (u_partition_1)
+     - 0.18
    * - ``scan`` input
      - setup
      - 20.00
-     - 4.81 (u_partition_3)
-     - 15.19
+     - 4.72 (u_partition_3)
+     - 15.28
    * - ``scan`` input
      - hold
      - 0.00
-     - 0.04 (u_partition_0)
-     - 0.04
+     - 0.01 (u_partition_0)
+     - 0.01
    * - ``scan`` output
      - setup
      - 20.00
-     - 5.11 (u_partition_3)
-     - 14.89
+     - 4.94 (u_partition_3)
+     - 15.06
    * - ``scan`` output
      - hold
      - 0.00
-     - 0.32 (u_partition_1)
-     - 0.32
+     - 0.17 (u_partition_0)
+     - 0.17
 
 .. end generated table port_budgets_summary
 

@@ -193,6 +193,15 @@ def main():
                 (setup_rows if check == "setup" else hold_rows).append(row)
                 value, port = worst[least]
                 key = (mode, corner, least, group, check, port)
+                # Ports of one group often tie, and the report splits the first it met.
+                if key not in splits:
+                    tied = [entry["port"] for entry in ports[mode, corner]
+                            if entry["group"] == group and entry["direction"] == direction
+                            and entry["instance"] == least and entry[check] == value
+                            and (mode, corner, least, group, check, entry["port"]) in splits]
+                    if tied:
+                        port = tied[0]
+                        key = (mode, corner, least, group, check, port)
                 if key not in splits:
                     fail(TITLE, f"no split of {port} of {least} at {check} in {mode}")
                 clock, data, register = splits[key]
