@@ -10,7 +10,8 @@ with parasitics extracted by the flow's own rules, at both corners. Partition 5 
 sign-off at all three corners, and it and top 6 were made by ``make`` from the floorplan
 stage on, with the synthesized netlist of the same RTL kept. Top 7 and top 8 are read on
 their final databases with the flow's own extraction, and partition 6 by sign-off. Both were
-made by ``make``.
+made by ``make``. Partitions 7 and 8 are read on their final databases with the
+flow's own extraction, and partition 9 and top 9 by sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -143,13 +144,52 @@ made by ``make``.
      - 0 at global route
      - 0 after the ECO
      - 619,677 um2 of cells (sign-off)
+   * - partition 7
+     - final database and GDS (fourth pass)
+     - abe9602
+     - -0.509
+     - -4.296
+     - +0.053
+     - 0 at global route
+     - 0
+     - not read
+   * - partition 8
+     - final database and GDS (fourth pass)
+     - 00e4b37
+     - -1.021
+     - -41.633
+     - +0.051
+     - 0 at global route
+     - 0
+     - not read
+   * - partition 9
+     - final database and GDS (fourth pass)
+     - ad60859
+     - +0.070 (sign-off)
+     - 0.000
+     - +0.050 (sign-off)
+     - 0 at global route
+     - 0
+     - 640,750 um2 of cells (sign-off)
+   * - top 9
+     - final database and GDS (fourth pass)
+     - ad60859
+     - -0.407 (sign-off)
+     - -2.975
+     - met (sign-off)
+     - 0 at global route
+     - 0 after the ECO
+     - 659,150 um2 of cells
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
 units were being integrated and the sequencer restructured; that RTL is not kept.
 
 Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst``,
-``top_route.rst``, ``partition_second_pass.rst``, ``top_second_pass.rst`` and ``third_pass.rst``.
+``top_route.rst``, ``partition_second_pass.rst``, ``top_second_pass.rst``, ``third_pass.rst`` and
+``fourth_pass.rst``.
 Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, ``top_route.png``
-``partition_third_pass.png`` and ``top_third_pass.png`` (cells red, macros blue), drawn by
-``scripts/layout_picture.py`` from the placed or final DEF.
+``partition_third_pass.png`` and ``top_third_pass.png`` (cells red, macros blue), drawn by the
+first version of ``scripts/layout_picture.py`` from the placed or final DEF, and
+``partition_final.png`` and ``top_final.png`` of runs partition 9 and top 9 (cells coloured by
+unit, no fill, macros outlined, pins marked), drawn by ``make layout-pictures``.

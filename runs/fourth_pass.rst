@@ -133,6 +133,59 @@ route stage, the detailed route stage and the routed ECO each repair antennas wi
 ``-allow_congestion``, so that overflow left in an incremental global route no longer marks
 every new guide as congested (DRT-0352).
 
+Sign-off and flat figures
+-------------------------
+
+Top 9 was judged by ``signoff run signoff/bpf_top.toml -j 12``, and both levels were read flat
+by ``make own-checks`` on sign-off's netlists and parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition 6 and top 8
+     - Partition 9 and top 9
+   * - Top setup at sign-off (slow)
+     - -1.082 ns, 51 endpoints
+     - -0.407 ns, 34 endpoints
+   * - Top hold at sign-off (fast)
+     - -0.088 ns
+     - met
+   * - Flat hold at fast, both modes
+     - -0.479 ns
+     - +0.005 ns
+   * - Flat clock sinks at slow
+     - 2.88 to 5.55 ns, skew 2.36 ns
+     - 3.30 to 4.93 ns, skew 1.28 ns
+   * - Flat clock skew at fast
+     - 1.28 ns
+     - 0.50 ns
+   * - Top hold buffers
+     - 6,856, 18.07% of cell area
+     - 2,328, 5.77%
+   * - Partition hold buffers
+     - 8.84%
+     - 9.66%
+   * - Top antenna, electrical, port-register skew
+     - 33 nets, 67 pins, 0.878 ns
+     - all met
+   * - Top clock slew at typical
+     - 374 ps on 58 pins
+     - 167 ps on one pin
+
+The top's setup miss sits in the sequencer, from ``scan_index[1]`` through placement's fanout
+buffers (a ``sg13g2_buf_2`` driving 487 fF at 1.5 ns of slew, then a chain of
+``sg13g2_buf_1``) into ``stage_eligible``. The flow's own report of top 9 read +0.116 ns on the
+same path. The flow times on the nominal extraction, while sign-off's slow corner multiplies
+every capacitance by 1.12 and its fast corner by 0.88, which costs such weakly driven paths
+about 0.5 ns. Partition 9 shows the same gap, +0.520 ns in the flow against +0.070 ns at
+sign-off. The routed ECO and the estimate before routing should time at these factors; that
+is not yet in the flow.
+
+Each round of antenna repair after detailed routing reroutes the whole top, about 12 minutes a
+round. Top 9 needed three rounds after its first clean route (138, 21 and 5 violations), and
+its ECO one more.
+
 Tried and not taken
 -------------------
 

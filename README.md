@@ -7,49 +7,52 @@ run-length codes it into the chip's frame memory, reads it back into local SRAM 
 top level (`bpf_top`) around four copies of one hardened partition (`bpf_partition`, 240
 columns and four 512x64 SRAMs each).
 
-![Routed partition](runs/partition_third_pass.png)
+![Routed block, top 9](runs/top_final.png)
 
-The picture shows the routed partition (run partition 6): the four SRAMs in two back-to-back
-pairs across the middle, a logic column on each side, and the rows filled.
+The picture shows the routed block (run top 9): the four partitions in one row, the north strip
+with the frame-memory arbiter, its write slices and the write and read stations above them, and
+the south strip with the reset sequencer, the pixel stations, the video input at the west end
+and the DMD port's slices below each partition. `runs/partition_final.png` shows the
+partition, with its four SRAMs in two back-to-back pairs across the middle.
 
-**State:** the design is not signed off. The RTL was frozen at commit c35de2f and changed once
-since, at commit 5734c75, for sign-off's register check (see the specification, section RTL
-freeze and outlines). The partition and block outlines are fixed in the specification. Both
-levels reach a routed GDS. The partition's sign-off run (partition 6) passes 24 checks, among
-them routing, DRC, LVS, antenna, power, IR drop, equivalence and the bench on the netlist, and
-misses setup by 0.31 ns on one input budget, clock slew on 17 pins and slew at two SRAM pins.
-The top (top 8) now routes without a short: its sign-off run passes routing, DRC, LVS, the
-register check, the netlist bench from every start state and the crossing check, and misses setup by
-1.08 ns, hold by 0.09 ns, clock slew and port-register skew, electrical limits on 45 pins and
-the antenna ratio on 33 nets, and its hold buffers take 18% of its cell area. Through both levels the clock reaches its sinks at 2.88 to
-5.55 ns at slow, against 5.1 ns and a skew of 0.7 ns. Every miss is listed with its figure in
-`signoff/pending`, and the run records in `runs/` (last `runs/third_pass.rst`) give the causes.
+**State:** the design is not signed off. The RTL was frozen at commit c35de2f and has changed
+four times since, each change recorded with its reason in the specification (section RTL freeze
+and outlines). Both levels reach a routed GDS. The partition's sign-off run (partition 9) now
+passes setup, hold, the register check, routing, DRC, LVS, IR drop, the electrical limits at the
+SRAM pins and the bench on the netlist, and misses clock slew on 8 pins, the fanout limit on one
+clock buffer and the antenna ratio on one net. The top's sign-off run (top 9) passes hold,
+antennas, the electrical limits, port-register skew, routing, LVS and the register check, and
+misses setup by 0.41 ns on 34 endpoints of the sequencer and clock slew on one pin. Through
+both levels the clock reaches its sinks at 3.30 to 4.93 ns at slow (limit 5.1 ns) with 1.28 ns
+of skew (limit 0.7 ns, met at fast with 0.50 ns), and flat hold is met at both corners. Every
+miss is listed with its figure in `signoff/pending`, and the run records in `runs/` (last
+`runs/fourth_pass.rst`) give the causes.
 
 ## Targets and results
 
-The figures come from runs partition 6 (scripts of commit 30abdb5) and top 8 (scripts of commit
-02c7e34), both on the RTL of commit 5734c75, read by `signoff run` on each level and by
-`make check-clock-tree`, `check-flat-timing` and `check-targets` on the two runs' netlists and
-parasitics. The bench's figures come from `signoff run signoff/bpf_top.toml --only
-lock,design,bench` at commit 324723d.
+The figures come from runs partition 9 and top 9, both made by `make` with the scripts of
+commit ad60859 on the RTL of commit abe9602, read by `signoff run` on each level and by
+`make own-checks` and `make doc-tables` on the two runs' netlists and sign-off's parasitics.
+The bench's figures come from the same sign-off runs.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock, slow corner with OCV | 8.333 ns | partition -0.310 ns (11 endpoints), top -1.082 ns (51 endpoints), at sign-off; -1.082 ns flat | partition 6, top 8 |
-| Hold, every corner | closed | partition met (+0.016 ns), top -0.088 ns at fast (3 endpoints), at sign-off; -0.479 ns flat at fast | partition 6, top 8 |
-| Ring clock, scan shift | 40 ns | scan-shift setup met at sign-off in both levels; ring_clk paths not read apart | partition 6, top 8 |
-| Clock insertion delay | at most 5.1 ns | 2.88 to 5.55 ns flat at slow, 1.30 to 2.72 ns at fast | partition 6, top 8 |
-| Clock skew | within 0.7 ns | 2.36 ns flat at slow, 1.28 ns at fast | partition 6, top 8 |
-| Hold buffers | under 10% of cell area | partition 8.84%, top 18.07% (missed) | partition 6, top 8 |
-| Partition utilization | 53% | 53.5% ((cells + SRAMs) / core) | partition 6 |
-| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 6 |
-| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 8 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 6, top 8 |
-| Static IR drop | within 3% (2.0% partition, 1.0% top) | each level within its share at sign-off (ideal supplies) | partition 6, top 8 |
+| Main clock, slow corner with OCV | 8.333 ns | partition met (+0.070 ns), top -0.407 ns (34 endpoints), at sign-off; -0.407 ns flat | partition 9, top 9 |
+| Hold, every corner | closed | met at sign-off in both levels (partition +0.050 ns); flat +0.005 ns at fast, +0.123 ns at slow | partition 9, top 9 |
+| Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 18.57 ns, hold at least 0.158 ns | partition 9, top 9 |
+| Scan shift, 25 MHz | 40 ns | met flat: setup at least 31.26 ns on `clk` | partition 9, top 9 |
+| Clock insertion delay | at most 5.1 ns | 3.30 to 4.93 ns flat at slow, 1.48 to 2.14 ns at fast | partition 9, top 9 |
+| Clock skew | within 0.7 ns | 1.28 ns flat at slow (missed), 0.50 ns at fast | partition 9, top 9 |
+| Hold buffers | under 10% of cell area | partition 9.66%, top 5.77% | partition 9, top 9 |
+| Partition utilization | 53% | 53.1% ((cells + SRAMs) / core) | partition 9 |
+| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 9 |
+| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 9 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 9, top 9 |
+| Static IR drop | within 3% (2.0% partition, 1.0% top) | IR_FIGURES | partition 9, top 9 |
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
 | Video input | one pixel per cycle | no refused pixel after a frame's first line | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
-| Cells | partition about 16,000, top about 10,000 | partition 17,229, top 16,165 as synthesized | partition 6, top 8 |
+| Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized | partition 9, top 9 |
 
 ## Layout of the repository
 
