@@ -956,3 +956,67 @@ variation. The port budgets are listed in the Bedstraw-BPF interface, section To
 two clocks are asynchronous, and every path between them goes through a synchronizer of the
 ring handshake. In ``scan_shift`` the reset synchronizers are bypassed, so you must hold both
 reset ports high while shifting.
+
+Scan
+----
+
+The block has 19 scan chains, all shifted at 25 MHz with ``scan_en`` and ``scan_mode`` held
+high (mode ``scan_shift``). Chain p x 4 + k of the block ports is chain k of partition p. The
+lengths below are those of runs partition 9 and top 9, read from the chain files that the
+stitching stage writes (``build/<level>/6_final.chains``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Chains
+     - Flops each
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 16 (four per partition)
+     - 1,284
+   * - ``scan_in[17:16]``, ``scan_out[17:16]``
+     - ``clk``
+     - 2
+     - 2,821
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - ``ring_clk``
+     - 1
+     - 77
+
+A shift of the longest chain takes 2,821 cycles. In ``scan_mode`` the reset synchronizers and
+reset stages are bypassed, so both reset ports must stay high while you shift, and every clock
+gate is open through its test enable.
+
+Open items
+----------
+
+The block is not signed off. These items stand open in the sign-off configuration
+(``signoff/pending``) with the run that measured them, and the run records in ``runs/`` give
+their causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Top setup at slow
+     - -0.407 ns on 34 sequencer endpoints, timed at sign-off's slow corner (capacitance x 1.12)
+     - top 9
+   * - Flat clock skew at slow
+     - 1.28 ns against 0.7 ns (met at fast, 0.50 ns); insertion 3.30 to 4.93 ns is within 5.1 ns
+     - partition 9 and top 9
+   * - Clock slew at typical
+     - 317 ps on 8 partition register pins, 167 ps on one top register pin, against 150 ps
+     - partition 9, top 9
+   * - Clock fanout in the partition
+     - 16 on the clock buffer of SRAM 1's capture gate, against 8
+     - partition 9
+   * - Antenna ratio in the partition
+     - 270 on one net at a hold buffer, against 200
+     - partition 9
+   * - Block sign-off over the partition
+     - open while the partition's own sign-off is open
+     - partition 9 and top 9
