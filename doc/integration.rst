@@ -809,7 +809,7 @@ is missing or older than its level's final database.
      - as for the block
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). From
-the databases of runs partition 6 and top 8 the views take 349 MB, most of it GDS and SPEF.
+the databases of runs partition 9 and top 9 the views take 355 MB, most of it GDS and SPEF.
 
 Netlists
 ~~~~~~~~
@@ -833,9 +833,10 @@ moves by 7 ps without them), so apply your own on-chip variation to the block. T
 ``VDD`` and ``VSS`` as plain input pins without arcs.
 
 ``write_timing_model`` counts a partition's clock pin as a clock sink and leaves out the tree
-inside the partition, which made the minimum insertion delay of ``clk`` the 1.07 ns arrival at a
-partition pin. The script therefore measures both tree paths again through the partitions'
-trees and writes them into the model. The values are without derates.
+inside the partition, which made the minimum insertion delay of ``clk`` the arrival at a partition pin (1.07 ns in
+top 8). The script therefore measures both tree paths again through the partitions'
+trees and writes them into the model. The values are without derates, from the views of runs
+partition 9 and top 9.
 
 .. list-table::
    :header-rows: 1
@@ -844,14 +845,14 @@ trees and writes them into the model. The values are without derates.
      - ``clk`` insertion delay, rising (ns)
      - ``ring_clk`` insertion delay, rising (ns)
    * - slow
-     - 3.005 to 5.282
-     - 0.932 to 0.979
+     - 3.463 to 4.694
+     - 0.847 to 0.956
    * - typical
-     - 1.981 to 3.581
-     - 0.626 to 0.657
+     - 2.260 to 3.002
+     - 0.542 to 0.606
    * - fast
-     - 1.419 to 2.589
-     - 0.444 to 0.469
+     - 1.598 to 2.155
+     - 0.370 to 0.410
 
 Parasitics
 ~~~~~~~~~~
@@ -897,11 +898,11 @@ check fail on each break.
 
    * - View
      - What is read
-     - Result on the views of runs partition 6 and top 8
+     - Result on the views of runs partition 9 and top 9
    * - GDS
      - top cell, placements of ``bpf_partition`` and the SRAM, shapes of the merged partition
        cell against ``bpf_partition.gds``, routing layers and outline (KLayout)
-     - one top cell ``bpf_top``, 4 partitions, 16 SRAMs, 240,138 shapes in both, 5,570 x
+     - one top cell ``bpf_top``, 4 partitions, 16 SRAMs, 238,294 shapes in both, 5,570 x
        1,855 um
    * - LEF
      - supply pins and the antenna area of every signal pin
@@ -912,18 +913,18 @@ check fail on each break.
    * - LEF and Liberty
      - a small top around ``bpf_top`` timed from a register into ``vid_valid`` and from
        ``dmd_valid`` into a register (OpenROAD)
-     - clock to ``dmd_valid`` 5.735, 3.710 and 2.589 ns at slow, typical and fast
+     - clock to ``dmd_valid`` 4.983, 3.170 and 2.181 ns at slow, typical and fast
    * - netlists
      - ``*.v`` linked against the cell and macro Liberty (OpenROAD), ``*.pwr.v`` against
        modules made from the LEF views (Yosys)
-     - 31,128 instances in the block, 31,045 in the partition, each on ``VDD``
+     - 29,705 instances in the block, 31,097 in the partition, each on ``VDD``
    * - SPEF
      - each corner read on the netlist, which must leave no driver with loads unannotated and
        name no unknown net
-     - none in either level (296 and 354 drivers have no load, such as the tree's dummy loads)
+     - none in either level (326 and 358 drivers have no load, such as the tree's dummy loads)
    * - SDC
      - each mode read on the annotated block netlist with no warning, and the ``clk`` period
-     - no warning, 8.333 and 40 ns, worst setup slack -1.081 ns in ``func`` at slow
+     - no warning, 8.333 and 40 ns, worst setup slack -0.407 ns in ``func`` at slow
 
 The check times the block through its netlist with the partitions' models, so its slack
 figures repeat sign-off's and say nothing new about the design.
