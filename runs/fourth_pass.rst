@@ -202,6 +202,11 @@ Open
 - The partition's registers spread from 2.46 to 3.19 ns at slow (median 2.67 ns), over the
   budget's 0.5 ns. Its late tail is the SRAM capture registers behind their gates.
 - One partition net breaks the antenna rule after the ECO (ratio 270 at a hold buffer that the
-  ECO added), and a capture gate's clock buffer drives 16 registers. The fanout split and
-  the new SRAM taps are in the scripts since commit f4f5393 and were checked at the tree stage
-  only.
+  ECO added), and a capture gate's clock buffer drives 16 registers. The fanout split and the
+  new SRAM taps are in the scripts since commit f4f5393. They were run from partition 9's
+  stitched database through the tree, routing, the ECO and fill in a scratch folder, not by
+  ``make``: no clock net was over the fanout limit, the ECO ended with no antenna violation,
+  setup read +0.288 ns and hold +0.047 ns in the flow's own report, and the registers spread
+  from 2.48 to 3.25 ns. The clock slew at ``u_reset_stage/stage`` stayed (0.29 ns at slow),
+  because a tree buffer 650 um away across the SRAM stack drives that register, not an SRAM
+  tap.
