@@ -723,7 +723,7 @@ top, because the drops of the two levels add.
 .. begin generated table ir_drop
 
 Written by ``scripts/ir_drop_figures.py`` from the ``ir`` check of the sign-off reports of runs
-partition 6 and top 8.
+partition 9 and top 9.
 
 .. list-table::
    :header-rows: 1
@@ -736,30 +736,30 @@ partition 6 and top 8.
      - Worst instance (x, y in um)
    * - bpf_partition
      - ``VDD``
-     - 0.086
+     - 0.100
      - 2.0
-     - 1.03
-     - ``clkbuf_5_0__f_clk_regs`` (700.6, 672.3)
+     - 1.20
+     - ``clkbuf_2_1_1_clk`` (791.8, 679.9)
    * - bpf_partition
      - ``VSS``
-     - 0.162
+     - 0.183
      - 2.0
-     - 1.95
-     - ``ANTENNA_239`` (700.6, 540.5)
+     - 2.20
+     - ``delaybuf_18_clk`` (710.2, 540.9)
    * - bpf_top
      - ``VDD``
-     - 0.106
+     - 0.094
      - 1.0
-     - 1.28
-     - ``clkbuf_5_19__f_gen_station[1].u_write_station/gen_gated.skid_clk`` (2523.1, 1690.2)
+     - 1.12
+     - ``clkbuf_3_4_0_clk_north_registers_net`` (3144.7, 1689.2)
    * - bpf_top
      - ``VSS``
-     - 0.068
+     - 0.087
      - 1.0
-     - 0.81
-     - ``wire20083`` (2472.7, 1686.3)
+     - 1.04
+     - ``clkbuf_3_6_0_clk_north_registers_net`` (3157.7, 1686.3)
 
-Added up through both levels, the drop is at most ``VDD`` 0.19% and ``VSS`` 0.23%, against 3%.
+Added up through both levels, the drop is at most ``VDD`` 0.19% and ``VSS`` 0.27%, against 3%.
 
 .. end generated table ir_drop
 

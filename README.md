@@ -21,8 +21,8 @@ and outlines). Both levels reach a routed GDS. The partition's sign-off run (par
 passes setup, hold, the register check, routing, DRC, LVS, IR drop, the electrical limits at the
 SRAM pins and the bench on the netlist, and misses clock slew on 8 pins, the fanout limit on one
 clock buffer and the antenna ratio on one net. The top's sign-off run (top 9) passes hold,
-antennas, the electrical limits, port-register skew, routing, LVS and the register check, and
-misses setup by 0.41 ns on 34 endpoints of the sequencer and clock slew on one pin. Through
+antennas, the electrical limits, port-register skew, routing, DRC, LVS and the register check,
+and misses setup by 0.41 ns on 34 endpoints of the sequencer and clock slew on one pin. Through
 both levels the clock reaches its sinks at 3.30 to 4.93 ns at slow (limit 5.1 ns) with 1.28 ns
 of skew (limit 0.7 ns, met at fast with 0.50 ns), and flat hold is met at both corners. Every
 miss is listed with its figure in `signoff/pending`, and the run records in `runs/` (last
@@ -38,7 +38,7 @@ The bench's figures come from the same sign-off runs.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Main clock, slow corner with OCV | 8.333 ns | partition met (+0.070 ns), top -0.407 ns (34 endpoints), at sign-off; -0.407 ns flat | partition 9, top 9 |
-| Hold, every corner | closed | met at sign-off in both levels (partition +0.050 ns); flat +0.005 ns at fast, +0.123 ns at slow | partition 9, top 9 |
+| Hold, every corner | closed | met at sign-off in both levels (partition +0.050 ns, top +0.005 ns); flat +0.005 ns at fast, +0.123 ns at slow | partition 9, top 9 |
 | Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 18.57 ns, hold at least 0.158 ns | partition 9, top 9 |
 | Scan shift, 25 MHz | 40 ns | met flat: setup at least 31.26 ns on `clk` | partition 9, top 9 |
 | Clock insertion delay | at most 5.1 ns | 3.30 to 4.93 ns flat at slow, 1.48 to 2.14 ns at fast | partition 9, top 9 |
@@ -48,7 +48,7 @@ The bench's figures come from the same sign-off runs.
 | Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 9 |
 | Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 9 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 9, top 9 |
-| Static IR drop | within 3% (2.0% partition, 1.0% top) | IR_FIGURES | partition 9, top 9 |
+| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition 0.18% (2.20 mV, VSS), top 0.09% (1.12 mV, VDD), at most 0.27% through both levels (ideal supplies at each level's pins) | partition 9, top 9 |
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
 | Video input | one pixel per cycle | no refused pixel after a frame's first line | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
