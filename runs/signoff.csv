@@ -21,16 +21,16 @@ bpf_top,bench_line_stalls,0
 bpf_top,bench_load_latency,10
 bpf_top,bench_load_spacing,216
 bpf_top,bench_plane_cycles,216
-bpf_top,cell_area_um2,619677
+bpf_top,cell_area_um2,659150
 bpf_top,core_area_um2,1.0234e+07
 bpf_top,die_area_um2,1.03324e+07
-bpf_top,excepted_endpoints,504
+bpf_top,excepted_endpoints,502
 bpf_top,exceptions,12
-bpf_top,hold_slack_ns,-0.08823
+bpf_top,hold_slack_ns,0.004819
 bpf_top,max_delays_ns,8.333
 bpf_top,period_ns,8.333
-bpf_top,power_mw,89.851
-bpf_top,setup_slack_ns,-1.08153
-bpf_top,synth_cells,16165
-bpf_top,timed_endpoints,25138
-bpf_top,wire_length_um,4.08518e+06
+bpf_top,power_mw,97.4133
+bpf_top,setup_slack_ns,-0.407263
+bpf_top,synth_cells,19208
+bpf_top,timed_endpoints,31049
+bpf_top,wire_length_um,3.97401e+06
