@@ -224,8 +224,9 @@ routed. The specification now settles them as follows.
      - Each partition clock pin gets a trunk of its own from the port, and the top's tree is
        delayed at its root to the pins' arrival plus the partition registers' median latency.
      - Top routing run (run top 8), flat clock-tree check
-     - open: flat sinks at 2.88 to 5.55 ns at slow (4.24 to 7.71 ns before) with 2.36 ns of
-       skew, the latest behind channel buffers on the top's tree (run top 8)
+     - open: flat sinks at 3.30 to 4.93 ns at slow with 1.28 ns of skew (2.88 to 5.55 ns
+       and 2.36 ns in top 8), after the top tree was laid out per strip (see C1 to C5; runs
+       partition 9 and top 9)
    * - L6
      - A net between the north and south strips whose pins lie beside one partition has no
        channel in its box, and the global router took such nets over the partition. One was
@@ -239,8 +240,8 @@ routed. The specification now settles them as follows.
      - Each partition output drives a buffer in the strip it faces, behind which the repair
        adds delay.
      - Top routing run (run top 8), sign-off slack
-     - passed for ``dmd_data`` at sign-off, with global routing's hold margin raised to 0.3 ns,
-       which puts the top's hold buffers at 18% of its cells (run top 8)
+     - passed: hold met at sign-off and flat at both corners, with global routing's hold margin
+       at 0.15 ns and the top's hold buffers at 5.77% of its cells (runs partition 9 and top 9)
 
 Clock structure review
 ----------------------
@@ -267,7 +268,8 @@ requirements and the specification alone, before the first full run on them.
        and the boundary paths are checked flat with it. The error hop stays one cycle, as the
        requirements fix it.
      - Flat timing across both levels (``make check-flat-timing``)
-     - open
+     - open: flat hold met at both corners, the error hop met; flat setup -0.407 ns on one
+       path inside the top's sequencer, not on a boundary (runs partition 9 and top 9)
    * - C2
      - The specification gave ``err_out`` an output delay of 5.0 ns, which with the 3.8 ns
        input delay, the channel and the skew adds to 0.083 ns over the period.
@@ -281,15 +283,17 @@ requirements and the specification alone, before the first full run on them.
      - One bound of 0.25 ns, and the SRAM clocked 0.15 ns early, placed within 0.03 ns of that
        target by delay stages beside its pin.
      - Partition sign-off slack at slow
-     - open
+     - passed: +0.070 ns at sign-off (run partition 9)
    * - C4
      - The skew sum of 0.65 ns assumes that gated branches longer than the reference stay
        inside the register spread and that nothing moves after the placement estimate, on
        which the top is balanced.
-     - The tree stage lists every gated branch over the reference. The routed skew is
-       measured flat. A second balancing on the routed wires is not part of the flow.
+     - The tree stage lists every gated branch over the reference, and the routed ECO adds
+       delay stages to any root that the routed wires left early. The routed skew is measured
+       flat.
      - Flat clock-tree check (``make check-clock-tree``)
-     - open
+     - open: 1.28 ns at slow and 0.50 ns at fast, most of it the partition's own spread of
+       0.73 ns (runs partition 9 and top 9)
    * - C5
      - The requirements bound the insertion delay at 5.1 ns because the PHY and the
        frame-buffer controller balance to it, and the block arrives about 1 ns earlier.
