@@ -668,11 +668,15 @@ balancing. The clock port drives a buffer, and from that buffer:
 - the north strip gets a trunk up the channel nearest to the port, a buffer at each end of the
   channel, and the same two roots at its north end.
 
+Before the tree is built, a clock gate whose registers spread wider than 700 um along a strip
+is copied, one copy for each stretch, and every gate and copy is placed among its registers.
 The tree builder then builds a tree from each root and behind each clock gate. Gates whose
 gated branch is shorter than the reference branch (the 90th percentile of all branches) get
 delay stages in front of them. Finally each root gets a chain of delay stages, so that the
 strips' ungated registers arrive at the partition pins' arrival plus the median clock latency
-of the registers inside a partition, and the gates a reference branch earlier. The partition's
+of the registers inside a partition, and the gates a reference branch earlier. The routed ECO
+measures the roots again on the extracted wires and adds stages to any root that is early, or
+to the partition trunks if a root is late. The partition's
 abstract stage writes that median next to its views. No clock net of the top crosses between
 the strips except the channel trunk.
 
