@@ -26,7 +26,10 @@ and misses setup by 0.41 ns on 34 endpoints of the sequencer and clock slew on o
 both levels the clock reaches its sinks at 3.30 to 4.93 ns at slow (limit 5.1 ns) with 1.28 ns
 of skew (limit 0.7 ns, met at fast with 0.50 ns), and flat hold is met at both corners. Every
 miss is listed with its figure in `signoff/pending`, and the run records in `runs/` (last
-`runs/fourth_pass.rst`) give the causes.
+`runs/fourth_pass.rst`) give the causes. No `make signoff` has yet run from a clean checkout in
+one go. The clock-tree scripts changed after runs partition 9 and top 9 (commits cea52ff and
+f4f5393) and have been run through the tree stage, and in the partition through the ECO in a
+scratch folder, but not by `make` to a signed-off layout.
 
 ## Targets and results
 
