@@ -165,7 +165,7 @@ foreach corner {slow typ fast} {
     puts $script "set ::clock_tree_built 1"
     puts $script "read_sdc $::env(SDC_FILE)"
     puts $script "set_drive 0 \[get_ports clk\]"
-    puts $script "read_spef $::env(BUILD_DIR)/6_final.spef"
+    puts $script "read_spef $::env(BUILD_DIR)/6_final_$corner.spef"
     puts $script "report_clock_latency -include_internal_latency -digits 3"
     # Note the registers' median latency, to which the top balances its own
     if {$corner eq "slow"} {

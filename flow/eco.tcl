@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 
 # Time the routed wires
 # Extraction drops the router's patches from the database it runs in, so it
-# runs in a session of its own and this one reads its parasitics.
-set spef $::env(BUILD_DIR)/5_3_eco_before.spef
+# runs in a session of its own and this one reads its parasitics. The kit's
+# rules are nominal, and each corner's capacitance is scaled by its factor of
+# EXTRACTION_SCALE, as sign-off scales it.
 set script [open $::env(BUILD_DIR)/5_3_eco_extract.tcl w]
 puts $script "read_lef $::env(TECH_LEF)"
 puts $script "read_lef $::env(SC_LEF)"
@@ -20,11 +21,15 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 puts $script "read_db $::env(BUILD_DIR)/5_2_route.odb"
 puts $script "define_process_corner -ext_model_index 0 X"
 puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $script "write_spef $spef"
+foreach corner $::env(CORNERS) {
+    set factor [dict get $::env(EXTRACTION_SCALE) $corner]
+    puts $script "adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor"
+    puts $script "write_spef $::env(BUILD_DIR)/5_3_eco_before_$corner.spef"
+}
 close $script
 exec openroad -exit -no_init -no_splash $::env(BUILD_DIR)/5_3_eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(BUILD_DIR)/5_3_eco_before_$corner.spef
 }
 puts "before the ECO"
 report_stage

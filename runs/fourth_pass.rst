@@ -177,11 +177,15 @@ and both levels were read flat by ``make own-checks`` on sign-off's netlists and
 The top's setup miss sits in the sequencer, from ``scan_index[1]`` through placement's fanout
 buffers (a ``sg13g2_buf_2`` driving 487 fF at 1.5 ns of slew, then a chain of
 ``sg13g2_buf_1``) into ``stage_eligible``. The flow's own report of top 9 read +0.116 ns on the
-same path. The flow times on the nominal extraction, while sign-off's slow corner multiplies
+same path. The flow timed on the nominal extraction, while sign-off's slow corner multiplies
 every capacitance by 1.12 and its fast corner by 0.88, which costs such weakly driven paths
 about 0.5 ns. Partition 9 shows the same gap, +0.520 ns in the flow against +0.070 ns at
-sign-off. The routed ECO and the estimate before routing should time at these factors; that
-is not yet in the flow.
+sign-off. Since commit 63d1b26 the routed ECO and the final stage scale the extraction of each
+corner by these factors (``EXTRACTION_SCALE``), and the partition abstract writes each timing
+view from its own corner's file. This was run on the partition's routed database of the
+scratch check below, through the ECO, fill and the abstract: the ECO read +0.212 ns before its
+repair and the final stage -0.206 ns after it, so the repair margins need raising to hold setup
+at the scaled corner. The estimate before routing is not yet scaled.
 
 Each round of antenna repair after detailed routing reroutes the whole top, about 12 minutes a
 round. Top 9 needed three rounds after its first clean route (138, 21 and 5 violations), and

@@ -111,6 +111,11 @@ export HOLD_BUFFER_PERCENT = 10
 # The routed ECO repairs slew and capacitance with this margin in percent,
 # and hold with this margin in ns, on the extracted wires.
 export ECO_SLEW_MARGIN = 20
+# The kit's extraction rules are nominal, and sign-off takes the slow and fast
+# corners at 1.12 and 0.88 times their capacitance. The flow's extraction is
+# scaled alike, since on nominal wires it read up to 0.5 ns better setup than
+# sign-off (top 9, partition 9).
+export EXTRACTION_SCALE = slow 1.12 typ 1.0 fast 0.88
 # Nets that the routed ECO adds carry no parasitics while it repairs, so it
 # sized their drivers for no wire: a sg13g2_buf_1 that it added drove 0.21 pF
 # at 1.3 ns of slew once routed (partition 7), and with that cell barred it
