@@ -180,7 +180,7 @@ buffers (a ``sg13g2_buf_2`` driving 487 fF at 1.5 ns of slew, then a chain of
 same path. The flow timed on the nominal extraction, while sign-off's slow corner multiplies
 every capacitance by 1.12 and its fast corner by 0.88, which costs such weakly driven paths
 about 0.5 ns. Partition 9 shows the same gap, +0.520 ns in the flow against +0.070 ns at
-sign-off. Since commit 63d1b26 the routed ECO and the final stage scale the extraction of each
+sign-off. Since commit 9f6ba0a the routed ECO and the final stage scale the extraction of each
 corner by these factors (``EXTRACTION_SCALE``), and the partition abstract writes each timing
 view from its own corner's file. This was run on the partition's routed database of the
 scratch check below, through the ECO, fill and the abstract: the ECO read +0.212 ns before its
