@@ -20,7 +20,7 @@ floorplan_scripts = flow/common.tcl flow/$(1)/floorplan.tcl flow/scan.tcl flow/$
 place_scripts = flow/common.tcl flow/place.tcl flow/checks.tcl
 stitch_scripts = flow/common.tcl $(addprefix flow/,$(SCAN_STITCH))
 cts_scripts = flow/common.tcl flow/cts.tcl flow/clock_procs.tcl $(wildcard flow/$(1)/clock_tree.tcl)
-grt_scripts = flow/common.tcl flow/global_route.tcl flow/block_antennas.tcl $(wildcard flow/$(1)/detours.tcl)
+grt_scripts = flow/common.tcl flow/global_route.tcl flow/clock_procs.tcl flow/block_antennas.tcl $(wildcard flow/$(1)/detours.tcl)
 route_scripts = flow/common.tcl flow/detail_route.tcl
 eco_scripts = flow/common.tcl flow/eco.tcl flow/clock_procs.tcl $(wildcard flow/$(1)/rebalance.tcl)
 final_scripts = flow/common.tcl flow/final.tcl
@@ -489,13 +489,21 @@ SIGNOFF_FLAT = --partition-netlist $(SIGNOFF_RUNS)/bpf_partition/layout/final.v 
 
 # Judge the partition, then the top, then run the own checks
 # Every step runs after a failure too, so that one pass lists every miss.
-# Only SIGNOFF PASS counts, because an open run also exits with 0.
-signoff: gds-partition gds-top
+# Only SIGNOFF PASS counts, because an open run also exits with 0. The
+# partition's sign-off needs only its own layout, so with make -j2 it runs
+# while the top is built.
+.PHONY: signoff-partition
+signoff-partition: gds-partition
 	mkdir -p $(SIGNOFF_RUNS)
-	rm -f $(SIGNOFF_RUNS)/failed
+	rm -f $(SIGNOFF_RUNS)/bpf_partition.verdict
 	@echo "== bpf_partition: sign-off"
 	$(SIGNOFF) run signoff/bpf_partition.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/bpf_partition || true
-	grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/bpf_partition/report.json || echo bpf_partition >> $(SIGNOFF_RUNS)/failed
+	grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/bpf_partition/report.json && echo PASS > $(SIGNOFF_RUNS)/bpf_partition.verdict || \
+	  echo FAIL > $(SIGNOFF_RUNS)/bpf_partition.verdict
+
+signoff: signoff-partition gds-top
+	rm -f $(SIGNOFF_RUNS)/failed
+	grep -q PASS $(SIGNOFF_RUNS)/bpf_partition.verdict || echo bpf_partition >> $(SIGNOFF_RUNS)/failed
 	@echo "== bpf_top: sign-off"
 	$(SIGNOFF) run signoff/bpf_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/bpf_top || true
 	grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/bpf_top/report.json || echo bpf_top >> $(SIGNOFF_RUNS)/failed

@@ -146,3 +146,105 @@ proc tap_net {net} {
         set net [[$driver findITerm A] getNet]
     }
 }
+
+# Repeat long clock wires
+# A clock net whose loads lie farther than CLOCK_REPEATER_REACH from its
+# driver gets clock buffers along an L from the driver to each far group of
+# loads, upright first, so that no piece of wire is longer than the reach and
+# a chain from a column buffer beside the SRAM stack stays in its column. The tree builder
+# left such nets across the SRAM stack: a buffer 807 um from a register drove
+# it at 260 ps at the typical corner, and a column buffer 1,298 um from its
+# loads at 234 ps (trial partition 10, limit 150 ps). Far
+# loads within half the reach of each other share one chain. A filter, if
+# given, is a command that takes a net and returns 1 for the nets to repeat.
+proc repeat_clock_wires {prefix {filter ""}} {
+    if {![info exists ::env(CLOCK_REPEATER_REACH)]} {
+        return
+    }
+    set reach [dbu $::env(CLOCK_REPEATER_REACH)]
+    set block [ord::get_db_block]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && ($filter eq "" || [{*}$filter $net])} {
+            lappend nets $net
+        }
+    }
+    set repeaters 0
+    set repeated 0
+    foreach net $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {[$iterm isOutputSignal]} {
+                set driver [list $x $y]
+            } else {
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign $driver dx dy
+        set far {}
+        foreach load $loads {
+            lassign $load iterm x y
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$distance > $reach} {
+                lappend far [list $iterm $x $y $distance]
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        incr repeated
+        set far [lsort -integer -decreasing -index 3 $far]
+        while {[llength $far]} {
+            lassign [lindex $far 0] iterm fx fy
+            set group {}
+            set rest {}
+            foreach load $far {
+                lassign $load iterm x y
+                if {abs($x - $fx) + abs($y - $fy) <= $reach / 2} {
+                    lappend group $load
+                } else {
+                    lappend rest $load
+                }
+            }
+            set far $rest
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                set sum_x [expr {$sum_x + [lindex $load 1]}]
+                set sum_y [expr {$sum_y + [lindex $load 2]}]
+            }
+            set cx [expr {$sum_x / [llength $group]}]
+            set cy [expr {$sum_y / [llength $group]}]
+            set run_y [expr {abs($cy - $dy)}]
+            set distance [expr {$run_y + abs($cx - $dx)}]
+            set count [expr {max(1, int(ceil(double($distance) / $reach)) - 1)}]
+            set piece $net
+            for {set stage 1} {$stage <= $count} {incr stage} {
+                set along [expr {double($distance) * $stage / ($count + 1)}]
+                if {$along <= $run_y} {
+                    set x $dx
+                    set y [expr {$dy + ($cy >= $dy ? $along : -$along)}]
+                } else {
+                    set x [expr {$dx + ($cx >= $dx ? 1 : -1) * ($along - $run_y)}]
+                    set y $cy
+                }
+                set piece [place_buffer ${prefix}_clock_repeater_$repeaters $::env(CLOCK_PORT_BUFFER) $x $y $piece]
+                incr repeaters
+            }
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $piece
+            }
+        }
+    }
+    puts "clock nets repeated $repeated, clock repeaters $repeaters"
+    if {$repeaters} {
+        detailed_placement -max_displacement {1000 800}
+    }
+}

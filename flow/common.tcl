@@ -25,6 +25,22 @@ proc load_stage {previous} {
     }
 }
 
+# Limits of the flow's own repair
+# The kit's cells allow an edge of up to about 2.5 ns, and repair left weak
+# cells on long wires within it: a sg13g2_buf_1 that placement added drove
+# 0.23 pF at 1.4 ns of slew, and 443 drivers of the partition stood over
+# 0.75 ns at the slow corner on scaled extraction (trial partition 10, on the
+# scripts of commit a72ae27). Such a stage costs about 1.2 ns where a stronger cell
+# takes 0.3, and its delay grows with each error in the wire estimate. The
+# flow's repair, from placement to the routed ECO, therefore keeps every data
+# edge under FLOW_MAX_SLEW. The limit is the flow's: the final stage, sign-off
+# and the hand-off read the level's constraints only.
+proc flow_limits {} {
+    if {[info exists ::env(FLOW_MAX_SLEW)] && $::env(FLOW_MAX_SLEW) ne ""} {
+        set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
+    }
+}
+
 proc save_stage {} {
     write_db $::env(BUILD_DIR)/$::env(STAGE).odb
     puts "saved $::env(STAGE).odb"

@@ -263,6 +263,7 @@ if {[file exists $level_tree]} {
         -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none \
         -repair_clock_nets {*}$::cts_extra
     split_clock_fanout
+    repeat_clock_wires cts
 
     # Hang the SRAMs on the register tree
     # Each SRAM clock pin joins the ungated tree net within EARLY_CLOCK_REACH
@@ -380,6 +381,7 @@ report_stage
 # known only now.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+flow_limits
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners

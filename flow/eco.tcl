@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage 5_2_route
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+flow_limits
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage 4_cts
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+flow_limits
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Check the hardened blocks' antenna data
@@ -16,6 +17,15 @@ set detours $::env(FLOW_DIR)/$::env(DESIGN_NAME)/detours.tcl
 if {[file exists $detours]} {
     source $detours
 }
+
+# Repeat the clock wires that the detours made
+# A detour's clock buffer stands in the column and drives loads in other bands
+# up to 1.3 mm away.
+source $::env(FLOW_DIR)/clock_procs.tcl
+proc detour_net {net} {
+    string match detour_net_* [$net getName]
+}
+repeat_clock_wires grt detour_net
 
 # Set layers and capacity
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

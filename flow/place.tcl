@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 load_stage 2_floorplan
+flow_limits
 
 # Routing layers for estimates
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

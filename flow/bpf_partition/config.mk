@@ -90,6 +90,10 @@ export EARLY_CLOCK_MACRO = $(SRAM)
 export EARLY_CLOCK_PIN = A_CLK
 export EARLY_CLOCK_SKEW = 0.15
 export EARLY_CLOCK_REACH = 200
+# Clock wires longer than this reach in um get clock buffers along the way
+# (flow/clock_procs.tcl), after the tree is built and again after the global
+# route's detours round the SRAM stack.
+export CLOCK_REPEATER_REACH = 400
 # SRAM inputs driven from farther than this reach in um get a buffer beside
 # the macro.
 export SRAM_INPUT_BUFFER = sg13g2_buf_4
@@ -102,6 +106,8 @@ export GRT_ITERATIONS = 50
 export DRT_ITERATIONS = 64
 
 # Timing repair
+# The flow's repair keeps data edges under this slew in ns (flow/common.tcl).
+export FLOW_MAX_SLEW = 0.75
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
 # Scan paths into the latest gated branches lost about 0.15 ns of hold

@@ -181,6 +181,22 @@ clock_tree_synthesis -clk_nets [join $tree_roots " "] -sink_clustering_enable \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -repair_clock_nets {*}$::cts_extra
 
 split_clock_fanout
+
+# Repeat the long wires inside each strip
+# A leaf net of the north strip reached registers over 1.5 mm at 167 ps at the
+# typical corner (top 9). Nets through the channels keep their own buffers.
+proc within_strip {net} {
+    set sides {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set side [strip_of $y]
+        if {$side ni $sides} {
+            lappend sides $side
+        }
+    }
+    expr {[llength $sides] == 1 && [lindex $sides 0] ne "row"}
+}
+repeat_clock_wires cts within_strip
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

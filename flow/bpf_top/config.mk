@@ -96,6 +96,9 @@ export BLOCK_CLOCK_LATENCY = $(shell cat $(PARTITION_DIR)/bpf_partition_latency.
 # A clock gate whose registers spread wider than this in um gets copies, each
 # with the registers of a stretch of the strip.
 export GATE_CLONE_SPAN = 700
+# Clock wires inside a strip longer than this reach in um get clock buffers
+# along the way (flow/clock_procs.tcl).
+export CLOCK_REPEATER_REACH = 400
 # Every partition pin on the strips gets a buffer beside it: outputs so that
 # hold repair can add delay behind them, inputs so that no top driver carries
 # a wire to two partitions.
@@ -109,6 +112,8 @@ export GRT_ITERATIONS = 50
 export DRT_ITERATIONS = 64
 
 # Timing repair
+# The flow's repair keeps data edges under this slew in ns (flow/common.tcl).
+export FLOW_MAX_SLEW = 0.75
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
 # With the wire estimate fitted to extraction (flow/bpf_top/layer_rc.tcl),
