@@ -68,6 +68,31 @@ set_input_delay {*}$outside -min 0.0 $registered_in
 set_output_delay {*}$outside -max 2.0 $registered_out
 set_output_delay {*}$outside -min 0.0 $registered_out
 
+# Budgets measured on the routed block
+# Timed flat on runs partition 9 and top 9 (Partition budgets, section
+# Findings), the outside part of several groups took more than 2.0 ns: the
+# frame-memory and plane groups run through the strips' arbiter and DMD port
+# logic up to 1.5 mm from the pin, and the top's stations got the clock up to
+# 0.7 ns after the partition's registers. Each group's budget is now its worst
+# outside part over the four instances plus the 0.7 ns skew budget, rounded
+# up to 0.1 ns, and never under 2.0 ns. The partition's own paths had at least
+# 3.7 ns of slack to each of these ports on the netlist and parasitics of
+# sign-off's run partition 9, so every group keeps at least 0.8 ns under
+# its new budget.
+set_input_delay {*}$outside -max 2.8 [get_ports {pix_valid pix_data*}]
+set_output_delay {*}$outside -max 2.9 [get_ports pix_ready]
+set_input_delay {*}$outside -max 2.3 [get_ports fmw_ready]
+set_output_delay {*}$outside -max 5.1 [get_ports {fmw_valid fmw_kind fmw_addr* fmw_data*}]
+set_input_delay {*}$outside -max 4.7 [get_ports {fmr_req_ready fmr_data_valid fmr_data_kind fmr_data*}]
+set_output_delay {*}$outside -max 3.1 [get_ports {fmr_req_valid fmr_req_kind fmr_req_addr*}]
+set_input_delay {*}$outside -max 2.4 [get_ports {fetch_valid fetch_slot fetch_buffer fetch_color* fetch_block*}]
+set_output_delay {*}$outside -max 2.4 [get_ports fetch_done]
+set_input_delay {*}$outside -max 2.6 [get_ports {load_valid load_slot load_plane*}]
+set_output_delay {*}$outside -max 5.8 [get_ports {plane_valid plane_data*}]
+set_input_delay {*}$outside -max 2.8 [get_ports {frame_start frame_residual}]
+set_output_delay {*}$outside -max 2.4 [get_ports wr_idle]
+set_input_delay {*}$outside -max 2.4 [get_ports rst_n]
+
 # Diffuser error hop
 # err_out of partition p is a register that feeds the adder of partition p+1
 # across the 40 um channel. Of the 8.083 ns left after uncertainty, the driving

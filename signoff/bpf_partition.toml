@@ -31,6 +31,191 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Budgets measured on the routed block, as in the SDC: each group's worst
+# outside part in runs partition 9 and top 9 plus the 0.7 ns skew budget.
+[[timing.port]]
+name = "pix_valid"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 2.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "pix_data*"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 2.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "pix_ready"
+modes = ["func", "scan_shift"]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fmw_ready"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 2.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fmw_valid"
+modes = ["func", "scan_shift"]
+output_ns = [0.0, 5.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fmw_kind"
+modes = ["func", "scan_shift"]
+output_ns = [0.0, 5.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fmw_addr*"
+modes = ["func", "scan_shift"]
+output_ns = [0.0, 5.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fmw_data*"
+modes = ["func", "scan_shift"]
+output_ns = [0.0, 5.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fmr_req_ready"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 4.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fmr_data*"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 4.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fmr_req_valid"
+modes = ["func", "scan_shift"]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fmr_req_kind"
+modes = ["func", "scan_shift"]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fmr_req_addr*"
+modes = ["func", "scan_shift"]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fetch_valid"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 2.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fetch_slot"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 2.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fetch_buffer"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 2.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fetch_color*"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 2.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fetch_block*"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 2.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fetch_done"
+modes = ["func", "scan_shift"]
+output_ns = [0.0, 2.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "load_*"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "plane_*"
+modes = ["func", "scan_shift"]
+output_ns = [0.0, 5.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "frame_*"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 2.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "wr_idle"
+modes = ["func", "scan_shift"]
+output_ns = [0.0, 2.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 2.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports get half the shift period outside, as in the SDC.
+[[timing.port]]
+name = "scan_in*"
+modes = ["scan_shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["scan_shift"]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "err_in*"
 modes = ["func"]
