@@ -14,6 +14,19 @@ Budgets
 With the 8.333 ns period and 0.25 ns of setup uncertainty, 8.083 ns of each cycle is left
 for the path, whichever side of the pin it is on.
 
+The first budgets came from the floorplan alone: the top station within about 400 um of the
+pin, 1.0 ns for its clock-to-output and wire, 0.7 ns for the skew between the two trees and
+0.3 ns of margin, 2.0 ns in all. Timed flat on runs partition 9 and top 9, several groups
+took more: the frame-memory and plane groups run through logic of the north strip's arbiter
+and of the DMD port up to 1.5 mm from the pin, and the top's stations got the clock up to
+0.7 ns after the partition's registers. Each group's setup budget is now its worst outside
+part over the four instances in those runs plus the 0.7 ns skew budget, rounded up to 0.1 ns
+and never under 2.0 ns. On sign-off's netlist and parasitics of run partition 9, the
+partition's own paths had at least 3.7 ns of slack to each of these ports against 2.0 ns,
+so each keeps at least 0.8 ns under its new budget (plane_valid 0.82 ns, the gate enable of
+``fmr_data`` 1.01 ns, ``fmw_data`` 1.24 ns; session of one corner at slow, read on
+commit 49e2ca9's constraints).
+
 .. list-table::
    :header-rows: 1
 
@@ -21,12 +34,67 @@ for the path, whichever side of the pin it is on.
      - Outside, setup (ns)
      - Outside, hold (ns)
      - Derivation
-   * - every port except ``err_*`` and scan
+   * - ``pix_valid``, ``pix_data``
+     - 2.8
+     - 0.0
+     - 2.01 ns measured at ``pix_data[1]`` of u_partition_1, plus 0.7 ns.
+   * - ``pix_ready``
+     - 2.9
+     - 0.0
+     - 2.15 ns measured at u_partition_2, plus 0.7 ns.
+   * - ``fmw_ready``
+     - 2.3
+     - 0.0
+     - 1.59 ns measured at u_partition_3, plus 0.7 ns.
+   * - ``fmw_valid``, ``fmw_kind``, ``fmw_addr``, ``fmw_data``
+     - 5.1
+     - 0.0
+     - 4.31 ns measured at ``fmw_valid`` of u_partition_2, through the write slice's skid
+       select, plus 0.7 ns.
+   * - ``fmr_req_ready``, ``fmr_data_valid``, ``fmr_data_kind``, ``fmr_data``
+     - 4.7
+     - 0.0
+     - 3.97 ns measured at ``fmr_data[72]`` of u_partition_3, from the arbiter's read data
+       register across the north strip, plus 0.7 ns.
+   * - ``fmr_req_valid``, ``fmr_req_kind``, ``fmr_req_addr``
+     - 3.1
+     - 0.0
+     - 2.39 ns measured at ``fmr_req_addr[0]`` of u_partition_2, plus 0.7 ns.
+   * - ``fetch_valid``, ``fetch_slot``, ``fetch_buffer``, ``fetch_color``, ``fetch_block``
+     - 2.4
+     - 0.0
+     - 1.63 ns measured at u_partition_2, plus 0.7 ns.
+   * - ``fetch_done``
+     - 2.4
+     - 0.0
+     - 1.66 ns measured at u_partition_0, plus 0.7 ns.
+   * - ``load_valid``, ``load_slot``, ``load_plane``
+     - 2.6
+     - 0.0
+     - 1.81 ns measured at ``load_plane[0]`` of u_partition_3, plus 0.7 ns.
+   * - ``plane_valid``, ``plane_data``
+     - 5.8
+     - 0.0
+     - 5.08 ns measured at ``plane_valid`` of u_partition_0, into the DMD port's slice
+       logic, plus 0.7 ns.
+   * - ``frame_start``, ``frame_residual``
+     - 2.8
+     - 0.0
+     - 2.06 ns measured at ``frame_residual`` of u_partition_3, plus 0.7 ns.
+   * - ``wr_idle``
+     - 2.4
+     - 0.0
+     - 1.66 ns measured at u_partition_0, plus 0.7 ns.
+   * - ``rst_n``
+     - 2.4
+     - 0.0
+     - 1.61 ns measured at u_partition_2, plus 0.7 ns.
+   * - every other port except ``err_*`` and scan (``first_partition``, ``scan_en``,
+       ``scan_mode``)
      - 2.0
      - 0.0
-     - The top station stands within about 400 um of the pin, which gives 1.0 ns for its
-       clock-to-output and wire, 0.7 ns for the skew between the two trees and 0.3 ns of
-       margin.
+     - The first derivation above; these ports are held constant by case analysis in both
+       modes.
    * - ``err_in*``
      - 3.8
      - 0.0
@@ -41,12 +109,11 @@ for the path, whichever side of the pin it is on.
      - half the period
      - 0.0
      - The chains are fed through the top from its west edge, up to 5.6 mm away. This is
-       20 ns in ``scan_shift``.
+       20 ns in ``scan_shift``; the sign-off configuration gives the same.
 
 The two ``err_*`` budgets add up to 8.88 ns, which is the 8.083 ns of the cycle with the
-channel and the skew counted on both sides. Note that the sign-off configuration gives the
-scan ports the 2.0 ns of the entry ``*`` in both modes, while the SDC gives them half the
-period.
+channel and the skew counted on both sides. Hold budgets stay at 0.0 ns, as the Findings
+section explains.
 
 How the outside part is measured
 --------------------------------

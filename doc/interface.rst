@@ -445,7 +445,8 @@ Partition ports
 Every input of ``bpf_partition`` goes into a register first, except ``err_in*``, which feeds
 the diffuser adder directly. ``clk`` and ``rst_n`` come from the top, and ``rst_n`` passes
 through one ``reset_stage`` inside. The partition budgets are derived in the Bedstraw-BPF
-specification, section Timing budgets.
+specification, section Timing budgets, and those measured on the routed block in the
+Bedstraw-BPF partition budgets.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +466,7 @@ specification, section Timing budgets.
      - in
      - 1
      - distributed reset, synchronous to ``clk``
-     - 2.0 ns
+     - 2.4 ns
    * - ``scan_en``, ``scan_mode``
      - in
      - 1 each
@@ -486,77 +487,77 @@ specification, section Timing budgets.
      - in
      - 1
      - one-cycle pulse that clears the write-side state for a new video frame
-     - 2.0 ns
+     - 2.8 ns
    * - ``frame_residual``
      - in
      - 1
      - taken with ``frame_start``, 1 to read the last frame's residuals, 0 to use zero
        residuals and issue no residual reads
-     - 2.0 ns
+     - 2.8 ns
    * - ``pix_valid``, ``pix_data[23:0]``
      - in
      - 1, 24
      - pixels of the partition's 240 columns in stream order
-     - 2.0 ns
+     - 2.8 ns
    * - ``pix_ready``
      - out
      - 1
      - registered ready, with a 5-entry buffer behind it that absorbs the wait for the west error at each line start
-     - 2.0 ns
+     - 2.9 ns
    * - ``wr_idle``
      - out
      - 1
      - no pixel in the input buffer or pipeline, no complete word waiting and the write queue
        empty (partial groups do not count)
-     - 2.0 ns
+     - 2.4 ns
    * - ``fmw_valid``, ``fmw_kind``, ``fmw_addr[14:0]``, ``fmw_data[127:0]``
      - out
      - 145
      - write request, kind 0 coded with address ``{color, block, word}``, kind 1 residual
        with address ``{0, row, word[3:0]}``
-     - 2.0 ns
+     - 5.1 ns
    * - ``fmw_ready``
      - in
      - 1
      - write taken, registered in the top
-     - 2.0 ns
+     - 2.3 ns
    * - ``fmr_req_valid``, ``fmr_req_kind``, ``fmr_req_addr[15:0]``
      - out
      - 18
      - read request, kind 0 residual with address ``{00, row, word[3:0]}``, kind 1 prefetch
        with address ``{buffer, color, block, word}``
-     - 2.0 ns
+     - 3.1 ns
    * - ``fmr_req_ready``
      - in
      - 1
      - read request taken, registered in the top
-     - 2.0 ns
+     - 4.7 ns
    * - ``fmr_data_valid``, ``fmr_data_kind``, ``fmr_data[127:0]``
      - in
      - 130
      - read data for this partition, always accepted
-     - 2.0 ns
+     - 4.7 ns
    * - ``fetch_valid``, ``fetch_slot``, ``fetch_buffer``, ``fetch_color[1:0]``,
        ``fetch_block[3:0]``
      - in
      - 9
      - one-cycle pulse, fill the slot with the stream of (buffer, color, block)
-     - 2.0 ns
+     - 2.4 ns
    * - ``fetch_done``
      - out
      - 1
      - one-cycle pulse, the slot is written and every read of the fetch has returned
-     - 2.0 ns
+     - 2.4 ns
    * - ``load_valid``, ``load_slot``, ``load_plane[2:0]``
      - in
      - 5
      - one-cycle pulse, stream plane ``load_plane`` of the slot
-     - 2.0 ns
+     - 2.6 ns
    * - ``plane_valid``, ``plane_data[39:0]``
      - out
      - 41
      - 216 consecutive words per load, bit i is bit ``load_plane`` of code i of the group
-     - 2.0 ns
+     - 5.8 ns
    * - ``err_in_valid``, ``err_in_parity``, ``err_in[5:0]``
      - in
      - 8
@@ -566,8 +567,7 @@ specification, section Timing budgets.
      - out
      - 8
      - error to the east neighbour
-     - 5.0 ns
-
+     - 5.08 ns
 The skid rule applies to ``pix_ready``, ``fmw_ready`` and ``fmr_req_ready``. The receiver
 still accepts a transfer in the cycle after it drops ready. A partition never has more reads
 of one kind outstanding (requested, in flight or queued) than ``FM_QUEUE_DEPTH``, so its read

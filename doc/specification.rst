@@ -653,7 +653,11 @@ Partition tree
 In the partition every clock gate drives a clock buffer beside it, so the smallest gate cell
 never drives a long wire. The SRAM clock pins are taken off the tree while it is built and then
 join the register tree on a net near them whose arrival is 0.15 ns ahead of the registers'
-median. Their early skew is part of the partition's spread below, not an addition to it.
+median. Their early skew is part of the partition's spread below, not an addition to it. A
+clock net that reaches loads more than 400 um from its driver, as the tree builder left some
+across the SRAM stack, gets clock buffers along an L to them, upright first, before the SRAMs
+join; so do the clock nets that global routing's detours lead round the stack through a
+column beside it.
 
 Top tree
 ~~~~~~~~
@@ -670,7 +674,9 @@ balancing. The clock port drives a buffer, and from that buffer:
 
 Before the tree is built, a clock gate whose registers spread wider than 700 um along a strip
 is copied, one copy for each stretch, and every gate and copy is placed among its registers.
-The tree builder then builds a tree from each root and behind each clock gate. Gates whose
+The tree builder then builds a tree from each root and behind each clock gate, and a clock
+net inside one strip that reaches loads more than 400 um from its driver gets clock buffers
+along the way. Gates whose
 gated branch is shorter than the reference branch (the 90th percentile of all branches) get
 delay stages in front of them. Finally each root gets a chain of delay stages, so that the
 strips' ungated registers arrive at the partition pins' arrival plus the median clock latency
@@ -775,9 +781,12 @@ Partition ports
 ~~~~~~~~~~~~~~~
 
 Every other signal between the top and a partition is registered on both sides. The top
-station is within about 400 um of the pin, so the outside takes 2.0 ns on every registered
-partition port: 1.0 ns for clock-to-output and wire, 0.7 ns for skew between the trees and
-0.3 ns of margin. The inside keeps 6.08 ns. Scan ports get half the period outside, because
+station is within about 400 um of the pin, so the plan gave the outside 2.0 ns on every
+registered partition port: 1.0 ns for clock-to-output and wire, 0.7 ns for skew between the
+trees and 0.3 ns of margin. The routed block measured more on several groups (up to 5.08 ns
+at ``plane_valid``), so each group's budget is now its measured outside part plus the 0.7 ns
+skew budget, between 2.3 and 5.8 ns, as the Bedstraw-BPF partition budgets derive; the
+partition's own paths to those ports are short enough to keep at least 0.8 ns under them. Scan ports get half the period outside, because
 the chains are fed from the west edge of the block. The minimum delay on every port is 0. One
 set of partition constraints serves all four instances, and flat timing across both levels
 checks the budgets.

@@ -147,17 +147,55 @@ proc tap_net {net} {
     }
 }
 
+# The path from a driver to a load, as a list of points
+# Without a route command it is an L, upright first.
+proc route_points {route dx dy x y} {
+    if {$route eq ""} {
+        set corners [list [list $dx $y]]
+    } else {
+        set corners [{*}$route $dx $dy $x $y]
+    }
+    concat [list [list $dx $dy]] $corners [list [list $x $y]]
+}
+
+proc path_length {points} {
+    set length 0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return $length
+}
+
+# The point at a distance along a path of upright and level pieces
+proc point_along {points along} {
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$along <= $length && $length > 0} {
+            set fraction [expr {$along / $length}]
+            return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+        }
+        set along [expr {$along - $length}]
+    }
+    return [lindex $points end]
+}
+
 # Repeat long clock wires
 # A clock net whose loads lie farther than CLOCK_REPEATER_REACH from its
-# driver gets clock buffers along an L from the driver to each far group of
-# loads, upright first, so that no piece of wire is longer than the reach and
-# a chain from a column buffer beside the SRAM stack stays in its column. The tree builder
+# driver, along the path that its wire takes, gets clock buffers evenly along
+# that path to each far group of loads, so that no piece of wire is longer
+# than the reach. The path is an L, upright first, so that a chain from a
+# column buffer beside the SRAM stack stays in its column, or what the level's
+# route command gives. The tree builder
 # left such nets across the SRAM stack: a buffer 807 um from a register drove
 # it at 260 ps at the typical corner, and a column buffer 1,298 um from its
 # loads at 234 ps (trial partition 10, limit 150 ps). Far
 # loads within half the reach of each other share one chain. A filter, if
 # given, is a command that takes a net and returns 1 for the nets to repeat.
-proc repeat_clock_wires {prefix {filter ""}} {
+# A route, if given, is a command that takes the driver's and the group's
+# points and returns the corners of the path between them, in place of the L.
+proc repeat_clock_wires {prefix {filter ""} {route ""}} {
     if {![info exists ::env(CLOCK_REPEATER_REACH)]} {
         return
     }
@@ -189,7 +227,7 @@ proc repeat_clock_wires {prefix {filter ""}} {
         set far {}
         foreach load $loads {
             lassign $load iterm x y
-            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            set distance [path_length [route_points $route $dx $dy $x $y]]
             if {$distance > $reach} {
                 lappend far [list $iterm $x $y $distance]
             }
@@ -220,19 +258,12 @@ proc repeat_clock_wires {prefix {filter ""}} {
             }
             set cx [expr {$sum_x / [llength $group]}]
             set cy [expr {$sum_y / [llength $group]}]
-            set run_y [expr {abs($cy - $dy)}]
-            set distance [expr {$run_y + abs($cx - $dx)}]
+            set points [route_points $route $dx $dy $cx $cy]
+            set distance [path_length $points]
             set count [expr {max(1, int(ceil(double($distance) / $reach)) - 1)}]
             set piece $net
             for {set stage 1} {$stage <= $count} {incr stage} {
-                set along [expr {double($distance) * $stage / ($count + 1)}]
-                if {$along <= $run_y} {
-                    set x $dx
-                    set y [expr {$dy + ($cy >= $dy ? $along : -$along)}]
-                } else {
-                    set x [expr {$dx + ($cx >= $dx ? 1 : -1) * ($along - $run_y)}]
-                    set y $cy
-                }
+                lassign [point_along $points [expr {double($distance) * $stage / ($count + 1)}]] x y
                 set piece [place_buffer ${prefix}_clock_repeater_$repeaters $::env(CLOCK_PORT_BUFFER) $x $y $piece]
                 incr repeaters
             }

@@ -79,6 +79,29 @@ proc net_bands {net} {
     return $bands
 }
 
+# The path of a clock wire past the SRAM stack
+# Metal1 to Metal4 do not cross an SRAM, so a wire between two bands runs
+# through the nearer column beside the stack, and a wire from a band to a
+# point beside the stack leaves its band first. Points in one band, or
+# beside the stack, take an L, upright first.
+proc stack_route {dx dy x y} {
+    if {![info exists ::stack_span]} {
+        return [list [list $dx $y]]
+    }
+    set from [band_of $dx $dy]
+    set to [band_of $x $y]
+    if {$from == $to || $from < 0} {
+        return [list [list $dx $y]]
+    }
+    if {$to < 0} {
+        return [list [list $x $dy]]
+    }
+    lassign $::stack_span left right
+    set middle [expr {($dx + $x) / 2.0}]
+    set column [expr {$middle - $left < $right - $middle ? $left - [dbu 40] : $right + [dbu 40]}]
+    return [list [list $column $dy] [list $column $y]]
+}
+
 # Buffer each clock gate beside it
 # The gate cell is the kit's smallest size, and drove the wire to its tree's
 # root, which the tree builder puts at the middle of the gate's registers,
@@ -263,7 +286,7 @@ if {[file exists $level_tree]} {
         -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none \
         -repair_clock_nets {*}$::cts_extra
     split_clock_fanout
-    repeat_clock_wires cts
+    repeat_clock_wires cts "" stack_route
 
     # Hang the SRAMs on the register tree
     # Each SRAM clock pin joins the ungated tree net within EARLY_CLOCK_REACH
