@@ -761,14 +761,25 @@ and parasitics of runs partition 9 and top 9, with the budgets of
 Findings
 --------
 
-Most groups are findings, for reasons that the worst paths show. The top registers that
-drive partition inputs often get the clock later than the partition's registers by more
-than the 0.7 ns that the derivation allows, so the clock part alone takes much of the setup
-budget. For several outputs the data part is well over the 1.0 ns allowed for the station's
-clock-to-output and wire. At hold, the capturing top registers get the clock after the
-partition mean, which the lower bound of 0.0 ns does not allow for. The partition's own
-sign-off times against these budgets, so it does not cover these paths, and only the flat
-timing does. The constraints have not been changed to match the measurement.
+The setup budgets above were set from the outside parts of runs partition 9 and top 9, so on
+those runs every setup margin was at least the 0.7 ns skew budget. The tables above come from
+the final runs, whose top layout and trees differ, and the list below gives each group that
+is still a finding there.
+
+Every group is a finding at hold, because the rule asks a hold margin of at least the skew
+budget and the measured outside parts at fast lie between 0.0 and 0.7 ns above the lower
+bound of 0.0 ns. These findings are not acted on, for three reasons:
+
+- the outside part measured flat already holds the clock arrival difference between the
+  top's register and the partition's registers, so the skew would be counted twice;
+- the top's hold repair brings each boundary path to its margin on the partition's timing
+  views, and flat timing (``make own-checks``) checks every boundary path of the four
+  instances at both corners in both modes, with the 5% derates, where hold is met;
+- a hold budget of -0.7 ns in the partition constraints would make the partition add about
+  0.7 ns at fast on each of its 408 boundary signal pins, several delay cells each, against
+  the hold-buffer limit of 10% of cell area that the partition already nears.
+
+They stay listed below, in the integration notes and in the release note.
 
 .. begin generated table budget_findings
 

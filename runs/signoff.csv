@@ -1,21 +1,21 @@
 name,figure,value
-bpf_partition,bench_cycles,612032
+bpf_partition,bench_cycles,612037
 bpf_partition,bench_line_stalls,0
 bpf_partition,bench_load_latency,10
 bpf_partition,bench_load_spacing,216
 bpf_partition,bench_plane_cycles,216
-bpf_partition,cell_area_um2,644279
+bpf_partition,cell_area_um2,659498
 bpf_partition,core_area_um2,2.04079e+06
 bpf_partition,die_area_um2,2.1012e+06
 bpf_partition,excepted_endpoints,0
 bpf_partition,exceptions,5
-bpf_partition,hold_slack_ns,0.050286
+bpf_partition,hold_slack_ns,0.051021
 bpf_partition,period_ns,8.333
-bpf_partition,power_mw,16.8895
-bpf_partition,setup_slack_ns,0.069699
-bpf_partition,synth_cells,17229
-bpf_partition,timed_endpoints,22598
-bpf_partition,wire_length_um,2.1144e+06
+bpf_partition,power_mw,18.1864
+bpf_partition,setup_slack_ns,0.21281
+bpf_partition,synth_cells,17059
+bpf_partition,timed_endpoints,22251
+bpf_partition,wire_length_um,2.12737e+06
 bpf_top,bench_cycles,612032
 bpf_top,bench_line_stalls,0
 bpf_top,bench_load_latency,10
