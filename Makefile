@@ -148,11 +148,11 @@ run_stage = set -a && source <($(SETTINGS) LEVEL=$(1) RTL_DIR=$(RTL_DIR)) && set
 # The top places the partition from its abstract
 PARTITION_VIEWS = $(addprefix build/bpf_partition/bpf_partition,.lef _slow.lib _typ.lib _fast.lib)
 FLOORPLAN_DEPS_bpf_top = $(PARTITION_VIEWS)
-# The top's tree stage reads the partition's clock latency from a file that
-# the abstract writes, so its stamp waits for the views. Under make -j2 it was
-# stamped before the file existed, and a later make built the top's tree
-# again (run top 10).
-build/bpf_top/cts.hash: $(PARTITION_VIEWS)
+# The top's tree stage and routed ECO read the partition's clock latency from
+# a file that the abstract writes, so the top's stamps wait for the views.
+# Under make -j2 they were taken before the file existed, and a later make
+# built the top's tree and ECO again on unchanged inputs (run top 10).
+$(foreach stage,floorplan place stitch cts grt route eco final,build/bpf_top/$(stage).hash): $(PARTITION_VIEWS)
 
 # Drop the parameters that Yosys writes on the blackboxed partitions, which
 # OpenROAD cannot read. The top never overrides them.
