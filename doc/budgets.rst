@@ -146,7 +146,7 @@ The worst outside part of each group in each instance, in ns.
 .. begin generated table budget_setup
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 9 and top 9, with the budgets of
+and parasitics of runs partition 11 and top 10, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -160,124 +160,124 @@ and parasitics of runs partition 9 and top 9, with the budgets of
      - Partition 3
      - Least margin (ns)
    * - ``pix`` input
-     - 2.00
-     - 1.47
-     - 2.01
-     - 1.57
-     - 1.90
-     - -0.01
+     - 2.80
+     - 1.44
+     - 1.73
+     - 1.58
+     - 1.58
+     - 1.07
    * - ``pix`` output
-     - 2.00
-     - 1.63
-     - 2.05
-     - 2.15
-     - 1.92
-     - -0.15
-   * - ``fmw`` input
-     - 2.00
-     - 1.20
-     - 0.93
-     - 1.15
-     - 1.59
-     - 0.41
-   * - ``fmw`` output
-     - 2.00
-     - 2.84
-     - 3.55
-     - 4.31
-     - 2.71
-     - -2.31
-   * - ``fmr`` input
-     - 2.00
-     - 3.96
-     - 2.88
+     - 2.90
+     - 1.85
      - 2.54
-     - 3.97
-     - -1.97
-   * - ``fmr`` output
-     - 2.00
-     - 1.54
-     - 1.91
-     - 2.39
-     - 2.19
-     - -0.39
-   * - ``fetch`` input
-     - 2.00
-     - 1.56
-     - 1.30
-     - 1.63
-     - 1.57
-     - 0.37
-   * - ``fetch`` output
-     - 2.00
-     - 1.66
-     - 1.57
-     - 0.99
-     - 1.41
-     - 0.34
-   * - ``load`` input
-     - 2.00
-     - 1.57
+     - 2.37
+     - 2.16
+     - 0.36
+   * - ``fmw`` input
+     - 2.30
+     - 1.12
+     - 1.11
      - 1.13
-     - 1.20
-     - 1.81
-     - 0.19
-   * - ``plane`` output
-     - 2.00
-     - 5.08
-     - 4.37
+     - 1.46
+     - 0.84
+   * - ``fmw`` output
+     - 5.10
+     - 2.24
+     - 2.99
+     - 2.63
+     - 2.42
+     - 2.11
+   * - ``fmr`` input
+     - 4.70
+     - 3.54
+     - 2.49
+     - 2.66
+     - 3.34
+     - 1.16
+   * - ``fmr`` output
      - 3.10
-     - 4.19
-     - -3.08
-   * - ``frame`` input
-     - 2.00
-     - 1.92
-     - 1.81
-     - 1.63
-     - 2.06
-     - -0.06
-   * - ``wr_idle`` output
-     - 2.00
      - 1.66
+     - 1.98
+     - 2.31
+     - 2.30
+     - 0.79
+   * - ``fetch`` input
+     - 2.40
+     - 1.64
+     - 1.49
+     - 1.57
+     - 1.47
      - 0.76
-     - 0.82
+   * - ``fetch`` output
+     - 2.40
+     - 1.39
+     - 1.41
+     - 0.70
+     - 1.39
+     - 0.99
+   * - ``load`` input
+     - 2.60
+     - 1.22
+     - 1.25
+     - 1.50
+     - 1.23
+     - 1.10
+   * - ``plane`` output
+     - 5.80
+     - 5.39
+     - 4.82
+     - 3.57
+     - 4.61
+     - 0.41
+   * - ``frame`` input
+     - 2.80
+     - 1.37
+     - 1.42
+     - 1.33
+     - 1.31
      - 1.38
-     - 0.34
+   * - ``wr_idle`` output
+     - 2.40
+     - 1.30
+     - 1.19
+     - 0.80
+     - 2.45
+     - -0.05
    * - ``err_in`` input
      - 3.80
      - none
-     - 1.31
-     - 1.41
-     - 1.47
-     - 2.33
+     - 1.90
+     - 2.01
+     - 2.03
+     - 1.77
    * - ``err_out`` output
      - 5.08
-     - 3.72
-     - 3.81
-     - 3.87
+     - 3.86
+     - 3.97
+     - 3.98
      - none
-     - 1.21
+     - 1.10
    * - ``rst_n`` input
-     - 2.00
-     - 0.96
-     - 1.00
-     - 1.61
-     - 1.34
-     - 0.39
+     - 2.40
+     - 1.38
+     - 1.35
+     - 1.47
+     - 1.49
+     - 0.91
    * - ``scan`` input
      - 20.00
-     - 2.54
-     - 3.48
-     - 3.83
-     - 4.72
-     - 15.28
+     - 2.58
+     - 3.21
+     - 4.19
+     - 5.04
+     - 14.96
    * - ``scan`` output
      - 20.00
-     - 2.09
-     - 2.98
-     - 4.50
-     - 4.94
-     - 15.06
+     - 2.63
+     - 3.10
+     - 4.38
+     - 5.01
+     - 14.99
 
 .. end generated table budget_setup
 
@@ -289,7 +289,7 @@ The least outside part of each group in each instance, in ns.
 .. begin generated table budget_hold
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 9 and top 9, with the budgets of
+and parasitics of runs partition 11 and top 10, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -304,122 +304,122 @@ and parasitics of runs partition 9 and top 9, with the budgets of
      - Least margin (ns)
    * - ``pix`` input
      - 0.00
-     - 0.07
-     - 0.27
-     - 0.14
+     - 0.04
+     - 0.22
      - 0.20
-     - 0.07
+     - 0.19
+     - 0.04
    * - ``pix`` output
      - 0.00
-     - 0.14
-     - 0.53
-     - 0.17
-     - 0.34
-     - 0.14
+     - 0.25
+     - 0.47
+     - 0.39
+     - 0.47
+     - 0.25
    * - ``fmw`` input
      - 0.00
-     - 0.27
-     - 0.19
+     - 0.26
      - 0.28
-     - 0.42
-     - 0.19
+     - 0.26
+     - 0.38
+     - 0.26
    * - ``fmw`` output
      - 0.00
-     - 0.01
-     - 0.06
-     - 0.06
-     - 0.06
-     - 0.01
+     - -0.08
+     - 0.04
+     - 0.09
+     - -0.06
+     - -0.08
    * - ``fmr`` input
      - 0.00
-     - 0.21
-     - 0.15
-     - 0.15
-     - 0.45
-     - 0.15
+     - 0.28
+     - 0.09
+     - 0.20
+     - 0.42
+     - 0.09
    * - ``fmr`` output
      - 0.00
-     - 0.02
-     - 0.10
+     - -0.10
      - 0.07
-     - 0.10
-     - 0.02
+     - 0.09
+     - 0.04
+     - -0.10
    * - ``fetch`` input
      - 0.00
-     - 0.18
-     - 0.19
-     - 0.15
-     - 0.20
-     - 0.15
+     - 0.24
+     - 0.21
+     - 0.09
+     - 0.21
+     - 0.09
    * - ``fetch`` output
      - 0.00
-     - 0.34
-     - 0.33
-     - 0.16
-     - 0.30
-     - 0.16
+     - 0.25
+     - 0.27
+     - 0.04
+     - 0.26
+     - 0.04
    * - ``load`` input
      - 0.00
-     - 0.26
-     - 0.18
-     - 0.13
-     - 0.29
-     - 0.13
+     - 0.25
+     - 0.23
+     - 0.10
+     - 0.21
+     - 0.10
    * - ``plane`` output
      - 0.00
-     - 0.01
-     - 0.12
-     - 0.08
-     - 0.12
-     - 0.01
+     - 0.14
+     - 0.14
+     - 0.02
+     - 0.18
+     - 0.02
    * - ``frame`` input
      - 0.00
-     - 0.17
+     - 0.30
      - 0.23
-     - 0.14
-     - 0.27
-     - 0.14
+     - 0.28
+     - 0.24
+     - 0.23
    * - ``wr_idle`` output
      - 0.00
-     - 0.32
-     - 0.03
-     - 0.09
-     - 0.27
-     - 0.03
+     - 0.18
+     - 0.16
+     - 0.07
+     - 0.53
+     - 0.07
    * - ``err_in`` input
      - 0.00
      - none
-     - 0.26
-     - 0.29
+     - 0.27
      - 0.32
-     - 0.26
+     - 0.31
+     - 0.27
    * - ``err_out`` output
      - 0.00
-     - 0.63
-     - 0.67
+     - 0.64
+     - 0.69
      - 0.69
      - none
-     - 0.63
+     - 0.64
    * - ``rst_n`` input
      - 0.00
-     - 0.20
-     - 0.18
      - 0.32
-     - 0.26
-     - 0.18
+     - 0.31
+     - 0.34
+     - 0.33
+     - 0.31
    * - ``scan`` input
      - 0.00
-     - 0.01
-     - 0.17
+     - 0.03
+     - 0.18
      - 0.44
      - 0.77
-     - 0.01
+     - 0.03
    * - ``scan`` output
      - 0.00
      - 0.17
-     - 0.39
-     - 0.65
-     - 0.95
+     - 0.41
+     - 0.69
+     - 0.94
      - 0.17
 
 .. end generated table budget_hold
@@ -434,7 +434,7 @@ arrival is set by the top's own constraints, so it has no split.
 .. begin generated table budget_split
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 9 and top 9, with the budgets of
+and parasitics of runs partition 11 and top 10, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -451,248 +451,248 @@ and parasitics of runs partition 9 and top 9, with the budgets of
    * - ``pix`` input
      - setup
      - u_partition_1
-     - ``pix_data[1]``
-     - 2.01
-     - 0.21
-     - 1.80
-     - ``gen_station[1].u_pixel_station/out_data[1]$_DFF_PN0_/CLK``
+     - ``pix_valid``
+     - 1.73
+     - 0.13
+     - 1.61
+     - ``gen_station[1].u_pixel_station/out_valid$_DFFE_PN0P_/CLK``
    * - ``pix`` input
      - hold
      - u_partition_0
-     - ``pix_data[4]``
-     - 0.07
-     - -0.11
+     - ``pix_data[5]``
+     - 0.04
+     - -0.14
      - 0.18
-     - ``gen_station[0].u_pixel_station/out_data[4]$_DFF_PN0_/CLK``
+     - ``gen_station[0].u_pixel_station/out_data[5]$_DFF_PN0_/CLK``
    * - ``pix`` output
      - setup
-     - u_partition_2
+     - u_partition_1
      - ``pix_ready``
-     - 2.15
-     - 1.25
-     - 0.90
-     - ``gen_station[2].u_pixel_station/gen_gated.u_skid_gate/u_cell/GATE``
+     - 2.54
+     - 0.94
+     - 1.60
+     - ``gen_station[1].u_pixel_station/gen_gated.u_main_gate/u_cell/GATE``
    * - ``pix`` output
      - hold
      - u_partition_0
      - ``pix_ready``
-     - 0.14
-     - -0.11
      - 0.25
-     - ``gen_station[0].u_pixel_station/in_ready$_DFF_PN0_/D``
+     - -0.20
+     - 0.45
+     - ``gen_station[0].u_pixel_station/skid_valid$_DFF_PN0_/D``
    * - ``fmw`` input
      - setup
      - u_partition_3
      - ``fmw_ready``
-     - 1.59
+     - 1.46
      - 
      - 
      - top port
    * - ``fmw`` input
+     - hold
+     - u_partition_0
+     - ``fmw_ready``
+     - 0.26
+     - -0.00
+     - 0.26
+     - ``gen_station[0].u_write_station/in_ready$_DFF_PN0_/CLK``
+   * - ``fmw`` output
+     - setup
+     - u_partition_1
+     - ``fmw_valid``
+     - 2.99
+     - 1.19
+     - 1.80
+     - ``gen_station[1].u_write_station/gen_gated.u_main_gate/u_cell/GATE``
+   * - ``fmw`` output
+     - hold
+     - u_partition_0
+     - ``fmw_addr[9]``
+     - -0.08
+     - -0.24
+     - 0.16
+     - ``gen_station[0].u_write_station/skid_data[137]$_DFF_PN0_/D``
+   * - ``fmr`` input
+     - setup
+     - u_partition_0
+     - ``fmr_data[23]``
+     - 3.54
+     - 
+     - 
+     - top port
+   * - ``fmr`` input
      - hold
      - u_partition_1
-     - ``fmw_ready``
-     - 0.19
-     - 
-     - 
-     - top port
-   * - ``fmw`` output
+     - ``fmr_data_valid``
+     - 0.09
+     - -0.13
+     - 0.22
+     - ``u_fm_arbiter/read_data_valid[1]$_DFF_PN0_/CLK``
+   * - ``fmr`` output
      - setup
      - u_partition_2
-     - ``fmw_valid``
-     - 4.31
+     - ``fmr_req_valid``
+     - 2.31
+     - 0.91
+     - 1.40
+     - ``gen_station[2].u_read_request_station/gen_gated.u_skid_gate/u_cell/GATE``
+   * - ``fmr`` output
+     - hold
+     - u_partition_0
+     - ``fmr_req_addr[2]``
+     - -0.10
+     - -0.27
+     - 0.17
+     - ``gen_station[0].u_read_request_station/skid_data[2]$_DFF_PN0_/D``
+   * - ``fetch`` input
+     - setup
+     - u_partition_0
+     - ``fetch_color[0]``
+     - 1.64
+     - 0.36
+     - 1.27
+     - ``gen_station[0].u_fetch_register/data_out[4]$_DFF_PN0_/CLK``
+   * - ``fetch`` input
+     - hold
+     - u_partition_2
+     - ``fetch_buffer``
+     - 0.09
+     - -0.09
+     - 0.18
+     - ``gen_station[2].u_fetch_register/data_out[6]$_DFF_PN0_/CLK``
+   * - ``fetch`` output
+     - setup
+     - u_partition_1
+     - ``fetch_done``
+     - 1.41
+     - 0.29
      - 1.12
-     - 3.20
-     - ``gen_station[2].u_write_station/gen_gated.u_main_gate/u_cell/GATE``
-   * - ``fmw`` output
-     - hold
-     - u_partition_0
-     - ``fmw_data[2]``
-     - 0.01
-     - -0.15
-     - 0.16
-     - ``gen_station[0].u_write_station/skid_data[2]$_DFF_PN0_/D``
-   * - ``fmr`` input
-     - setup
-     - u_partition_3
-     - ``fmr_data[72]``
-     - 3.97
-     - 0.23
-     - 3.73
-     - ``u_fm_arbiter/read_data[72]$_DFF_PN0_/CLK``
-   * - ``fmr`` input
-     - hold
-     - u_partition_2
-     - ``fmr_req_ready``
-     - 0.15
-     - -0.07
-     - 0.22
-     - ``gen_station[2].u_read_request_station/in_ready$_DFF_PN0_/CLK``
-   * - ``fmr`` output
-     - setup
-     - u_partition_2
-     - ``fmr_req_addr[0]``
-     - 2.39
-     - 0.22
-     - 2.17
-     - ``gen_station[2].u_read_request_station/out_data[0]$_DFF_PN0_/D``
-   * - ``fmr`` output
-     - hold
-     - u_partition_0
-     - ``fmr_req_addr[3]``
-     - 0.02
-     - -0.14
-     - 0.16
-     - ``gen_station[0].u_read_request_station/skid_data[3]$_DFF_PN0_/D``
-   * - ``fetch`` input
-     - setup
-     - u_partition_2
-     - ``fetch_block[0]``
-     - 1.63
-     - 
-     - 
-     - top port
-   * - ``fetch`` input
-     - hold
-     - u_partition_2
-     - ``fetch_color[1]``
-     - 0.15
-     - -0.07
-     - 0.21
-     - ``gen_station[2].u_fetch_register/data_out[5]$_DFF_PN0_/CLK``
-   * - ``fetch`` output
-     - setup
-     - u_partition_0
-     - ``fetch_done``
-     - 1.66
-     - 0.25
-     - 1.42
-     - ``gen_station[0].u_status_register/data_out[0]$_DFF_PN0_/D``
+     - ``gen_station[1].u_status_register/data_out[0]$_DFF_PN0_/D``
    * - ``fetch`` output
      - hold
      - u_partition_2
      - ``fetch_done``
-     - 0.16
-     - -0.11
+     - 0.04
+     - -0.24
      - 0.28
      - ``gen_station[2].u_status_register/data_out[0]$_DFF_PN0_/D``
    * - ``load`` input
      - setup
-     - u_partition_3
-     - ``load_plane[0]``
-     - 1.81
-     - 0.19
-     - 1.62
-     - ``gen_station[3].u_load_register/data_out[0]$_DFF_PN0_/CLK``
+     - u_partition_2
+     - ``load_valid``
+     - 1.50
+     - 0.35
+     - 1.15
+     - ``gen_station[2].u_load_register/data_out[4]$_DFF_PN0_/CLK``
    * - ``load`` input
      - hold
      - u_partition_2
-     - ``load_slot``
-     - 0.13
-     - -0.07
-     - 0.20
-     - ``gen_station[2].u_load_register/data_out[3]$_DFF_PN0_/CLK``
+     - ``load_plane[2]``
+     - 0.10
+     - -0.09
+     - 0.19
+     - ``gen_station[2].u_load_register/data_out[2]$_DFF_PN0_/CLK``
    * - ``plane`` output
      - setup
      - u_partition_0
      - ``plane_valid``
-     - 5.08
-     - 0.99
-     - 4.10
-     - ``u_dmd_port/u_word_gate/u_cell_clone_4/GATE``
+     - 5.39
+     - 0.96
+     - 4.43
+     - ``u_dmd_port/u_word_gate/u_cell/GATE``
    * - ``plane`` output
      - hold
-     - u_partition_0
-     - ``plane_data[22]``
-     - 0.01
-     - -0.17
+     - u_partition_2
+     - ``plane_data[4]``
+     - 0.02
+     - -0.15
      - 0.18
-     - ``u_dmd_port/dmd_data[22]$_DFF_PN0_/D``
+     - ``u_dmd_port/dmd_data[84]$_DFF_PN0_/D``
    * - ``frame`` input
      - setup
-     - u_partition_3
+     - u_partition_1
      - ``frame_residual``
-     - 2.06
-     - 0.18
-     - 1.88
-     - ``gen_station[3].u_frame_register/data_out[0]$_DFF_PN0_/CLK``
+     - 1.42
+     - 0.28
+     - 1.13
+     - ``gen_station[1].u_frame_register/data_out[0]$_DFF_PN0_/CLK``
    * - ``frame`` input
+     - hold
+     - u_partition_1
+     - ``frame_start``
+     - 0.23
+     - 0.02
+     - 0.20
+     - ``gen_station[1].u_frame_register/data_out[1]$_DFF_PN0_/CLK``
+   * - ``wr_idle`` output
+     - setup
+     - u_partition_3
+     - ``wr_idle``
+     - 2.45
+     - 0.08
+     - 2.37
+     - ``gen_station[3].u_status_register/data_out[1]$_DFF_PN0_/D``
+   * - ``wr_idle`` output
      - hold
      - u_partition_2
-     - ``frame_start``
-     - 0.14
-     - -0.06
-     - 0.20
-     - ``gen_station[2].u_frame_register/data_out[1]$_DFF_PN0_/CLK``
-   * - ``wr_idle`` output
-     - setup
-     - u_partition_0
      - ``wr_idle``
-     - 1.66
-     - 0.23
-     - 1.43
-     - ``gen_station[0].u_status_register/data_out[1]$_DFF_PN0_/D``
-   * - ``wr_idle`` output
-     - hold
-     - u_partition_1
-     - ``wr_idle``
-     - 0.03
-     - -0.18
-     - 0.21
-     - ``gen_station[1].u_status_register/data_out[1]$_DFF_PN0_/D``
+     - 0.07
+     - -0.10
+     - 0.17
+     - ``gen_station[2].u_status_register/data_out[1]$_DFF_PN0_/D``
    * - ``err_in`` input
      - setup
      - u_partition_3
-     - ``err_in_valid``
-     - 1.47
-     - 0.19
-     - 1.28
-     - ``u_partition_2/err_out_valid$_DFFE_PN0P_/CLK``
+     - ``err_in[2]``
+     - 2.03
+     - 0.07
+     - 1.96
+     - ``u_partition_2/err_out[2]$_DFFE_PN0P_/CLK``
    * - ``err_in`` input
      - hold
      - u_partition_1
-     - ``err_in[4]``
-     - 0.26
-     - -0.19
-     - 0.45
-     - ``u_partition_0/err_out[4]$_DFFE_PN0P_/CLK``
+     - ``err_in_valid``
+     - 0.27
+     - -0.20
+     - 0.47
+     - ``u_partition_0/err_out_valid$_DFFE_PN0P_/CLK``
    * - ``err_out`` output
      - setup
      - u_partition_2
-     - ``err_out[1]``
-     - 3.87
-     - 0.36
-     - 3.50
+     - ``err_out[0]``
+     - 3.98
+     - 0.39
+     - 3.59
      - ``u_partition_3/g_lane[2].u_diffuser/error[1]$_DFFE_PP_/D``
    * - ``err_out`` output
      - hold
      - u_partition_0
      - ``err_out_valid``
-     - 0.63
-     - -0.27
-     - 0.90
-     - ``u_partition_1/code_valid$_DFF_PN0_/D``
+     - 0.64
+     - -0.06
+     - 0.71
+     - ``u_partition_1/sum_valid$_DFF_PN0_/D``
    * - ``rst_n`` input
      - setup
-     - u_partition_2
+     - u_partition_3
      - ``rst_n``
-     - 1.61
-     - 0.12
      - 1.49
-     - ``gen_partition_reset[2].u_partition_reset_stage/stage$_DFF_P_/CLK``
+     - 0.28
+     - 1.22
+     - ``gen_partition_reset[3].u_partition_reset_stage/stage$_DFF_P_/CLK``
    * - ``rst_n`` input
      - hold
      - u_partition_1
      - ``rst_n``
-     - 0.18
-     - -0.12
-     - 0.30
+     - 0.31
+     - 0.02
+     - 0.29
      - ``gen_partition_reset[1].u_partition_reset_stage/stage$_DFF_P_/CLK``
    * - ``scan`` input
      - setup
      - u_partition_3
      - ``scan_in[2]``
-     - 4.72
+     - 5.04
      - 
      - 
      - top port
@@ -700,15 +700,15 @@ and parasitics of runs partition 9 and top 9, with the budgets of
      - hold
      - u_partition_0
      - ``scan_in[3]``
-     - 0.01
+     - 0.03
      - 
      - 
      - top port
    * - ``scan`` output
      - setup
      - u_partition_3
-     - ``scan_out[3]``
-     - 4.94
+     - ``scan_out[0]``
+     - 5.01
      - 
      - 
      - top port
@@ -733,7 +733,7 @@ and ``err_out`` of partition 3 has no load, so neither is timed.
 .. begin generated table budget_hop
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 9 and top 9, with the budgets of
+and parasitics of runs partition 11 and top 10, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -744,17 +744,17 @@ and parasitics of runs partition 9 and top 9, with the budgets of
      - err_out outside (ns)
      - err_in outside (ns)
    * - u_partition_0 to u_partition_1
-     - 0.005
-     - 3.72
-     - 1.31
+     - 0.006
+     - 3.86
+     - 1.90
    * - u_partition_1 to u_partition_2
-     - 0.005
-     - 3.81
-     - 1.41
+     - 0.006
+     - 3.97
+     - 2.01
    * - u_partition_2 to u_partition_3
-     - 0.005
-     - 3.87
-     - 1.47
+     - 0.006
+     - 3.98
+     - 2.03
 
 .. end generated table budget_hop
 
@@ -763,12 +763,16 @@ Findings
 
 The setup budgets above were set from the outside parts of runs partition 9 and top 9, so on
 those runs every setup margin was at least the 0.7 ns skew budget. The tables above come from
-the final runs, whose top layout and trees differ, and the list below gives each group that
-is still a finding there.
+runs partition 11 and top 10, whose top layout and trees differ: ``pix_ready`` keeps 0.36 ns,
+``plane_valid`` 0.41 ns, and ``wr_idle`` takes 2.45 ns outside against its 2.4 ns. These
+three setup findings have not been acted on; the flat setup check finds no miss on them.
 
 Every group is a finding at hold, because the rule asks a hold margin of at least the skew
-budget and the measured outside parts at fast lie between 0.0 and 0.7 ns above the lower
-bound of 0.0 ns. These findings are not acted on, for three reasons:
+budget and the measured outside parts at fast lie less than 0.7 ns above the lower bound of
+0.0 ns; two outputs of u_partition_0 lie below it (``fmw_addr[9]`` at -0.08 ns and
+``fmr_req_addr[2]`` at -0.10 ns), where the top's capturing register gets the clock after the
+partition's mean by more than the wire's delay and the partition's own output path covers the
+rest. These findings are not acted on, for three reasons:
 
 - the outside part measured flat already holds the clock arrival difference between the
   top's register and the partition's registers, so the skew would be counted twice;
@@ -784,71 +788,47 @@ They stay listed below, in the integration notes and in the release note.
 .. begin generated table budget_findings
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 9 and top 9, with the budgets of
+and parasitics of runs partition 11 and top 10, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
-- ``pix`` input, setup in func: the outside takes 2.01 ns at ``pix_data[1]`` of u_partition_1,
-  against a budget of 2.00 ns (-0.01 ns).
-- ``pix`` input, hold in func: 0.07 ns of margin at ``pix_data[4]`` of u_partition_0, less than
+- ``pix`` input, hold in func: 0.04 ns of margin at ``pix_data[5]`` of u_partition_0, less than
   the 0.7 ns skew budget.
-- ``pix`` output, setup in func: the outside takes 2.15 ns at ``pix_ready`` of u_partition_2,
-  against a budget of 2.00 ns (-0.15 ns).
-- ``pix`` output, hold in func: 0.14 ns of margin at ``pix_ready`` of u_partition_0, less than
+- ``pix`` output, setup in func: 0.36 ns of margin at ``pix_ready`` of u_partition_1, less than
   the 0.7 ns skew budget.
-- ``fmw`` input, setup in func: 0.41 ns of margin at ``fmw_ready`` of u_partition_3, less than
+- ``pix`` output, hold in func: 0.25 ns of margin at ``pix_ready`` of u_partition_0, less than
   the 0.7 ns skew budget.
-- ``fmw`` input, hold in func: 0.19 ns of margin at ``fmw_ready`` of u_partition_1, less than
+- ``fmw`` input, hold in func: 0.26 ns of margin at ``fmw_ready`` of u_partition_0, less than
   the 0.7 ns skew budget.
-- ``fmw`` output, setup in func: the outside takes 4.31 ns at ``fmw_valid`` of u_partition_2,
-  against a budget of 2.00 ns (-2.31 ns).
-- ``fmw`` output, hold in func: 0.01 ns of margin at ``fmw_data[2]`` of u_partition_0, less
+- ``fmw`` output, hold in func: the outside takes -0.08 ns at ``fmw_addr[9]`` of u_partition_0,
+  against a budget of 0.00 ns (-0.08 ns).
+- ``fmr`` input, hold in func: 0.09 ns of margin at ``fmr_data_valid`` of u_partition_1, less
   than the 0.7 ns skew budget.
-- ``fmr`` input, setup in func: the outside takes 3.97 ns at ``fmr_data[72]`` of u_partition_3,
-  against a budget of 2.00 ns (-1.97 ns).
-- ``fmr`` input, hold in func: 0.15 ns of margin at ``fmr_req_ready`` of u_partition_2, less
+- ``fmr`` output, hold in func: the outside takes -0.10 ns at ``fmr_req_addr[2]`` of
+  u_partition_0, against a budget of 0.00 ns (-0.10 ns).
+- ``fetch`` input, hold in func: 0.09 ns of margin at ``fetch_buffer`` of u_partition_2, less
   than the 0.7 ns skew budget.
-- ``fmr`` output, setup in func: the outside takes 2.39 ns at ``fmr_req_addr[0]`` of
-  u_partition_2, against a budget of 2.00 ns (-0.39 ns).
-- ``fmr`` output, hold in func: 0.02 ns of margin at ``fmr_req_addr[3]`` of u_partition_0, less
+- ``fetch`` output, hold in func: 0.04 ns of margin at ``fetch_done`` of u_partition_2, less
   than the 0.7 ns skew budget.
-- ``fetch`` input, setup in func: 0.37 ns of margin at ``fetch_block[0]`` of u_partition_2,
+- ``load`` input, hold in func: 0.10 ns of margin at ``load_plane[2]`` of u_partition_2, less
+  than the 0.7 ns skew budget.
+- ``plane`` output, setup in func: 0.41 ns of margin at ``plane_valid`` of u_partition_0, less
+  than the 0.7 ns skew budget.
+- ``plane`` output, hold in func: 0.02 ns of margin at ``plane_data[4]`` of u_partition_2, less
+  than the 0.7 ns skew budget.
+- ``frame`` input, hold in func: 0.23 ns of margin at ``frame_start`` of u_partition_1, less
+  than the 0.7 ns skew budget.
+- ``wr_idle`` output, setup in func: the outside takes 2.45 ns at ``wr_idle`` of u_partition_3,
+  against a budget of 2.40 ns (-0.05 ns).
+- ``wr_idle`` output, hold in func: 0.07 ns of margin at ``wr_idle`` of u_partition_2, less
+  than the 0.7 ns skew budget.
+- ``err_in`` input, hold in func: 0.27 ns of margin at ``err_in_valid`` of u_partition_1, less
+  than the 0.7 ns skew budget.
+- ``err_out`` output, hold in func: 0.64 ns of margin at ``err_out_valid`` of u_partition_0,
   less than the 0.7 ns skew budget.
-- ``fetch`` input, hold in func: 0.15 ns of margin at ``fetch_color[1]`` of u_partition_2, less
-  than the 0.7 ns skew budget.
-- ``fetch`` output, setup in func: 0.34 ns of margin at ``fetch_done`` of u_partition_0, less
-  than the 0.7 ns skew budget.
-- ``fetch`` output, hold in func: 0.16 ns of margin at ``fetch_done`` of u_partition_2, less
-  than the 0.7 ns skew budget.
-- ``load`` input, setup in func: 0.19 ns of margin at ``load_plane[0]`` of u_partition_3, less
-  than the 0.7 ns skew budget.
-- ``load`` input, hold in func: 0.13 ns of margin at ``load_slot`` of u_partition_2, less than
-  the 0.7 ns skew budget.
-- ``plane`` output, setup in func: the outside takes 5.08 ns at ``plane_valid`` of
-  u_partition_0, against a budget of 2.00 ns (-3.08 ns).
-- ``plane`` output, hold in func: 0.01 ns of margin at ``plane_data[22]`` of u_partition_0,
-  less than the 0.7 ns skew budget.
-- ``frame`` input, setup in func: the outside takes 2.06 ns at ``frame_residual`` of
-  u_partition_3, against a budget of 2.00 ns (-0.06 ns).
-- ``frame`` input, hold in func: 0.14 ns of margin at ``frame_start`` of u_partition_2, less
-  than the 0.7 ns skew budget.
-- ``wr_idle`` output, setup in func: 0.34 ns of margin at ``wr_idle`` of u_partition_0, less
-  than the 0.7 ns skew budget.
-- ``wr_idle`` output, hold in func: 0.03 ns of margin at ``wr_idle`` of u_partition_1, less
-  than the 0.7 ns skew budget.
-- ``err_in`` input, hold in func: 0.26 ns of margin at ``err_in[4]`` of u_partition_1, less
-  than the 0.7 ns skew budget.
-- ``err_out`` output, hold in func: 0.63 ns of margin at ``err_out_valid`` of u_partition_0,
-  less than the 0.7 ns skew budget.
-- ``rst_n`` input, setup in func: 0.39 ns of margin at ``rst_n`` of u_partition_2, less than
-  the 0.7 ns skew budget.
-- ``rst_n`` input, hold in func: 0.18 ns of margin at ``rst_n`` of u_partition_1, less than the
+- ``rst_n`` input, hold in func: 0.31 ns of margin at ``rst_n`` of u_partition_1, less than the
   0.7 ns skew budget.
-- ``scan`` input: the sign-off configuration gives 2.00 ns and the SDC 20.00 ns as the budget
-  in scan_shift.
-- ``scan`` input, hold in scan_shift: 0.01 ns of margin at ``scan_in[3]`` of u_partition_0,
+- ``scan`` input, hold in scan_shift: 0.03 ns of margin at ``scan_in[3]`` of u_partition_0,
   less than the 0.7 ns skew budget.
-- ``scan`` output: the sign-off configuration gives 2.00 ns and the SDC 20.00 ns as the budget
-  in scan_shift.
 - ``scan`` output, hold in scan_shift: 0.17 ns of margin at ``scan_out[2]`` of u_partition_0,
   less than the 0.7 ns skew budget.
 

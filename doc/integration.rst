@@ -30,9 +30,9 @@ reset the frame-buffer controller's channels to this block with ``rst_n``, so th
 flight are dropped. At power-up assert both resets while both clocks run.
 
 The clock insertion delay inside the block is at most 5.1 ns to every flop and SRAM clock pin.
-The last routed block (runs partition 9 and top 9) reaches its sinks at 3.3 to 4.9 ns at the
-slow corner, within that limit, with 1.28 ns of skew against the 0.7 ns that the block must
-meet. Balance the DMD PHY and the frame-buffer
+The last routed block (runs partition 11 and top 10) reaches its sinks at 3.40 to 5.10 ns at
+the slow corner, 0.002 ns over that limit, with 1.34 ns of skew against the 0.7 ns that the
+block must meet. Balance the DMD PHY and the frame-buffer
 controller to the figure measured on the routed block that you receive, which is reported with
 the runs of the block in ``runs/``.
 
@@ -50,7 +50,7 @@ delay.
 .. begin generated table clock_insertion
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 9 and top 9.
+and parasitics of runs partition 11 and top 10.
 
 .. list-table::
    :header-rows: 1
@@ -68,137 +68,139 @@ and parasitics of runs partition 9 and top 9.
      - ``clk``
      - u_partition_0
      - 5140
-     - 3.319
-     - 4.551
-     - 3.857
-     - 0.882
-     - 1.302
+     - 3.400
+     - 4.994
+     - 4.152
+     - 1.236
+     - 1.363
    * - slow
      - ``clk``
      - u_partition_1
      - 5140
-     - 3.392
-     - 4.632
-     - 3.934
-     - 0.882
-     - 1.383
+     - 3.497
+     - 5.102
+     - 4.255
+     - 1.236
+     - 1.471
    * - slow
      - ``clk``
      - u_partition_2
      - 5140
-     - 3.378
-     - 4.615
-     - 3.919
-     - 0.882
-     - 1.365
+     - 3.491
+     - 5.095
+     - 4.248
+     - 1.236
+     - 1.464
    * - slow
      - ``clk``
      - u_partition_3
      - 5140
-     - 3.303
-     - 4.533
-     - 3.840
-     - 0.882
-     - 1.281
+     - 3.465
+     - 5.066
+     - 4.221
+     - 1.236
+     - 1.434
    * - slow
      - ``clk``
      - top
      - 5642
-     - 3.526
-     - 4.928
-     - 3.906
-     - 1.032
+     - 3.776
+     - 4.967
+     - 4.221
+     - 0.794
      - 
    * - slow
      - ``clk``
      - whole block
      - 26202
-     - 3.303
-     - 4.928
-     - 3.891
-     - 1.277
+     - 3.400
+     - 5.102
+     - 4.219
+     - 1.344
      - 
    * - slow
      - ``ring_clk``
      - top
      - 77
-     - 0.834
-     - 1.004
-     - 0.898
-     - 0.083
+     - 0.702
+     - 1.197
+     - 0.878
+     - 0.421
      - 
    * - fast
      - ``clk``
      - u_partition_0
      - 5140
-     - 1.480
-     - 2.103
-     - 1.748
-     - 0.467
-     - 0.585
+     - 1.529
+     - 2.240
+     - 1.856
+     - 0.550
+     - 0.619
    * - fast
      - ``clk``
      - u_partition_1
      - 5140
-     - 1.512
-     - 2.138
-     - 1.782
-     - 0.467
-     - 0.620
+     - 1.570
+     - 2.286
+     - 1.900
+     - 0.550
+     - 0.665
    * - fast
      - ``clk``
      - u_partition_2
      - 5140
-     - 1.508
-     - 2.134
-     - 1.778
-     - 0.467
-     - 0.616
+     - 1.562
+     - 2.277
+     - 1.891
+     - 0.550
+     - 0.656
    * - fast
      - ``clk``
      - u_partition_3
      - 5140
-     - 1.482
-     - 2.106
-     - 1.751
-     - 0.467
-     - 0.586
+     - 1.560
+     - 2.274
+     - 1.889
+     - 0.550
+     - 0.653
    * - fast
      - ``clk``
      - top
      - 5642
-     - 1.546
-     - 2.065
-     - 1.771
-     - 0.356
+     - 1.681
+     - 2.237
+     - 1.911
+     - 0.379
      - 
    * - fast
      - ``clk``
      - whole block
      - 26202
-     - 1.480
-     - 2.138
-     - 1.766
-     - 0.502
+     - 1.529
+     - 2.286
+     - 1.890
+     - 0.596
      - 
    * - fast
      - ``ring_clk``
      - top
      - 77
-     - 0.356
-     - 0.431
-     - 0.386
-     - 0.037
+     - 0.304
+     - 0.528
+     - 0.387
+     - 0.192
      - 
 
 Over the limits of the specification:
 
-- ``clk`` at u_partition_0 has 0.882 ns of skew at slow, over 0.7 ns.
-- ``clk`` at u_partition_1 has 0.882 ns of skew at slow, over 0.7 ns.
-- ``clk`` at u_partition_2 has 0.882 ns of skew at slow, over 0.7 ns.
-- ``clk`` at u_partition_3 has 0.882 ns of skew at slow, over 0.7 ns.
-- ``clk`` at top has 1.032 ns of skew at slow, over 0.7 ns.
-- ``clk`` at whole block has 1.277 ns of skew at slow, over 0.7 ns.
+- ``clk`` at u_partition_0 has 1.236 ns of skew at slow, over 0.7 ns.
+- ``clk`` at u_partition_1 reaches 5.102 ns at slow, over 5.1 ns.
+- ``clk`` at u_partition_1 has 1.236 ns of skew at slow, over 0.7 ns.
+- ``clk`` at u_partition_2 has 1.236 ns of skew at slow, over 0.7 ns.
+- ``clk`` at u_partition_3 has 1.236 ns of skew at slow, over 0.7 ns.
+- ``clk`` at top has 0.794 ns of skew at slow, over 0.7 ns.
+- ``clk`` at whole block reaches 5.102 ns at slow, over 5.1 ns.
+- ``clk`` at whole block has 1.344 ns of skew at slow, over 0.7 ns.
 
 .. end generated table clock_insertion
 
@@ -215,7 +217,7 @@ ports count with the clock of their port budget.
 .. begin generated table flat_timing
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 9 and top 9.
+and parasitics of runs partition 11 and top 10.
 
 .. list-table::
    :header-rows: 1
@@ -228,82 +230,82 @@ and parasitics of runs partition 9 and top 9.
    * - func
      - slow
      - ``clk``
-     - -0.407 (-2.975, 34)
-     - 0.123 (0.000, 0)
+     - -0.102 (-0.162, 3)
+     - 0.173 (0.000, 0)
    * - func
      - slow
      - ``ring_clk``
-     - 18.565 (0.000, 0)
-     - 0.456 (0.000, 0)
+     - 19.769 (0.000, 0)
+     - 0.478 (0.000, 0)
    * - func
      - slow
      - ``ring_clk`` to ``clk``
-     - 3.803 (0.000, 0)
+     - 3.883 (0.000, 0)
      - no path
    * - func
      - slow
      - ``clk`` to ``ring_clk``
-     - 6.683 (0.000, 0)
+     - 6.672 (0.000, 0)
      - no path
    * - func
      - fast
      - ``clk``
-     - 2.871 (0.000, 0)
-     - 0.005 (0.000, 0)
+     - 3.000 (0.000, 0)
+     - 0.048 (0.000, 0)
    * - func
      - fast
      - ``ring_clk``
-     - 21.906 (0.000, 0)
-     - 0.158 (0.000, 0)
+     - 22.216 (0.000, 0)
+     - 0.161 (0.000, 0)
    * - func
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.679 (0.000, 0)
+     - 6.676 (0.000, 0)
      - no path
    * - func
      - fast
      - ``clk`` to ``ring_clk``
-     - 7.720 (0.000, 0)
+     - 7.716 (0.000, 0)
      - no path
    * - scan_shift
      - slow
      - ``clk``
-     - 31.260 (0.000, 0)
-     - 0.123 (0.000, 0)
+     - 31.564 (0.000, 0)
+     - 0.173 (0.000, 0)
    * - scan_shift
      - slow
      - ``ring_clk``
-     - 18.565 (0.000, 0)
-     - 0.456 (0.000, 0)
+     - 19.769 (0.000, 0)
+     - 0.478 (0.000, 0)
    * - scan_shift
      - slow
      - ``ring_clk`` to ``clk``
-     - 3.803 (0.000, 0)
+     - 3.883 (0.000, 0)
      - no path
    * - scan_shift
      - slow
      - ``clk`` to ``ring_clk``
-     - 5.581 (0.000, 0)
+     - 5.492 (0.000, 0)
      - no path
    * - scan_shift
      - fast
      - ``clk``
-     - 34.538 (0.000, 0)
-     - 0.005 (0.000, 0)
+     - 34.667 (0.000, 0)
+     - 0.048 (0.000, 0)
    * - scan_shift
      - fast
      - ``ring_clk``
-     - 21.906 (0.000, 0)
-     - 0.158 (0.000, 0)
+     - 22.216 (0.000, 0)
+     - 0.161 (0.000, 0)
    * - scan_shift
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.679 (0.000, 0)
+     - 6.676 (0.000, 0)
      - no path
    * - scan_shift
      - fast
      - ``clk`` to ``ring_clk``
-     - 7.282 (0.000, 0)
+     - 7.242 (0.000, 0)
      - no path
 
 .. end generated table flat_timing
@@ -333,7 +335,7 @@ edge is in the Bedstraw-BPF pin order.
 .. begin generated table pin_order_summary
 
 Written by ``scripts/pin_order.py`` from the final databases of both levels (``6_final.odb``,
-runs partition 9 and top 9). Offsets are in um from the west end of the north and south edges
+runs partition 11 and top 10). Offsets are in um from the west end of the north and south edges
 and from the south end of the east and west edges, to the pin's centre.
 
 .. list-table::
@@ -516,7 +518,7 @@ longer covers that path and only the flat timing does.
 .. begin generated table port_budgets_summary
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 9 and top 9, with the budgets of
+and parasitics of runs partition 11 and top 10, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -529,169 +531,169 @@ and parasitics of runs partition 9 and top 9, with the budgets of
      - Margin (ns)
    * - ``pix`` input
      - setup
-     - 2.00
-     - 2.01 (u_partition_1)
-     - -0.01
+     - 2.80
+     - 1.73 (u_partition_1)
+     - 1.07
    * - ``pix`` input
      - hold
      - 0.00
-     - 0.07 (u_partition_0)
-     - 0.07
+     - 0.04 (u_partition_0)
+     - 0.04
    * - ``pix`` output
      - setup
-     - 2.00
-     - 2.15 (u_partition_2)
-     - -0.15
+     - 2.90
+     - 2.54 (u_partition_1)
+     - 0.36
    * - ``pix`` output
      - hold
      - 0.00
-     - 0.14 (u_partition_0)
-     - 0.14
+     - 0.25 (u_partition_0)
+     - 0.25
    * - ``fmw`` input
      - setup
-     - 2.00
-     - 1.59 (u_partition_3)
+     - 2.30
+     - 1.46 (u_partition_3)
+     - 0.84
+   * - ``fmw`` input
+     - hold
+     - 0.00
+     - 0.26 (u_partition_0)
+     - 0.26
+   * - ``fmw`` output
+     - setup
+     - 5.10
+     - 2.99 (u_partition_1)
+     - 2.11
+   * - ``fmw`` output
+     - hold
+     - 0.00
+     - -0.08 (u_partition_0)
+     - -0.08
+   * - ``fmr`` input
+     - setup
+     - 4.70
+     - 3.54 (u_partition_0)
+     - 1.16
+   * - ``fmr`` input
+     - hold
+     - 0.00
+     - 0.09 (u_partition_1)
+     - 0.09
+   * - ``fmr`` output
+     - setup
+     - 3.10
+     - 2.31 (u_partition_2)
+     - 0.79
+   * - ``fmr`` output
+     - hold
+     - 0.00
+     - -0.10 (u_partition_0)
+     - -0.10
+   * - ``fetch`` input
+     - setup
+     - 2.40
+     - 1.64 (u_partition_0)
+     - 0.76
+   * - ``fetch`` input
+     - hold
+     - 0.00
+     - 0.09 (u_partition_2)
+     - 0.09
+   * - ``fetch`` output
+     - setup
+     - 2.40
+     - 1.41 (u_partition_1)
+     - 0.99
+   * - ``fetch`` output
+     - hold
+     - 0.00
+     - 0.04 (u_partition_2)
+     - 0.04
+   * - ``load`` input
+     - setup
+     - 2.60
+     - 1.50 (u_partition_2)
+     - 1.10
+   * - ``load`` input
+     - hold
+     - 0.00
+     - 0.10 (u_partition_2)
+     - 0.10
+   * - ``plane`` output
+     - setup
+     - 5.80
+     - 5.39 (u_partition_0)
      - 0.41
-   * - ``fmw`` input
+   * - ``plane`` output
      - hold
      - 0.00
-     - 0.19 (u_partition_1)
-     - 0.19
-   * - ``fmw`` output
-     - setup
-     - 2.00
-     - 4.31 (u_partition_2)
-     - -2.31
-   * - ``fmw`` output
-     - hold
-     - 0.00
-     - 0.01 (u_partition_0)
-     - 0.01
-   * - ``fmr`` input
-     - setup
-     - 2.00
-     - 3.97 (u_partition_3)
-     - -1.97
-   * - ``fmr`` input
-     - hold
-     - 0.00
-     - 0.15 (u_partition_2)
-     - 0.15
-   * - ``fmr`` output
-     - setup
-     - 2.00
-     - 2.39 (u_partition_2)
-     - -0.39
-   * - ``fmr`` output
-     - hold
-     - 0.00
-     - 0.02 (u_partition_0)
+     - 0.02 (u_partition_2)
      - 0.02
-   * - ``fetch`` input
-     - setup
-     - 2.00
-     - 1.63 (u_partition_2)
-     - 0.37
-   * - ``fetch`` input
-     - hold
-     - 0.00
-     - 0.15 (u_partition_2)
-     - 0.15
-   * - ``fetch`` output
-     - setup
-     - 2.00
-     - 1.66 (u_partition_0)
-     - 0.34
-   * - ``fetch`` output
-     - hold
-     - 0.00
-     - 0.16 (u_partition_2)
-     - 0.16
-   * - ``load`` input
-     - setup
-     - 2.00
-     - 1.81 (u_partition_3)
-     - 0.19
-   * - ``load`` input
-     - hold
-     - 0.00
-     - 0.13 (u_partition_2)
-     - 0.13
-   * - ``plane`` output
-     - setup
-     - 2.00
-     - 5.08 (u_partition_0)
-     - -3.08
-   * - ``plane`` output
-     - hold
-     - 0.00
-     - 0.01 (u_partition_0)
-     - 0.01
    * - ``frame`` input
      - setup
-     - 2.00
-     - 2.06 (u_partition_3)
-     - -0.06
+     - 2.80
+     - 1.42 (u_partition_1)
+     - 1.38
    * - ``frame`` input
      - hold
      - 0.00
-     - 0.14 (u_partition_2)
-     - 0.14
+     - 0.23 (u_partition_1)
+     - 0.23
    * - ``wr_idle`` output
      - setup
-     - 2.00
-     - 1.66 (u_partition_0)
-     - 0.34
+     - 2.40
+     - 2.45 (u_partition_3)
+     - -0.05
    * - ``wr_idle`` output
      - hold
      - 0.00
-     - 0.03 (u_partition_1)
-     - 0.03
+     - 0.07 (u_partition_2)
+     - 0.07
    * - ``err_in`` input
      - setup
      - 3.80
-     - 1.47 (u_partition_3)
-     - 2.33
+     - 2.03 (u_partition_3)
+     - 1.77
    * - ``err_in`` input
      - hold
      - 0.00
-     - 0.26 (u_partition_1)
-     - 0.26
+     - 0.27 (u_partition_1)
+     - 0.27
    * - ``err_out`` output
      - setup
      - 5.08
-     - 3.87 (u_partition_2)
-     - 1.21
+     - 3.98 (u_partition_2)
+     - 1.10
    * - ``err_out`` output
      - hold
      - 0.00
-     - 0.63 (u_partition_0)
-     - 0.63
+     - 0.64 (u_partition_0)
+     - 0.64
    * - ``rst_n`` input
      - setup
-     - 2.00
-     - 1.61 (u_partition_2)
-     - 0.39
+     - 2.40
+     - 1.49 (u_partition_3)
+     - 0.91
    * - ``rst_n`` input
      - hold
      - 0.00
-     - 0.18 (u_partition_1)
-     - 0.18
+     - 0.31 (u_partition_1)
+     - 0.31
    * - ``scan`` input
      - setup
      - 20.00
-     - 4.72 (u_partition_3)
-     - 15.28
+     - 5.04 (u_partition_3)
+     - 14.96
    * - ``scan`` input
      - hold
      - 0.00
-     - 0.01 (u_partition_0)
-     - 0.01
+     - 0.03 (u_partition_0)
+     - 0.03
    * - ``scan`` output
      - setup
      - 20.00
-     - 4.94 (u_partition_3)
-     - 15.06
+     - 5.01 (u_partition_3)
+     - 14.99
    * - ``scan`` output
      - hold
      - 0.00
@@ -723,7 +725,7 @@ top, because the drops of the two levels add.
 .. begin generated table ir_drop
 
 Written by ``scripts/ir_drop_figures.py`` from the ``ir`` check of the sign-off reports of runs
-partition 9 and top 9.
+partition 11 and top 10.
 
 .. list-table::
    :header-rows: 1
@@ -736,30 +738,30 @@ partition 9 and top 9.
      - Worst instance (x, y in um)
    * - bpf_partition
      - ``VDD``
-     - 0.100
+     - 0.062
      - 2.0
-     - 1.20
-     - ``clkbuf_2_1_1_clk`` (791.8, 679.9)
+     - 0.74
+     - ``clkbuf_3_7_0_clk_regs`` (709.2, 672.3)
    * - bpf_partition
      - ``VSS``
-     - 0.183
+     - 0.572
      - 2.0
-     - 2.20
-     - ``delaybuf_18_clk`` (710.2, 540.9)
+     - 6.86
+     - ``u_code_memory/g_macro[1].u_sram/u_macro_clock_delay_5`` (763.0, 540.9)
    * - bpf_top
      - ``VDD``
-     - 0.094
+     - 0.066
      - 1.0
-     - 1.12
-     - ``clkbuf_3_4_0_clk_north_registers_net`` (3144.7, 1689.2)
+     - 0.79
+     - ``wire34753`` (2750.5, 79.7)
    * - bpf_top
      - ``VSS``
-     - 0.087
+     - 0.071
      - 1.0
-     - 1.04
-     - ``clkbuf_3_6_0_clk_north_registers_net`` (3157.7, 1686.3)
+     - 0.85
+     - ``u_reset_sequencer/g_block[9].u_reset_gate/u_cell_clock_1_delay_3`` (3017.0, 83.5)
 
-Added up through both levels, the drop is at most ``VDD`` 0.19% and ``VSS`` 0.27%, against 3%.
+Added up through both levels, the drop is at most ``VDD`` 0.13% and ``VSS`` 0.64%, against 3%.
 
 .. end generated table ir_drop
 
@@ -809,7 +811,7 @@ is missing or older than its level's final database.
      - as for the block
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). From
-the databases of runs partition 9 and top 9 the views take 355 MB, most of it GDS and SPEF.
+the databases of runs partition 11 and top 10 the views take 367 MB, most of it GDS and SPEF.
 
 Netlists
 ~~~~~~~~
@@ -836,7 +838,7 @@ moves by 7 ps without them), so apply your own on-chip variation to the block. T
 inside the partition, which made the minimum insertion delay of ``clk`` the arrival at a partition pin (1.07 ns in
 top 8). The script therefore measures both tree paths again through the partitions'
 trees and writes them into the model. The values are without derates, from the views of runs
-partition 9 and top 9.
+partition 11 and top 10.
 
 .. list-table::
    :header-rows: 1
@@ -845,14 +847,14 @@ partition 9 and top 9.
      - ``clk`` insertion delay, rising (ns)
      - ``ring_clk`` insertion delay, rising (ns)
    * - slow
-     - 3.463 to 4.694
-     - 0.847 to 0.956
+     - 3.617 to 4.981
+     - 0.727 to 1.144
    * - typical
-     - 2.260 to 3.002
-     - 0.542 to 0.606
+     - 2.322 to 3.257
+     - 0.469 to 0.744
    * - fast
-     - 1.598 to 2.155
-     - 0.370 to 0.410
+     - 1.624 to 2.247
+     - 0.320 to 0.511
 
 Parasitics
 ~~~~~~~~~~
@@ -898,11 +900,11 @@ check fail on each break.
 
    * - View
      - What is read
-     - Result on the views of runs partition 9 and top 9
+     - Result on the views of runs partition 11 and top 10
    * - GDS
      - top cell, placements of ``bpf_partition`` and the SRAM, shapes of the merged partition
        cell against ``bpf_partition.gds``, routing layers and outline (KLayout)
-     - one top cell ``bpf_top``, 4 partitions, 16 SRAMs, 238,294 shapes in both, 5,570 x
+     - one top cell ``bpf_top``, 4 partitions, 16 SRAMs, 246,408 shapes in both, 5,570 x
        1,855 um
    * - LEF
      - supply pins and the antenna area of every signal pin
@@ -913,18 +915,18 @@ check fail on each break.
    * - LEF and Liberty
      - a small top around ``bpf_top`` timed from a register into ``vid_valid`` and from
        ``dmd_valid`` into a register (OpenROAD)
-     - clock to ``dmd_valid`` 4.983, 3.170 and 2.181 ns at slow, typical and fast
+     - clock to ``dmd_valid`` 4.890, 3.146 and 2.202 ns at slow, typical and fast
    * - netlists
      - ``*.v`` linked against the cell and macro Liberty (OpenROAD), ``*.pwr.v`` against
        modules made from the LEF views (Yosys)
-     - 29,705 instances in the block, 31,097 in the partition, each on ``VDD``
+     - 32,661 instances in the block, 32,201 in the partition, each on ``VDD``
    * - SPEF
      - each corner read on the netlist, which must leave no driver with loads unannotated and
        name no unknown net
-     - none in either level (326 and 358 drivers have no load, such as the tree's dummy loads)
+     - none in either level (406 and 358 drivers have no load, such as the tree's dummy loads)
    * - SDC
      - each mode read on the annotated block netlist with no warning, and the ``clk`` period
-     - no warning, 8.333 and 40 ns, worst setup slack -0.407 ns in ``func`` at slow
+     - no warning, 8.333 and 40 ns, worst setup slack -0.102 ns in ``func`` at slow
 
 The check times the block through its netlist with the partitions' models, so its slack
 figures repeat sign-off's and say nothing new about the design.
@@ -993,9 +995,9 @@ gate is open through its test enable.
 Open items
 ----------
 
-The block is not signed off. These items stand open in the sign-off configuration
-(``signoff/pending``) with the run that measured them, and the run records in ``runs/`` give
-their causes.
+The block is not signed off; the partition is (SIGNOFF PASS on run partition 11). These items
+stand open in the sign-off configuration (``signoff/pending``) with the run that measured them,
+and ``runs/fifth_pass.rst`` gives their causes.
 
 .. list-table::
    :header-rows: 1
@@ -1004,20 +1006,21 @@ their causes.
      - Figure
      - Run
    * - Top setup at slow
-     - -0.407 ns on 34 sequencer endpoints, timed at sign-off's slow corner (capacitance x 1.12)
-     - top 9
+     - -0.102 ns on 3 endpoints, the enables of the sequencer's pending-gate copies at the far
+       ends of the south strip
+     - top 10
+   * - Top antenna ratio
+     - 1,023 on one Metal2 net at a partition pin's strip buffer, against 200
+     - top 10
    * - Flat clock skew at slow
-     - 1.28 ns against 0.7 ns (met at fast, 0.50 ns); insertion 3.30 to 4.93 ns is within 5.1 ns
-     - partition 9 and top 9
-   * - Clock slew at typical
-     - 317 ps on 8 partition register pins, 167 ps on one top register pin, against 150 ps
-     - partition 9, top 9
-   * - Clock fanout in the partition
-     - 16 on the clock buffer of SRAM 1's capture gate, against 8
-     - partition 9
-   * - Antenna ratio in the partition
-     - 270 on one net at a hold buffer, against 200
-     - partition 9
-   * - Block sign-off over the partition
-     - open while the partition's own sign-off is open
-     - partition 9 and top 9
+     - 1.344 ns against 0.7 ns (met at fast, 0.596 ns)
+     - partition 11 and top 10
+   * - Flat clock insertion at slow
+     - 5.102 ns against 5.1 ns, at the prefetcher's ``high_word`` registers of u_partition_1
+     - partition 11 and top 10
+   * - Port budget findings
+     - 20, listed in the Bedstraw-BPF partition budgets, section Findings; flat hold is met
+     - partition 11 and top 10
+   * - Mutant survivor argued from reading only
+     - ``frame_start_q`` of ``bpf_partition`` never reset (``tb/README.rst``)
+     - bench

@@ -11,7 +11,9 @@ sign-off at all three corners, and it and top 6 were made by ``make`` from the f
 stage on, with the synthesized netlist of the same RTL kept. Top 7 and top 8 are read on
 their final databases with the flow's own extraction, and partition 6 by sign-off. Both were
 made by ``make``. Partitions 7 and 8 are read on their final databases with the
-flow's own extraction, and partition 9 and top 9 by sign-off.
+flow's own extraction, and partition 9 and top 9 by sign-off. Partition 10 is a trial in a
+scratch folder, read by the flow's own extraction scaled to the slow corner. Partition 11 and
+top 10 are one ``make -j2 signoff`` from a clean checkout, read by sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +182,33 @@ flow's own extraction, and partition 9 and top 9 by sign-off.
      - 0 at global route
      - 0 after the ECO
      - 659,150 um2 of cells
+   * - partition 10 (trial)
+     - final database, scratch folder (fifth pass)
+     - a72ae27
+     - -0.206
+     - -0.862
+     - +0.051
+     - 0 at global route
+     - 0
+     - not read
+   * - partition 11
+     - final database and GDS, clean make signoff (fifth pass)
+     - e37ff21
+     - +0.213 (sign-off)
+     - 0.000
+     - +0.051 (sign-off)
+     - 0 at global route
+     - 0
+     - 659,498 um2 of cells (sign-off)
+   * - top 10
+     - final database and GDS, clean make signoff (fifth pass)
+     - e37ff21
+     - -0.102 (sign-off)
+     - -0.162
+     - +0.068 (sign-off)
+     - 0 at global route
+     - 0 after the ECO
+     - 695,407 um2 of cells (sign-off)
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
@@ -187,9 +216,9 @@ units were being integrated and the sequencer restructured; that RTL is not kept
 
 Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst``,
 ``top_route.rst``, ``partition_second_pass.rst``, ``top_second_pass.rst``, ``third_pass.rst`` and
-``fourth_pass.rst``.
+``fourth_pass.rst`` and ``fifth_pass.rst``.
 Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, ``top_route.png``
 ``partition_third_pass.png`` and ``top_third_pass.png`` (cells red, macros blue), drawn by the
 first version of ``scripts/layout_picture.py`` from the placed or final DEF, and
-``partition_final.png`` and ``top_final.png`` of runs partition 9 and top 9 (cells coloured by
+``partition_final.png`` and ``top_final.png`` of runs partition 11 and top 10 (cells coloured by
 unit, no fill, macros outlined, pins marked), drawn by ``make layout-pictures``.

@@ -7,55 +7,59 @@ run-length codes it into the chip's frame memory, reads it back into local SRAM 
 top level (`bpf_top`) around four copies of one hardened partition (`bpf_partition`, 240
 columns and four 512x64 SRAMs each).
 
-![Routed block, top 9](runs/top_final.png)
+![Routed block, top 10](runs/top_final.png)
 
-The picture shows the routed block (run top 9): the four partitions in one row, the north strip
+The picture shows the routed block (run top 10): the four partitions in one row, the north strip
 with the frame-memory arbiter, its write slices and the write and read stations above them, and
 the south strip with the reset sequencer, the pixel stations, the video input at the west end
 and the DMD port's slices below each partition. `runs/partition_final.png` shows the
 partition, with its four SRAMs in two back-to-back pairs across the middle.
 
-**State:** the design is not signed off. The RTL was frozen at commit c35de2f and has changed
-four times since, each change recorded with its reason in the specification (section RTL freeze
-and outlines). Both levels reach a routed GDS. The partition's sign-off run (partition 9) now
-passes setup, hold, the register check, routing, DRC, LVS, IR drop, the electrical limits at the
-SRAM pins and the bench on the netlist, and misses clock slew on 8 pins, the fanout limit on one
-clock buffer and the antenna ratio on one net. The top's sign-off run (top 9) passes hold,
-antennas, the electrical limits, port-register skew, routing, DRC, LVS and the register check,
-and misses setup by 0.41 ns on 34 endpoints of the sequencer and clock slew on one pin. Through
-both levels the clock reaches its sinks at 3.30 to 4.93 ns at slow (limit 5.1 ns) with 1.28 ns
-of skew (limit 0.7 ns, met at fast with 0.50 ns), and flat hold is met at both corners. Every
-miss is listed with its figure in `signoff/pending`, and the run records in `runs/` (last
-`runs/fourth_pass.rst`) give the causes. No `make signoff` has yet run from a clean checkout in
-one go. The clock-tree scripts changed after runs partition 9 and top 9 (commits cea52ff and
-f4f5393) and have been run through the tree stage, and in the partition through the ECO in a
-scratch folder, but not by `make` to a signed-off layout.
+**State: release 1.0, not signed off.** The partition is signed off: `signoff run` gives
+SIGNOFF PASS on the databases of run partition 11. The top is not: on run top 10 it misses
+setup by 0.102 ns on three clock-gate enables of the reset sequencer and the antenna ratio on
+one net, and every other sign-off check passes. Through both levels the clock reaches its
+sinks at 3.40 to 5.10 ns at slow, 0.002 ns over the 5.1 ns limit, with 1.34 ns of skew against
+0.7 ns (met at fast, 0.60 ns); flat hold is met at both corners in both modes. Every miss is
+listed with its figure and cause in `signoff/pending`, and `runs/fifth_pass.rst` records the
+run and the causes. The RTL was frozen at commit c35de2f and has changed four times since, each
+change recorded with its reason in the specification (section RTL freeze and outlines).
+
+Runs partition 11 and top 10 are one `make -j2 signoff` from a clean checkout of commit
+e37ff21, in one go (212 minutes). Its sign-off verdicts read FAIL also on open-item rows that
+the run had closed and on the figures recorded from run 9; with the open items and the record
+brought up to date (commits fff92f7 to 13443fa, no flow file changed), `signoff run` on the
+same databases gives the verdicts below. `doc/release_1.0.rst` is the release note.
 
 ## Targets and results
 
-The figures come from runs partition 9 and top 9, both made by `make` with the scripts of
-commit ad60859 on the RTL of commit abe9602, read by `signoff run` on each level and by
+The figures come from runs partition 11 and top 10, made by `make -j2 signoff` with the scripts
+of commit e37ff21 on the RTL of commit abe9602, read by `signoff run` on each level and by
 `make own-checks` and `make doc-tables` on the two runs' netlists and sign-off's parasitics.
 The bench's figures come from the same sign-off runs.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock, slow corner with OCV | 8.333 ns | partition met (+0.070 ns), top -0.407 ns (34 endpoints), at sign-off; -0.407 ns flat | partition 9, top 9 |
-| Hold, every corner | closed | met at sign-off in both levels (partition +0.050 ns, top +0.005 ns); flat +0.005 ns at fast, +0.123 ns at slow | partition 9, top 9 |
-| Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 18.57 ns, hold at least 0.158 ns | partition 9, top 9 |
-| Scan shift, 25 MHz | 40 ns | met flat: setup at least 31.26 ns on `clk` | partition 9, top 9 |
-| Clock insertion delay | at most 5.1 ns | 3.30 to 4.93 ns flat at slow, 1.48 to 2.14 ns at fast | partition 9, top 9 |
-| Clock skew | within 0.7 ns | 1.28 ns flat at slow (missed), 0.50 ns at fast | partition 9, top 9 |
-| Hold buffers | under 10% of cell area | partition 9.66%, top 5.77% | partition 9, top 9 |
-| Partition utilization | 53% | 53.1% ((cells + SRAMs) / core) | partition 9 |
-| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 9 |
-| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 9 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 9, top 9 |
-| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition 0.18% (2.20 mV, VSS), top 0.09% (1.12 mV, VDD), at most 0.27% through both levels (ideal supplies at each level's pins) | partition 9, top 9 |
+| Sign-off | SIGNOFF PASS at each level | partition PASS; top not signed off (setup and antenna missed) | partition 11, top 10 |
+| Main clock, slow corner with OCV | 8.333 ns | partition met (+0.213 ns), top -0.102 ns (3 endpoints) at sign-off; -0.102 ns flat | partition 11, top 10 |
+| Hold, every corner | closed | met at sign-off in both levels (partition +0.051 ns, top +0.068 ns); flat +0.048 ns at fast, +0.173 ns at slow | partition 11, top 10 |
+| Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 3.883 ns (`ring_clk` to `clk`), hold at least 0.161 ns | partition 11, top 10 |
+| Scan shift, 25 MHz | 40 ns | met flat: setup at least 3.883 ns at slow, hold at least 0.048 ns at fast | partition 11, top 10 |
+| Clock insertion delay | at most 5.1 ns | 3.40 to 5.102 ns flat at slow (missed by 0.002 ns), 1.53 to 2.29 ns at fast | partition 11, top 10 |
+| Clock skew | within 0.7 ns | 1.344 ns flat at slow (missed), 0.596 ns at fast | partition 11, top 10 |
+| Clock slew | 150 ps at typical | partition 107 ps, top 73 ps at sign-off | partition 11, top 10 |
+| Antenna | ratio 200 | partition met; top 1 net at ratio 1,023 (missed) | partition 11, top 10 |
+| Hold buffers | under 10% of cell area | partition 9.58%, top 5.37% | partition 11, top 10 |
+| Partition utilization | 53% | 53.6% ((cells + SRAMs) / core) after placement, 61.7% in the final layout | partition 11 |
+| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 11 |
+| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 10 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 11, top 10 |
+| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition 0.57% (6.86 mV), top 0.07% (0.85 mV), at most 0.64% through both levels (ideal supplies at each level's pins) | partition 11, top 10 |
+| Power | no target | partition 18.19 mW, top with four partitions 102.5 mW, at the sign-off activity | partition 11, top 10 |
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
 | Video input | one pixel per cycle | no refused pixel after a frame's first line | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
-| Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized | partition 9, top 9 |
+| Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized | partition 11, top 10 |
 
 ## Layout of the repository
 
@@ -97,7 +101,8 @@ its inputs changes: its scripts, the level's constraints and the settings that i
 (`scripts/stage_settings.sh`), so a setting of a later stage leaves the earlier databases
 standing. `tb/run_bench.sh` runs the bench alone.
 `make signoff` rebuilds both levels, judges the partition and then the top into `build/signoff_runs/`
-and runs `make own-checks`. After it, `make handoff` writes the integrator's views to
+and runs `make own-checks`; with `make -j2 signoff` the partition is judged while the top is
+built (about 3.5 hours on 15 cores with `SIGNOFF_CORES=6`). After it, `make handoff` writes the integrator's views to
 `build/handoff/` (block GDS with the partitions merged, LEF with antenna data, Liberty at three
 corners, netlists, SPEF of each level at each corner and one SDC per mode) and
 `make check-handoff` reads every view back (`check-handoff-bad` shows it failing on broken
