@@ -16,21 +16,21 @@ bpf_partition,setup_slack_ns,0.21281
 bpf_partition,synth_cells,17059
 bpf_partition,timed_endpoints,22251
 bpf_partition,wire_length_um,2.12737e+06
-bpf_top,bench_cycles,612032
+bpf_top,bench_cycles,612037
 bpf_top,bench_line_stalls,0
 bpf_top,bench_load_latency,10
 bpf_top,bench_load_spacing,216
 bpf_top,bench_plane_cycles,216
-bpf_top,cell_area_um2,659150
+bpf_top,cell_area_um2,695407
 bpf_top,core_area_um2,1.0234e+07
 bpf_top,die_area_um2,1.03324e+07
 bpf_top,excepted_endpoints,502
 bpf_top,exceptions,12
-bpf_top,hold_slack_ns,0.004819
+bpf_top,hold_slack_ns,0.067701
 bpf_top,max_delays_ns,8.333
 bpf_top,period_ns,8.333
-bpf_top,power_mw,97.4133
-bpf_top,setup_slack_ns,-0.407263
+bpf_top,power_mw,102.476
+bpf_top,setup_slack_ns,-0.102431
 bpf_top,synth_cells,19208
-bpf_top,timed_endpoints,31049
-bpf_top,wire_length_um,3.97401e+06
+bpf_top,timed_endpoints,31055
+bpf_top,wire_length_um,4.04849e+06
