@@ -14,12 +14,15 @@ flat clock tree misses its skew and, by 2 ps, its insertion limit.
 Verdicts
 --------
 
-On the clean run's databases, with the open items and the record brought up to date:
+On the clean run's databases, with the open items and the record brought up to date. The top's
+line is that of its first judging run, which ran without the setup row and whose levels check
+read a copy of the clean run's partition report that says FAIL; ``runs/fifth_pass.rst``
+describes both judging runs of the top.
 
 .. code-block:: text
 
    SIGNOFF PASS bpf_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-   SIGNOFF FAIL bpf_top (not signed off): 25 passed; failed: antenna, clocks, record; open: slack, levels; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF FAIL bpf_top (not signed off): 26 passed; failed: slack, levels; open: antenna; not applicable: lock, frozen, rebuilt, faults, record
 
 The clean run itself read ``SIGNOFF FAIL`` at both levels, on open-item rows that it had closed
 and on the figures recorded from run 9; ``runs/fifth_pass.rst`` quotes both lines. ``signoff

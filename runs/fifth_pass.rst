@@ -46,17 +46,24 @@ FAIL on rows under which nothing failed any more and on the record:
    SIGNOFF FAIL bpf_partition (not signed off): 25 passed; failed: antenna, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF FAIL bpf_top (not signed off): 25 passed; failed: antenna, clocks, record; open: slack, levels; not applicable: lock, frozen, rebuilt, faults
 
-The open items were then brought to what the run showed (commits fff92f7 and e6c5362), and
-both levels were judged again on the clean run's databases, without any stage run again:
-the partition by ``signoff run signoff/bpf_partition.toml -j 4`` at commit fff92f7 (its
-figures were recorded with ``--record`` on a build of the same scripts, whose sign-off
-figures were equal in every figure but the bench's run time), and the top by
-``signoff run signoff/bpf_top.toml --record -j 8`` at commit e6c5362:
+The open items were then brought to what the run showed, and both levels were judged again
+on the clean run's databases, without any stage run again. The partition was judged by
+``signoff run signoff/bpf_partition.toml -j 4`` at commit fff92f7; its figures had been
+recorded with ``--record`` on a second build of the same scripts, whose sign-off figures
+equalled the clean run's in every figure but the bench's run time. The top was judged by
+``signoff run signoff/bpf_top.toml --record`` twice. The first, at commit e6c5362, ran with
+the setup row dropped in the expectation that setup passed, and its levels check read a copy
+of the clean run's partition report, kept outside the project, which says FAIL. The second,
+at commit 13443fa, ran with the setup row back:
 
 .. code-block:: text
 
    SIGNOFF PASS bpf_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-   SIGNOFF FAIL bpf_top (not signed off): 25 passed; failed: antenna, clocks, record; open: slack, levels; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF FAIL bpf_top (not signed off): 26 passed; failed: slack, levels; open: antenna; not applicable: lock, frozen, rebuilt, faults, record
+
+The second judging run had not ended when this record was committed. Up to then its checks
+read as the first run's, except that setup read open under its row and antenna open under
+its row; its levels and DRC checks had not been read.
 
 ``lock`` reads not applicable in a clone outside the project's folder; in the project's own
 folder it passed on the same configuration.
