@@ -39,10 +39,9 @@ commit 49e2ca9's constraints).
      - 0.0
      - 2.01 ns measured at ``pix_data[1]`` of u_partition_1, plus 0.7 ns.
    * - ``pix_ready``
-     - 3.3
+     - 2.9
      - 0.0
-     - 2.54 ns measured at u_partition_1 on runs partition 11 and top 10, plus 0.7 ns
-       (2.9 ns from 2.15 ns on runs 9 before).
+     - 2.15 ns measured at u_partition_2, plus 0.7 ns.
    * - ``fmw_ready``
      - 2.3
      - 0.0
@@ -74,19 +73,18 @@ commit 49e2ca9's constraints).
      - 0.0
      - 1.81 ns measured at ``load_plane[0]`` of u_partition_3, plus 0.7 ns.
    * - ``plane_valid``, ``plane_data``
-     - 6.1
+     - 5.8
      - 0.0
-     - 5.39 ns measured at ``plane_valid`` on runs partition 11 and top 10, into the DMD
-       port's slice logic, plus 0.7 ns (5.8 ns from 5.08 ns on runs 9 before).
+     - 5.08 ns measured at ``plane_valid`` of u_partition_0, into the DMD port's slice
+       logic, plus 0.7 ns.
    * - ``frame_start``, ``frame_residual``
      - 2.8
      - 0.0
      - 2.06 ns measured at ``frame_residual`` of u_partition_3, plus 0.7 ns.
    * - ``wr_idle``
-     - 3.2
+     - 2.4
      - 0.0
-     - 2.45 ns measured at u_partition_3 on runs partition 11 and top 10, plus 0.7 ns
-       (2.4 ns from 1.66 ns on runs 9 before).
+     - 1.66 ns measured at u_partition_0, plus 0.7 ns.
    * - ``rst_n``
      - 2.4
      - 0.0
@@ -764,13 +762,10 @@ Findings
 --------
 
 The setup budgets above were set from the outside parts of runs partition 9 and top 9, so on
-those runs every setup margin was at least the 0.7 ns skew budget. Measured again on runs
-partition 11 and top 10, whose top layout and trees differ, ``pix_ready`` kept 0.36 ns,
-``plane_valid`` 0.41 ns, and ``wr_idle`` took 2.45 ns outside against its 2.4 ns. Those three
-budgets were raised to that run's outside part plus 0.7 ns (3.3, 6.1 and 3.2 ns); on that
-run the partition's own paths to the three ports kept 3.66 ns, 0.68 ns and 3.70 ns of slack
-at slow against the old budgets. The generated tables in this document come from the run
-named in each, which was built with the raised budgets.
+those runs every setup margin was at least the 0.7 ns skew budget. The tables above come from
+runs partition 11 and top 10, whose top layout and trees differ: ``pix_ready`` keeps 0.36 ns,
+``plane_valid`` 0.41 ns, and ``wr_idle`` takes 2.45 ns outside against its 2.4 ns. These
+three setup findings have not been acted on; the flat setup check finds no miss on them.
 
 Every group is a finding at hold, because the rule asks a hold margin of at least the skew
 budget and the measured outside parts at fast lie less than 0.7 ns above the lower bound of

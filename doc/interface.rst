@@ -503,13 +503,13 @@ Bedstraw-BPF partition budgets.
      - out
      - 1
      - registered ready, with a 5-entry buffer behind it that absorbs the wait for the west error at each line start
-     - 3.3 ns
+     - 2.9 ns
    * - ``wr_idle``
      - out
      - 1
      - no pixel in the input buffer or pipeline, no complete word waiting and the write queue
        empty (partial groups do not count)
-     - 3.2 ns
+     - 2.4 ns
    * - ``fmw_valid``, ``fmw_kind``, ``fmw_addr[14:0]``, ``fmw_data[127:0]``
      - out
      - 145
@@ -557,7 +557,7 @@ Bedstraw-BPF partition budgets.
      - out
      - 41
      - 216 consecutive words per load, bit i is bit ``load_plane`` of code i of the group
-     - 6.1 ns
+     - 5.8 ns
    * - ``err_in_valid``, ``err_in_parity``, ``err_in[5:0]``
      - in
      - 8

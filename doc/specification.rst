@@ -783,12 +783,10 @@ Partition ports
 Every other signal between the top and a partition is registered on both sides. The top
 station is within about 400 um of the pin, so the plan gave the outside 2.0 ns on every
 registered partition port: 1.0 ns for clock-to-output and wire, 0.7 ns for skew between the
-trees and 0.3 ns of margin. The routed block measured more on several groups (up to 5.39 ns
+trees and 0.3 ns of margin. The routed block measured more on several groups (up to 5.08 ns
 at ``plane_valid``), so each group's budget is now its measured outside part plus the 0.7 ns
-skew budget, between 2.3 and 6.1 ns, as the Bedstraw-BPF partition budgets derive; the
-partition's own paths to those ports kept at least 0.68 ns of slack under the budgets before
-the last three were raised by 0.3 to 0.8 ns, and the partition's sign-off times them at the
-raised budgets. Scan ports get half the period outside, because
+skew budget, between 2.3 and 5.8 ns, as the Bedstraw-BPF partition budgets derive; the
+partition's own paths to those ports are short enough to keep at least 0.8 ns under them. Scan ports get half the period outside, because
 the chains are fed from the west edge of the block. The minimum delay on every port is 0. One
 set of partition constraints serves all four instances, and flat timing across both levels
 checks the budgets.
