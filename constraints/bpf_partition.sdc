@@ -79,14 +79,8 @@ set_output_delay {*}$outside -min 0.0 $registered_out
 # 3.7 ns of slack to each of these ports on the netlist and parasitics of
 # sign-off's run partition 9, so every group keeps at least 0.8 ns under
 # its new budget.
-# Measured again on runs partition 11 and top 10, three output groups kept
-# less than the skew budget: pix_ready 0.36 ns, plane_valid 0.41 ns, and
-# wr_idle took 2.45 ns against 2.4 ns. Their budgets are that run's worst
-# outside part plus 0.7 ns, rounded up to 0.1 ns; on the same run the
-# partition's own paths to these ports had 3.66 ns (pix_ready), 0.68 ns
-# (plane_data) and 3.70 ns (wr_idle) of slack at slow against the old budgets.
 set_input_delay {*}$outside -max 2.8 [get_ports {pix_valid pix_data*}]
-set_output_delay {*}$outside -max 3.3 [get_ports pix_ready]
+set_output_delay {*}$outside -max 2.9 [get_ports pix_ready]
 set_input_delay {*}$outside -max 2.3 [get_ports fmw_ready]
 set_output_delay {*}$outside -max 5.1 [get_ports {fmw_valid fmw_kind fmw_addr* fmw_data*}]
 set_input_delay {*}$outside -max 4.7 [get_ports {fmr_req_ready fmr_data_valid fmr_data_kind fmr_data*}]
@@ -94,9 +88,9 @@ set_output_delay {*}$outside -max 3.1 [get_ports {fmr_req_valid fmr_req_kind fmr
 set_input_delay {*}$outside -max 2.4 [get_ports {fetch_valid fetch_slot fetch_buffer fetch_color* fetch_block*}]
 set_output_delay {*}$outside -max 2.4 [get_ports fetch_done]
 set_input_delay {*}$outside -max 2.6 [get_ports {load_valid load_slot load_plane*}]
-set_output_delay {*}$outside -max 6.1 [get_ports {plane_valid plane_data*}]
+set_output_delay {*}$outside -max 5.8 [get_ports {plane_valid plane_data*}]
 set_input_delay {*}$outside -max 2.8 [get_ports {frame_start frame_residual}]
-set_output_delay {*}$outside -max 3.2 [get_ports wr_idle]
+set_output_delay {*}$outside -max 2.4 [get_ports wr_idle]
 set_input_delay {*}$outside -max 2.4 [get_ports rst_n]
 
 # Diffuser error hop

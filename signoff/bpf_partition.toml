@@ -50,7 +50,7 @@ load_ff = 10
 [[timing.port]]
 name = "pix_ready"
 modes = ["func", "scan_shift"]
-output_ns = [0.0, 3.3]
+output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -176,7 +176,7 @@ load_ff = 10
 [[timing.port]]
 name = "plane_*"
 modes = ["func", "scan_shift"]
-output_ns = [0.0, 6.1]
+output_ns = [0.0, 5.8]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -190,7 +190,7 @@ load_ff = 10
 [[timing.port]]
 name = "wr_idle"
 modes = ["func", "scan_shift"]
-output_ns = [0.0, 3.2]
+output_ns = [0.0, 2.4]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
