@@ -94,6 +94,12 @@ export EARLY_CLOCK_REACH = 200
 # (flow/clock_procs.tcl), after the tree is built and again after the global
 # route's detours round the SRAM stack.
 export CLOCK_REPEATER_REACH = 400
+# The routed ECO gives a clock net one more buffer where a register's clock
+# edge at slow exceeds this in ns (flow/eco_procs.tcl). At typical, where the
+# limit is 150 ps, edges read about 1.2 times faster than at slow (153.5 ps
+# against 184 ps at one pin of trial partition 12), so 0.16 ns at slow keeps
+# about 15 ps under the limit.
+export CLOCK_SINK_SLEW = 0.16
 # SRAM inputs driven from farther than this reach in um get a buffer beside
 # the macro.
 export SRAM_INPUT_BUFFER = sg13g2_buf_4

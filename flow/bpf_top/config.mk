@@ -137,6 +137,18 @@ export EXTRACTION_SCALE = slow 1.12 typ 1.0 fast 0.88
 # and setup repair.
 export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_HOLD_MARGIN = 0.05
+# The routed ECO repairs on estimated wires for the nets that it reroutes: on
+# top 10 its one round ended at +0.046 ns and sign-off read -0.102 ns. A
+# second round repairs on the new extraction (flow/eco.tcl).
+export ECO_ROUNDS = 2
+# The repair reads the nets that it changes as bare pins, which read the
+# gate enables 0.1 ns better than they routed in the first round of a trial
+# on top 10's routing and 0.03 ns in the second, so setup is repaired to a
+# margin above that.
+export ECO_SETUP_MARGIN = 0.15
+# Each round's antenna repair reroutes the nets of its diodes. On top 10 three
+# rounds went from 13 violations to 3, 2 and 1, and stopped with one left.
+export ANTENNA_ROUNDS = 5
 
 # Global routing
 # Global routing stops unless the partition's abstract gives its inputs an
