@@ -188,7 +188,7 @@ check-floorplan-bad:
 
 # Continuous integration
 SIGNOFF_CORES ?= 12
-ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad formal formal-bad
+ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad formal formal-bad check-antenna-strict-bad
 	@echo "CI PASSED"
 
 ci-signoff: ci-signoff-bpf_partition ci-signoff-bpf_top
@@ -285,7 +285,8 @@ FLAT_CASE = --partition-netlist tests/cases/flat_skewed_partition.v --top-netlis
 	--partition-spef tests/cases/flat_skewed_partition.spef --top-spef tests/cases/flat_skewed_top.spef
 
 .PHONY: own-checks check-clock-tree check-clock-tree-bad check-flat-timing check-flat-timing-bad \
-	check-flat-parasitics-bad check-targets check-targets-bad check-reset-xcheck check-reset-xcheck-bad
+	check-flat-parasitics-bad check-targets check-targets-bad check-reset-xcheck check-reset-xcheck-bad \
+	check-antenna-strict check-antenna-strict-bad
 own-checks: check-clock-tree check-flat-timing check-targets check-reset-xcheck
 
 # Check the clock tree across both levels
@@ -361,6 +362,28 @@ check-targets-bad:
 check-reset-xcheck:
 	@echo "== reset X check"
 	tests/reset_xcheck/run.sh good
+
+# Antenna check of the top's layout with a stricter copy of the kit's deck
+# The partition's abstract gives the top's checks no antenna data inside the
+# partition, and the kit's deck counts a diode that only a higher metal joins,
+# so a net across the partition's edge can break the rule in the GDS while
+# the router's check and sign-off pass it. The copy counts no diode; a ratio
+# over 220 fails, and one between 200 and 220 is listed. Half an hour or more.
+ANTENNA_STRICT_THREADS ?= 6
+check-antenna-strict: build/bpf_top/6_final.gds
+	@echo "== strict antenna check of the top's layout"
+	$(PYTHON) scripts/check_antenna_strict.py run build/bpf_top/6_final.gds bpf_top build/antenna_strict \
+	  --threads $(ANTENNA_STRICT_THREADS)
+
+# Show that the judge fails on the report of run top 10, whose layout had a
+# net at ratio 1,023 on Metal2
+check-antenna-strict-bad:
+	@echo "== strict antenna judge on run top 10's report, which must fail"
+	mkdir -p build/tests
+	! $(PYTHON) scripts/check_antenna_strict.py judge tests/cases/antenna_strict/top10.lyrdb \
+	  > build/tests/antenna_strict_bad.log 2>&1
+	grep -q 'ANTENNA-STRICT FAIL: 3 gate shapes over 220' build/tests/antenna_strict_bad.log
+	@echo "antenna ratio over the limit detected"
 
 # Show that the check catches an undriven input
 check-reset-xcheck-bad:
@@ -506,12 +529,28 @@ signoff-partition: gds-partition
 	grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/bpf_partition/report.json && echo PASS > $(SIGNOFF_RUNS)/bpf_partition.verdict || \
 	  echo FAIL > $(SIGNOFF_RUNS)/bpf_partition.verdict
 
-signoff: signoff-partition gds-top
-	rm -f $(SIGNOFF_RUNS)/failed
-	grep -q PASS $(SIGNOFF_RUNS)/bpf_partition.verdict || echo bpf_partition >> $(SIGNOFF_RUNS)/failed
+# The top's sign-off and the strict antenna check of its layout run side by
+# side under make -j2.
+.PHONY: signoff-top antenna-strict-top
+signoff-top: gds-top
+	mkdir -p $(SIGNOFF_RUNS)
+	rm -f $(SIGNOFF_RUNS)/bpf_top.verdict
 	@echo "== bpf_top: sign-off"
 	$(SIGNOFF) run signoff/bpf_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/bpf_top || true
-	grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/bpf_top/report.json || echo bpf_top >> $(SIGNOFF_RUNS)/failed
+	grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/bpf_top/report.json && echo PASS > $(SIGNOFF_RUNS)/bpf_top.verdict || \
+	  echo FAIL > $(SIGNOFF_RUNS)/bpf_top.verdict
+
+antenna-strict-top: gds-top
+	mkdir -p $(SIGNOFF_RUNS)
+	rm -f $(SIGNOFF_RUNS)/antenna_strict.verdict
+	$(MAKE) --no-print-directory check-antenna-strict && echo PASS > $(SIGNOFF_RUNS)/antenna_strict.verdict || \
+	  echo FAIL > $(SIGNOFF_RUNS)/antenna_strict.verdict
+
+signoff: signoff-partition signoff-top antenna-strict-top
+	rm -f $(SIGNOFF_RUNS)/failed
+	grep -q PASS $(SIGNOFF_RUNS)/bpf_partition.verdict || echo bpf_partition >> $(SIGNOFF_RUNS)/failed
+	grep -q PASS $(SIGNOFF_RUNS)/bpf_top.verdict || echo bpf_top >> $(SIGNOFF_RUNS)/failed
+	grep -q PASS $(SIGNOFF_RUNS)/antenna_strict.verdict || echo check-antenna-strict >> $(SIGNOFF_RUNS)/failed
 	$(MAKE) --no-print-directory -k own-checks FLAT_OPTIONS="$(SIGNOFF_FLAT)" || echo own-checks >> $(SIGNOFF_RUNS)/failed
 	@if [ -s $(SIGNOFF_RUNS)/failed ]; then echo "NOT SIGNED OFF:" $$(cat $(SIGNOFF_RUNS)/failed); exit 1; fi
 	@echo "SIGNED OFF"

@@ -87,7 +87,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - `scripts/check_floorplan.py` on the placed partition, and once on a bad floorplan that it
   must reject,
 - the SymbiYosys proofs in `formal/` that show the argued mutant survivors unreachable
-  (`make formal`), and each proof once on a bad input that it must reject (`make formal-bad`).
+  (`make formal`), and each proof once on a bad input that it must reject (`make formal-bad`),
+- the strict antenna judge once on a report that it must reject (`make check-antenna-strict-bad`).
 
 `make place-partition` and `make place-top` run the flow through placement, and
 `make gds-partition` and `make gds-top` go on through the clock tree, global and detailed
@@ -100,9 +101,13 @@ restarts from the saved database of the stage before it and runs again only when
 its inputs changes: its scripts, the level's constraints and the settings that its scripts read
 (`scripts/stage_settings.sh`), so a setting of a later stage leaves the earlier databases
 standing. `tb/run_bench.sh` runs the bench alone.
-`make signoff` rebuilds both levels, judges the partition and then the top into `build/signoff_runs/`
-and runs `make own-checks`; with `make -j2 signoff` the partition is judged while the top is
-built (about 3.5 hours on 15 cores with `SIGNOFF_CORES=6`). After it, `make handoff` writes the integrator's views to
+`make signoff` rebuilds both levels, judges the partition and then the top into `build/signoff_runs/`,
+runs `make check-antenna-strict` on the top's GDS and then `make own-checks`; with `make -j2 signoff`
+the partition is judged while the top is built, and the strict antenna check runs beside the top's
+sign-off (about 3.5 hours on 15 cores with `SIGNOFF_CORES=6`). `make check-antenna-strict` runs a
+copy of the kit's antenna deck in which no diode counts, since the partition's abstract gives the
+top's checks no antenna data inside the partition and the kit's deck counts a diode that only a
+higher metal joins; it fails on a ratio over 220 and lists those between 200 and 220. After it, `make handoff` writes the integrator's views to
 `build/handoff/` (block GDS with the partitions merged, LEF with antenna data, Liberty at three
 corners, netlists, SPEF of each level at each corner and one SDC per mode) and
 `make check-handoff` reads every view back (`check-handoff-bad` shows it failing on broken
