@@ -146,7 +146,7 @@ The worst outside part of each group in each instance, in ns.
 .. begin generated table budget_setup
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 11 and top 10, with the budgets of
+and parasitics of runs partition 13 and top 12, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -162,10 +162,10 @@ and parasitics of runs partition 11 and top 10, with the budgets of
    * - ``pix`` input
      - 2.80
      - 1.44
-     - 1.73
+     - 1.74
      - 1.58
      - 1.58
-     - 1.07
+     - 1.06
    * - ``pix`` output
      - 2.90
      - 1.85
@@ -175,60 +175,60 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - 0.36
    * - ``fmw`` input
      - 2.30
-     - 1.12
      - 1.11
-     - 1.13
+     - 1.11
+     - 1.14
      - 1.46
      - 0.84
    * - ``fmw`` output
      - 5.10
-     - 2.24
+     - 2.25
      - 2.99
-     - 2.63
+     - 2.62
      - 2.42
      - 2.11
    * - ``fmr`` input
      - 4.70
-     - 3.54
+     - 3.47
      - 2.49
-     - 2.66
-     - 3.34
-     - 1.16
+     - 2.65
+     - 3.37
+     - 1.23
    * - ``fmr`` output
      - 3.10
      - 1.66
-     - 1.98
+     - 1.99
      - 2.31
-     - 2.30
+     - 2.31
      - 0.79
    * - ``fetch`` input
      - 2.40
      - 1.64
      - 1.49
      - 1.57
-     - 1.47
+     - 1.48
      - 0.76
    * - ``fetch`` output
      - 2.40
-     - 1.39
+     - 1.44
      - 1.41
-     - 0.70
-     - 1.39
-     - 0.99
+     - 0.68
+     - 1.38
+     - 0.96
    * - ``load`` input
      - 2.60
      - 1.22
      - 1.25
      - 1.50
-     - 1.23
+     - 1.24
      - 1.10
    * - ``plane`` output
      - 5.80
-     - 5.39
+     - 5.36
      - 4.82
      - 3.57
-     - 4.61
-     - 0.41
+     - 4.62
+     - 0.44
    * - ``frame`` input
      - 2.80
      - 1.37
@@ -239,10 +239,10 @@ and parasitics of runs partition 11 and top 10, with the budgets of
    * - ``wr_idle`` output
      - 2.40
      - 1.30
-     - 1.19
-     - 0.80
-     - 2.45
-     - -0.05
+     - 1.18
+     - 0.79
+     - 2.43
+     - -0.03
    * - ``err_in`` input
      - 3.80
      - none
@@ -261,14 +261,14 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - 2.40
      - 1.38
      - 1.35
-     - 1.47
-     - 1.49
-     - 0.91
+     - 1.48
+     - 1.50
+     - 0.90
    * - ``scan`` input
      - 20.00
      - 2.58
      - 3.21
-     - 4.19
+     - 4.18
      - 5.04
      - 14.96
    * - ``scan`` output
@@ -276,8 +276,8 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - 2.63
      - 3.10
      - 4.38
-     - 5.01
-     - 14.99
+     - 5.03
+     - 14.97
 
 .. end generated table budget_setup
 
@@ -289,7 +289,7 @@ The least outside part of each group in each instance, in ns.
 .. begin generated table budget_hold
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 11 and top 10, with the budgets of
+and parasitics of runs partition 13 and top 12, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -305,7 +305,7 @@ and parasitics of runs partition 11 and top 10, with the budgets of
    * - ``pix`` input
      - 0.00
      - 0.04
-     - 0.22
+     - 0.21
      - 0.20
      - 0.19
      - 0.04
@@ -318,11 +318,11 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - 0.25
    * - ``fmw`` input
      - 0.00
-     - 0.26
+     - 0.25
      - 0.28
      - 0.26
      - 0.38
-     - 0.26
+     - 0.25
    * - ``fmw`` output
      - 0.00
      - -0.08
@@ -353,11 +353,11 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - 0.09
    * - ``fetch`` output
      - 0.00
-     - 0.25
      - 0.27
-     - 0.04
+     - 0.27
+     - 0.03
      - 0.26
-     - 0.04
+     - 0.03
    * - ``load`` input
      - 0.00
      - 0.25
@@ -370,14 +370,14 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - 0.14
      - 0.14
      - 0.02
-     - 0.18
+     - 0.17
      - 0.02
    * - ``frame`` input
      - 0.00
      - 0.30
      - 0.23
      - 0.28
-     - 0.24
+     - 0.25
      - 0.23
    * - ``wr_idle`` output
      - 0.00
@@ -403,23 +403,23 @@ and parasitics of runs partition 11 and top 10, with the budgets of
    * - ``rst_n`` input
      - 0.00
      - 0.32
-     - 0.31
+     - 0.32
      - 0.34
      - 0.33
-     - 0.31
+     - 0.32
    * - ``scan`` input
      - 0.00
      - 0.03
      - 0.18
-     - 0.44
-     - 0.77
+     - 0.45
+     - 0.76
      - 0.03
    * - ``scan`` output
      - 0.00
      - 0.17
      - 0.41
-     - 0.69
-     - 0.94
+     - 0.70
+     - 0.93
      - 0.17
 
 .. end generated table budget_hold
@@ -434,7 +434,7 @@ arrival is set by the top's own constraints, so it has no split.
 .. begin generated table budget_split
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 11 and top 10, with the budgets of
+and parasitics of runs partition 13 and top 12, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -452,7 +452,7 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - setup
      - u_partition_1
      - ``pix_valid``
-     - 1.73
+     - 1.74
      - 0.13
      - 1.61
      - ``gen_station[1].u_pixel_station/out_valid$_DFFE_PN0P_/CLK``
@@ -477,7 +477,7 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - u_partition_0
      - ``pix_ready``
      - 0.25
-     - -0.20
+     - -0.21
      - 0.45
      - ``gen_station[0].u_pixel_station/skid_valid$_DFF_PN0_/D``
    * - ``fmw`` input
@@ -492,8 +492,8 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - hold
      - u_partition_0
      - ``fmw_ready``
-     - 0.26
-     - -0.00
+     - 0.25
+     - -0.01
      - 0.26
      - ``gen_station[0].u_write_station/in_ready$_DFF_PN0_/CLK``
    * - ``fmw`` output
@@ -516,7 +516,7 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - setup
      - u_partition_0
      - ``fmr_data[23]``
-     - 3.54
+     - 3.47
      - 
      - 
      - top port
@@ -533,8 +533,8 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - u_partition_2
      - ``fmr_req_valid``
      - 2.31
-     - 0.91
-     - 1.40
+     - 0.92
+     - 1.39
      - ``gen_station[2].u_read_request_station/gen_gated.u_skid_gate/u_cell/GATE``
    * - ``fmr`` output
      - hold
@@ -549,7 +549,7 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - u_partition_0
      - ``fetch_color[0]``
      - 1.64
-     - 0.36
+     - 0.37
      - 1.27
      - ``gen_station[0].u_fetch_register/data_out[4]$_DFF_PN0_/CLK``
    * - ``fetch`` input
@@ -562,18 +562,18 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - ``gen_station[2].u_fetch_register/data_out[6]$_DFF_PN0_/CLK``
    * - ``fetch`` output
      - setup
-     - u_partition_1
+     - u_partition_0
      - ``fetch_done``
-     - 1.41
-     - 0.29
-     - 1.12
-     - ``gen_station[1].u_status_register/data_out[0]$_DFF_PN0_/D``
+     - 1.44
+     - 0.19
+     - 1.25
+     - ``gen_station[0].u_status_register/data_out[0]$_DFF_PN0_/D``
    * - ``fetch`` output
      - hold
      - u_partition_2
      - ``fetch_done``
-     - 0.04
-     - -0.24
+     - 0.03
+     - -0.25
      - 0.28
      - ``gen_station[2].u_status_register/data_out[0]$_DFF_PN0_/D``
    * - ``load`` input
@@ -596,16 +596,16 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - setup
      - u_partition_0
      - ``plane_valid``
-     - 5.39
+     - 5.36
      - 0.96
-     - 4.43
+     - 4.40
      - ``u_dmd_port/u_word_gate/u_cell/GATE``
    * - ``plane`` output
      - hold
      - u_partition_2
      - ``plane_data[4]``
      - 0.02
-     - -0.15
+     - -0.16
      - 0.18
      - ``u_dmd_port/dmd_data[84]$_DFF_PN0_/D``
    * - ``frame`` input
@@ -613,7 +613,7 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - u_partition_1
      - ``frame_residual``
      - 1.42
-     - 0.28
+     - 0.29
      - 1.13
      - ``gen_station[1].u_frame_register/data_out[0]$_DFF_PN0_/CLK``
    * - ``frame`` input
@@ -628,9 +628,9 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - setup
      - u_partition_3
      - ``wr_idle``
-     - 2.45
-     - 0.08
-     - 2.37
+     - 2.43
+     - 0.07
+     - 2.35
      - ``gen_station[3].u_status_register/data_out[1]$_DFF_PN0_/D``
    * - ``wr_idle`` output
      - hold
@@ -676,7 +676,7 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - setup
      - u_partition_3
      - ``rst_n``
-     - 1.49
+     - 1.50
      - 0.28
      - 1.22
      - ``gen_partition_reset[3].u_partition_reset_stage/stage$_DFF_P_/CLK``
@@ -684,7 +684,7 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - hold
      - u_partition_1
      - ``rst_n``
-     - 0.31
+     - 0.32
      - 0.02
      - 0.29
      - ``gen_partition_reset[1].u_partition_reset_stage/stage$_DFF_P_/CLK``
@@ -708,7 +708,7 @@ and parasitics of runs partition 11 and top 10, with the budgets of
      - setup
      - u_partition_3
      - ``scan_out[0]``
-     - 5.01
+     - 5.03
      - 
      - 
      - top port
@@ -733,7 +733,7 @@ and ``err_out`` of partition 3 has no load, so neither is timed.
 .. begin generated table budget_hop
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 11 and top 10, with the budgets of
+and parasitics of runs partition 13 and top 12, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -762,10 +762,17 @@ Findings
 --------
 
 The setup budgets above were set from the outside parts of runs partition 9 and top 9, so on
-those runs every setup margin was at least the 0.7 ns skew budget. The tables above come from
-runs partition 11 and top 10, whose top layout and trees differ: ``pix_ready`` keeps 0.36 ns,
-``plane_valid`` 0.41 ns, and ``wr_idle`` takes 2.45 ns outside against its 2.4 ns. These
-three setup findings have not been acted on; the flat setup check finds no miss on them.
+those runs every setup margin was at least the 0.7 ns skew budget. On runs partition 11 and
+top 10, whose top layout and trees differ, ``pix_ready`` kept 0.36 ns, ``plane_valid``
+0.41 ns, and ``wr_idle`` took 2.45 ns outside against its 2.4 ns. These three setup findings
+have not been acted on; the flat setup check finds no miss on them. A
+trial of the partition with the three budgets raised to that run's outside part plus 0.7 ns
+(3.3, 6.1 and 3.2 ns; trial partition 12, not committed as a run) placed and clocked the
+partition differently, and sign-off then read setup -0.050 ns from ``err_in[2]`` into the
+diffuser, a clock edge of 153.5 ps at one register against 150 ps, and one net at antenna
+ratio 231, all of which pass on partition 11. The budgets stay at run 9's derivation for
+release 1.0. On runs partition 13 and top 12, whose tables stand here, the three read 0.36 ns,
+0.44 ns and 2.43 ns (-0.03 ns against 2.4 ns).
 
 Every group is a finding at hold, because the rule asks a hold margin of at least the skew
 budget and the measured outside parts at fast lie less than 0.7 ns above the lower bound of
@@ -788,7 +795,7 @@ They stay listed below, in the integration notes and in the release note.
 .. begin generated table budget_findings
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 11 and top 10, with the budgets of
+and parasitics of runs partition 13 and top 12, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 - ``pix`` input, hold in func: 0.04 ns of margin at ``pix_data[5]`` of u_partition_0, less than
@@ -797,7 +804,7 @@ and parasitics of runs partition 11 and top 10, with the budgets of
   the 0.7 ns skew budget.
 - ``pix`` output, hold in func: 0.25 ns of margin at ``pix_ready`` of u_partition_0, less than
   the 0.7 ns skew budget.
-- ``fmw`` input, hold in func: 0.26 ns of margin at ``fmw_ready`` of u_partition_0, less than
+- ``fmw`` input, hold in func: 0.25 ns of margin at ``fmw_ready`` of u_partition_0, less than
   the 0.7 ns skew budget.
 - ``fmw`` output, hold in func: the outside takes -0.08 ns at ``fmw_addr[9]`` of u_partition_0,
   against a budget of 0.00 ns (-0.08 ns).
@@ -807,25 +814,25 @@ and parasitics of runs partition 11 and top 10, with the budgets of
   u_partition_0, against a budget of 0.00 ns (-0.10 ns).
 - ``fetch`` input, hold in func: 0.09 ns of margin at ``fetch_buffer`` of u_partition_2, less
   than the 0.7 ns skew budget.
-- ``fetch`` output, hold in func: 0.04 ns of margin at ``fetch_done`` of u_partition_2, less
+- ``fetch`` output, hold in func: 0.03 ns of margin at ``fetch_done`` of u_partition_2, less
   than the 0.7 ns skew budget.
 - ``load`` input, hold in func: 0.10 ns of margin at ``load_plane[2]`` of u_partition_2, less
   than the 0.7 ns skew budget.
-- ``plane`` output, setup in func: 0.41 ns of margin at ``plane_valid`` of u_partition_0, less
+- ``plane`` output, setup in func: 0.44 ns of margin at ``plane_valid`` of u_partition_0, less
   than the 0.7 ns skew budget.
 - ``plane`` output, hold in func: 0.02 ns of margin at ``plane_data[4]`` of u_partition_2, less
   than the 0.7 ns skew budget.
 - ``frame`` input, hold in func: 0.23 ns of margin at ``frame_start`` of u_partition_1, less
   than the 0.7 ns skew budget.
-- ``wr_idle`` output, setup in func: the outside takes 2.45 ns at ``wr_idle`` of u_partition_3,
-  against a budget of 2.40 ns (-0.05 ns).
+- ``wr_idle`` output, setup in func: the outside takes 2.43 ns at ``wr_idle`` of u_partition_3,
+  against a budget of 2.40 ns (-0.03 ns).
 - ``wr_idle`` output, hold in func: 0.07 ns of margin at ``wr_idle`` of u_partition_2, less
   than the 0.7 ns skew budget.
 - ``err_in`` input, hold in func: 0.27 ns of margin at ``err_in_valid`` of u_partition_1, less
   than the 0.7 ns skew budget.
 - ``err_out`` output, hold in func: 0.64 ns of margin at ``err_out_valid`` of u_partition_0,
   less than the 0.7 ns skew budget.
-- ``rst_n`` input, hold in func: 0.31 ns of margin at ``rst_n`` of u_partition_1, less than the
+- ``rst_n`` input, hold in func: 0.32 ns of margin at ``rst_n`` of u_partition_1, less than the
   0.7 ns skew budget.
 - ``scan`` input, hold in scan_shift: 0.03 ns of margin at ``scan_in[3]`` of u_partition_0,
   less than the 0.7 ns skew budget.

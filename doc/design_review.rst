@@ -226,7 +226,8 @@ routed. The specification now settles them as follows.
      - Top routing run (run top 8), flat clock-tree check
      - open: flat sinks at 3.40 to 5.10 ns at slow with 1.34 ns of skew (2.88 to 5.55 ns
        and 2.36 ns in top 8, 3.30 to 4.93 ns and 1.28 ns in top 9), after the top tree was
-       laid out per strip (see C1 to C5; runs partition 11 and top 10)
+       laid out per strip (see C1 to C5; runs partition 11 and top 10, and the same in runs
+       partition 13 and top 12)
    * - L6
      - A net between the north and south strips whose pins lie beside one partition has no
        channel in its box, and the global router took such nets over the partition. One was
@@ -241,8 +242,8 @@ routed. The specification now settles them as follows.
        adds delay.
      - Top routing run (run top 8), sign-off slack
      - passed: hold met at sign-off and flat at both corners, with global routing's hold margin
-       at 0.15 ns and the top's hold buffers at 5.37% of its cells (runs partition 11 and
-       top 10)
+       at 0.15 ns and the top's hold buffers at 5.36% of its cells (runs partition 13 and
+       top 12)
 
 Clock structure review
 ----------------------
@@ -269,9 +270,9 @@ requirements and the specification alone, before the first full run on them.
        and the boundary paths are checked flat with it. The error hop stays one cycle, as the
        requirements fix it.
      - Flat timing across both levels (``make check-flat-timing``)
-     - open: flat hold met at both corners, the error hop met; flat setup -0.102 ns on three
-       gate enables inside the top's sequencer, not on a boundary (runs partition 11 and
-       top 10)
+     - passed: flat setup +0.060 ns at slow and hold +0.047 ns at fast, the error hop met
+       (runs partition 13 and top 12; top 10 had missed setup by 0.102 ns on three gate
+       enables inside the top's sequencer, not on a boundary)
    * - C2
      - The specification gave ``err_out`` an output delay of 5.0 ns, which with the 3.8 ns
        input delay, the channel and the skew adds to 0.083 ns over the period.
@@ -285,7 +286,7 @@ requirements and the specification alone, before the first full run on them.
      - One bound of 0.25 ns, and the SRAM clocked 0.15 ns early, placed within 0.03 ns of that
        target by delay stages beside its pin.
      - Partition sign-off slack at slow
-     - passed: +0.213 ns at sign-off (run partition 11)
+     - passed: +0.213 ns at sign-off (runs partition 11 and 13)
    * - C4
      - The skew sum of 0.65 ns assumes that gated branches longer than the reference stay
        inside the register spread and that nothing moves after the placement estimate, on
@@ -295,7 +296,7 @@ requirements and the specification alone, before the first full run on them.
        flat.
      - Flat clock-tree check (``make check-clock-tree``)
      - open: 1.34 ns at slow and 0.60 ns at fast, most of it the partition's own spread of
-       1.24 ns (runs partition 11 and top 10)
+       1.24 ns (runs partition 11 and top 10, and the same in runs partition 13 and top 12)
    * - C5
      - The requirements bound the insertion delay at 5.1 ns because the PHY and the
        frame-buffer controller balance to it, and the block arrives about 1 ns earlier.

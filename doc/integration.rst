@@ -30,7 +30,7 @@ reset the frame-buffer controller's channels to this block with ``rst_n``, so th
 flight are dropped. At power-up assert both resets while both clocks run.
 
 The clock insertion delay inside the block is at most 5.1 ns to every flop and SRAM clock pin.
-The last routed block (runs partition 11 and top 10) reaches its sinks at 3.40 to 5.10 ns at
+The released block (runs partition 13 and top 12) reaches its sinks at 3.40 to 5.10 ns at
 the slow corner, 0.002 ns over that limit, with 1.34 ns of skew against the 0.7 ns that the
 block must meet. Balance the DMD PHY and the frame-buffer
 controller to the figure measured on the routed block that you receive, which is reported with
@@ -50,7 +50,7 @@ delay.
 .. begin generated table clock_insertion
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 11 and top 10.
+and parasitics of runs partition 13 and top 12.
 
 .. list-table::
    :header-rows: 1
@@ -104,10 +104,10 @@ and parasitics of runs partition 11 and top 10.
      - ``clk``
      - top
      - 5642
-     - 3.776
-     - 4.967
-     - 4.221
-     - 0.794
+     - 3.778
+     - 4.972
+     - 4.220
+     - 0.796
      - 
    * - slow
      - ``clk``
@@ -123,9 +123,9 @@ and parasitics of runs partition 11 and top 10.
      - top
      - 77
      - 0.702
-     - 1.197
+     - 1.193
      - 0.878
-     - 0.421
+     - 0.417
      - 
    * - fast
      - ``clk``
@@ -168,9 +168,9 @@ and parasitics of runs partition 11 and top 10.
      - top
      - 5642
      - 1.681
-     - 2.237
-     - 1.911
-     - 0.379
+     - 2.238
+     - 1.910
+     - 0.380
      - 
    * - fast
      - ``clk``
@@ -186,9 +186,9 @@ and parasitics of runs partition 11 and top 10.
      - top
      - 77
      - 0.304
-     - 0.528
+     - 0.526
      - 0.387
-     - 0.192
+     - 0.190
      - 
 
 Over the limits of the specification:
@@ -198,7 +198,7 @@ Over the limits of the specification:
 - ``clk`` at u_partition_1 has 1.236 ns of skew at slow, over 0.7 ns.
 - ``clk`` at u_partition_2 has 1.236 ns of skew at slow, over 0.7 ns.
 - ``clk`` at u_partition_3 has 1.236 ns of skew at slow, over 0.7 ns.
-- ``clk`` at top has 0.794 ns of skew at slow, over 0.7 ns.
+- ``clk`` at top has 0.796 ns of skew at slow, over 0.7 ns.
 - ``clk`` at whole block reaches 5.102 ns at slow, over 5.1 ns.
 - ``clk`` at whole block has 1.344 ns of skew at slow, over 0.7 ns.
 
@@ -217,7 +217,7 @@ ports count with the clock of their port budget.
 .. begin generated table flat_timing
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 11 and top 10.
+and parasitics of runs partition 13 and top 12.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +230,7 @@ and parasitics of runs partition 11 and top 10.
    * - func
      - slow
      - ``clk``
-     - -0.102 (-0.162, 3)
+     - 0.060 (0.000, 0)
      - 0.173 (0.000, 0)
    * - func
      - slow
@@ -250,17 +250,17 @@ and parasitics of runs partition 11 and top 10.
    * - func
      - fast
      - ``clk``
-     - 3.000 (0.000, 0)
-     - 0.048 (0.000, 0)
+     - 3.001 (0.000, 0)
+     - 0.047 (0.000, 0)
    * - func
      - fast
      - ``ring_clk``
-     - 22.216 (0.000, 0)
+     - 22.217 (0.000, 0)
      - 0.161 (0.000, 0)
    * - func
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.676 (0.000, 0)
+     - 6.677 (0.000, 0)
      - no path
    * - func
      - fast
@@ -270,7 +270,7 @@ and parasitics of runs partition 11 and top 10.
    * - scan_shift
      - slow
      - ``clk``
-     - 31.564 (0.000, 0)
+     - 31.727 (0.000, 0)
      - 0.173 (0.000, 0)
    * - scan_shift
      - slow
@@ -290,17 +290,17 @@ and parasitics of runs partition 11 and top 10.
    * - scan_shift
      - fast
      - ``clk``
-     - 34.667 (0.000, 0)
-     - 0.048 (0.000, 0)
+     - 34.668 (0.000, 0)
+     - 0.047 (0.000, 0)
    * - scan_shift
      - fast
      - ``ring_clk``
-     - 22.216 (0.000, 0)
+     - 22.217 (0.000, 0)
      - 0.161 (0.000, 0)
    * - scan_shift
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.676 (0.000, 0)
+     - 6.677 (0.000, 0)
      - no path
    * - scan_shift
      - fast
@@ -335,7 +335,7 @@ edge is in the Bedstraw-BPF pin order.
 .. begin generated table pin_order_summary
 
 Written by ``scripts/pin_order.py`` from the final databases of both levels (``6_final.odb``,
-runs partition 11 and top 10). Offsets are in um from the west end of the north and south edges
+runs partition 13 and top 12). Offsets are in um from the west end of the north and south edges
 and from the south end of the east and west edges, to the pin's centre.
 
 .. list-table::
@@ -518,7 +518,7 @@ longer covers that path and only the flat timing does.
 .. begin generated table port_budgets_summary
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 11 and top 10, with the budgets of
+and parasitics of runs partition 13 and top 12, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -532,8 +532,8 @@ and parasitics of runs partition 11 and top 10, with the budgets of
    * - ``pix`` input
      - setup
      - 2.80
-     - 1.73 (u_partition_1)
-     - 1.07
+     - 1.74 (u_partition_1)
+     - 1.06
    * - ``pix`` input
      - hold
      - 0.00
@@ -557,8 +557,8 @@ and parasitics of runs partition 11 and top 10, with the budgets of
    * - ``fmw`` input
      - hold
      - 0.00
-     - 0.26 (u_partition_0)
-     - 0.26
+     - 0.25 (u_partition_0)
+     - 0.25
    * - ``fmw`` output
      - setup
      - 5.10
@@ -572,8 +572,8 @@ and parasitics of runs partition 11 and top 10, with the budgets of
    * - ``fmr`` input
      - setup
      - 4.70
-     - 3.54 (u_partition_0)
-     - 1.16
+     - 3.47 (u_partition_0)
+     - 1.23
    * - ``fmr`` input
      - hold
      - 0.00
@@ -602,13 +602,13 @@ and parasitics of runs partition 11 and top 10, with the budgets of
    * - ``fetch`` output
      - setup
      - 2.40
-     - 1.41 (u_partition_1)
-     - 0.99
+     - 1.44 (u_partition_0)
+     - 0.96
    * - ``fetch`` output
      - hold
      - 0.00
-     - 0.04 (u_partition_2)
-     - 0.04
+     - 0.03 (u_partition_2)
+     - 0.03
    * - ``load`` input
      - setup
      - 2.60
@@ -622,8 +622,8 @@ and parasitics of runs partition 11 and top 10, with the budgets of
    * - ``plane`` output
      - setup
      - 5.80
-     - 5.39 (u_partition_0)
-     - 0.41
+     - 5.36 (u_partition_0)
+     - 0.44
    * - ``plane`` output
      - hold
      - 0.00
@@ -642,8 +642,8 @@ and parasitics of runs partition 11 and top 10, with the budgets of
    * - ``wr_idle`` output
      - setup
      - 2.40
-     - 2.45 (u_partition_3)
-     - -0.05
+     - 2.43 (u_partition_3)
+     - -0.03
    * - ``wr_idle`` output
      - hold
      - 0.00
@@ -672,13 +672,13 @@ and parasitics of runs partition 11 and top 10, with the budgets of
    * - ``rst_n`` input
      - setup
      - 2.40
-     - 1.49 (u_partition_3)
-     - 0.91
+     - 1.50 (u_partition_3)
+     - 0.90
    * - ``rst_n`` input
      - hold
      - 0.00
-     - 0.31 (u_partition_1)
-     - 0.31
+     - 0.32 (u_partition_1)
+     - 0.32
    * - ``scan`` input
      - setup
      - 20.00
@@ -692,8 +692,8 @@ and parasitics of runs partition 11 and top 10, with the budgets of
    * - ``scan`` output
      - setup
      - 20.00
-     - 5.01 (u_partition_3)
-     - 14.99
+     - 5.03 (u_partition_3)
+     - 14.97
    * - ``scan`` output
      - hold
      - 0.00
@@ -811,7 +811,7 @@ is missing or older than its level's final database.
      - as for the block
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). From
-the databases of runs partition 11 and top 10 the views take 367 MB, most of it GDS and SPEF.
+the databases of runs partition 13 and top 12 the views take 367 MB, most of it GDS and SPEF.
 
 Netlists
 ~~~~~~~~
@@ -838,7 +838,7 @@ moves by 7 ps without them), so apply your own on-chip variation to the block. T
 inside the partition, which made the minimum insertion delay of ``clk`` the arrival at a partition pin (1.07 ns in
 top 8). The script therefore measures both tree paths again through the partitions'
 trees and writes them into the model. The values are without derates, from the views of runs
-partition 11 and top 10.
+partition 13 and top 12.
 
 .. list-table::
    :header-rows: 1
@@ -848,13 +848,13 @@ partition 11 and top 10.
      - ``ring_clk`` insertion delay, rising (ns)
    * - slow
      - 3.617 to 4.981
-     - 0.727 to 1.144
+     - 0.727 to 1.140
    * - typical
      - 2.322 to 3.257
-     - 0.469 to 0.744
+     - 0.469 to 0.741
    * - fast
      - 1.624 to 2.247
-     - 0.320 to 0.511
+     - 0.320 to 0.509
 
 Parasitics
 ~~~~~~~~~~
@@ -900,7 +900,7 @@ check fail on each break.
 
    * - View
      - What is read
-     - Result on the views of runs partition 11 and top 10
+     - Result on the views of runs partition 13 and top 12
    * - GDS
      - top cell, placements of ``bpf_partition`` and the SRAM, shapes of the merged partition
        cell against ``bpf_partition.gds``, routing layers and outline (KLayout)
@@ -915,18 +915,18 @@ check fail on each break.
    * - LEF and Liberty
      - a small top around ``bpf_top`` timed from a register into ``vid_valid`` and from
        ``dmd_valid`` into a register (OpenROAD)
-     - clock to ``dmd_valid`` 4.890, 3.146 and 2.202 ns at slow, typical and fast
+     - clock to ``dmd_valid`` 4.893, 3.148 and 2.204 ns at slow, typical and fast
    * - netlists
      - ``*.v`` linked against the cell and macro Liberty (OpenROAD), ``*.pwr.v`` against
        modules made from the LEF views (Yosys)
-     - 32,661 instances in the block, 32,201 in the partition, each on ``VDD``
+     - 32,660 instances in the block, 32,201 in the partition, each on ``VDD``
    * - SPEF
      - each corner read on the netlist, which must leave no driver with loads unannotated and
        name no unknown net
      - none in either level (406 and 358 drivers have no load, such as the tree's dummy loads)
    * - SDC
      - each mode read on the annotated block netlist with no warning, and the ``clk`` period
-     - no warning, 8.333 and 40 ns, worst setup slack -0.102 ns in ``func`` at slow
+     - no warning, 8.333 and 40 ns, worst setup slack +0.060 ns in ``func`` at slow
 
 The check times the block through its netlist with the partitions' models, so its slack
 figures repeat sign-off's and say nothing new about the design.
@@ -995,9 +995,9 @@ gate is open through its test enable.
 Open items
 ----------
 
-The block is not signed off; the partition is (SIGNOFF PASS on run partition 11). These items
-stand open in the sign-off configuration (``signoff/pending``) with the run that measured them,
-and ``runs/fifth_pass.rst`` gives their causes.
+Both levels are signed off (SIGNOFF PASS on runs partition 13 and top 12). These items stand
+open in the project's own checks and documents, with the run that measured them, and
+``runs/fifth_pass.rst`` and ``runs/sixth_pass.rst`` give their causes.
 
 .. list-table::
    :header-rows: 1
@@ -1005,22 +1005,15 @@ and ``runs/fifth_pass.rst`` gives their causes.
    * - Item
      - Figure
      - Run
-   * - Top setup at slow
-     - -0.102 ns on 3 endpoints, the enables of the sequencer's pending-gate copies at the far
-       ends of the south strip
-     - top 10
-   * - Top antenna ratio
-     - 1,023 on one Metal2 net at a partition pin's strip buffer, against 200
-     - top 10
    * - Flat clock skew at slow
      - 1.344 ns against 0.7 ns (met at fast, 0.596 ns)
-     - partition 11 and top 10
+     - partition 13 and top 12
    * - Flat clock insertion at slow
      - 5.102 ns against 5.1 ns, at the prefetcher's ``high_word`` registers of u_partition_1
-     - partition 11 and top 10
+     - partition 13 and top 12
    * - Port budget findings
      - 20, listed in the Bedstraw-BPF partition budgets, section Findings; flat hold is met
-     - partition 11 and top 10
+     - partition 13 and top 12
    * - Mutant survivor argued from reading only
      - ``frame_start_q`` of ``bpf_partition`` never reset (``tb/README.rst``)
      - bench

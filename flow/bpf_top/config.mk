@@ -146,8 +146,9 @@ export ECO_ROUNDS = 2
 # on top 10's routing and 0.03 ns in the second, so setup is repaired to a
 # margin above that.
 export ECO_SETUP_MARGIN = 0.15
-# Each round's antenna repair reroutes the nets of its diodes. On top 10 three
-# rounds went from 13 violations to 3, 2 and 1, and stopped with one left.
+# Antenna repair rounds after detailed routing and after each ECO round; each
+# reroutes the nets of its diodes. On top 10 the ECO's three rounds went from
+# 13 violations to 3, 2 and 1, and stopped with one left.
 export ANTENNA_ROUNDS = 5
 
 # Global routing

@@ -9,57 +9,61 @@ columns and four 512x64 SRAMs each).
 
 ![Routed block, top 10](runs/top_final.png)
 
-The picture shows the routed block (run top 10): the four partitions in one row, the north strip
+The picture shows the routed block of run top 10, whose placement and routing top 12 keeps but for its
+routed ECO: the four partitions in one row, the north strip
 with the frame-memory arbiter, its write slices and the write and read stations above them, and
 the south strip with the reset sequencer, the pixel stations, the video input at the west end
 and the DMD port's slices below each partition. `runs/partition_final.png` shows the
 partition, with its four SRAMs in two back-to-back pairs across the middle.
 
-**State: release 1.0, not signed off.** The partition is signed off: `signoff run` gives
-SIGNOFF PASS on the databases of run partition 11. The top is not: on run top 10 it misses
-setup by 0.102 ns on three clock-gate enables of the reset sequencer and the antenna ratio on
-one net, and every other sign-off check passes. Through both levels the clock reaches its
-sinks at 3.40 to 5.10 ns at slow, 0.002 ns over the 5.1 ns limit, with 1.34 ns of skew against
-0.7 ns (met at fast, 0.60 ns); flat hold is met at both corners in both modes. Every miss is
-listed with its figure and cause in `signoff/pending`, and `runs/fifth_pass.rst` records the
-run and the causes. The RTL was frozen at commit c35de2f and has changed four times since, each
-change recorded with its reason in the specification (section RTL freeze and outlines).
+**State: release 1.0, signed off at both levels.** `signoff run --release` gives SIGNOFF PASS
+on `bpf_partition` and on `bpf_top`, on the databases of one `make -j2 signoff` from a clean
+checkout of commit 4117477 (runs partition 13 and top 12). That run's own sign-off gave
+SIGNOFF PASS on the partition; its sign-off of the top had passed every check but DRC, which was still running when this state was committed (the `--release` run's DRC on the same GDS passed), so the run's own last line is not in this repository. The project's own flat clock check still misses:
+through both levels the clock reaches its sinks at 3.40 to 5.102 ns at slow, with 1.344 ns of
+skew against 0.7 ns (0.596 ns at fast, met), and its insertion delay at slow by 0.002 ns. Flat
+setup and hold through both levels are met at both corners in both modes. Every miss is listed
+with its figure and cause in `signoff/pending`, and `runs/sixth_pass.rst` records the run, its
+trials and the causes. The RTL was frozen at commit c35de2f and has changed four times since,
+each change recorded with its reason in the specification (section RTL freeze and outlines).
 
-Runs partition 11 and top 10 are one `make -j2 signoff` from a clean checkout of commit
-e37ff21, in one go (212 minutes). Its sign-off verdicts read FAIL also on open-item rows that
-the run had closed and on the figures recorded from run 9; with the open items and the record
-brought up to date (commits fff92f7 to 13443fa, no flow file changed), `signoff run` on the
-same databases gives the verdicts below. `doc/release_1.0.rst` is the release note.
+Partition 13's databases and views are equal to the byte to those of partition 11 (the fifth
+pass), since no partition stage changed in effect; top 12 differs from top 10 in its detailed
+route's antenna rounds and its routed ECO. `doc/release_1.0.rst` is the release note.
 
 ## Targets and results
 
-The figures come from runs partition 11 and top 10, made by `make -j2 signoff` with the scripts
-of commit e37ff21 on the RTL of commit abe9602, read by `signoff run` on each level and by
-`make own-checks` and `make doc-tables` on the two runs' netlists and sign-off's parasitics.
-The bench's figures come from the same sign-off runs.
+The figures come from runs partition 13 and top 12, made by `make -j2 signoff` with the scripts
+of commit 4117477 on the RTL of commit abe9602, read by `signoff run` on each level and by
+`make own-checks` on the two runs' netlists and sign-off's parasitics; the top's sign-off figures
+are those of its `--release` run, since the clean run's own top line had not ended. The
+generated tables of the port budgets, pin order and integration notes come from the same runs
+(`make flat-report doc-tables`), except the IR drop table of the integration notes, which needs
+the top's sign-off report of the clean run and stands from runs partition 11 and top 10 (the
+same figures: 0.57% and 0.07%). The bench's figures come from the same sign-off runs.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS at each level | partition PASS; top not signed off (setup and antenna missed) | partition 11, top 10 |
-| Main clock, slow corner with OCV | 8.333 ns | partition met (+0.213 ns), top -0.102 ns (3 endpoints) at sign-off; -0.102 ns flat | partition 11, top 10 |
-| Hold, every corner | closed | met at sign-off in both levels (partition +0.051 ns, top +0.068 ns); flat +0.048 ns at fast, +0.173 ns at slow | partition 11, top 10 |
-| Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 3.883 ns (`ring_clk` to `clk`), hold at least 0.161 ns | partition 11, top 10 |
-| Scan shift, 25 MHz | 40 ns | met flat: setup at least 3.883 ns at slow, hold at least 0.048 ns at fast | partition 11, top 10 |
-| Clock insertion delay | at most 5.1 ns | 3.40 to 5.102 ns flat at slow (missed by 0.002 ns), 1.53 to 2.29 ns at fast | partition 11, top 10 |
-| Clock skew | within 0.7 ns | 1.344 ns flat at slow (missed), 0.596 ns at fast | partition 11, top 10 |
-| Clock slew | 150 ps at typical | partition 107 ps, top 73 ps at sign-off | partition 11, top 10 |
-| Antenna | ratio 200 | partition met; top 1 net at ratio 1,023 (missed) | partition 11, top 10 |
-| Hold buffers | under 10% of cell area | partition 9.58%, top 5.37% | partition 11, top 10 |
-| Partition utilization | 53% | 53.6% ((cells + SRAMs) / core) after placement, 61.7% in the final layout | partition 11 |
-| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 11 |
-| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 10 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 11, top 10 |
-| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition 0.57% (6.86 mV), top 0.07% (0.85 mV), at most 0.64% through both levels (ideal supplies at each level's pins) | partition 11, top 10 |
-| Power | no target | partition 18.19 mW, top with four partitions 102.5 mW, at the sign-off activity | partition 11, top 10 |
+| Sign-off | SIGNOFF PASS at each level | PASS at both levels with `--release`; in the clean run itself partition PASS, the top's line not ended at commit (every check but DRC passed) | partition 13, top 12 |
+| Main clock, slow corner with OCV | 8.333 ns | met at sign-off: partition +0.213 ns, top +0.060 ns; flat +0.060 ns at slow | partition 13, top 12 |
+| Hold, every corner | closed | met at sign-off in both levels (partition +0.051 ns, top +0.067 ns); flat +0.047 ns at fast, +0.173 ns at slow | partition 13, top 12 |
+| Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 3.883 ns (`ring_clk` to `clk`), hold at least 0.161 ns | partition 13, top 12 |
+| Scan shift, 25 MHz | 40 ns | met flat: setup at least 3.883 ns at slow, hold at least 0.047 ns at fast | partition 13, top 12 |
+| Clock insertion delay | at most 5.1 ns | 3.40 to 5.102 ns flat at slow (missed by 0.002 ns), 1.53 to 2.29 ns at fast | partition 13, top 12 |
+| Clock skew | within 0.7 ns | 1.344 ns flat at slow (missed), 0.596 ns at fast | partition 13, top 12 |
+| Clock slew | 150 ps at typical | partition 107 ps, top 75 ps at sign-off | partition 13, top 12 |
+| Antenna | ratio 200 | met at sign-off in both levels; the strict deck on the top's GDS: no gate over 220, six between 200.2 and 200.7 | partition 13, top 12 |
+| Hold buffers | under 10% of cell area | partition 9.58%, top 5.36% | partition 13, top 12 |
+| Partition utilization | 53% | 53.6% ((cells + SRAMs) / core) after placement, 61.7% in the final layout | partition 13 |
+| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 13 |
+| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 12 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 13, top 12 |
+| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition 0.57% (6.86 mV), top 0.07% (0.85 mV), at most 0.64% through both levels (ideal supplies at each level's pins) | partition 13, top 12 |
+| Power | no target | partition 18.19 mW, top with four partitions 102.48 mW, at the sign-off activity | partition 13, top 12 |
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
 | Video input | one pixel per cycle | no refused pixel after a frame's first line | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
-| Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized | partition 11, top 10 |
+| Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized | partition 13, top 12 |
 
 ## Layout of the repository
 
