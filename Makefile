@@ -216,7 +216,8 @@ FORCE:
 # proof once on a bad input and pass only when it fails.
 
 FORMAL = build/formal
-PROOFS = plane_reader_start plane_reader_reset prefetcher_start sequencer_guarantees status_register partition_reset
+PROOFS = plane_reader_start plane_reader_reset prefetcher_start sequencer_guarantees status_register partition_reset \
+	partition_frame_start
 SBY = (cd formal && sby -f --prefix ../$(FORMAL)/$(1) $(1).sby $(2))
 
 .PHONY: formal formal-bad $(addprefix proof-,$(PROOFS)) $(addprefix proof-bad-,$(PROOFS))
@@ -251,10 +252,20 @@ $(FORMAL)/partition_reset_mutant.sv: rtl/bpf_partition.sv formal/mutate.py
 	$(PYTHON) formal/mutate.py rtl/bpf_partition.sv $@ --module bpf_partition --name partition_reset_mutant \
 	  --replace "wr_idle <= 1'b0;" "wr_idle <= 1'b1;"
 
+# The mutant's frame_start_q is a plain flop that loads frame_start in every cycle, in reset too.
+# Yosys reads a data assignment in the reset branch as an asynchronous load, which follows
+# frame_start through the reset and would hide the difference.
+$(FORMAL)/partition_frame_start_mutant.sv: rtl/bpf_partition.sv formal/mutate.py
+	mkdir -p $(FORMAL)
+	$(PYTHON) formal/mutate.py rtl/bpf_partition.sv $@ --module bpf_partition --name partition_frame_start_mutant \
+	  --replace "frame_start_q <= 1'b0;" "" --replace "frame_start_q <= frame_start;" "" \
+	  --replace "logic [2:0]   load_plane_q;" "logic [2:0]   load_plane_q; always_ff @(posedge clk) frame_start_q <= frame_start;"
+
 MUTANTS_plane_reader_start = $(FORMAL)/plane_reader_start_mutant.sv
 MUTANTS_plane_reader_reset = $(FORMAL)/plane_reader_reset_mutant.sv
 MUTANTS_status_register = $(FORMAL)/status_register_mutant.sv
 MUTANTS_partition_reset = $(FORMAL)/partition_reset_mutant.sv
+MUTANTS_partition_frame_start = $(FORMAL)/partition_frame_start_mutant.sv
 
 # Run each proof, then its bad case
 define PROOF_RULES
