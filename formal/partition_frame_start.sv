@@ -305,6 +305,9 @@ module partition_frame_start (
 
     for (genvar i = 0; i < 5; i++) begin : g_skid_latch
         assign skid_latch_same[i] = `LATCH(g_skid[i].u_skid_gate);
+    end
+
+    for (genvar i = 0; i < 5; i++) begin : g_entry_latch
         assign entry_latch_same[i] = `LATCH(u_fm_interface.u_write_queue.g_entry[i].u_entry_gate)
             && `LATCH(u_fm_interface.u_residual_queue.g_entry[i].u_entry_gate)
             && `LATCH(u_fm_interface.u_prefetch_queue.g_entry[i].u_entry_gate);
