@@ -450,7 +450,7 @@ module bpf_top_tb;
                     endcase
                     address = u_cases.coded_base + 24'(buffer << 17 | color << 15 | row / 36 << 11
                                                        | group / 6 << 9 | 6 * (row % 36) + group % 6);
-                    u_memory.memory[address[19:0]] = word;
+                    u_memory.write_word(int'(address[19:0]), word);
                     recoded++;
                 end
         $display("bench: cycle %0d %0d groups recoded in buffer %0d", cycle, recoded, buffer);
@@ -1069,7 +1069,6 @@ module bpf_top_tb;
         void'($urandom(seed));
         u_dmd.verbose = $test$plusargs("verbose");
         $display("bench: run %s, seed %0d, clk %0.3f ns", test, seed, clk_period);
-        u_memory.preload_poison();
         foreach (schedule_files[index])
             check_schedule_file(schedule_files[index][0], schedule_files[index][1]);
         case (test)

@@ -35,7 +35,11 @@ module frame_memory_model (
     int outstanding_peak = 0;
     int errors = 0;
 
-    logic [127:0] memory [0:(1 << ADDRESS_BITS) - 1];
+    // Words and their written flags
+    // A word that was never written reads as poison. Both arrays are two-state, so they start
+    // at zero and the build does not randomize 2^20 words at every start.
+    bit [127:0] memory [0:(1 << ADDRESS_BITS) - 1];
+    bit         written [0:(1 << ADDRESS_BITS) - 1];
 
     // Reads in flight, oldest first
     logic [127:0] queue_data [0:QUEUE_SIZE - 1];
@@ -58,10 +62,15 @@ module frame_memory_model (
         return {word, ~word, word ^ 32'h5A5A5A5A, 32'hBAD0BAD0};
     endfunction
 
-    // Fill memory with a known pattern
-    task automatic preload_poison();
-        for (int address = 0; address < (1 << ADDRESS_BITS); address++)
-            memory[address] = poison(address);
+    function automatic logic [127:0] read_word(input int address);
+        if (written[address])
+            return memory[address];
+        return poison(address);
+    endfunction
+
+    task automatic write_word(input int address, input logic [127:0] word);
+        memory[address] = word;
+        written[address] = 1'b1;
     endtask
 
     initial begin
@@ -86,7 +95,7 @@ module frame_memory_model (
             if (fm_wr_valid && fm_wr_ready) begin
                 if (fm_wr_addr >= (1 << ADDRESS_BITS))
                     report($sformatf("write address %06h outside the model", fm_wr_addr));
-                memory[fm_wr_addr[ADDRESS_BITS-1:0]] = fm_wr_data;
+                write_word(int'(fm_wr_addr[ADDRESS_BITS-1:0]), fm_wr_data);
                 writes++;
             end
 
@@ -107,7 +116,7 @@ module frame_memory_model (
                 end else begin
                     slot = (queue_head + queue_count) % QUEUE_SIZE;
                     latency = $urandom_range(latency_max, latency_min);
-                    queue_data[slot] = memory[fm_rd_req_addr[ADDRESS_BITS-1:0]];
+                    queue_data[slot] = read_word(int'(fm_rd_req_addr[ADDRESS_BITS-1:0]));
                     queue_due[slot] = cycle + latency;
                     queue_limit[slot] = cycle + LATENCY_LIMIT;
                     queue_count++;
