@@ -94,6 +94,15 @@ module dmd_monitor (
     int     latency_peak = 0;
     longint start_spacing = NEVER;
 
+    // Earliest due reset, field end and missing-reset limit over all blocks
+    // These are kept between the events that move a block, so that the per-cycle checks and the
+    // pacing of the bench do not walk all fifteen blocks in every cycle.
+    bit     bounds_stale = 1;
+    bit     unanchored = 0;
+    longint earliest_due = NEVER;
+    longint earliest_field_end = NEVER;
+    longint earliest_limit = NEVER;
+
     task automatic report(input string message);
         errors++;
         if (errors <= 30)
@@ -110,6 +119,7 @@ module dmd_monitor (
         for (int k = 0; k <= 6; k++)
             starts_of[k] = ((1 << k) - 1) * unit;
 
+        bounds_stale = 1;
         record_unit[record] = unit;
         record_transition[record] = transition;
         record_length[record] = 3 * longint'(transition + 63 * unit + 15);
@@ -154,6 +164,7 @@ module dmd_monitor (
 
     // A display frame starts from a complete buffer
     task automatic start_display(input int kind, input int index);
+        bounds_stale = 1;
         if (!display_on) begin
             display_on = 1;
             record_count = 0;
@@ -181,6 +192,7 @@ module dmd_monitor (
 
     // Forget the display at a reset of clk
     task automatic stop_display();
+        bounds_stale = 1;
         display_on = 0;
         next_pending = 0;
         loading = 0;
@@ -199,6 +211,38 @@ module dmd_monitor (
             return NEVER;
         return record_start[record] + block_field[block] * (record_length[record] / 3)
                + due[record][block][block_reset[block]];
+    endfunction
+
+    // Recompute the earliest bounds after a block has moved
+    function automatic void refresh_bounds();
+        unanchored = 0;
+        earliest_due = NEVER;
+        earliest_field_end = NEVER;
+        earliest_limit = NEVER;
+        for (int block = 0; block < BLOCKS; block++) begin
+            int record;
+            longint due_at;
+            longint field_end;
+            longint limit;
+            record = block_record[block] % RECORDS;
+            due_at = due_cycle(block);
+            if (due_at < earliest_due)
+                earliest_due = due_at;
+            if (block_record[block] >= record_count || record_start[record] < 0) begin
+                unanchored = 1;
+            end else begin
+                field_end = record_start[record] + (block_field[block] + 1) * (record_length[record] / 3);
+                if (field_end < earliest_field_end)
+                    earliest_field_end = field_end;
+            end
+            if (block_state[block] == LOADED && !block_missing[block] && due_at != NEVER) begin
+                limit = due_at + 2 > block_load_end[block] + LATE_WINDOW + 1
+                        ? due_at + 2 : block_load_end[block] + LATE_WINDOW + 1;
+                if (limit < earliest_limit)
+                    earliest_limit = limit;
+            end
+        end
+        bounds_stale = 0;
     endfunction
 
     // Open the record of a block that moves into the next display frame
@@ -226,6 +270,7 @@ module dmd_monitor (
         end
         block = int'(dmd_block_sel);
         latency = cycle - (start - 1);
+        bounds_stale = 1;
 
         // Latency and back-to-back accounting
         if (start <= last_word + 1) begin
@@ -299,6 +344,7 @@ module dmd_monitor (
         end
         load_group++;
         if (load_group == GROUPS) begin
+            bounds_stale = 1;
             loading = 0;
             last_word = cycle;
             if (display_on && load_block < BLOCKS) begin
@@ -314,6 +360,7 @@ module dmd_monitor (
         longint due_at;
         block = int'(dmd_reset_block);
         resets++;
+        bounds_stale = 1;
 
         if (cycle == last_reset_cycle + 1 && block == last_reset_block)
             report($sformatf("block %0d reset held for two cycles", block));
@@ -420,17 +467,23 @@ module dmd_monitor (
                 check_reset();
 
             // Resets that should have come
-            if (display_on)
-                for (int block = 0; block < BLOCKS; block++)
-                    if (block_state[block] == LOADED && !block_missing[block]) begin
-                        longint due_at;
-                        due_at = due_cycle(block);
-                        if (due_at != NEVER && cycle > due_at + 2 && cycle > block_load_end[block] + LATE_WINDOW + 1) begin
-                            report($sformatf("no reset of block %0d, due %0d, load ended %0d", block,
-                                             due_at, block_load_end[block]));
-                            block_missing[block] = 1;
+            if (display_on) begin
+                if (bounds_stale)
+                    refresh_bounds();
+                if (cycle > earliest_limit) begin
+                    for (int block = 0; block < BLOCKS; block++)
+                        if (block_state[block] == LOADED && !block_missing[block]) begin
+                            longint due_at;
+                            due_at = due_cycle(block);
+                            if (due_at != NEVER && cycle > due_at + 2 && cycle > block_load_end[block] + LATE_WINDOW + 1) begin
+                                report($sformatf("no reset of block %0d, due %0d, load ended %0d", block,
+                                                 due_at, block_load_end[block]));
+                                block_missing[block] = 1;
+                            end
                         end
-                    end
+                    bounds_stale = 1;
+                end
+            end
 
             // Dark and color
             if (settled >= SETTLE) begin
@@ -450,34 +503,24 @@ module dmd_monitor (
 
     // Longest wait for a reset, for the end of a run
     function automatic longint overdue();
-        longint worst;
-        worst = 0;
         if (!display_on)
             return 0;
-        for (int block = 0; block < BLOCKS; block++) begin
-            longint due_at;
-            due_at = due_cycle(block);
-            if (due_at != NEVER && cycle - due_at > worst)
-                worst = cycle - due_at;
-        end
-        return worst;
+        if (bounds_stale)
+            refresh_bounds();
+        if (earliest_due == NEVER || cycle <= earliest_due)
+            return 0;
+        return cycle - earliest_due;
     endfunction
 
     // Cycles left in the earliest field that a block is still in, 0 before the frame is anchored
     function automatic longint field_left();
-        longint least;
-        least = display_on ? NEVER : 0;
-        for (int block = 0; block < BLOCKS && display_on; block++) begin
-            int record;
-            longint left;
-            record = block_record[block] % RECORDS;
-            if (block_record[block] >= record_count || record_start[record] < 0)
-                return 0;
-            left = record_start[record] + (block_field[block] + 1) * (record_length[record] / 3) - cycle;
-            if (left < least)
-                least = left;
-        end
-        return least;
+        if (!display_on)
+            return 0;
+        if (bounds_stale)
+            refresh_bounds();
+        if (unanchored)
+            return 0;
+        return earliest_field_end - cycle;
     endfunction
 
     function automatic int plane_cycles();
