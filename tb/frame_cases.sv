@@ -206,12 +206,46 @@ module frame_cases (
         return result;
     endfunction
 
+    // Groups of the computed pictures, kept once asked for
+    // The monitor asks for every group once per plane and the video source once per line, and
+    // the runs formula is slow in Verilator, so each group is computed once. Four pictures are
+    // kept, and a fifth replaces them in turn.
+    localparam int PICTURES = 4;
+
+    int         picture_kind [PICTURES] = '{-1, -1, -1, -1};
+    int         picture_index [PICTURES];
+    int         picture_next = 0;
+    bit [239:0] picture_codes [PICTURES][CODE_LINES];
+    bit         picture_known [PICTURES][CODE_LINES];
+
     // Codes of one 40-pixel group
     function automatic logic [239:0] group_codes(input int kind, input int index, input int color,
                                                  input int row, input int group);
+        int line;
+        int slot;
+        line = (540 * color + row) * 24 + group;
         if (kind == CASE)
-            return codes[index][(540 * color + row) * 24 + group];
-        return picture_group(kind, index, color, row, group);
+            return codes[index][line];
+
+        // Find the picture, or give it the next slot
+        slot = -1;
+        for (int entry = 0; entry < PICTURES; entry++)
+            if (picture_kind[entry] == kind && picture_index[entry] == index)
+                slot = entry;
+        if (slot < 0) begin
+            slot = picture_next;
+            picture_next = (picture_next + 1) % PICTURES;
+            picture_kind[slot] = kind;
+            picture_index[slot] = index;
+            for (int entry = 0; entry < CODE_LINES; entry++)
+                picture_known[slot][entry] = 0;
+        end
+
+        if (!picture_known[slot][line]) begin
+            picture_codes[slot][line] = picture_group(kind, index, color, row, group);
+            picture_known[slot][line] = 1;
+        end
+        return picture_codes[slot][line];
     endfunction
 
     // Row word of one plane, as dmd_data carries it

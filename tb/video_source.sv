@@ -158,8 +158,8 @@ module video_source (
                 noise = noise_step(noise);
                 if (request_pattern == RUNS && column % 40 == 0)
                     for (int color = 0; color < 3; color++)
-                        runs_group[color] = bpf_top_tb.u_cases.picture_group(KIND_RUNS, request_frame,
-                                                                             color, row, column / 40);
+                        runs_group[color] = bpf_top_tb.u_cases.group_codes(KIND_RUNS, request_frame,
+                                                                           color, row, column / 40);
                 for (int color = 0; color < 3; color++)
                     data[23 - 8 * color -: 8] = pixel_value(request_pattern, request_frame, row,
                                                             column, color, noise);
