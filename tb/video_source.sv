@@ -59,11 +59,13 @@ module video_source (
         return (state >> 1) ^ (state[0] ? 32'h80200003 : 32'h0);
     endfunction
 
-    function automatic logic [7:0] pixel_value(input int pattern, input int frame, input int y,
-                                               input int x, input int color,
-                                               input logic [31:0] noise);
-        int kind;
-        int i;
+    // Every term of these formulas is zero or more, so the arithmetic is unsigned, and the
+    // build turns it into plain operators instead of calls to its signed helpers.
+    function automatic logic [7:0] pixel_value(input int pattern, input int unsigned frame,
+                                               input int unsigned y, input int unsigned x,
+                                               input int unsigned color, input logic [31:0] noise);
+        int unsigned kind;
+        int unsigned i;
         logic [7:0] noise_byte;
         noise_byte = noise[23 - 8 * color -: 8];
         case (pattern)
