@@ -146,7 +146,7 @@ The worst outside part of each group in each instance, in ns.
 .. begin generated table budget_setup
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 13 and top 12, with the budgets of
+and parasitics of runs partition 14 and top 13, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -289,7 +289,7 @@ The least outside part of each group in each instance, in ns.
 .. begin generated table budget_hold
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 13 and top 12, with the budgets of
+and parasitics of runs partition 14 and top 13, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -434,7 +434,7 @@ arrival is set by the top's own constraints, so it has no split.
 .. begin generated table budget_split
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 13 and top 12, with the budgets of
+and parasitics of runs partition 14 and top 13, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -733,7 +733,7 @@ and ``err_out`` of partition 3 has no load, so neither is timed.
 .. begin generated table budget_hop
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 13 and top 12, with the budgets of
+and parasitics of runs partition 14 and top 13, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -771,8 +771,9 @@ trial of the partition with the three budgets raised to that run's outside part 
 partition differently, and sign-off then read setup -0.050 ns from ``err_in[2]`` into the
 diffuser, a clock edge of 153.5 ps at one register against 150 ps, and one net at antenna
 ratio 231, all of which pass on partition 11. The budgets stay at run 9's derivation for
-release 1.0. On runs partition 13 and top 12, whose tables stand here, the three read 0.36 ns,
-0.44 ns and 2.43 ns (-0.03 ns against 2.4 ns).
+release 1.0. On runs partition 14 and top 13 (equal to partition 13 and top 12), whose tables
+stand here, the three read 0.36 ns, 0.44 ns and 2.43 ns (-0.03 ns against 2.4 ns). The findings
+stand in ``signoff/pending`` under ``port_budgets``.
 
 Every group is a finding at hold, because the rule asks a hold margin of at least the skew
 budget and the measured outside parts at fast lie less than 0.7 ns above the lower bound of
@@ -795,7 +796,7 @@ They stay listed below, in the integration notes and in the release note.
 .. begin generated table budget_findings
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 13 and top 12, with the budgets of
+and parasitics of runs partition 14 and top 13, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 - ``pix`` input, hold in func: 0.04 ns of margin at ``pix_data[5]`` of u_partition_0, less than

@@ -30,7 +30,7 @@ reset the frame-buffer controller's channels to this block with ``rst_n``, so th
 flight are dropped. At power-up assert both resets while both clocks run.
 
 The clock insertion delay inside the block is at most 5.1 ns to every flop and SRAM clock pin.
-The released block (runs partition 13 and top 12) reaches its sinks at 3.40 to 5.10 ns at
+The released block (runs partition 14 and top 13) reaches its sinks at 3.40 to 5.10 ns at
 the slow corner, 0.002 ns over that limit, with 1.34 ns of skew against the 0.7 ns that the
 block must meet. Balance the DMD PHY and the frame-buffer
 controller to the figure measured on the routed block that you receive, which is reported with
@@ -50,7 +50,7 @@ delay.
 .. begin generated table clock_insertion
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 13 and top 12.
+and parasitics of runs partition 14 and top 13.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ ports count with the clock of their port budget.
 .. begin generated table flat_timing
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 13 and top 12.
+and parasitics of runs partition 14 and top 13.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +335,7 @@ edge is in the Bedstraw-BPF pin order.
 .. begin generated table pin_order_summary
 
 Written by ``scripts/pin_order.py`` from the final databases of both levels (``6_final.odb``,
-runs partition 13 and top 12). Offsets are in um from the west end of the north and south edges
+runs partition 14 and top 13). Offsets are in um from the west end of the north and south edges
 and from the south end of the east and west edges, to the pin's centre.
 
 .. list-table::
@@ -518,7 +518,7 @@ longer covers that path and only the flat timing does.
 .. begin generated table port_budgets_summary
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 13 and top 12, with the budgets of
+and parasitics of runs partition 14 and top 13, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -725,7 +725,7 @@ top, because the drops of the two levels add.
 .. begin generated table ir_drop
 
 Written by ``scripts/ir_drop_figures.py`` from the ``ir`` check of the sign-off reports of runs
-partition 11 and top 10.
+partition 14 and top 13.
 
 .. list-table::
    :header-rows: 1
@@ -811,7 +811,7 @@ is missing or older than its level's final database.
      - as for the block
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). From
-the databases of runs partition 13 and top 12 the views take 367 MB, most of it GDS and SPEF.
+the databases of runs partition 14 and top 13 the views take 367 MB, most of it GDS and SPEF.
 
 Netlists
 ~~~~~~~~
@@ -838,7 +838,7 @@ moves by 7 ps without them), so apply your own on-chip variation to the block. T
 inside the partition, which made the minimum insertion delay of ``clk`` the arrival at a partition pin (1.07 ns in
 top 8). The script therefore measures both tree paths again through the partitions'
 trees and writes them into the model. The values are without derates, from the views of runs
-partition 13 and top 12.
+partition 14 and top 13.
 
 .. list-table::
    :header-rows: 1
@@ -900,7 +900,7 @@ check fail on each break.
 
    * - View
      - What is read
-     - Result on the views of runs partition 13 and top 12
+     - Result on the views of runs partition 14 and top 13
    * - GDS
      - top cell, placements of ``bpf_partition`` and the SRAM, shapes of the merged partition
        cell against ``bpf_partition.gds``, routing layers and outline (KLayout)
@@ -995,9 +995,9 @@ gate is open through its test enable.
 Open items
 ----------
 
-Both levels are signed off (SIGNOFF PASS on runs partition 13 and top 12). These items stand
-open in the project's own checks and documents, with the run that measured them, and
-``runs/fifth_pass.rst`` and ``runs/sixth_pass.rst`` give their causes.
+Both levels pass sign-off (SIGNOFF PASS on runs partition 14 and top 13, equal to partition 13
+and top 12). These items stand open in the project's own checks and documents, with the run
+that measured them, and ``runs/fifth_pass.rst`` to ``runs/seventh_pass.rst`` give their causes.
 
 .. list-table::
    :header-rows: 1
@@ -1007,13 +1007,19 @@ open in the project's own checks and documents, with the run that measured them,
      - Run
    * - Flat clock skew at slow
      - 1.344 ns against 0.7 ns (met at fast, 0.596 ns)
-     - partition 13 and top 12
+     - partition 14 and top 13
    * - Flat clock insertion at slow
      - 5.102 ns against 5.1 ns, at the prefetcher's ``high_word`` registers of u_partition_1
-     - partition 13 and top 12
+     - partition 14 and top 13
    * - Port budget findings
-     - 20, listed in the Bedstraw-BPF partition budgets, section Findings; flat hold is met
-     - partition 13 and top 12
-   * - Mutant survivor argued from reading only
-     - ``frame_start_q`` of ``bpf_partition`` never reset (``tb/README.rst``)
+     - 20, listed in the Bedstraw-BPF partition budgets, section Findings; flat setup and hold
+       are met
+     - partition 14 and top 13
+   * - Mutant survivor ``frame_start_q`` of ``bpf_partition`` never reset
+     - proved by a bounded proof over the cycles of a reset entry (``tb/README.rst``); later
+       cycles rest on an argument
+     - bench
+   * - Bench run time
+     - 38.7 to 50.5 s for the three runs, depending on the load beside them, over sign-off's
+       advice of 40 s
      - bench

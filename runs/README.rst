@@ -14,7 +14,7 @@ made by ``make``. Partitions 7 and 8 are read on their final databases with the
 flow's own extraction, and partition 9 and top 9 by sign-off. Partition 10 is a trial in a
 scratch folder, read by the flow's own extraction scaled to the slow corner. Partition 11 and
 top 10 are one ``make -j2 signoff`` from a clean checkout, read by sign-off, and so are
-partition 13 and top 12. Partition 12 and tops 11a and 11b are trials in scratch folders, read
+partition 13 and top 12, and partition 14 and top 13. Partition 12 and tops 11a and 11b are trials in scratch folders, read
 by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks checks only).
 
 .. list-table::
@@ -256,6 +256,24 @@ by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks check
      - 0 at global route
      - 0 after the ECO
      - 695,568 um2 of cells (sign-off)
+   * - partition 14
+     - final database and GDS, clean make signoff (seventh pass); equal to partition 13
+     - 33feecb
+     - +0.213 (sign-off)
+     - 0.000
+     - +0.051 (sign-off)
+     - 0 at global route
+     - 0
+     - 659,498 um2 of cells (sign-off)
+   * - top 13
+     - final database and GDS, clean make signoff (seventh pass); equal to top 12
+     - 33feecb
+     - +0.060 (sign-off)
+     - 0.000
+     - +0.067 (sign-off)
+     - 0 at global route
+     - 0 after the ECO
+     - 695,568 um2 of cells (sign-off)
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
@@ -263,7 +281,7 @@ units were being integrated and the sequencer restructured; that RTL is not kept
 
 Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst``,
 ``top_route.rst``, ``partition_second_pass.rst``, ``top_second_pass.rst``, ``third_pass.rst`` and
-``fourth_pass.rst``, ``fifth_pass.rst`` and ``sixth_pass.rst``.
+``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst`` and ``seventh_pass.rst``.
 Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, ``top_route.png``
 ``partition_third_pass.png`` and ``top_third_pass.png`` (cells red, macros blue), drawn by the
 first version of ``scripts/layout_picture.py`` from the placed or final DEF, and

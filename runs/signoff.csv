@@ -26,11 +26,11 @@ bpf_top,core_area_um2,1.0234e+07
 bpf_top,die_area_um2,1.03324e+07
 bpf_top,excepted_endpoints,502
 bpf_top,exceptions,12
-bpf_top,hold_slack_ns,0.075324
+bpf_top,hold_slack_ns,0.066505
 bpf_top,max_delays_ns,8.333
 bpf_top,period_ns,8.333
 bpf_top,power_mw,102.476
-bpf_top,setup_slack_ns,0.079964
+bpf_top,setup_slack_ns,0.0604
 bpf_top,synth_cells,19208
 bpf_top,timed_endpoints,31055
 bpf_top,wire_length_um,4.04849e+06

@@ -9,61 +9,71 @@ columns and four 512x64 SRAMs each).
 
 ![Routed block, top 10](runs/top_final.png)
 
-The picture shows the routed block of run top 10, whose placement and routing top 12 keeps but for its
+The picture shows the routed block of run top 10, whose placement and routing top 13 (equal to top 12) keeps but for its
 routed ECO: the four partitions in one row, the north strip
 with the frame-memory arbiter, its write slices and the write and read stations above them, and
 the south strip with the reset sequencer, the pixel stations, the video input at the west end
 and the DMD port's slices below each partition. `runs/partition_final.png` shows the
 partition, with its four SRAMs in two back-to-back pairs across the middle.
 
-**State: release 1.0, signed off at both levels.** `signoff run --release` gives SIGNOFF PASS
-on `bpf_partition` and on `bpf_top`, on the databases of one `make -j2 signoff` from a clean
-checkout of commit 4117477 (runs partition 13 and top 12). That run's own sign-off gave
-SIGNOFF PASS on the partition; its sign-off of the top had passed every check but DRC, which was still running when this state was committed (the `--release` run's DRC on the same GDS passed), so the run's own last line is not in this repository. The project's own flat clock check still misses:
-through both levels the clock reaches its sinks at 3.40 to 5.102 ns at slow, with 1.344 ns of
-skew against 0.7 ns (0.596 ns at fast, met), and its insertion delay at slow by 0.002 ns. Flat
-setup and hold through both levels are met at both corners in both modes. Every miss is listed
-with its figure and cause in `signoff/pending`, and `runs/sixth_pass.rst` records the run, its
-trials and the causes. The RTL was frozen at commit c35de2f and has changed four times since,
-each change recorded with its reason in the specification (section RTL freeze and outlines).
+**State: release 1.0. Both levels pass sign-off, and the block is not signed off against every
+target, because the flat clock skew misses.** One `make -j2 signoff` from a clean checkout of
+commit 33feecb (runs partition 14 and top 13, recorded in `runs/seventh_pass.rst`) gave SIGNOFF
+PASS on `bpf_partition` and on `bpf_top`, and `signoff run --release` on its databases, from
+commit 9c52e57 beside the specification's locked limits, gave SIGNOFF PASS on each level. The
+run ended NOT SIGNED OFF on the project's own checks alone: through both levels the clock
+reaches its sinks at 3.40 to 5.102 ns at slow, with 1.344 ns of skew against 0.7 ns (0.596 ns at
+fast, met), and its insertion delay misses at slow by 0.002 ns. Three attempts at the clock
+structure left the skew there. Flat setup and hold through both levels are met at both corners
+in both modes. Every miss is listed with its figure and cause in `signoff/pending`. The RTL
+was frozen at commit c35de2f and has changed four times since, each change recorded with its
+reason in the specification (section RTL freeze and outlines).
 
-Partition 13's databases and views are equal to the byte to those of partition 11 (the fifth
-pass), since no partition stage changed in effect; top 12 differs from top 10 in its detailed
-route's antenna rounds and its routed ECO. `doc/release_1.0.rst` is the release note.
+Runs partition 14 and top 13 are equal to the byte to runs partition 13 and top 12 of the
+sixth pass, whose top sign-off had not ended, and partition 13 equals partition 11 of the
+fifth pass. `doc/release_1.0.rst` is the release note.
 
 ## Targets and results
 
-The figures come from runs partition 13 and top 12, made by `make -j2 signoff` with the scripts
-of commit 4117477 on the RTL of commit abe9602, read by `signoff run` on each level and by
-`make own-checks` on the two runs' netlists and sign-off's parasitics; the top's sign-off figures
-are those of its `--release` run, since the clean run's own top line had not ended. The
-generated tables of the port budgets, pin order and integration notes come from the same runs
-(`make flat-report doc-tables`), except the IR drop table of the integration notes, which needs
-the top's sign-off report of the clean run and stands from runs partition 11 and top 10 (the
-same figures: 0.57% and 0.07%). The bench's figures come from the same sign-off runs.
+The figures come from runs partition 14 and top 13, one `make -j2 signoff` from a clean checkout
+of commit 33feecb on the RTL of commit abe9602, read by `signoff run` on each level and by
+`make own-checks` on the two runs' netlists and sign-off's parasitics within the same run. The
+generated tables of the port budgets, pin order, flat timing and IR drop in the documents come
+from the same databases (`make flat-report doc-tables`). The bench's figures come from the same
+sign-off runs.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS at each level | PASS at both levels with `--release`; in the clean run itself partition PASS, the top's line not ended at commit (every check but DRC passed) | partition 13, top 12 |
-| Main clock, slow corner with OCV | 8.333 ns | met at sign-off: partition +0.213 ns, top +0.060 ns; flat +0.060 ns at slow | partition 13, top 12 |
-| Hold, every corner | closed | met at sign-off in both levels (partition +0.051 ns, top +0.067 ns); flat +0.047 ns at fast, +0.173 ns at slow | partition 13, top 12 |
-| Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 3.883 ns (`ring_clk` to `clk`), hold at least 0.161 ns | partition 13, top 12 |
-| Scan shift, 25 MHz | 40 ns | met flat: setup at least 3.883 ns at slow, hold at least 0.047 ns at fast | partition 13, top 12 |
-| Clock insertion delay | at most 5.1 ns | 3.40 to 5.102 ns flat at slow (missed by 0.002 ns), 1.53 to 2.29 ns at fast | partition 13, top 12 |
-| Clock skew | within 0.7 ns | 1.344 ns flat at slow (missed), 0.596 ns at fast | partition 13, top 12 |
-| Clock slew | 150 ps at typical | partition 107 ps, top 75 ps at sign-off | partition 13, top 12 |
-| Antenna | ratio 200 | met at sign-off in both levels; the strict deck on the top's GDS: no gate over 220, six between 200.2 and 200.7 | partition 13, top 12 |
-| Hold buffers | under 10% of cell area | partition 9.58%, top 5.36% | partition 13, top 12 |
-| Partition utilization | 53% | 53.6% ((cells + SRAMs) / core) after placement, 61.7% in the final layout | partition 13 |
-| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 13 |
-| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 12 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 13, top 12 |
-| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition 0.57% (6.86 mV), top 0.07% (0.85 mV), at most 0.64% through both levels (ideal supplies at each level's pins) | partition 13, top 12 |
-| Power | no target | partition 18.19 mW, top with four partitions 102.48 mW, at the sign-off activity | partition 13, top 12 |
+| Sign-off | SIGNOFF PASS at each level | PASS at both levels in the clean run, and with `--release` | partition 14, top 13 |
+| Main clock, slow corner with OCV | 8.333 ns | met at sign-off: partition +0.213 ns, top +0.060 ns; flat +0.060 ns at slow | partition 14, top 13 |
+| Hold, every corner | closed | met at sign-off in both levels (partition +0.051 ns, top +0.067 ns); flat +0.047 ns at fast, +0.173 ns at slow | partition 14, top 13 |
+| Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 3.883 ns (`ring_clk` to `clk`), hold at least 0.161 ns | partition 14, top 13 |
+| Scan shift, 25 MHz | 40 ns | met flat: setup at least 3.883 ns at slow, hold at least 0.047 ns at fast | partition 14, top 13 |
+| Clock insertion delay | at most 5.1 ns | 3.40 to 5.102 ns flat at slow (missed by 0.002 ns), 1.53 to 2.29 ns at fast | partition 14, top 13 |
+| Clock skew | within 0.7 ns | 1.344 ns flat at slow (missed), 0.596 ns at fast | partition 14, top 13 |
+| Clock slew | 150 ps at typical | partition 107 ps, top 75 ps at sign-off | partition 14, top 13 |
+| Antenna | ratio 200 | met at sign-off in both levels; the strict deck on the top's GDS: no gate over 220, six between 200.2 and 200.7 | partition 14, top 13 |
+| Hold buffers | under 10% of cell area | partition 9.58%, top 5.36% | partition 14, top 13 |
+| Partition utilization | 53% | 53.6% ((cells + SRAMs) / core) after placement, 61.7% in the final layout | partition 14 |
+| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 14 |
+| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 13 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 14, top 13 |
+| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition 0.57% (6.86 mV), top 0.07% (0.85 mV), at most 0.64% through both levels (ideal supplies at each level's pins) | partition 14, top 13 |
+| Power | no target | partition 18.19 mW, top with four partitions 102.48 mW, at the sign-off activity | partition 14, top 13 |
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
 | Video input | one pixel per cycle | no refused pixel after a frame's first line | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
-| Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized | partition 13, top 12 |
+| Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized | partition 14, top 13 |
+
+## Open items
+
+| Item | Figure | Where |
+| --- | --- | --- |
+| Flat clock skew at slow | 1.344 ns against 0.7 ns (0.596 ns at fast, met) | `signoff/pending` (`clock_tree`), `runs/seventh_pass.rst` |
+| Flat clock insertion at slow | 5.102 ns against 5.1 ns | `signoff/pending` (`clock_tree`) |
+| Port budget findings | 3 setup margins under the 0.7 ns skew budget (`pix_ready` 0.36 ns, `plane_valid` 0.44 ns, `wr_idle` -0.03 ns against its budget) and 17 hold margins under it, two below the 0.0 ns bound (-0.08 and -0.10 ns); flat setup and hold met on each | `signoff/pending` (`port_budgets`), the Bedstraw-BPF partition budgets, section Findings |
+| Bench run time | 38.7 to 50.5 s for the three runs, depending on the load beside them, against sign-off's advice of 40 s; about 83% of it is the design's own simulation | `tb/README.rst`, section Run time |
+| Mutant survivor `frame_start_q` of `bpf_partition` | proved for the cycles of a reset entry from any state (bounded); later cycles rest on an argument | `tb/README.rst`, section Known survivors |
 
 ## Layout of the repository
 
@@ -108,7 +118,7 @@ standing. `tb/run_bench.sh` runs the bench alone.
 `make signoff` rebuilds both levels, judges the partition and then the top into `build/signoff_runs/`,
 runs `make check-antenna-strict` on the top's GDS and then `make own-checks`; with `make -j2 signoff`
 the partition is judged while the top is built, and the strict antenna check runs beside the top's
-sign-off (about 3.5 hours on 15 cores with `SIGNOFF_CORES=6`). `make check-antenna-strict` runs a
+sign-off (245 minutes on 15 cores with `SIGNOFF_CORES=6` in the seventh pass). `make check-antenna-strict` runs a
 copy of the kit's antenna deck in which no diode counts, since the partition's abstract gives the
 top's checks no antenna data inside the partition and the kit's deck counts a diode that only a
 higher metal joins; it fails on a ratio over 220 and lists those between 200 and 220. After it, `make handoff` writes the integrator's views to
