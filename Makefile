@@ -419,7 +419,7 @@ FLAT_REPORT = build/flat/report
 FLAT_REPORT_OPTIONS ?= $(SIGNOFF_FLAT)
 doc_runs_set = test -n "$(DOC_RUNS)" || { echo "set DOC_RUNS to the runs that wrote the databases"; exit 1; }
 
-.PHONY: doc-tables doc-tables-bad flat-report flat-report-bad flat-tables flat-tables-bad port-budgets \
+.PHONY: clock-sinks clock-sinks-bad doc-tables doc-tables-bad flat-report flat-report-bad flat-tables flat-tables-bad port-budgets \
 	port-budgets-bad pin-order pin-order-bad ir-drop-figures ir-drop-figures-bad layout-pictures
 doc-tables: flat-tables port-budgets pin-order ir-drop-figures
 doc-tables-bad: flat-report-bad flat-tables-bad port-budgets-bad pin-order-bad ir-drop-figures-bad
@@ -504,6 +504,29 @@ ir-drop-figures-bad:
 	grep -q 'drop/VSS not understood' build/tests/ir_drop_bad.log
 	grep -q 'IR DROP FIGURES FAILED' build/tests/ir_drop_bad.log
 	@echo "garbled IR report detected"
+
+# List each level's clock sinks
+# Arrivals at slow on sign-off's parasitics, by region, root and clock gate,
+# with the earliest and latest sinks.
+clock_sinks = set -a && source <($(SETTINGS) LEVEL=$(1) RTL_DIR=$(RTL_DIR)) && set +a && \
+	SINKS_LEVEL=$(1) SINKS_ODB=build/$(1)/6_final.odb SINKS_SPEF=$(2) SINKS_SDC=constraints/$(1).sdc \
+	SINKS_LIBERTY="$$SLOW_LIB_FILES" SINKS_MODE=func SINKS_OUT=$(3) \
+	$(OPENROAD) -python -exit scripts/clock_sinks.py > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }; \
+	sed -n 1,4p $(3)
+
+clock-sinks:
+	@echo "== clock sinks at slow"
+	mkdir -p build/clock_sinks
+	$(call clock_sinks,bpf_partition,$(call signoff_spef,bpf_partition,slow),build/clock_sinks/bpf_partition.txt)
+	$(call clock_sinks,bpf_top,$(call signoff_spef,bpf_top,slow),build/clock_sinks/bpf_top.txt)
+
+# Show that the listing stops on a clock net without parasitics
+clock-sinks-bad:
+	@echo "== clock sinks on parasitics without nets, which must fail"
+	mkdir -p build/tests
+	! ( $(call clock_sinks,bpf_partition,tests/cases/clock_sinks_empty.spef,build/tests/clock_sinks_bad.txt) )
+	grep -q 'has no parasitics' build/tests/clock_sinks_bad.txt.log
+	@echo "clock net without parasitics detected"
 
 # Draw both levels by unit
 layout-pictures:
