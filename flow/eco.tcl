@@ -77,6 +77,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 
     # Balance the level's clock roots again, once
+    # The edits fall inside the incremental global route, which routes only
+    # the nets changed after it starts: a delay stage added before it, whose
+    # cells the legalizer left in place, stayed without a wire (trial
+    # partition 15a).
+    global_route -start_incremental
     set rebalance $::env(FLOW_DIR)/$::env(DESIGN_NAME)/rebalance.tcl
     if {$round == 1 && [file exists $rebalance]} {
         source $rebalance
@@ -98,7 +103,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # which it sized for too little wire (a sg13g2_buf_1 drove 0.21 pF at
     # 1.3 ns of slew once routed, partition 7), are kept out of the electrical
     # and setup repair; only hold repair may use delay cells.
-    global_route -start_incremental
     set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $::env(SETUP_MARGIN)}]
     set released [release_hold_cells $setup_margin $::env(ECO_HOLD_MARGIN) sg13g2_dlygate*]
     set_dont_use $::env(ECO_DONT_USE)
