@@ -279,3 +279,100 @@ proc repeat_clock_wires {prefix {filter ""} {route ""}} {
         detailed_placement -max_displacement {1000 800}
     }
 }
+
+# The clock root above a pin
+# Roots are the buffers named clk_REGION_registers and clk_REGION_gates.
+# Returns the root, or an empty string and the clock port for a pin that
+# hangs above the roots (an SRAM pin on a root's delay chain) or on another
+# clock's tree.
+proc root_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 100} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [list "" [[lindex [$net getBTerms] 0] getName]]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {"" ""}
+        }
+        if {[regexp {^clk_[a-z0-9_]+_(registers|gates)$} [$driver getName]]} {
+            return [list $driver ""]
+        }
+        set net [input_net $driver]
+    }
+    return {"" ""}
+}
+
+# Pad the early gated groups and SRAM pins
+# After the roots have moved by their shifts, every clock gate whose
+# registers' median, and every SRAM clock pin, that is still earlier than its
+# goal by more than the tolerance gets delay stages in front of its clock
+# pin. A gate's goal is the target, and an SRAM pin's EARLY_CLOCK_SKEW ahead
+# of it. A pin above the roots has not moved. Late ones, and those of
+# another clock's tree, are reported and left. Returns the number of stages.
+proc pad_early_groups {target shifts stage_delay tolerance {clock_port clk}} {
+    set macro [expr {[info exists ::env(EARLY_CLOCK_MACRO)] ? $::env(EARLY_CLOCK_MACRO) : ""}]
+    set late {}
+    set rootless {}
+    set padded 0
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match *gcp* $master]} {
+            set pin [$inst findITerm CLK]
+            set arrival [median_arrival [tree_sinks [[$inst findITerm GCLK] getNet]]]
+            set goal $target
+        } elseif {$master eq $macro} {
+            set pin [$inst findITerm $::env(EARLY_CLOCK_PIN)]
+            set arrival [get_property [get_pins [$pin getName]] arrival_max_rise]
+            set goal [expr {$target - $::env(EARLY_CLOCK_SKEW)}]
+        } else {
+            continue
+        }
+        lassign [root_of $pin] root port
+        if {$root ne ""} {
+            set arrival [expr {$arrival + [dict get $shifts $root]}]
+        } elseif {$port ne $clock_port} {
+            lappend rootless [$inst getName]
+            continue
+        }
+        if {$arrival > $goal + $tolerance} {
+            lappend late [format "%s %.3f ns" [$inst getName] [expr {$arrival - $goal}]]
+            continue
+        }
+        set count [expr {int(round(($goal - $arrival) / $stage_delay))}]
+        if {$goal - $arrival > $tolerance && $count > 0} {
+            lassign [$pin getAvgXY] found x y
+            delay_loads [$inst getName]_routed [$pin getNet] [list $pin] $count $x [expr {$y + [dbu 8]}]
+            incr added $count
+            incr padded
+        }
+    }
+    puts [format "padded %d gates and SRAM pins with %d stages, %d late by more than %.2f ns" \
+        $padded $added [llength $late] $tolerance]
+    foreach line $late {
+        puts "  late $line"
+    }
+    if {[llength $rootless]} {
+        puts "[llength $rootless] gates and SRAM pins on no root of this clock, left: [lrange $rootless 0 9]"
+    }
+    return $added
+}
+
+# Lay a trunk of clock buffers along a path
+# A buffer stands every CLOCK_REPEATER_REACH, the last one at the path's end.
+# Returns the net that the last buffer drives.
+proc lay_trunk {name net points} {
+    set length [path_length $points]
+    set count [expr {max(1, int(ceil(double($length) / [dbu $::env(CLOCK_REPEATER_REACH)])))}]
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        lassign [point_along $points [expr {double($length) * $stage / $count}]] x y
+        set net [place_buffer ${name}_trunk_$stage $::env(CLOCK_PORT_BUFFER) $x $y $net]
+    }
+    return $net
+}

@@ -274,26 +274,13 @@ proc split_clock_fanout {} {
     detailed_placement -max_displacement {1000 800}
 }
 
-# Build the tree
-# A level with a tree of its own design builds it in its clock_tree.tcl.
-set ::cts_extra [expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : ""}]
-set level_tree $::env(FLOW_DIR)/$::env(DESIGN_NAME)/clock_tree.tcl
-if {[file exists $level_tree]} {
-    source $level_tree
-} else {
-    clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-        -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-        -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none \
-        -repair_clock_nets {*}$::cts_extra
-    split_clock_fanout
-    repeat_clock_wires cts "" stack_route
-
-    # Hang the SRAMs on the register tree
-    # Each SRAM clock pin joins the ungated tree net within EARLY_CLOCK_REACH
-    # whose arrival comes closest below the target, EARLY_CLOCK_SKEW ahead of
-    # the registers' median arrival, and delay stages beside the pin make up
-    # the rest.
-    if {[llength $early_pins]} {
+# Hang the SRAMs on the register tree
+# Each SRAM clock pin joins the ungated tree net within EARLY_CLOCK_REACH
+# whose arrival comes closest below the target, EARLY_CLOCK_SKEW ahead of
+# the registers' median arrival, and delay stages beside the pin make up
+# the rest.
+proc hang_early_pins {} {
+    if {[llength $::early_pins]} {
         set_propagated_clock [all_clocks]
         estimate_parasitics -placement
         set arrivals {}
@@ -326,7 +313,7 @@ if {[file exists $level_tree]} {
                 lappend candidates [list $net $arrival [net_bands $net]]
             }
         }
-        foreach item $early_pins {
+        foreach item $::early_pins {
             lassign $item pin root
             lassign [$pin getAvgXY] found px py
             set home [band_of $px $py]
@@ -378,19 +365,18 @@ if {[file exists $level_tree]} {
         }
         detailed_placement
         estimate_parasitics -placement
-        foreach item $early_pins {
+        foreach item $::early_pins {
             set pin [lindex $item 0]
             puts [format "%s clock at %.3f ns, target %.3f ns" [[$pin getInst] getName] \
                 [get_property [get_pins [$pin getName]] arrival_max_rise] $target]
         }
     }
-
-    buffer_clock_ports
-
-    # Legalize
-    set_placement_padding -global -left 1 -right 1
-    detailed_placement -max_displacement {1000 800}
 }
+
+# Build the tree
+# Each level lays out and balances its own tree in its clock_tree.tcl.
+set ::cts_extra [expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : ""}]
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/clock_tree.tcl
 
 # Report the tree
 set_propagated_clock [all_clocks]
