@@ -122,15 +122,47 @@ set channel_net [place_buffer clk_channel_south $::env(CLOCK_PORT_BUFFER) $chann
     [expr {$::row_bottom - [dbu 12]}] $port_net]
 set north_net [place_buffer clk_channel_north $::env(CLOCK_PORT_BUFFER) $channel_x \
     [expr {$::row_top + [dbu 8]}] $channel_net]
-set root_places [dict create \
+
+# Give each stretch of a strip roots of its own
+# One tree along a whole strip of 5.6 mm left branches that ran 1.4 mm out
+# and back, with repeaters added after balancing: six south registers came
+# 0.55 ns after the strip's median (top 13). Each strip is cut into one
+# stretch per partition column, at the middle of each channel, and a trunk
+# along the strip, with a buffer every CLOCK_REPEATER_REACH, brings the clock
+# from the strip's feed to the middle of each stretch.
+set centres {}
+foreach inst $partitions {
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set centres [lsort -integer $centres]
+proc stretch_of {x} {
+    set stretch 0
+    foreach left [lrange $::centres 0 end-1] right [lrange $::centres 1 end] {
+        if {$x < ($left + $right) / 2} {
+            return $stretch
+        }
+        incr stretch
+    }
+    return $stretch
+}
+
+set feeds [dict create \
     south [list $port_net $start_x [expr {$start_y + [dbu 10]}]] \
     north [list $north_net $channel_x [expr {$::row_top + [dbu 20]}]]]
 set roots [dict create]
-dict for {strip place} $root_places {
-    lassign $place net x y
-    foreach kind {registers gates} offset {0 20} {
-        dict set roots $strip $kind [place_buffer clk_${strip}_$kind $::env(CLOCK_PORT_BUFFER) \
-            [expr {$x + [dbu $offset]}] $y $net]
+dict for {strip feed} $feeds {
+    lassign $feed net x y
+    foreach centre $centres {
+        set stretch ${strip}[stretch_of $centre]
+        set stretch_net $net
+        if {abs($centre - $x) > [dbu 100]} {
+            set stretch_net [lay_trunk clk_$stretch $net [list [list $x $y] [list $centre $y]]]
+        }
+        foreach kind {registers gates} offset {0 20} {
+            dict set roots $stretch $kind [place_buffer clk_${stretch}_$kind $::env(CLOCK_PORT_BUFFER) \
+                [expr {$centre + [dbu $offset]}] $y $stretch_net]
+        }
     }
 }
 set counts [dict create]
@@ -141,9 +173,10 @@ foreach iterm $loads {
         error "clock sink [[$iterm getInst] getName] stands in the partition row"
     }
     set kind [expr {[string match *gcp* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers"}]
+    set stretch $strip[stretch_of $x]
     $iterm disconnect
-    $iterm connect [dict get $roots $strip $kind]
-    dict incr counts "$strip $kind"
+    $iterm connect [dict get $roots $stretch $kind]
+    dict incr counts "$stretch $kind"
 }
 dict for {key count} $counts {
     puts "clock sinks, $key: $count"
@@ -429,10 +462,9 @@ dict for {strip kinds} $roots {
     }
 }
 set trunk_loads {}
-foreach iterm [$port_net getITerms] {
-    if {[string match *_trunk_1 [[$iterm getInst] getName]]} {
-        lappend trunk_loads $iterm
-    }
+foreach pin $block_pins {
+    set first [$block findInst [[$pin getInst] getName]_trunk_1]
+    lappend trunk_loads [$first findITerm A]
 }
 set count [expr {int(ceil($late / $stage_delay - 0.3))}]
 delay_loads clk_trunk $port_net $trunk_loads $count $start_x [expr {$start_y + [dbu 30]}]

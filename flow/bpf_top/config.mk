@@ -96,6 +96,9 @@ export BLOCK_CLOCK_LATENCY = $(shell cat $(PARTITION_DIR)/bpf_partition_latency.
 # A clock gate whose registers spread wider than this in um gets copies, each
 # with the registers of a stretch of the strip.
 export GATE_CLONE_SPAN = 700
+# The routed ECO pads a gated group that arrives earlier than its target by
+# more than this in ns (flow/bpf_top/rebalance.tcl).
+export REBALANCE_TOLERANCE = 0.08
 # Clock wires inside a strip longer than this reach in um get clock buffers
 # along the way (flow/clock_procs.tcl).
 export CLOCK_REPEATER_REACH = 400
