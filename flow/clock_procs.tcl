@@ -55,10 +55,22 @@ proc place_buffer {name master x y net} {
 }
 
 # Put a chain of delay stages in front of a net's loads
-# A stage is a clock buffer beside the next, about 0.1 ns at the slow corner.
+# A stage is a small clock buffer, CLOCK_DELAY_BUFFER, beside the next, since
+# every stage switches each cycle. The last stage is a full clock buffer
+# when it drives more than one load or one farther than 50 um.
 proc delay_loads {name net loads count x y} {
+    set end_x [expr {$x + [dbu 20] * ($count - 1)}]
+    set strong [expr {[llength $loads] > 1}]
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found load_x load_y
+        if {abs($load_x - $end_x) + abs($load_y - $y) > [dbu 50]} {
+            set strong 1
+        }
+    }
+    set small [expr {[info exists ::env(CLOCK_DELAY_BUFFER)] ? $::env(CLOCK_DELAY_BUFFER) : $::env(CLOCK_PORT_BUFFER)}]
     for {set stage 1} {$stage <= $count} {incr stage} {
-        set net [place_buffer ${name}_delay_$stage $::env(CLOCK_PORT_BUFFER) $x $y $net]
+        set master [expr {$stage == $count && $strong ? $::env(CLOCK_PORT_BUFFER) : $small}]
+        set net [place_buffer ${name}_delay_$stage $master $x $y $net]
         set x [expr {$x + [dbu 20]}]
     }
     foreach iterm $loads {

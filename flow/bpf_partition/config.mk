@@ -76,6 +76,10 @@ export CLOCK_LAYERS = Metal3 Metal4
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
 export CLOCK_PORT_BUFFER = sg13g2_buf_16
+# Delay stages in the clock tree are small buffers, since each one switches
+# every cycle: with the full clock buffer for them the partition's clock took
+# 15.5 of its 21.0 mW (trial partition 15b).
+export CLOCK_DELAY_BUFFER = sg13g2_buf_2
 # Each clock gate drives a buffer beside it. Left to drive the wire to its
 # tree's root alone, the smallest gate cell took up to 0.84 ns, and the nets
 # that crossed the SRAM stack got buffers of their own after the tree was

@@ -85,6 +85,10 @@ export CTS_CLUSTER_DIAMETER = 60
 # insertion delay to about 2 ns over the 5.5 mm row.
 export CTS_BUF_DISTANCE = 400
 export CLOCK_PORT_BUFFER = sg13g2_buf_16
+# Delay stages in the clock tree are small buffers, since each one switches
+# every cycle: with the full clock buffer for them the partition's clock took
+# 15.5 of its 21.0 mW (trial partition 15b).
+export CLOCK_DELAY_BUFFER = sg13g2_buf_2
 # Each clock gate drives a buffer beside it, as in the partition.
 export CLOCK_GATE_BUFFER = sg13g2_buf_8
 # Each partition's clock pin gets a trunk of its own from the port, and each
