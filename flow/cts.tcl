@@ -356,9 +356,11 @@ proc hang_early_pins {} {
             # The stages stand beside the tapped net, whose other registers then
             # see one buffer input and not the wire to the SRAM (the wire to one
             # SRAM slowed the edge at a register of its net to 317 ps in
-            # partition 9).
+            # partition 9). A stage counts as the delay that the level's tree
+            # measured on its own stages, if it did.
             $pin connect $best
-            set count [expr {max(1, int(round(($target - $best_arrival - [microns $best_distance] * 0.0005) / 0.1)))}]
+            set stage [expr {[info exists ::stage_delay] ? $::stage_delay : 0.1}]
+            set count [expr {max(1, int(round(($target - $best_arrival - [microns $best_distance] * 0.0005) / $stage)))}]
             delay_loads [[$pin getInst] getName]_clock $best [list $pin] $count {*}$best_tap
             puts [format "hung %s on %s, arrival %.3f ns at its driver, %.1f um away, %d delay stages" \
                 [[$pin getInst] getName] [$best getName] $best_arrival [microns $best_distance] $count]
