@@ -147,8 +147,14 @@ proc stretch_of {x} {
     return $stretch
 }
 
+# The south stretches hang on a buffer of their own beside the port buffer,
+# which already drives the channel and the four block trunks: on the port
+# buffer itself they took its fanout to 9 against the kit's limit of 8
+# (trial top 14).
+set south_net [place_buffer clk_south_feed $::env(CLOCK_PORT_BUFFER) $start_x [expr {$start_y + [dbu 10]}] \
+    $port_net]
 set feeds [dict create \
-    south [list $port_net $start_x [expr {$start_y + [dbu 10]}]] \
+    south [list $south_net $start_x [expr {$start_y + [dbu 20]}]] \
     north [list $north_net $channel_x [expr {$::row_top + [dbu 20]}]]]
 set roots [dict create]
 dict for {strip feed} $feeds {
