@@ -59,9 +59,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# Input hold margin in the flow
+# Flat timing takes its mean-arrival register among the partitions' as well,
+# one 0.04 ns earlier at fast than the top's own, and two input paths missed
+# hold there by 0.006 ns (trial top 14). The flow therefore repairs input
+# hold against a minimum delay 0.1 ns lower. Sign-off's modes keep 0.0.
+set input_hold [expr {$mode eq "flow" ? -0.1 : 0.0}]
+
 # Video input
 set_input_delay {*}$outside -max 3.3 [get_ports {vid_valid vid_data* vid_sof vid_eol}]
-set_input_delay {*}$outside -min 0.0 [get_ports {vid_valid vid_data* vid_sof vid_eol}]
+set_input_delay {*}$outside -min $input_hold [get_ports {vid_valid vid_data* vid_sof vid_eol}]
 set_output_delay {*}$outside -max 3.3 [get_ports vid_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports vid_ready]
 
@@ -69,7 +76,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports vid_ready]
 set fm_inputs [delete_from_list [get_ports fm_*] [all_outputs]]
 set fm_outputs [delete_from_list [get_ports fm_*] [all_inputs]]
 set_input_delay {*}$outside -max 3.75 $fm_inputs
-set_input_delay {*}$outside -min 0.0 $fm_inputs
+set_input_delay {*}$outside -min $input_hold $fm_inputs
 set_output_delay {*}$outside -max 3.75 $fm_outputs
 set_output_delay {*}$outside -min 0.0 $fm_outputs
 
@@ -79,7 +86,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports dmd_*]
 
 # Register ring
 set_input_delay {*}$ring_outside -max 16.0 [get_ports ring_in_*]
-set_input_delay {*}$ring_outside -min 0.0 [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min $input_hold [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 16.0 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out_*]
 
@@ -89,11 +96,11 @@ set ring_scan [get_ports {scan_in[18] scan_out[18]}]
 set scan_in [delete_from_list [get_ports scan_in*] $ring_scan]
 set scan_out [delete_from_list [get_ports scan_out*] $ring_scan]
 set_input_delay {*}$outside -max 2.0 [concat $scan_in [get_ports scan_en]]
-set_input_delay {*}$outside -min 0.0 [concat $scan_in [get_ports scan_en]]
+set_input_delay {*}$outside -min $input_hold [concat $scan_in [get_ports scan_en]]
 set_output_delay {*}$outside -max 2.0 $scan_out
 set_output_delay {*}$outside -min 0.0 $scan_out
 set_input_delay {*}$ring_outside -max 2.0 [get_ports {scan_in[18]}]
-set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[18]}]
+set_input_delay {*}$ring_outside -min $input_hold [get_ports {scan_in[18]}]
 set_output_delay {*}$ring_outside -max 2.0 [get_ports {scan_out[18]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[18]}]
 
@@ -105,7 +112,7 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[18]}]
 # clk flops. Sign-off's modes hold it constant.
 if {$mode eq "flow"} {
     set_input_delay {*}$ring_outside -max 2.0 -add_delay [get_ports scan_en]
-    set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_outside -min $input_hold -add_delay [get_ports scan_en]
     set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
     set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
