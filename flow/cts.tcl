@@ -313,6 +313,7 @@ proc hang_early_pins {} {
                 lappend candidates [list $net $arrival [net_bands $net]]
             }
         }
+        set stage [expr {[info exists ::stage_delay] ? $::stage_delay : 0.1}]
         foreach item $::early_pins {
             lassign $item pin root
             lassign [$pin getAvgXY] found px py
@@ -338,8 +339,14 @@ proc hang_early_pins {} {
                 if {[microns $distance] > $::env(EARLY_CLOCK_REACH)} {
                     continue
                 }
-                # Take the nearest net, since delay stages make up the arrival.
-                set cost [expr {[microns $distance] + 100 * ($target - $arrival)}]
+                # Weigh the distance against the arrival that whole stages reach
+                # Every tap takes at least one stage, so a net that arrives just
+                # before the target can put the pin a stage late, and a late SRAM
+                # pin shortens the read path, which the routed balance cannot
+                # undo. Lateness therefore weighs three times as much as earliness.
+                set count [expr {max(1, int(round(($target - $arrival - [microns $distance] * 0.0005) / $stage)))}]
+                set error [expr {$arrival + $count * $stage + [microns $distance] * 0.0005 - $target}]
+                set cost [expr {[microns $distance] + 1000 * ($error > 0 ? 3 * $error : -$error)}]
                 if {$cost < $best_cost} {
                     set best $net
                     set best_cost $cost
@@ -359,7 +366,6 @@ proc hang_early_pins {} {
             # partition 9). A stage counts as the delay that the level's tree
             # measured on its own stages, if it did.
             $pin connect $best
-            set stage [expr {[info exists ::stage_delay] ? $::stage_delay : 0.1}]
             set count [expr {max(1, int(round(($target - $best_arrival - [microns $best_distance] * 0.0005) / $stage)))}]
             delay_loads [[$pin getInst] getName]_clock $best [list $pin] $count {*}$best_tap
             puts [format "hung %s on %s, arrival %.3f ns at its driver, %.1f um away, %d delay stages" \

@@ -90,14 +90,16 @@ export CLOCK_GATE_BUFFER = sg13g2_buf_8
 # read path had 0.64 ns to spare with its SRAM clocked at the registers'
 # median (partition 6), and the skew budget keeps every SRAM pin within the
 # registers' spread.
+export EARLY_CLOCK_MACRO = $(SRAM)
+export EARLY_CLOCK_PIN = A_CLK
+export EARLY_CLOCK_SKEW = 0.15
+# Within 200 um of SRAM 3's pin the upper region's tree had no net early
+# enough for a whole stage, and the pin came 0.11 ns after its target.
+export EARLY_CLOCK_REACH = 400
 # A clock gate whose registers lie in several regions, or spread further than
 # this span in um within one, is copied for each group (flow/bpf_partition/
 # clock_tree.tcl).
 export GATE_CLONE_SPAN = 500
-export EARLY_CLOCK_MACRO = $(SRAM)
-export EARLY_CLOCK_PIN = A_CLK
-export EARLY_CLOCK_SKEW = 0.15
-export EARLY_CLOCK_REACH = 200
 # The routed ECO pads a gated group or SRAM pin that arrives earlier than its
 # target by more than this in ns (flow/bpf_partition/rebalance.tcl).
 export REBALANCE_TOLERANCE = 0.08
