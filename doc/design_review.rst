@@ -305,3 +305,98 @@ requirements and the specification alone, before the first full run on them.
      - Integration notes
      - stated
 
+
+Second clock structure review
+-----------------------------
+
+Release 1.0 missed the clock skew through both levels. The partition tree was then laid out
+from the floorplan with roots by region, the top's strips were cut into stretches, and both
+levels were given a second balance on the routed wires (see the specification, section
+Clocking). The new structure and a budget recomputed for it were reviewed against the
+requirements and the specification alone, before its first full run. The review's own figures
+were estimates, because the specification gives no stage delays; the states below give the
+measured ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 36 15 12
+
+   * - Case
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - K1
+     - An SRAM's clock pin and its capture registers hang on different roots, so their clock
+       paths share only the port buffer and the 5% derate on about 2.5 ns of each takes 0.12
+       to 0.24 ns of the read path's 0.64 ns. With the capture registers 0.25 ns early and the
+       SRAM 0.15 ns early, the review found -0.02 ns at a latency of 2.7 ns.
+     - None in the structure. Each SRAM hangs on a net of its own face's region, and the
+       routed ECO pads an SRAM pin only when it is more than 0.08 ns ahead of its goal, so
+       that no SRAM is delayed past the registers' median less 0.15 ns.
+     - Partition sign-off setup at slow, which counts the derate on every read path
+     - PARTITION_SETUP
+   * - K2
+     - Top and partition registers share only the port buffer, so the derate adds 0.21 to
+       0.37 ns to any skew measured between a launch and a capture path, on top of the
+       budget's 0.65 ns.
+     - The limit is read as the spread of the late clock arrivals at every flop and SRAM pin,
+       through both levels, at each corner; the derate's own difference between a launch and a
+       capture path is counted in that path's slack, which flat timing checks.
+     - Flat clock-tree check and flat timing
+     - FLAT_SKEW
+   * - K3
+     - The error hop between partitions adds up to the period exactly, and the derate on two
+       clock paths that share only the port buffer would take 0.06 to 0.22 ns more.
+     - None beyond the existing budgets; the hop is a flat path and is checked there.
+     - Flat timing, setup at slow and hold at fast, on all three hops
+     - FLAT_TIMING
+   * - K4
+     - The north strip's far gates are reached, through the channel trunk and one tree along
+       the whole strip, as late as the target, so their root chain is zero before routing and
+       anything routing adds makes them late.
+     - Each strip is cut into one stretch per partition column, each with its roots on a
+       trunk along the strip, so every root starts well ahead of its target.
+     - Tree-stage log: each root's arrival against its target before its chain
+     - TOP_ROOTS
+   * - K5
+     - The routed ECO's 0.08 ns rule gave no goal for an SRAM pin, so a pin 0.15 ns early by
+       design could be padded to the median and shorten the read path.
+     - An SRAM pin's goal is the target less 0.15 ns, and it is padded only when more than
+       0.08 ns ahead of that goal.
+     - Routed ECO log, partition sign-off setup at slow
+     - PARTITION_SRAM
+   * - K6
+     - Routing growth now adds at both levels, and on the old budget's figures the latest sink
+       would reach 4.9 ns nominal and 5.15 ns with the late derate.
+     - The budget is recomputed from the new structure's measured latencies.
+     - Flat clock-tree check, insertion delay at slow with the derate
+     - FLAT_INSERTION
+   * - K7
+     - A minimum input delay of 0 at a partition port, counted from the ideal edge, meets a
+       capture clock 0.65 to 1.2 ns late at fast and fails hold inside the partition.
+     - Port delays count from the registers' mean clock arrival (see Timing budgets), so an
+       input's minimum delay of 0 already includes the latency.
+     - Partition sign-off hold at fast
+     - PARTITION_HOLD
+   * - K8
+     - Delay stages in front of roots and gates switch every cycle: 750 to 2,300 of them would
+       cost 1.3 to 4.0 mW.
+     - Delay stages are small buffers, and only a stage that drives more than one load or one
+       farther than 50 um is a full clock buffer.
+     - Sign-off power on the workload, clock share
+     - POWER
+   * - K9
+     - The block's clock pin position is not given, and a pin at one end of the south edge
+       would make the far trunk 4.7 mm long.
+     - The pin order gives it: ``clk`` stands on the south edge within 300 um of its centre
+       (at 2,485.92 um of 5,570 um).
+     - Floorplan check of pin sides
+     - stated
+   * - K10
+     - The middle channel might hold no ungated register, and the specification did not say
+       where SRAMs 1 and 2 tap the tree.
+     - Each SRAM taps an ungated net of its own face's region, chosen by arrival and distance
+       at the tree stage; the channel has ungated registers of its own.
+     - Tree-stage log of the SRAM taps
+     - stated

@@ -650,14 +650,42 @@ block. ``ring_clk`` has its own small tree at the west end of the top and the sa
 Partition tree
 ~~~~~~~~~~~~~~
 
-In the partition every clock gate drives a clock buffer beside it, so the smallest gate cell
-never drives a long wire. The SRAM clock pins are taken off the tree while it is built and then
-join the register tree on a net near them whose arrival is 0.15 ns ahead of the registers'
-median. Their early skew is part of the partition's spread below, not an addition to it. A
-clock net that reaches loads more than 400 um from its driver, as the tree builder left some
-across the SRAM stack, gets clock buffers along an L to them, upright first, before the SRAMs
-join; so do the clock nets that global routing's detours lead round the stack through a
-column beside it.
+The partition tree is laid out from the floorplan before it is balanced. The SRAM stack divides
+the core into six clock regions: the south strip, the west and east columns beside the stack,
+the middle channel, and the west and east halves of the upper region. The clock pin on the
+south edge drives a port buffer, and from it:
+
+- the south strip's roots stand beside the port buffer,
+- a west trunk runs along the south strip and up the west column to the column roots at the
+  channel's height, and an east trunk does the same on the east side,
+- the channel's roots hang on the west trunk, through the channel's west mouth, at the middle
+  of the channel's south face,
+- each half of the upper region has its roots at its own middle, on a trunk from the top of
+  its column.
+
+Trunk buffers stand every 400 um. Each region has two roots, one for its ungated registers and
+one for its clock gates. Every clock gate drives a clock buffer beside it, so the smallest gate
+cell never drives a long wire, and a gate whose registers lie in more than one region, or
+spread more than 500 um within one, is copied for each group, with each copy placed among its
+own registers. No clock net then crosses the SRAM stack except the trunks in the columns.
+
+The tree builder builds a tree from each root and behind each gate. Gates whose gated branch is
+shorter than the reference (the 90th percentile of all branches) get delay stages in front of
+them. Every root is then delayed to the latest root: a registers root to its registers' median
+arrival, a gates root to that less the reference branch. The SRAM clock pins are taken off the
+tree while it is built and then join an ungated net near them whose arrival is 0.15 ns ahead
+of the registers' median, with delay stages beside the pin for the rest. Their early skew is
+part of the partition's spread below, not an addition to it.
+
+The routed ECO measures the tree again on the extracted wires. Every root is delayed to the
+latest root's median, the target, and every gated group that is still more than 0.08 ns
+early, or SRAM pin more than 0.08 ns ahead of the target less 0.15 ns, gets delay stages in
+front of its gate or pin. Late branches are reported and left.
+
+Delay stages are small buffers (``sg13g2_buf_2``), since each switches every cycle. A stage
+that drives more than one load or one farther than 50 um is a full clock buffer. The
+partition's wire estimate is fitted to its own extraction, so that a balance reached at the
+tree stage holds after routing.
 
 Top tree
 ~~~~~~~~
@@ -667,10 +695,14 @@ balancing. The clock port drives a buffer, and from that buffer:
 
 - each partition clock pin gets a trunk of its own, with the same number of buffers for all
   four, and the pins that are reached early get delay stages beside their last trunk buffer,
-- the south strip gets two roots beside the port, one for its registers and one for its clock
-  gates,
-- the north strip gets a trunk up the channel nearest to the port, a buffer at each end of the
-  channel, and the same two roots at its north end.
+- the south strip gets a feed buffer beside the port buffer,
+- the north strip gets a trunk up the channel nearest to the port, with a buffer at each end of
+  the channel.
+
+Each strip is cut into one stretch per partition column, at the middle of each channel. From
+the strip's feed a trunk along the strip, with a buffer every 400 um, reaches the middle of
+each stretch, where the stretch has two roots, one for its registers and one for its clock
+gates.
 
 Before the tree is built, a clock gate whose registers spread wider than 700 um along a strip
 is copied, one copy for each stretch, and every gate and copy is placed among its registers.
@@ -681,16 +713,21 @@ gated branch is shorter than the reference branch (the 90th percentile of all br
 delay stages in front of them. Finally each root gets a chain of delay stages, so that the
 strips' ungated registers arrive at the partition pins' arrival plus the median clock latency
 of the registers inside a partition, and the gates a reference branch earlier. The routed ECO
-measures the roots again on the extracted wires and adds stages to any root that is early, or
-to the partition trunks if a root is late. The partition's
-abstract stage writes that median next to its views. No clock net of the top crosses between
-the strips except the channel trunk.
+measures the roots again on the extracted wires. It brings the four partition pins to the
+latest with delay stages, adds stages to any root that is early, or to the partition trunks if
+a root is late, and pads every gated group that is still more than 0.08 ns early, as in the
+partition. The partition's abstract stage writes that median next to its views. No clock net
+of the top crosses between the strips except the channel trunk.
 
 Clock budget
 ~~~~~~~~~~~~
 
-The budget below holds at the slow corner. At the fast corner every figure scales with the cell
-delays, to a little under half.
+The budget below holds at the slow corner, on late arrivals with the 5% derate. Skew is the
+spread of the late arrivals at every flop and SRAM clock pin through both levels. The derate's
+own difference between a launch and a capture path is counted in that path's slack, which flat
+timing checks. At the fast corner every figure scales with the cell delays, to a little under
+half. The measured column comes from trial partition 15b and trial top 14 (see the run
+records), read flat on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -698,26 +735,36 @@ delays, to a little under half.
    * - Part
      - Latency
      - Spread
+     - Measured
    * - Port buffer and trunk to a partition clock pin
-     - about 1.1 ns
+     - about 1.5 ns
      - 0.05 ns between the four pins
+     - 1.454 to 1.502 ns
+   * - Partition port buffer and trunks to the region roots
+     - 0.2 to 1.2 ns
+     - none, roots delayed to the latest
+     - 0.180 to 1.208 ns
    * - Partition registers, from the clock pin
      - median L, about 2.7 ns
      - L - 0.25 ns to L + 0.25 ns
+     - L = 2.700 ns, L - 0.161 to L + 0.200 ns
    * - Partition SRAM clock pins, from the clock pin
      - L - 0.15 ns
      - inside L - 0.25 ns to L
-   * - Top registers, ungated, from the port
+     - L - 0.220 to L - 0.002 ns
+   * - Top registers, from the port
      - pin arrival + L
-     - 0.05 ns between the strips' medians, 0.25 ns either side over all registers
-   * - Top registers behind a clock gate
-     - pin arrival + L
-     - up to 0.15 ns late where a branch is longer than the reference
+     - 0.25 ns either side over all registers
+     - 4.000 to 4.342 ns, median 4.126 ns
+   * - All sinks, flat
+     - at most 5.1 ns
+     - at most 0.7 ns
+     - latest 4.419 ns, skew 0.498 ns (0.276 ns at fast)
 
 Every sink therefore lies within 0.3 ns of the pin arrival plus L, and the four pins within
 0.05 ns of each other, so the skew is at most 0.65 ns of the 0.7 ns. The latest sink arrives at
-about 1.1 + 2.7 + 0.3 = 4.1 ns. The 1.0 ns left under the 5.1 ns limit covers what routing adds
-to the latency estimated at placement, which was 0.2 to 0.4 ns in the partition.
+about 1.5 + 2.7 + 0.3 = 4.5 ns, and the routed ECO's balance at each level only adds delay to
+early branches, so 0.6 ns is left under the 5.1 ns limit.
 
 The constraints derate every cell and wire by 5% either way. Where launch and capture share
 only the port buffer, as across a partition boundary or between two partitions, the derate
@@ -736,7 +783,10 @@ sets the rest. Every partition port has a minimum delay of 0 in the partition co
 hold across a boundary is closed in flat timing by the skew alone: at the fast corner the
 budget allows at most about 0.3 ns between a launching and a capturing register, and the
 derate about 0.2 ns more, which the top's pin buffer and wire and a few hold buffers on each
-boundary path cover.
+boundary path cover. The top's own input ports count from the mean clock arrival too, which
+flat timing may find at a partition register a few tens of picoseconds earlier at fast than
+the top's own, so the top's flow repairs input hold against a minimum delay 0.1 ns lower
+than sign-off's 0.
 
 The DMD PHY and the frame-buffer controller balance their trees to the block's measured
 insertion delay, which the integration notes give. The requirements bound it at 5.1 ns.
