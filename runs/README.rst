@@ -14,7 +14,7 @@ made by ``make``. Partitions 7 and 8 are read on their final databases with the
 flow's own extraction, and partition 9 and top 9 by sign-off. Partition 10 is a trial in a
 scratch folder, read by the flow's own extraction scaled to the slow corner. Partition 11 and
 top 10 are one ``make -j2 signoff`` from a clean checkout, read by sign-off, and so are
-partition 13 and top 12, and partition 14 and top 13. Partition 12 and tops 11a and 11b are trials in scratch folders, read
+partition 13 and top 12, and partition 14 and top 13. Partitions 15a to 15d and tops 14 and 15 are trials of the eighth pass in scratch worktrees, made by ``make`` stage by stage and read by sign-off (partition 15a by the flow's own extraction, tops 14 and 15 by its parasitic, slack, clock, electrical and layout checks only). Partition 12 and tops 11a and 11b are trials in scratch folders, read
 by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks checks only).
 
 .. list-table::
@@ -274,6 +274,60 @@ by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks check
      - 0 at global route
      - 0 after the ECO
      - 695,568 um2 of cells (sign-off)
+   * - partition 15a
+     - final database and GDS, trial (eighth pass): tree by region on the platform's estimate
+     - working tree
+     - +0.130 (flow)
+     - 0.000
+     - +0.043 (flow)
+     - 0 at global route
+     - 0
+     - not read
+   * - partition 15b
+     - final database and GDS, trial (eighth pass): fitted wire estimate
+     - working tree
+     - +0.309 (sign-off)
+     - 0.000
+     - +0.092 (sign-off)
+     - 0 at global route
+     - 0
+     - 637,620 um2 of cells (sign-off)
+   * - partition 15c
+     - final database and GDS, trial (eighth pass): small delay stages
+     - working tree
+     - +0.193 (sign-off)
+     - 0.000
+     - +0.069 (sign-off)
+     - 0 at global route
+     - 0
+     - not read
+   * - partition 15d
+     - final database and GDS, trial (eighth pass): SRAM taps by whole stages
+     - 80bfa1e
+     - +0.253 (sign-off)
+     - 0.000
+     - +0.090 (sign-off)
+     - 0 at global route
+     - 0
+     - 625,255 um2 of cells (sign-off)
+   * - top 14
+     - final database and GDS, trial (eighth pass) on partition 15b: stretches
+     - working tree
+     - +0.079 (sign-off)
+     - 0.000
+     - +0.036 (sign-off)
+     - 0 at global route
+     - 0 after the ECO
+     - 701,224 um2 of cells (sign-off)
+   * - top 15
+     - final database and GDS, trial (eighth pass) on partition 15c
+     - working tree
+     - +0.055 (sign-off)
+     - 0.000
+     - +0.036 (sign-off)
+     - 0 at global route
+     - 0 after the ECO
+     - 689,857 um2 of cells (sign-off)
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
@@ -281,9 +335,11 @@ units were being integrated and the sequencer restructured; that RTL is not kept
 
 Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst``,
 ``top_route.rst``, ``partition_second_pass.rst``, ``top_second_pass.rst``, ``third_pass.rst`` and
-``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst`` and ``seventh_pass.rst``.
+``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst`` and ``eighth_pass.rst``.
 Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, ``top_route.png``
 ``partition_third_pass.png`` and ``top_third_pass.png`` (cells red, macros blue), drawn by the
 first version of ``scripts/layout_picture.py`` from the placed or final DEF, and
 ``partition_final.png`` and ``top_final.png`` of runs partition 11 and top 10 (cells coloured by
-unit, no fill, macros outlined, pins marked), drawn by ``make layout-pictures``.
+unit, no fill, macros outlined, pins marked), drawn by ``make layout-pictures``, and
+``partition_eighth_pass.png`` and ``top_eighth_pass.png`` of trials partition 15d and top 15, drawn
+by the same script.

@@ -33,6 +33,19 @@ Runs partition 14 and top 13 are equal to the byte to runs partition 13 and top 
 sixth pass, whose top sign-off had not ended, and partition 13 equals partition 11 of the
 fifth pass. `doc/release_1.0.rst` is the release note.
 
+**Toward release 1.1 (not yet made).** Since commit 40a61ee the flow builds a new clock
+structure: the partition's tree is laid out by region from the floorplan with clock gates
+copied per region, its wire estimate is fitted to its extraction, both levels balance their
+trees again on the extracted wires in the routed ECO, the top's strips have roots for each
+stretch, and delay stages are small buffers (specification, section Clocking;
+`runs/eighth_pass.rst`). Trials of it, run stage by stage in scratch worktrees, passed the flat
+clock check: trial top 15 on trial partition 15c reached every sink by 4.574 ns at slow with
+0.526 ns of skew (0.231 ns at fast), with flat setup and hold met (+0.055 and +0.036 ns), and
+trial partition 15d on the committed scripts spreads 0.483 ns and draws 15.93 mW on the
+workload (10.41 mW clock, against 12.64 mW in release 1.0). No clean `make signoff` of these
+scripts has run yet, so the table below still gives release 1.0 and the clock rows stay in
+`signoff/pending`.
+
 ## Targets and results
 
 The figures come from runs partition 14 and top 13, one `make -j2 signoff` from a clean checkout
@@ -69,8 +82,9 @@ sign-off runs.
 
 | Item | Figure | Where |
 | --- | --- | --- |
-| Flat clock skew at slow | 1.344 ns against 0.7 ns (0.596 ns at fast, met) | `signoff/pending` (`clock_tree`), `runs/seventh_pass.rst` |
-| Flat clock insertion at slow | 5.102 ns against 5.1 ns | `signoff/pending` (`clock_tree`) |
+| Flat clock skew at slow | release 1.0: 1.344 ns against 0.7 ns (0.596 ns at fast, met); new structure in trials: 0.498 and 0.526 ns, awaiting a clean run | `signoff/pending` (`clock_tree`), `runs/seventh_pass.rst`, `runs/eighth_pass.rst` |
+| Flat clock insertion at slow | release 1.0: 5.102 ns against 5.1 ns; trials: 4.419 and 4.574 ns | `signoff/pending` (`clock_tree`) |
+| Recorded sign-off figures | the new scripts move the partition's power (15.93 against 18.19 mW), wire length (-5.5%) and cell area (-5.2%), so sign-off's `record` check fails until the clean run records them | `runs/signoff.csv`, `runs/eighth_pass.rst` |
 | Port budget findings | 3 setup margins under the 0.7 ns skew budget (`pix_ready` 0.36 ns, `plane_valid` 0.44 ns, `wr_idle` -0.03 ns against its budget) and 17 hold margins under it, two below the 0.0 ns bound (-0.08 and -0.10 ns); flat setup and hold met on each | `signoff/pending` (`port_budgets`), the Bedstraw-BPF partition budgets, section Findings |
 | Bench run time | 38.7 to 50.5 s for the three runs, depending on the load beside them, against sign-off's advice of 40 s; about 83% of it is the design's own simulation | `tb/README.rst`, section Run time |
 | Mutant survivor `frame_start_q` of `bpf_partition` | proved for the cycles of a reset entry from any state (bounded); later cycles rest on an argument | `tb/README.rst`, section Known survivors |
@@ -126,7 +140,11 @@ higher metal joins; it fails on a ratio over 220 and lists those between 200 and
 corners, netlists, SPEF of each level at each corner and one SDC per mode) and
 `make check-handoff` reads every view back (`check-handoff-bad` shows it failing on broken
 views). `make doc-tables` writes the tables of `doc/budgets.rst`, `doc/pin_order.rst` and the
-integration notes from the final databases and sign-off's parasitics.
+integration notes from the final databases and sign-off's parasitics. `make clock-sinks` lists
+each level's clock sinks at slow on sign-off's parasitics, by region, root and clock gate, with
+the earliest and latest sinks (`clock-sinks-bad` shows it failing on parasitics without nets).
+`scripts/fit_layer_rc.py` fits a level's wire estimate to its extraction and writes
+`flow/LEVEL/layer_rc.tcl`; the partition's was fitted on run partition 14.
 
 Required tools: `signoff` (the project's sign-off command, which judges every level), Yosys
 with read_slang, SymbiYosys, OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5,
