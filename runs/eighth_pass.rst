@@ -12,10 +12,11 @@ Where the spread came from
 --------------------------
 
 ``make clock-sinks`` (``scripts/clock_sinks.py``) lists every register and SRAM clock pin at
-slow on sign-off's parasitics, grouped by region, by root and by clock gate. The levels'
-region, root, gate and wire columns come from the routed database; "levels" counts the buffers
-and gates between the sink and the clock port, and "wire" adds up the routed length of every
-clock net on the sink's path. On the databases of release 1.0:
+slow on sign-off's parasitics, grouped by region, by root and by clock gate. Regions, roots
+and gates are read from the routed database. "Levels" counts the buffers and gates between
+the sink and the clock port, and "wire" adds up the routed length of every clock net on the
+sink's path. The root is the first clock net below the port buffer, or a root buffer of the
+new trees. On the databases of release 1.0:
 
 Partition 14
 ~~~~~~~~~~~~
