@@ -344,13 +344,13 @@ measured ones.
        through both levels, at each corner; the derate's own difference between a launch and a
        capture path is counted in that path's slack, which flat timing checks.
      - Flat clock-tree check and flat timing
-     - met in trials: 0.498 ns (top 14) and 0.526 ns (top 15) at slow; no clean run yet
+     - met in trials: 0.498, 0.526 and 0.603 ns at slow (tops 14, 15 and 16); no clean run yet
    * - K3
      - The error hop between partitions adds up to the period exactly, and the derate on two
        clock paths that share only the port buffer would take 0.06 to 0.22 ns more.
      - None beyond the existing budgets; the hop is a flat path and is checked there.
      - Flat timing, setup at slow and hold at fast, on all three hops
-     - met in trial top 15 (setup +0.055 ns, hold +0.036 ns); top 14 missed hold on two input paths by 0.006 ns, since fixed
+     - met in trials top 15 and 16 (top 16: setup +0.089 ns, hold +0.050 ns); top 14 missed hold on two input paths by 0.006 ns, since fixed
    * - K4
      - The north strip's far gates are reached, through the channel trunk and one tree along
        the whole strip, as late as the target, so their root chain is zero before routing and
@@ -371,7 +371,7 @@ measured ones.
        would reach 4.9 ns nominal and 5.15 ns with the late derate.
      - The budget is recomputed from the new structure's measured latencies.
      - Flat clock-tree check, insertion delay at slow with the derate
-     - met in trials: 4.419 ns (top 14), 4.574 ns (top 15)
+     - met in trials: 4.419, 4.574 and 4.613 ns (tops 14, 15 and 16)
    * - K7
      - A minimum input delay of 0 at a partition port, counted from the ideal edge, meets a
        capture clock 0.65 to 1.2 ns late at fast and fails hold inside the partition.

@@ -14,7 +14,7 @@ made by ``make``. Partitions 7 and 8 are read on their final databases with the
 flow's own extraction, and partition 9 and top 9 by sign-off. Partition 10 is a trial in a
 scratch folder, read by the flow's own extraction scaled to the slow corner. Partition 11 and
 top 10 are one ``make -j2 signoff`` from a clean checkout, read by sign-off, and so are
-partition 13 and top 12, and partition 14 and top 13. Partitions 15a to 15d and tops 14 and 15 are trials of the eighth pass in scratch worktrees, made by ``make`` stage by stage and read by sign-off (partition 15a by the flow's own extraction, tops 14 and 15 by its parasitic, slack, clock, electrical and layout checks only). Partition 12 and tops 11a and 11b are trials in scratch folders, read
+partition 13 and top 12, and partition 14 and top 13. Partitions 15a to 15d and tops 14 to 16 are trials of the eighth pass in scratch worktrees, made by ``make`` stage by stage and read by sign-off (partition 15a by the flow's own extraction, tops 14 to 16 by its parasitic, slack, clock, electrical and layout checks only). Partition 12 and tops 11a and 11b are trials in scratch folders, read
 by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks checks only).
 
 .. list-table::
@@ -328,6 +328,15 @@ by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks check
      - 0 at global route
      - 0 after the ECO
      - 689,857 um2 of cells (sign-off)
+   * - top 16
+     - final database and GDS, trial (eighth pass) on partition 15d
+     - 80bfa1e
+     - +0.089 (sign-off)
+     - 0.000
+     - +0.050 (sign-off)
+     - 0 at global route
+     - 0 after the ECO
+     - 690,094 um2 of cells (target check)
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the

@@ -461,12 +461,44 @@ sign-off netlist and parasitics. Every sign-off check that ran passed, electrica
 The ring clock's own skew rose from 0.202 to 0.446 ns at slow, still inside 0.7 ns; its small
 tree was not looked at further.
 
+Trial top 16 is the top on trial partition 15d's views, both on the scripts as committed
+(commit 80bfa1e and later; the top's scripts did not change after commit 30bcd7e), read the
+same way. It is the nearest this pass came to the clean run that release 1.1 needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial top 16
+   * - Sign-off setup / hold (nine checks, all passed)
+     - +0.089 / +0.050 ns
+   * - Flat clock tree at slow: latest sink, skew
+     - 4.613 ns, 0.603 ns (PASSED)
+   * - Flat clock tree at fast: skew
+     - 0.270 ns
+   * - Flat timing: setup at slow, hold at fast
+     - +0.089 / +0.050 ns (PASSED)
+   * - Hold buffers, partition and top
+     - 6.74% and 5.86% of cell area (TARGET CHECK PASSED)
+
+::
+
+    Mode        Corner  Clock     Sinks            Min (ns)  Max (ns)  Skew (ns)  Clock slew (ns)
+    func        slow    clk       26202 (16 SRAM)  3.628     4.613     0.603      no limit
+    func        slow    ring_clk  77 (0 SRAM)      0.713     0.969     0.181      no limit
+    func        fast    clk       26202 (16 SRAM)  1.550     1.983     0.270      no limit
+    func        fast    ring_clk  77 (0 SRAM)      0.308     0.422     0.082      no limit
+    FLAT CLOCK TREE PASSED
+
+The skew of 0.603 ns leaves 0.1 ns of the 0.7 ns. Partition 15d's early ungated leaves
+(0.2 ns before its median) set the early end, which the routed balance does not pad.
+
 What was not run
 ----------------
 
 - No clean ``make signoff`` of the new scripts has run yet, so release 1.1 is not made. The
-  trials ran stage by stage in scratch worktrees, and top 15 sits on partition 15c, not on
-  15d, whose SRAM taps came after it.
+  trials ran stage by stage in scratch worktrees; tops 14 and 15 sit on partitions 15b and
+  15c, and only top 16 on 15d.
 - The top trials were read by sign-off's parasitic, slack, clock, electrical, routing,
   antenna, placement and macro checks only: no DRC, LVS, IR drop, power or bench at the top.
 - The port budget findings, the flat report and the documents' generated tables were not

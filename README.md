@@ -39,10 +39,10 @@ copied per region, its wire estimate is fitted to its extraction, both levels ba
 trees again on the extracted wires in the routed ECO, the top's strips have roots for each
 stretch, and delay stages are small buffers (specification, section Clocking;
 `runs/eighth_pass.rst`). Trials of it, run stage by stage in scratch worktrees, passed the flat
-clock check: trial top 15 on trial partition 15c reached every sink by 4.574 ns at slow with
-0.526 ns of skew (0.231 ns at fast), with flat setup and hold met (+0.055 and +0.036 ns), and
-trial partition 15d on the committed scripts spreads 0.483 ns and draws 15.93 mW on the
-workload (10.41 mW clock, against 12.64 mW in release 1.0). No clean `make signoff` of these
+clock check: trial top 16 on trial partition 15d, both on the committed scripts, reached every
+sink by 4.613 ns at slow with 0.603 ns of skew (0.270 ns at fast), with flat setup and hold
+met (+0.089 and +0.050 ns), and partition 15d draws 15.93 mW on the workload (10.41 mW clock,
+against 12.64 mW in release 1.0). No clean `make signoff` of these
 scripts has run yet, so the table below still gives release 1.0 and the clock rows stay in
 `signoff/pending`.
 
@@ -82,8 +82,8 @@ sign-off runs.
 
 | Item | Figure | Where |
 | --- | --- | --- |
-| Flat clock skew at slow | release 1.0: 1.344 ns against 0.7 ns (0.596 ns at fast, met); new structure in trials: 0.498 and 0.526 ns, awaiting a clean run | `signoff/pending` (`clock_tree`), `runs/seventh_pass.rst`, `runs/eighth_pass.rst` |
-| Flat clock insertion at slow | release 1.0: 5.102 ns against 5.1 ns; trials: 4.419 and 4.574 ns | `signoff/pending` (`clock_tree`) |
+| Flat clock skew at slow | release 1.0: 1.344 ns against 0.7 ns (0.596 ns at fast, met); new structure in trials: 0.498, 0.526 and 0.603 ns (top 16, on the committed scripts), awaiting a clean run | `signoff/pending` (`clock_tree`), `runs/seventh_pass.rst`, `runs/eighth_pass.rst` |
+| Flat clock insertion at slow | release 1.0: 5.102 ns against 5.1 ns; trials: 4.419, 4.574 and 4.613 ns | `signoff/pending` (`clock_tree`) |
 | Recorded sign-off figures | the new scripts move the partition's power (15.93 against 18.19 mW), wire length (-5.5%) and cell area (-5.2%), so sign-off's `record` check fails until the clean run records them | `runs/signoff.csv`, `runs/eighth_pass.rst` |
 | Port budget findings | 3 setup margins under the 0.7 ns skew budget (`pix_ready` 0.36 ns, `plane_valid` 0.44 ns, `wr_idle` -0.03 ns against its budget) and 17 hold margins under it, two below the 0.0 ns bound (-0.08 and -0.10 ns); flat setup and hold met on each | `signoff/pending` (`port_budgets`), the Bedstraw-BPF partition budgets, section Findings |
 | Bench run time | 38.7 to 50.5 s for the three runs, depending on the load beside them, against sign-off's advice of 40 s; about 83% of it is the design's own simulation | `tb/README.rst`, section Run time |
