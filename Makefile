@@ -7,6 +7,9 @@ RTL_DIR ?= $(CURDIR)/rtl
 OPENROAD ?= openroad
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# Extra flags for both levels' sign-off runs in make signoff, such as --release
+# for a release run
+SIGNOFF_FLAGS ?=
 
 .PHONY: all partition top ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad FORCE
 all: partition top
@@ -559,7 +562,7 @@ signoff-partition: gds-partition
 	mkdir -p $(SIGNOFF_RUNS)
 	rm -f $(SIGNOFF_RUNS)/bpf_partition.verdict
 	@echo "== bpf_partition: sign-off"
-	$(SIGNOFF) run signoff/bpf_partition.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/bpf_partition || true
+	$(SIGNOFF) run signoff/bpf_partition.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/bpf_partition || true
 	grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/bpf_partition/report.json && echo PASS > $(SIGNOFF_RUNS)/bpf_partition.verdict || \
 	  echo FAIL > $(SIGNOFF_RUNS)/bpf_partition.verdict
 
@@ -570,7 +573,7 @@ signoff-top: gds-top
 	mkdir -p $(SIGNOFF_RUNS)
 	rm -f $(SIGNOFF_RUNS)/bpf_top.verdict
 	@echo "== bpf_top: sign-off"
-	$(SIGNOFF) run signoff/bpf_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/bpf_top || true
+	$(SIGNOFF) run signoff/bpf_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/bpf_top || true
 	grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/bpf_top/report.json && echo PASS > $(SIGNOFF_RUNS)/bpf_top.verdict || \
 	  echo FAIL > $(SIGNOFF_RUNS)/bpf_top.verdict
 
