@@ -146,7 +146,7 @@ The worst outside part of each group in each instance, in ns.
 .. begin generated table budget_setup
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 14 and top 13, with the budgets of
+and parasitics of runs partition 16 and top 17, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -161,123 +161,123 @@ and parasitics of runs partition 14 and top 13, with the budgets of
      - Least margin (ns)
    * - ``pix`` input
      - 2.80
-     - 1.44
-     - 1.74
-     - 1.58
-     - 1.58
      - 1.06
+     - 1.59
+     - 1.66
+     - 1.47
+     - 1.14
    * - ``pix`` output
      - 2.90
-     - 1.85
-     - 2.54
-     - 2.37
-     - 2.16
-     - 0.36
+     - 2.03
+     - 2.18
+     - 2.44
+     - 1.72
+     - 0.46
    * - ``fmw`` input
      - 2.30
-     - 1.11
-     - 1.11
-     - 1.14
-     - 1.46
-     - 0.84
+     - 1.08
+     - 0.93
+     - 1.12
+     - 1.01
+     - 1.18
    * - ``fmw`` output
      - 5.10
-     - 2.25
-     - 2.99
-     - 2.62
-     - 2.42
-     - 2.11
+     - 2.93
+     - 3.44
+     - 2.54
+     - 2.79
+     - 1.66
    * - ``fmr`` input
      - 4.70
-     - 3.47
-     - 2.49
-     - 2.65
-     - 3.37
-     - 1.23
+     - 3.15
+     - 2.11
+     - 2.88
+     - 3.52
+     - 1.18
    * - ``fmr`` output
      - 3.10
-     - 1.66
-     - 1.99
-     - 2.31
-     - 2.31
-     - 0.79
+     - 2.35
+     - 2.48
+     - 2.66
+     - 2.63
+     - 0.44
    * - ``fetch`` input
      - 2.40
-     - 1.64
-     - 1.49
-     - 1.57
-     - 1.48
-     - 0.76
+     - 1.47
+     - 1.34
+     - 1.83
+     - 1.52
+     - 0.57
    * - ``fetch`` output
      - 2.40
-     - 1.44
-     - 1.41
-     - 0.68
-     - 1.38
-     - 0.96
+     - 1.17
+     - 1.27
+     - 1.00
+     - 1.06
+     - 1.13
    * - ``load`` input
      - 2.60
-     - 1.22
      - 1.25
-     - 1.50
-     - 1.24
-     - 1.10
+     - 0.91
+     - 1.41
+     - 1.41
+     - 1.19
    * - ``plane`` output
      - 5.80
-     - 5.36
-     - 4.82
-     - 3.57
-     - 4.62
-     - 0.44
+     - 5.21
+     - 4.58
+     - 3.30
+     - 4.38
+     - 0.59
    * - ``frame`` input
      - 2.80
-     - 1.37
-     - 1.42
-     - 1.33
+     - 1.27
+     - 0.96
+     - 0.86
+     - 1.49
      - 1.31
-     - 1.38
    * - ``wr_idle`` output
      - 2.40
-     - 1.30
-     - 1.18
-     - 0.79
-     - 2.43
-     - -0.03
+     - 1.60
+     - 0.96
+     - 0.90
+     - 1.68
+     - 0.72
    * - ``err_in`` input
      - 3.80
      - none
-     - 1.90
-     - 2.01
-     - 2.03
-     - 1.77
+     - 0.95
+     - 1.07
+     - 0.99
+     - 2.73
    * - ``err_out`` output
      - 5.08
-     - 3.86
-     - 3.97
-     - 3.98
+     - 3.61
+     - 3.74
+     - 3.66
      - none
-     - 1.10
+     - 1.34
    * - ``rst_n`` input
      - 2.40
-     - 1.38
-     - 1.35
-     - 1.48
-     - 1.50
-     - 0.90
+     - 0.97
+     - 1.06
+     - 1.52
+     - 1.74
+     - 0.66
    * - ``scan`` input
      - 20.00
-     - 2.58
-     - 3.21
-     - 4.18
-     - 5.04
-     - 14.96
+     - 3.08
+     - 3.18
+     - 4.19
+     - 5.13
+     - 14.87
    * - ``scan`` output
      - 20.00
-     - 2.63
-     - 3.10
-     - 4.38
-     - 5.03
-     - 14.97
+     - 2.11
+     - 3.08
+     - 3.92
+     - 4.65
+     - 15.35
 
 .. end generated table budget_setup
 
@@ -289,7 +289,7 @@ The least outside part of each group in each instance, in ns.
 .. begin generated table budget_hold
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 14 and top 13, with the budgets of
+and parasitics of runs partition 16 and top 17, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -304,123 +304,123 @@ and parasitics of runs partition 14 and top 13, with the budgets of
      - Least margin (ns)
    * - ``pix`` input
      - 0.00
-     - 0.04
-     - 0.21
+     - 0.10
+     - 0.27
+     - 0.16
      - 0.20
-     - 0.19
-     - 0.04
+     - 0.10
    * - ``pix`` output
      - 0.00
-     - 0.25
-     - 0.47
-     - 0.39
-     - 0.47
-     - 0.25
+     - 0.19
+     - 0.48
+     - 0.22
+     - 0.45
+     - 0.19
    * - ``fmw`` input
      - 0.00
-     - 0.25
-     - 0.28
-     - 0.26
-     - 0.38
-     - 0.25
+     - 0.22
+     - 0.18
+     - 0.20
+     - 0.19
+     - 0.18
    * - ``fmw`` output
      - 0.00
-     - -0.08
-     - 0.04
+     - 0.11
      - 0.09
-     - -0.06
-     - -0.08
+     - 0.06
+     - 0.07
+     - 0.06
    * - ``fmr`` input
      - 0.00
-     - 0.28
-     - 0.09
-     - 0.20
-     - 0.42
-     - 0.09
+     - 0.16
+     - 0.06
+     - 0.25
+     - 0.24
+     - 0.06
    * - ``fmr`` output
      - 0.00
-     - -0.10
-     - 0.07
-     - 0.09
-     - 0.04
-     - -0.10
+     - 0.29
+     - 0.26
+     - 0.21
+     - 0.14
+     - 0.14
    * - ``fetch`` input
      - 0.00
-     - 0.24
-     - 0.21
-     - 0.09
-     - 0.21
-     - 0.09
+     - 0.13
+     - 0.02
+     - 0.07
+     - 0.20
+     - 0.02
    * - ``fetch`` output
      - 0.00
-     - 0.27
-     - 0.27
-     - 0.03
+     - 0.28
+     - 0.31
+     - 0.21
      - 0.26
-     - 0.03
+     - 0.21
    * - ``load`` input
      - 0.00
-     - 0.25
-     - 0.23
-     - 0.10
      - 0.21
-     - 0.10
+     - 0.03
+     - 0.09
+     - 0.21
+     - 0.03
    * - ``plane`` output
      - 0.00
-     - 0.14
-     - 0.14
-     - 0.02
-     - 0.17
-     - 0.02
-   * - ``frame`` input
-     - 0.00
-     - 0.30
-     - 0.23
-     - 0.28
-     - 0.25
-     - 0.23
-   * - ``wr_idle`` output
-     - 0.00
+     - 0.20
+     - 0.21
      - 0.18
      - 0.16
-     - 0.07
-     - 0.53
-     - 0.07
+     - 0.16
+   * - ``frame`` input
+     - 0.00
+     - 0.15
+     - 0.04
+     - 0.08
+     - 0.32
+     - 0.04
+   * - ``wr_idle`` output
+     - 0.00
+     - 0.39
+     - 0.20
+     - 0.16
+     - 0.38
+     - 0.16
    * - ``err_in`` input
      - 0.00
      - none
-     - 0.27
-     - 0.32
-     - 0.31
-     - 0.27
+     - 0.14
+     - 0.17
+     - 0.14
+     - 0.14
    * - ``err_out`` output
      - 0.00
-     - 0.64
-     - 0.69
-     - 0.69
+     - 0.57
+     - 0.60
+     - 0.57
      - none
-     - 0.64
+     - 0.57
    * - ``rst_n`` input
      - 0.00
-     - 0.32
-     - 0.32
-     - 0.34
-     - 0.33
-     - 0.32
+     - 0.16
+     - 0.15
+     - 0.37
+     - 0.39
+     - 0.15
    * - ``scan`` input
      - 0.00
-     - 0.03
-     - 0.18
-     - 0.45
-     - 0.76
-     - 0.03
+     - 0.00
+     - 0.16
+     - 0.44
+     - 0.73
+     - 0.00
    * - ``scan`` output
      - 0.00
-     - 0.17
-     - 0.41
-     - 0.70
-     - 0.93
-     - 0.17
+     - 0.19
+     - 0.42
+     - 0.48
+     - 0.84
+     - 0.19
 
 .. end generated table budget_hold
 
@@ -434,7 +434,7 @@ arrival is set by the top's own constraints, so it has no split.
 .. begin generated table budget_split
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 14 and top 13, with the budgets of
+and parasitics of runs partition 16 and top 17, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -450,273 +450,273 @@ and parasitics of runs partition 14 and top 13, with the budgets of
      - Top register or port
    * - ``pix`` input
      - setup
-     - u_partition_1
-     - ``pix_valid``
-     - 1.74
-     - 0.13
-     - 1.61
-     - ``gen_station[1].u_pixel_station/out_valid$_DFFE_PN0P_/CLK``
+     - u_partition_2
+     - ``pix_data[9]``
+     - 1.66
+     - 0.18
+     - 1.47
+     - ``gen_station[2].u_pixel_station/out_data[9]$_DFF_PN0_/CLK``
    * - ``pix`` input
      - hold
      - u_partition_0
-     - ``pix_data[5]``
-     - 0.04
-     - -0.14
-     - 0.18
-     - ``gen_station[0].u_pixel_station/out_data[5]$_DFF_PN0_/CLK``
+     - ``pix_data[7]``
+     - 0.10
+     - -0.09
+     - 0.19
+     - ``gen_station[0].u_pixel_station/out_data[7]$_DFF_PN0_/CLK``
    * - ``pix`` output
      - setup
-     - u_partition_1
+     - u_partition_2
      - ``pix_ready``
-     - 2.54
-     - 0.94
+     - 2.44
+     - 0.84
      - 1.60
-     - ``gen_station[1].u_pixel_station/gen_gated.u_main_gate/u_cell/GATE``
+     - ``gen_station[2].u_pixel_station/gen_gated.u_skid_gate/u_cell/GATE``
    * - ``pix`` output
      - hold
      - u_partition_0
      - ``pix_ready``
-     - 0.25
-     - -0.21
-     - 0.45
-     - ``gen_station[0].u_pixel_station/skid_valid$_DFF_PN0_/D``
+     - 0.19
+     - -0.08
+     - 0.27
+     - ``gen_station[0].u_pixel_station/in_ready$_DFF_PN0_/D``
    * - ``fmw`` input
      - setup
-     - u_partition_3
+     - u_partition_2
      - ``fmw_ready``
-     - 1.46
-     - 
-     - 
-     - top port
+     - 1.12
+     - 0.30
+     - 0.83
+     - ``gen_station[2].u_write_station/in_ready$_DFF_PN0_/CLK``
    * - ``fmw`` input
      - hold
-     - u_partition_0
+     - u_partition_1
      - ``fmw_ready``
-     - 0.25
-     - -0.01
-     - 0.26
-     - ``gen_station[0].u_write_station/in_ready$_DFF_PN0_/CLK``
+     - 0.18
+     - -0.06
+     - 0.24
+     - ``gen_station[1].u_write_station/in_ready$_DFF_PN0_/CLK``
    * - ``fmw`` output
      - setup
      - u_partition_1
      - ``fmw_valid``
-     - 2.99
-     - 1.19
-     - 1.80
+     - 3.44
+     - 0.98
+     - 2.46
      - ``gen_station[1].u_write_station/gen_gated.u_main_gate/u_cell/GATE``
    * - ``fmw`` output
      - hold
-     - u_partition_0
-     - ``fmw_addr[9]``
-     - -0.08
-     - -0.24
+     - u_partition_2
+     - ``fmw_data[16]``
+     - 0.06
+     - -0.09
      - 0.16
-     - ``gen_station[0].u_write_station/skid_data[137]$_DFF_PN0_/D``
+     - ``gen_station[2].u_write_station/skid_data[16]$_DFF_PN0_/D``
    * - ``fmr`` input
      - setup
-     - u_partition_0
-     - ``fmr_data[23]``
-     - 3.47
-     - 
-     - 
-     - top port
+     - u_partition_3
+     - ``fmr_data[98]``
+     - 3.52
+     - 0.21
+     - 3.31
+     - ``u_fm_arbiter/read_data[98]$_DFF_PN0_/CLK``
    * - ``fmr`` input
      - hold
      - u_partition_1
      - ``fmr_data_valid``
-     - 0.09
+     - 0.06
      - -0.13
-     - 0.22
+     - 0.19
      - ``u_fm_arbiter/read_data_valid[1]$_DFF_PN0_/CLK``
    * - ``fmr`` output
      - setup
      - u_partition_2
-     - ``fmr_req_valid``
-     - 2.31
-     - 0.92
-     - 1.39
-     - ``gen_station[2].u_read_request_station/gen_gated.u_skid_gate/u_cell/GATE``
+     - ``fmr_req_addr[0]``
+     - 2.66
+     - 0.19
+     - 2.47
+     - ``gen_station[2].u_read_request_station/out_data[0]$_DFF_PN0_/D``
    * - ``fmr`` output
      - hold
-     - u_partition_0
-     - ``fmr_req_addr[2]``
-     - -0.10
-     - -0.27
-     - 0.17
-     - ``gen_station[0].u_read_request_station/skid_data[2]$_DFF_PN0_/D``
+     - u_partition_3
+     - ``fmr_req_addr[0]``
+     - 0.14
+     - -0.14
+     - 0.28
+     - ``gen_station[3].u_read_request_station/skid_data[0]$_DFF_PN0_/D``
    * - ``fetch`` input
      - setup
-     - u_partition_0
-     - ``fetch_color[0]``
-     - 1.64
-     - 0.37
-     - 1.27
-     - ``gen_station[0].u_fetch_register/data_out[4]$_DFF_PN0_/CLK``
+     - u_partition_2
+     - ``fetch_block[0]``
+     - 1.83
+     - 0.24
+     - 1.59
+     - ``gen_station[2].u_fetch_register/data_out[0]$_DFF_PN0_/CLK``
    * - ``fetch`` input
      - hold
-     - u_partition_2
+     - u_partition_1
      - ``fetch_buffer``
-     - 0.09
-     - -0.09
+     - 0.02
+     - -0.16
      - 0.18
-     - ``gen_station[2].u_fetch_register/data_out[6]$_DFF_PN0_/CLK``
+     - ``gen_station[1].u_fetch_register/data_out[6]$_DFF_PN0_/CLK``
    * - ``fetch`` output
      - setup
-     - u_partition_0
+     - u_partition_1
      - ``fetch_done``
-     - 1.44
-     - 0.19
-     - 1.25
-     - ``gen_station[0].u_status_register/data_out[0]$_DFF_PN0_/D``
+     - 1.27
+     - 0.30
+     - 0.97
+     - ``gen_station[1].u_status_register/data_out[0]$_DFF_PN0_/D``
    * - ``fetch`` output
      - hold
      - u_partition_2
      - ``fetch_done``
-     - 0.03
-     - -0.25
+     - 0.21
+     - -0.07
      - 0.28
      - ``gen_station[2].u_status_register/data_out[0]$_DFF_PN0_/D``
    * - ``load`` input
      - setup
-     - u_partition_2
-     - ``load_valid``
-     - 1.50
-     - 0.35
-     - 1.15
-     - ``gen_station[2].u_load_register/data_out[4]$_DFF_PN0_/CLK``
+     - u_partition_3
+     - ``load_plane[1]``
+     - 1.41
+     - 0.23
+     - 1.18
+     - ``gen_station[3].u_load_register/data_out[1]$_DFF_PN0_/CLK``
    * - ``load`` input
      - hold
-     - u_partition_2
-     - ``load_plane[2]``
-     - 0.10
-     - -0.09
+     - u_partition_1
+     - ``load_valid``
+     - 0.03
+     - -0.16
      - 0.19
-     - ``gen_station[2].u_load_register/data_out[2]$_DFF_PN0_/CLK``
+     - ``gen_station[1].u_load_register/data_out[4]$_DFF_PN0_/CLK``
    * - ``plane`` output
      - setup
      - u_partition_0
      - ``plane_valid``
-     - 5.36
-     - 0.96
-     - 4.40
+     - 5.21
+     - 0.99
+     - 4.22
      - ``u_dmd_port/u_word_gate/u_cell/GATE``
    * - ``plane`` output
      - hold
-     - u_partition_2
-     - ``plane_data[4]``
-     - 0.02
-     - -0.16
-     - 0.18
-     - ``u_dmd_port/dmd_data[84]$_DFF_PN0_/D``
+     - u_partition_3
+     - ``plane_data[10]``
+     - 0.16
+     - -0.10
+     - 0.26
+     - ``u_dmd_port/dmd_data[130]$_DFF_PN0_/D``
    * - ``frame`` input
      - setup
-     - u_partition_1
+     - u_partition_3
      - ``frame_residual``
-     - 1.42
-     - 0.29
-     - 1.13
-     - ``gen_station[1].u_frame_register/data_out[0]$_DFF_PN0_/CLK``
+     - 1.49
+     - 0.23
+     - 1.26
+     - ``gen_station[3].u_frame_register/data_out[0]$_DFF_PN0_/CLK``
    * - ``frame`` input
      - hold
      - u_partition_1
      - ``frame_start``
-     - 0.23
-     - 0.02
-     - 0.20
+     - 0.04
+     - -0.17
+     - 0.21
      - ``gen_station[1].u_frame_register/data_out[1]$_DFF_PN0_/CLK``
    * - ``wr_idle`` output
      - setup
      - u_partition_3
      - ``wr_idle``
-     - 2.43
-     - 0.07
-     - 2.35
+     - 1.68
+     - 0.01
+     - 1.66
      - ``gen_station[3].u_status_register/data_out[1]$_DFF_PN0_/D``
    * - ``wr_idle`` output
      - hold
      - u_partition_2
      - ``wr_idle``
-     - 0.07
-     - -0.10
-     - 0.17
+     - 0.16
+     - -0.07
+     - 0.23
      - ``gen_station[2].u_status_register/data_out[1]$_DFF_PN0_/D``
    * - ``err_in`` input
      - setup
-     - u_partition_3
-     - ``err_in[2]``
-     - 2.03
-     - 0.07
-     - 1.96
-     - ``u_partition_2/err_out[2]$_DFFE_PN0P_/CLK``
+     - u_partition_2
+     - ``err_in[0]``
+     - 1.07
+     - 0.33
+     - 0.74
+     - ``u_partition_1/err_out[0]$_DFFE_PN0P_/CLK``
    * - ``err_in`` input
      - hold
-     - u_partition_1
-     - ``err_in_valid``
-     - 0.27
-     - -0.20
-     - 0.47
-     - ``u_partition_0/err_out_valid$_DFFE_PN0P_/CLK``
+     - u_partition_3
+     - ``err_in[4]``
+     - 0.14
+     - -0.09
+     - 0.22
+     - ``u_partition_2/err_out[4]$_DFFE_PN0P_/CLK``
    * - ``err_out`` output
      - setup
-     - u_partition_2
-     - ``err_out[0]``
-     - 3.98
-     - 0.39
-     - 3.59
-     - ``u_partition_3/g_lane[2].u_diffuser/error[1]$_DFFE_PP_/D``
+     - u_partition_1
+     - ``err_out_parity``
+     - 3.74
+     - 0.42
+     - 3.32
+     - ``u_partition_2/u_fm_interface/read_position[3]$_DFFE_PN0P_/D``
    * - ``err_out`` output
      - hold
-     - u_partition_0
+     - u_partition_2
      - ``err_out_valid``
-     - 0.64
-     - -0.06
-     - 0.71
-     - ``u_partition_1/sum_valid$_DFF_PN0_/D``
+     - 0.57
+     - -0.11
+     - 0.68
+     - ``u_partition_3/sum_valid$_DFF_PN0_/D``
    * - ``rst_n`` input
      - setup
      - u_partition_3
      - ``rst_n``
-     - 1.50
-     - 0.28
-     - 1.22
+     - 1.74
+     - 0.23
+     - 1.51
      - ``gen_partition_reset[3].u_partition_reset_stage/stage$_DFF_P_/CLK``
    * - ``rst_n`` input
      - hold
      - u_partition_1
      - ``rst_n``
-     - 0.32
-     - 0.02
-     - 0.29
+     - 0.15
+     - -0.15
+     - 0.30
      - ``gen_partition_reset[1].u_partition_reset_stage/stage$_DFF_P_/CLK``
    * - ``scan`` input
      - setup
      - u_partition_3
-     - ``scan_in[2]``
-     - 5.04
+     - ``scan_in[3]``
+     - 5.13
      - 
      - 
      - top port
    * - ``scan`` input
      - hold
      - u_partition_0
-     - ``scan_in[3]``
-     - 0.03
+     - ``scan_in[2]``
+     - 0.00
      - 
      - 
      - top port
    * - ``scan`` output
      - setup
      - u_partition_3
-     - ``scan_out[0]``
-     - 5.03
+     - ``scan_out[2]``
+     - 4.65
      - 
      - 
      - top port
    * - ``scan`` output
      - hold
      - u_partition_0
-     - ``scan_out[2]``
-     - 0.17
+     - ``scan_out[0]``
+     - 0.19
      - 
      - 
      - top port
@@ -733,7 +733,7 @@ and ``err_out`` of partition 3 has no load, so neither is timed.
 .. begin generated table budget_hop
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 14 and top 13, with the budgets of
+and parasitics of runs partition 16 and top 17, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -744,17 +744,17 @@ and parasitics of runs partition 14 and top 13, with the budgets of
      - err_out outside (ns)
      - err_in outside (ns)
    * - u_partition_0 to u_partition_1
-     - 0.006
-     - 3.86
-     - 1.90
+     - 0.005
+     - 3.61
+     - 0.95
    * - u_partition_1 to u_partition_2
-     - 0.006
-     - 3.97
-     - 2.01
+     - 0.004
+     - 3.74
+     - 1.07
    * - u_partition_2 to u_partition_3
-     - 0.006
-     - 3.98
-     - 2.03
+     - 0.004
+     - 3.66
+     - 0.99
 
 .. end generated table budget_hop
 
@@ -771,16 +771,21 @@ trial of the partition with the three budgets raised to that run's outside part 
 partition differently, and sign-off then read setup -0.050 ns from ``err_in[2]`` into the
 diffuser, a clock edge of 153.5 ps at one register against 150 ps, and one net at antenna
 ratio 231, all of which pass on partition 11. The budgets stay at run 9's derivation for
-release 1.0. On runs partition 14 and top 13 (equal to partition 13 and top 12), whose tables
-stand here, the three read 0.36 ns, 0.44 ns and 2.43 ns (-0.03 ns against 2.4 ns). The findings
-stand in ``signoff/pending`` under ``port_budgets``.
+release 1.0 and release 1.1. On runs partition 14 and top 13 of release 1.0 the three read
+0.36 ns, 0.44 ns and 2.43 ns (-0.03 ns against 2.4 ns). On runs partition 16 and top 17 of
+release 1.1, whose tables stand here, the new clock trees moved the margins: ``wr_idle`` is no
+longer a setup finding, ``pix_ready`` keeps 0.46 ns and ``plane_valid`` 0.59 ns, and
+``fmr_req_addr[0]`` (0.44 ns), ``fetch_block[0]`` (0.57 ns) and ``rst_n`` (0.66 ns) are new
+setup findings. The findings stand in ``signoff/pending`` under ``port_budgets``.
 
 Every group is a finding at hold, because the rule asks a hold margin of at least the skew
 budget and the measured outside parts at fast lie less than 0.7 ns above the lower bound of
-0.0 ns; two outputs of u_partition_0 lie below it (``fmw_addr[9]`` at -0.08 ns and
-``fmr_req_addr[2]`` at -0.10 ns), where the top's capturing register gets the clock after the
-partition's mean by more than the wire's delay and the partition's own output path covers the
-rest. These findings are not acted on, for three reasons:
+0.0 ns. In release 1.0 two outputs of u_partition_0 lay below it (``fmw_addr[9]`` at
+-0.08 ns and ``fmr_req_addr[2]`` at -0.10 ns), where the top's capturing register got the
+clock after the partition's mean by more than the wire's delay and the partition's own output
+path covered the rest. With release 1.1's trees none lies below it: the smallest margins are
+``scan_in[2]`` of u_partition_0 in ``scan_shift`` (+0.001 ns, shown as 0.00), ``fetch_buffer``
+(0.02 ns) and ``load_valid`` (0.03 ns). These findings are not acted on, for three reasons:
 
 - the outside part measured flat already holds the clock arrival difference between the
   top's register and the partition's registers, so the skew would be counted twice;
@@ -796,48 +801,52 @@ They stay listed below, in the integration notes and in the release note.
 .. begin generated table budget_findings
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 14 and top 13, with the budgets of
+and parasitics of runs partition 16 and top 17, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
-- ``pix`` input, hold in func: 0.04 ns of margin at ``pix_data[5]`` of u_partition_0, less than
+- ``pix`` input, hold in func: 0.10 ns of margin at ``pix_data[7]`` of u_partition_0, less than
   the 0.7 ns skew budget.
-- ``pix`` output, setup in func: 0.36 ns of margin at ``pix_ready`` of u_partition_1, less than
+- ``pix`` output, setup in func: 0.46 ns of margin at ``pix_ready`` of u_partition_2, less than
   the 0.7 ns skew budget.
-- ``pix`` output, hold in func: 0.25 ns of margin at ``pix_ready`` of u_partition_0, less than
+- ``pix`` output, hold in func: 0.19 ns of margin at ``pix_ready`` of u_partition_0, less than
   the 0.7 ns skew budget.
-- ``fmw`` input, hold in func: 0.25 ns of margin at ``fmw_ready`` of u_partition_0, less than
+- ``fmw`` input, hold in func: 0.18 ns of margin at ``fmw_ready`` of u_partition_1, less than
   the 0.7 ns skew budget.
-- ``fmw`` output, hold in func: the outside takes -0.08 ns at ``fmw_addr[9]`` of u_partition_0,
-  against a budget of 0.00 ns (-0.08 ns).
-- ``fmr`` input, hold in func: 0.09 ns of margin at ``fmr_data_valid`` of u_partition_1, less
+- ``fmw`` output, hold in func: 0.06 ns of margin at ``fmw_data[16]`` of u_partition_2, less
   than the 0.7 ns skew budget.
-- ``fmr`` output, hold in func: the outside takes -0.10 ns at ``fmr_req_addr[2]`` of
-  u_partition_0, against a budget of 0.00 ns (-0.10 ns).
-- ``fetch`` input, hold in func: 0.09 ns of margin at ``fetch_buffer`` of u_partition_2, less
+- ``fmr`` input, hold in func: 0.06 ns of margin at ``fmr_data_valid`` of u_partition_1, less
   than the 0.7 ns skew budget.
-- ``fetch`` output, hold in func: 0.03 ns of margin at ``fetch_done`` of u_partition_2, less
-  than the 0.7 ns skew budget.
-- ``load`` input, hold in func: 0.10 ns of margin at ``load_plane[2]`` of u_partition_2, less
-  than the 0.7 ns skew budget.
-- ``plane`` output, setup in func: 0.44 ns of margin at ``plane_valid`` of u_partition_0, less
-  than the 0.7 ns skew budget.
-- ``plane`` output, hold in func: 0.02 ns of margin at ``plane_data[4]`` of u_partition_2, less
-  than the 0.7 ns skew budget.
-- ``frame`` input, hold in func: 0.23 ns of margin at ``frame_start`` of u_partition_1, less
-  than the 0.7 ns skew budget.
-- ``wr_idle`` output, setup in func: the outside takes 2.43 ns at ``wr_idle`` of u_partition_3,
-  against a budget of 2.40 ns (-0.03 ns).
-- ``wr_idle`` output, hold in func: 0.07 ns of margin at ``wr_idle`` of u_partition_2, less
-  than the 0.7 ns skew budget.
-- ``err_in`` input, hold in func: 0.27 ns of margin at ``err_in_valid`` of u_partition_1, less
-  than the 0.7 ns skew budget.
-- ``err_out`` output, hold in func: 0.64 ns of margin at ``err_out_valid`` of u_partition_0,
+- ``fmr`` output, setup in func: 0.44 ns of margin at ``fmr_req_addr[0]`` of u_partition_2,
   less than the 0.7 ns skew budget.
-- ``rst_n`` input, hold in func: 0.32 ns of margin at ``rst_n`` of u_partition_1, less than the
+- ``fmr`` output, hold in func: 0.14 ns of margin at ``fmr_req_addr[0]`` of u_partition_3, less
+  than the 0.7 ns skew budget.
+- ``fetch`` input, setup in func: 0.57 ns of margin at ``fetch_block[0]`` of u_partition_2,
+  less than the 0.7 ns skew budget.
+- ``fetch`` input, hold in func: 0.02 ns of margin at ``fetch_buffer`` of u_partition_1, less
+  than the 0.7 ns skew budget.
+- ``fetch`` output, hold in func: 0.21 ns of margin at ``fetch_done`` of u_partition_2, less
+  than the 0.7 ns skew budget.
+- ``load`` input, hold in func: 0.03 ns of margin at ``load_valid`` of u_partition_1, less than
+  the 0.7 ns skew budget.
+- ``plane`` output, setup in func: 0.59 ns of margin at ``plane_valid`` of u_partition_0, less
+  than the 0.7 ns skew budget.
+- ``plane`` output, hold in func: 0.16 ns of margin at ``plane_data[10]`` of u_partition_3,
+  less than the 0.7 ns skew budget.
+- ``frame`` input, hold in func: 0.04 ns of margin at ``frame_start`` of u_partition_1, less
+  than the 0.7 ns skew budget.
+- ``wr_idle`` output, hold in func: 0.16 ns of margin at ``wr_idle`` of u_partition_2, less
+  than the 0.7 ns skew budget.
+- ``err_in`` input, hold in func: 0.14 ns of margin at ``err_in[4]`` of u_partition_3, less
+  than the 0.7 ns skew budget.
+- ``err_out`` output, hold in func: 0.57 ns of margin at ``err_out_valid`` of u_partition_2,
+  less than the 0.7 ns skew budget.
+- ``rst_n`` input, setup in func: 0.66 ns of margin at ``rst_n`` of u_partition_3, less than
+  the 0.7 ns skew budget.
+- ``rst_n`` input, hold in func: 0.15 ns of margin at ``rst_n`` of u_partition_1, less than the
   0.7 ns skew budget.
-- ``scan`` input, hold in scan_shift: 0.03 ns of margin at ``scan_in[3]`` of u_partition_0,
+- ``scan`` input, hold in scan_shift: 0.00 ns of margin at ``scan_in[2]`` of u_partition_0,
   less than the 0.7 ns skew budget.
-- ``scan`` output, hold in scan_shift: 0.17 ns of margin at ``scan_out[2]`` of u_partition_0,
+- ``scan`` output, hold in scan_shift: 0.19 ns of margin at ``scan_out[0]`` of u_partition_0,
   less than the 0.7 ns skew budget.
 
 .. end generated table budget_findings

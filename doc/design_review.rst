@@ -315,7 +315,7 @@ levels were given a second balance on the routed wires (see the specification, s
 Clocking). The new structure and a budget recomputed for it were reviewed against the
 requirements and the specification alone, before its first full run. The review's own figures
 were estimates, because the specification gives no stage delays; the states below give the
-measured ones.
+measured ones, from release 1.1 (runs partition 16 and top 17) where it measured them.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +335,7 @@ measured ones.
        routed ECO pads an SRAM pin only when it is more than 0.08 ns ahead of its goal, so
        that no SRAM is delayed past the registers' median less 0.15 ns.
      - Partition sign-off setup at slow, which counts the derate on every read path
-     - passed in trials: +0.253 ns (partition 15d), +0.309 ns (15b)
+     - passed in release 1.1: +0.253 ns (run partition 16); +0.309 ns in trial 15b
    * - K2
      - Top and partition registers share only the port buffer, so the derate adds 0.21 to
        0.37 ns to any skew measured between a launch and a capture path, on top of the
@@ -344,13 +344,13 @@ measured ones.
        through both levels, at each corner; the derate's own difference between a launch and a
        capture path is counted in that path's slack, which flat timing checks.
      - Flat clock-tree check and flat timing
-     - met in trials: 0.498, 0.526 and 0.603 ns at slow (tops 14, 15 and 16); no clean run yet
+     - met in release 1.1: 0.603 ns at slow, 0.270 ns at fast (runs partition 16 and top 17); 0.498 and 0.526 ns at slow in trials tops 14 and 15
    * - K3
      - The error hop between partitions adds up to the period exactly, and the derate on two
        clock paths that share only the port buffer would take 0.06 to 0.22 ns more.
      - None beyond the existing budgets; the hop is a flat path and is checked there.
      - Flat timing, setup at slow and hold at fast, on all three hops
-     - met in trials top 15 and 16 (top 16: setup +0.089 ns, hold +0.050 ns); top 14 missed hold on two input paths by 0.006 ns, since fixed
+     - met in release 1.1 (top 17: setup +0.089 ns at slow, hold +0.050 ns at fast); trial top 14 missed hold on two input paths by 0.006 ns, since fixed
    * - K4
      - The north strip's far gates are reached, through the channel trunk and one tree along
        the whole strip, as late as the target, so their root chain is zero before routing and
@@ -358,34 +358,34 @@ measured ones.
      - Each strip is cut into one stretch per partition column, each with its roots on a
        trunk along the strip, so every root starts well ahead of its target.
      - Tree-stage log: each root's arrival against its target before its chain
-     - passed: roots at 1.06 to 2.45 ns against the target 4.055 ns (trial top 14)
+     - passed: roots at 1.29 to 2.61 ns against the targets 3.206 ns (gates) and 4.041 ns (registers) (run top 17)
    * - K5
      - The routed ECO's 0.08 ns rule gave no goal for an SRAM pin, so a pin 0.15 ns early by
        design could be padded to the median and shorten the read path.
      - An SRAM pin's goal is the target less 0.15 ns, and it is padded only when more than
        0.08 ns ahead of that goal.
      - Routed ECO log, partition sign-off setup at slow
-     - passed: SRAM pins 0.137 to 0.222 ns ahead of the median (trial partition 15d)
+     - passed: SRAM pins 0.137 to 0.222 ns ahead of the median (run partition 16)
    * - K6
      - Routing growth now adds at both levels, and on the old budget's figures the latest sink
        would reach 4.9 ns nominal and 5.15 ns with the late derate.
      - The budget is recomputed from the new structure's measured latencies.
      - Flat clock-tree check, insertion delay at slow with the derate
-     - met in trials: 4.419, 4.574 and 4.613 ns (tops 14, 15 and 16)
+     - met in release 1.1: 4.613 ns (run top 17); 4.419 and 4.574 ns in trials tops 14 and 15
    * - K7
      - A minimum input delay of 0 at a partition port, counted from the ideal edge, meets a
        capture clock 0.65 to 1.2 ns late at fast and fails hold inside the partition.
      - Port delays count from the registers' mean clock arrival (see Timing budgets), so an
        input's minimum delay of 0 already includes the latency.
      - Partition sign-off hold at fast
-     - passed: +0.090 ns at fast (trial partition 15d)
+     - passed: +0.090 ns at fast (run partition 16)
    * - K8
      - Delay stages in front of roots and gates switch every cycle: 750 to 2,300 of them would
        cost 1.3 to 4.0 mW.
      - Delay stages are small buffers, and only a stage that drives more than one load or one
        farther than 50 um is a full clock buffer.
      - Sign-off power on the workload, clock share
-     - partition clock 10.41 of 15.93 mW (trial 15d), against 15.52 of 21.03 mW with full buffers (15b) and 12.64 of 18.19 mW in release 1.0
+     - partition clock 10.41 of 15.93 mW (run partition 16), against 15.52 of 21.03 mW with full buffers (trial 15b) and 12.64 of 18.19 mW in release 1.0
    * - K9
      - The block's clock pin position is not given, and a pin at one end of the south edge
        would make the far trunk 4.7 mm long.

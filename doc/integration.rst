@@ -30,9 +30,9 @@ reset the frame-buffer controller's channels to this block with ``rst_n``, so th
 flight are dropped. At power-up assert both resets while both clocks run.
 
 The clock insertion delay inside the block is at most 5.1 ns to every flop and SRAM clock pin.
-The released block (runs partition 14 and top 13) reaches its sinks at 3.40 to 5.10 ns at
-the slow corner, 0.002 ns over that limit, with 1.34 ns of skew against the 0.7 ns that the
-block must meet. Balance the DMD PHY and the frame-buffer
+The released block (release 1.1, runs partition 16 and top 17) reaches its sinks at 3.63 to
+4.61 ns at the slow corner with 0.60 ns of skew, and at 1.55 to 1.98 ns with 0.27 ns of skew at
+the fast corner, within the 5.1 ns and 0.7 ns that the block must meet. Balance the DMD PHY and the frame-buffer
 controller to the figure measured on the routed block that you receive, which is reported with
 the runs of the block in ``runs/``.
 
@@ -50,7 +50,7 @@ delay.
 .. begin generated table clock_insertion
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 14 and top 13.
+and parasitics of runs partition 16 and top 17.
 
 .. list-table::
    :header-rows: 1
@@ -68,139 +68,128 @@ and parasitics of runs partition 14 and top 13.
      - ``clk``
      - u_partition_0
      - 5140
-     - 3.400
-     - 4.994
-     - 4.152
-     - 1.236
-     - 1.363
+     - 3.653
+     - 4.521
+     - 4.064
+     - 0.483
+     - 1.549
    * - slow
      - ``clk``
      - u_partition_1
      - 5140
-     - 3.497
-     - 5.102
-     - 4.255
-     - 1.236
-     - 1.471
+     - 3.701
+     - 4.573
+     - 4.114
+     - 0.483
+     - 1.601
    * - slow
      - ``clk``
      - u_partition_2
      - 5140
-     - 3.491
-     - 5.095
-     - 4.248
-     - 1.236
-     - 1.464
+     - 3.628
+     - 4.493
+     - 4.038
+     - 0.483
+     - 1.555
    * - slow
      - ``clk``
      - u_partition_3
      - 5140
-     - 3.465
-     - 5.066
-     - 4.221
-     - 1.236
-     - 1.434
+     - 3.632
+     - 4.497
+     - 4.042
+     - 0.483
+     - 1.527
    * - slow
      - ``clk``
      - top
      - 5642
-     - 3.778
-     - 4.972
-     - 4.220
-     - 0.796
+     - 3.700
+     - 4.613
+     - 4.039
+     - 0.523
      - 
    * - slow
      - ``clk``
      - whole block
      - 26202
-     - 3.400
-     - 5.102
-     - 4.219
-     - 1.344
+     - 3.628
+     - 4.613
+     - 4.059
+     - 0.603
      - 
    * - slow
      - ``ring_clk``
      - top
      - 77
-     - 0.702
-     - 1.193
-     - 0.878
-     - 0.417
+     - 0.713
+     - 0.969
+     - 0.848
+     - 0.181
      - 
    * - fast
      - ``clk``
      - u_partition_0
      - 5140
-     - 1.529
-     - 2.240
-     - 1.856
-     - 0.550
-     - 0.619
+     - 1.561
+     - 1.957
+     - 1.762
+     - 0.231
+     - 0.683
    * - fast
      - ``clk``
      - u_partition_1
      - 5140
-     - 1.570
-     - 2.286
-     - 1.900
-     - 0.550
-     - 0.665
+     - 1.572
+     - 1.969
+     - 1.773
+     - 0.231
+     - 0.695
    * - fast
      - ``clk``
      - u_partition_2
      - 5140
-     - 1.562
-     - 2.277
-     - 1.891
-     - 0.550
-     - 0.656
+     - 1.550
+     - 1.944
+     - 1.750
+     - 0.231
+     - 0.680
    * - fast
      - ``clk``
      - u_partition_3
      - 5140
-     - 1.560
-     - 2.274
-     - 1.889
-     - 0.550
-     - 0.653
+     - 1.562
+     - 1.957
+     - 1.762
+     - 0.231
+     - 0.684
    * - fast
      - ``clk``
      - top
      - 5642
-     - 1.681
-     - 2.238
-     - 1.910
-     - 0.380
+     - 1.551
+     - 1.983
+     - 1.744
+     - 0.268
      - 
    * - fast
      - ``clk``
      - whole block
      - 26202
-     - 1.529
-     - 2.286
-     - 1.890
-     - 0.596
+     - 1.550
+     - 1.983
+     - 1.758
+     - 0.270
      - 
    * - fast
      - ``ring_clk``
      - top
      - 77
-     - 0.304
-     - 0.526
-     - 0.387
-     - 0.190
+     - 0.308
+     - 0.422
+     - 0.371
+     - 0.082
      - 
-
-Over the limits of the specification:
-
-- ``clk`` at u_partition_0 has 1.236 ns of skew at slow, over 0.7 ns.
-- ``clk`` at u_partition_1 reaches 5.102 ns at slow, over 5.1 ns.
-- ``clk`` at u_partition_1 has 1.236 ns of skew at slow, over 0.7 ns.
-- ``clk`` at u_partition_2 has 1.236 ns of skew at slow, over 0.7 ns.
-- ``clk`` at u_partition_3 has 1.236 ns of skew at slow, over 0.7 ns.
-- ``clk`` at top has 0.796 ns of skew at slow, over 0.7 ns.
-- ``clk`` at whole block reaches 5.102 ns at slow, over 5.1 ns.
-- ``clk`` at whole block has 1.344 ns of skew at slow, over 0.7 ns.
 
 .. end generated table clock_insertion
 
@@ -217,7 +206,7 @@ ports count with the clock of their port budget.
 .. begin generated table flat_timing
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 14 and top 13.
+and parasitics of runs partition 16 and top 17.
 
 .. list-table::
    :header-rows: 1
@@ -230,82 +219,82 @@ and parasitics of runs partition 14 and top 13.
    * - func
      - slow
      - ``clk``
-     - 0.060 (0.000, 0)
-     - 0.173 (0.000, 0)
+     - 0.089 (0.000, 0)
+     - 0.176 (0.000, 0)
    * - func
      - slow
      - ``ring_clk``
-     - 19.769 (0.000, 0)
+     - 20.006 (0.000, 0)
      - 0.478 (0.000, 0)
    * - func
      - slow
      - ``ring_clk`` to ``clk``
-     - 3.883 (0.000, 0)
+     - 3.926 (0.000, 0)
      - no path
    * - func
      - slow
      - ``clk`` to ``ring_clk``
-     - 6.672 (0.000, 0)
+     - 6.757 (0.000, 0)
      - no path
    * - func
      - fast
      - ``clk``
-     - 3.001 (0.000, 0)
-     - 0.047 (0.000, 0)
+     - 2.923 (0.000, 0)
+     - 0.050 (0.000, 0)
    * - func
      - fast
      - ``ring_clk``
-     - 22.217 (0.000, 0)
-     - 0.161 (0.000, 0)
+     - 22.309 (0.000, 0)
+     - 0.160 (0.000, 0)
    * - func
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.677 (0.000, 0)
+     - 6.702 (0.000, 0)
      - no path
    * - func
      - fast
      - ``clk`` to ``ring_clk``
-     - 7.716 (0.000, 0)
+     - 7.739 (0.000, 0)
      - no path
    * - scan_shift
      - slow
      - ``clk``
-     - 31.727 (0.000, 0)
-     - 0.173 (0.000, 0)
+     - 31.755 (0.000, 0)
+     - 0.177 (0.000, 0)
    * - scan_shift
      - slow
      - ``ring_clk``
-     - 19.769 (0.000, 0)
+     - 20.006 (0.000, 0)
      - 0.478 (0.000, 0)
    * - scan_shift
      - slow
      - ``ring_clk`` to ``clk``
-     - 3.883 (0.000, 0)
+     - 3.926 (0.000, 0)
      - no path
    * - scan_shift
      - slow
      - ``clk`` to ``ring_clk``
-     - 5.492 (0.000, 0)
+     - 5.274 (0.000, 0)
      - no path
    * - scan_shift
      - fast
      - ``clk``
-     - 34.668 (0.000, 0)
-     - 0.047 (0.000, 0)
+     - 34.590 (0.000, 0)
+     - 0.050 (0.000, 0)
    * - scan_shift
      - fast
      - ``ring_clk``
-     - 22.217 (0.000, 0)
-     - 0.161 (0.000, 0)
+     - 22.309 (0.000, 0)
+     - 0.160 (0.000, 0)
    * - scan_shift
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.677 (0.000, 0)
+     - 6.702 (0.000, 0)
      - no path
    * - scan_shift
      - fast
      - ``clk`` to ``ring_clk``
-     - 7.242 (0.000, 0)
+     - 7.147 (0.000, 0)
      - no path
 
 .. end generated table flat_timing
@@ -335,7 +324,7 @@ edge is in the Bedstraw-BPF pin order.
 .. begin generated table pin_order_summary
 
 Written by ``scripts/pin_order.py`` from the final databases of both levels (``6_final.odb``,
-runs partition 14 and top 13). Offsets are in um from the west end of the north and south edges
+runs partition 16 and top 17). Offsets are in um from the west end of the north and south edges
 and from the south end of the east and west edges, to the pin's centre.
 
 .. list-table::
@@ -518,7 +507,7 @@ longer covers that path and only the flat timing does.
 .. begin generated table port_budgets_summary
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 14 and top 13, with the budgets of
+and parasitics of runs partition 16 and top 17, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -532,173 +521,173 @@ and parasitics of runs partition 14 and top 13, with the budgets of
    * - ``pix`` input
      - setup
      - 2.80
-     - 1.74 (u_partition_1)
-     - 1.06
+     - 1.66 (u_partition_2)
+     - 1.14
    * - ``pix`` input
      - hold
      - 0.00
-     - 0.04 (u_partition_0)
-     - 0.04
+     - 0.10 (u_partition_0)
+     - 0.10
    * - ``pix`` output
      - setup
      - 2.90
-     - 2.54 (u_partition_1)
-     - 0.36
+     - 2.44 (u_partition_2)
+     - 0.46
    * - ``pix`` output
      - hold
      - 0.00
-     - 0.25 (u_partition_0)
-     - 0.25
+     - 0.19 (u_partition_0)
+     - 0.19
    * - ``fmw`` input
      - setup
      - 2.30
-     - 1.46 (u_partition_3)
-     - 0.84
+     - 1.12 (u_partition_2)
+     - 1.18
    * - ``fmw`` input
      - hold
      - 0.00
-     - 0.25 (u_partition_0)
-     - 0.25
+     - 0.18 (u_partition_1)
+     - 0.18
    * - ``fmw`` output
      - setup
      - 5.10
-     - 2.99 (u_partition_1)
-     - 2.11
+     - 3.44 (u_partition_1)
+     - 1.66
    * - ``fmw`` output
      - hold
      - 0.00
-     - -0.08 (u_partition_0)
-     - -0.08
+     - 0.06 (u_partition_2)
+     - 0.06
    * - ``fmr`` input
      - setup
      - 4.70
-     - 3.47 (u_partition_0)
-     - 1.23
+     - 3.52 (u_partition_3)
+     - 1.18
    * - ``fmr`` input
      - hold
      - 0.00
-     - 0.09 (u_partition_1)
-     - 0.09
+     - 0.06 (u_partition_1)
+     - 0.06
    * - ``fmr`` output
      - setup
      - 3.10
-     - 2.31 (u_partition_2)
-     - 0.79
+     - 2.66 (u_partition_2)
+     - 0.44
    * - ``fmr`` output
      - hold
      - 0.00
-     - -0.10 (u_partition_0)
-     - -0.10
+     - 0.14 (u_partition_3)
+     - 0.14
    * - ``fetch`` input
      - setup
      - 2.40
-     - 1.64 (u_partition_0)
-     - 0.76
+     - 1.83 (u_partition_2)
+     - 0.57
    * - ``fetch`` input
      - hold
      - 0.00
-     - 0.09 (u_partition_2)
-     - 0.09
+     - 0.02 (u_partition_1)
+     - 0.02
    * - ``fetch`` output
      - setup
      - 2.40
-     - 1.44 (u_partition_0)
-     - 0.96
+     - 1.27 (u_partition_1)
+     - 1.13
    * - ``fetch`` output
      - hold
      - 0.00
-     - 0.03 (u_partition_2)
-     - 0.03
+     - 0.21 (u_partition_2)
+     - 0.21
    * - ``load`` input
      - setup
      - 2.60
-     - 1.50 (u_partition_2)
-     - 1.10
+     - 1.41 (u_partition_3)
+     - 1.19
    * - ``load`` input
      - hold
      - 0.00
-     - 0.10 (u_partition_2)
-     - 0.10
+     - 0.03 (u_partition_1)
+     - 0.03
    * - ``plane`` output
      - setup
      - 5.80
-     - 5.36 (u_partition_0)
-     - 0.44
+     - 5.21 (u_partition_0)
+     - 0.59
    * - ``plane`` output
      - hold
      - 0.00
-     - 0.02 (u_partition_2)
-     - 0.02
+     - 0.16 (u_partition_3)
+     - 0.16
    * - ``frame`` input
      - setup
      - 2.80
-     - 1.42 (u_partition_1)
-     - 1.38
+     - 1.49 (u_partition_3)
+     - 1.31
    * - ``frame`` input
      - hold
      - 0.00
-     - 0.23 (u_partition_1)
-     - 0.23
+     - 0.04 (u_partition_1)
+     - 0.04
    * - ``wr_idle`` output
      - setup
      - 2.40
-     - 2.43 (u_partition_3)
-     - -0.03
+     - 1.68 (u_partition_3)
+     - 0.72
    * - ``wr_idle`` output
      - hold
      - 0.00
-     - 0.07 (u_partition_2)
-     - 0.07
+     - 0.16 (u_partition_2)
+     - 0.16
    * - ``err_in`` input
      - setup
      - 3.80
-     - 2.03 (u_partition_3)
-     - 1.77
+     - 1.07 (u_partition_2)
+     - 2.73
    * - ``err_in`` input
      - hold
      - 0.00
-     - 0.27 (u_partition_1)
-     - 0.27
+     - 0.14 (u_partition_3)
+     - 0.14
    * - ``err_out`` output
      - setup
      - 5.08
-     - 3.98 (u_partition_2)
-     - 1.10
+     - 3.74 (u_partition_1)
+     - 1.34
    * - ``err_out`` output
      - hold
      - 0.00
-     - 0.64 (u_partition_0)
-     - 0.64
+     - 0.57 (u_partition_2)
+     - 0.57
    * - ``rst_n`` input
      - setup
      - 2.40
-     - 1.50 (u_partition_3)
-     - 0.90
+     - 1.74 (u_partition_3)
+     - 0.66
    * - ``rst_n`` input
      - hold
      - 0.00
-     - 0.32 (u_partition_1)
-     - 0.32
+     - 0.15 (u_partition_1)
+     - 0.15
    * - ``scan`` input
      - setup
      - 20.00
-     - 5.04 (u_partition_3)
-     - 14.96
+     - 5.13 (u_partition_3)
+     - 14.87
    * - ``scan`` input
      - hold
      - 0.00
-     - 0.03 (u_partition_0)
-     - 0.03
+     - 0.00 (u_partition_0)
+     - 0.00
    * - ``scan`` output
      - setup
      - 20.00
-     - 5.03 (u_partition_3)
-     - 14.97
+     - 4.65 (u_partition_3)
+     - 15.35
    * - ``scan`` output
      - hold
      - 0.00
-     - 0.17 (u_partition_0)
-     - 0.17
+     - 0.19 (u_partition_0)
+     - 0.19
 
 .. end generated table port_budgets_summary
 
@@ -725,7 +714,7 @@ top, because the drops of the two levels add.
 .. begin generated table ir_drop
 
 Written by ``scripts/ir_drop_figures.py`` from the ``ir`` check of the sign-off reports of runs
-partition 14 and top 13.
+partition 16 and top 17.
 
 .. list-table::
    :header-rows: 1
@@ -738,30 +727,30 @@ partition 14 and top 13.
      - Worst instance (x, y in um)
    * - bpf_partition
      - ``VDD``
-     - 0.062
+     - 0.061
      - 2.0
-     - 0.74
-     - ``clkbuf_3_7_0_clk_regs`` (709.2, 672.3)
+     - 0.73
+     - ``clk_east_registers_delay_8`` (1343.8, 649.7)
    * - bpf_partition
      - ``VSS``
-     - 0.572
+     - 0.099
      - 2.0
-     - 6.86
-     - ``u_code_memory/g_macro[1].u_sram/u_macro_clock_delay_5`` (763.0, 540.9)
+     - 1.18
+     - ``u_prefetcher/wire16169`` (642.7, 540.8)
    * - bpf_top
      - ``VDD``
+     - 0.059
+     - 1.0
+     - 0.70
+     - ``clk_south3_registers_routed_delay_3`` (4415.8, 125.2)
+   * - bpf_top
+     - ``VSS``
      - 0.066
      - 1.0
      - 0.79
-     - ``wire34753`` (2750.5, 79.7)
-   * - bpf_top
-     - ``VSS``
-     - 0.071
-     - 1.0
-     - 0.85
-     - ``u_reset_sequencer/g_block[9].u_reset_gate/u_cell_clock_1_delay_3`` (3017.0, 83.5)
+     - ``clkbuf_3_7_0_clk_south1_registers_net`` (2461.7, 90.3)
 
-Added up through both levels, the drop is at most ``VDD`` 0.13% and ``VSS`` 0.64%, against 3%.
+Added up through both levels, the drop is at most ``VDD`` 0.12% and ``VSS`` 0.16%, against 3%.
 
 .. end generated table ir_drop
 
@@ -811,7 +800,7 @@ is missing or older than its level's final database.
      - as for the block
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). From
-the databases of runs partition 14 and top 13 the views take 367 MB, most of it GDS and SPEF.
+the databases of runs partition 16 and top 17 the views take 364 MB, most of it GDS and SPEF.
 
 Netlists
 ~~~~~~~~
@@ -838,7 +827,7 @@ moves by 7 ps without them), so apply your own on-chip variation to the block. T
 inside the partition, which made the minimum insertion delay of ``clk`` the arrival at a partition pin (1.07 ns in
 top 8). The script therefore measures both tree paths again through the partitions'
 trees and writes them into the model. The values are without derates, from the views of runs
-partition 14 and top 13.
+partition 16 and top 17.
 
 .. list-table::
    :header-rows: 1
@@ -847,14 +836,14 @@ partition 14 and top 13.
      - ``clk`` insertion delay, rising (ns)
      - ``ring_clk`` insertion delay, rising (ns)
    * - slow
-     - 3.617 to 4.981
-     - 0.727 to 1.140
+     - 3.829 to 4.393
+     - 0.751 to 0.923
    * - typical
-     - 2.322 to 3.257
-     - 0.469 to 0.741
+     - 2.420 to 2.772
+     - 0.476 to 0.585
    * - fast
-     - 1.624 to 2.247
-     - 0.320 to 0.509
+     - 1.633 to 1.888
+     - 0.324 to 0.402
 
 Parasitics
 ~~~~~~~~~~
@@ -900,11 +889,11 @@ check fail on each break.
 
    * - View
      - What is read
-     - Result on the views of runs partition 14 and top 13
+     - Result on the views of runs partition 16 and top 17
    * - GDS
      - top cell, placements of ``bpf_partition`` and the SRAM, shapes of the merged partition
        cell against ``bpf_partition.gds``, routing layers and outline (KLayout)
-     - one top cell ``bpf_top``, 4 partitions, 16 SRAMs, 246,408 shapes in both, 5,570 x
+     - one top cell ``bpf_top``, 4 partitions, 16 SRAMs, 239,041 shapes in both, 5,570 x
        1,855 um
    * - LEF
      - supply pins and the antenna area of every signal pin
@@ -915,18 +904,18 @@ check fail on each break.
    * - LEF and Liberty
      - a small top around ``bpf_top`` timed from a register into ``vid_valid`` and from
        ``dmd_valid`` into a register (OpenROAD)
-     - clock to ``dmd_valid`` 4.893, 3.148 and 2.204 ns at slow, typical and fast
+     - clock to ``dmd_valid`` 4.837, 3.065 and 2.092 ns at slow, typical and fast
    * - netlists
      - ``*.v`` linked against the cell and macro Liberty (OpenROAD), ``*.pwr.v`` against
        modules made from the LEF views (Yosys)
-     - 32,660 instances in the block, 32,201 in the partition, each on ``VDD``
+     - 32,994 instances in the block, 31,240 in the partition, each on ``VDD``
    * - SPEF
      - each corner read on the netlist, which must leave no driver with loads unannotated and
        name no unknown net
-     - none in either level (406 and 358 drivers have no load, such as the tree's dummy loads)
+     - none in either level (453 and 407 drivers have no load, such as the tree's dummy loads)
    * - SDC
      - each mode read on the annotated block netlist with no warning, and the ``clk`` period
-     - no warning, 8.333 and 40 ns, worst setup slack +0.060 ns in ``func`` at slow
+     - no warning, 8.333 and 40 ns, worst setup slack +0.088 ns in ``func`` at slow
 
 The check times the block through its netlist with the partitions' models, so its slack
 figures repeat sign-off's and say nothing new about the design.
@@ -995,9 +984,10 @@ gate is open through its test enable.
 Open items
 ----------
 
-Both levels pass sign-off (SIGNOFF PASS on runs partition 14 and top 13, equal to partition 13
-and top 12). These items stand open in the project's own checks and documents, with the run
-that measured them, and ``runs/fifth_pass.rst`` to ``runs/seventh_pass.rst`` give their causes.
+Both levels pass sign-off with ``--release`` (SIGNOFF PASS on runs partition 16 and top 17,
+release 1.1), and the project's own checks pass, the flat clock among them. These items stand
+open in the project's own checks and documents, with the run that measured them;
+``runs/ninth_pass.rst`` gives their causes.
 
 .. list-table::
    :header-rows: 1
@@ -1005,16 +995,15 @@ that measured them, and ``runs/fifth_pass.rst`` to ``runs/seventh_pass.rst`` giv
    * - Item
      - Figure
      - Run
-   * - Flat clock skew at slow
-     - 1.344 ns against 0.7 ns (met at fast, 0.596 ns)
-     - partition 14 and top 13
-   * - Flat clock insertion at slow
-     - 5.102 ns against 5.1 ns, at the prefetcher's ``high_word`` registers of u_partition_1
-     - partition 14 and top 13
+   * - Flat clock skew margin
+     - 0.603 ns at slow against 0.7 ns; the partition's early ungated leaves (0.2 ns before its
+       median) are not padded by the routed balance, and the four partition clock pins lie
+       0.074 ns apart against the 0.05 ns of the clock budget
+     - partition 16 and top 17
    * - Port budget findings
-     - 20, listed in the Bedstraw-BPF partition budgets, section Findings; flat setup and hold
-       are met
-     - partition 14 and top 13
+     - 22, listed in the Bedstraw-BPF partition budgets, section Findings, none below the
+       0.0 ns hold bound; flat setup and hold are met
+     - partition 16 and top 17
    * - Mutant survivor ``frame_start_q`` of ``bpf_partition`` never reset
      - proved by a bounded proof over the cycles of a reset entry (``tb/README.rst``); later
        cycles rest on an argument

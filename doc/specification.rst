@@ -726,8 +726,8 @@ The budget below holds at the slow corner, on late arrivals with the 5% derate. 
 spread of the late arrivals at every flop and SRAM clock pin through both levels. The derate's
 own difference between a launch and a capture path is counted in that path's slack, which flat
 timing checks. At the fast corner every figure scales with the cell delays, to a little under
-half. The measured column comes from trial partition 15b and trial top 14 (see the run
-records), read flat on sign-off's parasitics.
+half. The measured column comes from release 1.1 (runs partition 16 and top 17, see the run
+records), read by ``make clock-sinks`` and flat on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -739,32 +739,40 @@ records), read flat on sign-off's parasitics.
    * - Port buffer and trunk to a partition clock pin
      - about 1.5 ns
      - 0.05 ns between the four pins
-     - 1.454 to 1.502 ns
+     - 1.526 to 1.600 ns (0.074 ns between the four pins)
    * - Partition port buffer and trunks to the region roots
      - 0.2 to 1.2 ns
      - none, roots delayed to the latest
-     - 0.180 to 1.208 ns
+     - not listed by the sink listing; 0.180 to 1.208 ns in trial partition 15b
    * - Partition registers, from the clock pin
      - median L, about 2.7 ns
      - L - 0.25 ns to L + 0.25 ns
-     - L = 2.700 ns, L - 0.161 to L + 0.200 ns
+     - L = 2.716 ns, L - 0.206 to L + 0.261 ns (3 of 5,136 registers outside L +/- 0.25 ns)
    * - Partition SRAM clock pins, from the clock pin
      - L - 0.15 ns
      - inside L - 0.25 ns to L
-     - L - 0.220 to L - 0.002 ns
+     - L - 0.222 to L - 0.137 ns
    * - Top registers, from the port
      - pin arrival + L
      - 0.25 ns either side over all registers
-     - 4.000 to 4.342 ns, median 4.126 ns
+     - 4.090 to 4.613 ns, median 4.235 ns (7 of 5,642 registers outside the median +/- 0.25 ns)
    * - All sinks, flat
      - at most 5.1 ns
      - at most 0.7 ns
-     - latest 4.419 ns, skew 0.498 ns (0.276 ns at fast)
+     - latest 4.613 ns, skew 0.603 ns (0.270 ns at fast)
 
 Every sink therefore lies within 0.3 ns of the pin arrival plus L, and the four pins within
 0.05 ns of each other, so the skew is at most 0.65 ns of the 0.7 ns. The latest sink arrives at
 about 1.5 + 2.7 + 0.3 = 4.5 ns, and the routed ECO's balance at each level only adds delay to
 early branches, so 0.6 ns is left under the 5.1 ns limit.
+
+Release 1.1 keeps the totals and not every part: its four pins came 0.074 ns apart, three
+partition registers (``g_skid[4]`` in the east column) lie up to 0.261 ns after L, and seven of
+the top's ungated registers 0.263 to 0.378 ns after their median (five of the reset sequencer
+and DMD port in the south strip, two of a write slice in the north strip). The flat
+skew of 0.603 ns and the latest sink at 4.613 ns meet the 0.7 ns and 5.1 ns. The partition's
+early end is a few ungated upper-region registers at L - 0.206 ns, whose leaves the routed
+balance does not pad.
 
 The constraints derate every cell and wire by 5% either way. Where launch and capture share
 only the port buffer, as across a partition boundary or between two partitions, the derate

@@ -14,7 +14,7 @@ made by ``make``. Partitions 7 and 8 are read on their final databases with the
 flow's own extraction, and partition 9 and top 9 by sign-off. Partition 10 is a trial in a
 scratch folder, read by the flow's own extraction scaled to the slow corner. Partition 11 and
 top 10 are one ``make -j2 signoff`` from a clean checkout, read by sign-off, and so are
-partition 13 and top 12, and partition 14 and top 13. Partitions 15a to 15d and tops 14 to 16 are trials of the eighth pass in scratch worktrees, made by ``make`` stage by stage and read by sign-off (partition 15a by the flow's own extraction, tops 14 to 16 by its parasitic, slack, clock, electrical and layout checks only). Partition 12 and tops 11a and 11b are trials in scratch folders, read
+partition 13 and top 12, partition 14 and top 13, and partition 16 and top 17 (with ``--release``). Partitions 15a to 15d and tops 14 to 16 are trials of the eighth pass in scratch worktrees, made by ``make`` stage by stage and read by sign-off (partition 15a by the flow's own extraction, tops 14 to 16 by its parasitic, slack, clock, electrical and layout checks only). Partition 12 and tops 11a and 11b are trials in scratch folders, read
 by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks checks only).
 
 .. list-table::
@@ -337,6 +337,24 @@ by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks check
      - 0 at global route
      - 0 after the ECO
      - 690,094 um2 of cells (target check)
+   * - partition 16
+     - final database and GDS, clean make signoff with --release (ninth pass, release 1.1); equal to partition 15d
+     - c2ed0d4
+     - +0.253 (sign-off)
+     - 0.000
+     - +0.090 (sign-off)
+     - 0 at global route
+     - 0
+     - 625,255 um2 of cells (sign-off)
+   * - top 17
+     - final database and GDS, clean make signoff with --release (ninth pass, release 1.1); equal to top 16
+     - c2ed0d4
+     - +0.089 (sign-off)
+     - 0.000
+     - +0.050 (sign-off)
+     - 0 at global route
+     - 0 after the ECO
+     - 690,094 um2 of cells (sign-off)
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
@@ -344,11 +362,12 @@ units were being integrated and the sequencer restructured; that RTL is not kept
 
 Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst``,
 ``top_route.rst``, ``partition_second_pass.rst``, ``top_second_pass.rst``, ``third_pass.rst`` and
-``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst`` and ``eighth_pass.rst``.
+``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``, ``eighth_pass.rst`` and ``ninth_pass.rst``.
 Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, ``top_route.png``
 ``partition_third_pass.png`` and ``top_third_pass.png`` (cells red, macros blue), drawn by the
 first version of ``scripts/layout_picture.py`` from the placed or final DEF, and
-``partition_final.png`` and ``top_final.png`` of runs partition 11 and top 10 (cells coloured by
-unit, no fill, macros outlined, pins marked), drawn by ``make layout-pictures``, and
+``partition_final.png`` and ``top_final.png`` of runs partition 16 and top 17 of release 1.1
+(cells coloured by unit, no fill, macros outlined, pins marked; until release 1.1 they showed
+runs partition 11 and top 10), drawn by ``make layout-pictures``, and
 ``partition_eighth_pass.png`` and ``top_eighth_pass.png`` of trials partition 15d and top 15, drawn
 by the same script.

@@ -7,86 +7,76 @@ run-length codes it into the chip's frame memory, reads it back into local SRAM 
 top level (`bpf_top`) around four copies of one hardened partition (`bpf_partition`, 240
 columns and four 512x64 SRAMs each).
 
-![Routed block, top 10](runs/top_final.png)
+![Routed block, top 17](runs/top_final.png)
 
-The picture shows the routed block of run top 10, whose placement and routing top 13 (equal to top 12) keeps but for its
-routed ECO: the four partitions in one row, the north strip
-with the frame-memory arbiter, its write slices and the write and read stations above them, and
-the south strip with the reset sequencer, the pixel stations, the video input at the west end
-and the DMD port's slices below each partition. `runs/partition_final.png` shows the
-partition, with its four SRAMs in two back-to-back pairs across the middle.
+The picture shows the routed block of run top 17 (release 1.1): the four partitions in one
+row, the north strip with the frame-memory arbiter, its write slices and the write and read
+stations above them, and the south strip with the reset sequencer, the pixel stations, the
+video input at the west end and the DMD port's slices below each partition.
+`runs/partition_final.png` shows partition 16, with its four SRAMs in two back-to-back pairs
+across the middle.
 
-**State: release 1.0. Both levels pass sign-off, and the block is not signed off against every
-target, because the flat clock skew misses.** One `make -j2 signoff` from a clean checkout of
-commit 33feecb (runs partition 14 and top 13, recorded in `runs/seventh_pass.rst`) gave SIGNOFF
-PASS on `bpf_partition` and on `bpf_top`, and `signoff run --release` on its databases, from
-commit 9c52e57 beside the specification's locked limits, gave SIGNOFF PASS on each level. The
-run ended NOT SIGNED OFF on the project's own checks alone: through both levels the clock
-reaches its sinks at 3.40 to 5.102 ns at slow, with 1.344 ns of skew against 0.7 ns (0.596 ns at
-fast, met), and its insertion delay misses at slow by 0.002 ns. Three attempts at the clock
-structure left the skew there. Flat setup and hold through both levels are met at both corners
-in both modes. Every miss is listed with its figure and cause in `signoff/pending`. The RTL
-was frozen at commit c35de2f and has changed four times since, each change recorded with its
-reason in the specification (section RTL freeze and outlines).
+**State: release 1.1. Both levels pass sign-off with `--release`, and every target in the
+table below is met.** One `make -j2 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a
+clean checkout of commit c2ed0d4, beside the specification's locked limits, ran in one go in
+84 minutes (runs partition 16 and top 17, recorded in `runs/ninth_pass.rst`): SIGNOFF PASS on
+`bpf_partition` and on `bpf_top`, the strict antenna check and every own check passed, and it
+ended SIGNED OFF. Through both levels the clock now reaches its sinks by 4.613 ns at slow with
+0.603 ns of skew (limits 5.1 and 0.7 ns). `doc/release_1.1.rst` is the release note; it lists
+what changed from release 1.0 and what stays open.
 
-Runs partition 14 and top 13 are equal to the byte to runs partition 13 and top 12 of the
-sixth pass, whose top sign-off had not ended, and partition 13 equals partition 11 of the
-fifth pass. `doc/release_1.0.rst` is the release note.
+Release 1.1 changes only the clock structure of both levels (specification, section Clocking;
+`runs/eighth_pass.rst`): the partition's tree is laid out by region from the floorplan with
+clock gates copied per region, its wire estimate is fitted to its extraction, both levels
+balance their trees again on the extracted wires in the routed ECO, the top's strips have roots
+for each stretch, and delay stages are small buffers. The RTL is that of commit abe9602, as in
+release 1.0; it was frozen at commit c35de2f and has changed four times since, each change
+recorded with its reason in the specification (section RTL freeze and outlines).
 
-**Toward release 1.1 (not yet made).** Since commit 40a61ee the flow builds a new clock
-structure: the partition's tree is laid out by region from the floorplan with clock gates
-copied per region, its wire estimate is fitted to its extraction, both levels balance their
-trees again on the extracted wires in the routed ECO, the top's strips have roots for each
-stretch, and delay stages are small buffers (specification, section Clocking;
-`runs/eighth_pass.rst`). Trials of it, run stage by stage in scratch worktrees, passed the flat
-clock check: trial top 16 on trial partition 15d, both on the committed scripts, reached every
-sink by 4.613 ns at slow with 0.603 ns of skew (0.270 ns at fast), with flat setup and hold
-met (+0.089 and +0.050 ns), and partition 15d draws 15.93 mW on the workload (10.41 mW clock,
-against 12.64 mW in release 1.0). No clean `make signoff` of these
-scripts has run yet, so the table below still gives release 1.0 and the clock rows stay in
-`signoff/pending`.
+Release 1.0 (commit 40a61ee, runs partition 14 and top 13, `doc/release_1.0.rst`) passed
+sign-off at both levels and missed the flat clock: 1.344 ns of skew and 5.102 ns of insertion
+delay at slow. It stays buildable from its commit.
 
 ## Targets and results
 
-The figures come from runs partition 14 and top 13, one `make -j2 signoff` from a clean checkout
-of commit 33feecb on the RTL of commit abe9602, read by `signoff run` on each level and by
-`make own-checks` on the two runs' netlists and sign-off's parasitics within the same run. The
-generated tables of the port budgets, pin order, flat timing and IR drop in the documents come
-from the same databases (`make flat-report doc-tables`). The bench's figures come from the same
-sign-off runs.
+The figures come from runs partition 16 and top 17 of release 1.1, read by `signoff run
+--release` on each level and by `make own-checks` on the two runs' netlists and sign-off's
+parasitics within the same run. The generated tables of the port budgets, pin order, flat
+timing and IR drop in the documents come from the same databases (`make flat-report
+doc-tables`, after the run). The bench's figures come from the same sign-off runs.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS at each level | PASS at both levels in the clean run, and with `--release` | partition 14, top 13 |
-| Main clock, slow corner with OCV | 8.333 ns | met at sign-off: partition +0.213 ns, top +0.060 ns; flat +0.060 ns at slow | partition 14, top 13 |
-| Hold, every corner | closed | met at sign-off in both levels (partition +0.051 ns, top +0.067 ns); flat +0.047 ns at fast, +0.173 ns at slow | partition 14, top 13 |
-| Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 3.883 ns (`ring_clk` to `clk`), hold at least 0.161 ns | partition 14, top 13 |
-| Scan shift, 25 MHz | 40 ns | met flat: setup at least 3.883 ns at slow, hold at least 0.047 ns at fast | partition 14, top 13 |
-| Clock insertion delay | at most 5.1 ns | 3.40 to 5.102 ns flat at slow (missed by 0.002 ns), 1.53 to 2.29 ns at fast | partition 14, top 13 |
-| Clock skew | within 0.7 ns | 1.344 ns flat at slow (missed), 0.596 ns at fast | partition 14, top 13 |
-| Clock slew | 150 ps at typical | partition 107 ps, top 75 ps at sign-off | partition 14, top 13 |
-| Antenna | ratio 200 | met at sign-off in both levels; the strict deck on the top's GDS: no gate over 220, six between 200.2 and 200.7 | partition 14, top 13 |
-| Hold buffers | under 10% of cell area | partition 9.58%, top 5.36% | partition 14, top 13 |
-| Partition utilization | 53% | 53.6% ((cells + SRAMs) / core) after placement, 61.7% in the final layout | partition 14 |
-| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 14 |
-| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 13 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 14, top 13 |
-| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition 0.57% (6.86 mV), top 0.07% (0.85 mV), at most 0.64% through both levels (ideal supplies at each level's pins) | partition 14, top 13 |
-| Power | no target | partition 18.19 mW, top with four partitions 102.48 mW, at the sign-off activity | partition 14, top 13 |
+| Sign-off | SIGNOFF PASS at each level | PASS at both levels in the clean run, with `--release` | partition 16, top 17 |
+| Main clock, slow corner with OCV | 8.333 ns | met at sign-off: partition +0.253 ns, top +0.089 ns; flat +0.089 ns at slow | partition 16, top 17 |
+| Hold, every corner | closed | met at sign-off in both levels (partition +0.090 ns, top +0.050 ns); flat +0.050 ns at fast, +0.176 ns at slow | partition 16, top 17 |
+| Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 3.926 ns (`ring_clk` to `clk`), hold at least 0.160 ns | partition 16, top 17 |
+| Scan shift, 25 MHz | 40 ns | met flat: setup at least 3.926 ns at slow, hold at least 0.050 ns at fast | partition 16, top 17 |
+| Clock insertion delay | at most 5.1 ns | 3.628 to 4.613 ns flat at slow, 1.550 to 1.983 ns at fast, in both modes | partition 16, top 17 |
+| Clock skew | within 0.7 ns | 0.603 ns flat at slow, 0.270 ns at fast, in both modes | partition 16, top 17 |
+| Clock slew | 150 ps at typical | partition 57.5 ps, top 64.5 ps at sign-off | partition 16, top 17 |
+| Antenna | ratio 200 | met at sign-off in both levels; the strict deck on the top's GDS: no gate over 220, nine between 200.0 and 203.3 | partition 16, top 17 |
+| Hold buffers | under 10% of cell area | partition 6.74%, top 5.86% | partition 16, top 17 |
+| Partition utilization | 53% | 53.8% ((cells + SRAMs) / core) after placement, 60.1% in the final layout | partition 16 |
+| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 16 |
+| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 17 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 16, top 17 |
+| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition 0.10% (1.18 mV), top 0.07% (0.79 mV), at most 0.16% through both levels (ideal supplies at each level's pins) | partition 16, top 17 |
+| Power | no target | partition 15.93 mW (10.41 mW clock), top with four partitions 88.61 mW, at the sign-off activity | partition 16, top 17 |
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
 | Video input | one pixel per cycle | no refused pixel after a frame's first line | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
-| Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized | partition 14, top 13 |
+| Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized | partition 16, top 17 |
 
 ## Open items
 
 | Item | Figure | Where |
 | --- | --- | --- |
-| Flat clock skew at slow | release 1.0: 1.344 ns against 0.7 ns (0.596 ns at fast, met); new structure in trials: 0.498, 0.526 and 0.603 ns (top 16, on the committed scripts), awaiting a clean run | `signoff/pending` (`clock_tree`), `runs/seventh_pass.rst`, `runs/eighth_pass.rst` |
-| Flat clock insertion at slow | release 1.0: 5.102 ns against 5.1 ns; trials: 4.419, 4.574 and 4.613 ns | `signoff/pending` (`clock_tree`) |
-| Recorded sign-off figures | the new scripts move the partition's power (15.93 against 18.19 mW), wire length (-5.5%) and cell area (-5.2%), so sign-off's `record` check fails until the clean run records them | `runs/signoff.csv`, `runs/eighth_pass.rst` |
-| Port budget findings | 3 setup margins under the 0.7 ns skew budget (`pix_ready` 0.36 ns, `plane_valid` 0.44 ns, `wr_idle` -0.03 ns against its budget) and 17 hold margins under it, two below the 0.0 ns bound (-0.08 and -0.10 ns); flat setup and hold met on each | `signoff/pending` (`port_budgets`), the Bedstraw-BPF partition budgets, section Findings |
-| Bench run time | 38.7 to 50.5 s for the three runs, depending on the load beside them, against sign-off's advice of 40 s; about 83% of it is the design's own simulation | `tb/README.rst`, section Run time |
+| Flat clock skew margin | 0.603 ns at slow leaves 0.097 ns of the 0.7 ns: the partition's early ungated leaves (0.2 ns before its median) are not padded by the routed balance, the four partition clock pins lie 0.074 ns apart against the 0.05 ns of the clock budget, and seven of the top's ungated registers come 0.26 to 0.38 ns after their median | `runs/ninth_pass.rst`, specification section Clock budget |
+| Port budget findings | 22 margins under the 0.7 ns skew budget, five at setup (`fmr_req_addr[0]` 0.44 ns, `pix_ready` 0.46 ns, `fetch_block[0]` 0.57 ns, `plane_valid` 0.59 ns, `rst_n` 0.66 ns) and 17 at hold, none below the 0.0 ns bound (smallest +0.001 ns at `scan_in[2]`); flat setup and hold met on each | `signoff/pending` (`port_budgets`), the Bedstraw-BPF partition budgets, section Findings |
+| DRC in the release run | sign-off with `--release` leaves out the kit's extra rules on designs over 10,000 cells, and no run checks density; the partition passed with the extra rules in a run of its own after the release run; the top's such run had not ended when this was written | `runs/ninth_pass.rst`, section After the run |
+| Top equivalence | sign-off's `rtl` check at the top rests 3 of 18,234 compare points (`u_register_ring.request_header[2:0]`) on 20,000 random cycles, not a full proof (4 points in release 1.0) | `runs/ninth_pass.rst` |
+| Bench run time | sign-off's figure for the three runs was 27.3 s (partition) and 29.3 s (top) in the release 1.1 run, under its advice of 40 s, and 38.7 to 50.5 s in release 1.0's runs; it follows the machine and its load, and about 83% of it is the design's own simulation | `tb/README.rst`, section Run time |
 | Mutant survivor `frame_start_q` of `bpf_partition` | proved for the cycles of a reset entry from any state (bounded); later cycles rest on an argument | `tb/README.rst`, section Known survivors |
 
 ## Layout of the repository
@@ -132,7 +122,7 @@ standing. `tb/run_bench.sh` runs the bench alone.
 `make signoff` rebuilds both levels, judges the partition and then the top into `build/signoff_runs/`,
 runs `make check-antenna-strict` on the top's GDS and then `make own-checks`; with `make -j2 signoff`
 the partition is judged while the top is built, and the strict antenna check runs beside the top's
-sign-off (245 minutes on 15 cores with `SIGNOFF_CORES=6` in the seventh pass). `make check-antenna-strict` runs a
+sign-off (245 minutes on 15 cores with `SIGNOFF_CORES=6` in the seventh pass, 84 minutes with `SIGNOFF_FLAGS=--release` in the ninth, whose DRC leaves out the kit's extra rules). `make check-antenna-strict` runs a
 copy of the kit's antenna deck in which no diode counts, since the partition's abstract gives the
 top's checks no antenna data inside the partition and the kit's deck counts a diode that only a
 higher metal joins; it fails on a ratio over 220 and lists those between 200 and 220. After it, `make handoff` writes the integrator's views to
@@ -144,7 +134,7 @@ integration notes from the final databases and sign-off's parasitics. `make cloc
 each level's clock sinks at slow on sign-off's parasitics, by region, root and clock gate, with
 the earliest and latest sinks (`clock-sinks-bad` shows it failing on parasitics without nets).
 `scripts/fit_layer_rc.py` fits a level's wire estimate to its extraction and writes
-`flow/LEVEL/layer_rc.tcl`; the partition's was fitted on run partition 14.
+`flow/LEVEL/layer_rc.tcl`; the partition's was fitted on run partition 14. `make signoff` passes `SIGNOFF_FLAGS` to both levels' `signoff run`, so that `SIGNOFF_FLAGS=--release` makes a release run.
 
 Required tools: `signoff` (the project's sign-off command, which judges every level), Yosys
 with read_slang, SymbiYosys, OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5,
