@@ -802,6 +802,14 @@ is missing or older than its level's final database.
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). From
 the databases of runs partition 16 and top 17 the views take 364 MB, most of it GDS and SPEF.
 
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The GDS holds filler cells in the free row sites and no metal, Activ or poly fill. Neither
+level was checked against the kit's density rules: sign-off runs them only when asked, and the
+project has not asked, because the flow inserts no fill. Fill the block's area with the chip,
+and check density on the filled chip.
+
 Netlists
 ~~~~~~~~
 
