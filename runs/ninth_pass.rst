@@ -238,8 +238,15 @@ In the run's folder, after the run:
 - ``make clock-sinks`` and ``make layout-pictures`` wrote the lists above and
   ``partition_final.png`` and ``top_final.png``.
 - ``signoff run --only drc`` without ``--release``, each into a folder of its own, so that the
-  kit's extra rules run: the partition's passed (``drc`` 3 of 3 items, 871 s; density not checked). The top's had not
-  ended when this record was written.
+  kit's extra rules run: the partition's passed (``drc`` 3 of 3 items, 871 s; density not checked). The top's ended
+  in ERROR after 9,391 s: ``gds/wires`` and ``gds/cells`` passed, and the ``run`` item failed
+  because one of the six extra-rule decks was killed by the kernel for want of memory (exit
+  -9). The system log shows two such kills of a deck, at 19.5 and 15.6 GB, with up to four
+  decks side by side at ``-j 6`` on 47 GB; the first came while a CI run went beside them, the
+  second, which ended the run, with nothing else running. So the kit's extra rules are
+  not judged on release 1.1's top. Release 1.0's plain top sign-off passed them (seventh
+  pass); a run with fewer decks side by side (``-j 2`` or ``-j 3``) would take over two hours
+  and was not started.
 
 The port budget findings changed with the trees: 22 findings, five at setup and 17 at hold,
 none below the 0.0 ns hold bound. Release 1.0's two hold findings below it, ``fmw_addr[9]``
@@ -262,7 +269,9 @@ Open
 - Port budgets: the 22 findings of the Bedstraw-BPF partition budgets stand, each with flat
   setup and hold met.
 - Sign-off with ``--release`` runs neither the kit's extra DRC rules nor density; the extra
-  rules were run separately (After the run), density by no run.
+  rules were run separately (After the run): the partition passed, and the top's run ended in
+  ERROR when a deck was killed for want of memory, so they are not judged on this top. Density
+  is run by no run.
 - The top's ``rtl`` check rests 3 compare points on random cycles.
 - The bench's three runs took 27.3 s (partition) and 29.3 s (top) by sign-off's figure
   ``rtl_simulation_s`` in this run, under its advice of 40 s, against 38.7 to 50.5 s in release

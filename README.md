@@ -74,7 +74,7 @@ doc-tables`, after the run). The bench's figures come from the same sign-off run
 | --- | --- | --- |
 | Flat clock skew margin | 0.603 ns at slow leaves 0.097 ns of the 0.7 ns: the partition's early ungated leaves (0.2 ns before its median) are not padded by the routed balance, the four partition clock pins lie 0.074 ns apart against the 0.05 ns of the clock budget, and seven of the top's ungated registers come 0.26 to 0.38 ns after their median | `runs/ninth_pass.rst`, specification section Clock budget |
 | Port budget findings | 22 margins under the 0.7 ns skew budget, five at setup (`fmr_req_addr[0]` 0.44 ns, `pix_ready` 0.46 ns, `fetch_block[0]` 0.57 ns, `plane_valid` 0.59 ns, `rst_n` 0.66 ns) and 17 at hold, none below the 0.0 ns bound (smallest +0.001 ns at `scan_in[2]`); flat setup and hold met on each | `signoff/pending` (`port_budgets`), the Bedstraw-BPF partition budgets, section Findings |
-| DRC in the release run | sign-off with `--release` leaves out the kit's extra rules on designs over 10,000 cells, and no run checks density; the partition passed with the extra rules in a run of its own after the release run; the top's such run had not ended when this was written | `runs/ninth_pass.rst`, section After the run |
+| DRC in the release run | sign-off with `--release` leaves out the kit's extra rules on designs over 10,000 cells, and no run checks density; the partition passed with the extra rules in a run of its own after the release run; the top's such run (`-j 6`) ended in ERROR, one deck killed for want of memory, so the extra rules are not judged on release 1.1's top (release 1.0's top passed them) | `runs/ninth_pass.rst`, section After the run |
 | Top equivalence | sign-off's `rtl` check at the top rests 3 of 18,234 compare points (`u_register_ring.request_header[2:0]`) on 20,000 random cycles, not a full proof (4 points in release 1.0) | `runs/ninth_pass.rst` |
 | Bench run time | sign-off's figure for the three runs was 27.3 s (partition) and 29.3 s (top) in the release 1.1 run, under its advice of 40 s, and 38.7 to 50.5 s in release 1.0's runs; it follows the machine and its load, and about 83% of it is the design's own simulation | `tb/README.rst`, section Run time |
 | Mutant survivor `frame_start_q` of `bpf_partition` | proved for the cycles of a reset entry from any state (bounded); later cycles rest on an argument | `tb/README.rst`, section Known survivors |
@@ -122,7 +122,7 @@ standing. `tb/run_bench.sh` runs the bench alone.
 `make signoff` rebuilds both levels, judges the partition and then the top into `build/signoff_runs/`,
 runs `make check-antenna-strict` on the top's GDS and then `make own-checks`; with `make -j2 signoff`
 the partition is judged while the top is built, and the strict antenna check runs beside the top's
-sign-off (245 minutes on 15 cores with `SIGNOFF_CORES=6` in the seventh pass, 84 minutes with `SIGNOFF_FLAGS=--release` in the ninth, whose DRC leaves out the kit's extra rules). `make check-antenna-strict` runs a
+sign-off (245 minutes on 15 cores with `SIGNOFF_CORES=6` in the seventh pass, 84 minutes with `SIGNOFF_FLAGS=--release` in the ninth, whose DRC leaves out the kit's extra rules; a top DRC with the extra rules at `-j 6` on 47 GB had a deck killed for want of memory in the ninth pass). `make check-antenna-strict` runs a
 copy of the kit's antenna deck in which no diode counts, since the partition's abstract gives the
 top's checks no antenna data inside the partition and the kit's deck counts a diode that only a
 higher metal joins; it fails on a ratio over 220 and lists those between 200 and 220. After it, `make handoff` writes the integrator's views to
