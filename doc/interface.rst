@@ -272,6 +272,36 @@ reset the input drops pixels until the first ``vid_sof`` without counting an err
 first grant after a reset no frame has been written, so the buffers do not swap and the first
 frame is written with zero residuals.
 
+Refused pixels
+~~~~~~~~~~~~~~
+
+After the first line of a frame the input takes one pixel in every cycle unless the partitions
+or the frame memory hold it back. ``REFUSED_PIXELS`` counts the cycles in which it refuses a
+pixel there, so that software can measure the input time lost on a running chip. A cycle is
+counted when all of the following hold in it:
+
+* ``vid_valid`` is high and ``vid_ready`` is low;
+* the input is writing a frame: the sequencer has granted the frame's ``vid_sof`` pixel, the
+  frame's last pixel has not yet been passed to its partition, and no format error has ended
+  the frame;
+* every pixel of row 0 of the frame has been passed to its partition.
+
+A format error ends the frame after the cycle in which the pixel in error is the oldest pixel
+that the input holds. The cycle is registered once more inside the input, so the counter adds
+it one cycle later. The count saturates at 0xFF, and ``rst_n`` clears it.
+
+While ``vid_ready`` is low the input holds two pixels. For a frame without format errors the
+counted cycles are therefore those that refuse the 963rd to the 518,402nd pixel offered, counting
+the frame's ``vid_sof`` pixel as the first. The last two are the next frame's ``vid_sof`` pixel
+and the pixel after it, refused while the frame's last pixels are still held. A refusal of the
+first two pixels of row 1 is not counted, nor is the hold of a ``vid_sof`` pixel until its
+grant, nor any refusal outside a frame.
+
+Back-pressure from the frame memory (``fm_wr_ready`` low) is a legal cause of refusal, so a
+count above 0 is not an error in itself. Each count is one cycle of 8.333 ns in which the video
+source had to wait. The sustained workload of the testbench, with the frame memory always
+ready, reads 0.
+
 Frame-memory ports
 ------------------
 
@@ -433,10 +463,17 @@ their reset values.
      - RO, write clears
      - 0x00
      - saturating count of late block resets
+   * - 0x12
+     - ``REFUSED_PIXELS``
+     - RO, write clears
+     - 0x00
+     - saturating count of pixels refused after a frame's first line (section Refused
+       pixels), from release 1.2
 
 Any other address replies with status [2] set. A write to ``ID`` or ``STATUS`` replies with
-status [2] set and changes nothing. A write of any data to a counter clears it and is not an
-error. The schedule registers take effect at the next display-frame start. The base registers
+status [2] set and changes nothing. A write of any data to a counter (``FORMAT_ERRORS``,
+``LATE_RESETS`` or ``REFUSED_PIXELS``) clears it and is not an error. Release 1.1 has no
+``REFUSED_PIXELS``, and its node replies to 0x12 with status [2] set. The schedule registers take effect at the next display-frame start. The base registers
 take effect at once, so you should write them before any traffic.
 
 Partition ports
@@ -608,8 +645,9 @@ counted as late for that reason.
 Ring write and counter update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write that clears ``FORMAT_ERRORS`` or ``LATE_RESETS`` in the same cycle as an increment
-leaves the counter at 1. ``STATUS`` is read-only, and a read returns its value in the cycle of
+A write that clears ``FORMAT_ERRORS``, ``LATE_RESETS`` or ``REFUSED_PIXELS`` in the same cycle
+as an increment leaves the counter at 1, and a read in that cycle returns the count without the
+increment. ``STATUS`` is read-only, and a read returns its value in the cycle of
 the access. A schedule write in the cycle of a display-frame start takes effect at the next
 display-frame start. U and T are written one byte per access, so a display frame that starts
 between the writes of two bytes uses the new bytes with the old ones. To avoid a mixed value,

@@ -995,3 +995,148 @@ The outlines are fixed with the freeze, from the cell area measured on the place
        height is the partition, the 175 um north strip and the 135 um south strip, so the
        block is 3.00:1. The plan's strips of 200 and 110 um left the south strip's Metal3
        and Metal5 short of tracks for the sequencer (see the run record of top 7).
+
+ECO 1: refused-pixel counter
+----------------------------
+
+Release 1.2 is release 1.1 with one functional ECO on the top's routed database. It adds the
+register ``REFUSED_PIXELS`` at ring address 0x12, whose function and exact counted cycles are
+given in the Bedstraw-BPF interface, sections Registers and Refused pixels.
+
+Reason
+~~~~~~
+
+Section Write latency promises that the partitions take one pixel per cycle after the first
+line of a frame, and the testbench checks it, but a chip has no way to show it. The counter
+makes the input time lost after the first line visible over the ring. It counts every
+refusal, back-pressure from the frame memory included, so software reads it as a measure and
+not as an error flag.
+
+Frozen design
+~~~~~~~~~~~~~
+
+Release 1.1 stays as it is: ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, the constraints,
+every flow script and the partition. ``make`` still builds release 1.1's databases with
+unchanged stage hashes. The RTL, model and testbench changes of the ECO are patches in
+``eco/``, which make applies to a copy of the project. The partition is not touched, so the
+top keeps its GDS, LEF and timing views, and the partition's own sign-off run stands.
+
+RTL change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``video_in``
+     - new output ``pixel_refused``, a register that is set in the cycle after a counted cycle:
+       ``vid_valid`` high, ``vid_ready`` low, frame state ``START`` or ``ACTIVE`` and row
+       count above 0
+   * - ``register_ring``
+     - new input ``pixel_refused``, the 8-bit saturating counter ``refused_pixels`` with the
+       clearing rule of the other counters, 0x12 decoded as a mapped address that is not
+       read-only, and 0x12 in the read select
+   * - ``bpf_top``
+     - connects ``pixel_refused``
+
+The event is registered inside ``video_in`` because the input lies at the west end of the
+south strip and the register ring at the north strip, about 1,800 um apart, as with
+``format_error``.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The layout change is the smallest netlist change that is equivalent to the patched RTL. It is
+written by hand as gates, not copied from synthesis, and the patched RTL's synthesis serves
+only as the reference for equivalence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Placed beside
+     - Cells
+   * - event register and its input logic (row count above 0, frame state, ``vid_valid`` and
+       ``vid_ready``)
+     - ``video_in``'s frame state and row registers, south strip
+     - 1 scan flop, 5 gates
+   * - address 0x12 decode from ``request_address``
+     - the ring's address registers, north strip
+     - 2 gates
+   * - status [2] decode, 0x12 no longer unmapped
+     - the ring's reply logic
+     - 1 gate
+   * - clearing write and read select of 0x12
+     - the ring's register file
+     - 3 gates
+   * - counter with saturation and clearing
+     - ``FORMAT_ERRORS``
+     - 8 scan flops, 31 gates
+   * - read data of 0x12 into ``read_data_hold``
+     - ``read_data_hold``
+     - 8 gates
+
+That is 9 flops and 50 gates. The status [2] gate takes the old decode's output net and feeds
+its two loads, and each read gate takes the old data input of one ``read_data_hold`` flop.
+No existing cell is resized, moved or removed, except filler cells where the new cells go.
+
+Placement, scan and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new cells go into free rows beside the logic that they serve. Every start cell is locked
+while they are legalized, and the filler cells under them are the only start cells removed.
+The new flops are scan flops with ``scan_en`` as their enable. The event register joins the
+nearest top ``clk`` chain in the south strip and the counter the nearest one in the north
+strip, each spliced in between two neighbouring flops of that chain, and the chain list of the
+top is written again with the new lengths. The chains stay within the 10% balance of section
+Test.
+
+The new flops hang on existing leaf nets of the top's ``clk`` tree, each on a leaf with fewer
+than 8 sinks (the kit's fanout limit) among those that clock the registers around it. Their
+arrival is read on the estimated wires before routing and must lie within the spread of those
+registers, because the flat skew margin is only 0.097 ns (0.603 ns of 0.7 ns at slow).
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Only the touched nets are routed: the new nets and every existing net that gains or loses a
+pin. Global routing runs incrementally, then detailed routing. The touched paths are repaired
+on the extracted wires, then the antenna repair runs and the strict antenna check judges the
+top's GDS, the fillers are restored and the GDS is streamed.
+
+Expected size
+~~~~~~~~~~~~~
+
+The estimate was written before the first ECO run, from the netlist change above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Derivation
+   * - cells added
+     - 59 to 200
+     - 9 flops and 50 gates, up to 30 repair, clock or antenna cells, and up to 110 filler
+       cells in the gaps left beside the new cells
+   * - cells removed
+     - at most 150, all fillers
+     - the fillers under the new cells
+   * - cells moved or resized
+     - 0
+     - every start cell is locked
+   * - nets rerouted
+     - at most 200
+     - about 62 new nets, about 40 existing nets that gain or lose a pin (``clk`` leaves,
+       ``scan_en``, ``rst_n`` branches, two chain links, the status decode and the read data
+       inputs, and the nets tapped for the event and the decode), and the neighbours that the
+       detailed router moves
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/bpf_top_eco1.toml`` includes the top's limits and judges the ECO's database against
+release 1.1's routed top with a ``[frozen]`` table. Ports, pins, pin order, outline and
+placement are kept, and only the removed fillers are excepted. Its goals hold the frozen
+figures to the estimate above, and its bench and design files are the patched copy.
