@@ -695,3 +695,81 @@ check-handoff-bad:
 	grep -q 'FAIL  GDS top cells bpf_partition (expected bpf_top)' build/tests/handoff_bad.log
 	grep -q 'HANDOFF CHECK FAILED' build/tests/handoff_bad.log
 	@echo "broken views detected"
+
+# ---------------------------------------------------------------------------
+# ECO 1: refused-pixel counter on release 1.1's routed top
+# ---------------------------------------------------------------------------
+# Release 1.1's sources and scripts stay as they are. The ECO's RTL, bench and
+# case changes are patches in eco/eco1/, applied here to a copy, and its
+# layout change is a stage of its own (flow/eco1.tcl) on a copy of the
+# routed top. The partition is not touched.
+ECO1 = build/bpf_top_eco1
+ECO1_SRC = $(ECO1)/src
+ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
+ECO1_COPIED = rtl tb model tests/cases tests/reset_xcheck
+ECO1_SCRIPTS = flow/common.tcl flow/eco1.tcl flow/eco_procs.tcl flow/clock_procs.tcl flow/bpf_top_eco1/config.mk
+
+.PHONY: eco1-source eco1-synth eco1 gds-eco1
+eco1-source: $(ECO1_SRC)/applied
+eco1-synth: $(ECO1)/1_synth.v
+eco1: $(ECO1)/6_final.odb
+gds-eco1: $(ECO1)/6_final.gds
+
+# Copy the sources and apply the patches
+# A patch that does not apply whole stops the build.
+$(ECO1)/source.hash: FORCE
+	@scripts/update_hash.sh $@ $(ECO1_PATCHES) $$(find $(ECO1_COPIED) -type f | sort)
+
+$(ECO1_SRC)/applied: $(ECO1)/source.hash
+	@echo "== ECO 1: patched sources"
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/tests
+	cp -r rtl tb model $(ECO1_SRC)/
+	cp -r tests/cases tests/reset_xcheck $(ECO1_SRC)/tests/
+	for patch in $(ECO1_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	! find $(ECO1_SRC) -name '*.rej' | grep .
+	touch $@
+
+# Synthesize the patched RTL
+# The netlist is the reference of sign-off's equivalence check. The layout
+# change itself is written by hand in flow/eco1.tcl.
+$(ECO1)/synth.hash: FORCE
+	@scripts/update_hash.sh $@ $(ECO1)/source.hash flow/bpf_top/config.mk
+
+$(ECO1)/1_synth.v: $(ECO1_SRC)/applied $(ECO1)/synth.hash
+	@echo "== ECO 1: synthesis of the patched RTL"
+	rm -rf $(ECO1)/orfs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/bpf_top/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ECO1)/orfs RTL_DIR=$(CURDIR)/$(ECO1_SRC)/rtl \
+	  $(CURDIR)/$(ECO1)/orfs/results/ihp-sg13g2/bpf_top/base/1_2_yosys.v > $(ECO1)/1_synth.log 2>&1 || \
+	  { tail -30 $(ECO1)/1_synth.log; exit 1; }
+	cp $(ECO1)/orfs/results/ihp-sg13g2/bpf_top/base/1_2_yosys.v $@
+	perl -0pi -e 's/(\n\s*bpf_partition)\s*\#\((?:[^()]|\([^()]*\))*\)/$$1/g' $@
+	cp $(ECO1)/orfs/reports/ihp-sg13g2/bpf_top/base/synth_stat.txt $(ECO1)/1_synth_stat.txt
+
+# Apply the ECO to release 1.1's routed top
+$(ECO1)/eco.hash: FORCE
+	@scripts/update_hash.sh $@ $(STAGE_COMMON) $(ECO1_SCRIPTS) flow/bpf_top/config.mk flow/bpf_top/layer_rc.tcl \
+	  constraints/bpf_top.sdc <(scripts/stage_settings.sh bpf_top_eco1 $(RTL_DIR) $(ECO1_SCRIPTS))
+
+$(ECO1)/6_final.odb: build/bpf_top/6_final.odb build/bpf_top/6_final.chains $(ECO1)/eco.hash
+	@echo "== ECO 1: routed top"
+	$(call run_stage,bpf_top_eco1,eco1.tcl,6_final)
+
+# Stream the ECO's layout, as for the levels
+$(ECO1)/6_final.gds: $(ECO1)/6_final.odb build/bpf_partition/6_final.gds build/bpf_top/gds.hash
+	@echo "== ECO 1: GDS"
+	set -a && source <($(SETTINGS) LEVEL=bpf_top_eco1 RTL_DIR=$(RTL_DIR)) && set +a && \
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$PLATFORM_DIR/sg13g2.lyt \
+	  --output $(ECO1)/6_final.lyt --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	  --reference-dir $(ECO1) --map-files $$PLATFORM_DIR/sg13g2.map && \
+	GDS_ALLOW_EMPTY='$(SRAM_LEAF_CELLS)' klayout -zz -rd design_name=bpf_top -rd in_def=$(ECO1)/6_final.def \
+	  -rd in_files="$$PLATFORM_DIR/gds/sg13g2_stdcell.gds $$ADDITIONAL_GDS" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(ECO1)/6_final.lyt -rd layer_map=$$PLATFORM_DIR/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO1)/6_gds.log 2>&1 || { tail -30 $(ECO1)/6_gds.log; exit 1; }
+	klayout -zz -rd gds=$@ -rd def_file=$(ECO1)/6_final.def -rd top=bpf_top -r scripts/check_gds_vias.py \
+	  >> $(ECO1)/6_gds.log 2>&1 || { tail -20 $(ECO1)/6_gds.log; rm -f $@; exit 1; }
+	tail -3 $(ECO1)/6_gds.log
