@@ -277,18 +277,23 @@ Refused pixels
 
 After the first line of a frame the input takes one pixel in every cycle unless the partitions
 or the frame memory hold it back. ``REFUSED_PIXELS`` counts the cycles in which it refuses a
-pixel there, so that software can measure the input time lost on a running chip. A cycle is
-counted when all of the following hold in it:
+pixel there, so that software can measure the input time lost on a running chip.
+
+The input holds at most two pixels and passes them to the partitions in order. It takes a
+frame's ``vid_sof`` pixel when the sequencer grants the frame, and it counts the rows of the
+pixels that it has passed. A cycle is counted when all of the following hold in it, each judged
+on the state at the start of the cycle, before the cycle's transfers:
 
 * ``vid_valid`` is high and ``vid_ready`` is low;
-* the input is writing a frame: the sequencer has granted the frame's ``vid_sof`` pixel, the
-  frame's last pixel has not yet been passed to its partition, and no format error has ended
-  the frame;
-* every pixel of row 0 of the frame has been passed to its partition.
+* the input is writing a frame: the frame was granted in an earlier cycle, its last pixel has
+  not been passed to a partition, and no format error has ended it;
+* at least the 960 pixels of row 0 of the frame have been passed to the partitions.
 
-A format error ends the frame after the cycle in which the pixel in error is the oldest pixel
-that the input holds. The cycle is registered once more inside the input, so the counter adds
-it one cycle later. The count saturates at 0xFF, and ``rst_n`` clears it.
+A format error ends the frame at the end of the cycle in which the pixel in error is the oldest
+pixel that the input holds, and that cycle still counts. The pixel in error is the pixel with a
+wrong ``vid_eol`` (on a column other than 959, or missing on column 959), or the ``vid_sof``
+pixel that arrives before the frame is complete. The hold of that ``vid_sof`` pixel for its own
+grant is not counted.
 
 While ``vid_ready`` is low the input holds two pixels. For a frame without format errors the
 counted cycles are therefore those that refuse the 963rd to the 518,402nd pixel offered, counting
@@ -296,6 +301,26 @@ the frame's ``vid_sof`` pixel as the first. The last two are the next frame's ``
 and the pixel after it, refused while the frame's last pixels are still held. A refusal of the
 first two pixels of row 1 is not counted, nor is the hold of a ``vid_sof`` pixel until its
 grant, nor any refusal outside a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - c
+     - a counted cycle
+   * - c + 1
+     - the input's ``pixel_refused`` register is high, and the counter adds 1 at the end of
+       the cycle unless it holds 0xFF
+   * - c + 2
+     - a read returns the new count
+
+A write that clears the counter in cycle c + 1 leaves it at 1, at any count and at 0xFF too. A
+write in a later cycle leaves 0. The ``clk``-side access of a ring request falls a few cycles
+after its last byte, through the synchronizers, so a clear issued while refusals run may fall
+on either side of any one of them. The count saturates at 255 cycles (2.1 us), so read 0xFF as
+at least that much lost time, and read and clear the register often if you need longer stalls
+measured. ``rst_n`` clears both the counter and ``pixel_refused``.
 
 Back-pressure from the frame memory (``fm_wr_ready`` low) is a legal cause of refusal, so a
 count above 0 is not an error in itself. Each count is one cycle of 8.333 ns in which the video
@@ -470,10 +495,15 @@ their reset values.
      - saturating count of pixels refused after a frame's first line (section Refused
        pixels), from release 1.2
 
-Any other address replies with status [2] set. A write to ``ID`` or ``STATUS`` replies with
-status [2] set and changes nothing. A write of any data to a counter (``FORMAT_ERRORS``,
-``LATE_RESETS`` or ``REFUSED_PIXELS``) clears it and is not an error. Release 1.1 has no
-``REFUSED_PIXELS``, and its node replies to 0x12 with status [2] set. The schedule registers take effect at the next display-frame start. The base registers
+Any other address replies with status [2] set, because the node decodes all eight address
+bits. A write to ``ID`` or ``STATUS`` replies with status [2] set and changes nothing. A write
+of any data to a counter (``FORMAT_ERRORS``, ``LATE_RESETS`` or ``REFUSED_PIXELS``) clears it,
+changes no other register and is not an error. A counter write cut short by ``ring_rst_n`` may
+or may not have cleared the counter, and no reply is sent, so repeat it.
+
+Release 1.1 has no ``REFUSED_PIXELS``, and ``ID`` is 0xB7 in both releases. Its node replies to
+an access to 0x12 with status [2] set and byte 2 at 0, so check status [2] of a read of 0x12
+to tell the releases apart. The schedule registers take effect at the next display-frame start. The base registers
 take effect at once, so you should write them before any traffic.
 
 Partition ports
@@ -706,7 +736,9 @@ If the ``clk`` domain is in reset when the node takes a request, the node replie
 status [1] and [0] set, byte 2 at 0 and no access. Status [2] is set as usual for an unmapped
 address or a write to a read-only register. If the ``clk`` domain enters reset at any time while
 the request is raised, the reply has status [1] set and byte 2 at 0, and the access completes
-whole after the reset ends. A ``ring_rst_n`` clears the node's request, byte counters and reply,
+whole after the reset ends. The node sees a ``clk`` reset through the synchronized ready flag,
+so its start and end reach the node two or three ``ring_clk`` edges late, and an access in that
+window is answered as during the reset. A ``ring_rst_n`` clears the node's request, byte counters and reply,
 and no reply is sent for the packet. An access that the ``clk`` side has already seen
 completes whole, because its address and data registers have no reset. After either reset the
 registers hold either the whole written value or the value they would have without the write,

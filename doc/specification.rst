@@ -960,6 +960,12 @@ that reason in this section.
      - Sign-off's setup check on partition 6: -0.310 ns at slow on 11 endpoints, from
        ``err_in_parity`` through the line-start check and the residual pop into
        ``u_fm_interface/residual_used``.
+   * - edc50e6
+     - ECO 1, as a patch in ``eco/eco1/`` that ``rtl/`` does not take: ``video_in`` flags a
+       pixel refused after the frame's first line, and ``register_ring`` counts it in
+       ``REFUSED_PIXELS`` at 0x12 (section ECO 1: refused-pixel counter).
+     - The specification's promise of one pixel per cycle after the first line could not be
+       measured on a chip.
 
 The line-start check (``line_ready``) is the only use of ``err_in_parity``. It gates
 ``sum_advance`` and, through it, ``pixel_load``, which enable the diffuser registers,
@@ -1017,9 +1023,11 @@ Frozen design
 
 Release 1.1 stays as it is: ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, the constraints,
 every flow script and the partition. ``make`` still builds release 1.1's databases with
-unchanged stage hashes. The RTL, model and testbench changes of the ECO are patches in
-``eco/``, which make applies to a copy of the project. The partition is not touched, so the
-top keeps its GDS, LEF and timing views, and the partition's own sign-off run stands.
+unchanged stage hashes. The RTL and testbench changes of the ECO are patches in ``eco/eco1/``,
+which make applies to a copy of the project. The reference model has no register ring, so it
+needs no change. The partition is not touched, so the top keeps its GDS, LEF, timing views and
+its passing sign-off run. The top's GDS, netlist, parasitics and timing views are written again
+from the ECO's database, and its abstract must keep release 1.1's pins.
 
 RTL change
 ~~~~~~~~~~
@@ -1030,9 +1038,9 @@ RTL change
    * - Unit
      - Change
    * - ``video_in``
-     - new output ``pixel_refused``, a register that is set in the cycle after a counted cycle:
-       ``vid_valid`` high, ``vid_ready`` low, frame state ``START`` or ``ACTIVE`` and row
-       count above 0
+     - new output ``pixel_refused``, a register reset to 0 by ``rst_n`` that is set in the
+       cycle after a counted cycle: ``vid_valid`` high, ``vid_ready`` low, frame state
+       ``START`` or ``ACTIVE`` and row count above 0
    * - ``register_ring``
      - new input ``pixel_refused``, the 8-bit saturating counter ``refused_pixels`` with the
        clearing rule of the other counters, 0x12 decoded as a mapped address that is not
@@ -1040,16 +1048,24 @@ RTL change
    * - ``bpf_top``
      - connects ``pixel_refused``
 
+``video_in`` waits in state ``REQUEST`` from a ``vid_sof`` pixel at its head until the grant,
+and clears its column and row counts there. ``START`` is the cycle after the grant and
+``ACTIVE`` lasts until the frame's last pixel is passed or a format error is found. The row
+count advances when the last pixel of a row is passed to its partition. Both are the RTL's
+registers, so the counted cycles of the Bedstraw-BPF interface follow from them, judged at the
+start of each cycle.
+
 The event is registered inside ``video_in`` because the input lies at the west end of the
-south strip and the register ring at the north strip, about 1,800 um apart, as with
-``format_error``.
+south strip and the register ring at the north strip, as with ``format_error``. The change is
+entered in section RTL freeze and outlines as an ECO, and ``rtl/`` itself stays at release 1.1.
 
 Netlist change
 ~~~~~~~~~~~~~~
 
 The layout change is the smallest netlist change that is equivalent to the patched RTL. It is
 written by hand as gates, not copied from synthesis, and the patched RTL's synthesis serves
-only as the reference for equivalence.
+only as the reference for equivalence. Synthesis recoded the input's two state bits into four
+one-hot flops, so the frame test reads two of them.
 
 .. list-table::
    :header-rows: 1
@@ -1059,51 +1075,87 @@ only as the reference for equivalence.
      - Cells
    * - event register and its input logic (row count above 0, frame state, ``vid_valid`` and
        ``vid_ready``)
-     - ``video_in``'s frame state and row registers, south strip
-     - 1 scan flop, 5 gates
-   * - address 0x12 decode from ``request_address``
+     - ``video_in``'s row registers, south strip
+     - 1 scan flop, 6 gates
+   * - event through the channel nearest to both ends
+     - the channel's ends, just outside the partition row
+     - 2 buffers
+   * - address 0x12 decode from all eight ``request_address`` bits
      - the ring's address registers, north strip
-     - 2 gates
+     - 3 gates
    * - status [2] decode, 0x12 no longer unmapped
      - the ring's reply logic
      - 1 gate
    * - clearing write and read select of 0x12
-     - the ring's register file
+     - ``FORMAT_ERRORS``
      - 3 gates
    * - counter with saturation and clearing
      - ``FORMAT_ERRORS``
      - 8 scan flops, 31 gates
    * - read data of 0x12 into ``read_data_hold``
-     - ``read_data_hold``
+     - each ``read_data_hold`` flop
      - 8 gates
+   * - the counter's clock leaf, and reset and scan enable branches where a net would pass 8
+       loads
+     - the counter
+     - 1 clock buffer, up to 3 buffers
 
-That is 9 flops and 50 gates. The status [2] gate takes the old decode's output net and feeds
-its two loads, and each read gate takes the old data input of one ``read_data_hold`` flop.
-No existing cell is resized, moved or removed, except filler cells where the new cells go.
+That is 9 flops, 52 gates and up to 6 buffers. The new flops carry the names that synthesis
+gives the patched RTL's registers (``u_video_in/pixel_refused`` and
+``u_register_ring/refused_pixels[7:0]``). The status [2] gate takes the old decode's output
+net, which has two loads (the reply status mux and the reply data's clear), and each read gate
+takes the old data input of one ``read_data_hold`` flop. At an access to 0x12 release 1.1's
+read select gives 0, so the count is ORed in. No existing cell is resized, moved or removed,
+except filler cells where the new cells go.
 
 Placement, scan and clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The new cells go into free rows beside the logic that they serve. Every start cell is locked
-while they are legalized, and the filler cells under them are the only start cells removed.
-The new flops are scan flops with ``scan_en`` as their enable. The event register joins the
-nearest top ``clk`` chain in the south strip and the counter the nearest one in the north
-strip, each spliced in between two neighbouring flops of that chain, and the chain list of the
-top is written again with the new lengths. The chains stay within the 10% balance of section
-Test.
+Every filler is taken out, every start cell is locked, and the new cells are legalized into
+free sites beside the logic that they serve. Each start filler then goes back with its name,
+cell and place unless a new cell covers it, and the gaps beside the new cells get fillers of
+their own. The fillers under the new cells are thus the only start cells removed.
 
-The new flops hang on existing leaf nets of the top's ``clk`` tree, each on a leaf with fewer
-than 8 sinks (the kit's fanout limit) among those that clock the registers around it. Their
-arrival is read on the estimated wires before routing and must lie within the spread of those
-registers, because the flat skew margin is only 0.097 ns (0.603 ns of 0.7 ns at slow).
+The new flops are scan flops. The event register joins the nearest top ``clk`` chain and the
+counter the nearest top ``clk`` chain to it, each spliced in between two neighbouring flops,
+and the top's chain list is written again. Both top ``clk`` chains hold 2,821 flops in release
+1.1, so they end at most 9 flops apart, well within the 10% of section Test. No ``ring_clk``
+chain is used. A new scan enable, reset or tapped net may not pass the kit's limit of 8 loads:
+where a branch is full, the nearest branch of the same buffer tree with room serves, or a copy
+of its buffer on the nearest net of the tree with room.
+
+The new flops hang on the top's ``clk`` tree with at most 8 sinks on any leaf, and only on a
+leaf that no clock gate feeds, since a gated leaf would stop the count. The event register
+joins the leaf of a ``video_in`` register with room. The ring's leaves have no room for eight,
+so the counter gets a leaf of its own, a copy of the leaf buffer of ``FORMAT_ERRORS`` on that
+leaf's parent net, which gives it their latency. Each new sink's arrival is read on the global
+route before detailed routing and must lie within the arrivals of the sinks of its leaf, or of
+the leaf that it copies, widened by 0.02 ns, because the flat skew margin is only 0.097 ns
+(0.603 ns of 0.7 ns at slow). After routing the flat clock check and ``make clock-sinks`` run on
+the ECO's database.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The event path is a register-to-register path in ``clk`` from ``pixel_refused`` through the two
+channel buffers, about 1.4 mm east, 1.7 mm north and 0.1 mm east again, into the counter's
+logic. It has the full period less the uncertainty, about 8.08 ns, and needs about 1.5 ns of
+wire and buffers and 1.5 ns of logic. The address decode runs from ``request_address`` in
+``ring_clk`` into the clearing write and the read select in ``clk``. It is covered by the
+existing ``set_max_delay`` of 8.333 ns between the two clocks, whose reason stands: the address
+is held from the request until the acknowledge returns, and the ``clk`` side reads it only
+after the synchronized request. Sign-off's crossing check judges it as a qualified crossing.
+The event's input logic takes ``vid_valid`` after its input buffer. Hold is judged at the fast
+corner in both modes on the extracted wires, and a miss is repaired by delay buffers only.
 
 Routing and repair
 ~~~~~~~~~~~~~~~~~~
 
 Only the touched nets are routed: the new nets and every existing net that gains or loses a
-pin. Global routing runs incrementally, then detailed routing. The touched paths are repaired
-on the extracted wires, then the antenna repair runs and the strict antenna check judges the
-top's GDS, the fillers are restored and the GDS is streamed.
+pin. Global routing runs incrementally, then detailed routing. The touched paths are timed on
+the extracted wires, and a repair runs only if the extraction shows a miss, with no margin, so
+that no start cell is resized for the estimate's sake. Then the antenna repair runs, the strict
+antenna check judges the top's GDS, the fillers go back and the GDS is streamed.
 
 Expected size
 ~~~~~~~~~~~~~
@@ -1139,4 +1191,10 @@ Sign-off of the ECO
 ``signoff/bpf_top_eco1.toml`` includes the top's limits and judges the ECO's database against
 release 1.1's routed top with a ``[frozen]`` table. Ports, pins, pin order, outline and
 placement are kept, and only the removed fillers are excepted. Its goals hold the frozen
-figures to the estimate above, and its bench and design files are the patched copy.
+figures to the estimate above, and its bench and design files are the patched copy. Its
+``equiv`` check compares the ECO's netlist with the patched RTL's synthesis, and ``rtl`` with
+the patched RTL. The DRC runs the kit's extra rules on its GDS in a run of its own. The
+project's own checks run on the ECO's block: flat timing in both modes and corners, the flat
+clock tree, the layout targets, the scan check and scan shift simulation through every chain,
+the reset X check on the patched RTL and static IR drop. ``make signoff`` runs the ECO after
+both levels, and the hand-off views are written from the ECO's database.
