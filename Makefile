@@ -194,7 +194,10 @@ SIGNOFF_CORES ?= 12
 ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad formal formal-bad check-antenna-strict-bad
 	@echo "CI PASSED"
 
-ci-signoff: ci-signoff-bpf_partition ci-signoff-bpf_top
+ci-signoff: ci-signoff-bpf_partition ci-signoff-bpf_top ci-signoff-bpf_top_eco1
+
+# ECO 1's bench and design files are the patched copy
+ci-signoff-bpf_top_eco1: eco1-source
 
 ci-signoff-%:
 	@echo "== $*: sign-off of lock, design, bench, coverage and mutants"
@@ -583,12 +586,15 @@ antenna-strict-top: gds-top
 	$(MAKE) --no-print-directory check-antenna-strict && echo PASS > $(SIGNOFF_RUNS)/antenna_strict.verdict || \
 	  echo FAIL > $(SIGNOFF_RUNS)/antenna_strict.verdict
 
-signoff: signoff-partition signoff-top antenna-strict-top
+signoff: signoff-partition signoff-top antenna-strict-top signoff-eco1 antenna-strict-eco1
 	rm -f $(SIGNOFF_RUNS)/failed
 	grep -q PASS $(SIGNOFF_RUNS)/bpf_partition.verdict || echo bpf_partition >> $(SIGNOFF_RUNS)/failed
 	grep -q PASS $(SIGNOFF_RUNS)/bpf_top.verdict || echo bpf_top >> $(SIGNOFF_RUNS)/failed
 	grep -q PASS $(SIGNOFF_RUNS)/antenna_strict.verdict || echo check-antenna-strict >> $(SIGNOFF_RUNS)/failed
+	grep -q PASS $(SIGNOFF_RUNS)/bpf_top_eco1.verdict || echo bpf_top_eco1 >> $(SIGNOFF_RUNS)/failed
+	grep -q PASS $(SIGNOFF_RUNS)/antenna_strict_eco1.verdict || echo antenna-strict-eco1 >> $(SIGNOFF_RUNS)/failed
 	$(MAKE) --no-print-directory -k own-checks FLAT_OPTIONS="$(SIGNOFF_FLAT)" || echo own-checks >> $(SIGNOFF_RUNS)/failed
+	$(MAKE) --no-print-directory -k own-checks-eco1 || echo own-checks-eco1 >> $(SIGNOFF_RUNS)/failed
 	@if [ -s $(SIGNOFF_RUNS)/failed ]; then echo "NOT SIGNED OFF:" $$(cat $(SIGNOFF_RUNS)/failed); exit 1; fi
 	@echo "SIGNED OFF"
 
@@ -603,7 +609,6 @@ SPEF_NAME_typ = typ_1p20V_25C
 SPEF_NAME_fast = fast_1p32V_m40C
 signoff_spef = $(SIGNOFF_RUNS)/$(1)/parasitics/$(SPEF_NAME_$(2)).spef
 level_spef = $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,$(1),$(corner)))
-HANDOFF_SPEF = $(call level_spef,bpf_partition) $(call level_spef,bpf_top)
 
 define SIGNOFF_SPEF_RULE
 $(call level_spef,$(1)): build/$(1)/6_final.odb
@@ -611,6 +616,7 @@ $(call level_spef,$(1)): build/$(1)/6_final.odb
 endef
 $(eval $(call SIGNOFF_SPEF_RULE,bpf_partition))
 $(eval $(call SIGNOFF_SPEF_RULE,bpf_top))
+$(eval $(call SIGNOFF_SPEF_RULE,bpf_top_eco1))
 
 # Run one view session on a level's final database
 # Arguments: level, view, output, extra settings, log name.
@@ -640,23 +646,56 @@ views-top: $(TOP_VIEWS)
 
 # Collect the views of both levels
 # The partition's abstract and models are the ones that the top was built
-# with. Netlists and the top's constraints by mode are written here.
-handoff: gds-partition gds-top $(PARTITION_VIEWS) $(TOP_VIEWS) $(HANDOFF_SPEF)
-	@echo "== hand-off views"
+# with. Netlists and the top's constraints by mode are written here. The
+# delivered top is release 1.1's with ECO 1; HANDOFF_TOP=bpf_top gives
+# release 1.1's own views.
+HANDOFF_TOP ?= bpf_top_eco1
+HANDOFF_TOP_VIEWS = $(addprefix build/$(HANDOFF_TOP)/bpf_top,.lef _slow.lib _typ.lib _fast.lib)
+HANDOFF_SPEF = $(call level_spef,bpf_partition) $(call level_spef,$(HANDOFF_TOP))
+
+handoff: gds-partition build/$(HANDOFF_TOP)/6_final.gds $(PARTITION_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_SPEF)
+	@echo "== hand-off views of bpf_partition and $(HANDOFF_TOP)"
 	rm -rf $(HANDOFF)
-	for level in bpf_partition bpf_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/$$level.lef build/$$level/$${level}_{slow,typ,fast}.lib $(HANDOFF)/$$level/; \
-	done
-	$(foreach level,bpf_partition bpf_top,$(foreach corner,$(HANDOFF_CORNERS),\
-	  cp $(call signoff_spef,$(level),$(corner)) $(HANDOFF)/$(level)/$(level)_$(corner).spef;))
+	mkdir -p $(HANDOFF)/bpf_partition $(HANDOFF)/bpf_top
+	cp build/bpf_partition/6_final.gds $(HANDOFF)/bpf_partition/bpf_partition.gds
+	cp $(PARTITION_VIEWS) $(HANDOFF)/bpf_partition/
+	cp build/$(HANDOFF_TOP)/6_final.gds $(HANDOFF)/bpf_top/bpf_top.gds
+	cp $(HANDOFF_TOP_VIEWS) $(HANDOFF)/bpf_top/
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(call signoff_spef,bpf_partition,$(corner)) $(HANDOFF)/bpf_partition/bpf_partition_$(corner).spef; \
+	  cp $(call signoff_spef,$(HANDOFF_TOP),$(corner)) $(HANDOFF)/bpf_top/bpf_top_$(corner).spef;)
 	$(call run_view,bpf_partition,netlist,$(HANDOFF)/bpf_partition/bpf_partition,,netlist)
-	$(call run_view,bpf_top,netlist,$(HANDOFF)/bpf_top/bpf_top,,netlist)
-	$(call run_view,bpf_top,sdc,$(HANDOFF)/bpf_top/bpf_top_func.sdc,MODE=func,func)
-	$(call run_view,bpf_top,sdc,$(HANDOFF)/bpf_top/bpf_top_scan_shift.sdc,MODE=scan_shift,scan_shift)
+	$(call run_view,$(HANDOFF_TOP),netlist,$(HANDOFF)/bpf_top/bpf_top,,netlist)
+	$(call run_view,$(HANDOFF_TOP),sdc,$(HANDOFF)/bpf_top/bpf_top_func.sdc,MODE=func,func)
+	$(call run_view,$(HANDOFF_TOP),sdc,$(HANDOFF)/bpf_top/bpf_top_scan_shift.sdc,MODE=scan_shift,scan_shift)
 	ls -l $(HANDOFF)/*
 	$(MAKE) --no-print-directory check-handoff
+
+# Write the ECO's abstract and timing models
+ECO1_VIEWS = $(addprefix $(ECO1)/bpf_top,.lef _slow.lib _typ.lib _fast.lib)
+$(ECO1_VIEWS) &: $(ECO1)/6_final.odb scripts/handoff_views.tcl constraints/bpf_top.sdc $(PARTITION_VIEWS) \
+		$(call level_spef,bpf_top_eco1)
+	@echo "== bpf_top_eco1: abstract and timing models"
+	$(call run_view,bpf_top_eco1,lef,$(ECO1)/bpf_top.lef,,lef)
+	$(call run_view,bpf_top_eco1,liberty,$(ECO1)/bpf_top_slow.lib,CORNER=slow,slow)
+	$(call run_view,bpf_top_eco1,liberty,$(ECO1)/bpf_top_typ.lib,CORNER=typ TYP_LIB_FILES="$(TOP_TYP_LIB_FILES)",typ)
+	$(call run_view,bpf_top_eco1,liberty,$(ECO1)/bpf_top_fast.lib,CORNER=fast,fast)
+
+# Hold the ECO's abstract to release 1.1's pins
+.PHONY: check-eco1-pins check-eco1-pins-bad
+check-eco1-pins: $(ECO1)/bpf_top.lef build/bpf_top/bpf_top.lef
+	@echo "== ECO 1: LEF pins against release 1.1's"
+	$(PYTHON) scripts/compare_lef_pins.py build/bpf_top/bpf_top.lef $(ECO1)/bpf_top.lef
+
+# Show that the comparison catches a moved pin
+check-eco1-pins-bad: $(ECO1)/bpf_top.lef
+	@echo "== LEF pins with vid_valid moved, which must fail"
+	mkdir -p build/tests
+	perl -0pe 's/(PIN vid_valid\n(?:.*\n)*?\s*RECT )(\S+)/$$1 . ($$2 + 1.0)/e' $(ECO1)/bpf_top.lef > build/tests/eco1_pins_bad.lef
+	! $(PYTHON) scripts/compare_lef_pins.py $(ECO1)/bpf_top.lef build/tests/eco1_pins_bad.lef > build/tests/eco1_pins_bad.log 2>&1
+	grep -q 'FAIL  pin vid_valid differs' build/tests/eco1_pins_bad.log
+	grep -q 'LEF PINS FAILED' build/tests/eco1_pins_bad.log
+	@echo "moved pin detected"
 
 # Read the views back into the tools
 check-handoff:
@@ -773,3 +812,49 @@ $(ECO1)/6_final.gds: $(ECO1)/6_final.odb build/bpf_partition/6_final.gds build/b
 	klayout -zz -rd gds=$@ -rd def_file=$(ECO1)/6_final.def -rd top=bpf_top -r scripts/check_gds_vias.py \
 	  >> $(ECO1)/6_gds.log 2>&1 || { tail -20 $(ECO1)/6_gds.log; rm -f $@; exit 1; }
 	tail -3 $(ECO1)/6_gds.log
+
+# Judge ECO 1 and run the own checks on its block
+# The ECO's configuration compares its database with release 1.1's routed
+# top under [frozen]. The flat checks read the partition's sign-off netlist
+# and parasitics with the ECO's.
+SIGNOFF_FLAT_ECO1 = --partition-netlist $(SIGNOFF_RUNS)/bpf_partition/layout/final.v \
+	--partition-spef $(SIGNOFF_RUNS)/bpf_partition/parasitics/{corner}.spef \
+	--top-netlist $(SIGNOFF_RUNS)/bpf_top_eco1/layout/final.v \
+	--top-spef $(SIGNOFF_RUNS)/bpf_top_eco1/parasitics/{corner}.spef
+
+.PHONY: signoff-eco1 antenna-strict-eco1 own-checks-eco1 check-scan-eco1 check-reset-xcheck-eco1 ir-drop-eco1
+signoff-eco1: gds-eco1 $(ECO1)/1_synth.v
+	mkdir -p $(SIGNOFF_RUNS)
+	rm -f $(SIGNOFF_RUNS)/bpf_top_eco1.verdict
+	@echo "== bpf_top_eco1: sign-off"
+	$(SIGNOFF) run signoff/bpf_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/bpf_top_eco1 || true
+	grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/bpf_top_eco1/report.json && echo PASS > $(SIGNOFF_RUNS)/bpf_top_eco1.verdict || \
+	  echo FAIL > $(SIGNOFF_RUNS)/bpf_top_eco1.verdict
+
+antenna-strict-eco1: gds-eco1
+	mkdir -p $(SIGNOFF_RUNS)
+	rm -f $(SIGNOFF_RUNS)/antenna_strict_eco1.verdict
+	@echo "== strict antenna check of the ECO's layout"
+	$(PYTHON) scripts/check_antenna_strict.py run $(ECO1)/6_final.gds bpf_top build/antenna_strict_eco1 \
+	  --threads $(ANTENNA_STRICT_THREADS) && echo PASS > $(SIGNOFF_RUNS)/antenna_strict_eco1.verdict || \
+	  echo FAIL > $(SIGNOFF_RUNS)/antenna_strict_eco1.verdict
+
+own-checks-eco1:
+	$(MAKE) --no-print-directory -k check-clock-tree check-flat-timing FLAT_OPTIONS="$(SIGNOFF_FLAT_ECO1)"
+	$(MAKE) --no-print-directory -k check-targets TARGET_OPTIONS="--top $(ECO1)/6_final.odb"
+	$(MAKE) --no-print-directory -k check-scan-eco1 check-reset-xcheck-eco1 ir-drop-eco1
+
+# Check and flush the chains with the new lengths
+check-scan-eco1: $(ECO1)/6_final.odb
+	@echo "== scan chains of the ECO's block"
+	$(PYTHON) scripts/check_scan.py --level bpf_top --odb $(ECO1)/6_final.odb
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(ECO1)/6_final.odb --odb build/bpf_partition/6_final.odb \
+	  --work $(ECO1)/scan_sim
+
+check-reset-xcheck-eco1: $(ECO1_SRC)/applied
+	@echo "== reset X check of the patched RTL"
+	$(ECO1_SRC)/tests/reset_xcheck/run.sh good
+
+ir-drop-eco1:
+	@echo "== static IR drop through the partition and the ECO's top"
+	$(PYTHON) scripts/ir_drop_figures.py --report bpf_top=$(SIGNOFF_RUNS)/bpf_top_eco1/report.json

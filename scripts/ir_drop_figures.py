@@ -74,7 +74,8 @@ def main():
     for level in LEVELS:
         print(f"reading {os.path.relpath(paths[level], ROOT)}", flush=True)
         name, rails, notes = read_level(paths[level])
-        if name != level:
+        # A configuration of an ECO on a level is named after the level
+        if name != level and not name.startswith(f"{level}_eco"):
             fail(f"{paths[level]} is the report of {name}, not {level}")
         levels[level] = rails
         for note in notes:
