@@ -1065,7 +1065,9 @@ Netlist change
 The layout change is the smallest netlist change that is equivalent to the patched RTL. It is
 written by hand as gates, not copied from synthesis, and the patched RTL's synthesis serves
 only as the reference for equivalence. Synthesis recoded the input's two state bits into four
-one-hot flops, so the frame test reads two of them.
+one-hot flops whose names do not follow the state codes, so the ECO stage finds ``WAIT_SOF`` as
+the flop that resets to 1 and ``REQUEST`` as the one that drives ``sof_request``, and the frame
+test reads the other two.
 
 .. list-table::
    :header-rows: 1
@@ -1084,8 +1086,8 @@ one-hot flops, so the frame test reads two of them.
      - the ring's address registers, north strip
      - 3 gates
    * - status [2] decode, 0x12 no longer unmapped
-     - the ring's reply logic
-     - 1 gate
+     - the ring's registered address decode
+     - 3 gates
    * - clearing write and read select of 0x12
      - ``FORMAT_ERRORS``
      - 3 gates
@@ -1100,11 +1102,13 @@ one-hot flops, so the frame test reads two of them.
      - the counter
      - 1 clock buffer, up to 3 buffers
 
-That is 9 flops, 52 gates and up to 6 buffers. The new flops carry the names that synthesis
+That is 9 flops, 54 gates and up to 6 buffers. The new flops carry the names that synthesis
 gives the patched RTL's registers (``u_video_in/pixel_refused`` and
-``u_register_ring/refused_pixels[7:0]``). The status [2] gate takes the old decode's output
-net, which has two loads (the reply status mux and the reply data's clear), and each read gate
-takes the old data input of one ``read_data_hold`` flop. At an access to 0x12 release 1.1's
+``u_register_ring/refused_pixels[7:0]``). Synthesis registered the decode of the address's low five
+bits in a flop of its own, loaded with ``request_address``, and checks the high bits after it.
+The status [2] gates add the low bits of 0x12 to that flop's input, decoded from the address
+registers' inputs, so the reply status and the reply data's clear follow as in the patched
+RTL's synthesis. Each read gate takes the old data input of one ``read_data_hold`` flop. At an access to 0x12 release 1.1's
 read select gives 0, so the count is ORed in. No existing cell is resized, moved or removed,
 except filler cells where the new cells go.
 

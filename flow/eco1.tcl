@@ -113,7 +113,8 @@ note "fillers taken out: [llength $fillers]"
 global_route -start_incremental
 
 # Create and connect cells
-# A connection names a net object, or a new net by name.
+# A connection names a net object, or a new net by name. The ECO's own
+# nets end in _net, so that no net shares a cell's name in the netlist.
 set new_insts {}
 set anchors [dict create]
 proc leaf_sinks {net} {
@@ -127,6 +128,9 @@ proc leaf_sinks {net} {
 }
 
 proc new_net {name} {
+    if {[string match ${::prefix}* $name]} {
+        append name _net
+    }
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $::block $name]
@@ -228,10 +232,25 @@ proc branch_with_room {reference count anchor name} {
 }
 
 # Event register beside the video input's frame state
-# Synthesis recoded the input's state into one-hot flops, state[k] for state
-# k: START is 2 and ACTIVE 3.
+# Synthesis recoded the input's state into four one-hot flops whose names
+# do not follow the state codes. WAIT_SOF is the one that resets to 1 and
+# REQUEST the one that drives sof_request, so START and ACTIVE, the states
+# of a frame being written, are the other two.
+set frame_states {}
+set waiting {}
+set requesting {}
 foreach bit {0 1 2 3} {
-    register u_video_in/state\[$bit\]
+    set flop [register u_video_in/state\[$bit\]]
+    if {[string match {*_PN1_} [$flop getName]]} {
+        lappend waiting $flop
+    } elseif {[[pin_net $flop Q] getName] eq "sof_request"} {
+        lappend requesting $flop
+    } else {
+        lappend frame_states [pin_net $flop Q]
+    }
+}
+if {[llength $frame_states] != 2 || [llength $waiting] != 1 || [llength $requesting] != 1} {
+    error "the input's state flops are not one-hot as expected"
 }
 set valid [port_logic_net vid_valid]
 set ready [register_q u_video_in/u_input_station/in_ready]
@@ -251,8 +270,8 @@ add_cell ${prefix}row_middle sg13g2_or4_1 $video_anchor [list A [lindex $rows 4]
     C [lindex $rows 6] D [lindex $rows 7] X ${prefix}row_middle]
 add_cell ${prefix}row_above_0 sg13g2_or4_1 $video_anchor [list A ${prefix}row_low B ${prefix}row_middle \
     C [lindex $rows 8] D [lindex $rows 9] X ${prefix}row_above_0]
-add_cell ${prefix}in_frame sg13g2_or2_1 $video_anchor [list A [register_q u_video_in/state\[2\]] \
-    B [register_q u_video_in/state\[3\]] X ${prefix}in_frame]
+add_cell ${prefix}in_frame sg13g2_or2_1 $video_anchor [list A [lindex $frame_states 0] \
+    B [lindex $frame_states 1] X ${prefix}in_frame]
 add_cell ${prefix}refused_next sg13g2_and3_1 $video_anchor [list A ${prefix}refused_offer \
     B ${prefix}row_above_0 C ${prefix}in_frame X ${prefix}refused_next]
 set event_flop [add_cell {u_video_in/pixel_refused$_DFF_PN0_} sg13g2_sdfrbpq_1 $video_anchor \
@@ -302,25 +321,47 @@ add_cell ${prefix}address_12 sg13g2_and4_1 $address_anchor [list A ${prefix}addr
 set address_12 [new_net ${prefix}address_12]
 
 # Map 0x12 in the reply status
-# Both of the reply's loading states take status [2] from the access error,
-# so the flop's input is a mux whose other leg holds its own output.
+# Synthesis registered the decode of the address's low five bits in a flop
+# of its own, loaded with request_address, and checks the high bits after
+# it. Its input takes the low bits of 0x12 too, decoded from the address
+# registers' inputs. The status flop's input is a mux whose other leg holds
+# its own output, and the mux's data comes from a gate that reads the
+# decode flop.
 set status_flop [register u_register_ring/reply_status\[2\]]
 set status_mux [driver_of [pin_net $status_flop D]]
 if {![string match sg13g2_mux2_* [[$status_mux getMaster] getName]] ||
         [pin_net $status_mux A0] ne [pin_net $status_flop Q]} {
     error "reply_status\[2\] is not loaded through a hold mux"
 }
-set access_error [pin_net $status_mux A1]
-set access_error_loads [$access_error getITerms]
-set status_gate [add_cell ${prefix}access_error sg13g2_nor2b_1 [$status_mux getLocation] \
-    [list A $address_12 B_N $access_error Y ${prefix}access_error]]
-foreach iterm $access_error_loads {
-    if {![$iterm isOutputSignal]} {
-        $iterm disconnect
-        $iterm connect [new_net ${prefix}access_error]
+set error_gate [driver_of [pin_net $status_mux A1]]
+set decode_flops {}
+foreach iterm [$error_gate getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    if {![catch {driver_of [$iterm getNet]} driver] && [string match sg13g2_sdf* [[$driver getMaster] getName]]} {
+        lappend decode_flops $driver
     }
 }
-note "access error [$access_error getName]: [expr {[llength $access_error_loads] - 1}] loads moved behind ${prefix}access_error"
+if {[llength $decode_flops] != 1} {
+    error "no single decode flop behind the access error ([llength $decode_flops] found)"
+}
+set decode_flop [lindex $decode_flops 0]
+set next_address {}
+for {set bit 0} {$bit < 5} {incr bit} {
+    lappend next_address [pin_net [register u_register_ring/request_address\[$bit\]] D]
+}
+set decode_anchor [$decode_flop getLocation]
+add_cell ${prefix}next_low_clear sg13g2_nor3_1 $decode_anchor [list A [lindex $next_address 3] \
+    B [lindex $next_address 2] C [lindex $next_address 0] Y ${prefix}next_low_clear]
+add_cell ${prefix}next_low_12 sg13g2_and3_1 $decode_anchor [list A [lindex $next_address 4] \
+    B [lindex $next_address 1] C ${prefix}next_low_clear X ${prefix}next_low_12]
+set old_decode [pin_net $decode_flop D]
+[$decode_flop findITerm D] disconnect
+add_cell ${prefix}decode_12 sg13g2_or2_1 $decode_anchor [list A $old_decode B ${prefix}next_low_12 \
+    X ${prefix}decode_12]
+[$decode_flop findITerm D] connect [new_net ${prefix}decode_12]
+note "status: [$decode_flop getName] decodes 0x12 too"
 
 # Clearing write and read select beside the other counters
 set counter_references {}
@@ -564,7 +605,7 @@ foreach inst $new_insts {
         }
     }
 }
-foreach net [concat [list $access_error] [lmap name [concat $event_link $counter_link] {pin_net [$block findInst $name] SCD}]] {
+foreach net [concat [list $old_decode] [lmap name [concat $event_link $counter_link] {pin_net [$block findInst $name] SCD}]] {
     if {[lsearch -exact $touched_nets $net] < 0} {
         lappend touched_nets $net
     }
@@ -660,8 +701,8 @@ proc new_endpoints {} {
     foreach name [concat $::event_link $::counter_link] {
         lappend pins [get_pins [[[$::block findInst $name] findITerm SCD] getName]]
     }
-    foreach name {u_register_ring/reply_status\[2\]} {
-        lappend pins [get_pins [[[register $name] findITerm D] getName]]
+    foreach inst [list [register u_register_ring/reply_status\[2\]] $::decode_flop] {
+        lappend pins [get_pins [[$inst findITerm D] getName]]
     }
     return $pins
 }
@@ -783,7 +824,7 @@ if {[llength $pads]} {
     foreach name $pads {
         incr count
         set pin [get_pins $name]
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         lassign [$inst getLocation] x y
         insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location [list [microns $x] [microns $y]] \
             -buffer_name ${prefix}hold_$count -net_name ${prefix}hold_${count}_net

@@ -8,12 +8,11 @@ gds = "build/bpf_top_eco1/6_final.gds"
 
 # Release 1.1's routed top is the start
 # The ECO places new cells in free rows and moves no start cell. The filler
-# cells under the new cells are the only start cells removed.
+# cells under the new cells are the only start cells removed, and the
+# comparison does not count fillers, so nothing is excepted.
 [frozen]
 start = "build/bpf_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells give way to the ECO's new cells, as the specification allows (section ECO 1, Placement, scan and clock)"
 
 # The ECO's size, held to the specification's estimate (section ECO 1, Expected size)
 [[goal]]
