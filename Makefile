@@ -191,7 +191,8 @@ check-floorplan-bad:
 
 # Continuous integration
 SIGNOFF_CORES ?= 12
-ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad formal formal-bad check-antenna-strict-bad
+ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad formal formal-bad check-antenna-strict-bad \
+	check-extra-rules-bad
 	@echo "CI PASSED"
 
 ci-signoff: ci-signoff-bpf_partition ci-signoff-bpf_top ci-signoff-bpf_top_eco1
@@ -858,3 +859,28 @@ check-reset-xcheck-eco1: $(ECO1_SRC)/applied
 ir-drop-eco1:
 	@echo "== static IR drop through the partition and the ECO's top"
 	$(PYTHON) scripts/ir_drop_figures.py --report bpf_top=$(SIGNOFF_RUNS)/bpf_top_eco1/report.json
+
+# Extra DRC rules in deep mode
+# Sign-off runs the kit's extra rules as one flat deck, which on the top
+# grew past this machine's memory and was killed. The same deck in deep mode
+# stands in for it here; see signoff/pending.
+EXTRA_RULES_THREADS ?= 4
+.PHONY: check-extra-rules-top check-extra-rules-eco1 check-extra-rules-bad
+check-extra-rules-top: build/bpf_top/6_final.gds
+	@echo "== extra DRC rules on release 1.1's top, deep mode"
+	$(PYTHON) scripts/check_extra_rules.py run $< bpf_top build/extra_rules/bpf_top --threads $(EXTRA_RULES_THREADS)
+
+check-extra-rules-eco1: $(ECO1)/6_final.gds
+	@echo "== extra DRC rules on the ECO's top, deep mode"
+	$(PYTHON) scripts/check_extra_rules.py run $< bpf_top build/extra_rules/bpf_top_eco1 --threads $(EXTRA_RULES_THREADS)
+
+# Show that the check catches a Metal1 shape under the minimum area
+check-extra-rules-bad:
+	@echo "== extra DRC rules on a layout with a small Metal1 shape, which must fail"
+	mkdir -p build/tests
+	klayout -b -r tests/cases/extra_rules_bad.py -rd out=build/tests/extra_rules_bad.gds
+	! $(PYTHON) scripts/check_extra_rules.py run build/tests/extra_rules_bad.gds extra_rules_bad \
+	  build/tests/extra_rules_bad --threads 2 > build/tests/extra_rules_bad.log 2>&1
+	grep -q 'M1.d: 1' build/tests/extra_rules_bad.log
+	grep -q 'EXTRA RULES FAIL' build/tests/extra_rules_bad.log
+	@echo "small Metal1 shape detected"
