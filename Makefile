@@ -795,7 +795,7 @@ $(ECO1)/eco.hash: FORCE
 	@scripts/update_hash.sh $@ $(STAGE_COMMON) $(ECO1_SCRIPTS) flow/bpf_top/config.mk flow/bpf_top/layer_rc.tcl \
 	  constraints/bpf_top.sdc <(scripts/stage_settings.sh bpf_top_eco1 $(RTL_DIR) $(ECO1_SCRIPTS))
 
-$(ECO1)/6_final.odb: build/bpf_top/6_final.odb build/bpf_top/6_final.chains $(ECO1)/eco.hash
+$(ECO1)/6_final.odb: build/bpf_top/6_final.odb $(ECO1)/eco.hash
 	@echo "== ECO 1: routed top"
 	$(call run_stage,bpf_top_eco1,eco1.tcl,6_final)
 
