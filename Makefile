@@ -10,6 +10,9 @@ SIGNOFF ?= signoff
 # Extra flags for both levels' sign-off runs in make signoff, such as --release
 # for a release run
 SIGNOFF_FLAGS ?=
+# Build folder of ECO 1 on the top, and its patched copy of the sources
+ECO1 = build/bpf_top_eco1
+ECO1_SRC = $(ECO1)/src
 
 .PHONY: all partition top ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad FORCE
 all: partition top
@@ -743,8 +746,6 @@ check-handoff-bad:
 # case changes are patches in eco/eco1/, applied here to a copy, and its
 # layout change is a stage of its own (flow/eco1.tcl) on a copy of the
 # routed top. The partition is not touched.
-ECO1 = build/bpf_top_eco1
-ECO1_SRC = $(ECO1)/src
 ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 ECO1_COPIED = rtl tb model tests/cases tests/reset_xcheck
 ECO1_SCRIPTS = flow/common.tcl flow/eco1.tcl flow/eco_procs.tcl flow/clock_procs.tcl flow/bpf_top_eco1/config.mk
