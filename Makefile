@@ -544,6 +544,8 @@ layout-pictures:
 	$(PYTHON) scripts/layout_picture.py --def build/bpf_partition/6_final.def --out runs/partition_final.png --width 860
 	$(PYTHON) scripts/layout_picture.py --def build/bpf_top/6_final.def --lef build/bpf_partition/bpf_partition.lef \
 	  --out runs/top_final.png --width 1400
+	$(PYTHON) scripts/layout_picture.py --def $(ECO1)/6_final.def --lef build/bpf_partition/bpf_partition.lef \
+	  --out runs/top_eco1_final.png --width 1400
 
 # ---------------------------------------------------------------------------
 # Sign-off runs and hand-off views

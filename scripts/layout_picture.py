@@ -26,6 +26,7 @@ UNITS = [
     ("u_dmd_port", "u_dmd_port", "#edc948"),
     ("u_register_ring", "u_register_ring", "#76b7b2"),
     ("clock_tree", "clock tree", "#000000"),
+    ("eco1", "ECO 1 cells, drawn 3 pixels wide", "#ff00ff"),
     ("other", "other cells and buffers", "#bab0ac"),
 ]
 SEQUENCER_STATIONS = {"gen_station.u_fetch_register", "gen_station.u_load_register",
@@ -41,9 +42,14 @@ def fail(message):
     sys.exit(1)
 
 
+ECO1_FLOPS = re.compile(r"^(u_video_in/pixel_refused|u_register_ring/refused_pixels\[\d\])\$")
+
+
 def unit_of(name):
     """The unit of a cell, from the first level of its hierarchical name."""
     name = name.replace("\\", "")
+    if "eco1_" in name or ECO1_FLOPS.match(name):
+        return "eco1"
     if "/" not in name:
         if name.startswith(("clkbuf", "clkload", "clknet", "clk_tree")):
             return "clock_tree"
@@ -162,6 +168,10 @@ def main():
     canvas.shapes(die_layer).insert(die_box)
 
     # Sort the cells by unit, leaving out fill
+    # ECO cells are a few microns wide, so they are drawn 3 pixels across.
+    wide = die_box.width() > 1.6 * die_box.height()
+    legend_pixels = 0 if wide else 270
+    pixel = die_box.width() / (arguments.width - legend_pixels - 20)
     counts = {key: 0 for key in layers}
     skipped = 0
     blocks = []
@@ -177,6 +187,10 @@ def main():
             skipped += 1
             continue
         unit = unit_of(name)
+        if unit == "eco1":
+            centre = box.center()
+            half = round(1.5 * pixel)
+            box = db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
         canvas.shapes(layers[unit]).insert(box)
         counts[unit] += 1
     print(f"drew {sum(counts.values())} cells, left out {skipped} fill cells", flush=True)
@@ -185,9 +199,6 @@ def main():
             print(f"  {label:40s} {counts[key]:7d}", flush=True)
 
     # Outline and label the macros
-    wide = die_box.width() > 1.6 * die_box.height()
-    legend_pixels = 0 if wide else 270
-    pixel = die_box.width() / (arguments.width - legend_pixels - 20)
     for name, master, box in sorted(blocks):
         canvas.shapes(macro_layer).insert(box)
         plain = name.replace("\\", "")
