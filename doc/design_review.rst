@@ -400,3 +400,158 @@ measured ones, from release 1.1 (runs partition 16 and top 17) where it measured
        at the tree stage; the channel has ungated registers of its own.
      - Tree-stage log of the SRAM taps
      - stated
+
+ECO 1 review
+------------
+
+The section ECO 1 of the specification and the counted cycles in the interface were reviewed
+once, before the first ECO run, from the requirements and the two documents alone, by a
+reviewer who had not written them. The fixes went into both documents before the ECO stage
+was run from make.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - E1
+     - The internal rule named frame states and a row count that neither document defined, so
+       a stale row count during a ``vid_sof`` hold could be counted.
+     - serious
+     - The interface states the counted cycles in port terms with the frame states that
+       bound them, and the specification defines ``REQUEST``, ``START``, ``ACTIVE`` and the
+       row count's update.
+     - bench run ``refused`` (row 0, first pixels of row 1, ``vid_sof`` hold), ``workload``
+       reads 0
+     - tested: 408 refusals in row 0 and 332 of a held ``vid_sof`` not counted, every count equal to the bench's; ``workload`` reads 0. The first two pixels of row 1 could not be refused (``tb/README.rst``, Limits)
+   * - E2
+     - "Has been passed" did not say whether the cycle of the pass counts.
+     - minor
+     - Every condition is judged on the state at the start of the cycle.
+     - bench run ``refused``
+     - tested where it could be provoked, as E1
+   * - E3
+     - A truncating ``vid_sof`` fell under two rules, and the pixel in error was not named.
+     - moderate
+     - The pixel in error is named for each error, and the cycle in which it is the oldest
+       held pixel counts.
+     - bench run ``refused``
+     - stated; no run refuses pixels across a format error
+   * - E4
+     - The increment's cycle, and so the outcome of a clear against an event, was not fixed.
+     - moderate
+     - The interface gives cycles c, c + 1 and c + 2, and says that a clear issued while
+       refusals run may fall on either side.
+     - bench run ``refused``, clear with and without an increment in its cycle
+     - tested: a clear with an increment in its cycle reads the exact count, 120
+   * - E5
+     - A clear at 0xFF in the cycle of an event could leave 0 or 1.
+     - minor
+     - A clear in the cycle of an increment leaves 1 at every count, 0xFF included.
+     - bench run ``refused``, saturation
+     - tested: 0xFF after about 548 refused cycles, and it stays there; a clear at 0xFF in the cycle of an increment is not run
+   * - E6
+     - An 8-bit count saturates after 2.1 us of refusals.
+     - moderate
+     - The width is the specification's. The interface states the ceiling and tells software
+       to read 0xFF as at least that much and to read and clear often.
+     - none
+     - stated
+   * - E7
+     - The node sees a ``clk`` reset two or three ``ring_clk`` edges late.
+     - moderate
+     - The interface says so, and an access in that window is answered as during the reset.
+     - bench run ``refused``, accesses after each reset and during a ``clk`` reset
+     - tested: replies 03 with byte 2 at 0 during a ``clk`` reset, and 01 or 03 with ``rst_n`` at 22 offsets into an access
+   * - E8
+     - A clearing write cut short by ``ring_rst_n`` may or may not clear.
+     - minor
+     - The interface says so and tells software to repeat the write.
+     - none
+     - stated
+   * - E9
+     - A partial address decode would alias 0x12 and lose status [2] elsewhere.
+     - moderate
+     - The decode compares all eight bits, and the interface says that every other unlisted
+       address keeps status [2].
+     - bench run ``refused`` (0x12, 0x13, 0x07); sign-off ``equiv`` on the ECO's netlist
+     - tested: 0x07, 0x13, 0x16, 0x1A, 0x32, 0x52 and 0x92 keep status [2]; ``equiv`` passed on the ECO's netlist
+   * - E10
+     - A new flop on a gated leaf would miss events while every timing check passed.
+     - serious
+     - The ECO stage takes only ungated leaves and stops otherwise.
+     - ECO stage log; gate-level bench in sign-off
+     - passed: both leaves are ungated (ECO stage log); gate-level bench passed in sign-off
+   * - E11
+     - The event net runs about 4.4 mm through a channel and had no channel buffers.
+     - moderate
+     - Two buffers at the ends of the nearest channel, as the top's own nets have, and the
+       path derived in section Timing of the new paths.
+     - ECO stage's new-path timing; sign-off setup at slow
+     - passed: new paths at least +1.914 ns at slow on the ECO stage's extraction; sign-off setup passed
+   * - E12
+     - The ``ring_clk`` decode into the counter's clear was not said to be constrained.
+     - moderate
+     - The existing 8.333 ns maximum delay between the clocks covers it, and sign-off's
+       crossing check judges it as a qualified crossing.
+     - sign-off ``crossings`` and ``constrained``
+     - passed: ``crossings`` and ``constrained`` in the ECO's sign-off
+   * - E13
+     - Hold on the spliced scan links and the event's input was not planned.
+     - moderate
+     - A new endpoint with less than 0.05 ns of hold at fast gets a delay cell.
+     - ECO stage log; sign-off hold at fast in both modes
+     - passed: one scan link at +0.030 ns padded, new paths at least +0.136 ns at fast after it; sign-off hold passed
+   * - E14
+     - ``scan_en``, reset and tapped nets could pass the fanout limit of 8.
+     - moderate
+     - A full branch is replaced by a sibling with room or a copy of its buffer.
+     - sign-off ``electrical``
+     - passed: two new branches (counter reset and scan enable), sign-off ``electrical`` passed
+   * - E15
+     - The leaf rule allowed nine sinks, and skew was judged before routing only.
+     - minor
+     - At most 8 sinks on every leaf, and the flat clock check runs on the ECO's database.
+     - flat clock check
+     - passed: flat skew 0.603 ns and latest sink 4.613 ns at slow on the ECO's block, as in release 1.1
+   * - E16
+     - "The nearest chain in the north strip" could be read as the ``ring_clk`` chain.
+     - minor
+     - Both go into top ``clk`` chains, whose lengths are given.
+     - scan check and scan shift simulation
+     - passed: chains of 2,822 and 2,829 flops, scan check and shift simulation passed
+   * - E17
+     - Re-inserting every filler would rename thousands and fail the frozen comparison.
+     - moderate
+     - Start fillers go back by name unless a new cell covers them.
+     - sign-off ``frozen`` and the size goals
+     - passed: ``frozen`` 5 of 5, no start cell moved or resized
+   * - E18
+     - Hand-written flops must carry the register names of the patched RTL's synthesis.
+     - moderate
+     - The names are given in the specification and used by the ECO stage.
+     - sign-off ``equiv`` and ``rtl``
+     - passed: ``equiv`` and ``rtl`` on the ECO's netlist
+   * - E19
+     - The section did not list the release's sign-off, own checks and hand-off.
+     - moderate
+     - They are listed, and ``make signoff`` and ``make handoff`` take the ECO's top.
+     - the release run
+     - @E19@
+   * - E20
+     - Software could tell the releases apart only by status [2].
+     - minor
+     - The interface says to check status [2] of a read of 0x12.
+     - bench run ``refused`` (status [2] of 0x12)
+     - tested with E9
+   * - E21
+     - The event register's reset was not stated.
+     - minor
+     - ``rst_n`` clears ``pixel_refused`` and the counter.
+     - reset X check on the patched RTL
+     - passed: reset X check on the patched RTL

@@ -50,7 +50,7 @@ delay.
 .. begin generated table clock_insertion
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 16 and top 17.
+and parasitics of runs partition 17 and top 18e.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ and parasitics of runs partition 16 and top 17.
    * - slow
      - ``clk``
      - top
-     - 5642
+     - 5651
      - 3.700
      - 4.613
      - 4.039
@@ -112,7 +112,7 @@ and parasitics of runs partition 16 and top 17.
    * - slow
      - ``clk``
      - whole block
-     - 26202
+     - 26211
      - 3.628
      - 4.613
      - 4.059
@@ -166,7 +166,7 @@ and parasitics of runs partition 16 and top 17.
    * - fast
      - ``clk``
      - top
-     - 5642
+     - 5651
      - 1.551
      - 1.983
      - 1.744
@@ -175,7 +175,7 @@ and parasitics of runs partition 16 and top 17.
    * - fast
      - ``clk``
      - whole block
-     - 26202
+     - 26211
      - 1.550
      - 1.983
      - 1.758
@@ -188,7 +188,7 @@ and parasitics of runs partition 16 and top 17.
      - 0.308
      - 0.422
      - 0.371
-     - 0.082
+     - 0.081
      - 
 
 .. end generated table clock_insertion
@@ -206,7 +206,7 @@ ports count with the clock of their port budget.
 .. begin generated table flat_timing
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 16 and top 17.
+and parasitics of runs partition 17 and top 18e.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ and parasitics of runs partition 16 and top 17.
    * - func
      - slow
      - ``clk``
-     - 0.089 (0.000, 0)
+     - 0.088 (0.000, 0)
      - 0.176 (0.000, 0)
    * - func
      - slow
@@ -229,12 +229,12 @@ and parasitics of runs partition 16 and top 17.
    * - func
      - slow
      - ``ring_clk`` to ``clk``
-     - 3.926 (0.000, 0)
+     - 3.733 (0.000, 0)
      - no path
    * - func
      - slow
      - ``clk`` to ``ring_clk``
-     - 6.757 (0.000, 0)
+     - 6.744 (0.000, 0)
      - no path
    * - func
      - fast
@@ -249,12 +249,12 @@ and parasitics of runs partition 16 and top 17.
    * - func
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.702 (0.000, 0)
+     - 6.623 (0.000, 0)
      - no path
    * - func
      - fast
      - ``clk`` to ``ring_clk``
-     - 7.739 (0.000, 0)
+     - 7.735 (0.000, 0)
      - no path
    * - scan_shift
      - slow
@@ -269,12 +269,12 @@ and parasitics of runs partition 16 and top 17.
    * - scan_shift
      - slow
      - ``ring_clk`` to ``clk``
-     - 3.926 (0.000, 0)
+     - 3.734 (0.000, 0)
      - no path
    * - scan_shift
      - slow
      - ``clk`` to ``ring_clk``
-     - 5.274 (0.000, 0)
+     - 4.970 (0.000, 0)
      - no path
    * - scan_shift
      - fast
@@ -289,12 +289,12 @@ and parasitics of runs partition 16 and top 17.
    * - scan_shift
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.702 (0.000, 0)
+     - 6.623 (0.000, 0)
      - no path
    * - scan_shift
      - fast
      - ``clk`` to ``ring_clk``
-     - 7.147 (0.000, 0)
+     - 7.043 (0.000, 0)
      - no path
 
 .. end generated table flat_timing
@@ -324,8 +324,8 @@ edge is in the Bedstraw-BPF pin order.
 .. begin generated table pin_order_summary
 
 Written by ``scripts/pin_order.py`` from the final databases of both levels (``6_final.odb``,
-runs partition 16 and top 17). Offsets are in um from the west end of the north and south edges
-and from the south end of the east and west edges, to the pin's centre.
+runs partition 17 and top 18e). Offsets are in um from the west end of the north and south
+edges and from the south end of the east and west edges, to the pin's centre.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +507,7 @@ longer covers that path and only the flat timing does.
 .. begin generated table port_budgets_summary
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 16 and top 17, with the budgets of
+and parasitics of runs partition 17 and top 18e, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -714,7 +714,7 @@ top, because the drops of the two levels add.
 .. begin generated table ir_drop
 
 Written by ``scripts/ir_drop_figures.py`` from the ``ir`` check of the sign-off reports of runs
-partition 16 and top 17.
+partition 17 and top 18e.
 
 .. list-table::
    :header-rows: 1
@@ -739,10 +739,10 @@ partition 16 and top 17.
      - ``u_prefetcher/wire16169`` (642.7, 540.8)
    * - bpf_top
      - ``VDD``
-     - 0.059
+     - 0.060
      - 1.0
-     - 0.70
-     - ``clk_south3_registers_routed_delay_3`` (4415.8, 125.2)
+     - 0.71
+     - ``clkbuf_3_3_0_clk_north1_registers_net`` (1691.8, 1795.0)
    * - bpf_top
      - ``VSS``
      - 0.066
@@ -962,8 +962,10 @@ Scan
 
 The block has 19 scan chains, all shifted at 25 MHz with ``scan_en`` and ``scan_mode`` held
 high (mode ``scan_shift``). Chain p x 4 + k of the block ports is chain k of partition p. The
-lengths below are those of runs partition 9 and top 9, read from the chain files that the
-stitching stage writes (``build/<level>/6_final.chains``).
+lengths below are those of the delivered block, release 1.2 (runs partition 17 and top 18e),
+read from the chain files that the stitching stage and the ECO stage write
+(``build/<level>/6_final.chains``). ECO 1 added one flop to chain 16 and eight to chain 17;
+release 1.1's top ``clk`` chains held 2,821 flops each.
 
 .. list-table::
    :header-rows: 1
@@ -976,16 +978,20 @@ stitching stage writes (``build/<level>/6_final.chains``).
      - ``clk``
      - 16 (four per partition)
      - 1,284
-   * - ``scan_in[17:16]``, ``scan_out[17:16]``
+   * - ``scan_in[16]``, ``scan_out[16]``
      - ``clk``
-     - 2
-     - 2,821
+     - 1
+     - 2,822
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``clk``
+     - 1
+     - 2,829
    * - ``scan_in[18]``, ``scan_out[18]``
      - ``ring_clk``
      - 1
      - 77
 
-A shift of the longest chain takes 2,821 cycles. In ``scan_mode`` the reset synchronizers and
+A shift of the longest chain takes 2,829 cycles. In ``scan_mode`` the reset synchronizers and
 reset stages are bypassed, so both reset ports must stay high while you shift, and every clock
 gate is open through its test enable.
 

@@ -1189,6 +1189,13 @@ The estimate was written before the first ECO run, from the netlist change above
        inputs, and the nets tapped for the event and the decode), and the neighbours that the
        detailed router moves
 
+The ECO came in within the estimate (run top 18e, ``runs/tenth_pass.rst``). The stage added 70
+cells that are not fillers (9 flops, 54 gates, 2 channel buffers, 1 clock buffer, 2 branch
+buffers, 1 hold delay cell and 1 antenna diode) and 61 fillers in the gaps, and removed 144
+fillers. Sign-off's ``frozen`` check, which leaves fillers out, counted 69 cells added, none
+removed, resized or moved, and 161 nets rerouted, 45 of them neighbours that the detailed
+router moved.
+
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 

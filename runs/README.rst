@@ -14,7 +14,7 @@ made by ``make``. Partitions 7 and 8 are read on their final databases with the
 flow's own extraction, and partition 9 and top 9 by sign-off. Partition 10 is a trial in a
 scratch folder, read by the flow's own extraction scaled to the slow corner. Partition 11 and
 top 10 are one ``make -j2 signoff`` from a clean checkout, read by sign-off, and so are
-partition 13 and top 12, partition 14 and top 13, and partition 16 and top 17 (with ``--release``). Partitions 15a to 15d and tops 14 to 16 are trials of the eighth pass in scratch worktrees, made by ``make`` stage by stage and read by sign-off (partition 15a by the flow's own extraction, tops 14 to 16 by its parasitic, slack, clock, electrical and layout checks only). Partition 12 and tops 11a and 11b are trials in scratch folders, read
+partition 13 and top 12, partition 14 and top 13, partition 16 and top 17 (with ``--release``), and partition 17, top 18 and ECO 1 on it, top 18e (with ``--release``, tenth pass). Partitions 15a to 15d and tops 14 to 16 are trials of the eighth pass in scratch worktrees, made by ``make`` stage by stage and read by sign-off (partition 15a by the flow's own extraction, tops 14 to 16 by its parasitic, slack, clock, electrical and layout checks only). Partition 12 and tops 11a and 11b are trials in scratch folders, read
 by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks checks only).
 
 .. list-table::
@@ -355,6 +355,42 @@ by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks check
      - 0 at global route
      - 0 after the ECO
      - 690,094 um2 of cells (sign-off)
+   * - top 17e
+     - ECO 1 stage on a copy of trial top 16's database (equal to top 17), trials in a scratch folder (tenth pass); read by sign-off's equiv, rtl, frozen, structure and crossings checks only
+     - b839282 to af5bd76
+     - +1.914 on the new paths (stage's extraction)
+     - 0.000
+     - +0.136 on the new paths (stage's extraction)
+     - not read
+     - 0 after the ECO
+     - 131 cells added, 144 fillers removed (stage's count)
+   * - partition 17
+     - final database and GDS, clean make signoff with --release (tenth pass, release 1.2); equal to partition 16
+     - b43351b
+     - @P17_SETUP@
+     - 0.000
+     - @P17_HOLD@
+     - 0 at global route
+     - 0
+     - @P17_AREA@
+   * - top 18
+     - final database and GDS, same run; equal to top 17
+     - b43351b
+     - @T18_SETUP@
+     - 0.000
+     - @T18_HOLD@
+     - 0 at global route
+     - 0 after the ECO
+     - @T18_AREA@
+   * - top 18e
+     - ECO 1 on top 18 (flow/eco1.tcl), same run, judged by signoff/bpf_top_eco1.toml
+     - b43351b
+     - @E_SETUP@
+     - 0.000
+     - @E_HOLD@
+     - 0 at global route
+     - 0 after the ECO
+     - @E_AREA@
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
@@ -362,7 +398,7 @@ units were being integrated and the sequencer restructured; that RTL is not kept
 
 Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst``,
 ``top_route.rst``, ``partition_second_pass.rst``, ``top_second_pass.rst``, ``third_pass.rst`` and
-``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``, ``eighth_pass.rst`` and ``ninth_pass.rst``.
+``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst`` and ``tenth_pass.rst``.
 Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, ``top_route.png``
 ``partition_third_pass.png`` and ``top_third_pass.png`` (cells red, macros blue), drawn by the
 first version of ``scripts/layout_picture.py`` from the placed or final DEF, and

@@ -7,23 +7,27 @@ run-length codes it into the chip's frame memory, reads it back into local SRAM 
 top level (`bpf_top`) around four copies of one hardened partition (`bpf_partition`, 240
 columns and four 512x64 SRAMs each).
 
-![Routed block, top 17](runs/top_final.png)
+![Routed block with ECO 1, top 18e](runs/top_eco1_final.png)
 
-The picture shows the routed block of run top 17 (release 1.1): the four partitions in one
-row, the north strip with the frame-memory arbiter, its write slices and the write and read
-stations above them, and the south strip with the reset sequencer, the pixel stations, the
-video input at the west end and the DMD port's slices below each partition.
-`runs/partition_final.png` shows partition 16, with its four SRAMs in two back-to-back pairs
-across the middle.
+The picture shows the delivered block, release 1.1's routed top with ECO 1 (run top 18e of
+release 1.2): the four partitions in one row, the north strip with the frame-memory arbiter,
+its write slices and the write and read stations above them, and the south strip with the
+reset sequencer, the pixel stations, the video input at the west end and the DMD port's slices
+below each partition. ECO 1's cells are drawn in magenta, three pixels wide: the counter beside
+the register ring at the north strip's west end, and the event register beside the video
+input. `runs/top_final.png` shows release 1.1's top 17 and `runs/partition_final.png`
+partition 16, with its four SRAMs in two back-to-back pairs across the middle.
 
-**State: release 1.1. Both levels pass sign-off with `--release`, and every target in the
-table below is met.** One `make -j2 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a
-clean checkout of commit c2ed0d4, beside the specification's locked limits, ran in one go in
-84 minutes (runs partition 16 and top 17, recorded in `runs/ninth_pass.rst`): SIGNOFF PASS on
-`bpf_partition` and on `bpf_top`, the strict antenna check and every own check passed, and it
-ended SIGNED OFF. Through both levels the clock now reaches its sinks by 4.613 ns at slow with
-0.603 ns of skew (limits 5.1 and 0.7 ns). `doc/release_1.1.rst` is the release note; it lists
-what changed from release 1.0 and what stays open.
+**State: release 1.2, which is release 1.1 with ECO 1 (the refused-pixel counter at ring
+address 0x12).** @STATE@ `doc/release_1.2.rst` is the release note; it lists what changed
+from release 1.1 and what stays open.
+
+ECO 1 adds the register `REFUSED_PIXELS` (Bedstraw-BPF interface, sections Registers and
+Refused pixels; specification, section ECO 1). Release 1.1's RTL, bench, constraints and
+scripts stay as they are, and `make` still builds release 1.1's databases, equal to the byte to
+its runs. The RTL and bench changes are patches in `eco/eco1/` that make applies to a copy, and
+the layout change is the scripted stage `flow/eco1.tcl` on a copy of release 1.1's routed top,
+judged by `signoff/bpf_top_eco1.toml` against that top with a `[frozen]` table.
 
 Release 1.1 changes only the clock structure of both levels (specification, section Clocking;
 `runs/eighth_pass.rst`): the partition's tree is laid out by region from the floorplan with
@@ -39,34 +43,37 @@ delay at slow. It stays buildable from its commit.
 
 ## Targets and results
 
-The figures come from runs partition 16 and top 17 of release 1.1, read by `signoff run
---release` on each level and by `make own-checks` on the two runs' netlists and sign-off's
-parasitics within the same run. The generated tables of the port budgets, pin order, flat
-timing and IR drop in the documents come from the same databases (`make flat-report
-doc-tables`, after the run). The bench's figures come from the same sign-off runs.
+The figures come from release 1.2's clean run: runs partition 17 and top 18 rebuild release
+1.1 (equal to the byte to partition 16 and top 17), and top 18e is the ECO on top 18. They were
+read by `signoff run --release` on the partition, the top and the ECO's configuration and by
+the own checks on the ECO's block within the same run. The generated tables of the port
+budgets, pin order, flat timing and IR drop in the documents come from the same partition and
+the ECO's top. The bench's figures come from the ECO's sign-off, whose bench is the patched
+one.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS at each level | PASS at both levels in the clean run, with `--release` | partition 16, top 17 |
-| Main clock, slow corner with OCV | 8.333 ns | met at sign-off: partition +0.253 ns, top +0.089 ns; flat +0.089 ns at slow | partition 16, top 17 |
-| Hold, every corner | closed | met at sign-off in both levels (partition +0.090 ns, top +0.050 ns); flat +0.050 ns at fast, +0.176 ns at slow | partition 16, top 17 |
-| Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 3.926 ns (`ring_clk` to `clk`), hold at least 0.160 ns | partition 16, top 17 |
-| Scan shift, 25 MHz | 40 ns | met flat: setup at least 3.926 ns at slow, hold at least 0.050 ns at fast | partition 16, top 17 |
-| Clock insertion delay | at most 5.1 ns | 3.628 to 4.613 ns flat at slow, 1.550 to 1.983 ns at fast, in both modes | partition 16, top 17 |
-| Clock skew | within 0.7 ns | 0.603 ns flat at slow, 0.270 ns at fast, in both modes | partition 16, top 17 |
-| Clock slew | 150 ps at typical | partition 57.5 ps, top 64.5 ps at sign-off | partition 16, top 17 |
-| Antenna | ratio 200 | met at sign-off in both levels; the strict deck on the top's GDS: no gate over 220, nine between 200.0 and 203.3 | partition 16, top 17 |
-| Hold buffers | under 10% of cell area | partition 6.74%, top 5.86% | partition 16, top 17 |
-| Partition utilization | 53% | 53.8% ((cells + SRAMs) / core) after placement, 60.1% in the final layout | partition 16 |
-| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 16 |
-| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 17 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 16, top 17 |
-| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition 0.10% (1.18 mV), top 0.07% (0.79 mV), at most 0.16% through both levels (ideal supplies at each level's pins) | partition 16, top 17 |
-| Power | no target | partition 15.93 mW (10.41 mW clock), top with four partitions 88.61 mW, at the sign-off activity | partition 16, top 17 |
+| Sign-off | SIGNOFF PASS at each level | @SIGNOFF_ROW@ | partition 17, top 18, top 18e |
+| Main clock, slow corner with OCV | 8.333 ns | met at sign-off: partition +0.253 ns, top with ECO 1 +0.088 ns; flat +0.088 ns at slow | partition 17, top 18e |
+| Hold, every corner | closed | met at sign-off (partition +0.090 ns, top with ECO 1 +0.050 ns); flat +0.050 ns at fast, +0.176 ns at slow | partition 17, top 18e |
+| Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 3.733 ns (`ring_clk` to `clk`, through ECO 1's clearing write; 3.926 ns in release 1.1), hold at least 0.160 ns | partition 17, top 18e |
+| Scan shift, 25 MHz | 40 ns | met flat: setup at least 3.734 ns at slow, hold at least 0.050 ns at fast | partition 17, top 18e |
+| Clock insertion delay | at most 5.1 ns | 3.628 to 4.613 ns flat at slow, 1.550 to 1.983 ns at fast, in both modes | partition 17, top 18e |
+| Clock skew | within 0.7 ns | 0.603 ns flat at slow, 0.270 ns at fast, in both modes | partition 17, top 18e |
+| Clock slew | 150 ps at typical | partition 57.5 ps, top with ECO 1 64.5 ps at sign-off | partition 17, top 18e |
+| Antenna | ratio 200 | met at sign-off at both levels and on the ECO; the strict deck on the ECO's GDS: @ANTENNA@ | partition 17, top 18e |
+| Hold buffers | under 10% of cell area | partition 6.74%, top with ECO 1 5.85% | partition 17, top 18e |
+| Partition utilization | 53% | 53.8% ((cells + SRAMs) / core) after placement, 60.1% in the final layout | partition 17 |
+| Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 17 |
+| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels, 10,332,350 um2 | top 18e |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | met in both levels | partition 17, top 18e |
+| Static IR drop | within 3% (2.0% partition, 1.0% top) | partition 0.10% (1.18 mV), top with ECO 1 0.07% (0.79 mV), at most 0.16% through both levels (ideal supplies at each level's pins) | partition 17, top 18e |
+| Power | no target | partition 15.93 mW (10.41 mW clock), top with ECO 1 and four partitions 88.69 mW (release 1.1: 88.61 mW), at the sign-off activity | partition 17, top 18e |
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
-| Video input | one pixel per cycle | no refused pixel after a frame's first line | bench `workload` |
+| Video input | one pixel per cycle | no refused pixel after a frame's first line; `REFUSED_PIXELS` reads 0 after the workload | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
-| Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized | partition 16, top 17 |
+| Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized; the patched RTL synthesizes to 19,318, and the ECO added 69 cells to the routed top (sign-off's count, fillers aside) | partition 17, top 18e |
+| ECO 1 size | specification, section ECO 1: cells added 59 to 200, at most 150 fillers removed, none moved, at most 200 nets rerouted | @ECO_ROW@ | top 18e |
 
 ## Open items
 
@@ -74,16 +81,18 @@ doc-tables`, after the run). The bench's figures come from the same sign-off run
 | --- | --- | --- |
 | Flat clock skew margin | 0.603 ns at slow leaves 0.097 ns of the 0.7 ns: the partition's early ungated leaves (0.2 ns before its median) are not padded by the routed balance, the four partition clock pins lie 0.074 ns apart against the 0.05 ns of the clock budget, and seven of the top's ungated registers come 0.26 to 0.38 ns after their median | `runs/ninth_pass.rst`, specification section Clock budget |
 | Port budget findings | 22 margins under the 0.7 ns skew budget, five at setup (`fmr_req_addr[0]` 0.44 ns, `pix_ready` 0.46 ns, `fetch_block[0]` 0.57 ns, `plane_valid` 0.59 ns, `rst_n` 0.66 ns) and 17 at hold, none below the 0.0 ns bound (smallest +0.001 ns at `scan_in[2]`); flat setup and hold met on each | `signoff/pending` (`port_budgets`), the Bedstraw-BPF partition budgets, section Findings |
-| DRC in the release run | sign-off with `--release` leaves out the kit's extra rules on designs over 10,000 cells, and no run checks density; the partition passed with the extra rules in a run of its own after the release run; the top's such run (`-j 6`) ended in ERROR, one deck killed for want of memory, so the extra rules are not judged on release 1.1's top (release 1.0's top passed them) | `runs/ninth_pass.rst`, section After the run |
-| Top equivalence | sign-off's `rtl` check at the top rests 3 of 18,234 compare points (`u_register_ring.request_header[2:0]`) on 20,000 random cycles, not a full proof (4 points in release 1.0) | `runs/ninth_pass.rst` |
-| Bench run time | sign-off's figure for the three runs was 27.3 s (partition) and 29.3 s (top) in the release 1.1 run, under its advice of 40 s, and 38.7 to 50.5 s in release 1.0's runs; it follows the machine and its load, and about 83% of it is the design's own simulation | `tb/README.rst`, section Run time |
+| Extra DRC rules on the top | sign-off's extra rules (one flat deck) were killed for want of memory on release 1.1's top in three runs, at 19.5, 15.6 and 28.1 GB on this 47 GB machine, so sign-off has not judged them on the top or on the ECO's top (a `tool:` row); the partition passed them. The same deck in deep mode stands in: @DEEP@. Sign-off with `--release` leaves the extra rules out, and no run checks density | `signoff/pending` (`drc_extra_rules`), `runs/tenth_pass.rst` |
+| Top equivalence | sign-off's `rtl` check at the top rests 3 of 18,261 compare points (`u_register_ring.request_header[0,1,3]`) on 20,000 random cycles on the ECO's top, not a full proof (3 of 18,234 in release 1.1); `equiv` against the patched RTL's synthesis is a full proof | `runs/tenth_pass.rst` |
+| Bench run time | sign-off's figure for the four runs of the patched bench was 35.7 to 46.5 s in trial runs on this machine, about its advice of 40 s, and @BENCH@ s in the release run; it follows the machine and its load | `tb/README.rst` of the patched copy, section Run time |
+| ECO 1 cases the bench does not reach | no run refuses the first two pixels of row 1 or the two pixels after a frame's last (the partitions stop earlier), no run refuses pixels across a format error, and no clear falls at 0xFF in the cycle of an increment; the interface states each | design review, cases E1 to E5 |
 | Mutant survivor `frame_start_q` of `bpf_partition` | proved for the cycles of a reset entry from any state (bounded); later cycles rest on an argument | `tb/README.rst`, section Known survivors |
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.1) |
+| `eco/` | ECO 1's RTL and bench patches, which make applies to a copy |
 | `tb/` | self-checking testbench (`tb/README.rst` lists its runs) |
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | bench inputs and expected outputs written by `model/make_cases.py` |
@@ -96,9 +105,11 @@ doc-tables`, after the run). The bench's figures come from the same sign-off run
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs:
+The test command is `make ci`, which `.ci/run` calls (31 minutes on this machine with ECO 1's checks, beside a release run). It runs:
 
-- `signoff run` on each level with `--only lock,design,bench,coverage,mutants`,
+- `signoff run` on each level and on ECO 1's configuration with `--only
+  lock,design,bench,coverage,mutants` (the ECO's on the patched copy that `make eco1-source`
+  writes),
 - synthesis and placement of `bpf_partition`, which fails on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply,
 - `signoff run --early` on the placed partition and on the synthesized top,
@@ -106,7 +117,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
   must reject,
 - the SymbiYosys proofs in `formal/` that show the argued mutant survivors unreachable
   (`make formal`), and each proof once on a bad input that it must reject (`make formal-bad`),
-- the strict antenna judge once on a report that it must reject (`make check-antenna-strict-bad`).
+- the strict antenna judge once on a report that it must reject (`make check-antenna-strict-bad`),
+- the deep-mode run of the kit's extra DRC rules once on a layout that it must reject
+  (`make check-extra-rules-bad`).
 
 `make place-partition` and `make place-top` run the flow through placement, and
 `make gds-partition` and `make gds-top` go on through the clock tree, global and detailed
@@ -122,7 +135,7 @@ standing. `tb/run_bench.sh` runs the bench alone.
 `make signoff` rebuilds both levels, judges the partition and then the top into `build/signoff_runs/`,
 runs `make check-antenna-strict` on the top's GDS and then `make own-checks`; with `make -j2 signoff`
 the partition is judged while the top is built, and the strict antenna check runs beside the top's
-sign-off (245 minutes on 15 cores with `SIGNOFF_CORES=6` in the seventh pass, 84 minutes with `SIGNOFF_FLAGS=--release` in the ninth, whose DRC leaves out the kit's extra rules; a top DRC with the extra rules at `-j 6` on 47 GB had a deck killed for want of memory in the ninth pass). `make check-antenna-strict` runs a
+sign-off (245 minutes on 15 cores with `SIGNOFF_CORES=6` in the seventh pass, 84 minutes with `SIGNOFF_FLAGS=--release` in the ninth, whose DRC leaves out the kit's extra rules, and @RELTIME@ minutes with ECO 1 and `make -j3` in the tenth). `make check-antenna-strict` runs a
 copy of the kit's antenna deck in which no diode counts, since the partition's abstract gives the
 top's checks no antenna data inside the partition and the kit's deck counts a diode that only a
 higher metal joins; it fails on a ratio over 220 and lists those between 200 and 220. After it, `make handoff` writes the integrator's views to
@@ -133,6 +146,19 @@ views). `make doc-tables` writes the tables of `doc/budgets.rst`, `doc/pin_order
 integration notes from the final databases and sign-off's parasitics. `make clock-sinks` lists
 each level's clock sinks at slow on sign-off's parasitics, by region, root and clock gate, with
 the earliest and latest sinks (`clock-sinks-bad` shows it failing on parasitics without nets).
+ECO 1 has make steps of its own: `make eco1-source` copies `rtl/`, `tb/`, `model/` and the
+test inputs to `build/bpf_top_eco1/src` and applies `eco/eco1/*.patch`, `make eco1-synth`
+synthesizes the patched RTL as the reference of sign-off's equivalence check, `make eco1`
+runs `flow/eco1.tcl` on a copy of release 1.1's routed top and `make gds-eco1` streams it.
+`make signoff` judges the ECO with `signoff/bpf_top_eco1.toml`, runs the strict antenna check
+on its GDS and runs `make own-checks-eco1` (flat clock and timing with the ECO's netlist, the
+layout targets, the scan check and scan shift simulation of its chains, the reset X check of
+the patched RTL and the static drop through both levels). `make handoff` writes the views of
+the ECO's top (`HANDOFF_TOP=bpf_top` gives release 1.1's), and `make check-eco1-pins` holds its
+LEF pins to release 1.1's (`check-eco1-pins-bad` shows it failing on a moved pin). Sign-off's
+extra DRC rules could not run on the top within this machine's memory, so `make
+check-extra-rules-top` and `check-extra-rules-eco1` run the kit's same deck in deep mode in
+their place (`signoff/pending`, row `drc_extra_rules`).
 `scripts/fit_layer_rc.py` fits a level's wire estimate to its extraction and writes
 `flow/LEVEL/layer_rc.tcl`; the partition's was fitted on run partition 14. `make signoff` passes `SIGNOFF_FLAGS` to both levels' `signoff run`, so that `SIGNOFF_FLAGS=--release` makes a release run.
 
