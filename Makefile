@@ -697,7 +697,7 @@ check-eco1-pins: $(ECO1)/bpf_top.lef build/bpf_top/bpf_top.lef
 check-eco1-pins-bad: $(ECO1)/bpf_top.lef
 	@echo "== LEF pins with vid_valid moved, which must fail"
 	mkdir -p build/tests
-	perl -0pe 's/(PIN vid_valid\n(?:.*\n)*?\s*RECT )(\S+)/$$1 . ($$2 + 1.0)/e' $(ECO1)/bpf_top.lef > build/tests/eco1_pins_bad.lef
+	perl -0pe 's/(PIN vid_valid\n(?:.*\n)*?\s*RECT\s+)(\S+)/$$1 . ($$2 + 1.0)/e' $(ECO1)/bpf_top.lef > build/tests/eco1_pins_bad.lef
 	! $(PYTHON) scripts/compare_lef_pins.py $(ECO1)/bpf_top.lef build/tests/eco1_pins_bad.lef > build/tests/eco1_pins_bad.log 2>&1
 	grep -q 'FAIL  pin vid_valid differs' build/tests/eco1_pins_bad.log
 	grep -q 'LEF PINS FAILED' build/tests/eco1_pins_bad.log

@@ -542,7 +542,7 @@ was run from make.
      - moderate
      - They are listed, and ``make signoff`` and ``make handoff`` take the ECO's top.
      - the release run
-     - @E19@
+     - passed: the release run (tenth pass) judged all three configurations and ran the own checks on both blocks; hand-off views of the ECO read back
    * - E20
      - Software could tell the releases apart only by status [2].
      - minor

@@ -3,13 +3,17 @@ Bedstraw-BPF release 1.2
 
 Release 1.2 is release 1.1 with ECO 1, the refused-pixel counter ``REFUSED_PIXELS`` at ring
 address 0x12, made by a scripted ECO on release 1.1's routed top. It is the commit that carries
-this note. Its scripts, patches and sign-off configurations are those of commit @COMMIT@, on
+this note. Its scripts, patches and sign-off configurations are those of commit b43351b, on
 which one ``make -j3 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release`` ran from a clean checkout
 in one go, beside the specification's locked limits (runs partition 17, top 18 and the ECO on it,
-top 18e, recorded in ``runs/tenth_pass.rst``). The commits after @COMMIT@ change documents,
+top 18e, recorded in ``runs/tenth_pass.rst``). The commits after b43351b change documents,
 pictures and the hand-off's make rules only.
 
-@VERDICT_SENTENCE@
+**The partition, the top and the ECO's configuration pass sign-off with ``--release``, the
+ECO changed no start cell, and every target of the specification is met as in release 1.1.**
+The run ended @VERDICT_WORD@: the three sign-off verdicts, the strict antenna check on both tops
+and every own check on both blocks passed. Sign-off's extra DRC rules could not run on the
+top within the machine's memory, and the kit's same deck in deep mode stands in for them.
 
 What changed from release 1.1
 -----------------------------
@@ -34,7 +38,23 @@ databases with the same stage hashes. The ECO adds:
 - ``make signoff`` now also makes the ECO, judges it and runs the own checks on its block, and
   ``make handoff`` writes the views from the ECO's top.
 
-@VERDICTS@
+Verdicts
+--------
+
+The clean run's own lines:
+
+.. code-block:: text
+
+@VERDICT_LINES@
+
+Each sign-off run is ``signoff run --release`` with the lock check comparing the
+specification's locked limits, and ``record`` passed against ``runs/signoff.csv`` on all
+three. The ECO's configuration also passed ``frozen`` (ports, pins, pin order, outline and
+placement unchanged), its size goals, ``equiv`` against the patched RTL's synthesis (a full
+proof) and ``rtl`` against the patched RTL (3 of 18,261 compare points on random cycles). The
+ECO's LEF pins equal release 1.1's (``make check-eco1-pins``: 589 pins, 0 differing), and the
+hand-off views written from the ECO's top were read back (``make check-handoff``: HANDOFF
+CHECK PASSED, 365 MB).
 
 ECO 1 figures
 -------------
@@ -47,13 +67,13 @@ ECO 1 figures
      - Release 1.2
    * - cells added (sign-off's ``frozen``, fillers not counted)
      - 59 to 200
-     - @ADDED@
+     - 69
    * - cells removed, resized or moved
      - 0 (fillers aside)
-     - @REMOVED@
+     - 0
    * - nets rerouted
      - at most 200
-     - @NETS@
+     - 161
    * - fillers removed under the new cells
      - at most 150
      - 144
@@ -62,13 +82,13 @@ ECO 1 figures
      - +1.914 ns and +0.136 ns
    * - top setup and hold at sign-off
      - met
-     - @SLACK@
+     - +0.088 ns and +0.050 ns (release 1.1: +0.089 and +0.050)
    * - flat clock at slow, latest sink and skew
      - 5.1 ns and 0.7 ns
-     - @CLOCK@
+     - 4.613 ns and 0.603 ns, as in release 1.1
    * - top cell area and power
      - none
-     - @AREA@
+     - 691,364 um2 and 88.69 mW (release 1.1: 690,094 um2 and 88.61 mW)
    * - top clk chains
      - within 10%
      - 2,822 and 2,829 flops
@@ -76,4 +96,16 @@ ECO 1 figures
 Still open
 ----------
 
-@OPEN@
+- Sign-off's extra DRC rules on the top: the flat deck was killed for want of memory in three
+  runs on release 1.1's top (19.5, 15.6 and 28.1 GB), so sign-off has judged them on neither
+  top. The kit's same deck in deep mode passed on both, 272 rules with no marker
+  (``make check-extra-rules-top`` and ``check-extra-rules-eco1``), and stands in as the
+  ``tool:`` row ``drc_extra_rules`` of ``signoff/pending``. Density is not checked.
+- ECO cases that the bench cannot reach: the first two pixels of row 1 and the two after a
+  frame's last were never refused, no run refuses pixels across a format error, and no clear
+  falls at 0xFF in the cycle of an increment (design review, cases E1 to E5).
+- Unchanged from release 1.1: the flat skew margin of 0.097 ns at slow, 22 port budget findings
+  (margins within 0.01 ns of release 1.1's, none below the 0.0 ns bound), the top's ``rtl``
+  check resting 3 compare points on random cycles, and the mutant survivor ``frame_start_q``.
+- The bench's four runs took 55 s in the release run, over sign-off's advice of 40 s, on a
+  loaded machine, and CI with the ECO's checks took 31 to 47 minutes here, over its aim of 20.

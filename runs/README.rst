@@ -367,30 +367,30 @@ by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks check
    * - partition 17
      - final database and GDS, clean make signoff with --release (tenth pass, release 1.2); equal to partition 16
      - b43351b
-     - @P17_SETUP@
+     - +0.253 (sign-off)
      - 0.000
-     - @P17_HOLD@
+     - +0.090 (sign-off)
      - 0 at global route
      - 0
-     - @P17_AREA@
+     - 625,255 um2 of cells (sign-off)
    * - top 18
      - final database and GDS, same run; equal to top 17
      - b43351b
-     - @T18_SETUP@
+     - +0.089 (sign-off)
      - 0.000
-     - @T18_HOLD@
+     - +0.050 (sign-off)
      - 0 at global route
      - 0 after the ECO
-     - @T18_AREA@
+     - 690,094 um2 of cells (sign-off)
    * - top 18e
      - ECO 1 on top 18 (flow/eco1.tcl), same run, judged by signoff/bpf_top_eco1.toml
      - b43351b
-     - @E_SETUP@
+     - +0.088 (sign-off)
      - 0.000
-     - @E_HOLD@
+     - +0.050 (sign-off)
      - 0 at global route
      - 0 after the ECO
-     - @E_AREA@
+     - 691,364 um2 of cells (sign-off); 69 cells added, 161 nets rerouted (frozen)
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
@@ -404,6 +404,7 @@ Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, `
 first version of ``scripts/layout_picture.py`` from the placed or final DEF, and
 ``partition_final.png`` and ``top_final.png`` of runs partition 16 and top 17 of release 1.1
 (cells coloured by unit, no fill, macros outlined, pins marked; until release 1.1 they showed
-runs partition 11 and top 10), drawn by ``make layout-pictures``, and
+runs partition 11 and top 10), and ``top_eco1_final.png`` of run top 18e of release 1.2, with
+ECO 1's cells in magenta, drawn by ``make layout-pictures``, and
 ``partition_eighth_pass.png`` and ``top_eighth_pass.png`` of trials partition 15d and top 15, drawn
 by the same script.

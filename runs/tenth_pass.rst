@@ -156,7 +156,122 @@ ECO 1 sign-off record
 ``signoff run signoff/bpf_top_eco1.toml --record --only`` every check but ``drc`` (which
 without ``--release`` would run the extra rules above) wrote the ECO's 22 figures to
 ``runs/signoff.csv``: 30 checks passed, setup +0.088 ns, hold +0.050 ns, 88.69 mW, 691,360 um2
-of cells. A copy of the configuration with ``extra_rules = false``, in a scratch folder, ran
-the main decks on the ECO's GDS: @MAINDRC@.
+of cells. A copy of the configuration with ``extra_rules = false`` began the main decks on the ECO's GDS
+in a scratch folder and was stopped after 105 minutes, since the release run judges them.
 
-@RELEASE@
+Release run
+-----------
+
+Partition 17, top 18 and top 18e are one ``make -j3 signoff SIGNOFF_CORES=6
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit b43351b in one go, cloned into an
+empty folder beside the specification's locked limits, so that sign-off's lock check compares
+them. It rebuilt both levels from synthesis, made and streamed the ECO, judged the partition,
+the top and the ECO's configuration with ``--release``, ran the strict antenna check on both
+top GDS files and ran the own checks on release 1.1's block and on the ECO's. A first start on
+commit f660199 stopped at once, because the ECO's rule named release 1.1's chain list as a
+prerequisite that no rule makes (fixed in b43351b). The run shared the machine with a CI run
+and the two deep-mode runs of the extra rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Minutes
+   * - Start
+     - 01:39
+     -
+   * - Partition, synthesis to timing views
+     - 02:07
+     - 28
+   * - Partition sign-off (beside the top's flow)
+     - 02:24
+     - 17
+   * - Top, floorplan to GDS
+     - 03:28
+     - 81 after the partition's views
+   * - ECO 1 stage and its GDS (beside the top's sign-off)
+     - 03:42
+     - 14
+   * - Top sign-off and its strict antenna check
+     - 03:58
+     - 30
+   * - ECO 1 sign-off
+     - 04:12
+     - 30 after its GDS
+   * - Strict antenna check of the ECO, own checks of both blocks
+     - @END_OWN@
+     - @MIN_OWN@
+   * - Whole run
+     - @END_OWN@
+     - @MIN_ALL@
+
+The run's own lines:
+
+.. code-block:: text
+
+@VERDICT_LINES@
+
+The run's databases are equal to the byte to those that ``make`` built in the working tree
+(MD5 of each file compared): the partition's ``6_final.odb``, LEF and three timing views, the
+top's ``4_cts.odb``, ``5_2_route.odb``, ``5_3_eco.odb`` and ``6_final.odb``, and the ECO's
+``6_final.odb`` and ``6_final.def``. So partition 17 is partition 16, top 18 is top 17, and
+top 18e is the ECO that the record run judged. The synthesized netlists differ only in the
+source paths of their ``src`` attributes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Partition 17
+     - Top 18
+     - Top 18e (ECO 1)
+   * - checks passed
+     - 30
+     - 31
+     - 32, ``frozen`` and ``goals`` among them
+   * - setup at slow, hold
+     - +0.253, +0.090 ns
+     - +0.089, +0.050 ns
+     - +0.088, +0.050 ns
+   * - cell area
+     - 625,255 um2
+     - 690,094 um2
+     - 691,364 um2
+   * - power at the workload
+     - 15.93 mW
+     - 88.61 mW
+     - 88.69 mW
+   * - bench, all runs
+     - 50 s (three runs)
+     - 44 s (three runs)
+     - 55 s (four runs)
+   * - frozen figures
+     -
+     -
+     - 69 cells added, 0 removed, resized or moved, 161 nets rerouted
+
+After the run
+-------------
+
+- The kit's extra rules in deep mode (``scripts/check_extra_rules.py``), started in the working
+  tree on the databases that equal the run's, passed on both tops: 272 rules and no marker,
+  8,995 s on release 1.1's top and 9,899 s on the ECO's, each at about 3 GB. They are not
+  sign-off's flat run, which stays open as the ``tool:`` row.
+- ``make handoff``, ``check-eco1-pins`` and ``check-eco1-pins-bad`` in the working tree, on
+  the same databases with the run's sign-off parasitics: HANDOFF CHECK PASSED (365 MB of
+  views written from the ECO's top) and LEF PINS EQUAL (589 pins, 0 differing). The bad case
+  first left its copy unchanged, since its edit missed the LEF's two spaces after ``RECT``, so
+  the comparison passed and the target failed. With the edit fixed, the moved pin is detected.
+- ``make flat-report`` with the ECO's netlist and the generated tables (flat timing, port
+  budgets, pin order, IR drop) were written from the same databases. The flat setup from
+  ``ring_clk`` into ``clk`` fell from 3.926 to 3.733 ns through the ECO's clearing write,
+  against the 8.333 ns maximum delay. The 22 port budget findings are those of release 1.1,
+  with margins within 0.01 ns.
+- ``make layout-pictures`` drew ``top_eco1_final.png``.
+- CI (``.ci/run`` on a clean clone with an empty home) passed on commits b43351b and 079c39e,
+  in 31 and 47 minutes beside the release run.
+
+Nothing failed in the release run. Not run: sign-off's extra DRC rules on either top (above),
+and density on any layout.
+

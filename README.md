@@ -19,7 +19,7 @@ input. `runs/top_final.png` shows release 1.1's top 17 and `runs/partition_final
 partition 16, with its four SRAMs in two back-to-back pairs across the middle.
 
 **State: release 1.2, which is release 1.1 with ECO 1 (the refused-pixel counter at ring
-address 0x12).** @STATE@ `doc/release_1.2.rst` is the release note; it lists what changed
+address 0x12).** One `make -j3 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of commit b43351b, beside the specification's locked limits, rebuilt release 1.1 (runs partition 17 and top 18, equal to the byte to partition 16 and top 17), made ECO 1 on it (top 18e) and ended @VERDICT_WORD@ in @RELTIME@ minutes (`runs/tenth_pass.rst`): SIGNOFF PASS on `bpf_partition`, `bpf_top` and `bpf_top_eco1` (the ECO's configuration, with its `[frozen]` table against release 1.1's routed top), the strict antenna check on both tops and every own check on both blocks passed. The ECO moved, resized and removed no start cell, and the clock through both levels is as in release 1.1: 4.613 ns and 0.603 ns of skew at slow (limits 5.1 and 0.7 ns). Sign-off's extra DRC rules could not run on the top within this machine's memory (a `tool:` row); the kit's same deck in deep mode passed on both tops. `doc/release_1.2.rst` is the release note; it lists what changed
 from release 1.1 and what stays open.
 
 ECO 1 adds the register `REFUSED_PIXELS` (Bedstraw-BPF interface, sections Registers and
@@ -53,7 +53,7 @@ one.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS at each level | @SIGNOFF_ROW@ | partition 17, top 18, top 18e |
+| Sign-off | SIGNOFF PASS at each level | PASS on the partition, the top and the ECO's configuration in the clean run, with `--release` | partition 17, top 18, top 18e |
 | Main clock, slow corner with OCV | 8.333 ns | met at sign-off: partition +0.253 ns, top with ECO 1 +0.088 ns; flat +0.088 ns at slow | partition 17, top 18e |
 | Hold, every corner | closed | met at sign-off (partition +0.090 ns, top with ECO 1 +0.050 ns); flat +0.050 ns at fast, +0.176 ns at slow | partition 17, top 18e |
 | Ring clock, 25 MHz | 40 ns | `ring_clk` paths met flat in both modes: setup at least 3.733 ns (`ring_clk` to `clk`, through ECO 1's clearing write; 3.926 ns in release 1.1), hold at least 0.160 ns | partition 17, top 18e |
@@ -61,7 +61,7 @@ one.
 | Clock insertion delay | at most 5.1 ns | 3.628 to 4.613 ns flat at slow, 1.550 to 1.983 ns at fast, in both modes | partition 17, top 18e |
 | Clock skew | within 0.7 ns | 0.603 ns flat at slow, 0.270 ns at fast, in both modes | partition 17, top 18e |
 | Clock slew | 150 ps at typical | partition 57.5 ps, top with ECO 1 64.5 ps at sign-off | partition 17, top 18e |
-| Antenna | ratio 200 | met at sign-off at both levels and on the ECO; the strict deck on the ECO's GDS: @ANTENNA@ | partition 17, top 18e |
+| Antenna | ratio 200 | met at sign-off at both levels and on the ECO; the strict deck on the ECO's GDS: no gate over 220, nine between 200.0 and 203.3 on each of the two tops | partition 17, top 18e |
 | Hold buffers | under 10% of cell area | partition 6.74%, top with ECO 1 5.85% | partition 17, top 18e |
 | Partition utilization | 53% | 53.8% ((cells + SRAMs) / core) after placement, 60.1% in the final layout | partition 17 |
 | Partition aspect | up to 2:1 | 1,360 x 1,545 um (1.14:1) | partition 17 |
@@ -73,7 +73,7 @@ one.
 | Video input | one pixel per cycle | no refused pixel after a frame's first line; `REFUSED_PIXELS` reads 0 after the workload | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
 | Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized; the patched RTL synthesizes to 19,318, and the ECO added 69 cells to the routed top (sign-off's count, fillers aside) | partition 17, top 18e |
-| ECO 1 size | specification, section ECO 1: cells added 59 to 200, at most 150 fillers removed, none moved, at most 200 nets rerouted | @ECO_ROW@ | top 18e |
+| ECO 1 size | specification, section ECO 1: cells added 59 to 200, at most 150 fillers removed, none moved, at most 200 nets rerouted | 69 cells added, none removed, resized or moved, 161 nets rerouted (sign-off's `frozen`, fillers aside); the stage removed 144 fillers and added 61 in the gaps | top 18e |
 
 ## Open items
 
@@ -81,9 +81,9 @@ one.
 | --- | --- | --- |
 | Flat clock skew margin | 0.603 ns at slow leaves 0.097 ns of the 0.7 ns: the partition's early ungated leaves (0.2 ns before its median) are not padded by the routed balance, the four partition clock pins lie 0.074 ns apart against the 0.05 ns of the clock budget, and seven of the top's ungated registers come 0.26 to 0.38 ns after their median | `runs/ninth_pass.rst`, specification section Clock budget |
 | Port budget findings | 22 margins under the 0.7 ns skew budget, five at setup (`fmr_req_addr[0]` 0.44 ns, `pix_ready` 0.46 ns, `fetch_block[0]` 0.57 ns, `plane_valid` 0.59 ns, `rst_n` 0.66 ns) and 17 at hold, none below the 0.0 ns bound (smallest +0.001 ns at `scan_in[2]`); flat setup and hold met on each | `signoff/pending` (`port_budgets`), the Bedstraw-BPF partition budgets, section Findings |
-| Extra DRC rules on the top | sign-off's extra rules (one flat deck) were killed for want of memory on release 1.1's top in three runs, at 19.5, 15.6 and 28.1 GB on this 47 GB machine, so sign-off has not judged them on the top or on the ECO's top (a `tool:` row); the partition passed them. The same deck in deep mode stands in: @DEEP@. Sign-off with `--release` leaves the extra rules out, and no run checks density | `signoff/pending` (`drc_extra_rules`), `runs/tenth_pass.rst` |
+| Extra DRC rules on the top | sign-off's extra rules (one flat deck) were killed for want of memory on release 1.1's top in three runs, at 19.5, 15.6 and 28.1 GB on this 47 GB machine, so sign-off has not judged them on the top or on the ECO's top (a `tool:` row); the partition passed them. The same deck in deep mode stands in: passed on both tops, 0 markers on its 272 rules (release 1.1's top in 8,995 s, the ECO's in 9,899 s, about 3 GB each). Sign-off with `--release` leaves the extra rules out, and no run checks density | `signoff/pending` (`drc_extra_rules`), `runs/tenth_pass.rst` |
 | Top equivalence | sign-off's `rtl` check at the top rests 3 of 18,261 compare points (`u_register_ring.request_header[0,1,3]`) on 20,000 random cycles on the ECO's top, not a full proof (3 of 18,234 in release 1.1); `equiv` against the patched RTL's synthesis is a full proof | `runs/tenth_pass.rst` |
-| Bench run time | sign-off's figure for the four runs of the patched bench was 35.7 to 46.5 s in trial runs on this machine, about its advice of 40 s, and @BENCH@ s in the release run; it follows the machine and its load | `tb/README.rst` of the patched copy, section Run time |
+| Bench run time | sign-off's figure for the four runs of the patched bench was 35.7 to 46.5 s in trial runs on this machine, about its advice of 40 s, and 55 s in the release run; it follows the machine and its load | `tb/README.rst` of the patched copy, section Run time |
 | ECO 1 cases the bench does not reach | no run refuses the first two pixels of row 1 or the two pixels after a frame's last (the partitions stop earlier), no run refuses pixels across a format error, and no clear falls at 0xFF in the cycle of an increment; the interface states each | design review, cases E1 to E5 |
 | Mutant survivor `frame_start_q` of `bpf_partition` | proved for the cycles of a reset entry from any state (bounded); later cycles rest on an argument | `tb/README.rst`, section Known survivors |
 
