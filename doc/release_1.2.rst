@@ -11,7 +11,7 @@ pictures and the hand-off's make rules only.
 
 **The partition, the top and the ECO's configuration pass sign-off with ``--release``, the
 ECO changed no start cell, and every target of the specification is met as in release 1.1.**
-The run ended @VERDICT_WORD@: the three sign-off verdicts, the strict antenna check on both tops
+The run ended SIGNED OFF: the three sign-off verdicts, the strict antenna check on both tops
 and every own check on both blocks passed. Sign-off's extra DRC rules could not run on the
 top within the machine's memory, and the kit's same deck in deep mode stands in for them.
 
@@ -45,7 +45,27 @@ The clean run's own lines:
 
 .. code-block:: text
 
-@VERDICT_LINES@
+   SIGNOFF PASS bpf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS bpf_top: 31 passed; not applicable: frozen, rebuilt, faults
+   ANTENNA-STRICT PASS
+   SIGNOFF PASS bpf_top_eco1: 32 passed; not applicable: rebuilt, faults
+   ANTENNA-STRICT PASS
+   TARGET CHECK PASSED
+   XCHECK PASS
+   FLAT CLOCK TREE PASSED
+   FLAT TIMING PASSED
+   FLAT CLOCK TREE PASSED
+   FLAT TIMING PASSED
+   TARGET CHECK PASSED
+   IR DROP FIGURES PASSED
+   XCHECK PASS
+   SCAN CHECK PASSED
+   SCAN SHIFT SIMULATION PASSED
+   SIGNED OFF
+
+The four own-check lines after the second ``ANTENNA-STRICT PASS`` are those of release 1.1's
+block (``make own-checks``), and the seven after them those of the ECO's block (``make
+own-checks-eco1``).
 
 Each sign-off run is ``signoff run --release`` with the lock check comparing the
 specification's locked limits, and ``record`` passed against ``runs/signoff.csv`` on all

@@ -200,17 +200,37 @@ and the two deep-mode runs of the extra rules.
      - 04:12
      - 30 after its GDS
    * - Strict antenna check of the ECO, own checks of both blocks
-     - @END_OWN@
-     - @MIN_OWN@
+     - 04:30
+     - 18 after the ECO's sign-off
    * - Whole run
-     - @END_OWN@
-     - @MIN_ALL@
+     - 04:30
+     - 171
 
 The run's own lines:
 
 .. code-block:: text
 
-@VERDICT_LINES@
+   SIGNOFF PASS bpf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS bpf_top: 31 passed; not applicable: frozen, rebuilt, faults
+   ANTENNA-STRICT PASS
+   SIGNOFF PASS bpf_top_eco1: 32 passed; not applicable: rebuilt, faults
+   ANTENNA-STRICT PASS
+   TARGET CHECK PASSED
+   XCHECK PASS
+   FLAT CLOCK TREE PASSED
+   FLAT TIMING PASSED
+   FLAT CLOCK TREE PASSED
+   FLAT TIMING PASSED
+   TARGET CHECK PASSED
+   IR DROP FIGURES PASSED
+   XCHECK PASS
+   SCAN CHECK PASSED
+   SCAN SHIFT SIMULATION PASSED
+   SIGNED OFF
+
+The four own-check lines after the second ``ANTENNA-STRICT PASS`` are those of release 1.1's
+block (``make own-checks``), and the seven after them those of the ECO's block (``make
+own-checks-eco1``).
 
 The run's databases are equal to the byte to those that ``make`` built in the working tree
 (MD5 of each file compared): the partition's ``6_final.odb``, LEF and three timing views, the

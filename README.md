@@ -19,7 +19,7 @@ input. `runs/top_final.png` shows release 1.1's top 17 and `runs/partition_final
 partition 16, with its four SRAMs in two back-to-back pairs across the middle.
 
 **State: release 1.2, which is release 1.1 with ECO 1 (the refused-pixel counter at ring
-address 0x12).** One `make -j3 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of commit b43351b, beside the specification's locked limits, rebuilt release 1.1 (runs partition 17 and top 18, equal to the byte to partition 16 and top 17), made ECO 1 on it (top 18e) and ended @VERDICT_WORD@ in @RELTIME@ minutes (`runs/tenth_pass.rst`): SIGNOFF PASS on `bpf_partition`, `bpf_top` and `bpf_top_eco1` (the ECO's configuration, with its `[frozen]` table against release 1.1's routed top), the strict antenna check on both tops and every own check on both blocks passed. The ECO moved, resized and removed no start cell, and the clock through both levels is as in release 1.1: 4.613 ns and 0.603 ns of skew at slow (limits 5.1 and 0.7 ns). Sign-off's extra DRC rules could not run on the top within this machine's memory (a `tool:` row); the kit's same deck in deep mode passed on both tops. `doc/release_1.2.rst` is the release note; it lists what changed
+address 0x12).** One `make -j3 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of commit b43351b, beside the specification's locked limits, rebuilt release 1.1 (runs partition 17 and top 18, equal to the byte to partition 16 and top 17), made ECO 1 on it (top 18e) and ended SIGNED OFF in 171 minutes (`runs/tenth_pass.rst`): SIGNOFF PASS on `bpf_partition`, `bpf_top` and `bpf_top_eco1` (the ECO's configuration, with its `[frozen]` table against release 1.1's routed top), the strict antenna check on both tops and every own check on both blocks passed. The ECO moved and resized no start cell and removed only the 144 fillers under its new cells, and the clock through both levels is as in release 1.1: 4.613 ns and 0.603 ns of skew at slow (limits 5.1 and 0.7 ns). Sign-off's extra DRC rules could not run on the top within this machine's memory (a `tool:` row); the kit's same deck in deep mode passed on both tops. `doc/release_1.2.rst` is the release note; it lists what changed
 from release 1.1 and what stays open.
 
 ECO 1 adds the register `REFUSED_PIXELS` (Bedstraw-BPF interface, sections Registers and
@@ -36,6 +36,9 @@ balance their trees again on the extracted wires in the routed ECO, the top's st
 for each stretch, and delay stages are small buffers. The RTL is that of commit abe9602, as in
 release 1.0; it was frozen at commit c35de2f and has changed four times since, each change
 recorded with its reason in the specification (section RTL freeze and outlines).
+
+Release 1.1 (commit 35303ea, runs partition 16 and top 17, `doc/release_1.1.rst`) stays
+buildable from its commit and from `make` on this one.
 
 Release 1.0 (commit 40a61ee, runs partition 14 and top 13, `doc/release_1.0.rst`) passed
 sign-off at both levels and missed the flat clock: 1.344 ns of skew and 5.102 ns of insertion
@@ -135,7 +138,7 @@ standing. `tb/run_bench.sh` runs the bench alone.
 `make signoff` rebuilds both levels, judges the partition and then the top into `build/signoff_runs/`,
 runs `make check-antenna-strict` on the top's GDS and then `make own-checks`; with `make -j2 signoff`
 the partition is judged while the top is built, and the strict antenna check runs beside the top's
-sign-off (245 minutes on 15 cores with `SIGNOFF_CORES=6` in the seventh pass, 84 minutes with `SIGNOFF_FLAGS=--release` in the ninth, whose DRC leaves out the kit's extra rules, and @RELTIME@ minutes with ECO 1 and `make -j3` in the tenth). `make check-antenna-strict` runs a
+sign-off (245 minutes on 15 cores with `SIGNOFF_CORES=6` in the seventh pass, 84 minutes with `SIGNOFF_FLAGS=--release` in the ninth, whose DRC leaves out the kit's extra rules, and 171 minutes with ECO 1 and `make -j3` in the tenth). `make check-antenna-strict` runs a
 copy of the kit's antenna deck in which no diode counts, since the partition's abstract gives the
 top's checks no antenna data inside the partition and the kit's deck counts a diode that only a
 higher metal joins; it fails on a ratio over 220 and lists those between 200 and 220. After it, `make handoff` writes the integrator's views to
