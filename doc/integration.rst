@@ -998,10 +998,12 @@ gate is open through its test enable.
 Open items
 ----------
 
-Both levels pass sign-off with ``--release`` (SIGNOFF PASS on runs partition 16 and top 17,
-release 1.1), and the project's own checks pass, the flat clock among them. These items stand
-open in the project's own checks and documents, with the run that measured them;
-``runs/ninth_pass.rst`` gives their causes.
+The partition, the top and ECO 1's configuration pass sign-off with ``--release`` (SIGNOFF PASS
+on runs partition 17, top 18 and top 18e, release 1.2), and the project's own checks pass on
+both blocks, the flat clock among them. These items stand open in the project's own checks and
+documents, with the run that measured them; ``runs/ninth_pass.rst`` and ``runs/tenth_pass.rst``
+give their causes. Sign-off's extra DRC rules could not run on the top within the build
+machine's memory; the kit's same deck in deep mode passed on both tops with no marker.
 
 .. list-table::
    :header-rows: 1
@@ -1013,16 +1015,17 @@ open in the project's own checks and documents, with the run that measured them;
      - 0.603 ns at slow against 0.7 ns; the partition's early ungated leaves (0.2 ns before its
        median) are not padded by the routed balance, and the four partition clock pins lie
        0.074 ns apart against the 0.05 ns of the clock budget
-     - partition 16 and top 17
+     - partition 17 and top 18e
    * - Port budget findings
      - 22, listed in the Bedstraw-BPF partition budgets, section Findings, none below the
        0.0 ns hold bound; flat setup and hold are met
-     - partition 16 and top 17
+     - partition 17 and top 18e
    * - Mutant survivor ``frame_start_q`` of ``bpf_partition`` never reset
      - proved by a bounded proof over the cycles of a reset entry (``tb/README.rst``); later
        cycles rest on an argument
      - bench
    * - Bench run time
-     - 38.7 to 50.5 s for the three runs, depending on the load beside them, over sign-off's
-       advice of 40 s
+     - 55 s for the four runs of release 1.2's bench in its release run (44 to 50 s for the
+       three runs of release 1.1's), depending on the load beside them, over sign-off's advice
+       of 40 s
      - bench

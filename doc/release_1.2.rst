@@ -6,11 +6,12 @@ address 0x12, made by a scripted ECO on release 1.1's routed top. It is the comm
 this note. Its scripts, patches and sign-off configurations are those of commit b43351b, on
 which one ``make -j3 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release`` ran from a clean checkout
 in one go, beside the specification's locked limits (runs partition 17, top 18 and the ECO on it,
-top 18e, recorded in ``runs/tenth_pass.rst``). The commits after b43351b change documents,
-pictures and the hand-off's make rules only.
+top 18e, recorded in ``runs/tenth_pass.rst``). The commits after b43351b change documents, pictures,
+the picture script, the own rows of ``signoff/pending``, and the make rules of the hand-off, the pictures and the LEF pin check's
+bad case. None of them is read by a flow stage or by ``make signoff``.
 
 **The partition, the top and the ECO's configuration pass sign-off with ``--release``, the
-ECO changed no start cell, and every target of the specification is met as in release 1.1.**
+ECO moved and resized no start cell, and every target of the specification is met as in release 1.1.**
 The run ended SIGNED OFF: the three sign-off verdicts, the strict antenna check on both tops
 and every own check on both blocks passed. Sign-off's extra DRC rules could not run on the
 top within the machine's memory, and the kit's same deck in deep mode stands in for them.
