@@ -30,7 +30,7 @@ reset the frame-buffer controller's channels to this block with ``rst_n``, so th
 flight are dropped. At power-up assert both resets while both clocks run.
 
 The clock insertion delay inside the block is at most 5.1 ns to every flop and SRAM clock pin.
-The released block (release 1.1, runs partition 16 and top 17) reaches its sinks at 3.63 to
+The released block (release 1.2, runs partition 17 and top 18e) reaches its sinks at 3.63 to
 4.61 ns at the slow corner with 0.60 ns of skew, and at 1.55 to 1.98 ns with 0.27 ns of skew at
 the fast corner, within the 5.1 ns and 0.7 ns that the block must meet. Balance the DMD PHY and the frame-buffer
 controller to the figure measured on the routed block that you receive, which is reported with
@@ -800,7 +800,7 @@ is missing or older than its level's final database.
      - as for the block
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). From
-the databases of runs partition 16 and top 17 the views take 364 MB, most of it GDS and SPEF.
+the databases of runs partition 17 and top 18e the views take 365 MB, most of it GDS and SPEF.
 
 Fill and density
 ~~~~~~~~~~~~~~~~
@@ -835,7 +835,7 @@ moves by 7 ps without them), so apply your own on-chip variation to the block. T
 inside the partition, which made the minimum insertion delay of ``clk`` the arrival at a partition pin (1.07 ns in
 top 8). The script therefore measures both tree paths again through the partitions'
 trees and writes them into the model. The values are without derates, from the views of runs
-partition 16 and top 17.
+partition 17 and top 18e.
 
 .. list-table::
    :header-rows: 1
@@ -844,14 +844,14 @@ partition 16 and top 17.
      - ``clk`` insertion delay, rising (ns)
      - ``ring_clk`` insertion delay, rising (ns)
    * - slow
-     - 3.829 to 4.393
-     - 0.751 to 0.923
+     - 3.829 to 4.434
+     - 0.738 to 0.923
    * - typical
-     - 2.420 to 2.772
-     - 0.476 to 0.585
+     - 2.420 to 2.842
+     - 0.471 to 0.585
    * - fast
-     - 1.633 to 1.888
-     - 0.324 to 0.402
+     - 1.633 to 1.927
+     - 0.323 to 0.402
 
 Parasitics
 ~~~~~~~~~~
@@ -897,7 +897,7 @@ check fail on each break.
 
    * - View
      - What is read
-     - Result on the views of runs partition 16 and top 17
+     - Result on the views of runs partition 17 and top 18e
    * - GDS
      - top cell, placements of ``bpf_partition`` and the SRAM, shapes of the merged partition
        cell against ``bpf_partition.gds``, routing layers and outline (KLayout)
@@ -916,7 +916,7 @@ check fail on each break.
    * - netlists
      - ``*.v`` linked against the cell and macro Liberty (OpenROAD), ``*.pwr.v`` against
        modules made from the LEF views (Yosys)
-     - 32,994 instances in the block, 31,240 in the partition, each on ``VDD``
+     - 33,064 instances in the block, 31,240 in the partition, each on ``VDD``
    * - SPEF
      - each corner read on the netlist, which must leave no driver with loads unannotated and
        name no unknown net
