@@ -40,9 +40,11 @@ bpf_top_eco1,bench_line_stalls,0
 bpf_top_eco1,bench_load_latency,10
 bpf_top_eco1,bench_load_spacing,216
 bpf_top_eco1,bench_plane_cycles,216
-bpf_top_eco1,bench_refused_counted,1417
+bpf_top_eco1,bench_refused_before_error,228
+bpf_top_eco1,bench_refused_counted,2667
 bpf_top_eco1,bench_refused_pixels,0
-bpf_top_eco1,bench_refused_uncounted,740
+bpf_top_eco1,bench_refused_uncounted,768
+bpf_top_eco1,bench_refused_unsure,1
 bpf_top_eco1,cell_area_um2,691364
 bpf_top_eco1,core_area_um2,1.0234e+07
 bpf_top_eco1,die_area_um2,1.03324e+07
