@@ -30,8 +30,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -time, because it must write two whole frames at one pixel per cycle and wait for a display
 -frame that is longer than one of them. Sign-off's advice is to keep all runs under 40 s
 -together, and the times that sign-off measured are given in Run time below.
-+All four runs together simulate about 2.65 million ``clk`` cycles (``workload`` 612,104,
-+``display`` 1,374,795, ``ring`` 133,336, ``refused`` 533,813). The ``display`` run takes
++All four runs together simulate about 2.67 million ``clk`` cycles (``workload`` 612,104,
++``display`` 1,374,795, ``ring`` 133,336, ``refused`` 546,059). The ``display`` run takes
 +about half of the time, because it must write two whole frames at one pixel per cycle and
 +wait for a display frame that is longer than one of them. Sign-off's advice is to keep all
 +runs under 40 s together, and the times that sign-off measured are given in Run time below.
@@ -164,15 +164,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Proofs
  ------
  
-@@ -441,3 +526,35 @@
+@@ -441,3 +526,37 @@
  shortened run was also tried with the seeds 2 and 3 and with the pacing limit at 10,000 and
  15,000, and it passed each time. Sign-off builds the bench with its own Verilator options, so
  the build options of ``tb/run_bench.sh`` do not change these figures.
 +
-+ECO 1's ``refused`` run adds about 534,000 cycles, nearly all of them the whole frame that it
-+writes to reach a frame's end. Two rounds of ``signoff run signoff/bpf_top_eco1.toml --only
-+bench,coverage,mutants -j 4`` on the patched copy, with other jobs on the machine, gave these
-+wall times:
++ECO 1's ``refused`` run adds about 546,000 cycles, nearly all of them the whole frame that it
++writes to reach a frame's end. The format-error frames and the clear at 0xFF take 12,246 of
++them. Two rounds of ``signoff run signoff/bpf_top_eco1.toml`` on the patched copy, the first
++with ``--only lock,design,bench,coverage,mutants -j 4`` and the second with ``--only bench
++--record -j 4``, gave these wall times while a long DRC run was on the machine:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -184,22 +185,23 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - ``refused``
 +     - ``ring``
 +   * - first
-+     - 46.5 s
-+     - 24.0 s
-+     - 10.7 s
-+     - 9.9 s
-+     - 2.0 s
++     - 63.2 s
++     - 34.3 s
++     - 14.3 s
++     - 12.1 s
++     - 3.0 s
 +   * - second
-+     - 35.7 s
-+     - 19.4 s
-+     - 8.5 s
-+     - 7.0 s
-+     - 1.7 s
++     - 50.0 s
++     - 26.6 s
++     - 12.2 s
++     - 8.3 s
++     - 2.7 s
 +
-+``tb/run_bench.sh``, which runs them one after the other, took 13, 31, 3 and 9 s for the
-+``workload``, ``display``, ``ring`` and ``refused`` runs (56 s) while the machine was busier.
-+The ``refused`` run stays near 10 s, but on a loaded machine the four runs together can pass
-+the advice of 40 s.
++Before the format-error frames, two rounds on a less loaded machine gave 46.5 and 35.7 s in
++all, with 9.9 and 7.0 s for the ``refused`` run. Run one after the other on the same machine,
++the ``refused`` run took 12.9 to 14.7 s of CPU time without the new cases and 12.0 to 15.8 s
++with them, so their cost is within the spread of the machine. The ``refused`` run stays near
++10 s, but on a loaded machine the four runs together pass the advice of 40 s.
 diff -ruN a/tb/bpf_top_tb.sv b/tb/bpf_top_tb.sv
 --- a/tb/bpf_top_tb.sv
 +++ b/tb/bpf_top_tb.sv
