@@ -441,7 +441,14 @@ was run from make.
      - The pixel in error is named for each error, and the cycle in which it is the oldest
        held pixel counts.
      - bench run ``refused``
-     - stated; no run refuses pixels across a format error
+     - tested: writes held up to a ``vid_sof`` that cuts a frame at row 4, column 390 and up
+       to a ``vid_eol`` at column 631 of row 3, each with 114 refusals counted while the pixel
+       in error was held, read 184 and 173 as the bench counts, and the cutting
+       ``vid_sof``'s hold not counted (22 cycles, and a first one that the ports cannot place
+       and the bench allows either way). No refusal can fall in the first cycle in
+       which the pixel in error is the oldest, because ``vid_ready`` is high in every such
+       cycle, so that rule is not run (Bedstraw-BPF top-level testbench as patched by ECO 1,
+       section Limits)
    * - E4
      - The increment's cycle, and so the outcome of a clear against an event, was not fixed.
      - moderate
@@ -454,7 +461,9 @@ was run from make.
      - minor
      - A clear in the cycle of an increment leaves 1 at every count, 0xFF included.
      - bench run ``refused``, saturation
-     - tested: 0xFF after about 548 refused cycles, and it stays there; a clear at 0xFF in the cycle of an increment is not run
+     - tested: 0xFF after about 548 refused cycles, and it stays there. A clear at 0xFF
+       with a pixel refused in every cycle, right after a read of 0xFF, reads 120 as the
+       bench counts, the 1 that the clear keeps included
    * - E6
      - An 8-bit count saturates after 2.1 us of refusals.
      - moderate
