@@ -86,8 +86,8 @@ one.
 | Port budget findings | 22 margins under the 0.7 ns skew budget, five at setup (`fmr_req_addr[0]` 0.44 ns, `pix_ready` 0.46 ns, `fetch_block[0]` 0.57 ns, `plane_valid` 0.59 ns, `rst_n` 0.66 ns) and 17 at hold, none below the 0.0 ns bound (smallest +0.001 ns at `scan_in[2]`); flat setup and hold met on each | `signoff/pending` (`port_budgets`), the Bedstraw-BPF partition budgets, section Findings |
 | Extra DRC rules on the top | sign-off's extra rules (one flat deck) were killed for want of memory on release 1.1's top in three runs, at 19.5, 15.6 and 28.1 GB on this 47 GB machine, so sign-off has not judged them on the top or on the ECO's top (a `tool:` row); the partition passed them. The same deck in deep mode stands in: passed on both tops, 0 markers on its 272 rules (release 1.1's top in 8,995 s, the ECO's in 9,899 s, about 3 GB each). Sign-off with `--release` leaves the extra rules out, and no run checks density | `signoff/pending` (`drc_extra_rules`), `runs/tenth_pass.rst` |
 | Top equivalence | sign-off's `rtl` check at the top rests 3 of 18,261 compare points (`u_register_ring.request_header[0,1,3]`) on 20,000 random cycles on the ECO's top, not a full proof (3 of 18,234 in release 1.1); `equiv` against the patched RTL's synthesis is a full proof | `runs/tenth_pass.rst` |
-| Bench run time | sign-off's figure for the four runs of the patched bench was 35.7 to 46.5 s in trial runs on this machine, about its advice of 40 s, and 55 s in the release run; it follows the machine and its load | `tb/README.rst` of the patched copy, section Run time |
-| ECO 1 cases the bench does not reach | no run refuses the first two pixels of row 1 or the two pixels after a frame's last (the partitions stop earlier), no run refuses pixels across a format error, and no clear falls at 0xFF in the cycle of an increment; the interface states each | design review, cases E1 to E5 |
+| Bench run time | sign-off's figure for the four runs of the patched bench was 35.7 to 46.5 s in trial runs on this machine, about its advice of 40 s, and 55 s in the release run. With the format-error cases it was 50.0 and 63.2 s while a long DRC run was on the machine, the `refused` run 8.3 and 12.1 s of it; it follows the machine and its load | `tb/README.rst` of the patched copy, section Run time |
+| ECO 1 cases the bench does not reach | no run refuses the first two pixels of row 1 or the two pixels after a frame's last (the partitions stop earlier), and no refusal falls in the first cycle in which a pixel in error is the oldest held, because the input's `vid_ready` is high in that cycle; the interface states each | design review, cases E1 and E3 |
 | Mutant survivor `frame_start_q` of `bpf_partition` | proved for the cycles of a reset entry from any state (bounded); later cycles rest on an argument | `tb/README.rst`, section Known survivors |
 
 ## Layout of the repository
