@@ -1001,9 +1001,10 @@ Open items
 The partition, the top and ECO 1's configuration pass sign-off with ``--release`` (SIGNOFF PASS
 on runs partition 17, top 18 and top 18e, release 1.2), and the project's own checks pass on
 both blocks, the flat clock among them. These items stand open in the project's own checks and
-documents, with the run that measured them; ``runs/ninth_pass.rst`` and ``runs/tenth_pass.rst``
-give their causes. Sign-off's extra DRC rules could not run on the top within the build
-machine's memory; the kit's same deck in deep mode passed on both tops with no marker.
+documents, with the run that measured them; ``runs/ninth_pass.rst``, ``runs/tenth_pass.rst``
+and ``runs/eleventh_pass.rst`` give their causes. Sign-off's extra DRC rules could not run to
+their end on the top, for the build machine's memory and then sign-off's time-outs; the kit's
+same deck in deep mode passed on both tops with no marker.
 
 .. list-table::
    :header-rows: 1

@@ -118,15 +118,26 @@ Still open
 ----------
 
 - Sign-off's extra DRC rules on the top: the flat deck was killed for want of memory in three
-  runs on release 1.1's top (19.5, 15.6 and 28.1 GB), so sign-off has judged them on neither
-  top. The kit's same deck in deep mode passed on both, 272 rules with no marker
+  runs on release 1.1's top (19.5, 15.6 and 28.1 GB), and after the release, with swap, it met
+  sign-off's 180-minute time-out, and its six split copies had not finished after 113 minutes
+  (``runs/eleventh_pass.rst``). So sign-off has judged them on neither top. The kit's same deck in deep mode passed on both, 272 rules with no marker
   (``make check-extra-rules-top`` and ``check-extra-rules-eco1``), and stands in as the
   ``tool:`` row ``drc_extra_rules`` of ``signoff/pending``. Density is not checked.
 - ECO cases that the bench cannot reach: the first two pixels of row 1 and the two after a
-  frame's last were never refused, no run refuses pixels across a format error, and no clear
-  falls at 0xFF in the cycle of an increment (design review, cases E1 to E5).
+  frame's last were never refused (design review, case E1). At the release no run refused
+  pixels across a format error or cleared at 0xFF in the cycle of an increment; both were added
+  after it (cases E3 and E5).
 - Unchanged from release 1.1: the flat skew margin of 0.097 ns at slow, 22 port budget findings
   (margins within 0.01 ns of release 1.1's, none below the 0.0 ns bound), the top's ``rtl``
   check resting 3 compare points on random cycles, and the mutant survivor ``frame_start_q``.
 - The bench's four runs took 55 s in the release run, over sign-off's advice of 40 s, on a
   loaded machine, and CI with the ECO's checks took 31 to 47 minutes here, over its aim of 20.
+
+After the release
+-----------------
+
+The layouts and the release's RTL are unchanged by later commits. The ECO's bench patch gained
+two review cases (E3 and E5, refusals up to a format error and a clear at 0xFF in an
+increment's cycle), and its recorded bench figures were renewed. CI runs its three sign-off
+checks side by side, and both tops' configurations set ``patience = 3`` for the extra DRC rules.
+``runs/eleventh_pass.rst`` records these.

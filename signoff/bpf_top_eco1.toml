@@ -1,5 +1,8 @@
 include = "signoff/bpf_top.limits.toml"
 design = "designs/bpf_top_eco1.json"
+# Triple every tool's time-out, because the kit's extra DRC rules ran past
+# 180 minutes as one flat deck on the 10.3 mm2 top
+patience = 3
 
 [files]
 synth = "build/bpf_top_eco1/1_synth.v"
