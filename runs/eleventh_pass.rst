@@ -55,10 +55,28 @@ Each copy held 3.5 to 20 GB, and the seven decks of both runs together about 65 
 copies (LU.a, LU.d, LU.c with LU.c1, and the rest) had finished, with the LU.d1 copy, the
 metal copy and the three main decks still to run. So each latch-up rule alone takes longer
 than two hours in flat mode on the 10.3 mm2 top, and one top needs an estimated four to six
-hours at ``-j 4``. Neither run could finish within this pass, and both were stopped with it.
-The extra rules therefore stay unjudged by sign-off on both tops (``tool:`` row
-``drc_extra_rules`` of ``signoff/pending``). The deep-mode stand-in of the tenth pass, which
-passed on both tops, stands as before.
+hours at ``-j 4``.
+
+The top's run ended at 13:50 after 19,887 s (331 minutes) with FAIL:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 19887 s
+           fail rule/metal1_pin_Offgrid: 16384 of '3.1 metal1_pin_Offgrid: metal1_pin layer is
+           Offgrid (All features are on a drawing grid of 5 nm)' at (5242.25, 1198.80) in bpf_top,
+           (5242.25, 1199.40) in bpf_top, (5242.85, 1199.40) in bpf_top and 16381 more
+
+All six copies of the extra deck ran to their end with no marker, so sign-off judged the kit's
+extra rules on release 1.1's top and found nothing. The 16,384 markers (a round number, which
+suggests a cap on the report) come from the main deck's back-end run (``back.lyrdb``), and the
+back-end reports of both earlier ``-j 2`` runs hold the same 16,384, hidden there by their
+ERROR. The release run's back-end report on a GDS of the same database held none, with the
+same deck, the same switches and the same tiling script. The two ``checked.gds`` files that
+sign-off wrote differ, and the cause was not found in this pass: it is the first item of the
+next. The ECO's run was still in its main decks when this pass ended and was stopped with it.
+So the extra rules stay a ``tool:`` row for the ECO's top, and the top's DRC with them now
+stands as a FAIL with an unknown cause (``signoff/pending``, rows ``drc_extra_rules`` and
+``drc_pin_offgrid``).
 
 To judge them, start the top's run alone at the beginning of a long session, with swap of
 about 40 GB, and the ECO's after it or beside it with swap of about 70 GB:
@@ -104,5 +122,5 @@ quiet machine. The final setting of five cores each has not been timed on a quie
 Not run
 -------
 
-Sign-off's extra DRC rules on either top to their end (above), density, and CI with five
-cores a job on a quiet machine.
+Sign-off's extra DRC rules on the ECO's top to their end, the cause of the top's
+``metal1_pin_Offgrid`` markers, density, and CI with five cores a job on a quiet machine.

@@ -19,7 +19,7 @@ input. `runs/top_final.png` shows release 1.1's top 17 and `runs/partition_final
 partition 16, with its four SRAMs in two back-to-back pairs across the middle.
 
 **State: release 1.2, which is release 1.1 with ECO 1 (the refused-pixel counter at ring
-address 0x12).** One `make -j3 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of commit b43351b, beside the specification's locked limits, rebuilt release 1.1 (runs partition 17 and top 18, equal to the byte to partition 16 and top 17), made ECO 1 on it (top 18e) and ended SIGNED OFF in 171 minutes (`runs/tenth_pass.rst`): SIGNOFF PASS on `bpf_partition`, `bpf_top` and `bpf_top_eco1` (the ECO's configuration, with its `[frozen]` table against release 1.1's routed top), the strict antenna check on both tops and every own check on both blocks passed. The ECO moved and resized no start cell and removed only the 144 fillers under its new cells, and the clock through both levels is as in release 1.1: 4.613 ns and 0.603 ns of skew at slow (limits 5.1 and 0.7 ns). Sign-off's extra DRC rules could not run to their end on the top, killed for memory or stopped by time-outs (a `tool:` row, `runs/eleventh_pass.rst`); the kit's same deck in deep mode passed on both tops. Commits after b43351b change the ECO's bench patch (two more review cases), CI's job count, sign-off's time-outs and documents, not the layouts. `doc/release_1.2.rst` is the release note; it lists what changed
+address 0x12).** One `make -j3 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of commit b43351b, beside the specification's locked limits, rebuilt release 1.1 (runs partition 17 and top 18, equal to the byte to partition 16 and top 17), made ECO 1 on it (top 18e) and ended SIGNED OFF in 171 minutes (`runs/tenth_pass.rst`): SIGNOFF PASS on `bpf_partition`, `bpf_top` and `bpf_top_eco1` (the ECO's configuration, with its `[frozen]` table against release 1.1's routed top), the strict antenna check on both tops and every own check on both blocks passed. The ECO moved and resized no start cell and removed only the 144 fillers under its new cells, and the clock through both levels is as in release 1.1: 4.613 ns and 0.603 ns of skew at slow (limits 5.1 and 0.7 ns). After the release, sign-off's DRC with the extra rules on release 1.1's top found no marker of the extra rules but failed on 16,384 `metal1_pin_Offgrid` markers of the main deck, which the release run did not report on the same database; the cause is open (`runs/eleventh_pass.rst`). On the ECO's top the extra rules have not run to their end. Commits after b43351b change the ECO's bench patch (two more review cases), CI's job count, sign-off's time-outs and documents, not the layouts. `doc/release_1.2.rst` is the release note; it lists what changed
 from release 1.1 and what stays open.
 
 ECO 1 adds the register `REFUSED_PIXELS` (Bedstraw-BPF interface, sections Registers and
@@ -84,7 +84,7 @@ one.
 | --- | --- | --- |
 | Flat clock skew margin | 0.603 ns at slow leaves 0.097 ns of the 0.7 ns: the partition's early ungated leaves (0.2 ns before its median) are not padded by the routed balance, the four partition clock pins lie 0.074 ns apart against the 0.05 ns of the clock budget, and seven of the top's ungated registers come 0.26 to 0.38 ns after their median | `runs/ninth_pass.rst`, specification section Clock budget |
 | Port budget findings | 22 margins under the 0.7 ns skew budget, five at setup (`fmr_req_addr[0]` 0.44 ns, `pix_ready` 0.46 ns, `fetch_block[0]` 0.57 ns, `plane_valid` 0.59 ns, `rst_n` 0.66 ns) and 17 at hold, none below the 0.0 ns bound (smallest +0.001 ns at `scan_in[2]`); flat setup and hold met on each | `signoff/pending` (`port_budgets`), the Bedstraw-BPF partition budgets, section Findings |
-| Extra DRC rules on the top | sign-off's extra rules run as flat decks. The whole deck was killed for want of memory on release 1.1's top in three runs (19.5, 15.6 and 28.1 GB on this 47 GB machine) and, alone with swap, met sign-off's 180-minute time-out (11,133 s). Split into six copies with `patience = 3`, no latch-up copy had finished after 113 minutes, so a top needs an estimated four to six hours, and sign-off has not judged the rules on the top or on the ECO's top (a `tool:` row); the partition passed them. The same deck in deep mode stands in: passed on both tops, 0 markers on its 272 rules (release 1.1's top in 8,995 s, the ECO's in 9,899 s, about 3 GB each). Sign-off with `--release` leaves the extra rules out, and no run checks density | `signoff/pending` (`drc_extra_rules`), `runs/tenth_pass.rst`, `runs/eleventh_pass.rst` |
+| Extra DRC rules on the top | sign-off's extra rules ran to their end on release 1.1's top in six split copies (`-j 4`, `patience = 3`, with swap) with no marker, after earlier runs were killed for memory or timed out. The same run failed on `metal1_pin_Offgrid` in the main deck's back-end run (16,384 markers, first at 5242.25, 1198.80), which the release run's back-end run on a GDS of the same database did not report; the cause is not found. On the ECO's top the extra rules have not run to their end; the deep-mode stand-in passed there (272 rules, no marker). No run checks density | `signoff/pending` (`drc_extra_rules`, `drc_pin_offgrid`), `runs/eleventh_pass.rst` |
 | Top equivalence | sign-off's `rtl` check at the top rests 3 of 18,261 compare points (`u_register_ring.request_header[0,1,3]`) on 20,000 random cycles on the ECO's top, not a full proof (3 of 18,234 in release 1.1); `equiv` against the patched RTL's synthesis is a full proof | `runs/tenth_pass.rst` |
 | Bench run time | sign-off's figure for the four runs of the patched bench was 35.7 to 46.5 s in trial runs on this machine, about its advice of 40 s, and 55 s in the release run. With the format-error cases it was 50.0 and 63.2 s while a long DRC run was on the machine, the `refused` run 8.3 and 12.1 s of it; it follows the machine and its load | `tb/README.rst` of the patched copy, section Run time |
 | ECO 1 cases the bench does not reach | no run refuses the first two pixels of row 1 or the two pixels after a frame's last (the partitions stop earlier), and no refusal falls in the first cycle in which a pixel in error is the oldest held, because the input's `vid_ready` is high in that cycle; the interface states each | design review, cases E1 and E3 |
