@@ -1002,9 +1002,10 @@ The partition, the top and ECO 1's configuration pass sign-off with ``--release`
 on runs partition 17, top 18 and top 18e, release 1.2), and the project's own checks pass on
 both blocks, the flat clock among them. These items stand open in the project's own checks and
 documents, with the run that measured them; ``runs/ninth_pass.rst``, ``runs/tenth_pass.rst``
-and ``runs/eleventh_pass.rst`` give their causes. Sign-off's extra DRC rules could not run to
-their end on the top, for the build machine's memory and then sign-off's time-outs; the kit's
-same deck in deep mode passed on both tops with no marker.
+and ``runs/eleventh_pass.rst`` give their causes. Sign-off's extra DRC rules found no marker on
+release 1.1's top, but that run failed on ``metal1_pin_Offgrid`` markers of the main deck that
+the release run did not report, cause open. On the ECO's top they have not run to their end;
+the kit's same deck in deep mode passed on both tops with no marker.
 
 .. list-table::
    :header-rows: 1

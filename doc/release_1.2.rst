@@ -119,8 +119,10 @@ Still open
 
 - Sign-off's extra DRC rules on the top: the flat deck was killed for want of memory in three
   runs on release 1.1's top (19.5, 15.6 and 28.1 GB), and after the release, with swap, it met
-  sign-off's 180-minute time-out, and its six split copies had not finished after 113 minutes
-  (``runs/eleventh_pass.rst``). So sign-off has judged them on neither top. The kit's same deck in deep mode passed on both, 272 rules with no marker
+  sign-off's 180-minute time-out. Split into six copies it ran to its end on release 1.1's top
+  with no marker, but that run failed on 16,384 ``metal1_pin_Offgrid`` markers of the main deck,
+  which the release run did not report on the same database, cause open
+  (``runs/eleventh_pass.rst``). On the ECO's top the extra rules have not run to their end. The kit's same deck in deep mode passed on both, 272 rules with no marker
   (``make check-extra-rules-top`` and ``check-extra-rules-eco1``), and stands in as the
   ``tool:`` row ``drc_extra_rules`` of ``signoff/pending``. Density is not checked.
 - ECO cases that the bench cannot reach: the first two pixels of row 1 and the two after a
