@@ -195,7 +195,7 @@ check-floorplan-bad:
 # Continuous integration
 SIGNOFF_CORES ?= 12
 ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad formal formal-bad check-antenna-strict-bad \
-	check-extra-rules-bad
+	check-extra-rules-bad check-extra-drc-bad
 	@echo "CI PASSED"
 
 ci-signoff: ci-signoff-bpf_partition ci-signoff-bpf_top ci-signoff-bpf_top_eco1
@@ -862,6 +862,41 @@ check-reset-xcheck-eco1: $(ECO1_SRC)/applied
 ir-drop-eco1:
 	@echo "== static IR drop through the partition and the ECO's top"
 	$(PYTHON) scripts/ir_drop_figures.py --report bpf_top=$(SIGNOFF_RUNS)/bpf_top_eco1/report.json
+
+# Sign-off's DRC with the kit's extra rules
+# A release of over 10,000 cells leaves the kit's extra rules out, so they
+# run here as sign-off's drc check alone, without --release, after
+# `make signoff`. Each top run writes next to the partition's release run in
+# $(SIGNOFF_RUNS), where sign-off finds that run and takes the partition as
+# a checked black box; the partition's own run checks it inside, with the
+# kit's SRAMs as black boxes. The runs end in SIGNOFF PARTIAL, since --only
+# leaves the other checks out, so scripts/extra_drc_verdict.py reads the drc
+# check of each report: it passes only on a passing check whose notes do not
+# say that the extra rules were left out.
+EXTRA_DRC_CORES ?= 4
+EXTRA_DRC = bpf_partition:drc_extra_partition bpf_top:drc_extra_top bpf_top_eco1:drc_extra_eco1
+.PHONY: signoff-extra-drc check-extra-drc-bad
+signoff-extra-drc:
+	test -f $(SIGNOFF_RUNS)/bpf_partition/report.json
+	for run in $(EXTRA_DRC); do \
+	  echo "== $${run%%:*}: sign-off's DRC with the kit's extra rules"; \
+	  $(SIGNOFF) run signoff/$${run%%:*}.toml --only drc -j $(EXTRA_DRC_CORES) \
+	    --out $(SIGNOFF_RUNS)/$${run#*:} || true; \
+	done
+	$(PYTHON) scripts/extra_drc_verdict.py $(foreach run,$(EXTRA_DRC),$(SIGNOFF_RUNS)/$(lastword $(subst :, ,$(run)))/report.json)
+
+# Show that the verdict fails on a release run's report (extra rules left
+# out), on a failed drc check and on a report with no drc check, and passes
+# on a passing one
+check-extra-drc-bad:
+	@echo "== extra DRC verdict on reports that must fail"
+	mkdir -p build/tests
+	$(PYTHON) scripts/extra_drc_verdict.py tests/cases/extra_drc/good_report.json
+	for bad in release_report failed_report no_drc_report; do \
+	  ! $(PYTHON) scripts/extra_drc_verdict.py tests/cases/extra_drc/$$bad.json > build/tests/extra_drc_$$bad.log || exit 1; \
+	  grep -q 'EXTRA DRC FAIL' build/tests/extra_drc_$$bad.log || exit 1; \
+	done
+	@echo "bad extra DRC reports detected"
 
 # Extra DRC rules in deep mode
 # Sign-off runs the kit's extra rules as one flat deck, which on the top
