@@ -874,16 +874,16 @@ ir-drop-eco1:
 # check of each report: it passes only on a passing check whose notes do not
 # say that the extra rules were left out.
 EXTRA_DRC_CORES ?= 4
-EXTRA_DRC = bpf_partition:drc_extra_partition bpf_top:drc_extra_top bpf_top_eco1:drc_extra_eco1
+EXTRA_DRC = bpf_partition bpf_top bpf_top_eco1
 .PHONY: signoff-extra-drc check-extra-drc-bad
-signoff-extra-drc:
+signoff-extra-drc: $(addprefix extra-drc-,$(EXTRA_DRC))
+	$(PYTHON) scripts/extra_drc_verdict.py $(foreach name,$(EXTRA_DRC),$(SIGNOFF_RUNS)/drc_extra_$(name)/report.json)
+
+# With make -j3 the three runs go side by side
+extra-drc-%:
 	test -f $(SIGNOFF_RUNS)/bpf_partition/report.json
-	for run in $(EXTRA_DRC); do \
-	  echo "== $${run%%:*}: sign-off's DRC with the kit's extra rules"; \
-	  $(SIGNOFF) run signoff/$${run%%:*}.toml --only drc -j $(EXTRA_DRC_CORES) \
-	    --out $(SIGNOFF_RUNS)/$${run#*:} || true; \
-	done
-	$(PYTHON) scripts/extra_drc_verdict.py $(foreach run,$(EXTRA_DRC),$(SIGNOFF_RUNS)/$(lastword $(subst :, ,$(run)))/report.json)
+	@echo "== $*: sign-off's DRC with the kit's extra rules"
+	$(SIGNOFF) run signoff/$*.toml --only drc -j $(EXTRA_DRC_CORES) --out $(SIGNOFF_RUNS)/drc_extra_$* || true
 
 # Show that the verdict fails on a release run's report (extra rules left
 # out), on a failed drc check and on a report with no drc check, and passes
@@ -899,9 +899,9 @@ check-extra-drc-bad:
 	@echo "bad extra DRC reports detected"
 
 # Extra DRC rules in deep mode
-# Sign-off runs the kit's extra rules as one flat deck, which on the top
-# grew past this machine's memory and was killed. The same deck in deep mode
-# stands in for it here; see signoff/pending.
+# The kit's same extra deck in deep mode on a whole top, partitions and the
+# kit's SRAMs inside: a quicker own look beside signoff-extra-drc above,
+# which is the judgement.
 EXTRA_RULES_THREADS ?= 4
 .PHONY: check-extra-rules-top check-extra-rules-eco1 check-extra-rules-bad
 check-extra-rules-top: build/bpf_top/6_final.gds

@@ -810,6 +810,17 @@ level was checked against the kit's density rules: sign-off runs them only when 
 project has not asked, because the flow inserts no fill. Fill the block's area with the chip,
 and check density on the filled chip.
 
+DRC of the kit's SRAMs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off checks the kit's SRAMs at their pins and edges only. A DRC of the chip that reads the
+kit's SRAM layout flat reports ``metal1_pin_Offgrid`` on one Metal1 pin box of the bit-line
+driver cell ``RM_IHPSG13_1P_BLDRV``, drawn at x = 0.001 um in the kit's own GDS of
+``RM_IHPSG13_1P_512x64_c2_bm_bist``: 256 copies in each SRAM, 4,096 in the block, and four
+markers each, 16,384 in all (``runs/twelfth_pass.rst``). The block's own shapes and every SRAM
+and partition placement are on the 5 nm grid. ``scripts/offgrid_pins.py`` lists such shapes in a
+GDS and matches a KLayout report's markers to them.
+
 Netlists
 ~~~~~~~~
 
@@ -1002,10 +1013,9 @@ The partition, the top and ECO 1's configuration pass sign-off with ``--release`
 on runs partition 17, top 18 and top 18e, release 1.2), and the project's own checks pass on
 both blocks, the flat clock among them. These items stand open in the project's own checks and
 documents, with the run that measured them; ``runs/ninth_pass.rst``, ``runs/tenth_pass.rst``
-and ``runs/eleventh_pass.rst`` give their causes. Sign-off's extra DRC rules found no marker on
-release 1.1's top, but that run failed on ``metal1_pin_Offgrid`` markers of the main deck that
-the release run did not report, cause open. On the ECO's top they have not run to their end;
-the kit's same deck in deep mode passed on both tops with no marker.
+and ``runs/eleventh_pass.rst`` give their causes. Sign-off's DRC with the kit's extra rules,
+which a release of this size leaves out, passed after the release on the partition and on both
+tops (``runs/twelfth_pass.rst``); density is not checked.
 
 .. list-table::
    :header-rows: 1

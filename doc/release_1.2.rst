@@ -14,7 +14,8 @@ bad case. None of them is read by a flow stage or by ``make signoff``.
 ECO moved and resized no start cell, and every target of the specification is met as in release 1.1.**
 The run ended SIGNED OFF: the three sign-off verdicts, the strict antenna check on both tops
 and every own check on both blocks passed. Sign-off's extra DRC rules could not run on the
-top within the machine's memory, and the kit's same deck in deep mode stands in for them.
+top within the machine's memory at the release, and the kit's same deck in deep mode stood in
+for them; after the release they passed on every level (see After the release).
 
 What changed from release 1.1
 -----------------------------
@@ -117,14 +118,10 @@ ECO 1 figures
 Still open
 ----------
 
-- Sign-off's extra DRC rules on the top: the flat deck was killed for want of memory in three
-  runs on release 1.1's top (19.5, 15.6 and 28.1 GB), and after the release, with swap, it met
-  sign-off's 180-minute time-out. Split into six copies it ran to its end on release 1.1's top
-  with no marker, but that run failed on 16,384 ``metal1_pin_Offgrid`` markers of the main deck,
-  which the release run did not report on the same database, cause open
-  (``runs/eleventh_pass.rst``). On the ECO's top the extra rules have not run to their end. The kit's same deck in deep mode passed on both, 272 rules with no marker
-  (``make check-extra-rules-top`` and ``check-extra-rules-eco1``), and stands in as the
-  ``tool:`` row ``drc_extra_rules`` of ``signoff/pending``. Density is not checked.
+- Sign-off's extra DRC rules, which a release of over 10,000 cells leaves out, had not run to
+  their end on either top at the release: the flat deck with the partitions inside was killed
+  for want of memory in three runs on release 1.1's top. They passed after it (see After the
+  release). Density is not checked.
 - ECO cases that the bench cannot reach: the first two pixels of row 1 and the two after a
   frame's last were never refused (design review, case E1). At the release no run refused
   pixels across a format error or cleared at 0xFF in the cycle of an increment; both were added
@@ -133,7 +130,8 @@ Still open
   (margins within 0.01 ns of release 1.1's, none below the 0.0 ns bound), the top's ``rtl``
   check resting 3 compare points on random cycles, and the mutant survivor ``frame_start_q``.
 - The bench's four runs took 55 s in the release run, over sign-off's advice of 40 s, on a
-  loaded machine, and CI with the ECO's checks took 31 to 47 minutes here, over its aim of 20.
+  loaded machine, and CI with the ECO's checks took 31 to 47 minutes here, over its aim of 20
+  (after the release, CI passed in 933 s on commit a4fc8ef).
 
 After the release
 -----------------
@@ -143,3 +141,12 @@ two review cases (E3 and E5, refusals up to a format error and a clear at 0xFF i
 increment's cycle), and its recorded bench figures were renewed. CI runs its three sign-off
 checks side by side, and both tops' configurations set ``patience = 3`` for the extra DRC rules.
 ``runs/eleventh_pass.rst`` records these.
+
+Sign-off's DRC with the kit's extra rules passed on the partition, on release 1.1's top and
+on the ECO's top, 862 rules on each with no marker (``make -j3 signoff-extra-drc``,
+``runs/twelfth_pass.rst``). Each top's run takes the partition as a black box that passed its
+own run, and the partition's run takes the kit's SRAMs as black boxes. An earlier run that
+found no partition run beside it checked the whole of release 1.1's top flat: its extra rules
+found no marker either, and its main deck reported 16,384 ``metal1_pin_Offgrid`` markers, all on
+one Metal1 pin box of the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV`` that lies 1 nm off the 5 nm
+grid in the kit's own layout (``runs/eleventh_pass.rst`` and ``runs/twelfth_pass.rst``).

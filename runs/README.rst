@@ -392,13 +392,17 @@ by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks check
      - 0 after the ECO
      - 691,364 um2 of cells (sign-off); 69 cells added, 161 nets rerouted (frozen)
 
+The DRC column is sign-off's main deck in each release run. The kit's extra rules, which a
+release of this size leaves out, passed on partition 17, top 18 and top 18e in the twelfth
+pass.
+
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
 units were being integrated and the sequencer restructured; that RTL is not kept.
 
 Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst``,
 ``top_route.rst``, ``partition_second_pass.rst``, ``top_second_pass.rst``, ``third_pass.rst`` and
-``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst`` and ``eleventh_pass.rst``.
+``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``, ``eleventh_pass.rst`` and ``twelfth_pass.rst``.
 Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, ``top_route.png``
 ``partition_third_pass.png`` and ``top_third_pass.png`` (cells red, macros blue), drawn by the
 first version of ``scripts/layout_picture.py`` from the placed or final DEF, and

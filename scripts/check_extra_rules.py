@@ -2,9 +2,11 @@
 """The kit's extra DRC rules on a layout, in KLayout's deep mode.
 
 Sign-off runs the kit's full deck (libs.tech/klayout/tech/drc/rule_decks/
-sg13g2_maximal.drc) in flat mode, and on the top it grew past the memory of
-the machine and was killed. This check runs the same deck unchanged in deep
-mode, which keeps the layout's hierarchy, and fails on any marker.
+sg13g2_maximal.drc) in flat mode, which is the judgement (make
+signoff-extra-drc). With the partitions inside the top, that grew past the
+memory of the machine and was killed. This check runs the same deck
+unchanged in deep mode, which keeps the layout's hierarchy, on a whole top,
+as a quicker own look, and fails on any marker.
 
 usage:
   check_extra_rules.py run GDS TOP WORKDIR [--threads N]

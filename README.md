@@ -19,7 +19,7 @@ input. `runs/top_final.png` shows release 1.1's top 17 and `runs/partition_final
 partition 16, with its four SRAMs in two back-to-back pairs across the middle.
 
 **State: release 1.2, which is release 1.1 with ECO 1 (the refused-pixel counter at ring
-address 0x12).** One `make -j3 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of commit b43351b, beside the specification's locked limits, rebuilt release 1.1 (runs partition 17 and top 18, equal to the byte to partition 16 and top 17), made ECO 1 on it (top 18e) and ended SIGNED OFF in 171 minutes (`runs/tenth_pass.rst`): SIGNOFF PASS on `bpf_partition`, `bpf_top` and `bpf_top_eco1` (the ECO's configuration, with its `[frozen]` table against release 1.1's routed top), the strict antenna check on both tops and every own check on both blocks passed. The ECO moved and resized no start cell and removed only the 144 fillers under its new cells, and the clock through both levels is as in release 1.1: 4.613 ns and 0.603 ns of skew at slow (limits 5.1 and 0.7 ns). After the release, sign-off's DRC with the extra rules on release 1.1's top found no marker of the extra rules but failed on 16,384 `metal1_pin_Offgrid` markers of the main deck, which the release run did not report on the same database; the cause is open (`runs/eleventh_pass.rst`). On the ECO's top the extra rules have not run to their end. Commits after b43351b change the ECO's bench patch (two more review cases), CI's job count, sign-off's time-outs and documents, not the layouts. `doc/release_1.2.rst` is the release note; it lists what changed
+address 0x12).** One `make -j3 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of commit b43351b, beside the specification's locked limits, rebuilt release 1.1 (runs partition 17 and top 18, equal to the byte to partition 16 and top 17), made ECO 1 on it (top 18e) and ended SIGNED OFF in 171 minutes (`runs/tenth_pass.rst`): SIGNOFF PASS on `bpf_partition`, `bpf_top` and `bpf_top_eco1` (the ECO's configuration, with its `[frozen]` table against release 1.1's routed top), the strict antenna check on both tops and every own check on both blocks passed. The ECO moved and resized no start cell and removed only the 144 fillers under its new cells, and the clock through both levels is as in release 1.1: 4.613 ns and 0.603 ns of skew at slow (limits 5.1 and 0.7 ns). After the release, sign-off's DRC with the kit's extra rules, which a release of this size leaves out, passed on the partition, on release 1.1's top and on the ECO's top (`make signoff-extra-drc`, `runs/twelfth_pass.rst`). The `metal1_pin_Offgrid` markers of an earlier run came from a pin box of the kit's own SRAM layout, which that run checked inside the partition because it had no partition run beside it; the design's own shapes break no grid rule. Commits after b43351b change the ECO's bench patch (two more review cases), CI's job count, sign-off's time-outs, the extra-rule DRC target and documents, not the layouts. `doc/release_1.2.rst` is the release note; it lists what changed
 from release 1.1 and what stays open.
 
 ECO 1 adds the register `REFUSED_PIXELS` (Bedstraw-BPF interface, sections Registers and
@@ -52,7 +52,8 @@ read by `signoff run --release` on the partition, the top and the ECO's configur
 the own checks on the ECO's block within the same run. The generated tables of the port
 budgets, pin order, flat timing and IR drop in the documents come from the same partition and
 the ECO's top. The bench's figures come from the ECO's sign-off, whose bench is the patched
-one.
+one. The row on the kit's extra DRC rules comes from the twelfth pass, whose runs read the
+same databases rebuilt by `make`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -64,6 +65,7 @@ one.
 | Clock insertion delay | at most 5.1 ns | 3.628 to 4.613 ns flat at slow, 1.550 to 1.983 ns at fast, in both modes | partition 17, top 18e |
 | Clock skew | within 0.7 ns | 0.603 ns flat at slow, 0.270 ns at fast, in both modes | partition 17, top 18e |
 | Clock slew | 150 ps at typical | partition 57.5 ps, top with ECO 1 64.5 ps at sign-off | partition 17, top 18e |
+| DRC with the kit's extra rules | no marker | sign-off's drc without `--release` passed on each level, 862 rules: the partition (the kit's SRAMs as black boxes), release 1.1's top and the ECO's top (the partition as a checked black box); earlier, the whole of release 1.1's top flat, partitions and SRAMs inside, had no extra-rule marker | partition 17, top 18, top 18e (twelfth pass) |
 | Antenna | ratio 200 | met at sign-off at both levels and on the ECO; the strict deck on the ECO's GDS: no gate over 220, nine between 200.0 and 203.3 on each of the two tops | partition 17, top 18e |
 | Hold buffers | under 10% of cell area | partition 6.74%, top with ECO 1 5.85% | partition 17, top 18e |
 | Partition utilization | 53% | 53.8% ((cells + SRAMs) / core) after placement, 60.1% in the final layout | partition 17 |
@@ -84,7 +86,8 @@ one.
 | --- | --- | --- |
 | Flat clock skew margin | 0.603 ns at slow leaves 0.097 ns of the 0.7 ns: the partition's early ungated leaves (0.2 ns before its median) are not padded by the routed balance, the four partition clock pins lie 0.074 ns apart against the 0.05 ns of the clock budget, and seven of the top's ungated registers come 0.26 to 0.38 ns after their median | `runs/ninth_pass.rst`, specification section Clock budget |
 | Port budget findings | 22 margins under the 0.7 ns skew budget, five at setup (`fmr_req_addr[0]` 0.44 ns, `pix_ready` 0.46 ns, `fetch_block[0]` 0.57 ns, `plane_valid` 0.59 ns, `rst_n` 0.66 ns) and 17 at hold, none below the 0.0 ns bound (smallest +0.001 ns at `scan_in[2]`); flat setup and hold met on each | `signoff/pending` (`port_budgets`), the Bedstraw-BPF partition budgets, section Findings |
-| Extra DRC rules on the top | sign-off's extra rules ran to their end on release 1.1's top in six split copies (`-j 4`, `patience = 3`, with swap) with no marker, after earlier runs were killed for memory or timed out. The same run failed on `metal1_pin_Offgrid` in the main deck's back-end run (16,384 markers, first at 5242.25, 1198.80), which the release run's back-end run on a GDS of the same database did not report; the cause is not found. On the ECO's top the extra rules have not run to their end; the deep-mode stand-in passed there (272 rules, no marker). No run checks density | `signoff/pending` (`drc_extra_rules`, `drc_pin_offgrid`), `runs/eleventh_pass.rst` |
+| Density | no run checks the kit's density rules; the flow inserts no metal, Activ or poly fill, and sign-off runs them only when asked | `doc/integration.rst`, section Fill and density |
+| The kit's SRAM pin off the grid | a Metal1 pin box of the kit's SRAM cell `RM_IHPSG13_1P_BLDRV` lies 1 nm off the 5 nm grid (256 copies in each SRAM, 4,096 in the block), which a flat DRC that opens the kit's SRAMs reports as 16,384 `metal1_pin_Offgrid` markers; sign-off takes the kit's SRAMs as black boxes | `runs/twelfth_pass.rst`, `doc/integration.rst` |
 | Top equivalence | sign-off's `rtl` check at the top rests 3 of 18,261 compare points (`u_register_ring.request_header[0,1,3]`) on 20,000 random cycles on the ECO's top, not a full proof (3 of 18,234 in release 1.1); `equiv` against the patched RTL's synthesis is a full proof | `runs/tenth_pass.rst` |
 | Bench run time | sign-off's figure for the four runs of the patched bench was 35.7 to 46.5 s in trial runs on this machine, about its advice of 40 s, and 55 s in the release run. With the format-error cases it was 50.0 and 63.2 s while a long DRC run was on the machine, the `refused` run 8.3 and 12.1 s of it; it follows the machine and its load | `tb/README.rst` of the patched copy, section Run time |
 | ECO 1 cases the bench does not reach | no run refuses the first two pixels of row 1 or the two pixels after a frame's last (the partitions stop earlier), and no refusal falls in the first cycle in which a pixel in error is the oldest held, because the input's `vid_ready` is high in that cycle; the interface states each | design review, cases E1 and E3 |
@@ -108,7 +111,7 @@ one.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls as `make -j3 ci SIGNOFF_CORES=5` (27 minutes with three jobs of three cores beside a DRC run, `runs/eleventh_pass.rst`; 31 minutes serially). It runs:
+The test command is `make ci`, which `.ci/run` calls as `make -j3 ci SIGNOFF_CORES=5` (CI passed in 933 s on commit a4fc8ef; 27 minutes with three jobs of three cores beside a DRC run on this machine, `runs/eleventh_pass.rst`; 31 minutes serially). It runs:
 
 - `signoff run` on each level and on ECO 1's configuration with `--only
   lock,design,bench,coverage,mutants` (the ECO's on the patched copy that `make eco1-source`
@@ -122,7 +125,9 @@ The test command is `make ci`, which `.ci/run` calls as `make -j3 ci SIGNOFF_COR
   (`make formal`), and each proof once on a bad input that it must reject (`make formal-bad`),
 - the strict antenna judge once on a report that it must reject (`make check-antenna-strict-bad`),
 - the deep-mode run of the kit's extra DRC rules once on a layout that it must reject
-  (`make check-extra-rules-bad`).
+  (`make check-extra-rules-bad`),
+- the verdict on sign-off's extra-rule DRC reports once on three reports that it must reject
+  (`make check-extra-drc-bad`).
 
 `make place-partition` and `make place-top` run the flow through placement, and
 `make gds-partition` and `make gds-top` go on through the clock tree, global and detailed
@@ -158,10 +163,12 @@ on its GDS and runs `make own-checks-eco1` (flat clock and timing with the ECO's
 layout targets, the scan check and scan shift simulation of its chains, the reset X check of
 the patched RTL and the static drop through both levels). `make handoff` writes the views of
 the ECO's top (`HANDOFF_TOP=bpf_top` gives release 1.1's), and `make check-eco1-pins` holds its
-LEF pins to release 1.1's (`check-eco1-pins-bad` shows it failing on a moved pin). Sign-off's
-extra DRC rules could not run on the top within this machine's memory, so `make
-check-extra-rules-top` and `check-extra-rules-eco1` run the kit's same deck in deep mode in
-their place (`signoff/pending`, row `drc_extra_rules`).
+LEF pins to release 1.1's (`check-eco1-pins-bad` shows it failing on a moved pin). A release of over 10,000 cells leaves sign-off's
+extra DRC rules out, so `make -j3 signoff-extra-drc`, after `make signoff`, runs sign-off's drc
+check without `--release` on the partition and both tops beside the partition's release run (which
+makes each top take the checked partition as a black box), and `scripts/extra_drc_verdict.py`
+judges the three reports (`runs/twelfth_pass.rst`). `make check-extra-rules-top` and
+`check-extra-rules-eco1` run the kit's same deck in deep mode as a quicker own look.
 `scripts/fit_layer_rc.py` fits a level's wire estimate to its extraction and writes
 `flow/LEVEL/layer_rc.tcl`; the partition's was fitted on run partition 14. `make signoff` passes `SIGNOFF_FLAGS` to both levels' `signoff run`, so that `SIGNOFF_FLAGS=--release` makes a release run.
 
