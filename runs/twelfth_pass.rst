@@ -88,6 +88,20 @@ together held at most 23 GB and used no swap, and the longest copy of each top's
 (the rules outside latch-up and metal) took 59 minutes against 5.4 hours with the partitions
 inside. Density was not checked.
 
+The target itself then ran once, from 16:10, on the same databases, as commit b036390 writes it:
+
+.. code-block:: text
+
+   make -j3 signoff-extra-drc
+   PASS  drc          3 of 3 items passed, 1033 s      (bpf_partition)
+   PASS  drc          3 of 3 items passed, 4206 s      (bpf_top_eco1)
+   PASS  drc          3 of 3 items passed, 4544 s      (bpf_top)
+   EXTRA DRC PASS
+
+It took 75 minutes 47 seconds, with the three runs side by side and their reports in
+``build/signoff_runs/drc_extra_bpf_partition``, ``drc_extra_bpf_top`` and
+``drc_extra_bpf_top_eco1``. The notes and the 862 rules are those of the runs above.
+
 With the eleventh pass's flat run, in which the extra rules ran over the whole of release
 1.1's top with the partitions and the kit's SRAMs inside and found no marker, the kit's extra
 rules are now judged by sign-off on every level of both tops. The rows ``drc_extra_rules`` and
@@ -100,5 +114,4 @@ The swap files that the eleventh pass needed were removed.
 Not run
 -------
 
-Density, and ``make signoff-extra-drc`` itself in one go (its three commands ran by hand,
-side by side, with the same arguments as the target).
+Density.

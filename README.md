@@ -19,7 +19,7 @@ input. `runs/top_final.png` shows release 1.1's top 17 and `runs/partition_final
 partition 16, with its four SRAMs in two back-to-back pairs across the middle.
 
 **State: release 1.2, which is release 1.1 with ECO 1 (the refused-pixel counter at ring
-address 0x12).** One `make -j3 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of commit b43351b, beside the specification's locked limits, rebuilt release 1.1 (runs partition 17 and top 18, equal to the byte to partition 16 and top 17), made ECO 1 on it (top 18e) and ended SIGNED OFF in 171 minutes (`runs/tenth_pass.rst`): SIGNOFF PASS on `bpf_partition`, `bpf_top` and `bpf_top_eco1` (the ECO's configuration, with its `[frozen]` table against release 1.1's routed top), the strict antenna check on both tops and every own check on both blocks passed. The ECO moved and resized no start cell and removed only the 144 fillers under its new cells, and the clock through both levels is as in release 1.1: 4.613 ns and 0.603 ns of skew at slow (limits 5.1 and 0.7 ns). After the release, sign-off's DRC with the kit's extra rules, which a release of this size leaves out, passed on the partition, on release 1.1's top and on the ECO's top (`make signoff-extra-drc`, `runs/twelfth_pass.rst`). The `metal1_pin_Offgrid` markers of an earlier run came from a pin box of the kit's own SRAM layout, which that run checked inside the partition because it had no partition run beside it; the design's own shapes break no grid rule. Commits after b43351b change the ECO's bench patch (two more review cases), CI's job count, sign-off's time-outs, the extra-rule DRC target and documents, not the layouts. `doc/release_1.2.rst` is the release note; it lists what changed
+address 0x12).** One `make -j3 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of commit b43351b, beside the specification's locked limits, rebuilt release 1.1 (runs partition 17 and top 18, equal to the byte to partition 16 and top 17), made ECO 1 on it (top 18e) and ended SIGNED OFF in 171 minutes (`runs/tenth_pass.rst`): SIGNOFF PASS on `bpf_partition`, `bpf_top` and `bpf_top_eco1` (the ECO's configuration, with its `[frozen]` table against release 1.1's routed top), the strict antenna check on both tops and every own check on both blocks passed. The ECO moved and resized no start cell and removed only the 144 fillers under its new cells, and the clock through both levels is as in release 1.1: 4.613 ns and 0.603 ns of skew at slow (limits 5.1 and 0.7 ns). After the release, sign-off's DRC with the kit's extra rules, which a release of this size leaves out, passed on the partition, on release 1.1's top and on the ECO's top (`make -j3 signoff-extra-drc`, 76 minutes, `runs/twelfth_pass.rst`). The `metal1_pin_Offgrid` markers of an earlier run came from a pin box of the kit's own SRAM layout, which that run checked inside the partition because it had no partition run beside it; the design's own shapes break no grid rule. Commits after b43351b change the ECO's bench patch (two more review cases), CI's job count, sign-off's time-outs, the extra-rule DRC target and documents, not the layouts. `doc/release_1.2.rst` is the release note; it lists what changed
 from release 1.1 and what stays open.
 
 ECO 1 adds the register `REFUSED_PIXELS` (Bedstraw-BPF interface, sections Registers and
