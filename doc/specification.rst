@@ -1204,8 +1204,9 @@ release 1.1's routed top with a ``[frozen]`` table. Ports, pins, pin order, outl
 placement are kept, and only the removed fillers are excepted. Its goals hold the frozen
 figures to the estimate above, and its bench and design files are the patched copy. Its
 ``equiv`` check compares the ECO's netlist with the patched RTL's synthesis, and ``rtl`` with
-the patched RTL. The DRC runs the kit's extra rules on its GDS in a run of its own
-(``make signoff-extra-drc``). The project's own checks run on the ECO's block: flat timing in
-both modes and corners, the flat clock tree, the layout targets, the scan check and scan shift simulation through every chain,
-the reset X check on the patched RTL and static IR drop. ``make signoff`` runs the ECO after
-both levels, and the hand-off views are written from the ECO's database.
+the patched RTL. The DRC runs the kit's extra rules on its GDS in a run of its own (``make
+signoff-extra-drc``). The project's own checks run on the ECO's block: flat timing in both
+modes and corners, the flat clock tree, the layout targets, the scan check and scan shift
+simulation through every chain, the reset X check on the patched RTL and static IR drop. ``make
+signoff`` runs the ECO after both levels, and the hand-off views are written from the ECO's
+database.
