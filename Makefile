@@ -10,9 +10,6 @@ SIGNOFF ?= signoff
 # Extra flags for both levels' sign-off runs in make signoff, such as --release
 # for a release run
 SIGNOFF_FLAGS ?=
-# Build folder of ECO 1 on the top, and its patched copy of the sources
-ECO1 = build/bpf_top_eco1
-ECO1_SRC = $(ECO1)/src
 
 .PHONY: all partition top ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad FORCE
 all: partition top
@@ -198,10 +195,7 @@ ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad formal forma
 	check-extra-rules-bad check-extra-drc-bad
 	@echo "CI PASSED"
 
-ci-signoff: ci-signoff-bpf_partition ci-signoff-bpf_top ci-signoff-bpf_top_eco1
-
-# ECO 1's bench and design files are the patched copy
-ci-signoff-bpf_top_eco1: eco1-source
+ci-signoff: ci-signoff-bpf_partition ci-signoff-bpf_top
 
 ci-signoff-%:
 	@echo "== $*: sign-off of lock, design, bench, coverage and mutants"
@@ -544,8 +538,6 @@ layout-pictures:
 	$(PYTHON) scripts/layout_picture.py --def build/bpf_partition/6_final.def --out runs/partition_final.png --width 860
 	$(PYTHON) scripts/layout_picture.py --def build/bpf_top/6_final.def --lef build/bpf_partition/bpf_partition.lef \
 	  --out runs/top_final.png --width 1400
-	$(PYTHON) scripts/layout_picture.py --def $(ECO1)/6_final.def --lef build/bpf_partition/bpf_partition.lef \
-	  --out runs/top_eco1_final.png --width 1400
 
 # ---------------------------------------------------------------------------
 # Sign-off runs and hand-off views
@@ -592,15 +584,12 @@ antenna-strict-top: gds-top
 	$(MAKE) --no-print-directory check-antenna-strict && echo PASS > $(SIGNOFF_RUNS)/antenna_strict.verdict || \
 	  echo FAIL > $(SIGNOFF_RUNS)/antenna_strict.verdict
 
-signoff: signoff-partition signoff-top antenna-strict-top signoff-eco1 antenna-strict-eco1
+signoff: signoff-partition signoff-top antenna-strict-top
 	rm -f $(SIGNOFF_RUNS)/failed
 	grep -q PASS $(SIGNOFF_RUNS)/bpf_partition.verdict || echo bpf_partition >> $(SIGNOFF_RUNS)/failed
 	grep -q PASS $(SIGNOFF_RUNS)/bpf_top.verdict || echo bpf_top >> $(SIGNOFF_RUNS)/failed
 	grep -q PASS $(SIGNOFF_RUNS)/antenna_strict.verdict || echo check-antenna-strict >> $(SIGNOFF_RUNS)/failed
-	grep -q PASS $(SIGNOFF_RUNS)/bpf_top_eco1.verdict || echo bpf_top_eco1 >> $(SIGNOFF_RUNS)/failed
-	grep -q PASS $(SIGNOFF_RUNS)/antenna_strict_eco1.verdict || echo antenna-strict-eco1 >> $(SIGNOFF_RUNS)/failed
 	$(MAKE) --no-print-directory -k own-checks FLAT_OPTIONS="$(SIGNOFF_FLAT)" || echo own-checks >> $(SIGNOFF_RUNS)/failed
-	$(MAKE) --no-print-directory -k own-checks-eco1 || echo own-checks-eco1 >> $(SIGNOFF_RUNS)/failed
 	@if [ -s $(SIGNOFF_RUNS)/failed ]; then echo "NOT SIGNED OFF:" $$(cat $(SIGNOFF_RUNS)/failed); exit 1; fi
 	@echo "SIGNED OFF"
 
@@ -622,7 +611,6 @@ $(call level_spef,$(1)): build/$(1)/6_final.odb
 endef
 $(eval $(call SIGNOFF_SPEF_RULE,bpf_partition))
 $(eval $(call SIGNOFF_SPEF_RULE,bpf_top))
-$(eval $(call SIGNOFF_SPEF_RULE,bpf_top_eco1))
 
 # Run one view session on a level's final database
 # Arguments: level, view, output, extra settings, log name.
@@ -652,10 +640,8 @@ views-top: $(TOP_VIEWS)
 
 # Collect the views of both levels
 # The partition's abstract and models are the ones that the top was built
-# with. Netlists and the top's constraints by mode are written here. The
-# delivered top is release 1.1's with ECO 1; HANDOFF_TOP=bpf_top gives
-# release 1.1's own views.
-HANDOFF_TOP ?= bpf_top_eco1
+# with. Netlists and the top's constraints by mode are written here.
+HANDOFF_TOP = bpf_top
 HANDOFF_TOP_VIEWS = $(addprefix build/$(HANDOFF_TOP)/bpf_top,.lef _slow.lib _typ.lib _fast.lib)
 HANDOFF_SPEF = $(call level_spef,bpf_partition) $(call level_spef,$(HANDOFF_TOP))
 
@@ -677,30 +663,23 @@ handoff: gds-partition build/$(HANDOFF_TOP)/6_final.gds $(PARTITION_VIEWS) $(HAN
 	ls -l $(HANDOFF)/*
 	$(MAKE) --no-print-directory check-handoff
 
-# Write the ECO's abstract and timing models
-ECO1_VIEWS = $(addprefix $(ECO1)/bpf_top,.lef _slow.lib _typ.lib _fast.lib)
-$(ECO1_VIEWS) &: $(ECO1)/6_final.odb scripts/handoff_views.tcl constraints/bpf_top.sdc $(PARTITION_VIEWS) \
-		$(call level_spef,bpf_top_eco1)
-	@echo "== bpf_top_eco1: abstract and timing models"
-	$(call run_view,bpf_top_eco1,lef,$(ECO1)/bpf_top.lef,,lef)
-	$(call run_view,bpf_top_eco1,liberty,$(ECO1)/bpf_top_slow.lib,CORNER=slow,slow)
-	$(call run_view,bpf_top_eco1,liberty,$(ECO1)/bpf_top_typ.lib,CORNER=typ TYP_LIB_FILES="$(TOP_TYP_LIB_FILES)",typ)
-	$(call run_view,bpf_top_eco1,liberty,$(ECO1)/bpf_top_fast.lib,CORNER=fast,fast)
-
-# Hold the ECO's abstract to release 1.1's pins
-.PHONY: check-eco1-pins check-eco1-pins-bad
-check-eco1-pins: $(ECO1)/bpf_top.lef build/bpf_top/bpf_top.lef
-	@echo "== ECO 1: LEF pins against release 1.1's"
-	$(PYTHON) scripts/compare_lef_pins.py build/bpf_top/bpf_top.lef $(ECO1)/bpf_top.lef
+# Hold the top's abstract to an earlier release's pins
+# REFERENCE_LEF names that release's bpf_top.lef, built from its commit.
+REFERENCE_LEF ?=
+.PHONY: check-lef-pins check-lef-pins-bad
+check-lef-pins: build/bpf_top/bpf_top.lef
+	@echo "== top LEF pins against $(REFERENCE_LEF)"
+	test -f "$(REFERENCE_LEF)" || { echo "set REFERENCE_LEF to the earlier release's bpf_top.lef"; exit 1; }
+	$(PYTHON) scripts/compare_lef_pins.py $(REFERENCE_LEF) build/bpf_top/bpf_top.lef
 
 # Show that the comparison catches a moved pin
-check-eco1-pins-bad: $(ECO1)/bpf_top.lef
+check-lef-pins-bad: build/bpf_top/bpf_top.lef
 	@echo "== LEF pins with vid_valid moved, which must fail"
 	mkdir -p build/tests
-	perl -0pe 's/(PIN vid_valid\n(?:.*\n)*?\s*RECT\s+)(\S+)/$$1 . ($$2 + 1.0)/e' $(ECO1)/bpf_top.lef > build/tests/eco1_pins_bad.lef
-	! $(PYTHON) scripts/compare_lef_pins.py $(ECO1)/bpf_top.lef build/tests/eco1_pins_bad.lef > build/tests/eco1_pins_bad.log 2>&1
-	grep -q 'FAIL  pin vid_valid differs' build/tests/eco1_pins_bad.log
-	grep -q 'LEF PINS FAILED' build/tests/eco1_pins_bad.log
+	perl -0pe 's/(PIN vid_valid\n(?:.*\n)*?\s*RECT\s+)(\S+)/$$1 . ($$2 + 1.0)/e' $< > build/tests/lef_pins_bad.lef
+	! $(PYTHON) scripts/compare_lef_pins.py $< build/tests/lef_pins_bad.lef > build/tests/lef_pins_bad.log 2>&1
+	grep -q 'FAIL  pin vid_valid differs' build/tests/lef_pins_bad.log
+	grep -q 'LEF PINS FAILED' build/tests/lef_pins_bad.log
 	@echo "moved pin detected"
 
 # Read the views back into the tools
@@ -741,128 +720,6 @@ check-handoff-bad:
 	grep -q 'HANDOFF CHECK FAILED' build/tests/handoff_bad.log
 	@echo "broken views detected"
 
-# ---------------------------------------------------------------------------
-# ECO 1: refused-pixel counter on release 1.1's routed top
-# ---------------------------------------------------------------------------
-# Release 1.1's sources and scripts stay as they are. The ECO's RTL, bench and
-# case changes are patches in eco/eco1/, applied here to a copy, and its
-# layout change is a stage of its own (flow/eco1.tcl) on a copy of the
-# routed top. The partition is not touched.
-ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
-ECO1_COPIED = rtl tb model tests/cases tests/reset_xcheck
-ECO1_SCRIPTS = flow/common.tcl flow/eco1.tcl flow/eco_procs.tcl flow/clock_procs.tcl flow/bpf_top_eco1/config.mk
-
-.PHONY: eco1-source eco1-synth eco1 gds-eco1
-eco1-source: $(ECO1_SRC)/applied
-eco1-synth: $(ECO1)/1_synth.v
-eco1: $(ECO1)/6_final.odb
-gds-eco1: $(ECO1)/6_final.gds
-
-# Copy the sources and apply the patches
-# A patch that does not apply whole stops the build.
-$(ECO1)/source.hash: FORCE
-	@scripts/update_hash.sh $@ $(ECO1_PATCHES) $$(find $(ECO1_COPIED) -type f | sort)
-
-$(ECO1_SRC)/applied: $(ECO1)/source.hash
-	@echo "== ECO 1: patched sources"
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)/tests
-	cp -r rtl tb model $(ECO1_SRC)/
-	cp -r tests/cases tests/reset_xcheck $(ECO1_SRC)/tests/
-	for patch in $(ECO1_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
-	done
-	! find $(ECO1_SRC) -name '*.rej' | grep .
-	touch $@
-
-# Synthesize the patched RTL
-# The netlist is the reference of sign-off's equivalence check. The layout
-# change itself is written by hand in flow/eco1.tcl.
-$(ECO1)/synth.hash: FORCE
-	@scripts/update_hash.sh $@ $(ECO1)/source.hash flow/bpf_top/config.mk
-
-$(ECO1)/1_synth.v: $(ECO1_SRC)/applied $(ECO1)/synth.hash
-	@echo "== ECO 1: synthesis of the patched RTL"
-	rm -rf $(ECO1)/orfs
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/bpf_top/config.mk \
-	  WORK_HOME=$(CURDIR)/$(ECO1)/orfs RTL_DIR=$(CURDIR)/$(ECO1_SRC)/rtl \
-	  $(CURDIR)/$(ECO1)/orfs/results/ihp-sg13g2/bpf_top/base/1_2_yosys.v > $(ECO1)/1_synth.log 2>&1 || \
-	  { tail -30 $(ECO1)/1_synth.log; exit 1; }
-	cp $(ECO1)/orfs/results/ihp-sg13g2/bpf_top/base/1_2_yosys.v $@
-	perl -0pi -e 's/(\n\s*bpf_partition)\s*\#\((?:[^()]|\([^()]*\))*\)/$$1/g' $@
-	cp $(ECO1)/orfs/reports/ihp-sg13g2/bpf_top/base/synth_stat.txt $(ECO1)/1_synth_stat.txt
-
-# Apply the ECO to release 1.1's routed top
-$(ECO1)/eco.hash: FORCE
-	@scripts/update_hash.sh $@ $(STAGE_COMMON) $(ECO1_SCRIPTS) flow/bpf_top/config.mk flow/bpf_top/layer_rc.tcl \
-	  constraints/bpf_top.sdc <(scripts/stage_settings.sh bpf_top_eco1 $(RTL_DIR) $(ECO1_SCRIPTS))
-
-$(ECO1)/6_final.odb: build/bpf_top/6_final.odb $(ECO1)/eco.hash
-	@echo "== ECO 1: routed top"
-	$(call run_stage,bpf_top_eco1,eco1.tcl,6_final)
-
-# Stream the ECO's layout, as for the levels
-$(ECO1)/6_final.gds: $(ECO1)/6_final.odb build/bpf_partition/6_final.gds build/bpf_top/gds.hash
-	@echo "== ECO 1: GDS"
-	set -a && source <($(SETTINGS) LEVEL=bpf_top_eco1 RTL_DIR=$(RTL_DIR)) && set +a && \
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$PLATFORM_DIR/sg13g2.lyt \
-	  --output $(ECO1)/6_final.lyt --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
-	  --reference-dir $(ECO1) --map-files $$PLATFORM_DIR/sg13g2.map && \
-	GDS_ALLOW_EMPTY='$(SRAM_LEAF_CELLS)' klayout -zz -rd design_name=bpf_top -rd in_def=$(ECO1)/6_final.def \
-	  -rd in_files="$$PLATFORM_DIR/gds/sg13g2_stdcell.gds $$ADDITIONAL_GDS" -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(ECO1)/6_final.lyt -rd layer_map=$$PLATFORM_DIR/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO1)/6_gds.log 2>&1 || { tail -30 $(ECO1)/6_gds.log; exit 1; }
-	klayout -zz -rd gds=$@ -rd def_file=$(ECO1)/6_final.def -rd top=bpf_top -r scripts/check_gds_vias.py \
-	  >> $(ECO1)/6_gds.log 2>&1 || { tail -20 $(ECO1)/6_gds.log; rm -f $@; exit 1; }
-	tail -3 $(ECO1)/6_gds.log
-
-# Judge ECO 1 and run the own checks on its block
-# The ECO's configuration compares its database with release 1.1's routed
-# top under [frozen]. The flat checks read the partition's sign-off netlist
-# and parasitics with the ECO's.
-SIGNOFF_FLAT_ECO1 = --partition-netlist $(SIGNOFF_RUNS)/bpf_partition/layout/final.v \
-	--partition-spef $(SIGNOFF_RUNS)/bpf_partition/parasitics/{corner}.spef \
-	--top-netlist $(SIGNOFF_RUNS)/bpf_top_eco1/layout/final.v \
-	--top-spef $(SIGNOFF_RUNS)/bpf_top_eco1/parasitics/{corner}.spef
-
-.PHONY: signoff-eco1 antenna-strict-eco1 own-checks-eco1 check-scan-eco1 check-reset-xcheck-eco1 ir-drop-eco1
-signoff-eco1: gds-eco1 $(ECO1)/1_synth.v
-	mkdir -p $(SIGNOFF_RUNS)
-	rm -f $(SIGNOFF_RUNS)/bpf_top_eco1.verdict
-	@echo "== bpf_top_eco1: sign-off"
-	$(SIGNOFF) run signoff/bpf_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/bpf_top_eco1 || true
-	grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/bpf_top_eco1/report.json && echo PASS > $(SIGNOFF_RUNS)/bpf_top_eco1.verdict || \
-	  echo FAIL > $(SIGNOFF_RUNS)/bpf_top_eco1.verdict
-
-antenna-strict-eco1: gds-eco1
-	mkdir -p $(SIGNOFF_RUNS)
-	rm -f $(SIGNOFF_RUNS)/antenna_strict_eco1.verdict
-	@echo "== strict antenna check of the ECO's layout"
-	$(PYTHON) scripts/check_antenna_strict.py run $(ECO1)/6_final.gds bpf_top build/antenna_strict_eco1 \
-	  --threads $(ANTENNA_STRICT_THREADS) && echo PASS > $(SIGNOFF_RUNS)/antenna_strict_eco1.verdict || \
-	  echo FAIL > $(SIGNOFF_RUNS)/antenna_strict_eco1.verdict
-
-own-checks-eco1:
-	$(MAKE) --no-print-directory -k check-clock-tree check-flat-timing FLAT_OPTIONS="$(SIGNOFF_FLAT_ECO1)"
-	$(MAKE) --no-print-directory -k check-targets TARGET_OPTIONS="--top $(ECO1)/6_final.odb"
-	$(MAKE) --no-print-directory -k check-scan-eco1 check-reset-xcheck-eco1 ir-drop-eco1
-
-# Check and flush the chains with the new lengths
-check-scan-eco1: $(ECO1)/6_final.odb
-	@echo "== scan chains of the ECO's block"
-	$(PYTHON) scripts/check_scan.py --level bpf_top --odb $(ECO1)/6_final.odb
-	$(PYTHON) scripts/scan_shift_sim.py --odb $(ECO1)/6_final.odb --odb build/bpf_partition/6_final.odb \
-	  --work $(ECO1)/scan_sim
-
-check-reset-xcheck-eco1: $(ECO1_SRC)/applied
-	@echo "== reset X check of the patched RTL"
-	$(ECO1_SRC)/tests/reset_xcheck/run.sh good
-
-ir-drop-eco1:
-	@echo "== static IR drop through the partition and the ECO's top"
-	$(PYTHON) scripts/ir_drop_figures.py --report bpf_top=$(SIGNOFF_RUNS)/bpf_top_eco1/report.json
-
 # Sign-off's DRC with the kit's extra rules
 # A release of over 10,000 cells leaves the kit's extra rules out, so they
 # run here as sign-off's drc check alone, without --release, after
@@ -874,7 +731,7 @@ ir-drop-eco1:
 # check of each report: it passes only on a passing check whose notes do not
 # say that the extra rules were left out.
 EXTRA_DRC_CORES ?= 4
-EXTRA_DRC = bpf_partition bpf_top bpf_top_eco1
+EXTRA_DRC = bpf_partition bpf_top
 .PHONY: signoff-extra-drc check-extra-drc-bad
 signoff-extra-drc: $(addprefix extra-drc-,$(EXTRA_DRC))
 	$(PYTHON) scripts/extra_drc_verdict.py $(foreach name,$(EXTRA_DRC),$(SIGNOFF_RUNS)/drc_extra_$(name)/report.json)
@@ -903,14 +760,10 @@ check-extra-drc-bad:
 # kit's SRAMs inside: a quicker own look beside signoff-extra-drc above,
 # which is the judgement.
 EXTRA_RULES_THREADS ?= 4
-.PHONY: check-extra-rules-top check-extra-rules-eco1 check-extra-rules-bad
+.PHONY: check-extra-rules-top check-extra-rules-bad
 check-extra-rules-top: build/bpf_top/6_final.gds
-	@echo "== extra DRC rules on release 1.1's top, deep mode"
+	@echo "== extra DRC rules on the top, deep mode"
 	$(PYTHON) scripts/check_extra_rules.py run $< bpf_top build/extra_rules/bpf_top --threads $(EXTRA_RULES_THREADS)
-
-check-extra-rules-eco1: $(ECO1)/6_final.gds
-	@echo "== extra DRC rules on the ECO's top, deep mode"
-	$(PYTHON) scripts/check_extra_rules.py run $< bpf_top build/extra_rules/bpf_top_eco1 --threads $(EXTRA_RULES_THREADS)
 
 # Show that the check catches a Metal1 shape under the minimum area
 check-extra-rules-bad:

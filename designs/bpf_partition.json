@@ -35,7 +35,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_partition_0",
-    "plusargs": ["+test=workload", "+test=display", "+test=ring"]
+    "plusargs": ["+test=workload", "+test=display", "+test=ring", "+test=refused"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bpf_model.py",

@@ -13,7 +13,7 @@
     "files": ["tb/models/sg13g2_slgcp_1.v", "tb/*.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=display", "+test=ring"]
+    "plusargs": ["+test=workload", "+test=display", "+test=ring", "+test=refused"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bpf_model.py",

@@ -404,7 +404,7 @@ measured ones, from release 1.1 (runs partition 16 and top 17) where it measured
 ECO 1 review
 ------------
 
-The section ECO 1 of the specification and the counted cycles in the interface were reviewed
+The section ECO 1 of the specification of release 1.2 (now section Refused-pixel counter) and the counted cycles in the interface were reviewed
 once, before the first ECO run, from the requirements and the two documents alone, by a
 reviewer who had not written them. The fixes went into both documents before the ECO stage
 was run from make.

@@ -150,3 +150,10 @@ found no partition run beside it checked the whole of release 1.1's top flat: it
 found no marker either, and its main deck reported 16,384 ``metal1_pin_Offgrid`` markers, all on
 one Metal1 pin box of the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV`` that lies 1 nm off the 5 nm
 grid in the kit's own layout (``runs/eleventh_pass.rst`` and ``runs/twelfth_pass.rst``).
+
+Building this release
+---------------------
+
+Commit 6a10431 is the last that builds release 1.2 as it was released: its ``make signoff``
+rebuilds release 1.1's databases and makes ECO 1 on that top. Later commits take the ECO's RTL
+and testbench changes into ``rtl/`` and ``tb/`` and no longer build the ECO.

@@ -961,9 +961,9 @@ that reason in this section.
        ``err_in_parity`` through the line-start check and the residual pop into
        ``u_fm_interface/residual_used``.
    * - edc50e6
-     - ECO 1, as a patch in ``eco/eco1/`` that ``rtl/`` does not take: ``video_in`` flags a
-       pixel refused after the frame's first line, and ``register_ring`` counts it in
-       ``REFUSED_PIXELS`` at 0x12 (section ECO 1: refused-pixel counter).
+     - ``video_in`` flags a pixel refused after the frame's first line, and ``register_ring``
+       counts it in ``REFUSED_PIXELS`` at 0x12 (section Refused-pixel counter). Release 1.2
+       carried it as ECO 1 on the routed top, and release 1.3 takes it into ``rtl/``.
      - The specification's promise of one pixel per cycle after the first line could not be
        measured on a chip.
 
@@ -1002,12 +1002,15 @@ The outlines are fixed with the freeze, from the cell area measured on the place
        block is 3.00:1. The plan's strips of 200 and 110 um left the south strip's Metal3
        and Metal5 short of tracks for the sequencer (see the run record of top 7).
 
-ECO 1: refused-pixel counter
-----------------------------
+Refused-pixel counter
+---------------------
 
-Release 1.2 is release 1.1 with one functional ECO on the top's routed database. It adds the
-register ``REFUSED_PIXELS`` at ring address 0x12, whose function and exact counted cycles are
-given in the Bedstraw-BPF interface, sections Registers and Refused pixels.
+The register ``REFUSED_PIXELS`` at ring address 0x12 counts the pixels that the input refuses
+after the first line of a frame. Its function and exact counted cycles are given in the
+Bedstraw-BPF interface, sections Registers and Refused pixels. Release 1.2 added it as a
+functional ECO on release 1.1's routed top, and from release 1.3 it is part of the RTL and is
+built with the rest of the top. The ECO's netlist change, its placement and its sign-off are
+described in the Bedstraw-BPF release 1.2 note.
 
 Reason
 ~~~~~~
@@ -1018,31 +1021,20 @@ makes the input time lost after the first line visible over the ring. It counts 
 refusal, back-pressure from the frame memory included, so software reads it as a measure and
 not as an error flag.
 
-Frozen design
-~~~~~~~~~~~~~
-
-Release 1.1 stays as it is: ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, the constraints,
-every flow script and the partition. ``make`` still builds release 1.1's databases with
-unchanged stage hashes. The RTL and testbench changes of the ECO are patches in ``eco/eco1/``,
-which make applies to a copy of the project. The reference model has no register ring, so it
-needs no change. The partition is not touched, so the top keeps its GDS, LEF, timing views and
-its passing sign-off run. The top's GDS, netlist, parasitics and timing views are written again
-from the ECO's database, and its abstract must keep release 1.1's pins.
-
-RTL change
-~~~~~~~~~~
+Design
+~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Change
+     - Function
    * - ``video_in``
-     - new output ``pixel_refused``, a register reset to 0 by ``rst_n`` that is set in the
+     - output ``pixel_refused``, a register reset to 0 by ``rst_n`` that is set in the
        cycle after a counted cycle: ``vid_valid`` high, ``vid_ready`` low, frame state
        ``START`` or ``ACTIVE`` and row count above 0
    * - ``register_ring``
-     - new input ``pixel_refused``, the 8-bit saturating counter ``refused_pixels`` with the
+     - input ``pixel_refused``, the 8-bit saturating counter ``refused_pixels`` with the
        clearing rule of the other counters, 0x12 decoded as a mapped address that is not
        read-only, and 0x12 in the read select
    * - ``bpf_top``
@@ -1056,157 +1048,13 @@ registers, so the counted cycles of the Bedstraw-BPF interface follow from them,
 start of each cycle.
 
 The event is registered inside ``video_in`` because the input lies at the west end of the
-south strip and the register ring at the north strip, as with ``format_error``. The change is
-entered in section RTL freeze and outlines as an ECO, and ``rtl/`` itself stays at release 1.1.
-
-Netlist change
-~~~~~~~~~~~~~~
-
-The layout change is the smallest netlist change that is equivalent to the patched RTL. It is
-written by hand as gates, not copied from synthesis, and the patched RTL's synthesis serves
-only as the reference for equivalence. Synthesis recoded the input's two state bits into four
-one-hot flops whose names do not follow the state codes, so the ECO stage finds ``WAIT_SOF`` as
-the flop that resets to 1 and ``REQUEST`` as the one that drives ``sof_request``, and the frame
-test reads the other two.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Placed beside
-     - Cells
-   * - event register and its input logic (row count above 0, frame state, ``vid_valid`` and
-       ``vid_ready``)
-     - ``video_in``'s row registers, south strip
-     - 1 scan flop, 6 gates
-   * - event through the channel nearest to both ends
-     - the channel's ends, just outside the partition row
-     - 2 buffers
-   * - address 0x12 decode from all eight ``request_address`` bits
-     - the ring's address registers, north strip
-     - 3 gates
-   * - status [2] decode, 0x12 no longer unmapped
-     - the ring's registered address decode
-     - 3 gates
-   * - clearing write and read select of 0x12
-     - ``FORMAT_ERRORS``
-     - 3 gates
-   * - counter with saturation and clearing
-     - ``FORMAT_ERRORS``
-     - 8 scan flops, 31 gates
-   * - read data of 0x12 into ``read_data_hold``
-     - each ``read_data_hold`` flop
-     - 8 gates
-   * - the counter's clock leaf, and reset and scan enable branches where a net would pass 8
-       loads
-     - the counter
-     - 1 clock buffer, up to 3 buffers
-
-That is 9 flops, 54 gates and up to 6 buffers. The new flops carry the names that synthesis
-gives the patched RTL's registers (``u_video_in/pixel_refused`` and
-``u_register_ring/refused_pixels[7:0]``). Synthesis registered the decode of the address's low five
-bits in a flop of its own, loaded with ``request_address``, and checks the high bits after it.
-The status [2] gates add the low bits of 0x12 to that flop's input, decoded from the address
-registers' inputs, so the reply status and the reply data's clear follow as in the patched
-RTL's synthesis. Each read gate takes the old data input of one ``read_data_hold`` flop. At an access to 0x12 release 1.1's
-read select gives 0, so the count is ORed in. No existing cell is resized, moved or removed,
-except filler cells where the new cells go.
-
-Placement, scan and clock
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every filler is taken out, every start cell is locked, and the new cells are legalized into
-free sites beside the logic that they serve. Each start filler then goes back with its name,
-cell and place unless a new cell covers it, and the gaps beside the new cells get fillers of
-their own. The fillers under the new cells are thus the only start cells removed.
-
-The new flops are scan flops. The event register joins the nearest top ``clk`` chain and the
-counter the nearest top ``clk`` chain to it, each spliced in between two neighbouring flops,
-and the top's chain list is written again. Both top ``clk`` chains hold 2,821 flops in release
-1.1, so they end at most 9 flops apart, well within the 10% of section Test. No ``ring_clk``
-chain is used. A new scan enable, reset or tapped net may not pass the kit's limit of 8 loads:
-where a branch is full, the nearest branch of the same buffer tree with room serves, or a copy
-of its buffer on the nearest net of the tree with room.
-
-The new flops hang on the top's ``clk`` tree with at most 8 sinks on any leaf, and only on a
-leaf that no clock gate feeds, since a gated leaf would stop the count. The event register
-joins the leaf of a ``video_in`` register with room. The ring's leaves have no room for eight,
-so the counter gets a leaf of its own, a copy of the leaf buffer of ``FORMAT_ERRORS`` on that
-leaf's parent net, which gives it their latency. Each new sink's arrival is read on the global
-route before detailed routing and must lie within the arrivals of the sinks of its leaf, or of
-the leaf that it copies, widened by 0.02 ns, because the flat skew margin is only 0.097 ns
-(0.603 ns of 0.7 ns at slow). After routing the flat clock check and ``make clock-sinks`` run on
-the ECO's database.
-
-Timing of the new paths
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The event path is a register-to-register path in ``clk`` from ``pixel_refused`` through the two
-channel buffers, about 1.4 mm east, 1.7 mm north and 0.1 mm east again, into the counter's
-logic. It has the full period less the uncertainty, about 8.08 ns, and needs about 1.5 ns of
-wire and buffers and 1.5 ns of logic. The address decode runs from ``request_address`` in
+south strip and the register ring at the north strip, as with ``format_error``. The event path
+is a register-to-register path in ``clk`` across the block, about 1.4 mm east and 1.7 mm north,
+with the full period less the uncertainty. The address decode runs from ``request_address`` in
 ``ring_clk`` into the clearing write and the read select in ``clk``. It is covered by the
 existing ``set_max_delay`` of 8.333 ns between the two clocks, whose reason stands: the address
 is held from the request until the acknowledge returns, and the ``clk`` side reads it only
-after the synchronized request. Sign-off's crossing check judges it as a qualified crossing.
-The event's input logic takes ``vid_valid`` after its input buffer. Hold is judged at the fast
-corner in both modes on the extracted wires, and a miss is repaired by delay buffers only.
+after the synchronized request. The counter's flops are scan flops on an ungated ``clk`` leaf,
+since a gated leaf would stop the count.
 
-Routing and repair
-~~~~~~~~~~~~~~~~~~
-
-Only the touched nets are routed: the new nets and every existing net that gains or loses a
-pin. Global routing runs incrementally, then detailed routing. The touched paths are timed on
-the extracted wires, and a repair runs only if the extraction shows a miss, with no margin, so
-that no start cell is resized for the estimate's sake. Then the antenna repair runs, the strict
-antenna check judges the top's GDS, the fillers go back and the GDS is streamed.
-
-Expected size
-~~~~~~~~~~~~~
-
-The estimate was written before the first ECO run, from the netlist change above.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Estimate
-     - Derivation
-   * - cells added
-     - 59 to 200
-     - 9 flops and 50 gates, up to 30 repair, clock or antenna cells, and up to 110 filler
-       cells in the gaps left beside the new cells
-   * - cells removed
-     - at most 150, all fillers
-     - the fillers under the new cells
-   * - cells moved or resized
-     - 0
-     - every start cell is locked
-   * - nets rerouted
-     - at most 200
-     - about 62 new nets, about 40 existing nets that gain or lose a pin (``clk`` leaves,
-       ``scan_en``, ``rst_n`` branches, two chain links, the status decode and the read data
-       inputs, and the nets tapped for the event and the decode), and the neighbours that the
-       detailed router moves
-
-The ECO came in within the estimate (run top 18e, ``runs/tenth_pass.rst``). The stage added 70
-cells that are not fillers (9 flops, 54 gates, 2 channel buffers, 1 clock buffer, 2 branch
-buffers, 1 hold delay cell and 1 antenna diode) and 61 fillers in the gaps, and removed 144
-fillers. Sign-off's ``frozen`` check, which leaves fillers out, counted 69 cells added, none
-removed, resized or moved, and 161 nets rerouted, 45 of them neighbours that the detailed
-router moved.
-
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-``signoff/bpf_top_eco1.toml`` includes the top's limits and judges the ECO's database against
-release 1.1's routed top with a ``[frozen]`` table. Ports, pins, pin order, outline and
-placement are kept, and only the removed fillers are excepted. Its goals hold the frozen
-figures to the estimate above, and its bench and design files are the patched copy. Its
-``equiv`` check compares the ECO's netlist with the patched RTL's synthesis, and ``rtl`` with
-the patched RTL. The DRC runs the kit's extra rules on its GDS in a run of its own (``make
-signoff-extra-drc``). The project's own checks run on the ECO's block: flat timing in both
-modes and corners, the flat clock tree, the layout targets, the scan check and scan shift
-simulation through every chain, the reset X check on the patched RTL and static IR drop. ``make
-signoff`` runs the ECO after both levels, and the hand-off views are written from the ECO's
-database.
+The testbench's ``refused`` run checks the counter at both levels' bench runs.

@@ -103,6 +103,7 @@ module bpf_top (
     logic              frame_ok;
     logic              video_idle;
     logic              format_error;
+    logic              pixel_refused;
     logic              frame_start;
     logic              frame_start_residual;
 
@@ -197,6 +198,7 @@ module bpf_top (
         .frame_ok            (frame_ok),
         .video_idle          (video_idle),
         .format_error        (format_error),
+        .pixel_refused       (pixel_refused),
         .frame_start         (frame_start),
         .frame_start_residual(frame_start_residual)
     );
@@ -314,7 +316,8 @@ module bpf_top (
         .residual_base    (residual_base),
         .status           (status),
         .late_reset       (late_reset),
-        .format_error     (format_error)
+        .format_error     (format_error),
+        .pixel_refused    (pixel_refused)
     );
 
     // Register each partition boundary

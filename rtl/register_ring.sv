@@ -19,7 +19,8 @@ module register_ring (
 
     input  logic [4:0]  status,
     input  logic        late_reset,
-    input  logic        format_error
+    input  logic        format_error,
+    input  logic        pixel_refused
 );
 
     localparam logic [7:0] ID_VALUE = 8'hB7;
@@ -128,7 +129,7 @@ module register_ring (
             8'h02, 8'h03, 8'h04, 8'h05, 8'h06,
             8'h08, 8'h09, 8'h0A,
             8'h0C, 8'h0D, 8'h0E,
-            8'h10, 8'h11: begin
+            8'h10, 8'h11, 8'h12: begin
                 address_mapped = 1'b1;
                 address_read_only = 1'b0;
             end
@@ -269,12 +270,15 @@ module register_ring (
     logic [7:0] residual_base_2;
     logic [7:0] format_errors;
     logic [7:0] late_resets;
+    logic [7:0] refused_pixels;
     logic       clear_format_errors;
     logic       clear_late_resets;
+    logic       clear_refused_pixels;
 
     assign register_write = access & request_write;
     assign clear_format_errors = register_write && (request_address == 8'h10);
     assign clear_late_resets = register_write && (request_address == 8'h11);
+    assign clear_refused_pixels = register_write && (request_address == 8'h12);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -317,6 +321,7 @@ module register_ring (
         if (!rst_n) begin
             format_errors <= 8'd0;
             late_resets <= 8'd0;
+            refused_pixels <= 8'd0;
         end else begin
             if (clear_format_errors) begin
                 format_errors <= {7'd0, format_error};
@@ -328,6 +333,12 @@ module register_ring (
                 late_resets <= {7'd0, late_reset};
             end else if (late_reset && (late_resets != 8'hFF)) begin
                 late_resets <= late_resets + 8'd1;
+            end
+
+            if (clear_refused_pixels) begin
+                refused_pixels <= {7'd0, pixel_refused};
+            end else if (pixel_refused && (refused_pixels != 8'hFF)) begin
+                refused_pixels <= refused_pixels + 8'd1;
             end
         end
     end
@@ -352,6 +363,7 @@ module register_ring (
             8'h0E: read_value = residual_base_2;
             8'h10: read_value = format_errors;
             8'h11: read_value = late_resets;
+            8'h12: read_value = refused_pixels;
             default: read_value = 8'd0;
         endcase
     end

@@ -22,6 +22,7 @@ module video_in (
     output logic        frame_ok,
     output logic        video_idle,
     output logic        format_error,
+    output logic        pixel_refused,
 
     output logic        frame_start,
     output logic        frame_start_residual
@@ -136,6 +137,15 @@ module video_in (
     end
 
     assign sof_request = state == REQUEST;
+
+    // Flag a pixel refused after the frame's first line
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pixel_refused <= 1'b0;
+        end else begin
+            pixel_refused <= vid_valid && !vid_ready && in_frame && (row != 10'd0);
+        end
+    end
 
     // Count columns and rows
     always_ff @(posedge clk or negedge rst_n) begin

@@ -26,7 +26,6 @@ UNITS = [
     ("u_dmd_port", "u_dmd_port", "#edc948"),
     ("u_register_ring", "u_register_ring", "#76b7b2"),
     ("clock_tree", "clock tree", "#000000"),
-    ("eco1", "ECO 1 cells, drawn 3 pixels wide", "#ff00ff"),
     ("other", "other cells and buffers", "#bab0ac"),
 ]
 SEQUENCER_STATIONS = {"gen_station.u_fetch_register", "gen_station.u_load_register",
@@ -42,14 +41,9 @@ def fail(message):
     sys.exit(1)
 
 
-ECO1_FLOPS = re.compile(r"^(u_video_in/pixel_refused|u_register_ring/refused_pixels\[\d\])\$")
-
-
 def unit_of(name):
     """The unit of a cell, from the first level of its hierarchical name."""
     name = name.replace("\\", "")
-    if "eco1_" in name or ECO1_FLOPS.match(name):
-        return "eco1"
     if "/" not in name:
         if name.startswith(("clkbuf", "clkload", "clknet", "clk_tree")):
             return "clock_tree"
@@ -187,10 +181,6 @@ def main():
             skipped += 1
             continue
         unit = unit_of(name)
-        if unit == "eco1":
-            centre = box.center()
-            half = round(1.5 * pixel)
-            box = db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
         canvas.shapes(layers[unit]).insert(box)
         counts[unit] += 1
     print(f"drew {sum(counts.values())} cells, left out {skipped} fill cells", flush=True)

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build="$root/build/tb"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 period_ns=8.333
-runs="workload display ring"
+runs="workload display ring refused"
 
 mkdir -p "$build"
 cd "$root" || exit 1

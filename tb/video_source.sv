@@ -23,6 +23,7 @@ module video_source (
 
     // Settings
     int stall_percent = 0;
+    int short_line_column = WIDTH - 2;
 
     // Progress of the frame being sent
     int     row = 0;
@@ -167,7 +168,7 @@ module video_source (
                                                             column, color, noise);
                 eol = column == WIDTH - 1;
                 if (row == request_flaw_row && request_flaw == SHORT_LINE)
-                    eol = column == WIDTH - 2;
+                    eol = column == short_line_column;
                 if (row == request_flaw_row && request_flaw == LONG_LINE)
                     eol = 1'b0;
                 offer(data, row == 0 && column == 0, eol);

@@ -7,42 +7,26 @@ run-length codes it into the chip's frame memory, reads it back into local SRAM 
 top level (`bpf_top`) around four copies of one hardened partition (`bpf_partition`, 240
 columns and four 512x64 SRAMs each).
 
-![Routed block with ECO 1, top 18e](runs/top_eco1_final.png)
+![Routed block of release 1.2, top 18e](runs/top_eco1_final.png)
 
-The picture shows the delivered block, release 1.1's routed top with ECO 1 (run top 18e of
-release 1.2): the four partitions in one row, the north strip with the frame-memory arbiter,
-its write slices and the write and read stations above them, and the south strip with the
-reset sequencer, the pixel stations, the video input at the west end and the DMD port's slices
-below each partition. ECO 1's cells are drawn in magenta, three pixels wide: the counter beside
-the register ring at the north strip's west end, and the event register beside the video
-input. `runs/top_final.png` shows release 1.1's top 17 and `runs/partition_final.png`
-partition 16, with its four SRAMs in two back-to-back pairs across the middle.
+The picture shows release 1.2's routed block (run top 18e): the four partitions in one row,
+the north strip with the frame-memory arbiter, its write slices and the write and read
+stations above them, and the south strip with the reset sequencer, the pixel stations, the
+video input at the west end and the DMD port's slices below each partition.
+`runs/partition_final.png` shows partition 16, with its four SRAMs in two back-to-back pairs
+across the middle.
 
-**State: release 1.2, which is release 1.1 with ECO 1 (the refused-pixel counter at ring
-address 0x12).** One `make -j3 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of commit b43351b, beside the specification's locked limits, rebuilt release 1.1 (runs partition 17 and top 18, equal to the byte to partition 16 and top 17), made ECO 1 on it (top 18e) and ended SIGNED OFF in 171 minutes (`runs/tenth_pass.rst`): SIGNOFF PASS on `bpf_partition`, `bpf_top` and `bpf_top_eco1` (the ECO's configuration, with its `[frozen]` table against release 1.1's routed top), the strict antenna check on both tops and every own check on both blocks passed. The ECO moved and resized no start cell and removed only the 144 fillers under its new cells, and the clock through both levels is as in release 1.1: 4.613 ns and 0.603 ns of skew at slow (limits 5.1 and 0.7 ns). After the release, sign-off's DRC with the kit's extra rules, which a release of this size leaves out, passed on the partition, on release 1.1's top and on the ECO's top (`make -j3 signoff-extra-drc`, 76 minutes, `runs/twelfth_pass.rst`). The `metal1_pin_Offgrid` markers of an earlier run came from a pin box of the kit's own SRAM layout, which that run checked inside the partition because it had no partition run beside it; the design's own shapes break no grid rule. Commits after b43351b change the ECO's bench patch (two more review cases), CI's job count, sign-off's time-outs, the extra-rule DRC target and documents, not the layouts. `doc/release_1.2.rst` is the release note; it lists what changed
-from release 1.1 and what stays open.
+**State: release 1.2 is signed off; main is on its way to release 1.3.** Release 1.2 is release
+1.1's routed top with one functional ECO, the refused-pixel counter `REFUSED_PIXELS` at ring
+address 0x12. On main the counter is part of the RTL and the testbench (specification, section
+Refused-pixel counter), and both levels are built again from it. Release 1.3 keeps the function
+and the limits and takes back clock power (specification, section Power). Until its run lands,
+the figures below are release 1.2's.
 
-ECO 1 adds the register `REFUSED_PIXELS` (Bedstraw-BPF interface, sections Registers and
-Refused pixels; specification, section ECO 1). Release 1.1's RTL, bench, constraints and
-scripts stay as they are, and `make` still builds release 1.1's databases, equal to the byte to
-its runs. The RTL and bench changes are patches in `eco/eco1/` that make applies to a copy, and
-the layout change is the scripted stage `flow/eco1.tcl` on a copy of release 1.1's routed top,
-judged by `signoff/bpf_top_eco1.toml` against that top with a `[frozen]` table.
-
-Release 1.1 changes only the clock structure of both levels (specification, section Clocking;
-`runs/eighth_pass.rst`): the partition's tree is laid out by region from the floorplan with
-clock gates copied per region, its wire estimate is fitted to its extraction, both levels
-balance their trees again on the extracted wires in the routed ECO, the top's strips have roots
-for each stretch, and delay stages are small buffers. The RTL is that of commit abe9602, as in
-release 1.0; it was frozen at commit c35de2f and has changed four times since, each change
-recorded with its reason in the specification (section RTL freeze and outlines).
-
-Release 1.1 (commit 35303ea, runs partition 16 and top 17, `doc/release_1.1.rst`) stays
-buildable from its commit and from `make` on this one.
-
-Release 1.0 (commit 40a61ee, runs partition 14 and top 13, `doc/release_1.0.rst`) passed
-sign-off at both levels and missed the flat clock: 1.344 ns of skew and 5.102 ns of insertion
-delay at slow. It stays buildable from its commit.
+Commit 6a10431 builds releases 1.1 and 1.2: its `make` rebuilds release 1.1's databases, equal
+to the byte to runs partition 16 and top 17, and its `make signoff` also makes ECO 1 on that top
+and judges both (`doc/release_1.2.rst`, `runs/tenth_pass.rst`). Release 1.0 (commit 40a61ee,
+`doc/release_1.0.rst`) builds from its own commit.
 
 ## Targets and results
 
@@ -78,7 +62,7 @@ same databases rebuilt by `make`.
 | Video input | one pixel per cycle | no refused pixel after a frame's first line; `REFUSED_PIXELS` reads 0 after the workload | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
 | Cells | corrected plan partition 17,100, top 19,200 (first plan 16,000 and 10,000) | partition 17,059, top 19,208 as synthesized; the patched RTL synthesizes to 19,318, and the ECO added 69 cells to the routed top (sign-off's count, fillers aside) | partition 17, top 18e |
-| ECO 1 size | specification, section ECO 1: cells added 59 to 200, at most 150 fillers removed, none moved, at most 200 nets rerouted | 69 cells added, none removed, resized or moved, 161 nets rerouted (sign-off's `frozen`, fillers aside); the stage removed 144 fillers and added 61 in the gaps | top 18e |
+| ECO 1 size | the ECO's estimate: cells added 59 to 200, at most 150 fillers removed, none moved, at most 200 nets rerouted | 69 cells added, none removed, resized or moved, 161 nets rerouted (sign-off's `frozen`, fillers aside); the stage removed 144 fillers and added 61 in the gaps | top 18e |
 
 ## Open items
 
@@ -98,7 +82,6 @@ same databases rebuilt by `make`.
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file (release 1.1) |
-| `eco/` | ECO 1's RTL and bench patches, which make applies to a copy |
 | `tb/` | self-checking testbench (`tb/README.rst` lists its runs) |
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | bench inputs and expected outputs written by `model/make_cases.py` |
@@ -113,9 +96,7 @@ same databases rebuilt by `make`.
 
 The test command is `make ci`, which `.ci/run` calls as `make -j3 ci SIGNOFF_CORES=5` (CI passed in 933 s on commit a4fc8ef; 27 minutes with three jobs of three cores beside a DRC run on this machine, `runs/eleventh_pass.rst`; 31 minutes serially). It runs:
 
-- `signoff run` on each level and on ECO 1's configuration with `--only
-  lock,design,bench,coverage,mutants` (the ECO's on the patched copy that `make eco1-source`
-  writes),
+- `signoff run` on each level with `--only lock,design,bench,coverage,mutants`,
 - synthesis and placement of `bpf_partition`, which fails on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply,
 - `signoff run --early` on the placed partition and on the synthesized top,
@@ -154,21 +135,12 @@ views). `make doc-tables` writes the tables of `doc/budgets.rst`, `doc/pin_order
 integration notes from the final databases and sign-off's parasitics. `make clock-sinks` lists
 each level's clock sinks at slow on sign-off's parasitics, by region, root and clock gate, with
 the earliest and latest sinks (`clock-sinks-bad` shows it failing on parasitics without nets).
-ECO 1 has make steps of its own: `make eco1-source` copies `rtl/`, `tb/`, `model/` and the
-test inputs to `build/bpf_top_eco1/src` and applies `eco/eco1/*.patch`, `make eco1-synth`
-synthesizes the patched RTL as the reference of sign-off's equivalence check, `make eco1`
-runs `flow/eco1.tcl` on a copy of release 1.1's routed top and `make gds-eco1` streams it.
-`make signoff` judges the ECO with `signoff/bpf_top_eco1.toml`, runs the strict antenna check
-on its GDS and runs `make own-checks-eco1` (flat clock and timing with the ECO's netlist, the
-layout targets, the scan check and scan shift simulation of its chains, the reset X check of
-the patched RTL and the static drop through both levels). `make handoff` writes the views of
-the ECO's top (`HANDOFF_TOP=bpf_top` gives release 1.1's), and `make check-eco1-pins` holds its
-LEF pins to release 1.1's (`check-eco1-pins-bad` shows it failing on a moved pin). A release of over 10,000 cells leaves sign-off's
+`make check-lef-pins REFERENCE_LEF=...` holds the top's LEF pins to an earlier release's (`check-lef-pins-bad` shows it failing on a moved pin). A release of over 10,000 cells leaves sign-off's
 extra DRC rules out, so `make -j3 signoff-extra-drc`, after `make signoff`, runs sign-off's drc
-check without `--release` on the partition and both tops beside the partition's release run (which
+check without `--release` on the partition and the top beside the partition's release run (which
 makes each top take the checked partition as a black box), and `scripts/extra_drc_verdict.py`
-judges the three reports (`runs/twelfth_pass.rst`). `make check-extra-rules-top` and
-`check-extra-rules-eco1` run the kit's same deck in deep mode as a quicker own look.
+judges both reports (`runs/twelfth_pass.rst`). `make check-extra-rules-top` runs the kit's
+same deck in deep mode as a quicker own look.
 `scripts/fit_layer_rc.py` fits a level's wire estimate to its extraction and writes
 `flow/LEVEL/layer_rc.tcl`; the partition's was fitted on run partition 14. `make signoff` passes `SIGNOFF_FLAGS` to both levels' `signoff run`, so that `SIGNOFF_FLAGS=--release` makes a release run.
 
