@@ -621,8 +621,8 @@ the centred pairs replace it.
 ``err_in`` and ``err_out`` are at the same height, in the middle channel, so the hop across
 a channel is straight and the error path runs across the partition on Metal3.
 
-Power
-~~~~~
+Power grid
+~~~~~~~~~~
 
 The partition grid uses Metal5 and TopMetal1, with Metal5 stripes over the SRAMs' Metal4
 supply pins. Its TopMetal1 stripes are its supply pins. The top grid uses TopMetal1 and
@@ -800,8 +800,173 @@ The DMD PHY and the frame-buffer controller balance their trees to the block's m
 insertion delay, which the integration notes give. The requirements bound it at 5.1 ns.
 
 Clock gates are inferred per enable group through ``clock_gate`` in both levels. Register
-banks of 16 or more flops that load on one enable are gated, and every gate takes its test
-enable from ``scan_en``.
+banks of 16 or more flops that load on one enable are gated, and so are the packer's run
+registers, whose 12-bit fields load on enables of their own, on ``accept`` (section Power).
+Every gate takes its test enable from ``scan_en``.
+
+Power
+-----
+
+Power is judged by sign-off's ``power`` check at the typical corner, on the final netlist with
+its extracted parasitics and the activity of the testbench's workload run at 8.333 ns. The
+block's figure is the top's own logic plus each partition at the figure of the partition's own
+run. From release 1.3 the block must take at most 75.0 mW and each partition at most 13.5 mW
+on that run, as goals of the two sign-off configurations. The function, the testbench and the
+workload do not change for it.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown below comes from release 1.2's sign-off runs (partition 17 and top 18e) and is
+written by ``scripts/power_breakdown.py`` from their per-instance power and activity. The clock
+tree row counts each tree buffer with the switching of the wires and pins that it drives. The
+flops row holds their internal power, most of which is spent at the clock pin.
+
+.. list-table:: Release 1.2 (mW)
+   :header-rows: 1
+
+   * - Class
+     - Partition
+     - Top's own logic
+     - Block
+   * - Clock tree buffers and wires
+     - 10.11
+     - 14.52
+     - 54.94
+   * - Clock gates
+     - 0.31
+     - 0.27
+     - 1.49
+   * - Flops
+     - 4.78
+     - 6.92
+     - 26.06
+   * - Combinational cells
+     - 0.69
+     - 3.27
+     - 6.04
+   * - SRAMs (the kit's typical model)
+     - 0.03
+     - 0
+     - 0.11
+   * - Leakage
+     - 0.01
+     - 0.01
+     - 0.06
+   * - Total
+     - 15.93
+     - 24.99
+     - 88.69
+
+Two thirds of the power is clock, and most of it is spent in the ungated part of each tree.
+Of the partition's 5,136 flops, 4,345 sit behind a clock gate, and the gated regions together
+take less than 1.5 mW. The ungated region holds 705 tree cells, 791 flops, the four SRAM clock
+pins and the clock pins of all 162 gates, and takes 13.46 mW with the clock part of its flops.
+At the top, 4,928 of 5,728 flops are gated and the ungated region takes 16.84 mW.
+
+Almost every driving cell of both trees is a ``sg13g2_buf_16`` (1,357 of 1,817 in the
+partition, 1,619 of 2,181 at the top), although the mean load of a tree cell is only 52 fF in
+the partition and 57 fF at the top. The tree builder takes the kit's largest buffer for every
+net. A ``sg13g2_buf_16`` spends 72.7 fJ of internal energy per edge and loads its driver with
+17.0 fF, against 36.2 fJ and 8.6 fF for a ``sg13g2_buf_8`` and about 18 fJ and 3.7 fF for a
+``sg13g2_buf_4``. The tree's own cells take 8.47 mW of the partition's 10.11 mW of tree power.
+
+By unit, ``packer`` takes 7.7 mW of the partition. Its 360 ``run_field`` flops are ungated,
+because each 12-bit field loads on its own enable and banks under 16 flops were left to a load
+select. They take 3.17 mW of clock, although every one of their loads falls in a cycle with
+``accept`` high (duty 0.25) and their outputs change on 0.4% of the cycles. Each color's
+open-run registers (``previous``, ``run_length``, ``run_index``, ``overflow``) also load only
+with ``accept``.
+
+Idle stretches, from the workload's duty and toggle rates, are long. Each partition's diffuser
+and packer take pixels in runs of about 240 cycles and wait about 720 between them, the plane
+reader and the SRAM capture registers are idle for 99.3% of the run, and the frame-memory
+stations move single words. The existing gates already stop those units' registers in the
+gaps, so the cost that remains is the ungated tree above the gates and the ungated registers.
+The SRAM enables are already asserted only on access (``A_MEN`` duty 0.014), and the four
+SRAMs take 0.03 mW in the kit's model, so the SRAMs need no change.
+
+Budget
+~~~~~~
+
+The savings below are per partition and for the block, from release 1.2's figures. The tree
+measure was measured on the partition's clock tree stage with the workload's activity
+(``scripts/trial_power.tcl``, section Measures). The gating measure is an estimate: the
+clock power of the gated flops and their leaf buffers times one less the enable's duty.
+
+.. list-table:: Power budget (mW)
+   :header-rows: 1
+
+   * - Measure
+     - Partition
+     - Block
+     - Basis
+   * - Release 1.2
+     - 15.93
+     - 88.69
+     - sign-off, partition 17 and top 18e
+   * - 1. Tree buffers sized to their loads
+     - -2.9
+     - -14.6
+     - partition tree stage measured, -15.81 to -12.90 mW; top estimated at -3 mW
+   * - 2. Packer run registers gated on ``accept``
+     - -2.4
+     - -9.6
+     - estimate, 3.17 mW of clock at duty 0.25 and the open-run registers
+   * - Expected
+     - 10.6
+     - 64.5
+     -
+   * - Target
+     - 13.5
+     - 75.0
+     -
+
+Each measure alone leaves the partition near its target, and both together leave a margin of
+about 3 mW per partition and 10 mW for the block for the rebuilt layouts.
+
+Measures
+~~~~~~~~
+
+**Tree buffers sized to their loads.** After the tree builder has built the trees and before
+any branch is balanced, each tree buffer whose loads all lie within 120 um of it is given the
+smallest size that suits its load: ``sg13g2_buf_4`` up to 45 fF and ``sg13g2_buf_8`` up to
+100 fF, with the load taken from the placement estimate at the slow corner. At the slow corner
+a ``sg13g2_buf_4`` at 45 fF takes about 0.21 ns against 0.14 ns for a ``sg13g2_buf_16``, and a
+``sg13g2_buf_8`` at 100 fF about 0.19 ns against 0.16 ns. The edges stay far inside the
+150 ps clock slew limit, and the balance that follows pads every branch to the latest as
+before. Buffers on longer wires, the port buffers, the trunks and their repeaters keep the
+largest size, because their delay follows the wire. On the partition the rule sized 675
+buffers to ``sg13g2_buf_4`` and 419 to ``sg13g2_buf_8``, and moved the latest root by 0.063 ns,
+from 2.625 to 2.688 ns. Both levels take the rule, so the flat insertion delay grows by about
+twice that and stays well under 5.1 ns.
+
+**Packer run registers gated on accept.** The ``run_field`` registers of each color and that
+color's open-run registers are clocked through one ``clock_gate`` per color with ``accept`` as
+its enable. ``run_write`` stays as the load select of each field, so every register holds the
+same value in every cycle as before. The open-run registers keep their asynchronous reset,
+which acts without a clock edge, and none of the gated registers has a synchronous clear. The
+flow copies each gate per region and balances its branch like any other gate.
+
+Every gate takes its test enable from ``scan_en``, so scan shift clocks every flop behind it.
+A gate's enable is latched while the clock is low, so a load in the first cycle of ``accept``
+takes effect at that cycle's edge, exactly as the load select alone did. The enable's path is
+timed to the gate's clock pin, which the tree reaches about one reference branch (0.75 ns)
+ahead of the registers.
+
+Measures not taken
+~~~~~~~~~~~~~~~~~~
+
+Gating more registers on their own events (the frame-memory interface's assembly and counters,
+the prefetch and plane reader counters, the sequencer's per-block registers, the tag entries
+of ``fm_arbiter`` and the ring's configuration) would save an estimated 1.7 mW more per
+partition and about 7 mW more at the top. Each adds gated branches to balance against the flat
+skew margin of 0.097 ns, and the two measures above meet both targets without them, so they
+are left for a later release. A gate at a unit's root would stop the ungated cells that feed
+that unit's gates. With the trees sized, the estimate falls below 0.5 mW per partition, so it
+is not taken either. The tree builder's dummy loads (0.45 mW per partition) stay, because they
+are part of its balance. Clock wires stay on Metal3 and Metal4 in the partition and Metal4
+and Metal5 at the top, and their capacitance per length was not measured for other layers.
 
 Timing budgets
 --------------
