@@ -532,6 +532,40 @@ clock-sinks-bad:
 	grep -q 'has no parasitics' build/tests/clock_sinks_bad.txt.log
 	@echo "clock net without parasitics detected"
 
+# Estimate a level's power before routing
+# The workload's activity of the level's last sign-off run is matched to a
+# trial database by pin name, and the clock tree's new pins take the activity
+# of the gate or buffer above them. Wires come from the placement estimate, so
+# the figure compares trials of one level and does not replace sign-off.
+TRIAL_STAGE ?= 4_cts
+TRIAL_ACTIVITY ?= $(SIGNOFF_RUNS)/$(1)/activity/activity.tcl
+trial_power = set -a && source <($(SETTINGS) LEVEL=$(1) RTL_DIR=$(RTL_DIR)) && set +a && \
+	TRIAL_ODB=$(2) TRIAL_ACTIVITY=$(3) TRIAL_SDC=$$SDC_FILE TRIAL_LAYER_RC=$$FLOW_DIR/$(1)/layer_rc.tcl \
+	TRIAL_LIBS="$$PLATFORM_DIR/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(TRIAL_MACRO_LIBS_$(1))" \
+	$(OPENROAD) -exit -no_init -no_splash -threads 2 scripts/trial_power.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }; \
+	tail -11 $(4)
+TRIAL_MACRO_LIBS_bpf_partition = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+TRIAL_MACRO_LIBS_bpf_top = $(CURDIR)/build/bpf_partition/bpf_partition_typ.lib
+
+.PHONY: trial-power-partition trial-power-top trial-power-bad
+trial-power-partition:
+	@echo "== bpf_partition: power of $(TRIAL_STAGE).odb on the workload's activity"
+	$(call trial_power,bpf_partition,build/bpf_partition/$(TRIAL_STAGE).odb,$(call TRIAL_ACTIVITY,bpf_partition),build/bpf_partition/trial_power.log)
+
+trial-power-top:
+	@echo "== bpf_top: power of $(TRIAL_STAGE).odb on the workload's activity"
+	$(call trial_power,bpf_top,build/bpf_top/$(TRIAL_STAGE).odb,$(call TRIAL_ACTIVITY,bpf_top),build/bpf_top/trial_power.log)
+
+# Show that the estimate stops on clock buffers with no activity above them
+trial-power-bad:
+	@echo "== trial power without the clock tree's activity, which must fail"
+	mkdir -p build/tests
+	grep -v -E '::so::activity\((clk|.*\.[AX])\)' $(call TRIAL_ACTIVITY,bpf_partition) \
+	  > build/tests/trial_power_bad_activity.tcl
+	! ( $(call trial_power,bpf_partition,build/bpf_partition/$(TRIAL_STAGE).odb,build/tests/trial_power_bad_activity.tcl,build/tests/trial_power_bad.log) )
+	grep -q 'clock buffers have no annotated pin above them' build/tests/trial_power_bad.log
+	@echo "clock tree without activity detected"
+
 # Draw both levels by unit
 layout-pictures:
 	@echo "== layout pictures"

@@ -388,3 +388,56 @@ proc lay_trunk {name net points} {
     }
     return $net
 }
+
+# Size the tree's buffers to their loads
+# The tree builder takes the kit's largest buffer for every clock net, and
+# that buffer's own switching was over half of each level's clock power
+# (specification, section Power). Each clock buffer whose loads all lie
+# within CLOCK_SIZE_REACH of it takes the smallest master of
+# CLOCK_SIZE_LOADS, a list of masters and the largest load in fF that each
+# may drive. Buffers on long wires keep their size, since their edge and delay
+# follow the wire's resistance. Run it before the branches are balanced.
+proc size_clock_buffers {} {
+    if {![info exists ::env(CLOCK_SIZE_LOADS)]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set scene [sta::cmd_scene]
+    set largest [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)]
+    set reach [dbu $::env(CLOCK_SIZE_REACH)]
+    estimate_parasitics -placement
+    set sized [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $largest || [$inst isFixed]} {
+            continue
+        }
+        set out [$inst findITerm X]
+        set net [$out getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+            continue
+        }
+        lassign [$out getAvgXY] found dx dy
+        set far 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+            }
+        }
+        if {$far > $reach} {
+            continue
+        }
+        set load [expr {[[sta::find_net [$net getName]] capacitance $scene max] * 1e15}]
+        foreach {master limit} $::env(CLOCK_SIZE_LOADS) {
+            if {$load <= $limit} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                dict incr sized $master
+                break
+            }
+        }
+    }
+    dict for {master count} $sized {
+        puts "clock buffers sized to $master: $count"
+    }
+    detailed_placement -max_displacement {1000 800}
+}

@@ -197,6 +197,7 @@ clock_tree_synthesis -clk_nets [join $tree_roots " "] -sink_clustering_enable \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -repair_clock_nets {*}$::cts_extra
 split_clock_fanout
 repeat_clock_wires cts "" stack_route
+size_clock_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

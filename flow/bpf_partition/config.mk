@@ -85,6 +85,10 @@ export CLOCK_DELAY_BUFFER = sg13g2_buf_2
 # that crossed the SRAM stack got buffers of their own after the tree was
 # balanced (128 registers 1.5 ns late in partition 5).
 export CLOCK_GATE_BUFFER = sg13g2_buf_8
+# Tree buffers within 120 um of their loads are sized to them: sg13g2_buf_4
+# up to 45 fF and sg13g2_buf_8 up to 100 fF (specification, section Power).
+export CLOCK_SIZE_LOADS = sg13g2_buf_4 45 sg13g2_buf_8 100
+export CLOCK_SIZE_REACH = 120
 # The SRAMs join the register tree after it is built, on a tree net near them
 # whose arrival is about 0.15 ns ahead of the registers' (flow/cts.tcl). The
 # read path had 0.64 ns to spare with its SRAM clocked at the registers'

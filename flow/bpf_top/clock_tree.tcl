@@ -236,6 +236,7 @@ proc within_strip {net} {
     expr {[llength $sides] == 1 && [lindex $sides 0] ne "row"}
 }
 repeat_clock_wires cts within_strip
+size_clock_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

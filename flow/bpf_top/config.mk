@@ -91,6 +91,10 @@ export CLOCK_PORT_BUFFER = sg13g2_buf_16
 export CLOCK_DELAY_BUFFER = sg13g2_buf_2
 # Each clock gate drives a buffer beside it, as in the partition.
 export CLOCK_GATE_BUFFER = sg13g2_buf_8
+# Tree buffers within 120 um of their loads are sized to them: sg13g2_buf_4
+# up to 45 fF and sg13g2_buf_8 up to 100 fF (specification, section Power).
+export CLOCK_SIZE_LOADS = sg13g2_buf_4 45 sg13g2_buf_8 100
+export CLOCK_SIZE_REACH = 120
 # Each partition's clock pin gets a trunk of its own from the port, and each
 # strip a root of its own (flow/bpf_top/clock_tree.tcl). The strips' registers
 # are delayed to the pins' arrival plus the partition registers' median
