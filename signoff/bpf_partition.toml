@@ -235,3 +235,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the scan ports with outputs tied low"
+
+# Release 1.3's power target for each partition, on the workload at the
+# signed-off period (specification, section Power)
+[[goal]]
+figure = "power_mw"
+max = 13.5

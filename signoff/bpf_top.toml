@@ -121,3 +121,10 @@ reason = "loaded only at the clk-side access and read by the ring side after the
 [[retimed]]
 registers = ["u_dmd_port.queued_row*", "u_register_ring.request_address*"]
 reason = "synthesis merges the low row bits into the queued block and registers the ring's address decode"
+
+# Release 1.3's power target for the block, each partition counted at its own
+# run's figure, on the workload at the signed-off period (specification,
+# section Power)
+[[goal]]
+figure = "power_mw"
+max = 75.0
