@@ -5,7 +5,8 @@ Bedstraw-BPF is delivered as one hard block, ``bpf_top``, of about 5,570 x 1,855
 SG13G2. It contains the top logic and four placed instances of the partition ``bpf_partition``
 with their 16 SRAM macros, and it needs nothing else from the chip besides clocks, resets,
 supplies and the three interfaces of video, frame memory and the DMD PHY. The ports and
-registers are specified in the Bedstraw-BPF interface.
+registers are specified in the Bedstraw-BPF interface. The figures in these notes are those of
+release 1.2 (runs partition 17 and top 18e) until the run of release 1.3 replaces them.
 
 Clocks and resets
 -----------------
@@ -759,12 +760,13 @@ Added up through both levels, the drop is at most ``VDD`` 0.12% and ``VSS`` 0.16
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the block in ``build/handoff/bpf_top/`` and those of the
-partition in ``build/handoff/bpf_partition/``, and then reads them all back (see Read-back
-check below). It brings both levels up to GDS first, rerunning only the stages whose inputs
-have changed. The parasitics come from sign-off's extraction, so you must run ``make signoff``
-on the same final databases before ``make handoff``. It stops with a message if a sign-off SPEF
-is missing or older than its level's final database.
+``make handoff`` collects the views of the block from ``build/bpf_top`` in
+``build/handoff/bpf_top/`` and those of the partition from ``build/bpf_partition`` in
+``build/handoff/bpf_partition/``, and then reads them all back (see Read-back check below). It
+brings both levels up to GDS first, rerunning only the stages whose inputs have changed. The
+parasitics come from sign-off's extraction, so you must run ``make signoff`` on the same final
+databases before ``make handoff``. It stops with a message if a sign-off SPEF is missing or
+older than its level's final database.
 
 .. list-table::
    :header-rows: 1
@@ -801,6 +803,16 @@ is missing or older than its level's final database.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). From
 the databases of runs partition 17 and top 18e the views take 365 MB, most of it GDS and SPEF.
+
+Release 1.2's views were written from ECO 1's top (run top 18e), which was built by the ECO's
+own make steps and judged by ``signoff/bpf_top_eco1.toml``. Later commits no longer hold those
+steps or that configuration, because the counter is now part of the RTL of ``bpf_top``.
+Commit 6a10431 still holds them, and its ``make handoff`` writes release 1.2's views again.
+
+``make check-lef-pins REFERENCE_LEF=...`` compares the pins of ``build/bpf_top/bpf_top.lef``
+with those of an earlier release's ``bpf_top.lef``, built from that release's commit, and fails
+on any pin that differs. Release 1.2's LEF pins equal release 1.1's (589 pins, none
+differing). ``make check-lef-pins-bad`` moves one pin and must see the check fail.
 
 Fill and density
 ~~~~~~~~~~~~~~~~
@@ -974,9 +986,10 @@ Scan
 The block has 19 scan chains, all shifted at 25 MHz with ``scan_en`` and ``scan_mode`` held
 high (mode ``scan_shift``). Chain p x 4 + k of the block ports is chain k of partition p. The
 lengths below are those of the delivered block, release 1.2 (runs partition 17 and top 18e),
-read from the chain files that the stitching stage and the ECO stage write
-(``build/<level>/6_final.chains``). ECO 1 added one flop to chain 16 and eight to chain 17;
-release 1.1's top ``clk`` chains held 2,821 flops each.
+read from the chain files that the stitching stage and ECO 1's stage wrote
+(``build/<level>/6_final.chains``). ECO 1 added one flop to chain 16 and eight to chain 17, and
+release 1.1's top ``clk`` chains held 2,821 flops each. On main the counter's flops are stitched
+with the rest of the top by the stitching stage.
 
 .. list-table::
    :header-rows: 1
@@ -1011,9 +1024,10 @@ Open items
 
 The partition, the top and ECO 1's configuration pass sign-off with ``--release`` (SIGNOFF PASS
 on runs partition 17, top 18 and top 18e, release 1.2), and the project's own checks pass on
-both blocks, the flat clock among them. These items stand open in the project's own checks and
-documents, with the run that measured them; ``runs/ninth_pass.rst``, ``runs/tenth_pass.rst``
-and ``runs/eleventh_pass.rst`` give their causes. Sign-off's DRC with the kit's extra rules,
+both blocks, the flat clock among them. ECO 1's configuration is that of commit 6a10431. These
+items stand open in the project's own checks and documents, with the run that measured them;
+``runs/ninth_pass.rst``, ``runs/tenth_pass.rst`` and ``runs/eleventh_pass.rst`` give their
+causes. Sign-off's DRC with the kit's extra rules,
 which a release of this size leaves out, passed after the release on the partition and on both
 tops (``runs/twelfth_pass.rst``); density is not checked.
 
