@@ -108,11 +108,14 @@ module packer (
     end
 
     // Build the run word of each color
-    logic [11:0]  run_field [3][10];
     logic [119:0] runs [3];
     logic [3:0]   run_index [3];
     logic         overflow [3];
     logic [239:0] codes [3];
+
+    // Keep the run fields a packed vector, because each color clocks its fields from its
+    // own gate, and synthesis leaves an array with three write clocks as an unmapped memory.
+    logic [2:0][9:0][11:0] run_field;
 
     for (genvar c = 0; c < 3; c++) begin : g_color
         logic [5:0] previous;
@@ -131,14 +134,24 @@ module packer (
         assign same = code[c] == previous;
         assign length_next = (first_code | ~same) ? 6'd1 : run_length + 6'd1;
 
+        // Clock the run registers on accepted codes
+        logic run_clk;
+
+        clock_gate u_run_gate (
+            .clk        (clk),
+            .enable     (accept),
+            .test_enable(scan_en),
+            .gated_clk  (run_clk)
+        );
+
         // Track the open run
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge run_clk or negedge rst_n) begin
             if (!rst_n) begin
                 previous <= 6'd0;
                 run_length <= 6'd0;
                 run_index[c] <= 4'd0;
                 overflow[c] <= 1'b0;
-            end else if (accept) begin
+            end else begin
                 previous <= code[c];
                 run_length <= length_next;
                 if (first_code) begin
@@ -164,7 +177,7 @@ module packer (
                              | (~overflow[c] & (same ? (run_index[c] == 4'(k))
                                                      : (run_index[c] == 4'(k - 1)))));
 
-            always_ff @(posedge clk) begin
+            always_ff @(posedge run_clk) begin
                 if (run_write) begin
                     if (first_code && k != 0) begin
                         run_field[c][k] <= 12'd0;
