@@ -564,3 +564,114 @@ was run from make.
      - ``rst_n`` clears ``pixel_refused`` and the counter.
      - reset X check on the patched RTL
      - passed: reset X check on the patched RTL
+
+Power plan review
+-----------------
+
+The specification's section Power, with the tree sizing and the packer's run-register gating,
+was reviewed once before the gating was written into the RTL, from the requirements and the
+specification alone, by a reviewer who had not written it. The section was then corrected as
+the fixes say. The last column gives what has been run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - P1
+     - Reset entry and exit behind a closed gate.
+     - none
+     - The open-run registers reset asynchronously, and ``accept`` is 0 in reset.
+     - reset X check, testbench, recovery and removal in sign-off's ``slack``
+     - open until the release run
+   * - P2
+     - A load or clear of a gated register outside ``accept`` would be lost without notice.
+     - minor
+     - Every ``run_write`` holds ``accept``, and the open-run registers loaded only under
+       ``accept``, so no load falls outside it. ``word_count``, whose clear and count do not
+       need ``accept``, stays ungated. The testbench is locked, so no run was added.
+     - locked testbench, sign-off's ``mutants`` (all 10 packer mutants caught)
+     - passed: bench and mutants on the gated RTL
+   * - P3
+     - Scan shift through the new gates.
+     - none
+     - Test enable is ``scan_en``.
+     - scan shift simulation through every chain
+     - open until the release run
+   * - P4
+     - ``accept`` was not defined, and its slack at an early gate was not shown.
+     - minor
+     - The section says that ``accept`` already enables the packer's 40 slot gates at the
+       same place in the tree.
+     - sign-off's gating setup check at both levels, flat timing
+     - open until the release run
+   * - P5
+     - The balance pads roots and gated branches but not leaves, so leaves of one root sized
+       differently move apart, against a flat skew margin of 0.097 ns.
+     - serious
+     - The section no longer claims that every branch is padded. The spread was measured on
+       the trials, and the rule stands only if the rebuilt block meets 0.7 ns flat.
+     - trial partition 18a, flat clock check of the release run
+     - partition skew 0.480 ns against 0.445 ns (trial partition 18a); flat figure open
+   * - P6
+     - Nothing showed that clock edges stay inside 150 ps at the slow corner.
+     - serious
+     - The thresholds are tied to the kit's slow-corner transition tables (about 95 and
+       98 ps at the thresholds).
+     - sign-off's ``clocks`` check, the flat clock check at slow
+     - 73 ps at typical on trial partition 18a, 121 ps at slow at its tree stage
+   * - P7
+     - Insertion delay and the derate's share of skew.
+     - none
+     - Top trunks keep their size, so insertion grows by about the partition's 0.11 ns.
+     - flat clock check
+     - open until the release run
+   * - P8
+     - A sized driver of an SRAM's tap net could move the SRAM pins late.
+     - minor
+     - The SRAM pins were measured on the trial.
+     - trial partition 18a, partition sign-off setup at slow
+     - SRAM pins L - 0.194 to L - 0.142 ns at the tree stage; setup +0.189 ns
+   * - P9
+     - Hold between a gated branch and its ungated neighbours.
+     - none
+     - None beyond P5.
+     - flat timing at fast, hold buffer area
+     - open until the release run
+   * - P10
+     - A load in the first or last cycle of ``accept``.
+     - none
+     - The latched enable passes the edge that ends the first cycle and blocks the one after
+       the last.
+     - locked testbench
+     - passed: bench on the gated RTL
+   * - P11
+     - Whether the ring clock's tree takes the sizing rule.
+     - none
+     - The section says that it does.
+     - sign-off's ``crossings``, flat timing
+     - stated
+   * - P12
+     - The budget's arithmetic.
+     - none
+     - None.
+     - sign-off's ``power`` and the goals
+     - open until the release run
+   * - P13
+     - The two savings overlap, so the margins were overstated.
+     - minor
+     - The tree measure was built and read alone, and the gating estimate is taken on the
+       sized tree.
+     - trial partition 18a, sign-off's ``power``
+     - partition 13.05 mW with the tree measure alone
+   * - P14
+     - The RTL change was not entered in section RTL freeze and outlines.
+     - minor
+     - Entered with its reason.
+     - sign-off's ``equiv`` and ``rtl``
+     - open until the release run

@@ -890,9 +890,12 @@ Budget
 ~~~~~~
 
 The savings below are per partition and for the block, from release 1.2's figures. The tree
-measure was measured on the partition's clock tree stage with the workload's activity
-(``scripts/trial_power.tcl``, section Measures). The gating measure is an estimate: the
-clock power of the gated flops and their leaf buffers times one less the enable's duty.
+measure was built and measured alone before the gating was written: trial partition 18a is
+release 1.2's partition with its tree sized, routed and read by sign-off's ``power`` check, and
+trial top 19a is the top's tree stage with the tree sized, read by ``make trial-power-top``.
+The gating saving is an estimate. The two overlap, because the gated flops' leaf buffers are
+already smaller once the tree is sized, so the gating row is taken on the sized tree of trial
+partition 18a.
 
 .. list-table:: Power budget (mW)
    :header-rows: 1
@@ -906,24 +909,26 @@ clock power of the gated flops and their leaf buffers times one less the enable'
      - 88.69
      - sign-off, partition 17 and top 18e
    * - 1. Tree buffers sized to their loads
-     - -2.9
-     - -14.6
-     - partition tree stage measured, -15.81 to -12.90 mW; top estimated at -3 mW
+     - -2.88
+     - -14.2
+     - sign-off on trial partition 18a (13.05 mW); top's tree stage 24.12 to 21.44 mW (trial
+       top 19a)
    * - 2. Packer run registers gated on ``accept``
-     - -2.4
-     - -9.6
-     - estimate, 3.17 mW of clock at duty 0.25 and the open-run registers
+     - -1.7
+     - -6.8
+     - estimate: the 411 flops take 1.90 mW on trial partition 18a, and 0.75 of that and of
+       their leaf buffers is saved
    * - Expected
-     - 10.6
-     - 64.5
+     - 11.4
+     - 67.7
      -
    * - Target
      - 13.5
      - 75.0
      -
 
-Each measure alone leaves the partition near its target, and both together leave a margin of
-about 3 mW per partition and 10 mW for the block for the rebuilt layouts.
+The tree measure alone meets the partition's target with 0.45 mW to spare and leaves the block
+at about 74.5 mW. The gating gives both targets a margin for the rebuilt layouts.
 
 Measures
 ~~~~~~~~
@@ -931,28 +936,46 @@ Measures
 **Tree buffers sized to their loads.** After the tree builder has built the trees and before
 any branch is balanced, each tree buffer whose loads all lie within 120 um of it is given the
 smallest size that suits its load: ``sg13g2_buf_4`` up to 45 fF and ``sg13g2_buf_8`` up to
-100 fF, with the load taken from the placement estimate at the slow corner. At the slow corner
-a ``sg13g2_buf_4`` at 45 fF takes about 0.21 ns against 0.14 ns for a ``sg13g2_buf_16``, and a
-``sg13g2_buf_8`` at 100 fF about 0.19 ns against 0.16 ns. The edges stay far inside the
-150 ps clock slew limit, and the balance that follows pads every branch to the latest as
-before. Buffers on longer wires, the port buffers, the trunks and their repeaters keep the
-largest size, because their delay follows the wire. On the partition the rule sized 675
-buffers to ``sg13g2_buf_4`` and 419 to ``sg13g2_buf_8``, and moved the latest root by 0.063 ns,
-from 2.625 to 2.688 ns. Both levels take the rule, so the flat insertion delay grows by about
-twice that and stays well under 5.1 ns.
+100 fF, with the load taken from the placement estimate at the slow corner. Both thresholds
+are a fanout of about 12 and keep the buffer's output edge near 100 ps at the slow corner
+(the kit's tables give about 95 ps for ``sg13g2_buf_4`` at 45 fF and 98 ps for
+``sg13g2_buf_8`` at 100 fF, and about 65 ps at typical). The delay is about 0.21 ns against
+0.14 ns for a ``sg13g2_buf_16`` at 45 fF, and 0.19 ns against 0.16 ns at 100 fF. Buffers on
+longer wires, the port buffers, the trunks and their repeaters keep the largest size, because
+their delay follows the wire. The rule applies to every clock net, ``ring_clk``'s small tree
+included.
+
+The balance that follows delays every root to the latest and pads short gated branches, as
+before. It does not pad leaves, so buffers of one root's tree that are sized differently move
+apart. Trial partition 18a shows how far: at the tree stage its registers spread from
+L - 0.224 to L + 0.205 ns (release 1.1: L - 0.214 to L + 0.208 ns) and its SRAM pins from
+L - 0.194 to L - 0.142 ns, and after routing sign-off measured 0.480 ns of skew inside the
+partition against 0.445 ns, 2.708 ns of latency against 2.594 ns and 73 ps of clock slew at
+typical against 58 ps. Its worst clock pin edge at slow was 121 ps at the tree stage. At the
+top's tree stage the registers spread from 3.846 to 4.352 ns (3.875 to 4.383 ns before). The
+flat skew and insertion are judged on the rebuilt block, and the rule stands only if they
+meet 0.7 ns and 5.1 ns.
+
+On the partition the rule sized 675 buffers to ``sg13g2_buf_4`` and 419 to ``sg13g2_buf_8``,
+and at the top 1,067 and 133.
 
 **Packer run registers gated on accept.** The ``run_field`` registers of each color and that
 color's open-run registers are clocked through one ``clock_gate`` per color with ``accept`` as
-its enable. ``run_write`` stays as the load select of each field, so every register holds the
-same value in every cycle as before. The open-run registers keep their asynchronous reset,
-which acts without a clock edge, and none of the gated registers has a synchronous clear. The
-flow copies each gate per region and balances its branch like any other gate.
+its enable, 137 flops behind each gate. ``run_write`` stays as the load select of each field,
+and every ``run_write`` already holds ``accept``, so each field holds the same value in every
+cycle as before. The open-run registers loaded only under ``accept`` and now load at every
+edge of the gated clock. They keep their asynchronous reset, which acts without a clock edge,
+and none of the gated registers has a synchronous clear. ``word_count`` is not gated, because
+it clears at a group's completion and counts words taken, neither of which needs ``accept``.
+The run fields are declared as one packed vector, because each color writes its fields from
+its own gated clock, and synthesis left an array with three write clocks as an unmapped
+memory.
 
 Every gate takes its test enable from ``scan_en``, so scan shift clocks every flop behind it.
 A gate's enable is latched while the clock is low, so a load in the first cycle of ``accept``
-takes effect at that cycle's edge, exactly as the load select alone did. The enable's path is
-timed to the gate's clock pin, which the tree reaches about one reference branch (0.75 ns)
-ahead of the registers.
+takes effect at that cycle's edge, and the edge after its last cycle is blocked, exactly as
+the load select alone did. ``accept`` already enables the 40 slot gates of the packer, which
+sit at the same place in the tree, so its timing at a gate's enable is met in release 1.2.
 
 Measures not taken
 ~~~~~~~~~~~~~~~~~~
@@ -1131,6 +1154,11 @@ that reason in this section.
        carried it as ECO 1 on the routed top, and release 1.3 takes it into ``rtl/``.
      - The specification's promise of one pixel per cycle after the first line could not be
        measured on a chip.
+   * - 441b03d
+     - ``packer`` clocks each color's run fields and open-run registers through a gate enabled
+       by ``accept``, and declares the run fields as one packed vector (section Power).
+     - Release 1.2's power analysis: the 360 ungated run-field flops took 3.17 mW of clock in
+       each partition, and every load falls in a cycle with ``accept`` high (duty 0.25).
 
 The line-start check (``line_ready``) is the only use of ``err_in_parity``. It gates
 ``sum_advance`` and, through it, ``pixel_load``, which enable the diffuser registers,
