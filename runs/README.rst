@@ -403,7 +403,7 @@ units were being integrated and the sequencer restructured; that RTL is not kept
 Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst``,
 ``top_route.rst``, ``partition_second_pass.rst``, ``top_second_pass.rst``, ``third_pass.rst`` and
 ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``, ``eleventh_pass.rst`` and ``twelfth_pass.rst``, and the
-power analysis of release 1.2, ``power_analysis.rst``.
+power analysis of release 1.2, ``power_analysis.rst``, and ``thirteenth_pass.rst``.
 Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, ``top_route.png``
 ``partition_third_pass.png`` and ``top_third_pass.png`` (cells red, macros blue), drawn by the
 first version of ``scripts/layout_picture.py`` from the placed or final DEF, and

@@ -1,0 +1,127 @@
+Thirteenth pass: release 1.3, clock power
+=========================================
+
+Release 1.3 builds both levels again with ECO 1's refused-pixel counter in the RTL and the
+locked testbench, and takes back clock power. Release 1.2 took 88.69 mW for the block and
+15.93 mW in each partition, two thirds of it clock. The targets are at most 75.0 mW for the
+block and 13.5 mW for a partition, as ``power_mw`` goals in both sign-off configurations.
+
+ECO 1 into the RTL
+------------------
+
+ECO 1's RTL and bench patches were applied to ``rtl/`` and ``tb/`` at b984375, the locked
+testbench was copied in, and both designs' bench runs gained ``refused``. The ECO's make steps,
+configuration, stage and patches were removed, and commit 6a10431 stays the one that builds
+releases 1.1 and 1.2. CI on that commit passed in 14 minutes on this machine (``make -j3 ci
+SIGNOFF_CORES=5``, ``CI PASSED``).
+
+Where the power went
+--------------------
+
+``runs/power_analysis.rst`` splits release 1.2's sign-off power by class, unit and clock
+region. The tree's own cells took 8.47 of the partition's 10.11 mW of tree power, and almost
+every one was a ``sg13g2_buf_16`` driving about 52 fF. The ungated region of the partition
+took 13.46 mW of its 15.93 mW. The packer's 360 ungated run-field flops took 3.17 mW of clock
+although their outputs change on 0.4% of the cycles.
+
+Measuring a trial before routing
+--------------------------------
+
+``make trial-power-partition`` and ``trial-power-top`` read a placed or clock-tree database
+with the workload's activity of the level's last sign-off run, matched by pin name, and give
+new tree buffers the activity of the gate or buffer above them. On release 1.1's own databases
+it agreed with sign-off within 1%:
+
+.. code-block:: text
+
+   final database, placement estimate:  Total 1.605e-02 W, Clock 1.052e-02 W
+   sign-off, run partition 17:          power_mw 15.926, clock_power_mw 10.414
+   tree-stage database:                 Total 1.581e-02 W, Clock 1.033e-02 W
+
+``make trial-power-bad`` shows it stopping on clock buffers with no activity above them
+(``578 clock buffers have no annotated pin above them``).
+
+Trial partition 18a: tree buffers sized
+---------------------------------------
+
+The tree stage of the flow at 22c521c sizes each tree buffer whose loads lie within 120 um to
+``sg13g2_buf_4`` up to 45 fF and ``sg13g2_buf_8`` up to 100 fF, before the branches are
+balanced. It was run from release 1.1's stitched partition, whose RTL release 1.2 kept, and
+then routed by the flow's own stages in 24 minutes. Sign-off read it with ``--only
+parasitics,slack,clocks,electrical,power``.
+
+.. code-block:: text
+
+   clock buffers sized to sg13g2_buf_4: 675
+   clock buffers sized to sg13g2_buf_8: 419
+   round 2: root target 2.688 ns                      (release 1.1: 2.625 ns)
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  power        3 of 3 items passed
+   figures: power_mw=13.046 period_ns=8.333 setup_slack_ns=0.18889 hold_slack_ns=0.051541
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition 17 (release 1.2)
+     - Trial partition 18a
+   * - Power
+     - 15.93 mW
+     - 13.05 mW
+   * - Clock power
+     - 10.41 mW
+     - 7.57 mW
+   * - Tree-stage estimate
+     - 15.81 mW
+     - 12.90 mW
+   * - Clock latency
+     - 2.594 ns
+     - 2.708 ns
+   * - Skew inside the partition
+     - 0.445 ns
+     - 0.480 ns
+   * - Clock slew at typical
+     - 57.5 ps
+     - 73.2 ps
+   * - Port skew
+     - 0.148 ns
+     - 0.225 ns
+   * - Setup, hold
+     - +0.253, +0.090 ns
+     - +0.189, +0.052 ns
+
+At the tree stage the registers spread from L - 0.224 to L + 0.205 ns (release 1.1's stage:
+L - 0.214 to L + 0.208 ns), the SRAM pins lay from L - 0.194 to L - 0.142 ns, and the worst
+register clock pin edge at slow was 121 ps (79 ps before). Global routing had no overflow and
+the routed ECO ended with no router violation and no antenna violation.
+
+The measure alone reaches the partition's target with 0.45 mW to spare.
+
+Trial top 19a: the top's tree sized
+-----------------------------------
+
+The same rule on release 1.1's stitched top, with release 1.1's partition views, sized 1,067
+buffers to ``sg13g2_buf_4`` and 133 to ``sg13g2_buf_8``. At the tree stage the estimate fell
+from 24.12 to 21.44 mW (clock 14.51 to 11.87 mW), the registers spread from 3.846 to 4.352 ns
+(3.875 to 4.383 ns before), and the repair after the tree left -0.077 ns of setup (release
+1.1's stage: -0.043 ns), which the routed ECO repairs. The trial was not routed. With the
+partition at 13.05 mW, the block would reach about 74.5 mW, too close to 75.0 mW, so the
+packer's run registers were gated as well.
+
+Review and RTL change
+---------------------
+
+The specification's power section was reviewed once before the gating went into the RTL
+(Bedstraw-BPF design review, section Power plan review). Its two serious cases were the
+unpadded leaves of a sized tree and the clock edges at the slow corner. The section was
+corrected with the figures of trial partition 18a and the kit's slow-corner tables, and
+commit 441b03d clocks each color's run fields and open-run registers through a gate enabled by
+``accept``. On the gated RTL the locked testbench passed its four runs (54 s), and sign-off's
+``--only lock,design,bench,coverage,mutants`` on the partition passed, with all 10 packer
+mutants caught and only the three known survivors. Synthesis gave 81 clock gates and 17,253
+cells (17,059 before), nearly all of the difference from declaring the run fields as one
+packed vector.
+
+CI on the gated RTL (commit 015c160) passed in 16 minutes beside the release run's first
+stages (``CI PASSED``).
