@@ -392,6 +392,25 @@ by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks check
      - 0 after the ECO
      - 691,364 um2 of cells (sign-off); 69 cells added, 161 nets rerouted (frozen)
 
+   * - trial partition 18a
+     - final, tree sized (release 1.1's stitched partition), read by sign-off's slack, clocks and power only
+     - 22c521c
+     - +0.189 (sign-off)
+     - 0.000
+     - +0.052 (sign-off)
+     - 0 at global route
+     - 0 router violations
+     - 1,193,542 um2 (58%); 13.05 mW
+   * - trial top 19a
+     - clock tree, tree sized (release 1.1's stitched top and partition views)
+     - 22c521c
+     - -0.077
+     - -0.132
+     - +0.049
+     - not run
+     - not run
+     - tree-stage estimate 21.44 mW (24.12 before)
+
 The DRC column is sign-off's main deck in each release run. The kit's extra rules, which a
 release of this size leaves out, passed on partition 17, top 18 and top 18e in the twelfth
 pass.
