@@ -697,21 +697,26 @@ handoff: gds-partition build/$(HANDOFF_TOP)/6_final.gds $(PARTITION_VIEWS) $(HAN
 	ls -l $(HANDOFF)/*
 	$(MAKE) --no-print-directory check-handoff
 
-# Hold the top's abstract to an earlier release's pins
-# REFERENCE_LEF names that release's bpf_top.lef, built from its commit.
-REFERENCE_LEF ?=
+# Hold both levels' abstracts to an earlier release's pins
+# REFERENCE_VIEWS names a folder with that release's bpf_top.lef and
+# bpf_partition.lef, built from its commit. Shapes, directions and uses must
+# be equal. The antenna data follow the cells at the ports and are counted
+# apart.
+REFERENCE_VIEWS ?=
 .PHONY: check-lef-pins check-lef-pins-bad
-check-lef-pins: build/bpf_top/bpf_top.lef
-	@echo "== top LEF pins against $(REFERENCE_LEF)"
-	test -f "$(REFERENCE_LEF)" || { echo "set REFERENCE_LEF to the earlier release's bpf_top.lef"; exit 1; }
-	$(PYTHON) scripts/compare_lef_pins.py $(REFERENCE_LEF) build/bpf_top/bpf_top.lef
+check-lef-pins: build/bpf_top/bpf_top.lef $(PARTITION_VIEWS)
+	@echo "== LEF pins of both levels against $(REFERENCE_VIEWS)"
+	test -d "$(REFERENCE_VIEWS)" || { echo "set REFERENCE_VIEWS to the earlier release's views"; exit 1; }
+	$(PYTHON) scripts/compare_lef_pins.py --geometry $(REFERENCE_VIEWS)/bpf_top.lef build/bpf_top/bpf_top.lef
+	$(PYTHON) scripts/compare_lef_pins.py --geometry --macro bpf_partition $(REFERENCE_VIEWS)/bpf_partition.lef \
+	  build/bpf_partition/bpf_partition.lef
 
 # Show that the comparison catches a moved pin
 check-lef-pins-bad: build/bpf_top/bpf_top.lef
 	@echo "== LEF pins with vid_valid moved, which must fail"
 	mkdir -p build/tests
 	perl -0pe 's/(PIN vid_valid\n(?:.*\n)*?\s*RECT\s+)(\S+)/$$1 . ($$2 + 1.0)/e' $< > build/tests/lef_pins_bad.lef
-	! $(PYTHON) scripts/compare_lef_pins.py $< build/tests/lef_pins_bad.lef > build/tests/lef_pins_bad.log 2>&1
+	! $(PYTHON) scripts/compare_lef_pins.py --geometry $< build/tests/lef_pins_bad.lef > build/tests/lef_pins_bad.log 2>&1
 	grep -q 'FAIL  pin vid_valid differs' build/tests/lef_pins_bad.log
 	grep -q 'LEF PINS FAILED' build/tests/lef_pins_bad.log
 	@echo "moved pin detected"

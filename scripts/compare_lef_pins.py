@@ -45,11 +45,26 @@ def main():
     parser.add_argument("reference")
     parser.add_argument("candidate")
     parser.add_argument("--macro", default="bpf_top")
+    parser.add_argument("--geometry", action="store_true",
+                        help="compare direction, use and shapes only, and count antenna changes apart")
     args = parser.parse_args()
 
     print(f"reading {args.reference} and {args.candidate}", flush=True)
     reference = read_pins(args.reference, args.macro)
     candidate = read_pins(args.candidate, args.macro)
+
+    # Set the antenna data apart
+    # They follow the cells at each port, so a rebuilt block changes them while
+    # its pins stay where they were.
+    antenna_changes = 0
+    if args.geometry:
+        for pins in (reference, candidate):
+            for name, lines in pins.items():
+                pins[name] = [line for line in lines if not line.startswith("ANTENNA")]
+        full_reference = read_pins(args.reference, args.macro)
+        full_candidate = read_pins(args.candidate, args.macro)
+        antenna_changes = sum(1 for name in full_reference
+                              if name in full_candidate and full_reference[name] != full_candidate[name])
     failures = 0
     for name in sorted(set(reference) | set(candidate)):
         if name not in candidate:
@@ -63,6 +78,8 @@ def main():
             fail(f"pin {name} differs: {changed[0] if changed else 'lines removed'}")
             failures += 1
     print(f"{len(reference)} pins in the reference, {len(candidate)} in the candidate, {failures} differing")
+    if args.geometry:
+        print(f"note: antenna data differ on {antenna_changes} pins, shapes aside")
     if failures:
         print("LEF PINS FAILED")
         sys.exit(1)
