@@ -809,10 +809,12 @@ own make steps and judged by ``signoff/bpf_top_eco1.toml``. Later commits no lon
 steps or that configuration, because the counter is now part of the RTL of ``bpf_top``.
 Commit 6a10431 still holds them, and its ``make handoff`` writes release 1.2's views again.
 
-``make check-lef-pins REFERENCE_LEF=...`` compares the pins of ``build/bpf_top/bpf_top.lef``
-with those of an earlier release's ``bpf_top.lef``, built from that release's commit, and fails
-on any pin that differs. Release 1.2's LEF pins equal release 1.1's (589 pins, none
-differing). ``make check-lef-pins-bad`` moves one pin and must see the check fail.
+``make check-lef-pins REFERENCE_VIEWS=...`` compares the pins of ``build/bpf_top/bpf_top.lef``
+and ``build/bpf_partition/bpf_partition.lef`` with those of an earlier release, built from that
+release's commit, and fails on any pin whose shapes, direction or use differ. The antenna data
+follow the cells at each port, so a rebuilt level changes them, and the check counts those
+changes apart. Release 1.2's LEF pins equal release 1.1's (589 pins, none differing).
+``make check-lef-pins-bad`` moves one pin and must see the check fail.
 
 Fill and density
 ~~~~~~~~~~~~~~~~

@@ -106,9 +106,9 @@ The figures are those of runs partition 17 and top 18e unless another run is nam
 | --- | --- |
 | `make gds-partition`, `make gds-top` | builds a level to GDS, rerunning only the stages whose inputs changed |
 | `make signoff SIGNOFF_FLAGS=--release` | rebuilds and judges both levels and runs the strict antenna check and `make own-checks` |
-| `make -j3 signoff-extra-drc` | runs sign-off's DRC with the kit's extra rules on both levels |
+| `make -j2 signoff-extra-drc` | runs sign-off's DRC with the kit's extra rules on both levels |
 | `make handoff`, `make check-handoff` | write the views of `build/bpf_top` and `build/bpf_partition` to `build/handoff/` and read them back |
-| `make check-lef-pins REFERENCE_LEF=...` | holds the top's LEF pins to an earlier release's `bpf_top.lef` |
+| `make check-lef-pins REFERENCE_VIEWS=...` | holds both levels' LEF pins to an earlier release's |
 | `make trial-power-partition`, `make trial-power-top` | power of a trial database on the workload's activity, before routing |
 | `make doc-tables` | writes the documents' generated tables |
 | `make clock-sinks` | lists each level's clock sinks by region, root and gate |
