@@ -221,7 +221,7 @@ FORCE:
 
 FORMAL = build/formal
 PROOFS = plane_reader_start plane_reader_reset prefetcher_start sequencer_guarantees status_register partition_reset \
-	partition_frame_start
+	partition_frame_start sequencer_frame_time
 SBY = (cd formal && sby -f --prefix ../$(FORMAL)/$(1) $(1).sby $(2))
 
 .PHONY: formal formal-bad $(addprefix proof-,$(PROOFS)) $(addprefix proof-bad-,$(PROOFS))
@@ -265,11 +265,29 @@ $(FORMAL)/partition_frame_start_mutant.sv: rtl/bpf_partition.sv formal/mutate.py
 	  --replace "frame_start_q <= 1'b0;" "" --replace "frame_start_q <= frame_start;" "" \
 	  --replace "logic [2:0]   load_plane_q;" "logic [2:0]   load_plane_q; always_ff @(posedge clk) frame_start_q <= frame_start;"
 
+# The mutant's time_ahead is a flop of its own without reset, which holds its value in reset
+# because start_frame and running are low there. The bad case also keeps it at a frame start.
+TIME_AHEAD_REMOVED = --replace "time_ahead <= 24'd1;" "" --replace "time_ahead <= 24'd2;" "" \
+	  --replace "time_ahead <= next_time + 24'd2;" ""
+
+$(FORMAL)/sequencer_frame_time_mutant.sv: rtl/reset_sequencer.sv formal/mutate.py
+	mkdir -p $(FORMAL)
+	$(PYTHON) formal/mutate.py rtl/reset_sequencer.sv $@ --module reset_sequencer --name sequencer_frame_time_mutant \
+	  $(TIME_AHEAD_REMOVED) --replace "logic [23:0] time_ahead;" \
+	  "logic [23:0] time_ahead; always_ff @(posedge clk) if (start_frame) time_ahead <= 24'd2; else if (running) time_ahead <= next_time + 24'd2;"
+
+$(FORMAL)/sequencer_frame_time_bad_mutant.sv: rtl/reset_sequencer.sv formal/mutate.py
+	mkdir -p $(FORMAL)
+	$(PYTHON) formal/mutate.py rtl/reset_sequencer.sv $@ --module reset_sequencer --name sequencer_frame_time_mutant \
+	  $(TIME_AHEAD_REMOVED) --replace "logic [23:0] time_ahead;" \
+	  "logic [23:0] time_ahead; always_ff @(posedge clk) if (running && !start_frame) time_ahead <= next_time + 24'd2;"
+
 MUTANTS_plane_reader_start = $(FORMAL)/plane_reader_start_mutant.sv
 MUTANTS_plane_reader_reset = $(FORMAL)/plane_reader_reset_mutant.sv
 MUTANTS_status_register = $(FORMAL)/status_register_mutant.sv
 MUTANTS_partition_reset = $(FORMAL)/partition_reset_mutant.sv
 MUTANTS_partition_frame_start = $(FORMAL)/partition_frame_start_mutant.sv
+MUTANTS_sequencer_frame_time = $(FORMAL)/sequencer_frame_time_mutant.sv $(FORMAL)/sequencer_frame_time_bad_mutant.sv
 
 # Run each proof, then its bad case
 define PROOF_RULES
