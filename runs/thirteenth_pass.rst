@@ -125,3 +125,60 @@ packed vector.
 
 CI on the gated RTL (commit 015c160) passed in 16 minutes beside the release run's first
 stages (``CI PASSED``).
+
+First clean build: partition 19 and top 20
+-------------------------------------------
+
+One ``make -j2 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release`` from a clean checkout of
+015c160 built both levels in 125 minutes. Its purpose was to give sign-off's ``record`` check
+the new figures, since the power, areas and slacks all moved by more than 2%. Every other check
+of the partition passed, and the partition's ``record`` failed as expected:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 524 s
+   PASS  goals        2 of 2 items passed, 0 s
+   FAIL  record       16 of 19 items passed, 0 s
+   figures: ... power_mw=11.173 period_ns=8.333 setup_slack_ns=0.11618 hold_slack_ns=0.037382 ...
+
+``signoff run --record --only bench,size,placement,routing,power,slack,constrained,exceptions,sdc``
+on both levels of this build wrote ``runs/signoff.csv`` (commit 3e21de6): 11.17 mW for the
+partition and 67.24 mW for the block.
+
+The top failed one more check, ``antenna``:
+
+.. code-block:: text
+
+   fail nets: 1 nets break an antenna rule: net37605 on Metal2 at strip_buffer_44_far/A (ratio 1044.68, at most 200.00)
+   ANTENNA-STRICT FAIL: 3 gate shapes over 220
+
+The net runs from a repair buffer at the south end of a channel to the channel buffer at its
+north end. The detailed router laid 1.6 mm of it on Metal2 and joined the driver only through a
+Metal3 jog, so at the Metal2 etch the gate saw the whole run and no driver. The routed ECO's
+five antenna rounds each added a diode, but the router joined the diodes from Metal4, so none
+protected the gate at Metal2. On a copy of this top's routed ECO database, destroying that
+net's wire, routing it again globally and in detail with ``repair_antennas -jumper_only`` left
+no violation (``violations after: 0``). The routed ECO now does this for every net that its
+diode rounds leave (commit 10e972e). A second release run started from 3e21de6 was stopped
+for it.
+
+The flat clock of this build passed with little room on insertion delay:
+
+.. code-block:: text
+
+   Mode        Corner  Clock     Sinks            Min (ns)  Max (ns)  Skew (ns)
+   func        slow    clk       26211 (16 SRAM)  4.057     5.078     0.594
+   func        fast    clk       26211 (16 SRAM)  1.709     2.149     0.260
+
+The skew fell from 0.603 to 0.594 ns, but the latest sink moved from 4.613 to 5.078 ns, 22 ps
+under the 5.1 ns limit. The partition's register median rose from 2.716 to 3.092 ns. Its
+routed balance found the south gates root at 3.033 ns and the ten other roots at 2.727 to
+2.887 ns, and delayed all ten by two stages, so the whole partition moved about 0.25 ns later
+(``padded ... 158 late by more than 0.08 ns``). The top then delays its own registers to the
+partition's median. Tree sizing alone had moved it by 0.11 ns (trial partition 18a), and the
+packer's new gated branches raised the reference branch from 0.75 to 0.83 ns. Leaving the late
+root unpadded, or bounding the gated reference, are the next steps for this margin.
+
+The LEF pins of both levels equal release 1.2's in shape, direction and use (top 589 pins,
+partition 411). The antenna data differ on 157 top pins and 41 partition pins, because the
+cells at the ports were rebuilt.
