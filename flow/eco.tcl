@@ -182,38 +182,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         detailed_route {*}$route_args
     }
 }
-# Route again the nets that diodes did not mend
-# A diode that the router joins only from an upper layer does not protect a
-# gate at the etch of a lower one: in the first release 1.3 build a channel
-# net kept 1.6 mm of Metal2 on its far buffer's input (ratio 1,045) through
-# five rounds and five diodes. Such nets are routed again from scratch, with
-# jumpers allowed, which cleared it.
-set antenna_report $::env(BUILD_DIR)/5_3_eco_antennas.rpt
-if {[check_antennas -report_file $antenna_report]} {
-    set names {}
-    set report [open $antenna_report]
-    foreach line [split [read $report] "\n"] {
-        if {[regexp {^Net: (\S+)$} $line -> name] && $name ni $names} {
-            lappend names $name
-        }
-    }
-    close $report
-    if {![llength $names]} {
-        error "antenna violations without a net in $antenna_report"
-    }
-    global_route -start_incremental
-    foreach name $names {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental -allow_congestion
-    repair_antennas -jumper_only -allow_congestion
-    detailed_route {*}$route_args
-    puts "nets routed again for antennas: [join $names]"
-}
-check_antennas -report_file $antenna_report
+check_antennas -report_file $::env(BUILD_DIR)/5_3_eco_antennas.rpt
 global_connect
 check_placement -verbose
 
