@@ -411,6 +411,25 @@ by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks check
      - not run
      - tree-stage estimate 21.44 mW (24.12 before)
 
+   * - partition 19, top 20
+     - final, one clean make signoff of 015c160, recorded (record failed as expected, and the top's antenna)
+     - 015c160
+     - +0.116 / +0.033 (sign-off)
+     - 0.000
+     - +0.037 / +0.057 (sign-off)
+     - 0 at global route
+     - 0
+     - 596,812 and 663,510 um2 of cells; 11.17 and 67.24 mW
+   * - partition 20, top 21
+     - final, release run of 10e972e; partition SIGNOFF PASS, top FAIL on one antenna net
+     - 10e972e
+     - +0.116 / +0.033 (sign-off)
+     - 0.000
+     - +0.037 / +0.057 (sign-off)
+     - 0 at global route
+     - 0
+     - as partition 19 and top 20
+
 The DRC column is sign-off's main deck in each release run. The kit's extra rules, which a
 release of this size leaves out, passed on partition 17, top 18 and top 18e in the twelfth
 pass.

@@ -158,9 +158,9 @@ Metal3 jog, so at the Metal2 etch the gate saw the whole run and no driver. The 
 five antenna rounds each added a diode, but the router joined the diodes from Metal4, so none
 protected the gate at Metal2. On a copy of this top's routed ECO database, destroying that
 net's wire, routing it again globally and in detail with ``repair_antennas -jumper_only`` left
-no violation (``violations after: 0``). The routed ECO now does this for every net that its
-diode rounds leave (commit 10e972e). A second release run started from 3e21de6 was stopped
-for it.
+no violation (``violations after: 0``). That session held no global route of the other nets,
+so the result did not carry over (see the release run). A second release run started from
+3e21de6 was stopped for this change.
 
 The flat clock of this build passed with little room on insertion delay:
 
@@ -182,3 +182,76 @@ root unpadded, or bounding the gated reference, are the next steps for this marg
 The LEF pins of both levels equal release 1.2's in shape, direction and use (top 589 pins,
 partition 411). The antenna data differ on 157 top pins and 41 partition pins, because the
 cells at the ports were rebuilt.
+
+Release run: partition 20 and top 21
+------------------------------------
+
+One ``make -j2 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release`` from a clean checkout of
+10e972e ran in 104 minutes. The partition's database is equal to the byte to partition 19's.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  antenna      0 of 1 items passed, 75 s
+           fail nets: 1 nets break an antenna rule: net37605 on Metal2 at strip_buffer_44_far/A (ratio 1044.68, at most 200.00)
+   SIGNOFF FAIL bpf_top (not signed off): 30 passed; failed: antenna; not applicable: frozen, rebuilt, faults
+   ANTENNA-STRICT FAIL: 3 gate shapes over 220
+   FLAT CLOCK TREE PASSED
+   TARGET CHECK PASSED
+   FLAT TIMING PASSED
+   XCHECK PASS
+   NOT SIGNED OFF: bpf_top check-antenna-strict
+
+The routed ECO found the net, destroyed its wire and routed it again, and the detailed router
+laid exactly the same wire (the total wire length stayed at 3,955,312 um). The incremental
+global route keeps its own guides, so destroying the database wire did not change them. A
+further trial on this top's routed database, with Metal3 as the net's lowest layer during the
+global route, also gave the same wire. After three attempts the miss stands in
+``signoff/pending`` (rows ``bpf_top:antenna:nets`` and ``antenna_strict``), and the reroute was
+taken out of the routed ECO again. Placing a diode directly under the Metal2 run, or writing
+the net's guides afresh, are the next attempts. Every other check of the top passed, the power
+goals among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (partition 17, top 18e)
+     - Release 1.3 run (partition 20, top 21)
+   * - Partition power
+     - 15.93 mW
+     - 11.17 mW (goal 13.5)
+   * - Block power
+     - 88.69 mW
+     - 67.24 mW (goal 75.0)
+   * - Top's own power, clock part
+     - 24.99 mW, 14.79 mW
+     - 22.54 mW, 12.26 mW
+   * - Setup, partition and top
+     - +0.253, +0.088 ns
+     - +0.116, +0.033 ns
+   * - Hold, partition and top
+     - +0.090, +0.050 ns
+     - +0.037, +0.057 ns
+   * - Flat latest sink and skew at slow
+     - 4.613 ns, 0.603 ns
+     - 5.078 ns, 0.594 ns
+   * - Flat setup and hold, ``clk``
+     - +0.088, +0.050 ns
+     - +0.033, +0.037 ns
+   * - Clock slew at typical, partition and top
+     - 57.5, 64.5 ps
+     - 61.8, 69.5 ps
+   * - Hold buffers, partition and top
+     - 6.74%, 5.85%
+     - 6.73%, 7.26%
+   * - Cell area, partition and top
+     - 625,255 and 691,364 um2
+     - 596,812 and 663,510 um2
+   * - Static IR drop, partition and top
+     - 0.10%, 0.07%
+     - 0.06%, 0.06%
+
+Sign-off's DRC with the kit's extra rules passed on partition 20 in 1,030 s (and on
+partition 19 in 1,020 s), 862 rules. It was not run on top 21, whose antenna miss must be
+mended first, so release 1.3's top has no extra-rule DRC yet.

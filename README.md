@@ -15,64 +15,58 @@ and DMD port. ECO 1's cells are drawn in magenta.
 
 ## State
 
-Release 1.2, which added the refused-pixel counter `REFUSED_PIXELS` (ring address 0x12) to
-release 1.1's routed top as an ECO, is signed off. Main is on its way to release 1.3, which
-builds both levels again with the counter in the RTL and the locked testbench
-(specification, section Refused-pixel counter) and takes back clock power (section Power).
-Its run has not been made yet, so every figure here is release 1.2's, from commit b43351b.
-Commit 6a10431 builds releases 1.1 and 1.2, and commit 40a61ee builds release 1.0. Their
-history is in `doc/release_1.*.rst` and the run records in `runs/`.
+**Release 1.3 is not signed off.** It builds both levels again with the refused-pixel counter
+in the RTL and the locked testbench (specification, section Refused-pixel counter), sizes the
+clock trees to their loads and gates the packer's run registers (section Power). Its release
+run, one `make -j2 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of
+commit 10e972e (runs partition 20 and top 21, `runs/thirteenth_pass.rst`), met both power goals
+and gave SIGNOFF PASS on the partition. The top failed one check, `antenna`, on one channel net,
+which stands in `signoff/pending` with the strict deck's twin. Release 1.2 (commit 6a10431, which
+also builds release 1.1) remains the signed-off release. `doc/release_1.3.rst` lists what
+changed and what is open.
 
 ## Targets and results
 
-One clean `make signoff SIGNOFF_FLAGS=--release` at commit b43351b made runs partition 17,
-top 18 and top 18e (ECO 1 on top 18). The bench rows come from top 18e's sign-off, whose bench
-is now in `tb/`, and the extra-rule DRC row from the twelfth pass.
+The figures come from the release run of commit 10e972e, read by `signoff run --release` and
+the own checks. Later commits change documents and take an ineffective antenna reroute out of
+the routed ECO.
 
-| Target | Limit | Release 1.2 | Run |
+| Target | Limit | Release 1.3 run | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | PASS at both levels and on the ECO | partition 17, top 18, top 18e |
-| Main clock, slow with OCV | 8.333 ns | partition +0.253 ns, top and flat +0.088 ns | partition 17, top 18e |
-| Hold, every corner | closed | partition +0.090 ns, top and flat +0.050 ns | partition 17, top 18e |
-| Ring clock, 25 MHz | 40 ns | flat setup +3.733 ns, hold +0.160 ns | partition 17, top 18e |
-| Scan shift, 25 MHz | 40 ns | flat setup +3.734 ns, hold +0.050 ns | partition 17, top 18e |
-| Clock insertion delay | at most 5.1 ns | 3.628 to 4.613 ns flat at slow | partition 17, top 18e |
-| Clock skew | within 0.7 ns | 0.603 ns flat at slow | partition 17, top 18e |
-| Clock slew | 150 ps at typical | partition 57.5 ps, top 64.5 ps | partition 17, top 18e |
-| DRC with the kit's extra rules | no marker | no marker in 862 rules | partition 17, top 18, top 18e |
-| Antenna | ratio 200 | met, and no gate over 220 in the strict deck | partition 17, top 18e |
-| Hold buffers | under 10% of cell area | partition 6.74%, top 5.85% | partition 17, top 18e |
-| Partition utilization | 53% | 53.8% | partition 17 |
-| Partition aspect | up to 2:1 | 1.14:1 | partition 17 |
-| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels | top 18e |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | met | partition 17, top 18e |
-| Static IR drop | 3% (2.0% partition, 1.0% top) | 0.16% through both levels | partition 17, top 18e |
-| Power | none (release 1.3: partition 13.5 mW, block 75.0 mW) | partition 15.93 mW, block 88.69 mW | partition 17, top 18e |
-| DMD load latency | at most 12 cycles | 10 cycles | top 18e, bench `workload` |
-| Video input | one pixel per cycle | no refusal after a frame's first line | top 18e, bench `workload` |
-| Cycles per block plane | at most 216 | 216 | top 18e, bench `workload` |
-| Cells | partition 17,100, top 19,200 | 17,059 and 19,208 as synthesized | partition 17, top 18e |
-
-In run top 18e the top's RTL with the counter synthesized to 19,318 cells, and ECO 1 added 69
-cells to the routed top, rerouted 161 nets and moved no cell.
+| Sign-off | SIGNOFF PASS | partition PASS; top FAIL on one antenna net (pending) | partition 20, top 21 |
+| Power | partition 13.5 mW, block 75.0 mW (goals) | 11.17 mW and 67.24 mW (release 1.2: 15.93 and 88.69) | partition 20, top 21 |
+| Main clock, slow with OCV | 8.333 ns | partition +0.116 ns, top and flat +0.033 ns | partition 20, top 21 |
+| Hold, every corner | closed | partition +0.037 ns, top +0.057 ns, flat +0.037 ns | partition 20, top 21 |
+| Ring clock, 25 MHz | 40 ns | flat setup at least +4.169 ns, hold at least +0.129 ns | partition 19, top 20 |
+| Clock insertion delay | at most 5.1 ns | 5.078 ns flat at slow | partition 20, top 21 |
+| Clock skew | within 0.7 ns | 0.594 ns flat at slow | partition 20, top 21 |
+| Clock slew | 150 ps at typical | partition 61.8 ps, top 69.5 ps | partition 20, top 21 |
+| DRC | no marker | main deck passed at both levels; extra rules passed on the partition, not run on the top | partition 20, top 21 |
+| Antenna | ratio 200 | partition met; top one net at 1,044.68 | partition 20, top 21 |
+| Hold buffers | under 10% of cell area | partition 6.73%, top 7.26% | partition 20, top 21 |
+| Partition utilization | 53% | 53.8% | partition 20 |
+| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels | top 21 |
+| Static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.06%, top 0.06% | partition 20, top 21 |
+| DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
+| Cycles per block plane | at most 216 | 216 | bench `workload` |
+| Cells | partition 32,000, top 20,000 | 17,253 and 19,318 as synthesized | partition 20, top 21 |
+| LEF pins | as release 1.2 | equal in shape, direction and use at both levels | partition 19, top 20 |
 
 ## Open items
 
-The figures are those of runs partition 17 and top 18e unless another run is named.
-
-- The flow inserts no fill, so density is not checked.
-- A flat DRC inside the kit's SRAMs reports 16,384 `metal1_pin_Offgrid` markers on one pin box
-  of the kit's cell `RM_IHPSG13_1P_BLDRV`, which lies 1 nm off the grid (twelfth pass).
-- The flat skew of 0.603 ns leaves 0.097 ns of the limit.
-- The row `port_budgets` stands in `signoff/pending` with 22 margins under the 0.7 ns skew
-  budget, none below the 0.0 ns bound.
-- The bench never refuses the first two pixels of row 1 or the two after a frame's last, and
-  no refusal falls in the first cycle in which a pixel in error is the oldest held (design
+- The top's antenna miss on net37605 (rows `bpf_top:antenna:nets` and `antenna_strict` in
+  `signoff/pending`), and a clean release run after its fix.
+- The flat insertion delay leaves 22 ps of its limit.
+- Sign-off's DRC with the kit's extra rules has not run on the new top. The flow inserts no
+  fill, so density is not checked.
+- The row `port_budgets` in `signoff/pending`: 21 margins under the 0.7 ns skew budget in runs
+  partition 19 and top 20, one of them -0.01 ns at `scan_in[3]` in scan shift, where flat hold
+  is met.
+- The bench never refuses the first two pixels of row 1 or the two after a frame's last (design
   review, cases E1 and E3).
-- Sign-off's `rtl` check at the top rests 3 of 18,261 compare points on random cycles.
-- The bench's four runs took 55 s in the release run, over sign-off's advice of 40 s.
+- Sign-off's `rtl` check at the top rests 3 compare points on random cycles.
+- The bench's runs take about 55 s, over sign-off's advice of 40 s.
 - The mutant survivor `frame_start_q` of `bpf_partition` has only a bounded proof.
-- Release 1.3's power goals are not yet measured.
 
 ## Layout of the repository
 
