@@ -319,8 +319,16 @@ FLAT_CASE = --partition-netlist tests/cases/flat_skewed_partition.v --top-netlis
 
 .PHONY: own-checks check-clock-tree check-clock-tree-bad check-flat-timing check-flat-timing-bad \
 	check-flat-parasitics-bad check-targets check-targets-bad check-reset-xcheck check-reset-xcheck-bad \
-	check-antenna-strict check-antenna-strict-bad
-own-checks: check-clock-tree check-flat-timing check-targets check-reset-xcheck
+	check-antenna-strict check-antenna-strict-bad check-scan
+own-checks: check-clock-tree check-flat-timing check-targets check-reset-xcheck check-scan
+
+# Check and flush the scan chains of both levels
+check-scan: build/bpf_top/6_final.odb build/bpf_partition/6_final.odb
+	@echo "== scan chains of both levels"
+	$(PYTHON) scripts/check_scan.py --level bpf_partition --odb build/bpf_partition/6_final.odb
+	$(PYTHON) scripts/check_scan.py --level bpf_top --odb build/bpf_top/6_final.odb
+	$(PYTHON) scripts/scan_shift_sim.py --odb build/bpf_top/6_final.odb --odb build/bpf_partition/6_final.odb \
+	  --work build/scan_sim
 
 # Check the clock tree across both levels
 check-clock-tree:

@@ -588,7 +588,7 @@ the fixes say. The last column gives what has been run so far.
      - none
      - The open-run registers reset asynchronously, and ``accept`` is 0 in reset.
      - reset X check, testbench, recovery and removal in sign-off's ``slack``
-     - open until the release run
+     - passed: reset X check and sign-off ``slack`` (runs partition 20 and top 21)
    * - P2
      - A load or clear of a gated register outside ``accept`` would be lost without notice.
      - minor
@@ -602,14 +602,14 @@ the fixes say. The last column gives what has been run so far.
      - none
      - Test enable is ``scan_en``.
      - scan shift simulation through every chain
-     - open until the release run
+     - passed: scan check and shift simulation of every chain on runs partition 20 and top 21, run after the release run
    * - P4
      - ``accept`` was not defined, and its slack at an early gate was not shown.
      - minor
      - The section says that ``accept`` already enables the packer's 40 slot gates at the
        same place in the tree.
      - sign-off's gating setup check at both levels, flat timing
-     - open until the release run
+     - passed: partition setup +0.116 ns, flat +0.033 ns (runs partition 20 and top 21)
    * - P5
      - The balance pads roots and gated branches but not leaves, so leaves of one root sized
        differently move apart, against a flat skew margin of 0.097 ns.
@@ -617,7 +617,7 @@ the fixes say. The last column gives what has been run so far.
      - The section no longer claims that every branch is padded. The spread was measured on
        the trials, and the rule stands only if the rebuilt block meets 0.7 ns flat.
      - trial partition 18a, flat clock check of the release run
-     - partition skew 0.480 ns against 0.445 ns (trial partition 18a); flat figure open
+     - flat skew 0.594 ns at slow (runs partition 20 and top 21)
    * - P6
      - Nothing showed that clock edges stay inside 150 ps at the slow corner.
      - serious
@@ -630,7 +630,7 @@ the fixes say. The last column gives what has been run so far.
      - none
      - Top trunks keep their size, so insertion grows by about the partition's 0.11 ns.
      - flat clock check
-     - open until the release run
+     - passed with 22 ps to spare: latest sink 5.078 ns, because the partition's routed balance moved its median by 0.38 ns in all
    * - P8
      - A sized driver of an SRAM's tap net could move the SRAM pins late.
      - minor
@@ -642,7 +642,7 @@ the fixes say. The last column gives what has been run so far.
      - none
      - None beyond P5.
      - flat timing at fast, hold buffer area
-     - open until the release run
+     - passed: flat hold +0.037 ns, hold buffers 6.73% and 7.26%
    * - P10
      - A load in the first or last cycle of ``accept``.
      - none
@@ -661,7 +661,7 @@ the fixes say. The last column gives what has been run so far.
      - none
      - None.
      - sign-off's ``power`` and the goals
-     - open until the release run
+     - passed: 11.17 and 67.24 mW
    * - P13
      - The two savings overlap, so the margins were overstated.
      - minor
@@ -674,4 +674,4 @@ the fixes say. The last column gives what has been run so far.
      - minor
      - Entered with its reason.
      - sign-off's ``equiv`` and ``rtl``
-     - open until the release run
+     - passed at both levels (runs partition 20 and top 21)

@@ -255,3 +255,9 @@ goals among them.
 Sign-off's DRC with the kit's extra rules passed on partition 20 in 1,030 s (and on
 partition 19 in 1,020 s), 862 rules. It was not run on top 21, whose antenna miss must be
 mended first, so release 1.3's top has no extra-rule DRC yet.
+
+The release run's own checks no longer held the scan check and shift simulation, which had
+run only on ECO 1's block and left the make rules with it. ``make check-scan`` now runs them
+on both levels within ``make own-checks``. Run by hand on partition 20 and top 21 after the
+release run, it passed: ``SCAN CHECK PASSED`` on both levels and ``SCAN SHIFT SIMULATION
+PASSED`` on all 19 chains with no mismatch.
