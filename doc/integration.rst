@@ -51,7 +51,7 @@ delay.
 .. begin generated table clock_insertion
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 17 and top 18e.
+and parasitics of runs partition 20 and top 21.
 
 .. list-table::
    :header-rows: 1
@@ -69,127 +69,127 @@ and parasitics of runs partition 17 and top 18e.
      - ``clk``
      - u_partition_0
      - 5140
-     - 3.653
-     - 4.521
-     - 4.064
-     - 0.483
-     - 1.549
+     - 4.089
+     - 4.974
+     - 4.553
+     - 0.454
+     - 1.683
    * - slow
      - ``clk``
      - u_partition_1
      - 5140
-     - 3.701
-     - 4.573
-     - 4.114
-     - 0.483
-     - 1.601
+     - 4.115
+     - 5.003
+     - 4.581
+     - 0.454
+     - 1.715
    * - slow
      - ``clk``
      - u_partition_2
      - 5140
-     - 3.628
-     - 4.493
-     - 4.038
-     - 0.483
-     - 1.555
+     - 4.061
+     - 4.943
+     - 4.524
+     - 0.454
+     - 1.690
    * - slow
      - ``clk``
      - u_partition_3
      - 5140
-     - 3.632
-     - 4.497
-     - 4.042
-     - 0.483
-     - 1.527
+     - 4.132
+     - 5.021
+     - 4.598
+     - 0.454
+     - 1.728
    * - slow
      - ``clk``
      - top
      - 5651
-     - 3.700
-     - 4.613
-     - 4.039
-     - 0.523
+     - 4.057
+     - 5.078
+     - 4.502
+     - 0.594
      - 
    * - slow
      - ``clk``
      - whole block
      - 26211
-     - 3.628
-     - 4.613
-     - 4.059
-     - 0.603
+     - 4.057
+     - 5.078
+     - 4.551
+     - 0.594
      - 
    * - slow
      - ``ring_clk``
      - top
      - 77
-     - 0.713
-     - 0.969
-     - 0.848
-     - 0.181
+     - 0.837
+     - 1.195
+     - 1.016
+     - 0.271
      - 
    * - fast
      - ``clk``
      - u_partition_0
      - 5140
-     - 1.561
-     - 1.957
-     - 1.762
-     - 0.231
-     - 0.683
+     - 1.736
+     - 2.120
+     - 1.947
+     - 0.201
+     - 0.738
    * - fast
      - ``clk``
      - u_partition_1
      - 5140
-     - 1.572
-     - 1.969
-     - 1.773
-     - 0.231
-     - 0.695
+     - 1.738
+     - 2.122
+     - 1.949
+     - 0.201
+     - 0.740
    * - fast
      - ``clk``
      - u_partition_2
      - 5140
-     - 1.550
-     - 1.944
-     - 1.750
-     - 0.231
-     - 0.680
+     - 1.726
+     - 2.109
+     - 1.936
+     - 0.201
+     - 0.736
    * - fast
      - ``clk``
      - u_partition_3
      - 5140
-     - 1.562
-     - 1.957
-     - 1.762
-     - 0.231
-     - 0.684
+     - 1.761
+     - 2.148
+     - 1.973
+     - 0.201
+     - 0.764
    * - fast
      - ``clk``
      - top
      - 5651
-     - 1.551
-     - 1.983
-     - 1.744
-     - 0.268
+     - 1.709
+     - 2.149
+     - 1.914
+     - 0.260
      - 
    * - fast
      - ``clk``
      - whole block
      - 26211
-     - 1.550
-     - 1.983
-     - 1.758
-     - 0.270
+     - 1.709
+     - 2.149
+     - 1.943
+     - 0.260
      - 
    * - fast
      - ``ring_clk``
      - top
      - 77
-     - 0.308
-     - 0.422
-     - 0.371
-     - 0.081
+     - 0.347
+     - 0.488
+     - 0.421
+     - 0.104
      - 
 
 .. end generated table clock_insertion
@@ -207,7 +207,7 @@ ports count with the clock of their port budget.
 .. begin generated table flat_timing
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 17 and top 18e.
+and parasitics of runs partition 20 and top 21.
 
 .. list-table::
    :header-rows: 1
@@ -220,82 +220,82 @@ and parasitics of runs partition 17 and top 18e.
    * - func
      - slow
      - ``clk``
-     - 0.088 (0.000, 0)
-     - 0.176 (0.000, 0)
+     - 0.033 (0.000, 0)
+     - 0.159 (0.000, 0)
    * - func
      - slow
      - ``ring_clk``
-     - 20.006 (0.000, 0)
-     - 0.478 (0.000, 0)
+     - 19.763 (0.000, 0)
+     - 0.393 (0.000, 0)
    * - func
      - slow
      - ``ring_clk`` to ``clk``
-     - 3.733 (0.000, 0)
+     - 4.169 (0.000, 0)
      - no path
    * - func
      - slow
      - ``clk`` to ``ring_clk``
-     - 6.744 (0.000, 0)
+     - 6.757 (0.000, 0)
      - no path
    * - func
      - fast
      - ``clk``
-     - 2.923 (0.000, 0)
-     - 0.050 (0.000, 0)
+     - 2.945 (0.000, 0)
+     - 0.037 (0.000, 0)
    * - func
      - fast
      - ``ring_clk``
-     - 22.309 (0.000, 0)
-     - 0.160 (0.000, 0)
+     - 22.217 (0.000, 0)
+     - 0.129 (0.000, 0)
    * - func
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.623 (0.000, 0)
+     - 6.776 (0.000, 0)
      - no path
    * - func
      - fast
      - ``clk`` to ``ring_clk``
-     - 7.735 (0.000, 0)
+     - 7.740 (0.000, 0)
      - no path
    * - scan_shift
      - slow
      - ``clk``
-     - 31.755 (0.000, 0)
-     - 0.177 (0.000, 0)
+     - 31.700 (0.000, 0)
+     - 0.159 (0.000, 0)
    * - scan_shift
      - slow
      - ``ring_clk``
-     - 20.006 (0.000, 0)
-     - 0.478 (0.000, 0)
+     - 19.763 (0.000, 0)
+     - 0.394 (0.000, 0)
    * - scan_shift
      - slow
      - ``ring_clk`` to ``clk``
-     - 3.734 (0.000, 0)
+     - 4.169 (0.000, 0)
      - no path
    * - scan_shift
      - slow
      - ``clk`` to ``ring_clk``
-     - 4.970 (0.000, 0)
+     - 5.730 (0.000, 0)
      - no path
    * - scan_shift
      - fast
      - ``clk``
-     - 34.590 (0.000, 0)
-     - 0.050 (0.000, 0)
+     - 34.612 (0.000, 0)
+     - 0.037 (0.000, 0)
    * - scan_shift
      - fast
      - ``ring_clk``
-     - 22.309 (0.000, 0)
-     - 0.160 (0.000, 0)
+     - 22.217 (0.000, 0)
+     - 0.129 (0.000, 0)
    * - scan_shift
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.623 (0.000, 0)
+     - 6.776 (0.000, 0)
      - no path
    * - scan_shift
      - fast
      - ``clk`` to ``ring_clk``
-     - 7.043 (0.000, 0)
+     - 7.330 (0.000, 0)
      - no path
 
 .. end generated table flat_timing
@@ -325,8 +325,8 @@ edge is in the Bedstraw-BPF pin order.
 .. begin generated table pin_order_summary
 
 Written by ``scripts/pin_order.py`` from the final databases of both levels (``6_final.odb``,
-runs partition 17 and top 18e). Offsets are in um from the west end of the north and south
-edges and from the south end of the east and west edges, to the pin's centre.
+runs partition 20 and top 21). Offsets are in um from the west end of the north and south edges
+and from the south end of the east and west edges, to the pin's centre.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +508,7 @@ longer covers that path and only the flat timing does.
 .. begin generated table port_budgets_summary
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 17 and top 18e, with the budgets of
+and parasitics of runs partition 20 and top 21, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -522,173 +522,173 @@ and parasitics of runs partition 17 and top 18e, with the budgets of
    * - ``pix`` input
      - setup
      - 2.80
-     - 1.66 (u_partition_2)
-     - 1.14
+     - 1.57 (u_partition_1)
+     - 1.23
    * - ``pix`` input
      - hold
      - 0.00
-     - 0.10 (u_partition_0)
-     - 0.10
+     - 0.05 (u_partition_0)
+     - 0.05
    * - ``pix`` output
      - setup
      - 2.90
-     - 2.44 (u_partition_2)
-     - 0.46
+     - 2.54 (u_partition_1)
+     - 0.36
    * - ``pix`` output
      - hold
      - 0.00
-     - 0.19 (u_partition_0)
-     - 0.19
+     - 0.17 (u_partition_2)
+     - 0.17
    * - ``fmw`` input
      - setup
      - 2.30
-     - 1.12 (u_partition_2)
-     - 1.18
+     - 1.32 (u_partition_2)
+     - 0.98
    * - ``fmw`` input
      - hold
      - 0.00
-     - 0.18 (u_partition_1)
-     - 0.18
+     - 0.14 (u_partition_1)
+     - 0.14
    * - ``fmw`` output
      - setup
      - 5.10
-     - 3.44 (u_partition_1)
-     - 1.66
+     - 2.95 (u_partition_1)
+     - 2.15
    * - ``fmw`` output
      - hold
      - 0.00
-     - 0.06 (u_partition_2)
-     - 0.06
+     - 0.12 (u_partition_0)
+     - 0.12
    * - ``fmr`` input
      - setup
      - 4.70
-     - 3.52 (u_partition_3)
-     - 1.18
+     - 3.28 (u_partition_0)
+     - 1.42
    * - ``fmr`` input
      - hold
      - 0.00
-     - 0.06 (u_partition_1)
-     - 0.06
+     - 0.11 (u_partition_1)
+     - 0.11
    * - ``fmr`` output
      - setup
      - 3.10
-     - 2.66 (u_partition_2)
-     - 0.44
+     - 2.77 (u_partition_3)
+     - 0.33
    * - ``fmr`` output
      - hold
      - 0.00
-     - 0.14 (u_partition_3)
-     - 0.14
+     - 0.22 (u_partition_2)
+     - 0.22
    * - ``fetch`` input
      - setup
      - 2.40
-     - 1.83 (u_partition_2)
-     - 0.57
+     - 1.47 (u_partition_0)
+     - 0.93
    * - ``fetch`` input
-     - hold
-     - 0.00
-     - 0.02 (u_partition_1)
-     - 0.02
-   * - ``fetch`` output
-     - setup
-     - 2.40
-     - 1.27 (u_partition_1)
-     - 1.13
-   * - ``fetch`` output
-     - hold
-     - 0.00
-     - 0.21 (u_partition_2)
-     - 0.21
-   * - ``load`` input
-     - setup
-     - 2.60
-     - 1.41 (u_partition_3)
-     - 1.19
-   * - ``load`` input
      - hold
      - 0.00
      - 0.03 (u_partition_1)
      - 0.03
-   * - ``plane`` output
-     - setup
-     - 5.80
-     - 5.21 (u_partition_0)
-     - 0.59
-   * - ``plane`` output
-     - hold
-     - 0.00
-     - 0.16 (u_partition_3)
-     - 0.16
-   * - ``frame`` input
-     - setup
-     - 2.80
-     - 1.49 (u_partition_3)
-     - 1.31
-   * - ``frame`` input
-     - hold
-     - 0.00
-     - 0.04 (u_partition_1)
-     - 0.04
-   * - ``wr_idle`` output
+   * - ``fetch`` output
      - setup
      - 2.40
-     - 1.68 (u_partition_3)
-     - 0.72
-   * - ``wr_idle`` output
+     - 1.81 (u_partition_3)
+     - 0.59
+   * - ``fetch`` output
      - hold
      - 0.00
      - 0.16 (u_partition_2)
      - 0.16
-   * - ``err_in`` input
+   * - ``load`` input
      - setup
-     - 3.80
-     - 1.07 (u_partition_2)
-     - 2.73
-   * - ``err_in`` input
+     - 2.60
+     - 1.44 (u_partition_0)
+     - 1.16
+   * - ``load`` input
      - hold
      - 0.00
-     - 0.14 (u_partition_3)
-     - 0.14
-   * - ``err_out`` output
+     - 0.04 (u_partition_1)
+     - 0.04
+   * - ``plane`` output
      - setup
-     - 5.08
-     - 3.74 (u_partition_1)
-     - 1.34
-   * - ``err_out`` output
+     - 5.80
+     - 5.04 (u_partition_0)
+     - 0.76
+   * - ``plane`` output
      - hold
      - 0.00
-     - 0.57 (u_partition_2)
-     - 0.57
-   * - ``rst_n`` input
+     - 0.18 (u_partition_3)
+     - 0.18
+   * - ``frame`` input
+     - setup
+     - 2.80
+     - 1.48 (u_partition_0)
+     - 1.32
+   * - ``frame`` input
+     - hold
+     - 0.00
+     - 0.03 (u_partition_1)
+     - 0.03
+   * - ``wr_idle`` output
      - setup
      - 2.40
-     - 1.74 (u_partition_3)
-     - 0.66
-   * - ``rst_n`` input
+     - 2.11 (u_partition_2)
+     - 0.29
+   * - ``wr_idle`` output
      - hold
      - 0.00
      - 0.15 (u_partition_1)
      - 0.15
+   * - ``err_in`` input
+     - setup
+     - 3.80
+     - 1.04 (u_partition_2)
+     - 2.75
+   * - ``err_in`` input
+     - hold
+     - 0.00
+     - 0.06 (u_partition_3)
+     - 0.06
+   * - ``err_out`` output
+     - setup
+     - 5.08
+     - 4.04 (u_partition_1)
+     - 1.04
+   * - ``err_out`` output
+     - hold
+     - 0.00
+     - 0.60 (u_partition_2)
+     - 0.60
+   * - ``rst_n`` input
+     - setup
+     - 2.40
+     - 1.31 (u_partition_2)
+     - 1.09
+   * - ``rst_n`` input
+     - hold
+     - 0.00
+     - 0.14 (u_partition_0)
+     - 0.14
    * - ``scan`` input
      - setup
      - 20.00
-     - 5.13 (u_partition_3)
-     - 14.87
+     - 5.16 (u_partition_3)
+     - 14.84
    * - ``scan`` input
      - hold
      - 0.00
-     - 0.00 (u_partition_0)
-     - 0.00
+     - -0.01 (u_partition_0)
+     - -0.01
    * - ``scan`` output
      - setup
      - 20.00
-     - 4.65 (u_partition_3)
-     - 15.35
+     - 5.06 (u_partition_3)
+     - 14.94
    * - ``scan`` output
      - hold
      - 0.00
-     - 0.19 (u_partition_0)
-     - 0.19
+     - 0.20 (u_partition_0)
+     - 0.20
 
 .. end generated table port_budgets_summary
 
@@ -715,7 +715,7 @@ top, because the drops of the two levels add.
 .. begin generated table ir_drop
 
 Written by ``scripts/ir_drop_figures.py`` from the ``ir`` check of the sign-off reports of runs
-partition 17 and top 18e.
+partition 20 and top 21.
 
 .. list-table::
    :header-rows: 1
@@ -728,30 +728,30 @@ partition 17 and top 18e.
      - Worst instance (x, y in um)
    * - bpf_partition
      - ``VDD``
-     - 0.061
+     - 0.056
      - 2.0
-     - 0.73
-     - ``clk_east_registers_delay_8`` (1343.8, 649.7)
+     - 0.67
+     - ``clk_east_registers_delay_10`` (1343.8, 611.9)
    * - bpf_partition
      - ``VSS``
-     - 0.099
+     - 0.034
      - 2.0
-     - 1.18
-     - ``u_prefetcher/wire16169`` (642.7, 540.8)
+     - 0.40
+     - ``clk_east_registers_delay_9`` (1347.1, 608.3)
    * - bpf_top
      - ``VDD``
-     - 0.060
+     - 0.064
      - 1.0
-     - 0.71
-     - ``clkbuf_3_3_0_clk_north1_registers_net`` (1691.8, 1795.0)
+     - 0.77
+     - ``clk_south0_gates_delay_7`` (1028.7, 125.0)
    * - bpf_top
      - ``VSS``
-     - 0.066
+     - 0.050
      - 1.0
-     - 0.79
-     - ``clkbuf_3_7_0_clk_south1_registers_net`` (2461.7, 90.3)
+     - 0.60
+     - ``clkbuf_3_7_0_clk_south1_registers_net`` (2361.4, 98.7)
 
-Added up through both levels, the drop is at most ``VDD`` 0.12% and ``VSS`` 0.16%, against 3%.
+Added up through both levels, the drop is at most ``VDD`` 0.12% and ``VSS`` 0.08%, against 3%.
 
 .. end generated table ir_drop
 

@@ -7,11 +7,11 @@ run-length codes it into the chip's frame memory, reads it back into local SRAM 
 top level (`bpf_top`) around four copies of one hardened partition (`bpf_partition`, 240
 columns and four 512x64 SRAMs each).
 
-![Routed block of release 1.2, top 18e](runs/top_eco1_final.png)
+![Routed block of release 1.3, top 21](runs/top_final.png)
 
-The picture shows release 1.2's routed block (run top 18e), with the four partitions between
-the north strip of the frame-memory arbiter and the south strip of the sequencer, video input
-and DMD port. ECO 1's cells are drawn in magenta.
+The picture shows release 1.3's routed block (run top 21), with the four partitions between the
+north strip of the frame-memory arbiter and the south strip of the sequencer, video input and
+DMD port. `runs/partition_final.png` shows partition 20.
 
 ## State
 
