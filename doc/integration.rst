@@ -5,8 +5,11 @@ Bedstraw-BPF is delivered as one hard block, ``bpf_top``, of about 5,570 x 1,855
 SG13G2. It contains the top logic and four placed instances of the partition ``bpf_partition``
 with their 16 SRAM macros, and it needs nothing else from the chip besides clocks, resets,
 supplies and the three interfaces of video, frame memory and the DMD PHY. The ports and
-registers are specified in the Bedstraw-BPF interface. The figures in these notes are those of
-release 1.2 (runs partition 17 and top 18e) until the run of release 1.3 replaces them.
+registers are specified in the Bedstraw-BPF interface. The generated tables come from release
+1.3's run (runs partition 20 and top 21), which is not signed off because of one antenna net at
+the top (Bedstraw-BPF release 1.3 note). Text that names runs partition 17 and top 18e gives
+figures of release 1.2, the signed-off release, whose views are the ones to integrate until
+release 1.3 is signed off.
 
 Clocks and resets
 -----------------
