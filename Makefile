@@ -25,7 +25,7 @@ stitch_scripts = flow/common.tcl $(addprefix flow/,$(SCAN_STITCH))
 cts_scripts = flow/common.tcl flow/cts.tcl flow/clock_procs.tcl $(wildcard flow/$(1)/clock_tree.tcl)
 grt_scripts = flow/common.tcl flow/global_route.tcl flow/clock_procs.tcl flow/block_antennas.tcl $(wildcard flow/$(1)/detours.tcl)
 route_scripts = flow/common.tcl flow/detail_route.tcl
-eco_scripts = flow/common.tcl flow/eco.tcl flow/eco_procs.tcl flow/clock_procs.tcl $(wildcard flow/$(1)/rebalance.tcl)
+eco_scripts = flow/common.tcl flow/eco.tcl flow/eco_procs.tcl flow/antenna_procs.tcl flow/clock_procs.tcl $(wildcard flow/$(1)/rebalance.tcl)
 final_scripts = flow/common.tcl flow/final.tcl
 stage_inputs = $(STAGE_COMMON) $(call $(2)_scripts,$(1)) $(wildcard flow/$(1)/layer_rc.tcl) constraints/$(1).sdc
 # The GDS recipe reads its settings in the shell.

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 
 source $::env(FLOW_DIR)/clock_procs.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
+source $::env(FLOW_DIR)/antenna_procs.tcl
 
 # Time the routed wires
 # Extraction drops the router's patches from the database it runs in, so it
@@ -181,6 +182,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
         repair_antennas -allow_congestion
         detailed_route {*}$route_args
     }
+}
+
+# Diodes under the Metal2 runs of nets that still break the rule
+# The repair rounds' diodes stand beside the gate and may be joined from
+# above the run that breaks the rule: on run top 21, five of them left one
+# channel net at ratio 1,044.68 (flow/antenna_procs.tcl). Each net left gets
+# a diode under its Metal2 run and is routed again.
+set left_report $::env(BUILD_DIR)/5_3_eco_antennas_left.rpt
+set left [check_antennas -report_file $left_report]
+if {$left > 0} {
+    set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER)
+    puts "diodes under Metal2 runs: [protect_metal2_runs $left_report $left $route_args]"
 }
 check_antennas -report_file $::env(BUILD_DIR)/5_3_eco_antennas.rpt
 global_connect

@@ -152,3 +152,6 @@ export EXTRACTION_SCALE = slow 1.12 typ 1.0 fast 0.88
 # and setup repair.
 export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_HOLD_MARGIN = 0.05
+# Nets over the antenna ratio after the routed ECO's repair rounds get this
+# diode under their Metal2 run (flow/antenna_procs.tcl).
+export DIODE_CELL = sg13g2_antennanp

@@ -161,6 +161,9 @@ export ECO_SETUP_MARGIN = 0.15
 # reroutes the nets of its diodes. On top 10 the ECO's three rounds went from
 # 13 violations to 3, 2 and 1, and stopped with one left.
 export ANTENNA_ROUNDS = 5
+# Nets still over the ratio after those rounds get this diode under their
+# Metal2 run (flow/antenna_procs.tcl).
+export DIODE_CELL = sg13g2_antennanp
 
 # Global routing
 # Global routing stops unless the partition's abstract gives its inputs an
