@@ -146,7 +146,7 @@ The worst outside part of each group in each instance, in ns.
 .. begin generated table budget_setup
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 20 and top 21, with the budgets of
+and parasitics of runs partition 22 and top 23, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -289,7 +289,7 @@ The least outside part of each group in each instance, in ns.
 .. begin generated table budget_hold
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 20 and top 21, with the budgets of
+and parasitics of runs partition 22 and top 23, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -434,7 +434,7 @@ arrival is set by the top's own constraints, so it has no split.
 .. begin generated table budget_split
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 20 and top 21, with the budgets of
+and parasitics of runs partition 22 and top 23, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -733,7 +733,7 @@ and ``err_out`` of partition 3 has no load, so neither is timed.
 .. begin generated table budget_hop
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 20 and top 21, with the budgets of
+and parasitics of runs partition 22 and top 23, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -801,7 +801,7 @@ They stay listed below, in the integration notes and in the release note.
 .. begin generated table budget_findings
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 20 and top 21, with the budgets of
+and parasitics of runs partition 22 and top 23, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 - ``pix`` input, hold in func: 0.05 ns of margin at ``pix_data[4]`` of u_partition_0, less than

@@ -588,7 +588,7 @@ the fixes say. The last column gives what has been run so far.
      - none
      - The open-run registers reset asynchronously, and ``accept`` is 0 in reset.
      - reset X check, testbench, recovery and removal in sign-off's ``slack``
-     - passed: reset X check and sign-off ``slack`` (runs partition 20 and top 21)
+     - passed: reset X check and sign-off ``slack`` (runs partition 20 and top 21, and the release run, partition 22 and top 23)
    * - P2
      - A load or clear of a gated register outside ``accept`` would be lost without notice.
      - minor
@@ -602,14 +602,14 @@ the fixes say. The last column gives what has been run so far.
      - none
      - Test enable is ``scan_en``.
      - scan shift simulation through every chain
-     - passed: scan check and shift simulation of every chain on runs partition 20 and top 21, run after the release run
+     - passed: scan check and shift simulation of every chain on runs partition 20 and top 21, run after that run, and within the release run of partition 22 and top 23
    * - P4
      - ``accept`` was not defined, and its slack at an early gate was not shown.
      - minor
      - The section says that ``accept`` already enables the packer's 40 slot gates at the
        same place in the tree.
      - sign-off's gating setup check at both levels, flat timing
-     - passed: partition setup +0.116 ns, flat +0.033 ns (runs partition 20 and top 21)
+     - passed: partition setup +0.116 ns, flat +0.033 ns (runs partition 20 and top 21, and the release run, partition 22 and top 23)
    * - P5
      - The balance pads roots and gated branches but not leaves, so leaves of one root sized
        differently move apart, against a flat skew margin of 0.097 ns.
@@ -617,7 +617,7 @@ the fixes say. The last column gives what has been run so far.
      - The section no longer claims that every branch is padded. The spread was measured on
        the trials, and the rule stands only if the rebuilt block meets 0.7 ns flat.
      - trial partition 18a, flat clock check of the release run
-     - flat skew 0.594 ns at slow (runs partition 20 and top 21)
+     - flat skew 0.594 ns at slow (runs partition 20 and top 21, and the release run, partition 22 and top 23)
    * - P6
      - Nothing showed that clock edges stay inside 150 ps at the slow corner.
      - serious
@@ -674,4 +674,4 @@ the fixes say. The last column gives what has been run so far.
      - minor
      - Entered with its reason.
      - sign-off's ``equiv`` and ``rtl``
-     - passed at both levels (runs partition 20 and top 21)
+     - passed at both levels (runs partition 20 and top 21, and the release run, partition 22 and top 23)

@@ -6,10 +6,8 @@ SG13G2. It contains the top logic and four placed instances of the partition ``b
 with their 16 SRAM macros, and it needs nothing else from the chip besides clocks, resets,
 supplies and the three interfaces of video, frame memory and the DMD PHY. The ports and
 registers are specified in the Bedstraw-BPF interface. The generated tables come from release
-1.3's run (runs partition 20 and top 21), which is not signed off because of one antenna net at
-the top (Bedstraw-BPF release 1.3 note). Text that names runs partition 17 and top 18e gives
-figures of release 1.2, the signed-off release, whose views are the ones to integrate until
-release 1.3 is signed off.
+1.3's release run (runs partition 22 and top 23), which is signed off (Bedstraw-BPF release 1.3
+note). Text that names runs partition 17 and top 18e gives figures of release 1.2.
 
 Clocks and resets
 -----------------
@@ -34,9 +32,10 @@ reset the frame-buffer controller's channels to this block with ``rst_n``, so th
 flight are dropped. At power-up assert both resets while both clocks run.
 
 The clock insertion delay inside the block is at most 5.1 ns to every flop and SRAM clock pin.
-The released block (release 1.2, runs partition 17 and top 18e) reaches its sinks at 3.63 to
-4.61 ns at the slow corner with 0.60 ns of skew, and at 1.55 to 1.98 ns with 0.27 ns of skew at
-the fast corner, within the 5.1 ns and 0.7 ns that the block must meet. Balance the DMD PHY and the frame-buffer
+The released block (release 1.3, runs partition 22 and top 23) reaches its sinks at 4.06 to
+5.08 ns at the slow corner with 0.59 ns of skew, and at 1.71 to 2.15 ns with 0.26 ns of skew at
+the fast corner, within the 5.1 ns and 0.7 ns that the block must meet, with the 5% on-chip
+variation of the constraints. Balance the DMD PHY and the frame-buffer
 controller to the figure measured on the routed block that you receive, which is reported with
 the runs of the block in ``runs/``.
 
@@ -54,7 +53,7 @@ delay.
 .. begin generated table clock_insertion
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 20 and top 21.
+and parasitics of runs partition 22 and top 23.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +209,7 @@ ports count with the clock of their port budget.
 .. begin generated table flat_timing
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 20 and top 21.
+and parasitics of runs partition 22 and top 23.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +327,7 @@ edge is in the Bedstraw-BPF pin order.
 .. begin generated table pin_order_summary
 
 Written by ``scripts/pin_order.py`` from the final databases of both levels (``6_final.odb``,
-runs partition 20 and top 21). Offsets are in um from the west end of the north and south edges
+runs partition 22 and top 23). Offsets are in um from the west end of the north and south edges
 and from the south end of the east and west edges, to the pin's centre.
 
 .. list-table::
@@ -511,7 +510,7 @@ longer covers that path and only the flat timing does.
 .. begin generated table port_budgets_summary
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 20 and top 21, with the budgets of
+and parasitics of runs partition 22 and top 23, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -718,7 +717,7 @@ top, because the drops of the two levels add.
 .. begin generated table ir_drop
 
 Written by ``scripts/ir_drop_figures.py`` from the ``ir`` check of the sign-off reports of runs
-partition 20 and top 21.
+partition 22 and top 23.
 
 .. list-table::
    :header-rows: 1
@@ -805,12 +804,16 @@ older than its level's final database.
      - as for the block
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). From
-the databases of runs partition 17 and top 18e the views take 365 MB, most of it GDS and SPEF.
+the databases of runs partition 21 and top 22 (release 1.3, whose layouts equal those of the
+release run, partition 22 and top 23) the views take 365 MB, most of it GDS and SPEF.
 
 Release 1.2's views were written from ECO 1's top (run top 18e), which was built by the ECO's
-own make steps and judged by ``signoff/bpf_top_eco1.toml``. Later commits no longer hold those
-steps or that configuration, because the counter is now part of the RTL of ``bpf_top``.
-Commit 6a10431 still holds them, and its ``make handoff`` writes release 1.2's views again.
+own make steps and judged by its own configuration. Later commits no longer hold those steps or
+that configuration, because the counter is now part of the RTL of ``bpf_top``. Commit 6a10431
+still holds them, and its ``make handoff`` writes release 1.2's views again. Release 1.3's LEF
+pins equal release 1.2's in shape, direction and use at both levels (589 top and 411 partition
+pins); their antenna data differ on 157 and 41 pins, because the cells at the ports were
+rebuilt.
 
 ``make check-lef-pins REFERENCE_VIEWS=...`` compares the pins of ``build/bpf_top/bpf_top.lef``
 and ``build/bpf_partition/bpf_partition.lef`` with those of an earlier release, built from that
@@ -863,7 +866,7 @@ moves by 7 ps without them), so apply your own on-chip variation to the block. T
 inside the partition, which made the minimum insertion delay of ``clk`` the arrival at a partition pin (1.07 ns in
 top 8). The script therefore measures both tree paths again through the partitions'
 trees and writes them into the model. The values are without derates, from the views of runs
-partition 17 and top 18e.
+partition 21 and top 22 (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -872,14 +875,14 @@ partition 17 and top 18e.
      - ``clk`` insertion delay, rising (ns)
      - ``ring_clk`` insertion delay, rising (ns)
    * - slow
-     - 3.829 to 4.434
-     - 0.738 to 0.923
+     - 4.271 to 4.836
+     - 0.881 to 1.138
    * - typical
-     - 2.420 to 2.842
-     - 0.471 to 0.585
+     - 2.698 to 3.026
+     - 0.551 to 0.708
    * - fast
-     - 1.633 to 1.927
-     - 0.323 to 0.402
+     - 1.799 to 2.049
+     - 0.366 to 0.465
 
 Parasitics
 ~~~~~~~~~~
@@ -925,11 +928,11 @@ check fail on each break.
 
    * - View
      - What is read
-     - Result on the views of runs partition 17 and top 18e
+     - Result on the views of runs partition 21 and top 22 (release 1.3)
    * - GDS
      - top cell, placements of ``bpf_partition`` and the SRAM, shapes of the merged partition
        cell against ``bpf_partition.gds``, routing layers and outline (KLayout)
-     - one top cell ``bpf_top``, 4 partitions, 16 SRAMs, 239,041 shapes in both, 5,570 x
+     - one top cell ``bpf_top``, 4 partitions, 16 SRAMs, 240,106 shapes in both, 5,570 x
        1,855 um
    * - LEF
      - supply pins and the antenna area of every signal pin
@@ -940,18 +943,18 @@ check fail on each break.
    * - LEF and Liberty
      - a small top around ``bpf_top`` timed from a register into ``vid_valid`` and from
        ``dmd_valid`` into a register (OpenROAD)
-     - clock to ``dmd_valid`` 4.837, 3.065 and 2.092 ns at slow, typical and fast
+     - clock to ``dmd_valid`` 5.563, 3.471 and 2.328 ns at slow, typical and fast
    * - netlists
      - ``*.v`` linked against the cell and macro Liberty (OpenROAD), ``*.pwr.v`` against
        modules made from the LEF views (Yosys)
-     - 33,064 instances in the block, 31,240 in the partition, each on ``VDD``
+     - 33,597 instances in the block, 31,599 in the partition, each on ``VDD``
    * - SPEF
      - each corner read on the netlist, which must leave no driver with loads unannotated and
        name no unknown net
-     - none in either level (453 and 407 drivers have no load, such as the tree's dummy loads)
+     - none in either level (459 and 357 drivers have no load, such as the tree's dummy loads)
    * - SDC
      - each mode read on the annotated block netlist with no warning, and the ``clk`` period
-     - no warning, 8.333 and 40 ns, worst setup slack +0.088 ns in ``func`` at slow
+     - no warning, 8.333 and 40 ns, worst setup slack +0.033 ns in ``func`` at slow
 
 The check times the block through its netlist with the partitions' models, so its slack
 figures repeat sign-off's and say nothing new about the design.
@@ -990,11 +993,10 @@ Scan
 
 The block has 19 scan chains, all shifted at 25 MHz with ``scan_en`` and ``scan_mode`` held
 high (mode ``scan_shift``). Chain p x 4 + k of the block ports is chain k of partition p. The
-lengths below are those of the delivered block, release 1.2 (runs partition 17 and top 18e),
-read from the chain files that the stitching stage and ECO 1's stage wrote
-(``build/<level>/6_final.chains``). ECO 1 added one flop to chain 16 and eight to chain 17, and
-release 1.1's top ``clk`` chains held 2,821 flops each. On main the counter's flops are stitched
-with the rest of the top by the stitching stage.
+lengths below are those of the delivered block, release 1.3 (runs partition 22 and top 23),
+read from the chain file that the stitching stage wrote (``build/<level>/6_final.chains``). The
+refused-pixel counter's flops are stitched with the rest of the top. In release 1.2, ECO 1 had
+added one flop to chain 16 and eight to chain 17, which then held 2,822 and 2,829 flops.
 
 .. list-table::
    :header-rows: 1
@@ -1010,31 +1012,29 @@ with the rest of the top by the stitching stage.
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``clk``
      - 1
-     - 2,822
+     - 2,826
    * - ``scan_in[17]``, ``scan_out[17]``
      - ``clk``
      - 1
-     - 2,829
+     - 2,825
    * - ``scan_in[18]``, ``scan_out[18]``
      - ``ring_clk``
      - 1
      - 77
 
-A shift of the longest chain takes 2,829 cycles. In ``scan_mode`` the reset synchronizers and
+A shift of the longest chain takes 2,826 cycles. In ``scan_mode`` the reset synchronizers and
 reset stages are bypassed, so both reset ports must stay high while you shift, and every clock
 gate is open through its test enable.
 
 Open items
 ----------
 
-The partition, the top and ECO 1's configuration pass sign-off with ``--release`` (SIGNOFF PASS
-on runs partition 17, top 18 and top 18e, release 1.2), and the project's own checks pass on
-both blocks, the flat clock among them. ECO 1's configuration is that of commit 6a10431. These
-items stand open in the project's own checks and documents, with the run that measured them;
-``runs/ninth_pass.rst``, ``runs/tenth_pass.rst`` and ``runs/eleventh_pass.rst`` give their
-causes. Sign-off's DRC with the kit's extra rules,
-which a release of this size leaves out, passed after the release on the partition and on both
-tops (``runs/twelfth_pass.rst``); density is not checked.
+Both levels pass sign-off with ``--release`` (SIGNOFF PASS on runs partition 22 and top 23,
+release 1.3), and the project's own checks pass on both, the flat clock among them. Sign-off's
+DRC with the kit's extra rules, which a release of this size leaves out, passed on both levels
+of the build of f731991 (partition 21 and top 22), whose layouts equal the release run's
+(``runs/thirteenth_pass.rst``); density is not checked. These items stand open in the
+project's own checks and documents, with the run that measured them.
 
 .. list-table::
    :header-rows: 1
@@ -1042,21 +1042,23 @@ tops (``runs/twelfth_pass.rst``); density is not checked.
    * - Item
      - Figure
      - Run
-   * - Flat clock skew margin
-     - 0.603 ns at slow against 0.7 ns; the partition's early ungated leaves (0.2 ns before its
-       median) are not padded by the routed balance, and the four partition clock pins lie
-       0.074 ns apart against the 0.05 ns of the clock budget
-     - partition 17 and top 18e
+   * - Flat clock insertion margin
+     - latest sink 5.078 ns at slow against 5.1 ns, skew 0.594 ns against 0.7 ns; the
+       partition's routed balance delayed ten of its roots to a late gates root, and the top
+       balances its registers to the partition's median
+     - partition 22 and top 23
+   * - Flat setup margin
+     - +0.033 ns at slow in ``func``
+     - partition 22 and top 23
    * - Port budget findings
-     - 22, listed in the Bedstraw-BPF partition budgets, section Findings, none below the
-       0.0 ns hold bound; flat setup and hold are met
-     - partition 17 and top 18e
+     - 21, listed in the Bedstraw-BPF partition budgets, section Findings, one of them 0.01 ns
+       below the 0.0 ns hold bound at ``scan_in[3]`` in ``scan_shift``; flat setup and hold are
+       met
+     - partition 22 and top 23
    * - Mutant survivor ``frame_start_q`` of ``bpf_partition`` never reset
      - proved by a bounded proof over the cycles of a reset entry (``tb/README.rst``); later
        cycles rest on an argument
      - bench
    * - Bench run time
-     - 55 s for the four runs of release 1.2's bench in its release run (44 to 50 s for the
-       three runs of release 1.1's), depending on the load beside them, over sign-off's advice
-       of 40 s
+     - about 55 s for the four runs of the locked bench, over sign-off's advice of 40 s
      - bench

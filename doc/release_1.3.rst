@@ -18,8 +18,10 @@ What changed from release 1.2
   balanced (specification, section Power).
 - ``packer`` clocks each color's run fields and open-run registers through a ``clock_gate``
   enabled by ``accept``, 137 flops a gate, and declares the run fields as one packed vector.
-- The routed ECO routes again from scratch, with jumpers allowed, any net that its diode rounds
-  leave over the antenna ratio.
+- The routed ECO gives each net that its diode rounds leave over the antenna ratio one diode
+  under the net's own Metal2 run, and routes the net again (``flow/antenna_procs.tcl``). On
+  the new top this mended the one such net, a 1.6 mm channel net whose repair diodes the router
+  had joined from Metal4.
 - ``power_mw`` goals of 13.5 mW on the partition and 75.0 mW on the block, in
   ``signoff/bpf_partition.toml`` and ``signoff/bpf_top.toml``.
 - ``make trial-power-partition`` and ``trial-power-top`` estimate a trial database's power on
@@ -66,15 +68,14 @@ took 1.90 mW ungated in trial partition 18a (``scripts/power_breakdown.py`` on p
 State of the release
 --------------------
 
-**Release 1.3 is not signed off.** One ``make -j2 signoff SIGNOFF_CORES=6
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit 10e972e (runs partition 20 and top
-21) gave SIGNOFF PASS on the partition and SIGNOFF FAIL on the top, whose only failing check is
-``antenna``: one channel net, net37605, keeps 1.6 mm of Metal2 on the input of
-``strip_buffer_44_far`` (ratio 1,044.68 against 200), and the strict antenna deck finds the
-same input. Three attempts left the same wire, so the miss stands in ``signoff/pending``. Every
-other check of both levels passed, the power goals, ``record`` and ``lock`` among them, and so
-did the flat clock and timing, the layout targets and the reset X check. Commits after 10e972e
-take the routed ECO's reroute of such nets out again and change documents only.
+**Release 1.3 is signed off.** One ``make -j2 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release``
+from a clean checkout of commit 62d969e (runs partition 22 and top 23, 90 minutes) gave
+SIGNOFF PASS on both levels with the power goals met, and the strict antenna check and every own
+check passed: flat clock, flat timing, layout targets, reset X check, scan check and scan shift
+simulation. Sign-off's DRC with the kit's extra rules passed on both levels of the build of
+f731991 (partition 21, top 22), whose layouts equal the release run's to the byte. The
+hand-off views of that build were written and read back, and both levels' LEF pins equal
+release 1.2's in shape, direction and use.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +83,9 @@ take the routed ECO's reroute of such nets out again and change documents only.
    * - Figure
      - Limit or goal
      - Release 1.3 run
+   * - Sign-off, ``--release``
+     - SIGNOFF PASS
+     - PASS at both levels (30 checks passed on the partition, 31 on the top)
    * - Partition and block power
      - 13.5 and 75.0 mW
      - 11.17 and 67.24 mW
@@ -94,31 +98,39 @@ take the routed ECO's reroute of such nets out again and change documents only.
    * - Flat clock at slow, latest sink and skew
      - 5.1 and 0.7 ns
      - 5.078 and 0.594 ns
+   * - Antenna, sign-off and strict deck
+     - ratio 200; 220 in the strict deck
+     - no net over 200; no gate shape over 220 (two between 200 and 220)
    * - Hold buffers, partition and top
      - under 10%
      - 6.73% and 7.26%
    * - Cells as synthesized, partition and top
      - 32,000 and 20,000
      - 17,253 and 19,318
+   * - Extra-rule DRC, partition and top
+     - no marker
+     - passed (862 rules) on partition 21 in 786 s and top 22 in 2,952 s
    * - LEF pins against release 1.2
      - equal
      - 589 top and 411 partition pins equal in shape, direction and use; antenna data differ
        on 157 and 41 pins
 
+Commit 10e972e's release run (partition 20, top 21) had failed on the top's ``antenna`` check
+alone; ``runs/thirteenth_pass.rst`` records both runs and the trial in between.
+
 Still open
 ----------
 
-- The top's antenna miss above. Placing a diode directly under the Metal2 run, or writing the
-  net's guides afresh, are the next attempts, followed by one clean release run.
 - The flat insertion delay is 22 ps under its limit. The partition's routed balance delayed ten
   of its eleven roots by two stages to a late gates root, which moved the partition's median
   from 2.716 to 3.092 ns, and the top balances its own registers to that median.
-- Sign-off's DRC with the kit's extra rules passed on the partition (862 rules) and was not run
-  on the new top.
 - Flat setup at slow is +0.033 ns and flat hold at fast +0.037 ns, down from +0.088 and
   +0.050 ns.
+- The strict antenna deck finds two gate shapes between 200 and 220, which it allows since it
+  counts no diode.
 - Unchanged from release 1.2: density is not checked, the port budget findings (now 21, one of
   them -0.01 ns at ``scan_in[3]`` in scan shift, where flat hold is met), the ECO cases that the
   bench cannot reach, the top's ``rtl`` check resting 3 compare points on random cycles, the
   bench's time over 40 s, and the survivor ``frame_start_q`` with only a bounded proof. The
-  top's new survivor ``time_ahead`` has a proof, ``sequencer_frame_time``.
+  top's new survivor ``time_ahead`` has a proof, ``sequencer_frame_time``, which covers the
+  register while the sequencer runs; its uses were checked by reading the RTL.

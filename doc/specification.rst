@@ -930,8 +930,9 @@ partition 18a.
 The tree measure alone meets the partition's target with 0.45 mW to spare and leaves the block
 at about 74.5 mW. The gating gives both targets a margin for the rebuilt layouts.
 
-The release run of 10e972e (runs partition 20 and top 21) measured 11.17 mW for the partition
-and 67.24 mW for the block at sign-off, against the expected 11.4 and 67.7 mW.
+The build of 10e972e (runs partition 20 and top 21) measured 11.17 mW for the partition and
+67.24 mW for the block at sign-off, against the expected 11.4 and 67.7 mW, and release 1.3's
+release run of 62d969e (runs partition 22 and top 23) measured the same.
 
 Measures
 ~~~~~~~~

@@ -15,7 +15,7 @@ flow's own extraction, and partition 9 and top 9 by sign-off. Partition 10 is a 
 scratch folder, read by the flow's own extraction scaled to the slow corner. Partition 11 and
 top 10 are one ``make -j2 signoff`` from a clean checkout, read by sign-off, and so are
 partition 13 and top 12, partition 14 and top 13, partition 16 and top 17 (with ``--release``), and partition 17, top 18 and ECO 1 on it, top 18e (with ``--release``, tenth pass). Partitions 15a to 15d and tops 14 to 16 are trials of the eighth pass in scratch worktrees, made by ``make`` stage by stage and read by sign-off (partition 15a by the flow's own extraction, tops 14 to 16 by its parasitic, slack, clock, electrical and layout checks only). Partition 12 and tops 11a and 11b are trials in scratch folders, read
-by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks checks only).
+by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks checks only). Partitions 19 to 22 and tops 20 to 23 are four clean ``make -j2 signoff SIGNOFF_FLAGS=--release`` runs of release 1.3 (thirteenth pass), and trials partition 18a, top 19a and top 21a are trials in scratch folders.
 
 .. list-table::
    :header-rows: 1
@@ -429,10 +429,37 @@ by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks check
      - 0 at global route
      - 0
      - as partition 19 and top 20
+   * - trial top 21a
+     - routed ECO's new diode step on a copy of top 21's routed ECO database, read by the router's antenna check only
+     - f731991 (step)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 router violations
+     - one diode; 0 antenna violations (1 before)
+   * - partition 21, top 22
+     - final, release run of f731991; partition SIGNOFF PASS, top FAIL only on the stale antenna pending row (0 nets over the ratio)
+     - f731991
+     - +0.116 / +0.033 (sign-off)
+     - 0.000
+     - +0.037 / +0.057 (sign-off)
+     - 0 at global route
+     - 0
+     - 596,812 and 663,515 um2 of cells; 11.17 and 67.24 mW
+   * - partition 22, top 23
+     - final, release run of 62d969e; SIGNOFF PASS at both levels
+     - 62d969e
+     - +0.116 / +0.033 (sign-off)
+     - 0.000
+     - +0.037 / +0.057 (sign-off)
+     - 0 at global route
+     - 0
+     - as partition 21 and top 22, whose DEF and GDS it equals
 
 The DRC column is sign-off's main deck in each release run. The kit's extra rules, which a
 release of this size leaves out, passed on partition 17, top 18 and top 18e in the twelfth
-pass.
+pass, on partition 20 and on partition 21 and top 22 (thirteenth pass).
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
@@ -445,9 +472,10 @@ power analysis of release 1.2, ``power_analysis.rst``, and ``thirteenth_pass.rst
 Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, ``top_route.png``
 ``partition_third_pass.png`` and ``top_third_pass.png`` (cells red, macros blue), drawn by the
 first version of ``scripts/layout_picture.py`` from the placed or final DEF, and
-``partition_final.png`` and ``top_final.png`` of runs partition 16 and top 17 of release 1.1
-(cells coloured by unit, no fill, macros outlined, pins marked; until release 1.1 they showed
-runs partition 11 and top 10), and ``top_eco1_final.png`` of run top 18e of release 1.2, with
+``partition_final.png`` and ``top_final.png`` of release 1.3's release run, partition 22
+and top 23 (cells coloured by unit, no fill, macros outlined, pins marked; earlier they showed
+runs partition 20 and top 21, partition 16 and top 17 of release 1.1, and partition 11 and top
+10), and ``top_eco1_final.png`` of run top 18e of release 1.2, with
 ECO 1's cells in magenta, drawn by ``make layout-pictures``, and
 ``partition_eighth_pass.png`` and ``top_eighth_pass.png`` of trials partition 15d and top 15, drawn
 by the same script.

@@ -261,3 +261,107 @@ run only on ECO 1's block and left the make rules with it. ``make check-scan`` n
 on both levels within ``make own-checks``. Run by hand on partition 20 and top 21 after the
 release run, it passed: ``SCAN CHECK PASSED`` on both levels and ``SCAN SHIFT SIMULATION
 PASSED`` on all 19 chains with no mismatch.
+
+Trial top 21a: a diode under the Metal2 run
+-------------------------------------------
+
+The diodes of the repair rounds stand beside the gate, and the router joins each one from
+whichever layer the net's guides reach it on; for net37605 that was Metal4, above the run that
+breaks the rule. ``flow/antenna_procs.tcl`` gives each net still over the ratio after those
+rounds one ``sg13g2_antennanp`` whose pin lies under one of the net's upright Metal2 runs: the
+longest run with a free, legal place along it, at the place nearest to the gate. The 1.6 mm run
+in the channel has none, since the channels are hard placement blockages, so the diode went to
+the north strip under the next run. The net is then routed again, globally and in detail.
+
+On a copy of top 21's routed ECO database, run by the same procedures in a scratch session:
+
+.. code-block:: text
+
+   violations before: 1
+   metal2_diode_0 on net37605 at (1391.04, 1701.00) um, under its Metal2 run from 1648.80 to 1706.46 um
+       Completing 100% with 0 violations.
+   [INFO ANT-0002] Found 0 net violations.
+   violations after: 0
+
+The new wire runs up the channel on Metal2 from the driver's Metal3 jog and drops into the
+diode's pin through one Via1 at its north end; the gate is joined from Metal4 above it. At the
+Metal2 etch the long run therefore hangs on the diode and no longer on the gate. Commit f731991
+puts the step at the end of the routed ECO of both levels (``DIODE_CELL`` in both
+configurations).
+
+Release run of f731991: partition 21 and top 22
+-----------------------------------------------
+
+One ``make -j2 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release`` from a clean checkout of
+f731991 ran in 90 minutes. The partition's DEF, LEF and timing views are equal to the byte to
+partition 20's. The top's routed ECO placed the same diode as the trial and ended with no
+antenna violation:
+
+.. code-block:: text
+
+   metal2_diode_0 on net37605 at (1391.04, 1701.00) um, under its Metal2 run from 1648.80 to 1706.46 um
+   diodes under Metal2 runs: 1
+   [INFO ANT-0002] Found 0 net violations.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  antenna      1 of 2 items passed, 92 s
+           fail pending/nets: nothing fails under the pending row bpf_top:antenna:nets: remove the row
+   RESULT antenna strict gate shapes 2 over 220: 0, between 200 and 220: 2
+   FLAT CLOCK TREE PASSED
+   TARGET CHECK PASSED
+   FLAT TIMING PASSED
+   XCHECK PASS
+   SCAN CHECK PASSED
+   SCAN SHIFT SIMULATION PASSED
+
+Sign-off's antenna check found no net over the ratio (``0 nets break an antenna rule``) and
+failed only on the pending row that the fix made stale, and the strict deck found no gate
+shape over 220; two lie between 200 and 220, which the strict deck allows since it counts no
+diode. Every other figure equals top 21's, the cell area aside (663,515 um2 against 663,510,
+the one diode). Commit 62d969e takes the two antenna rows out of ``signoff/pending``.
+
+On this build, ``make handoff`` wrote and ``make check-handoff`` read back the views of both
+levels (``HANDOFF CHECK PASSED``), and ``make check-lef-pins
+REFERENCE_VIEWS=/var/cache/release_1.2`` found both levels' LEF pins equal to release 1.2's in
+shape, direction and use (``LEF PINS EQUAL``: 589 top pins and 411 partition pins, antenna data
+differing on 157 and 41). Sign-off's DRC with the kit's extra rules (``make extra-drc-bpf_partition`` and
+``extra-drc-bpf_top``, 862 rules) passed on partition 21 in 786 s and on top 22 in 2,952 s,
+with the partition taken as the checked black box of its passing run beside it
+(``scripts/extra_drc_verdict.py``: ``EXTRA DRC PASS``).
+
+Release run: partition 22 and top 23
+------------------------------------
+
+One ``make -j2 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release`` from a clean checkout of
+62d969e ran in 90 minutes (02:05 to 03:36 UTC) and ended ``SIGNED OFF``. Both levels' DEF and
+GDS equal those of partition 21 and top 22 (``cmp`` on the DEF, ``strmcmp`` on the GDS), so the
+extra-rule DRC, the hand-off views and the LEF pin comparison above hold for this run's
+layouts.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  antenna      1 of 1 items passed, 43 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS bpf_top: 31 passed; not applicable: frozen, rebuilt, faults
+   RESULT antenna strict gate shapes 2 over 220: 0, between 200 and 220: 2
+   ANTENNA-STRICT PASS
+   FLAT CLOCK TREE PASSED
+   FLAT TIMING PASSED
+   XCHECK PASS
+   TARGET CHECK PASSED
+   SCAN CHECK PASSED
+   SCAN SHIFT SIMULATION PASSED
+   SIGNED OFF
+
+Its figures equal those of partition 20 and top 21 in the table above, the top's cell area
+aside (663,515 um2 with the one diode): partition 11.17 mW and block 67.24 mW, setup +0.116 and
++0.033 ns, hold +0.037 and +0.057 ns, flat clock 5.078 ns latest sink and 0.594 ns skew at slow,
+hold buffers 6.73% and 7.26%. The two gate shapes between 200 and 220 in the strict deck are
+Metal4 shapes at ratio 200.2 near (2042, 1740) um, in the north strip.
+
+Release 1.3 is signed off on this run. The runs' pictures are ``runs/partition_final.png`` and
+``runs/top_final.png``, and the documents' generated tables come from it.

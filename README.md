@@ -7,61 +7,55 @@ run-length codes it into the chip's frame memory, reads it back into local SRAM 
 top level (`bpf_top`) around four copies of one hardened partition (`bpf_partition`, 240
 columns and four 512x64 SRAMs each).
 
-![Routed block of release 1.3, top 21](runs/top_final.png)
+![Routed block of release 1.3, top 23](runs/top_final.png)
 
-The picture shows release 1.3's routed block (run top 21), with the four partitions between the
+The picture shows release 1.3's routed block (run top 23), with the four partitions between the
 north strip of the frame-memory arbiter and the south strip of the sequencer, video input and
-DMD port. `runs/partition_final.png` shows partition 20.
+DMD port. `runs/partition_final.png` shows partition 22.
 
 ## State
 
-**Release 1.3 is not signed off.** It builds both levels again with the refused-pixel counter
-in the RTL and the locked testbench (specification, section Refused-pixel counter), sizes the
+**Release 1.3 is signed off.** It builds both levels again with the refused-pixel counter in
+the RTL and the locked testbench (specification, section Refused-pixel counter), sizes the
 clock trees to their loads and gates the packer's run registers (section Power). Its release
 run, one `make -j2 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of
-commit 10e972e (runs partition 20 and top 21, `runs/thirteenth_pass.rst`), met both power goals
-and gave SIGNOFF PASS on the partition. The top failed one check, `antenna`, on one channel net,
-which stands in `signoff/pending` with the strict deck's twin. Release 1.2 (commit 6a10431, which
-also builds release 1.1) remains the signed-off release. `doc/release_1.3.rst` lists what
-changed and what is open.
+commit 62d969e (runs partition 22 and top 23, `runs/thirteenth_pass.rst`), gave SIGNOFF PASS
+at both levels with both power goals met, and every own check passed. Commit 6a10431 builds
+releases 1.1 and 1.2. `doc/release_1.3.rst` lists what changed and what is open.
 
 ## Targets and results
 
-The figures come from the release run of commit 10e972e, read by `signoff run --release` and
-the own checks. Later commits change documents and take an ineffective antenna reroute out of
-the routed ECO.
+The figures come from the release run of commit 62d969e, read by `signoff run --release` and
+the own checks, except where the run column names the build of f731991 (partition 21, top 22),
+whose layouts equal the release run's to the byte. Later commits change documents only.
 
 | Target | Limit | Release 1.3 run | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | partition PASS; top FAIL on one antenna net (pending) | partition 20, top 21 |
-| Power | partition 13.5 mW, block 75.0 mW (goals) | 11.17 mW and 67.24 mW (release 1.2: 15.93 and 88.69) | partition 20, top 21 |
-| Main clock, slow with OCV | 8.333 ns | partition +0.116 ns, top and flat +0.033 ns | partition 20, top 21 |
-| Hold, every corner | closed | partition +0.037 ns, top +0.057 ns, flat +0.037 ns | partition 20, top 21 |
-| Ring clock, 25 MHz | 40 ns | flat setup at least +4.169 ns, hold at least +0.129 ns | partition 19, top 20 |
-| Clock insertion delay | at most 5.1 ns | 5.078 ns flat at slow | partition 20, top 21 |
-| Clock skew | within 0.7 ns | 0.594 ns flat at slow | partition 20, top 21 |
-| Clock slew | 150 ps at typical | partition 61.8 ps, top 69.5 ps | partition 20, top 21 |
-| DRC | no marker | main deck passed at both levels; extra rules passed on the partition, not run on the top | partition 20, top 21 |
-| Antenna | ratio 200 | partition met; top one net at 1,044.68 | partition 20, top 21 |
-| Hold buffers | under 10% of cell area | partition 6.73%, top 7.26% | partition 20, top 21 |
-| Partition utilization | 53% | 53.8% | partition 20 |
-| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels | top 21 |
-| Static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.06%, top 0.06% | partition 20, top 21 |
+| Sign-off | SIGNOFF PASS | PASS at both levels | partition 22, top 23 |
+| Power | partition 13.5 mW, block 75.0 mW (goals) | 11.17 mW and 67.24 mW (release 1.2: 15.93 and 88.69) | partition 22, top 23 |
+| Main clock, slow with OCV | 8.333 ns | partition +0.116 ns, top and flat +0.033 ns | partition 22, top 23 |
+| Hold, every corner | closed | partition +0.037 ns, top +0.057 ns, flat +0.037 ns | partition 22, top 23 |
+| Ring clock, 25 MHz | 40 ns | flat setup at least +4.169 ns, hold at least +0.129 ns | partition 22, top 23 |
+| Clock insertion delay | at most 5.1 ns | 5.078 ns flat at slow | partition 22, top 23 |
+| Clock skew | within 0.7 ns | 0.594 ns flat at slow | partition 22, top 23 |
+| Clock slew | 150 ps at typical | partition 61.8 ps, top 69.5 ps | partition 22, top 23 |
+| DRC | no marker | main deck passed at both levels; the kit's extra rules passed at both levels | partition 22, top 23; extra rules partition 21, top 22 |
+| Antenna | ratio 200 | no net over it; strict deck: no gate shape over 220 | partition 22, top 23 |
+| Hold buffers | under 10% of cell area | partition 6.73%, top 7.26% | partition 22, top 23 |
+| Partition utilization | 53% | 53.8% | partition 22 |
+| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels | top 23 |
+| Static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.06%, top 0.06% | partition 22, top 23 |
 | DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
-| Cells | partition 32,000, top 20,000 | 17,253 and 19,318 as synthesized | partition 20, top 21 |
-| LEF pins | as release 1.2 | equal in shape, direction and use at both levels | partition 19, top 20 |
+| Cells | partition 32,000, top 20,000 | 17,253 and 19,318 as synthesized | partition 22, top 23 |
+| LEF pins | as release 1.2 | equal in shape, direction and use at both levels | partition 21, top 22 |
 
 ## Open items
 
-- The top's antenna miss on net37605 (rows `bpf_top:antenna:nets` and `antenna_strict` in
-  `signoff/pending`), and a clean release run after its fix.
-- The flat insertion delay leaves 22 ps of its limit.
-- Sign-off's DRC with the kit's extra rules has not run on the new top. The flow inserts no
-  fill, so density is not checked.
-- The row `port_budgets` in `signoff/pending`: 21 margins under the 0.7 ns skew budget in runs
-  partition 19 and top 20, one of them -0.01 ns at `scan_in[3]` in scan shift, where flat hold
-  is met.
+- The flat insertion delay leaves 22 ps of its limit, and flat setup +0.033 ns.
+- The flow inserts no fill, so density is not checked.
+- The row `port_budgets` in `signoff/pending`: 21 margins under the 0.7 ns skew budget, one of
+  them -0.01 ns at `scan_in[3]` in scan shift, where flat hold is met.
 - The bench never refuses the first two pixels of row 1 or the two after a frame's last (design
   review, cases E1 and E3).
 - Sign-off's `rtl` check at the top rests 3 compare points on random cycles.
