@@ -1032,8 +1032,8 @@ Open items
 Both levels pass sign-off with ``--release`` (SIGNOFF PASS on runs partition 22 and top 23,
 release 1.3), and the project's own checks pass on both, the flat clock among them. Sign-off's
 DRC with the kit's extra rules, which a release of this size leaves out, passed on both levels
-of the build of f731991 (partition 21 and top 22), whose layouts equal the release run's
-(``runs/thirteenth_pass.rst``); density is not checked. These items stand open in the
+of the release run and of the build of f731991 (partition 21 and top 22), whose layouts equal
+the release run's (``runs/thirteenth_pass.rst``); density is not checked. These items stand open in the
 project's own checks and documents, with the run that measured them.
 
 .. list-table::

@@ -72,8 +72,9 @@ State of the release
 from a clean checkout of commit 62d969e (runs partition 22 and top 23, 90 minutes) gave
 SIGNOFF PASS on both levels with the power goals met, and the strict antenna check and every own
 check passed: flat clock, flat timing, layout targets, reset X check, scan check and scan shift
-simulation. Sign-off's DRC with the kit's extra rules passed on both levels of the build of
-f731991 (partition 21, top 22), whose layouts equal the release run's to the byte. The
+simulation. Sign-off's DRC with the kit's extra rules then passed on both levels of the release
+run, as it had on the build of f731991 (partition 21, top 22), whose layouts equal the release
+run's to the byte. The
 hand-off views of that build were written and read back, and both levels' LEF pins equal
 release 1.2's in shape, direction and use.
 
@@ -109,7 +110,7 @@ release 1.2's in shape, direction and use.
      - 17,253 and 19,318
    * - Extra-rule DRC, partition and top
      - no marker
-     - passed (862 rules) on partition 21 in 786 s and top 22 in 2,952 s
+     - passed (862 rules) on partitions 21 and 22 and tops 22 and 23
    * - LEF pins against release 1.2
      - equal
      - 589 top and 411 partition pins equal in shape, direction and use; antenna data differ

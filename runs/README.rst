@@ -459,7 +459,7 @@ by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks check
 
 The DRC column is sign-off's main deck in each release run. The kit's extra rules, which a
 release of this size leaves out, passed on partition 17, top 18 and top 18e in the twelfth
-pass, on partition 20 and on partition 21 and top 22 (thirteenth pass).
+pass, on partition 20, and on partition 21, top 22, partition 22 and top 23 (thirteenth pass).
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the

@@ -363,5 +363,9 @@ aside (663,515 um2 with the one diode): partition 11.17 mW and block 67.24 mW, s
 hold buffers 6.73% and 7.26%. The two gate shapes between 200 and 220 in the strict deck are
 Metal4 shapes at ratio 200.2 near (2042, 1740) um, in the north strip.
 
+After the run, ``make -j2 signoff-extra-drc EXTRA_DRC_CORES=4`` in the same folder passed
+sign-off's DRC with the kit's extra rules on both levels of this run too (862 rules; partition
+in 1,217 s and top in 4,857 s, beside CI and with one deck on one core for most of it; ``EXTRA DRC PASS``).
+
 Release 1.3 is signed off on this run. The runs' pictures are ``runs/partition_final.png`` and
 ``runs/top_final.png``, and the documents' generated tables come from it.

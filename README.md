@@ -26,8 +26,8 @@ releases 1.1 and 1.2. `doc/release_1.3.rst` lists what changed and what is open.
 ## Targets and results
 
 The figures come from the release run of commit 62d969e, read by `signoff run --release` and
-the own checks, except where the run column names the build of f731991 (partition 21, top 22),
-whose layouts equal the release run's to the byte. Later commits change documents only.
+the own checks and `make signoff-extra-drc`, except where the run column names the build of
+f731991 (partition 21, top 22), whose layouts equal the release run's to the byte. Later commits change documents only.
 
 | Target | Limit | Release 1.3 run | Run |
 | --- | --- | --- | --- |
@@ -39,7 +39,7 @@ whose layouts equal the release run's to the byte. Later commits change document
 | Clock insertion delay | at most 5.1 ns | 5.078 ns flat at slow | partition 22, top 23 |
 | Clock skew | within 0.7 ns | 0.594 ns flat at slow | partition 22, top 23 |
 | Clock slew | 150 ps at typical | partition 61.8 ps, top 69.5 ps | partition 22, top 23 |
-| DRC | no marker | main deck passed at both levels; the kit's extra rules passed at both levels | partition 22, top 23; extra rules partition 21, top 22 |
+| DRC | no marker | main deck passed at both levels; the kit's extra rules passed at both levels | partition 22, top 23 |
 | Antenna | ratio 200 | no net over it; strict deck: no gate shape over 220 | partition 22, top 23 |
 | Hold buffers | under 10% of cell area | partition 6.73%, top 7.26% | partition 22, top 23 |
 | Partition utilization | 53% | 53.8% | partition 22 |
