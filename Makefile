@@ -192,7 +192,7 @@ check-floorplan-bad:
 # Continuous integration
 SIGNOFF_CORES ?= 12
 ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-bad formal formal-bad check-antenna-strict-bad \
-	check-extra-rules-bad check-extra-drc-bad
+	check-extra-rules-bad check-extra-drc-bad ring-race ring-race-bad
 	@echo "CI PASSED"
 
 ci-signoff: ci-signoff-bpf_partition ci-signoff-bpf_top
@@ -210,6 +210,34 @@ ci-early: place-partition synth-top
 	$(SIGNOFF) run signoff/bpf_top.toml --early build/bpf_top/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/bpf_top_early
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Ring node against a racing clk reset
+# ---------------------------------------------------------------------------
+# The node alone in tb/unit/ring_reset_race_tb.sv, with the clk reset swept
+# across each access. ring-race-bad runs it on the node before the mend
+# (tests/cases/register_ring_unmended.sv) and passes only when it fails.
+RING_RACE = build/unit
+ring_race_build = verilator --binary --timing -Wno-fatal --top-module ring_reset_race_tb $(1) rtl/synchronizer.sv \
+	tb/unit/ring_reset_race_tb.sv -Mdir $(RING_RACE)/$(2) -o ring_reset_race_tb -j 4 > $(RING_RACE)/$(2).log 2>&1 || \
+	{ tail -20 $(RING_RACE)/$(2).log; exit 1; }
+.PHONY: ring-race ring-race-bad
+ring-race:
+	@echo "== ring node: clk reset racing each access"
+	mkdir -p $(RING_RACE)
+	$(call ring_race_build,rtl/register_ring.sv,good)
+	$(RING_RACE)/good/ring_reset_race_tb > $(RING_RACE)/good.run.log 2>&1 || true
+	grep -v '^- ' $(RING_RACE)/good.run.log | tail -5
+	[ "$$(grep -v '^- ' $(RING_RACE)/good.run.log | tail -1)" = "RING RACE PASS" ]
+
+ring-race-bad:
+	@echo "== ring node: the race test on the node before the mend"
+	mkdir -p $(RING_RACE)
+	$(call ring_race_build,tests/cases/register_ring_unmended.sv,bad)
+	$(RING_RACE)/bad/ring_reset_race_tb > $(RING_RACE)/bad.run.log 2>&1 || true
+	grep -v '^- ' $(RING_RACE)/bad.run.log | tail -3
+	[ "$$(grep -v '^- ' $(RING_RACE)/bad.run.log | tail -1)" = "RING RACE FAIL" ]
+	@echo "bad ring node detected"
 
 # ---------------------------------------------------------------------------
 # Proofs of the mutant survivors

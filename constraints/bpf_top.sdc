@@ -119,7 +119,8 @@ if {$mode eq "flow"} {
 
 # Asynchronous resets
 # rst_n and ring_rst_n go straight into a reset_synchronizer of their own
-# clock. Bound the wire from the west edge to one clk period.
+# clock. Bound each wire, rst_n from the south edge beside clk and ring_rst_n
+# from the west edge beside ring_clk, to one clk period.
 set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_n ring_rst_n}]
 # Drop the hold check of the reset pins, which are sampled asynchronously
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -28,6 +28,7 @@ module register_ring (
     localparam logic [1:0] IDLE = 2'd0;
     localparam logic [1:0] HANDSHAKE = 2'd1;
     localparam logic [1:0] REPLY = 2'd2;
+    localparam logic [1:0] CONFIRM = 2'd3;
 
     // Synchronize the handshake
     logic       request;
@@ -144,6 +145,8 @@ module register_ring (
 
     // Sequence the access
     logic       reset_seen;
+    logic [1:0] confirm_count;
+    logic       confirm_reset;
     logic [1:0] reply_count;
     logic [6:0] reply_header;
     logic [7:0] reply_address;
@@ -155,6 +158,8 @@ module register_ring (
             state <= IDLE;
             request <= 1'b0;
             reset_seen <= 1'b0;
+            confirm_count <= 2'd0;
+            confirm_reset <= 1'b0;
             reply_count <= 2'd0;
             reply_header <= 7'd0;
             reply_address <= 8'd0;
@@ -188,14 +193,36 @@ module register_ring (
 
                     if (request && acknowledge_seen) begin
                         request <= 1'b0;
-                        state <= REPLY;
-                        reply_status <= {access_error, reset_seen | ~clk_ready_seen, 1'b1};
-                        if (access_error || reset_seen || !clk_ready_seen) begin
-                            reply_data <= 8'd0;
-                        end else if (request_write) begin
-                            reply_data <= request_data;
+                        state <= CONFIRM;
+                        confirm_count <= 2'd0;
+                        confirm_reset <= ~clk_ready_seen;
+                    end
+                end
+                // Hold the reply for three edges after the acknowledge. A clk reset that
+                // entered while the request was raised clears the ready flag no later than
+                // the acknowledge, and both pass synchronizers of the same depth, so the
+                // flag reads 0 at one of these edges. The access is then raised again and
+                // completes after the reset.
+                CONFIRM: begin
+                    confirm_count <= confirm_count + 2'd1;
+                    if (!clk_ready_seen) begin
+                        confirm_reset <= 1'b1;
+                    end
+                    if (confirm_count == 2'd2) begin
+                        confirm_count <= 2'd0;
+                        if (confirm_reset || !clk_ready_seen) begin
+                            state <= HANDSHAKE;
+                            reset_seen <= 1'b1;
                         end else begin
-                            reply_data <= read_data_hold;
+                            state <= REPLY;
+                            reply_status <= {access_error, reset_seen, 1'b1};
+                            if (access_error || reset_seen) begin
+                                reply_data <= 8'd0;
+                            end else if (request_write) begin
+                                reply_data <= request_data;
+                            end else begin
+                                reply_data <= read_data_hold;
+                            end
                         end
                     end
                 end
