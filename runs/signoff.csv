@@ -1,12 +1,12 @@
 name,figure,value
-bpf_partition,bench_cycles,612104
+bpf_partition,bench_cycles,612450
 bpf_partition,bench_full_without_pixel,61
 bpf_partition,bench_line_stalls,0
 bpf_partition,bench_load_latency,10
 bpf_partition,bench_load_spacing,216
 bpf_partition,bench_plane_cycles,216
 bpf_partition,bench_refused_before_error,228
-bpf_partition,bench_refused_counted,2667
+bpf_partition,bench_refused_counted,2739
 bpf_partition,bench_refused_pixels,0
 bpf_partition,bench_refused_uncounted,768
 bpf_partition,bench_refused_unsure,1
