@@ -256,8 +256,8 @@ Video input
 A frame is 540 lines of 960 pixels, one pixel per transfer. The first pixel carries
 ``vid_sof`` = 1 and the last pixel of every line (column 959) carries ``vid_eol`` = 1.
 
-``video_in`` holds every ``vid_sof`` pixel with ``vid_ready`` low until the sequencer grants
-the new frame. It also holds ``vid_ready`` low while the partition that owns the next pixel
+``video_in`` takes a ``vid_sof`` pixel and the pixel after it into its two-pixel input
+register, and then holds ``vid_ready`` low until the sequencer grants the new frame. It also holds ``vid_ready`` low while the partition that owns the next pixel
 cannot take it. Each of the following is a format error. It adds 1 to ``FORMAT_ERRORS``, and
 the input then takes and drops pixels with ``vid_ready`` high until the next ``vid_sof``:
 
@@ -279,8 +279,8 @@ After the first line of a frame the input takes one pixel in every cycle unless 
 or the frame memory hold it back. ``REFUSED_PIXELS`` counts the cycles in which it refuses a
 pixel there, so that software can measure the input time lost on a running chip.
 
-The input holds at most two pixels and passes them to the partitions in order. It takes a
-frame's ``vid_sof`` pixel when the sequencer grants the frame, and it counts the rows of the
+The input holds at most two pixels and passes them to the partitions in order. It passes a
+frame's ``vid_sof`` pixel on when the sequencer grants the frame, and it counts the rows of the
 pixels that it has passed. A cycle is counted when all of the following hold in it, each judged
 on the state at the start of the cycle, before the cycle's transfers:
 
@@ -296,9 +296,10 @@ pixel that arrives before the frame is complete. The hold of that ``vid_sof`` pi
 grant is not counted.
 
 While ``vid_ready`` is low the input holds two pixels. For a frame without format errors the
-counted cycles are therefore those that refuse the 963rd to the 518,402nd pixel offered, counting
-the frame's ``vid_sof`` pixel as the first. The last two are the next frame's ``vid_sof`` pixel
-and the pixel after it, refused while the frame's last pixels are still held. A refusal of the
+counted cycles are therefore those that refuse the 963rd to the 518,400th pixel offered,
+counting the frame's ``vid_sof`` pixel as the first. The next frame's ``vid_sof`` pixel and the
+pixel after it are refused and counted only while the input register is still full with the
+frame's last pixels. A refusal of the
 first two pixels of row 1 is not counted, nor is the hold of a ``vid_sof`` pixel until its
 grant, nor any refusal outside a frame.
 
@@ -360,7 +361,8 @@ most one reset is pulsed in a cycle. ``dmd_reset_*``, ``dmd_color`` and ``dmd_da
 the schedule.
 
 ``dmd_dark`` rises at field time T + 63U and falls in the cycle after block 14's first reset
-of the next field is pulsed. It is high whenever no display frame is running, and from reset
+of the next field is pulsed. If block 14's first reset comes after T + 63U of its field,
+``dmd_dark`` stays high. It is high whenever no display frame is running, and from reset
 until the first display frame. ``dmd_color`` changes only at a field start, inside the dark
 interval. It is 0 after reset and keeps its value while no display frame runs. Until some
 frame buffer is complete, no ``dmd_valid`` or ``dmd_reset_valid`` is sent.
@@ -386,7 +388,7 @@ master must keep at most one packet in flight.
      - copied
    * - 2
      - write data, 0 for a read
-     - read data, the written data for a write, 0 when status [1] or [2] is set
+     - read data, the write data as received for a write, 0 when status [1] or [2] is set
    * - 3
      - 0
      - status
@@ -415,7 +417,13 @@ only when a request is taken. It passes the access to the ``clk`` side through a
 request and acknowledge handshake, with both signals synchronized. The ``clk`` side performs
 the access and holds the read data in a register without reset that loads only at the access.
 A ready flag of the ``clk`` domain, which is 0 during a ``clk`` reset, is synchronized into
-``ring_clk``.
+``ring_clk``. After the acknowledge the node holds its reply for three ``ring_clk`` edges and
+watches the ready flag, because a ``clk`` reset clears the acknowledge and the flag together
+and the flag can reach the node up to three edges after the acknowledge.
+
+The node leaves reset two ``ring_clk`` cycles after ``ring_rst_n`` is sampled high and ignores
+bytes until then, so start a packet no earlier than the third ``ring_clk`` cycle with
+``ring_rst_n`` high.
 
 Registers
 ~~~~~~~~~
@@ -635,8 +643,9 @@ Bedstraw-BPF partition budgets.
      - 8
      - error to the east neighbour
      - 5.08 ns
-The skid rule applies to ``pix_ready``, ``fmw_ready`` and ``fmr_req_ready``. The receiver
-still accepts a transfer in the cycle after it drops ready. A partition never has more reads
+``pix_*``, ``fmw_*`` and ``fmr_req_*`` transfer in a cycle in which valid and ready are both
+high. ``fmw_valid`` and ``fmr_req_valid`` are high for one cycle per offer, and an offer that
+is not taken is made again two cycles later. A partition never has more reads
 of one kind outstanding (requested, in flight or queued) than ``FM_QUEUE_DEPTH``, so its read
 data is always accepted.
 
@@ -691,8 +700,8 @@ Coded and residual writes go to buffer W, residual reads to buffer !W and prefet
 buffer D. After the first swap D and W always differ, and before it nothing is displayed. The
 buffers swap only after every write of the finished frame has been accepted at ``fm_wr_*``,
 so under the controller's write-before-read rule every prefetch read sees the finished frame.
-A buffer's complete flag is cleared at the grant that starts writing it, and the display never
-reads a buffer while it is being written.
+A buffer's complete flag is cleared at the grant that starts writing it. A prefetch read that
+waits at ``fm_rd_*`` across a swap is still issued, and its data is not loaded.
 
 Arbitration between partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -717,8 +726,9 @@ the other's data.
 A vid_sof during a running display frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``vid_sof`` pixel is held with ``vid_ready`` low until the running display frame ends and
-every write of the previous frame has been accepted. The sequencer then grants the frame, and
+The ``vid_sof`` pixel waits at the head of the input register, and once the pixel after it is
+taken ``vid_ready`` stays low until the running display frame ends and every write of the
+previous frame has been accepted. The sequencer then grants the frame, and
 the next display frame starts at the grant. The display is never switched to another buffer
 inside a display frame.
 
@@ -734,12 +744,14 @@ Reset of one domain during a ring access
 
 If the ``clk`` domain is in reset when the node takes a request, the node replies at once with
 status [1] and [0] set, byte 2 at 0 and no access. Status [2] is set as usual for an unmapped
-address or a write to a read-only register. If the ``clk`` domain enters reset at any time while
-the request is raised, the reply has status [1] set and byte 2 at 0, and the access completes
-whole after the reset ends. The node sees a ``clk`` reset through the synchronized ready flag,
-so its start and end reach the node two or three ``ring_clk`` edges late, and an access in that
-window is answered as during the reset. A ``ring_rst_n`` clears the node's request, byte counters and reply,
-and no reply is sent for the packet. An access that the ``clk`` side has already seen
-completes whole, because its address and data registers have no reset. After either reset the
-registers hold either the whole written value or the value they would have without the write,
-never a mixture.
+address or a write to a read-only register. If the ``clk`` domain enters reset at any time
+while the request is raised, the reply has status [1] set and byte 2 at 0, and the access
+completes whole after the reset ends. The node raises the request again once the acknowledge
+has fallen, and the ``clk`` side performs the access after the reset. A reset that enters
+within one ``ring_clk`` cycle after the request falls can be answered the same way. The node
+sees a ``clk`` reset through the synchronized ready flag, so its start and end reach the node
+two or three ``ring_clk`` edges late, and an access in that window is answered as during the
+reset. A ``ring_rst_n`` clears the node's request, byte counters and reply, and no reply is
+sent for the packet. An access that the ``clk`` side has already seen completes whole, because
+its address and data registers have no reset. After either reset the registers hold either the
+whole written value or the value they would have without the write, never a mixture.

@@ -140,7 +140,8 @@ ring node only.
      - 4 ``ring_clk`` cycles
      - Only the ring node is reset. It clears its request, byte counters and reply. The
        registers in the ``clk`` domain keep their values, and an access that the ``clk`` side
-       has already seen completes whole.
+       has already seen completes whole. When the node leaves reset is given in the
+       Bedstraw-BPF interface, section Register ring.
 
 The minimum of 8 ``clk`` cycles covers the four distribution cycles and keeps the
 ``clk``-domain ready flag low for longer than one ``ring_clk`` period (40 ns), so the ring
@@ -328,8 +329,8 @@ buffer W, the display buffer D, one complete flag per buffer and a display-runni
 0 after reset. Coded and residual writes go to buffer W, residual reads come from buffer !W,
 and prefetch reads come from buffer D.
 
-``video_in`` holds every ``vid_sof`` pixel at its input with ``vid_ready`` low and asks the
-sequencer for a grant. The sequencer grants when both of these hold:
+``video_in`` takes a ``vid_sof`` pixel and the pixel after it into its two-pixel input
+register, holds ``vid_ready`` low and asks the sequencer for a grant. The sequencer grants when both of these hold:
 
 * no display frame is running, or the running display frame has just ended;
 * every partition reports ``wr_idle``, the arbiter holds no write, and no pixel is in the
@@ -345,7 +346,7 @@ At the grant the sequencer does the following, in this order:
    and the same buffer again otherwise.
 
 ``video_in`` then sends ``frame_start`` with ``frame_residual`` to all four partitions
-through stations of equal length and accepts the ``vid_sof`` pixel. Because every write of the
+through stations of equal length and passes the ``vid_sof`` pixel on. Because every write of the
 previous frame has been accepted at ``fm_wr_*`` before the swap, the display reads complete
 data. When a display frame ends and no ``vid_sof`` is waiting, the next display frame starts
 at once from D. Nothing is loaded or reset on the DMD until some buffer is complete.
@@ -406,8 +407,8 @@ becomes eligible once the block's previous reset has been pulsed. For the first 
 that is the last reset of the previous field, and in the first field of a display frame the
 first loads are eligible at once. Among the eligible loads whose codes are in a slot, the one
 with the earliest due time is issued. If two are due in the same cycle, the lower block goes
-first. Loads are issued one at a time. The next one can be requested in the cycle in which the
-previous load's last row word leaves the partitions.
+first. Loads are issued one at a time. The next one can be requested 216 cycles after the
+previous one, so that its row words follow the previous load's without a gap.
 
 A load streams 216 row words (36 rows x 6 segments) in consecutive cycles. Its load latency,
 from the sequencer's request to the first ``dmd_valid``, is 10 cycles against a limit of 12:
@@ -1163,6 +1164,15 @@ that reason in this section.
        by ``accept``, and declares the run fields as one packed vector (section Power).
      - Release 1.2's power analysis: the 360 ungated run-field flops took 3.17 mW of clock in
        each partition, and every load falls in a cycle with ``accept`` high (duty 0.25).
+   * - 3d36421
+     - ``register_ring`` holds its reply for three ``ring_clk`` edges after the acknowledge
+       (state ``CONFIRM``) and raises the access again when the ``clk`` ready flag falls in
+       them (Bedstraw-BPF interface, section Reset of one domain during a ring access).
+     - A failing test: a ``clk`` reset that entered after the ``clk``-side access while the
+       request was still raised got status 0x01, and the access was lost to the reset. The
+       acknowledge and the ready flag fall together and pass synchronizers of equal depth, so
+       the node saw the acknowledge with the flag still at 1. ``tb/unit/ring_reset_race_tb.sv``
+       fails on the node before the change and passes after it.
 
 The line-start check (``line_ready``) is the only use of ``err_in_parity``. It gates
 ``sum_advance`` and, through it, ``pixel_load``, which enable the diffuser registers,
