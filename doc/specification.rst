@@ -402,40 +402,54 @@ the current field and changes at the field start, inside the dark interval.
 Loads
 ~~~~~
 
-Each block has exactly one pending load, which is the plane for its next reset. The load
-becomes eligible once the block's previous reset has been pulsed. For the first load of a field
-that is the last reset of the previous field, and in the first field of a display frame the
-first loads are eligible at once. Among the eligible loads whose codes are in a slot, the one
-with the earliest due time is issued. If two are due in the same cycle, the lower block goes
-first. Loads are issued one at a time. The next one can be requested 216 cycles after the
-previous one, so that its row words follow the previous load's without a gap.
+Each block has exactly one pending load, which is the plane for its next reset. The sequencer
+compares the blocks one a cycle in passes of 16 cycles and decides after each pass. A load
+takes part in the choice from the first pass that starts after its block's previous reset, at
+most 40 cycles after that reset's ``dmd_reset_valid``. For the first load of a field that is
+the last reset of the previous field, and in the first field of a display frame the first loads
+take part at once, except that a block whose load of the old frame still streams waits for its
+reset. Among the eligible loads whose codes are in a slot, the one with the earliest due time
+is issued. If two are due in the same cycle, the lower block goes first. A pick made in the
+last 17 cycles of a streaming load is held and requested when that load ends, so a more urgent
+load whose block is reset after the pick follows 216 cycles later. Loads are issued one at a
+time. The next one can be requested 216 cycles after the previous one, so that its row words
+follow the previous load's without a gap.
 
-A load streams 216 row words (36 rows x 6 segments) in consecutive cycles. Its load latency,
-from the sequencer's request to the first ``dmd_valid``, is 10 cycles against a limit of 12:
+At a display-frame start, the old frame's loads that are already requested are completed, up to
+one whose ``dmd_load_start`` comes in the cycle in which ``dmd_color`` changes, and each block's
+reset is pulsed when its load ends and is counted as late, while the old frame's loads that are
+not yet requested are dropped with no reset.
+
+A load streams 216 row words (36 rows x 6 segments) in consecutive cycles. Its load latency is
+counted from the cycle of the sequencer's request, cycle 0, and the first ``dmd_valid`` comes in
+cycle 10, against a limit of 12. At the partition ports ``plane_valid`` follows ``load_valid`` by
+8 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Register
+   * - 0
+     - sequencer request (``load_valid`` in ``reset_sequencer``)
    * - 1
-     - sequencer request
+     - top load register, ``load_valid`` at the partitions, and ``dmd_load_start``
    * - 2
-     - top station
-   * - 3
      - partition input
-   * - 4
+   * - 3
      - SRAM address
+   * - 4
+     - SRAM macro output
    * - 5
-     - SRAM read data, captured at the SRAM pins
+     - read capture at the SRAM pins
    * - 6, 7
      - two decode stages
    * - 8
      - plane select
    * - 9
-     - partition output
+     - partition output (``plane_valid``)
    * - 10
-     - DMD output
+     - DMD output (``dmd_valid``)
 
 Block resets
 ~~~~~~~~~~~~
@@ -470,34 +484,72 @@ Sizes and margins
 Refill time
 ~~~~~~~~~~~
 
-A partition keeps at most ``FM_QUEUE_DEPTH`` reads of one kind outstanding. A refill of 432
-words with a credit loop of L cycles therefore takes 432 L / ``FM_QUEUE_DEPTH`` cycles, plus
-up to 216 cycles in which a load blocks the prefetch writes. L is the controller's latency of
-40 cycles plus about 8 register stages of the design, so L = 48 and::
+A partition keeps at most ``FM_QUEUE_DEPTH`` reads of one kind outstanding, and a read's credit
+returns L cycles after the read is issued. L is the controller's latency of 40 cycles plus 9
+register stages of the design, so L = 49:
 
-    refill = 432 x 48 / FM_QUEUE_DEPTH + 216
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+   * - 1
+     - partition read request (``fmr_req_*``)
+   * - 2
+     - top read-request station
+   * - 3
+     - arbiter read stage, which writes the tag
+   * - 4
+     - read-port station (``fm_rd_req_*``)
+   * - 5
+     - arbiter return register
+   * - 6
+     - read-data broadcast to the partitions
+   * - 7
+     - partition input register
+   * - 8
+     - prefetch queue
+   * - 9
+     - credit count
+
+A refill of 432 words takes 432 / ``FM_QUEUE_DEPTH`` credit rounds and the round trip of its
+last read, plus up to 216 cycles in which a load blocks the prefetch writes::
+
+    refill = (432 / FM_QUEUE_DEPTH + 1) x 49 + 216
+
+Around the refill and its load the sequencer adds steps of its own. The end of a load is seen
+2 cycles after its last row word, which leaves at least 3 cycles before its due time, so the
+slot is freed up to 1 cycle before that due time. The fetch of the freed slot starts up to 17
+cycles later, the passage of the fetch to the partitions and of the last ``fetch_done`` back
+takes 7 cycles, and a ready slot's load is requested up to 33 cycles later. The load's last row
+word leaves 225 cycles after the request, 9 more than its 216 words, and must leave 3 cycles
+before the due time. These steps add W = 17 + 7 + 33 + 9 + 3 - 1 = 68 cycles.
 
 Transition interval
 ~~~~~~~~~~~~~~~~~~~
 
-In the transition interval all 15 blocks are refilled and loaded one after the other, so::
+In the transition interval all 15 blocks are refilled and loaded one after the other, and block
+14's first reset is due at T + 14, so::
 
-    T >= 15 x (refill + 216)
+    T + 14 >= 15 x (refill + 216)
 
-At depth 5 this gives T >= 68,688 cycles. The default T = 72,000 leaves 3,312 cycles.
+The rule counts each load in full after its refill, although a refill overlaps the previous
+load, so it covers the sequencer's steps W. At depth 5 this gives T >= 70,705 cycles. The
+default T = 72,000 leaves 1,295 cycles.
 
 Unit length
 ~~~~~~~~~~~
 
 After the transition interval, the due times of any three consecutive loads span at least
-0.6U and consecutive loads are at least 0.2U apart, less a few cycles of block offset. A slot
-released at the end of one load must be refilled and loaded before the load two places later
-is due, so::
+3 floor(U/5) - 3 cycles and consecutive loads are at least floor(U/5) - 1 apart. The tightest
+span is block 3's reset at plane 4, block 1's at plane 3 and block 0's at plane 2, where the
+block offset takes the 3 cycles. A slot released at the end of one load must be refilled and
+loaded before the load two places later is due, so::
 
-    U >= (refill + 216) / 0.6
+    3 floor(U/5) - 3 >= refill + 216 + W
 
-At depth 5 this gives U >= 7,632 cycles. With the default U = 9,440 the tightest spans are
-5,661 cycles for three loads, against 4,579 needed, and 1,887 cycles between two loads,
+At depth 5 this gives U >= 7,980 cycles. With the default U = 9,440 the tightest spans are
+5,661 cycles for three loads, against 4,783 needed, and 1,887 cycles between two loads,
 against one load of 216. Because 9,440 is a multiple of 5, P = 4.2U = 39,648 exactly and the
 15 phases divide the 63U sequence evenly.
 
@@ -513,26 +565,27 @@ Queue depth
      - Minimum U
      - Shortest display frame
    * - 4
-     - 5,400
-     - 84,240
-     - 9,360
-     - 2,021,805 cycles (59.4 Hz)
+     - 5,557
+     - 86,581
+     - 9,740
+     - 2,100,648 cycles (57.1 Hz)
    * - 5
-     - 4,363.2
-     - 68,688
-     - 7,632
-     - 1,648,557 cycles (72.8 Hz)
+     - 4,498.6
+     - 70,705
+     - 7,980
+     - 1,720,380 cycles (69.8 Hz)
    * - 8
-     - 2,808
-     - 45,360
-     - 5,040
-     - 1,088,685 cycles (110.2 Hz)
+     - 2,911
+     - 46,891
+     - 5,330
+     - 1,148,088 cycles (104.5 Hz)
 
 The table applies both rules at three depths. With a depth of 4 no choice of U and T reaches
 60 Hz, so ``FM_QUEUE_DEPTH`` must be at least 5. Its legal range is 5 to 8. The upper end is
 the largest depth that the requirements accept, and it keeps the three queues (3 x ``FM_QUEUE_DEPTH`` x 128 flops) within the partition's size, and at depth
 8 the four partitions' refills still use only 0.67 of the read port. The residual stream needs
-a depth of only L / 16 = 3, because a partition consumes one residual word every 16 pixels.
+a depth of only 4 (L / 16 rounded up), because a partition consumes one residual word every 16
+pixels.
 The depth is 5, the value that came nearest the planned partition size at the first synthesis
 (see Size).
 

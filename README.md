@@ -45,7 +45,7 @@ f731991 (partition 21, top 22), whose layouts equal the release run's to the byt
 | Partition utilization | 53% | 53.8% | partition 22 |
 | Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels | top 23 |
 | Static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.06%, top 0.06% | partition 22, top 23 |
-| DMD load latency | at most 12 cycles | 10 cycles | bench `workload` |
+| DMD load latency | at most 12 cycles | 10 cycles from the sequencer's request to the first `dmd_valid` | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
 | Cells | partition 32,000, top 20,000 | 17,253 and 19,318 as synthesized | partition 22, top 23 |
 | LEF pins | as release 1.2 | equal in shape, direction and use at both levels | partition 21, top 22 |
