@@ -22,27 +22,27 @@ bpf_partition,setup_slack_ns,0.116184
 bpf_partition,synth_cells,17253
 bpf_partition,timed_endpoints,22431
 bpf_partition,wire_length_um,2.02145e+06
-bpf_top,bench_cycles,612104
+bpf_top,bench_cycles,612450
 bpf_top,bench_full_without_pixel,61
 bpf_top,bench_line_stalls,0
 bpf_top,bench_load_latency,10
 bpf_top,bench_load_spacing,216
 bpf_top,bench_plane_cycles,216
 bpf_top,bench_refused_before_error,228
-bpf_top,bench_refused_counted,2667
+bpf_top,bench_refused_counted,2739
 bpf_top,bench_refused_pixels,0
 bpf_top,bench_refused_uncounted,768
 bpf_top,bench_refused_unsure,1
-bpf_top,cell_area_um2,663510
+bpf_top,cell_area_um2,656947
 bpf_top,core_area_um2,1.0234e+07
 bpf_top,die_area_um2,1.03324e+07
-bpf_top,excepted_endpoints,532
+bpf_top,excepted_endpoints,542
 bpf_top,exceptions,12
-bpf_top,hold_slack_ns,0.057253
+bpf_top,hold_slack_ns,0.056825
 bpf_top,max_delays_ns,8.333
 bpf_top,period_ns,8.333
-bpf_top,power_mw,67.2365
-bpf_top,setup_slack_ns,0.033081
-bpf_top,synth_cells,19318
-bpf_top,timed_endpoints,31093
-bpf_top,wire_length_um,3.95531e+06
+bpf_top,power_mw,66.4856
+bpf_top,setup_slack_ns,0.098481
+bpf_top,synth_cells,19309
+bpf_top,timed_endpoints,31114
+bpf_top,wire_length_um,3.92522e+06
