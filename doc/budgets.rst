@@ -146,7 +146,7 @@ The worst outside part of each group in each instance, in ns.
 .. begin generated table budget_setup
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 22 and top 23, with the budgets of
+and parasitics of runs partition 23 and top 24, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -161,123 +161,123 @@ and parasitics of runs partition 22 and top 23, with the budgets of
      - Least margin (ns)
    * - ``pix`` input
      - 2.80
-     - 0.97
-     - 1.57
-     - 1.47
-     - 1.49
-     - 1.23
+     - 1.43
+     - 1.65
+     - 1.68
+     - 1.41
+     - 1.12
    * - ``pix`` output
      - 2.90
-     - 1.93
-     - 2.54
-     - 2.34
-     - 2.04
-     - 0.36
+     - 2.03
+     - 2.27
+     - 2.28
+     - 2.06
+     - 0.62
    * - ``fmw`` input
      - 2.30
-     - 0.91
-     - 0.85
-     - 1.32
-     - 1.06
-     - 0.98
-   * - ``fmw`` output
-     - 5.10
-     - 2.82
-     - 2.95
-     - 2.63
-     - 2.70
-     - 2.15
-   * - ``fmr`` input
-     - 4.70
-     - 3.28
-     - 2.09
-     - 2.13
-     - 3.09
-     - 1.42
-   * - ``fmr`` output
-     - 3.10
-     - 2.52
-     - 2.69
-     - 2.43
-     - 2.77
-     - 0.33
-   * - ``fetch`` input
-     - 2.40
-     - 1.47
-     - 0.93
-     - 1.43
-     - 1.06
-     - 0.93
-   * - ``fetch`` output
-     - 2.40
-     - 1.16
-     - 1.17
-     - 0.91
-     - 1.81
-     - 0.59
-   * - ``load`` input
-     - 2.60
-     - 1.44
-     - 0.91
-     - 1.32
+     - 0.79
+     - 0.92
      - 1.13
      - 1.16
+     - 1.14
+   * - ``fmw`` output
+     - 5.10
+     - 2.69
+     - 2.64
+     - 2.56
+     - 2.66
+     - 2.41
+   * - ``fmr`` input
+     - 4.70
+     - 3.35
+     - 2.42
+     - 2.43
+     - 3.09
+     - 1.35
+   * - ``fmr`` output
+     - 3.10
+     - 2.43
+     - 2.63
+     - 2.28
+     - 2.31
+     - 0.47
+   * - ``fetch`` input
+     - 2.40
+     - 1.24
+     - 1.14
+     - 1.39
+     - 1.54
+     - 0.85
+   * - ``fetch`` output
+     - 2.40
+     - 1.30
+     - 1.06
+     - 0.79
+     - 1.12
+     - 1.10
+   * - ``load`` input
+     - 2.60
+     - 1.20
+     - 1.15
+     - 1.36
+     - 1.39
+     - 1.21
    * - ``plane`` output
      - 5.80
-     - 5.04
-     - 4.49
-     - 3.17
-     - 4.18
-     - 0.76
+     - 5.13
+     - 4.22
+     - 3.13
+     - 4.14
+     - 0.67
    * - ``frame`` input
      - 2.80
-     - 1.48
-     - 0.94
-     - 1.34
-     - 1.48
-     - 1.32
+     - 1.43
+     - 1.22
+     - 1.19
+     - 1.36
+     - 1.37
    * - ``wr_idle`` output
      - 2.40
-     - 1.41
-     - 0.83
-     - 2.11
-     - 1.93
-     - 0.29
+     - 1.38
+     - 0.80
+     - 0.86
+     - 1.99
+     - 0.41
    * - ``err_in`` input
      - 3.80
      - none
-     - 0.96
-     - 1.04
-     - 0.91
-     - 2.75
+     - 1.10
+     - 0.93
+     - 0.90
+     - 2.70
    * - ``err_out`` output
      - 5.08
-     - 3.96
-     - 4.04
-     - 3.91
+     - 4.10
+     - 3.94
+     - 3.90
      - none
-     - 1.04
+     - 0.98
    * - ``rst_n`` input
      - 2.40
-     - 0.96
-     - 1.21
-     - 1.31
-     - 1.20
-     - 1.09
+     - 1.13
+     - 1.32
+     - 1.40
+     - 1.49
+     - 0.91
    * - ``scan`` input
      - 20.00
-     - 2.58
-     - 3.24
-     - 4.19
-     - 5.16
-     - 14.84
+     - 2.47
+     - 3.32
+     - 4.35
+     - 4.93
+     - 15.07
    * - ``scan`` output
      - 20.00
-     - 2.08
-     - 2.96
-     - 4.16
-     - 5.06
-     - 14.94
+     - 2.11
+     - 3.00
+     - 4.26
+     - 4.81
+     - 15.19
 
 .. end generated table budget_setup
 
@@ -289,7 +289,7 @@ The least outside part of each group in each instance, in ns.
 .. begin generated table budget_hold
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 22 and top 23, with the budgets of
+and parasitics of runs partition 23 and top 24, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -304,123 +304,123 @@ and parasitics of runs partition 22 and top 23, with the budgets of
      - Least margin (ns)
    * - ``pix`` input
      - 0.00
-     - 0.05
-     - 0.15
-     - 0.15
+     - 0.08
      - 0.18
-     - 0.05
+     - 0.17
+     - 0.19
+     - 0.08
    * - ``pix`` output
      - 0.00
      - 0.18
-     - 0.50
-     - 0.17
-     - 0.46
-     - 0.17
+     - 0.52
+     - 0.20
+     - 0.26
+     - 0.18
    * - ``fmw`` input
      - 0.00
-     - 0.15
-     - 0.14
-     - 0.25
+     - 0.13
+     - 0.16
      - 0.20
-     - 0.14
+     - 0.23
+     - 0.13
    * - ``fmw`` output
      - 0.00
-     - 0.12
-     - 0.16
-     - 0.13
-     - 0.13
-     - 0.12
+     - 0.20
+     - 0.19
+     - 0.05
+     - 0.10
+     - 0.05
    * - ``fmr`` input
      - 0.00
+     - 0.17
+     - 0.07
+     - 0.19
      - 0.15
-     - 0.11
-     - 0.21
-     - 0.20
-     - 0.11
+     - 0.07
    * - ``fmr`` output
      - 0.00
-     - 0.26
-     - 0.31
-     - 0.22
-     - 0.23
-     - 0.22
+     - 0.28
+     - 0.28
+     - 0.21
+     - 0.19
+     - 0.19
    * - ``fetch`` input
      - 0.00
+     - 0.14
+     - 0.09
      - 0.10
-     - 0.03
-     - 0.07
-     - 0.13
-     - 0.03
+     - 0.20
+     - 0.09
    * - ``fetch`` output
      - 0.00
-     - 0.25
-     - 0.24
-     - 0.16
-     - 0.42
-     - 0.16
+     - 0.23
+     - 0.17
+     - 0.13
+     - 0.23
+     - 0.13
    * - ``load`` input
      - 0.00
-     - 0.20
-     - 0.04
-     - 0.06
-     - 0.12
-     - 0.04
+     - 0.16
+     - 0.11
+     - 0.08
+     - 0.21
+     - 0.08
    * - ``plane`` output
      - 0.00
-     - 0.31
-     - 0.30
-     - 0.30
-     - 0.18
-     - 0.18
+     - 0.37
+     - 0.15
+     - 0.34
+     - 0.15
+     - 0.15
    * - ``frame`` input
      - 0.00
-     - 0.10
-     - 0.03
-     - 0.07
-     - 0.16
-     - 0.03
+     - 0.15
+     - 0.18
+     - 0.14
+     - 0.26
+     - 0.14
    * - ``wr_idle`` output
      - 0.00
-     - 0.31
+     - 0.33
+     - 0.12
      - 0.15
-     - 0.53
-     - 0.45
-     - 0.15
+     - 0.51
+     - 0.12
    * - ``err_in`` input
      - 0.00
      - none
-     - 0.10
-     - 0.11
+     - 0.15
+     - 0.07
      - 0.06
      - 0.06
    * - ``err_out`` output
      - 0.00
-     - 0.63
-     - 0.64
+     - 0.68
      - 0.60
+     - 0.59
      - none
-     - 0.60
+     - 0.59
    * - ``rst_n`` input
      - 0.00
-     - 0.14
-     - 0.16
-     - 0.29
-     - 0.23
-     - 0.14
+     - 0.18
+     - 0.20
+     - 0.32
+     - 0.31
+     - 0.18
    * - ``scan`` input
      - 0.00
-     - -0.01
-     - 0.13
-     - 0.41
-     - 0.73
-     - -0.01
+     - -0.02
+     - 0.25
+     - 0.40
+     - 0.69
+     - -0.02
    * - ``scan`` output
      - 0.00
-     - 0.20
-     - 0.44
-     - 0.73
-     - 0.89
-     - 0.20
+     - 0.21
+     - 0.39
+     - 0.58
+     - 0.83
+     - 0.21
 
 .. end generated table budget_hold
 
@@ -434,7 +434,7 @@ arrival is set by the top's own constraints, so it has no split.
 .. begin generated table budget_split
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 22 and top 23, with the budgets of
+and parasitics of runs partition 23 and top 24, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -450,204 +450,204 @@ and parasitics of runs partition 22 and top 23, with the budgets of
      - Top register or port
    * - ``pix`` input
      - setup
-     - u_partition_1
-     - ``pix_data[10]``
-     - 1.57
-     - 0.07
-     - 1.50
-     - ``gen_station[1].u_pixel_station/out_data[10]$_DFF_PN0_/CLK``
+     - u_partition_2
+     - ``pix_data[13]``
+     - 1.68
+     - 0.21
+     - 1.47
+     - ``gen_station[2].u_pixel_station/out_data[13]$_DFF_PN0_/CLK``
    * - ``pix`` input
      - hold
      - u_partition_0
-     - ``pix_data[4]``
-     - 0.05
-     - -0.13
+     - ``pix_data[1]``
+     - 0.08
+     - -0.10
      - 0.18
-     - ``gen_station[0].u_pixel_station/out_data[4]$_DFF_PN0_/CLK``
+     - ``gen_station[0].u_pixel_station/out_data[1]$_DFF_PN0_/CLK``
    * - ``pix`` output
      - setup
-     - u_partition_1
+     - u_partition_2
      - ``pix_ready``
-     - 2.54
-     - 0.96
-     - 1.58
-     - ``gen_station[1].u_pixel_station/gen_gated.u_main_gate/u_cell/GATE``
+     - 2.28
+     - 0.72
+     - 1.56
+     - ``gen_station[2].u_pixel_station/gen_gated.u_skid_gate/u_cell/GATE``
    * - ``pix`` output
      - hold
-     - u_partition_2
+     - u_partition_0
      - ``pix_ready``
-     - 0.17
-     - -0.07
-     - 0.25
-     - ``gen_station[2].u_pixel_station/in_ready$_DFF_PN0_/D``
+     - 0.18
+     - -0.12
+     - 0.30
+     - ``gen_station[0].u_pixel_station/in_ready$_DFF_PN0_/D``
    * - ``fmw`` input
-     - setup
-     - u_partition_2
-     - ``fmw_ready``
-     - 1.32
-     - 0.25
-     - 1.07
-     - ``gen_station[2].u_write_station/in_ready$_DFF_PN0_/CLK``
-   * - ``fmw`` input
-     - hold
-     - u_partition_1
-     - ``fmw_ready``
-     - 0.14
-     - -0.10
-     - 0.23
-     - ``gen_station[1].u_write_station/in_ready$_DFF_PN0_/CLK``
-   * - ``fmw`` output
-     - setup
-     - u_partition_1
-     - ``fmw_data[21]``
-     - 2.95
-     - 0.32
-     - 2.63
-     - ``gen_station[1].u_write_station/out_data[21]$_DFF_PN0_/D``
-   * - ``fmw`` output
-     - hold
-     - u_partition_0
-     - ``fmw_data[95]``
-     - 0.12
-     - -0.07
-     - 0.19
-     - ``gen_station[0].u_write_station/skid_data[95]$_DFF_PN0_/D``
-   * - ``fmr`` input
-     - setup
-     - u_partition_0
-     - ``fmr_data[27]``
-     - 3.28
-     - 0.14
-     - 3.14
-     - ``u_fm_arbiter/read_data[27]$_DFF_PN0_/CLK``
-   * - ``fmr`` input
-     - hold
-     - u_partition_1
-     - ``fmr_req_ready``
-     - 0.11
-     - -0.10
-     - 0.22
-     - ``gen_station[1].u_read_request_station/in_ready$_DFF_PN0_/CLK``
-   * - ``fmr`` output
      - setup
      - u_partition_3
-     - ``fmr_req_addr[3]``
-     - 2.77
-     - 0.22
-     - 2.55
-     - ``gen_station[3].u_read_request_station/out_data[3]$_DFF_PN0_/D``
-   * - ``fmr`` output
+     - ``fmw_ready``
+     - 1.16
+     - 0.12
+     - 1.04
+     - ``gen_station[3].u_write_station/in_ready$_DFF_PN0_/CLK``
+   * - ``fmw`` input
      - hold
-     - u_partition_2
-     - ``fmr_req_addr[3]``
-     - 0.22
-     - -0.05
-     - 0.27
-     - ``gen_station[2].u_read_request_station/skid_data[3]$_DFF_PN0_/D``
-   * - ``fetch`` input
+     - u_partition_0
+     - ``fmw_ready``
+     - 0.13
+     - -0.08
+     - 0.21
+     - ``gen_station[0].u_write_station/in_ready$_DFF_PN0_/CLK``
+   * - ``fmw`` output
      - setup
      - u_partition_0
-     - ``fetch_buffer``
-     - 1.47
+     - ``fmw_addr[12]``
+     - 2.69
      - 0.28
-     - 1.19
-     - ``gen_station[0].u_fetch_register/data_out[6]$_DFF_PN0_/CLK``
+     - 2.41
+     - ``gen_station[0].u_write_station/out_data[140]$_DFF_PN0_/D``
+   * - ``fmw`` output
+     - hold
+     - u_partition_2
+     - ``fmw_data[81]``
+     - 0.05
+     - -0.16
+     - 0.21
+     - ``gen_station[2].u_write_station/skid_data[81]$_DFF_PN0_/D``
+   * - ``fmr`` input
+     - setup
+     - u_partition_0
+     - ``fmr_data[26]``
+     - 3.35
+     - 0.27
+     - 3.08
+     - ``u_fm_arbiter/read_data[26]$_DFF_PN0_/CLK``
+   * - ``fmr`` input
+     - hold
+     - u_partition_1
+     - ``fmr_data_valid``
+     - 0.07
+     - -0.12
+     - 0.20
+     - ``u_fm_arbiter/read_data_valid[1]$_DFF_PN0_/CLK``
+   * - ``fmr`` output
+     - setup
+     - u_partition_1
+     - ``fmr_req_valid``
+     - 2.63
+     - 0.79
+     - 1.84
+     - ``gen_station[1].u_read_request_station/gen_gated.u_skid_gate/u_cell/GATE``
+   * - ``fmr`` output
+     - hold
+     - u_partition_3
+     - ``fmr_req_addr[8]``
+     - 0.19
+     - -0.13
+     - 0.32
+     - ``gen_station[3].u_read_request_station/skid_data[8]$_DFF_PN0_/D``
+   * - ``fetch`` input
+     - setup
+     - u_partition_3
+     - ``fetch_buffer``
+     - 1.54
+     - 0.23
+     - 1.31
+     - ``gen_station[3].u_fetch_register/data_out[6]$_DFF_PN0_/CLK``
    * - ``fetch`` input
      - hold
      - u_partition_1
      - ``fetch_slot``
-     - 0.03
-     - -0.15
-     - 0.18
+     - 0.09
+     - -0.12
+     - 0.21
      - ``gen_station[1].u_fetch_register/data_out[7]$_DFF_PN0_/CLK``
    * - ``fetch`` output
      - setup
-     - u_partition_3
+     - u_partition_0
      - ``fetch_done``
-     - 1.81
-     - 0.33
-     - 1.49
-     - ``gen_station[3].u_status_register/data_out[0]$_DFF_PN0_/D``
+     - 1.30
+     - 0.18
+     - 1.12
+     - ``gen_station[0].u_status_register/data_out[0]$_DFF_PN0_/D``
    * - ``fetch`` output
      - hold
      - u_partition_2
      - ``fetch_done``
-     - 0.16
-     - -0.07
-     - 0.23
+     - 0.13
+     - -0.08
+     - 0.21
      - ``gen_station[2].u_status_register/data_out[0]$_DFF_PN0_/D``
    * - ``load`` input
      - setup
-     - u_partition_0
-     - ``load_plane[2]``
-     - 1.44
-     - 0.27
-     - 1.17
-     - ``gen_station[0].u_load_register/data_out[2]$_DFF_PN0_/CLK``
+     - u_partition_3
+     - ``load_slot``
+     - 1.39
+     - 0.23
+     - 1.16
+     - ``gen_station[3].u_load_register/data_out[3]$_DFF_PN0_/CLK``
    * - ``load`` input
      - hold
-     - u_partition_1
-     - ``load_slot``
-     - 0.04
-     - -0.15
-     - 0.19
-     - ``gen_station[1].u_load_register/data_out[3]$_DFF_PN0_/CLK``
+     - u_partition_2
+     - ``load_plane[0]``
+     - 0.08
+     - -0.10
+     - 0.18
+     - ``gen_station[2].u_load_register/data_out[0]$_DFF_PN0_/CLK``
    * - ``plane`` output
      - setup
      - u_partition_0
      - ``plane_valid``
-     - 5.04
-     - 0.73
-     - 4.32
+     - 5.13
+     - 0.87
+     - 4.26
      - ``u_dmd_port/u_word_gate/u_cell/GATE``
    * - ``plane`` output
      - hold
-     - u_partition_3
-     - ``plane_data[22]``
-     - 0.18
-     - -0.05
-     - 0.24
-     - ``u_dmd_port/dmd_data[142]$_DFF_PN0_/D``
+     - u_partition_1
+     - ``plane_data[32]``
+     - 0.15
+     - -0.04
+     - 0.19
+     - ``u_dmd_port/dmd_data[72]$_DFF_PN0_/D``
    * - ``frame`` input
      - setup
      - u_partition_0
      - ``frame_residual``
-     - 1.48
-     - 0.26
-     - 1.22
+     - 1.43
+     - 0.19
+     - 1.24
      - ``gen_station[0].u_frame_register/data_out[0]$_DFF_PN0_/CLK``
    * - ``frame`` input
      - hold
-     - u_partition_1
-     - ``frame_start``
-     - 0.03
-     - -0.15
-     - 0.18
-     - ``gen_station[1].u_frame_register/data_out[1]$_DFF_PN0_/CLK``
+     - u_partition_2
+     - ``frame_residual``
+     - 0.14
+     - -0.11
+     - 0.24
+     - ``gen_station[2].u_frame_register/data_out[0]$_DFF_PN0_/CLK``
    * - ``wr_idle`` output
      - setup
-     - u_partition_2
+     - u_partition_3
      - ``wr_idle``
-     - 2.11
-     - 0.21
-     - 1.90
-     - ``gen_station[2].u_status_register/data_out[1]$_DFF_PN0_/D``
+     - 1.99
+     - 0.29
+     - 1.69
+     - ``gen_station[3].u_status_register/data_out[1]$_DFF_PN0_/D``
    * - ``wr_idle`` output
      - hold
      - u_partition_1
      - ``wr_idle``
-     - 0.15
-     - -0.04
-     - 0.19
+     - 0.12
+     - -0.09
+     - 0.20
      - ``gen_station[1].u_status_register/data_out[1]$_DFF_PN0_/D``
    * - ``err_in`` input
      - setup
-     - u_partition_2
+     - u_partition_1
      - ``err_in[0]``
-     - 1.04
-     - 0.27
+     - 1.10
+     - 0.31
      - 0.78
-     - ``u_partition_1/err_out[0]$_DFFE_PN0P_/CLK``
+     - ``u_partition_0/err_out[0]$_DFFE_PN0P_/CLK``
    * - ``err_in`` input
      - hold
      - u_partition_3
@@ -658,41 +658,41 @@ and parasitics of runs partition 22 and top 23, with the budgets of
      - ``u_partition_2/err_out[3]$_DFFE_PN0P_/CLK``
    * - ``err_out`` output
      - setup
-     - u_partition_1
+     - u_partition_0
      - ``err_out_parity``
-     - 4.04
-     - 0.33
-     - 3.71
-     - ``u_partition_2/column[3]$_DFFE_PN0P_/D``
+     - 4.10
+     - 0.38
+     - 3.73
+     - ``u_partition_1/column[3]$_DFFE_PN0P_/D``
    * - ``err_out`` output
      - hold
      - u_partition_2
      - ``err_out_valid``
-     - 0.60
+     - 0.59
      - -0.20
-     - 0.80
+     - 0.79
      - ``u_partition_3/sum_valid$_DFF_PN0_/D``
    * - ``rst_n`` input
      - setup
-     - u_partition_2
+     - u_partition_3
      - ``rst_n``
-     - 1.31
-     - 0.12
-     - 1.19
-     - ``gen_partition_reset[2].u_partition_reset_stage/stage$_DFF_P_/CLK``
+     - 1.49
+     - 0.23
+     - 1.25
+     - ``gen_partition_reset[3].u_partition_reset_stage/stage$_DFF_P_/CLK``
    * - ``rst_n`` input
      - hold
      - u_partition_0
      - ``rst_n``
-     - 0.14
-     - -0.12
-     - 0.26
+     - 0.18
+     - -0.10
+     - 0.28
      - ``gen_partition_reset[0].u_partition_reset_stage/stage$_DFF_P_/CLK``
    * - ``scan`` input
      - setup
      - u_partition_3
-     - ``scan_in[1]``
-     - 5.16
+     - ``scan_in[0]``
+     - 4.93
      - 
      - 
      - top port
@@ -700,7 +700,7 @@ and parasitics of runs partition 22 and top 23, with the budgets of
      - hold
      - u_partition_0
      - ``scan_in[3]``
-     - -0.01
+     - -0.02
      - 
      - 
      - top port
@@ -708,7 +708,7 @@ and parasitics of runs partition 22 and top 23, with the budgets of
      - setup
      - u_partition_3
      - ``scan_out[2]``
-     - 5.06
+     - 4.81
      - 
      - 
      - top port
@@ -716,7 +716,7 @@ and parasitics of runs partition 22 and top 23, with the budgets of
      - hold
      - u_partition_0
      - ``scan_out[0]``
-     - 0.20
+     - 0.21
      - 
      - 
      - top port
@@ -733,7 +733,7 @@ and ``err_out`` of partition 3 has no load, so neither is timed.
 .. begin generated table budget_hop
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 22 and top 23, with the budgets of
+and parasitics of runs partition 23 and top 24, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -745,16 +745,16 @@ and parasitics of runs partition 22 and top 23, with the budgets of
      - err_in outside (ns)
    * - u_partition_0 to u_partition_1
      - 0.007
-     - 3.96
-     - 0.96
+     - 4.10
+     - 1.10
    * - u_partition_1 to u_partition_2
      - 0.007
-     - 4.04
-     - 1.04
+     - 3.94
+     - 0.93
    * - u_partition_2 to u_partition_3
      - 0.007
-     - 3.91
-     - 0.91
+     - 3.90
+     - 0.90
 
 .. end generated table budget_hop
 
@@ -801,50 +801,50 @@ They stay listed below, in the integration notes and in the release note.
 .. begin generated table budget_findings
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 22 and top 23, with the budgets of
+and parasitics of runs partition 23 and top 24, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
-- ``pix`` input, hold in func: 0.05 ns of margin at ``pix_data[4]`` of u_partition_0, less than
+- ``pix`` input, hold in func: 0.08 ns of margin at ``pix_data[1]`` of u_partition_0, less than
   the 0.7 ns skew budget.
-- ``pix`` output, setup in func: 0.36 ns of margin at ``pix_ready`` of u_partition_1, less than
+- ``pix`` output, setup in func: 0.62 ns of margin at ``pix_ready`` of u_partition_2, less than
   the 0.7 ns skew budget.
-- ``pix`` output, hold in func: 0.17 ns of margin at ``pix_ready`` of u_partition_2, less than
+- ``pix`` output, hold in func: 0.18 ns of margin at ``pix_ready`` of u_partition_0, less than
   the 0.7 ns skew budget.
-- ``fmw`` input, hold in func: 0.14 ns of margin at ``fmw_ready`` of u_partition_1, less than
+- ``fmw`` input, hold in func: 0.13 ns of margin at ``fmw_ready`` of u_partition_0, less than
   the 0.7 ns skew budget.
-- ``fmw`` output, hold in func: 0.12 ns of margin at ``fmw_data[95]`` of u_partition_0, less
+- ``fmw`` output, hold in func: 0.05 ns of margin at ``fmw_data[81]`` of u_partition_2, less
   than the 0.7 ns skew budget.
-- ``fmr`` input, hold in func: 0.11 ns of margin at ``fmr_req_ready`` of u_partition_1, less
+- ``fmr`` input, hold in func: 0.07 ns of margin at ``fmr_data_valid`` of u_partition_1, less
   than the 0.7 ns skew budget.
-- ``fmr`` output, setup in func: 0.33 ns of margin at ``fmr_req_addr[3]`` of u_partition_3,
+- ``fmr`` output, setup in func: 0.47 ns of margin at ``fmr_req_valid`` of u_partition_1, less
+  than the 0.7 ns skew budget.
+- ``fmr`` output, hold in func: 0.19 ns of margin at ``fmr_req_addr[8]`` of u_partition_3, less
+  than the 0.7 ns skew budget.
+- ``fetch`` input, hold in func: 0.09 ns of margin at ``fetch_slot`` of u_partition_1, less
+  than the 0.7 ns skew budget.
+- ``fetch`` output, hold in func: 0.13 ns of margin at ``fetch_done`` of u_partition_2, less
+  than the 0.7 ns skew budget.
+- ``load`` input, hold in func: 0.08 ns of margin at ``load_plane[0]`` of u_partition_2, less
+  than the 0.7 ns skew budget.
+- ``plane`` output, setup in func: 0.67 ns of margin at ``plane_valid`` of u_partition_0, less
+  than the 0.7 ns skew budget.
+- ``plane`` output, hold in func: 0.15 ns of margin at ``plane_data[32]`` of u_partition_1,
   less than the 0.7 ns skew budget.
-- ``fmr`` output, hold in func: 0.22 ns of margin at ``fmr_req_addr[3]`` of u_partition_2, less
+- ``frame`` input, hold in func: 0.14 ns of margin at ``frame_residual`` of u_partition_2, less
   than the 0.7 ns skew budget.
-- ``fetch`` input, hold in func: 0.03 ns of margin at ``fetch_slot`` of u_partition_1, less
+- ``wr_idle`` output, setup in func: 0.41 ns of margin at ``wr_idle`` of u_partition_3, less
   than the 0.7 ns skew budget.
-- ``fetch`` output, setup in func: 0.59 ns of margin at ``fetch_done`` of u_partition_3, less
-  than the 0.7 ns skew budget.
-- ``fetch`` output, hold in func: 0.16 ns of margin at ``fetch_done`` of u_partition_2, less
-  than the 0.7 ns skew budget.
-- ``load`` input, hold in func: 0.04 ns of margin at ``load_slot`` of u_partition_1, less than
-  the 0.7 ns skew budget.
-- ``plane`` output, hold in func: 0.18 ns of margin at ``plane_data[22]`` of u_partition_3,
-  less than the 0.7 ns skew budget.
-- ``frame`` input, hold in func: 0.03 ns of margin at ``frame_start`` of u_partition_1, less
-  than the 0.7 ns skew budget.
-- ``wr_idle`` output, setup in func: 0.29 ns of margin at ``wr_idle`` of u_partition_2, less
-  than the 0.7 ns skew budget.
-- ``wr_idle`` output, hold in func: 0.15 ns of margin at ``wr_idle`` of u_partition_1, less
+- ``wr_idle`` output, hold in func: 0.12 ns of margin at ``wr_idle`` of u_partition_1, less
   than the 0.7 ns skew budget.
 - ``err_in`` input, hold in func: 0.06 ns of margin at ``err_in[3]`` of u_partition_3, less
   than the 0.7 ns skew budget.
-- ``err_out`` output, hold in func: 0.60 ns of margin at ``err_out_valid`` of u_partition_2,
+- ``err_out`` output, hold in func: 0.59 ns of margin at ``err_out_valid`` of u_partition_2,
   less than the 0.7 ns skew budget.
-- ``rst_n`` input, hold in func: 0.14 ns of margin at ``rst_n`` of u_partition_0, less than the
+- ``rst_n`` input, hold in func: 0.18 ns of margin at ``rst_n`` of u_partition_0, less than the
   0.7 ns skew budget.
-- ``scan`` input, hold in scan_shift: the outside takes -0.01 ns at ``scan_in[3]`` of
-  u_partition_0, against a budget of 0.00 ns (-0.01 ns).
-- ``scan`` output, hold in scan_shift: 0.20 ns of margin at ``scan_out[0]`` of u_partition_0,
+- ``scan`` input, hold in scan_shift: the outside takes -0.02 ns at ``scan_in[3]`` of
+  u_partition_0, against a budget of 0.00 ns (-0.02 ns).
+- ``scan`` output, hold in scan_shift: 0.21 ns of margin at ``scan_out[0]`` of u_partition_0,
   less than the 0.7 ns skew budget.
 
 .. end generated table budget_findings

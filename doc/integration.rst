@@ -6,8 +6,7 @@ SG13G2. It contains the top logic and four placed instances of the partition ``b
 with their 16 SRAM macros, and it needs nothing else from the chip besides clocks, resets,
 supplies and the three interfaces of video, frame memory and the DMD PHY. The ports and
 registers are specified in the Bedstraw-BPF interface. The generated tables come from release
-1.3's release run (runs partition 22 and top 23), which is signed off (Bedstraw-BPF release 1.3
-note). Text that names runs partition 17 and top 18e gives figures of release 1.2.
+1.4 (runs partition 23 and top 24), which is signed off (Bedstraw-BPF release 1.4 note). Text that names runs partition 17 and top 18e gives figures of release 1.2.
 
 Clocks and resets
 -----------------
@@ -32,8 +31,8 @@ reset the frame-buffer controller's channels to this block with ``rst_n``, so th
 flight are dropped. At power-up assert both resets while both clocks run.
 
 The clock insertion delay inside the block is at most 5.1 ns to every flop and SRAM clock pin.
-The released block (release 1.3, runs partition 22 and top 23) reaches its sinks at 4.06 to
-5.08 ns at the slow corner with 0.59 ns of skew, and at 1.71 to 2.15 ns with 0.26 ns of skew at
+The released block (release 1.4, runs partition 23 and top 24) reaches its sinks at 3.97 to
+4.98 ns at the slow corner with 0.60 ns of skew, and at 1.68 to 2.13 ns with 0.28 ns of skew at
 the fast corner, within the 5.1 ns and 0.7 ns that the block must meet, with the 5% on-chip
 variation of the constraints. Balance the DMD PHY and the frame-buffer
 controller to the figure measured on the routed block that you receive, which is reported with
@@ -53,7 +52,7 @@ delay.
 .. begin generated table clock_insertion
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 22 and top 23.
+and parasitics of runs partition 23 and top 24.
 
 .. list-table::
    :header-rows: 1
@@ -71,127 +70,127 @@ and parasitics of runs partition 22 and top 23.
      - ``clk``
      - u_partition_0
      - 5140
-     - 4.089
-     - 4.974
-     - 4.553
+     - 4.067
+     - 4.950
+     - 4.530
      - 0.454
-     - 1.683
+     - 1.660
    * - slow
      - ``clk``
      - u_partition_1
      - 5140
-     - 4.115
-     - 5.003
-     - 4.581
+     - 3.966
+     - 4.838
+     - 4.424
      - 0.454
-     - 1.715
+     - 1.587
    * - slow
      - ``clk``
      - u_partition_2
      - 5140
-     - 4.061
-     - 4.943
-     - 4.524
+     - 4.017
+     - 4.894
+     - 4.478
      - 0.454
-     - 1.690
+     - 1.642
    * - slow
      - ``clk``
      - u_partition_3
      - 5140
-     - 4.132
-     - 5.021
-     - 4.598
+     - 4.094
+     - 4.979
+     - 4.559
      - 0.454
-     - 1.728
+     - 1.694
    * - slow
      - ``clk``
      - top
      - 5651
-     - 4.057
-     - 5.078
+     - 4.030
+     - 4.969
      - 4.502
-     - 0.594
+     - 0.515
      - 
    * - slow
      - ``clk``
      - whole block
      - 26211
-     - 4.057
-     - 5.078
-     - 4.551
-     - 0.594
+     - 3.966
+     - 4.979
+     - 4.499
+     - 0.595
      - 
    * - slow
      - ``ring_clk``
      - top
-     - 77
-     - 0.837
-     - 1.195
-     - 1.016
-     - 0.271
+     - 81
+     - 0.784
+     - 1.087
+     - 0.939
+     - 0.221
      - 
    * - fast
      - ``clk``
      - u_partition_0
      - 5140
-     - 1.736
-     - 2.120
-     - 1.947
+     - 1.727
+     - 2.110
+     - 1.937
      - 0.201
-     - 0.738
+     - 0.728
    * - fast
      - ``clk``
      - u_partition_1
      - 5140
-     - 1.738
-     - 2.122
-     - 1.949
+     - 1.679
+     - 2.057
+     - 1.887
      - 0.201
-     - 0.740
+     - 0.686
    * - fast
      - ``clk``
      - u_partition_2
      - 5140
-     - 1.726
-     - 2.109
-     - 1.936
+     - 1.707
+     - 2.088
+     - 1.917
      - 0.201
-     - 0.736
+     - 0.717
    * - fast
      - ``clk``
      - u_partition_3
      - 5140
-     - 1.761
-     - 2.148
-     - 1.973
+     - 1.747
+     - 2.132
+     - 1.958
      - 0.201
-     - 0.764
+     - 0.751
    * - fast
      - ``clk``
      - top
      - 5651
-     - 1.709
-     - 2.149
-     - 1.914
-     - 0.260
+     - 1.713
+     - 2.120
+     - 1.919
+     - 0.227
      - 
    * - fast
      - ``clk``
      - whole block
      - 26211
-     - 1.709
-     - 2.149
-     - 1.943
-     - 0.260
+     - 1.679
+     - 2.132
+     - 1.924
+     - 0.276
      - 
    * - fast
      - ``ring_clk``
      - top
-     - 77
-     - 0.347
-     - 0.488
-     - 0.421
-     - 0.104
+     - 81
+     - 0.325
+     - 0.451
+     - 0.392
+     - 0.091
      - 
 
 .. end generated table clock_insertion
@@ -209,7 +208,7 @@ ports count with the clock of their port budget.
 .. begin generated table flat_timing
 
 Written by ``scripts/flat_tables.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 22 and top 23.
+and parasitics of runs partition 23 and top 24.
 
 .. list-table::
    :header-rows: 1
@@ -222,82 +221,82 @@ and parasitics of runs partition 22 and top 23.
    * - func
      - slow
      - ``clk``
-     - 0.033 (0.000, 0)
+     - 0.098 (0.000, 0)
      - 0.159 (0.000, 0)
    * - func
      - slow
      - ``ring_clk``
-     - 19.763 (0.000, 0)
-     - 0.393 (0.000, 0)
+     - 20.320 (0.000, 0)
+     - 0.434 (0.000, 0)
    * - func
      - slow
      - ``ring_clk`` to ``clk``
-     - 4.169 (0.000, 0)
+     - 3.623 (0.000, 0)
      - no path
    * - func
      - slow
      - ``clk`` to ``ring_clk``
-     - 6.757 (0.000, 0)
+     - 6.744 (0.000, 0)
      - no path
    * - func
      - fast
      - ``clk``
-     - 2.945 (0.000, 0)
+     - 2.714 (0.000, 0)
      - 0.037 (0.000, 0)
    * - func
      - fast
      - ``ring_clk``
-     - 22.217 (0.000, 0)
-     - 0.129 (0.000, 0)
+     - 22.406 (0.000, 0)
+     - 0.138 (0.000, 0)
    * - func
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.776 (0.000, 0)
+     - 6.617 (0.000, 0)
      - no path
    * - func
      - fast
      - ``clk`` to ``ring_clk``
-     - 7.740 (0.000, 0)
+     - 7.738 (0.000, 0)
      - no path
    * - scan_shift
      - slow
      - ``clk``
-     - 31.700 (0.000, 0)
+     - 31.765 (0.000, 0)
      - 0.159 (0.000, 0)
    * - scan_shift
      - slow
      - ``ring_clk``
-     - 19.763 (0.000, 0)
-     - 0.394 (0.000, 0)
+     - 20.320 (0.000, 0)
+     - 0.434 (0.000, 0)
    * - scan_shift
      - slow
      - ``ring_clk`` to ``clk``
-     - 4.169 (0.000, 0)
+     - 3.623 (0.000, 0)
      - no path
    * - scan_shift
      - slow
      - ``clk`` to ``ring_clk``
-     - 5.730 (0.000, 0)
+     - 5.368 (0.000, 0)
      - no path
    * - scan_shift
      - fast
      - ``clk``
-     - 34.612 (0.000, 0)
+     - 34.381 (0.000, 0)
      - 0.037 (0.000, 0)
    * - scan_shift
      - fast
      - ``ring_clk``
-     - 22.217 (0.000, 0)
-     - 0.129 (0.000, 0)
+     - 22.406 (0.000, 0)
+     - 0.138 (0.000, 0)
    * - scan_shift
      - fast
      - ``ring_clk`` to ``clk``
-     - 6.776 (0.000, 0)
+     - 6.617 (0.000, 0)
      - no path
    * - scan_shift
      - fast
      - ``clk`` to ``ring_clk``
-     - 7.330 (0.000, 0)
+     - 7.180 (0.000, 0)
      - no path
 
 .. end generated table flat_timing
@@ -327,7 +326,7 @@ edge is in the Bedstraw-BPF pin order.
 .. begin generated table pin_order_summary
 
 Written by ``scripts/pin_order.py`` from the final databases of both levels (``6_final.odb``,
-runs partition 22 and top 23). Offsets are in um from the west end of the north and south edges
+runs partition 23 and top 24). Offsets are in um from the west end of the north and south edges
 and from the south end of the east and west edges, to the pin's centre.
 
 .. list-table::
@@ -510,7 +509,7 @@ longer covers that path and only the flat timing does.
 .. begin generated table port_budgets_summary
 
 Written by ``scripts/port_budgets.py`` from ``scripts/flat_sessions.py report`` on the netlists
-and parasitics of runs partition 22 and top 23, with the budgets of
+and parasitics of runs partition 23 and top 24, with the budgets of
 ``constraints/bpf_partition.sdc`` and ``signoff/bpf_partition.toml``.
 
 .. list-table::
@@ -524,128 +523,128 @@ and parasitics of runs partition 22 and top 23, with the budgets of
    * - ``pix`` input
      - setup
      - 2.80
-     - 1.57 (u_partition_1)
-     - 1.23
+     - 1.68 (u_partition_2)
+     - 1.12
    * - ``pix`` input
      - hold
      - 0.00
-     - 0.05 (u_partition_0)
-     - 0.05
+     - 0.08 (u_partition_0)
+     - 0.08
    * - ``pix`` output
      - setup
      - 2.90
-     - 2.54 (u_partition_1)
-     - 0.36
+     - 2.28 (u_partition_2)
+     - 0.62
    * - ``pix`` output
      - hold
      - 0.00
-     - 0.17 (u_partition_2)
-     - 0.17
+     - 0.18 (u_partition_0)
+     - 0.18
    * - ``fmw`` input
      - setup
      - 2.30
-     - 1.32 (u_partition_2)
-     - 0.98
+     - 1.16 (u_partition_3)
+     - 1.14
    * - ``fmw`` input
      - hold
      - 0.00
-     - 0.14 (u_partition_1)
-     - 0.14
+     - 0.13 (u_partition_0)
+     - 0.13
    * - ``fmw`` output
      - setup
      - 5.10
-     - 2.95 (u_partition_1)
-     - 2.15
+     - 2.69 (u_partition_0)
+     - 2.41
    * - ``fmw`` output
      - hold
      - 0.00
-     - 0.12 (u_partition_0)
-     - 0.12
+     - 0.05 (u_partition_2)
+     - 0.05
    * - ``fmr`` input
      - setup
      - 4.70
-     - 3.28 (u_partition_0)
-     - 1.42
+     - 3.35 (u_partition_0)
+     - 1.35
    * - ``fmr`` input
      - hold
      - 0.00
-     - 0.11 (u_partition_1)
-     - 0.11
+     - 0.07 (u_partition_1)
+     - 0.07
    * - ``fmr`` output
      - setup
      - 3.10
-     - 2.77 (u_partition_3)
-     - 0.33
+     - 2.63 (u_partition_1)
+     - 0.47
    * - ``fmr`` output
      - hold
      - 0.00
-     - 0.22 (u_partition_2)
-     - 0.22
+     - 0.19 (u_partition_3)
+     - 0.19
    * - ``fetch`` input
      - setup
      - 2.40
-     - 1.47 (u_partition_0)
-     - 0.93
+     - 1.54 (u_partition_3)
+     - 0.85
    * - ``fetch`` input
      - hold
      - 0.00
-     - 0.03 (u_partition_1)
-     - 0.03
+     - 0.09 (u_partition_1)
+     - 0.09
    * - ``fetch`` output
      - setup
      - 2.40
-     - 1.81 (u_partition_3)
-     - 0.59
+     - 1.30 (u_partition_0)
+     - 1.10
    * - ``fetch`` output
      - hold
      - 0.00
-     - 0.16 (u_partition_2)
-     - 0.16
+     - 0.13 (u_partition_2)
+     - 0.13
    * - ``load`` input
      - setup
      - 2.60
-     - 1.44 (u_partition_0)
-     - 1.16
+     - 1.39 (u_partition_3)
+     - 1.21
    * - ``load`` input
      - hold
      - 0.00
-     - 0.04 (u_partition_1)
-     - 0.04
+     - 0.08 (u_partition_2)
+     - 0.08
    * - ``plane`` output
      - setup
      - 5.80
-     - 5.04 (u_partition_0)
-     - 0.76
+     - 5.13 (u_partition_0)
+     - 0.67
    * - ``plane`` output
-     - hold
-     - 0.00
-     - 0.18 (u_partition_3)
-     - 0.18
-   * - ``frame`` input
-     - setup
-     - 2.80
-     - 1.48 (u_partition_0)
-     - 1.32
-   * - ``frame`` input
-     - hold
-     - 0.00
-     - 0.03 (u_partition_1)
-     - 0.03
-   * - ``wr_idle`` output
-     - setup
-     - 2.40
-     - 2.11 (u_partition_2)
-     - 0.29
-   * - ``wr_idle`` output
      - hold
      - 0.00
      - 0.15 (u_partition_1)
      - 0.15
+   * - ``frame`` input
+     - setup
+     - 2.80
+     - 1.43 (u_partition_0)
+     - 1.37
+   * - ``frame`` input
+     - hold
+     - 0.00
+     - 0.14 (u_partition_2)
+     - 0.14
+   * - ``wr_idle`` output
+     - setup
+     - 2.40
+     - 1.99 (u_partition_3)
+     - 0.41
+   * - ``wr_idle`` output
+     - hold
+     - 0.00
+     - 0.12 (u_partition_1)
+     - 0.12
    * - ``err_in`` input
      - setup
      - 3.80
-     - 1.04 (u_partition_2)
-     - 2.75
+     - 1.10 (u_partition_1)
+     - 2.70
    * - ``err_in`` input
      - hold
      - 0.00
@@ -654,43 +653,43 @@ and parasitics of runs partition 22 and top 23, with the budgets of
    * - ``err_out`` output
      - setup
      - 5.08
-     - 4.04 (u_partition_1)
-     - 1.04
+     - 4.10 (u_partition_0)
+     - 0.98
    * - ``err_out`` output
      - hold
      - 0.00
-     - 0.60 (u_partition_2)
-     - 0.60
+     - 0.59 (u_partition_2)
+     - 0.59
    * - ``rst_n`` input
      - setup
      - 2.40
-     - 1.31 (u_partition_2)
-     - 1.09
+     - 1.49 (u_partition_3)
+     - 0.91
    * - ``rst_n`` input
      - hold
      - 0.00
-     - 0.14 (u_partition_0)
-     - 0.14
+     - 0.18 (u_partition_0)
+     - 0.18
    * - ``scan`` input
      - setup
      - 20.00
-     - 5.16 (u_partition_3)
-     - 14.84
+     - 4.93 (u_partition_3)
+     - 15.07
    * - ``scan`` input
      - hold
      - 0.00
-     - -0.01 (u_partition_0)
-     - -0.01
+     - -0.02 (u_partition_0)
+     - -0.02
    * - ``scan`` output
      - setup
      - 20.00
-     - 5.06 (u_partition_3)
-     - 14.94
+     - 4.81 (u_partition_3)
+     - 15.19
    * - ``scan`` output
      - hold
      - 0.00
-     - 0.20 (u_partition_0)
-     - 0.20
+     - 0.21 (u_partition_0)
+     - 0.21
 
 .. end generated table port_budgets_summary
 
@@ -717,7 +716,7 @@ top, because the drops of the two levels add.
 .. begin generated table ir_drop
 
 Written by ``scripts/ir_drop_figures.py`` from the ``ir`` check of the sign-off reports of runs
-partition 22 and top 23.
+partition 23 and top 24.
 
 .. list-table::
    :header-rows: 1
@@ -742,18 +741,18 @@ partition 22 and top 23.
      - ``clk_east_registers_delay_9`` (1347.1, 608.3)
    * - bpf_top
      - ``VDD``
+     - 0.053
+     - 1.0
+     - 0.64
+     - ``clkbuf_3_5_0_clk_south1_registers_net`` (2470.3, 86.4)
+   * - bpf_top
+     - ``VSS``
      - 0.064
      - 1.0
      - 0.77
-     - ``clk_south0_gates_delay_7`` (1028.7, 125.0)
-   * - bpf_top
-     - ``VSS``
-     - 0.050
-     - 1.0
-     - 0.60
-     - ``clkbuf_3_7_0_clk_south1_registers_net`` (2361.4, 98.7)
+     - ``clkbuf_5_29__f_clk_south1_registers_net`` (2323.0, 90.3)
 
-Added up through both levels, the drop is at most ``VDD`` 0.12% and ``VSS`` 0.08%, against 3%.
+Added up through both levels, the drop is at most ``VDD`` 0.11% and ``VSS`` 0.10%, against 3%.
 
 .. end generated table ir_drop
 
@@ -993,7 +992,7 @@ Scan
 
 The block has 19 scan chains, all shifted at 25 MHz with ``scan_en`` and ``scan_mode`` held
 high (mode ``scan_shift``). Chain p x 4 + k of the block ports is chain k of partition p. The
-lengths below are those of the delivered block, release 1.3 (runs partition 22 and top 23),
+lengths below are those of the delivered block, release 1.4 (runs partition 23 and top 24),
 read from the chain file that the stitching stage wrote (``build/<level>/6_final.chains``). The
 refused-pixel counter's flops are stitched with the rest of the top. In release 1.2, ECO 1 had
 added one flop to chain 16 and eight to chain 17, which then held 2,822 and 2,829 flops.
@@ -1020,7 +1019,7 @@ added one flop to chain 16 and eight to chain 17, which then held 2,822 and 2,82
    * - ``scan_in[18]``, ``scan_out[18]``
      - ``ring_clk``
      - 1
-     - 77
+     - 81
 
 A shift of the longest chain takes 2,826 cycles. In ``scan_mode`` the reset synchronizers and
 reset stages are bypassed, so both reset ports must stay high while you shift, and every clock
@@ -1029,11 +1028,11 @@ gate is open through its test enable.
 Open items
 ----------
 
-Both levels pass sign-off with ``--release`` (SIGNOFF PASS on runs partition 22 and top 23,
-release 1.3), and the project's own checks pass on both, the flat clock among them. Sign-off's
+Both levels pass sign-off with ``--release`` (SIGNOFF PASS on runs partition 23 and top 24,
+release 1.4), and the project's own checks pass on both, the flat clock among them. Sign-off's
 DRC with the kit's extra rules, which a release of this size leaves out, passed on both levels
-of the release run and of the build of f731991 (partition 21 and top 22), whose layouts equal
-the release run's (``runs/thirteenth_pass.rst``); density is not checked. These items stand open in the
+(``runs/fourteenth_pass.rst``). Density is not checked. The views of release 1.4 were not
+written and read back, and the results on views below are release 1.3's. These items stand open in the
 project's own checks and documents, with the run that measured them.
 
 .. list-table::
@@ -1043,18 +1042,18 @@ project's own checks and documents, with the run that measured them.
      - Figure
      - Run
    * - Flat clock insertion margin
-     - latest sink 5.078 ns at slow against 5.1 ns, skew 0.594 ns against 0.7 ns; the
+     - latest sink 4.979 ns at slow against 5.1 ns, skew 0.596 ns against 0.7 ns; the
        partition's routed balance delayed ten of its roots to a late gates root, and the top
        balances its registers to the partition's median
-     - partition 22 and top 23
+     - partition 23 and top 24
    * - Flat setup margin
-     - +0.033 ns at slow in ``func``
-     - partition 22 and top 23
+     - +0.098 ns at slow in ``func``
+     - partition 23 and top 24
    * - Port budget findings
-     - 21, listed in the Bedstraw-BPF partition budgets, section Findings, one of them 0.01 ns
+     - 21, listed in the Bedstraw-BPF partition budgets, section Findings, one of them 0.02 ns
        below the 0.0 ns hold bound at ``scan_in[3]`` in ``scan_shift``; flat setup and hold are
        met
-     - partition 22 and top 23
+     - partition 23 and top 24
    * - Mutant survivor ``frame_start_q`` of ``bpf_partition`` never reset
      - proved by a bounded proof over the cycles of a reset entry (``tb/README.rst``); later
        cycles rest on an argument

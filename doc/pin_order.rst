@@ -26,7 +26,7 @@ the west edge stand at the same heights in the middle SRAM channel, so the hop a
 .. begin generated table pin_order_bpf_partition
 
 Written by ``scripts/pin_order.py`` from the final databases of both levels (``6_final.odb``,
-runs partition 22 and top 23). Offsets are in um from the west end of the north and south edges
+runs partition 23 and top 24). Offsets are in um from the west end of the north and south edges
 and from the south end of the east and west edges, to the pin's centre.
 
 .. list-table::
@@ -530,7 +530,7 @@ strips. The east edge has no pins.
 .. begin generated table pin_order_bpf_top
 
 Written by ``scripts/pin_order.py`` from the final databases of both levels (``6_final.odb``,
-runs partition 22 and top 23). Offsets are in um from the west end of the north and south edges
+runs partition 23 and top 24). Offsets are in um from the west end of the north and south edges
 and from the south end of the east and west edges, to the pin's centre.
 
 .. list-table::

@@ -15,7 +15,7 @@ flow's own extraction, and partition 9 and top 9 by sign-off. Partition 10 is a 
 scratch folder, read by the flow's own extraction scaled to the slow corner. Partition 11 and
 top 10 are one ``make -j2 signoff`` from a clean checkout, read by sign-off, and so are
 partition 13 and top 12, partition 14 and top 13, partition 16 and top 17 (with ``--release``), and partition 17, top 18 and ECO 1 on it, top 18e (with ``--release``, tenth pass). Partitions 15a to 15d and tops 14 to 16 are trials of the eighth pass in scratch worktrees, made by ``make`` stage by stage and read by sign-off (partition 15a by the flow's own extraction, tops 14 to 16 by its parasitic, slack, clock, electrical and layout checks only). Partition 12 and tops 11a and 11b are trials in scratch folders, read
-by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks checks only). Partitions 19 to 22 and tops 20 to 23 are four clean ``make -j2 signoff SIGNOFF_FLAGS=--release`` runs of release 1.3 (thirteenth pass), and trials partition 18a, top 19a and top 21a are trials in scratch folders.
+by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks checks only). Partitions 19 to 22 and tops 20 to 23 are four clean ``make -j2 signoff SIGNOFF_FLAGS=--release`` runs of release 1.3 (thirteenth pass), and trials partition 18a, top 19a and top 21a are trials in scratch folders. Partition 23 and top 24 of release 1.4 were built by ``make`` from an empty build folder and read by sign-off with ``--release`` (fourteenth pass).
 
 .. list-table::
    :header-rows: 1
@@ -456,10 +456,20 @@ by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks check
      - 0 at global route
      - 0
      - as partition 21 and top 22, whose DEF and GDS it equals
+   * - partition 23, top 24
+     - final, release 1.4 (mended ring node); SIGNOFF PASS at both levels
+     - 50fab11, 87258b6
+     - +0.116 / +0.098 (sign-off)
+     - 0.000
+     - +0.037 / +0.057 (sign-off)
+     - 0 at global route
+     - 0
+     - partition as partition 22; top cells 656,947 um2
 
 The DRC column is sign-off's main deck in each release run. The kit's extra rules, which a
 release of this size leaves out, passed on partition 17, top 18 and top 18e in the twelfth
-pass, on partition 20, and on partition 21, top 22, partition 22 and top 23 (thirteenth pass).
+pass, on partition 20, and on partition 21, top 22, partition 22 and top 23 (thirteenth pass),
+and on partition 23 and top 24 (fourteenth pass).
 
 A positive worst slack is shown in parentheses where WNS reads 0. The top's area counts the
 four partitions as macros. Runs marked "working tree" were made from uncommitted RTL while the
@@ -468,13 +478,13 @@ units were being integrated and the sequencer restructured; that RTL is not kept
 Records: ``partition_place.rst``, ``top_place.rst``, ``partition_route.rst``,
 ``top_route.rst``, ``partition_second_pass.rst``, ``top_second_pass.rst``, ``third_pass.rst`` and
 ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``, ``eleventh_pass.rst`` and ``twelfth_pass.rst``, and the
-power analysis of release 1.2, ``power_analysis.rst``, and ``thirteenth_pass.rst``.
+power analysis of release 1.2, ``power_analysis.rst``, ``thirteenth_pass.rst`` and ``fourteenth_pass.rst``.
 Pictures: ``partition_place.png``, ``top_place.png``, ``partition_route.png``, ``top_route.png``
 ``partition_third_pass.png`` and ``top_third_pass.png`` (cells red, macros blue), drawn by the
 first version of ``scripts/layout_picture.py`` from the placed or final DEF, and
-``partition_final.png`` and ``top_final.png`` of release 1.3's release run, partition 22
-and top 23 (cells coloured by unit, no fill, macros outlined, pins marked; earlier they showed
-runs partition 20 and top 21, partition 16 and top 17 of release 1.1, and partition 11 and top
+``partition_final.png`` and ``top_final.png`` of release 1.4, partition 23 and top 24 (cells
+coloured by unit, no fill, macros outlined, pins marked; earlier they showed runs partition 22
+and top 23, partition 20 and top 21, partition 16 and top 17 of release 1.1, and partition 11 and top
 10), and ``top_eco1_final.png`` of run top 18e of release 1.2, with
 ECO 1's cells in magenta, drawn by ``make layout-pictures``, and
 ``partition_eighth_pass.png`` and ``top_eighth_pass.png`` of trials partition 15d and top 15, drawn

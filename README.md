@@ -7,59 +7,66 @@ run-length codes it into the chip's frame memory, reads it back into local SRAM 
 top level (`bpf_top`) around four copies of one hardened partition (`bpf_partition`, 240
 columns and four 512x64 SRAMs each).
 
-![Routed block of release 1.3, top 23](runs/top_final.png)
+![Routed block of release 1.4, top 24](runs/top_final.png)
 
-The picture shows release 1.3's routed block (run top 23), with the four partitions between the
+The picture shows release 1.4's routed block (run top 24), with the four partitions between the
 north strip of the frame-memory arbiter and the south strip of the sequencer, video input and
-DMD port. `runs/partition_final.png` shows partition 22.
+DMD port. `runs/partition_final.png` shows partition 23.
 
 ## State
 
-**Release 1.3 is signed off.** It builds both levels again with the refused-pixel counter in
-the RTL and the locked testbench (specification, section Refused-pixel counter), sizes the
-clock trees to their loads and gates the packer's run registers (section Power). Its release
-run, one `make -j2 signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` from a clean checkout of
-commit 62d969e (runs partition 22 and top 23, `runs/thirteenth_pass.rst`), gave SIGNOFF PASS
-at both levels with both power goals met, and every own check passed. Commit 6a10431 builds
-releases 1.1 and 1.2. `doc/release_1.3.rst` lists what changed and what is open.
+**Release 1.4 is signed off.** It mends the register ring node, which lost an access to a
+`clk` reset that entered while its request was raised (interface, section Reset of one domain
+during a ring access), and builds the top again around release 1.3's partition. Commit 87258b6
+was built by `make` from an empty build folder (runs partition 23 and top 24,
+`runs/fourteenth_pass.rst`). `make signoff-top antenna-strict-top SIGNOFF_FLAGS=--release` at
+87258b6 and `make signoff-partition SIGNOFF_FLAGS=--release` at 50fab11, whose partition
+sources and scripts are the same, gave SIGNOFF PASS at both levels with both power goals met,
+and every own check passed. `doc/release_1.4.rst` lists what changed and what is open. Commit
+62d969e builds release 1.3, and commit 6a10431 releases 1.1 and 1.2.
 
 ## Targets and results
 
-The figures come from the release run of commit 62d969e, read by `signoff run --release` and
-the own checks and `make signoff-extra-drc`, except where the run column names the build of
-f731991 (partition 21, top 22), whose layouts equal the release run's to the byte. Later commits change documents only.
+The figures come from runs partition 23 and top 24 of commit 87258b6, read by
+`signoff run --release`, the own checks and `make signoff-extra-drc`. Later commits change
+documents only.
 
-| Target | Limit | Release 1.3 run | Run |
+| Target | Limit | Release 1.4 | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | PASS at both levels | partition 22, top 23 |
-| Power | partition 13.5 mW, block 75.0 mW (goals) | 11.17 mW and 67.24 mW (release 1.2: 15.93 and 88.69) | partition 22, top 23 |
-| Main clock, slow with OCV | 8.333 ns | partition +0.116 ns, top and flat +0.033 ns | partition 22, top 23 |
-| Hold, every corner | closed | partition +0.037 ns, top +0.057 ns, flat +0.037 ns | partition 22, top 23 |
+| Sign-off | SIGNOFF PASS | PASS at both levels | partition 23, top 24 |
+| Power | partition 13.5 mW, block 75.0 mW (goals) | 11.17 mW and 66.49 mW (release 1.3: 11.17 and 67.24) | partition 23, top 24 |
+| Main clock, slow with OCV | 8.333 ns | partition +0.116 ns, top and flat +0.098 ns | partition 23, top 24 |
+| Hold, every corner | closed | partition +0.037 ns, top +0.057 ns, flat +0.037 ns | partition 23, top 24 |
 | Ring clock, 25 MHz | 40 ns | flat setup at least +4.169 ns, hold at least +0.129 ns | partition 22, top 23 |
-| Clock insertion delay | at most 5.1 ns | 5.078 ns flat at slow | partition 22, top 23 |
-| Clock skew | within 0.7 ns | 0.594 ns flat at slow | partition 22, top 23 |
-| Clock slew | 150 ps at typical | partition 61.8 ps, top 69.5 ps | partition 22, top 23 |
-| DRC | no marker | main deck passed at both levels; the kit's extra rules passed at both levels | partition 22, top 23 |
-| Antenna | ratio 200 | no net over it; strict deck: no gate shape over 220 | partition 22, top 23 |
-| Hold buffers | under 10% of cell area | partition 6.73%, top 7.26% | partition 22, top 23 |
-| Partition utilization | 53% | 53.8% | partition 22 |
-| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels | top 23 |
-| Static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.06%, top 0.06% | partition 22, top 23 |
+| Clock insertion delay | at most 5.1 ns | 4.979 ns flat at slow | partition 23, top 24 |
+| Clock skew | within 0.7 ns | 0.596 ns flat at slow | partition 23, top 24 |
+| Clock slew | 150 ps at typical | partition 61.8 ps, top 77.1 ps | partition 23, top 24 |
+| DRC | no marker | main deck passed at both levels; the kit's extra rules passed at both levels | partition 23, top 24 |
+| Antenna | ratio 200 | no net over it; strict deck: no gate shape over 200 | partition 23, top 24 |
+| Hold buffers | under 10% of cell area | partition 6.73%, top 6.51% | partition 23, top 24 |
+| Partition utilization | 53% | 53.8% | partition 23 |
+| Block | 3:1, channels at most 40 um | 5,570 x 1,855 um (3.00:1), 40 um channels | top 24 |
+| Static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.06%, top 0.06% | partition 23, top 24 |
 | DMD load latency | at most 12 cycles | 10 cycles from the sequencer's request to the first `dmd_valid` | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
-| Cells | partition 32,000, top 20,000 | 17,253 and 19,318 as synthesized | partition 22, top 23 |
-| LEF pins | as release 1.2 | equal in shape, direction and use at both levels | partition 21, top 22 |
+| Cells | partition 32,000, top 20,000 | 17,253 and 19,309 as synthesized | partition 23, top 24 |
+| LEF pins | as release 1.2 | not compared in release 1.4, whose pin placement scripts are release 1.3's; equal at both levels in release 1.3 | partition 21, top 22 |
 
 ## Open items
 
-- The flat insertion delay leaves 22 ps of its limit, and flat setup +0.033 ns.
+- Flat setup is +0.098 ns and the flat insertion delay leaves 121 ps of its limit.
 - The flow inserts no fill, so density is not checked.
 - The row `port_budgets` in `signoff/pending`: 21 margins under the 0.7 ns skew budget, one of
-  them -0.01 ns at `scan_in[3]` in scan shift, where flat hold is met.
+  them -0.02 ns at `scan_in[3]` in scan shift, where flat hold is met.
 - The bench never refuses the first two pixels of row 1 or the two after a frame's last (design
   review, cases E1 and E3).
-- Sign-off's `rtl` check at the top rests 3 compare points on random cycles.
-- The bench's runs take about 55 s, over sign-off's advice of 40 s.
+- Sign-off's `rtl` check at the top rests 4 compare points on random cycles, the ring node's
+  `request_header` bits.
+- The bench's runs take about 50 s, over sign-off's advice of 40 s.
+- The ring node's race test (`make ring-race`) cannot show the third edge of the node's hold,
+  because Verilator models no metastability. A node that holds for two edges also passes.
+- The partition and hand-off views of release 1.4 were not written and read back with
+  `make handoff check-handoff`, and its LEF pins were not compared with release 1.3's.
 - The mutant survivor `frame_start_q` of `bpf_partition` has only a bounded proof.
 
 ## Layout of the repository
@@ -87,6 +94,7 @@ f731991 (partition 21, top 22), whose layouts equal the release run's to the byt
   unmatched constraint, an illegal macro or an unconnected supply,
 - `signoff run --early` on the placed partition and the synthesized top,
 - `scripts/check_floorplan.py` on the placed partition and the proofs in `formal/`,
+- the ring node's race test of `tb/unit/` on the node and on the node before its mend,
 - the floorplan check, the proofs, the strict antenna judge and both extra-rule DRC judges on
   bad inputs that they must reject.
 
