@@ -762,30 +762,24 @@ Findings
 --------
 
 The setup budgets above were set from the outside parts of runs partition 9 and top 9, so on
-those runs every setup margin was at least the 0.7 ns skew budget. On runs partition 11 and
-top 10, whose top layout and trees differ, ``pix_ready`` kept 0.36 ns, ``plane_valid``
-0.41 ns, and ``wr_idle`` took 2.45 ns outside against its 2.4 ns. These three setup findings
-have not been acted on; the flat setup check finds no miss on them. A
-trial of the partition with the three budgets raised to that run's outside part plus 0.7 ns
-(3.3, 6.1 and 3.2 ns; trial partition 12, not committed as a run) placed and clocked the
-partition differently, and sign-off then read setup -0.050 ns from ``err_in[2]`` into the
+those runs every setup margin was at least the 0.7 ns skew budget. The top's layout and clock
+trees have changed since. On runs partition 23 and top 24 (release 1.4), whose findings are
+listed below, four output groups keep less than the skew budget at setup: ``wr_idle``
+(0.41 ns at u_partition_3), ``fmr`` (0.47 ns at ``fmr_req_valid`` of u_partition_1), ``pix``
+(0.62 ns at ``pix_ready`` of u_partition_2) and ``plane`` (0.67 ns at ``plane_valid`` of
+u_partition_0). The flat setup check finds no miss on them. The budgets are not raised: a
+trial of the partition with the budgets of ``pix_ready``, ``plane_valid`` and ``wr_idle``
+raised to 3.3, 6.1 and 3.2 ns (trial partition 12, not committed as a run) placed and clocked
+the partition differently, and sign-off then read setup -0.050 ns from ``err_in[2]`` into the
 diffuser, a clock edge of 153.5 ps at one register against 150 ps, and one net at antenna
-ratio 231, all of which pass on partition 11. The budgets stay at run 9's derivation for
-release 1.0 and release 1.1. On runs partition 14 and top 13 of release 1.0 the three read
-0.36 ns, 0.44 ns and 2.43 ns (-0.03 ns against 2.4 ns). On runs partition 16 and top 17 of
-release 1.1, whose tables stand here, the new clock trees moved the margins: ``wr_idle`` is no
-longer a setup finding, ``pix_ready`` keeps 0.46 ns and ``plane_valid`` 0.59 ns, and
-``fmr_req_addr[0]`` (0.44 ns), ``fetch_block[0]`` (0.57 ns) and ``rst_n`` (0.66 ns) are new
-setup findings. The findings stand in ``signoff/pending`` under ``port_budgets``.
+ratio 231. The findings stand in ``signoff/pending`` under ``port_budgets``.
 
 Every group is a finding at hold, because the rule asks a hold margin of at least the skew
 budget and the measured outside parts at fast lie less than 0.7 ns above the lower bound of
-0.0 ns. In release 1.0 two outputs of u_partition_0 lay below it (``fmw_addr[9]`` at
--0.08 ns and ``fmr_req_addr[2]`` at -0.10 ns), where the top's capturing register got the
-clock after the partition's mean by more than the wire's delay and the partition's own output
-path covered the rest. With release 1.1's trees none lies below it: the smallest margins are
-``scan_in[2]`` of u_partition_0 in ``scan_shift`` (+0.001 ns, shown as 0.00), ``fetch_buffer``
-(0.02 ns) and ``load_valid`` (0.03 ns). These findings are not acted on, for three reasons:
+0.0 ns. On runs partition 23 and top 24 one input lies below the bound: ``scan_in[3]`` of
+u_partition_0 in ``scan_shift``, by 0.02 ns. The smallest margins above it are
+``fmw_data[81]`` of u_partition_2 (0.05 ns) and ``err_in[3]`` of u_partition_3 (0.06 ns).
+These findings are not acted on, for three reasons:
 
 - the outside part measured flat already holds the clock arrival difference between the
   top's register and the partition's registers, so the skew would be counted twice;

@@ -37,7 +37,7 @@ documents only.
 | Power | partition 13.5 mW, block 75.0 mW (goals) | 11.17 mW and 66.49 mW (release 1.3: 11.17 and 67.24) | partition 23, top 24 |
 | Main clock, slow with OCV | 8.333 ns | partition +0.116 ns, top and flat +0.098 ns | partition 23, top 24 |
 | Hold, every corner | closed | partition +0.037 ns, top +0.057 ns, flat +0.037 ns | partition 23, top 24 |
-| Ring clock, 25 MHz | 40 ns | flat setup at least +4.169 ns, hold at least +0.129 ns | partition 22, top 23 |
+| Ring clock, 25 MHz | 40 ns | setup at least +3.623 ns (crossing into `clk`; +20.320 ns within `ring_clk`), hold at least +0.138 ns | top 24 |
 | Clock insertion delay | at most 5.1 ns | 4.979 ns flat at slow | partition 23, top 24 |
 | Clock skew | within 0.7 ns | 0.596 ns flat at slow | partition 23, top 24 |
 | Clock slew | 150 ps at typical | partition 61.8 ps, top 77.1 ps | partition 23, top 24 |
@@ -56,8 +56,9 @@ documents only.
 
 - Flat setup is +0.098 ns and the flat insertion delay leaves 121 ps of its limit.
 - The flow inserts no fill, so density is not checked.
-- The row `port_budgets` in `signoff/pending`: 21 margins under the 0.7 ns skew budget, one of
-  them -0.02 ns at `scan_in[3]` in scan shift, where flat hold is met.
+- The row `port_budgets` in `signoff/pending`: 21 margins under the 0.7 ns skew budget. Four are
+  setup margins, the least 0.41 ns at `wr_idle`, and one is -0.02 ns of hold at `scan_in[3]` in
+  scan shift. Flat setup and hold are met on all of them.
 - The bench never refuses the first two pixels of row 1 or the two after a frame's last (design
   review, cases E1 and E3).
 - Sign-off's `rtl` check at the top rests 4 compare points on random cycles, the ring node's
