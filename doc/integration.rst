@@ -803,23 +803,19 @@ older than its level's final database.
      - as for the block
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). From
-the databases of runs partition 21 and top 22 (release 1.3, whose layouts equal those of the
-release run, partition 22 and top 23) the views take 365 MB, most of it GDS and SPEF.
+the databases of runs partition 23 and top 24 (release 1.4) the views take 364 MB, most of it
+GDS and SPEF.
 
-Release 1.2's views were written from ECO 1's top (run top 18e), which was built by the ECO's
-own make steps and judged by its own configuration. Later commits no longer hold those steps or
-that configuration, because the counter is now part of the RTL of ``bpf_top``. Commit 6a10431
-still holds them, and its ``make handoff`` writes release 1.2's views again. Release 1.3's LEF
-pins equal release 1.2's in shape, direction and use at both levels (589 top and 411 partition
-pins); their antenna data differ on 157 and 41 pins, because the cells at the ports were
-rebuilt.
+Release 1.4's LEF pins equal release 1.3's in shape, direction and use at both levels (589 top
+and 411 partition pins, ``make check-lef-pins`` against the views of commit 62d969e); their
+antenna data differ on 128 pins of the top, whose cells at the ports were rebuilt, and on none
+of the partition. Release 1.3's pins equal release 1.2's.
 
 ``make check-lef-pins REFERENCE_VIEWS=...`` compares the pins of ``build/bpf_top/bpf_top.lef``
 and ``build/bpf_partition/bpf_partition.lef`` with those of an earlier release, built from that
 release's commit, and fails on any pin whose shapes, direction or use differ. The antenna data
 follow the cells at each port, so a rebuilt level changes them, and the check counts those
-changes apart. Release 1.2's LEF pins equal release 1.1's (589 pins, none differing).
-``make check-lef-pins-bad`` moves one pin and must see the check fail.
+changes apart. ``make check-lef-pins-bad`` moves one pin and must see the check fail.
 
 Fill and density
 ~~~~~~~~~~~~~~~~
@@ -865,7 +861,7 @@ moves by 7 ps without them), so apply your own on-chip variation to the block. T
 inside the partition, which made the minimum insertion delay of ``clk`` the arrival at a partition pin (1.07 ns in
 top 8). The script therefore measures both tree paths again through the partitions'
 trees and writes them into the model. The values are without derates, from the views of runs
-partition 21 and top 22 (release 1.3).
+partition 23 and top 24 (release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -874,14 +870,14 @@ partition 21 and top 22 (release 1.3).
      - ``clk`` insertion delay, rising (ns)
      - ``ring_clk`` insertion delay, rising (ns)
    * - slow
-     - 4.271 to 4.836
-     - 0.881 to 1.138
+     - 4.213 to 4.748
+     - 0.825 to 1.036
    * - typical
-     - 2.698 to 3.026
-     - 0.551 to 0.708
+     - 2.636 to 2.997
+     - 0.517 to 0.648
    * - fast
-     - 1.799 to 2.049
-     - 0.366 to 0.465
+     - 1.783 to 2.036
+     - 0.343 to 0.430
 
 Parasitics
 ~~~~~~~~~~
@@ -906,13 +902,13 @@ names if you time the block with these files. The reasons for each exception are
 Antenna areas
 ~~~~~~~~~~~~~
 
-Every signal pin of the block connects to one cell, a buffer or a delay cell, and eight
-inputs also to an antenna diode. ``ANTENNAGATEAREA`` on an input is the sum of the gate areas,
-from the kit's cell LEF, of the cell inputs on the pin's net. ``ANTENNADIFFAREA`` on an output
-is the diffusion area of its driver, and on an input the area of its diode. The script stops if a cell pin on a
-port net has no antenna area in its LEF. The abstract gives no ``ANTENNAPARTIALMETALAREA``,
-so the wiring inside the block between the pin and its buffer is not counted in your antenna
-check.
+Every signal pin of the block connects to one cell, a buffer or a delay cell, and two inputs,
+``ring_clk`` and ``ring_in_data[0]``, also to an antenna diode. ``ANTENNAGATEAREA`` on an input
+is the sum of the gate areas, from the kit's cell LEF, of the cell inputs on the pin's net.
+``ANTENNADIFFAREA`` on an output is the diffusion area of its driver, and on an input the area
+of its diode. The script stops if a cell pin on a port net has no antenna area in its LEF. The
+abstract gives no ``ANTENNAPARTIALMETALAREA``, so the wiring inside the block between the pin
+and its buffer is not counted in your antenna check.
 
 Read-back check
 ~~~~~~~~~~~~~~~
@@ -927,7 +923,7 @@ check fail on each break.
 
    * - View
      - What is read
-     - Result on the views of runs partition 21 and top 22 (release 1.3)
+     - Result on the views of runs partition 23 and top 24 (release 1.4)
    * - GDS
      - top cell, placements of ``bpf_partition`` and the SRAM, shapes of the merged partition
        cell against ``bpf_partition.gds``, routing layers and outline (KLayout)
@@ -942,18 +938,18 @@ check fail on each break.
    * - LEF and Liberty
      - a small top around ``bpf_top`` timed from a register into ``vid_valid`` and from
        ``dmd_valid`` into a register (OpenROAD)
-     - clock to ``dmd_valid`` 5.563, 3.471 and 2.328 ns at slow, typical and fast
+     - clock to ``dmd_valid`` 5.265, 3.317 and 2.251 ns at slow, typical and fast
    * - netlists
      - ``*.v`` linked against the cell and macro Liberty (OpenROAD), ``*.pwr.v`` against
        modules made from the LEF views (Yosys)
-     - 33,597 instances in the block, 31,599 in the partition, each on ``VDD``
+     - 33,163 instances in the block, 31,599 in the partition, each on ``VDD``
    * - SPEF
      - each corner read on the netlist, which must leave no driver with loads unannotated and
        name no unknown net
-     - none in either level (459 and 357 drivers have no load, such as the tree's dummy loads)
+     - none in either level (516 and 357 drivers have no load, such as the tree's dummy loads)
    * - SDC
      - each mode read on the annotated block netlist with no warning, and the ``clk`` period
-     - no warning, 8.333 and 40 ns, worst setup slack +0.033 ns in ``func`` at slow
+     - no warning, 8.333 and 40 ns, worst setup slack +0.099 ns in ``func`` at slow
 
 The check times the block through its netlist with the partitions' models, so its slack
 figures repeat sign-off's and say nothing new about the design.
@@ -994,8 +990,7 @@ The block has 19 scan chains, all shifted at 25 MHz with ``scan_en`` and ``scan_
 high (mode ``scan_shift``). Chain p x 4 + k of the block ports is chain k of partition p. The
 lengths below are those of the delivered block, release 1.4 (runs partition 23 and top 24),
 read from the chain file that the stitching stage wrote (``build/<level>/6_final.chains``). The
-refused-pixel counter's flops are stitched with the rest of the top. In release 1.2, ECO 1 had
-added one flop to chain 16 and eight to chain 17, which then held 2,822 and 2,829 flops.
+refused-pixel counter's flops are stitched with the rest of the top.
 
 .. list-table::
    :header-rows: 1
@@ -1031,8 +1026,8 @@ Open items
 Both levels pass sign-off with ``--release`` (SIGNOFF PASS on runs partition 23 and top 24,
 release 1.4), and the project's own checks pass on both, the flat clock among them. Sign-off's
 DRC with the kit's extra rules, which a release of this size leaves out, passed on both levels
-(``runs/fourteenth_pass.rst``). Density is not checked. The views of release 1.4 were not
-written and read back, and the results on views below are release 1.3's. These items stand open in the
+(``runs/fourteenth_pass.rst``). The hand-off views of release 1.4 were written and read back
+(``make handoff``, HANDOFF CHECK PASSED). Density is not checked. These items stand open in the
 project's own checks and documents, with the run that measured them.
 
 .. list-table::

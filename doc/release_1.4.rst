@@ -36,7 +36,9 @@ State of the release
 at 87258b6 and ``make signoff-partition SIGNOFF_FLAGS=--release`` at 50fab11, whose partition
 sources and scripts are the same, gave SIGNOFF PASS at both levels, and ``make own-checks``
 passed. ``make signoff-extra-drc`` passed on both levels (partition in 1,046 s, top in
-4,090 s).
+4,090 s). ``make handoff`` wrote the views of both levels from these runs and read them back
+(HANDOFF CHECK PASSED), and ``make check-lef-pins`` found their LEF pins equal to release 1.3's,
+built from commit 62d969e.
 
 .. list-table::
    :header-rows: 1
@@ -77,14 +79,24 @@ passed. ``make signoff-extra-drc`` passed on both levels (partition in 1,046 s, 
      - 32,000 and 20,000
      - 17,253 and 19,318
      - 17,253 and 19,309
+   * - ``ring_clk`` setup and hold, top
+     - met
+     - +4.169 and +0.129 ns
+     - +3.623 and +0.138 ns
+   * - Hand-off views read back
+     - HANDOFF CHECK PASSED
+     - passed
+     - passed
+   * - LEF pins, top and partition
+     - as release 1.2
+     - 589 and 411 equal release 1.2's
+     - 589 and 411 equal release 1.3's
 
 Open items
 ----------
 
 - The race test cannot show the third edge of the node's hold, because Verilator models no
   metastability.
-- The hand-off views were not written and read back for this release, and its LEF pins were
-  not compared with release 1.3's. The pin placement scripts are release 1.3's.
 - Sign-off's ``rtl`` check at the top rests 4 compare points, the ring node's
   ``request_header`` bits, on random cycles.
 - The items of release 1.3 that are still open are listed in the README.

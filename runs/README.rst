@@ -15,7 +15,7 @@ flow's own extraction, and partition 9 and top 9 by sign-off. Partition 10 is a 
 scratch folder, read by the flow's own extraction scaled to the slow corner. Partition 11 and
 top 10 are one ``make -j2 signoff`` from a clean checkout, read by sign-off, and so are
 partition 13 and top 12, partition 14 and top 13, partition 16 and top 17 (with ``--release``), and partition 17, top 18 and ECO 1 on it, top 18e (with ``--release``, tenth pass). Partitions 15a to 15d and tops 14 to 16 are trials of the eighth pass in scratch worktrees, made by ``make`` stage by stage and read by sign-off (partition 15a by the flow's own extraction, tops 14 to 16 by its parasitic, slack, clock, electrical and layout checks only). Partition 12 and tops 11a and 11b are trials in scratch folders, read
-by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks checks only). Partitions 19 to 22 and tops 20 to 23 are four clean ``make -j2 signoff SIGNOFF_FLAGS=--release`` runs of release 1.3 (thirteenth pass), and trials partition 18a, top 19a and top 21a are trials in scratch folders. Partition 23 and top 24 of release 1.4 were built by ``make`` from an empty build folder and read by sign-off with ``--release`` (fourteenth pass).
+by sign-off (tops 11a and 11b by its slack, antenna, electrical and clocks checks only). Partitions 19 to 22 and tops 20 to 23 are four clean ``make -j2 signoff SIGNOFF_FLAGS=--release`` runs of release 1.3 (thirteenth pass), and trials partition 18a, top 19a and top 21a are trials in scratch folders. Partition 23 and top 24 of release 1.4 were built by ``make`` from an empty build folder and read by sign-off with ``--release`` (fourteenth pass). Release 1.3 was built again by ``make`` from commit 62d969e in a worktree of its own, for its views only, and not read by sign-off (fourteenth pass).
 
 .. list-table::
    :header-rows: 1

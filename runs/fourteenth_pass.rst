@@ -105,8 +105,63 @@ The top's placement moved with its netlist, and the flat insertion delay gained 
 margin. The ``rtl`` check rests 4 compare points on random cycles, all ``request_header`` bits
 of the ring node, where top 23 rested 3.
 
-Not run
--------
+Views, ring clock and port budgets
+---------------------------------
 
-``make handoff check-handoff`` and ``make check-lef-pins`` were not run on release 1.4.
-Release 1.3's views were not kept on this machine, and the pin placement scripts did not change.
+``make handoff`` wrote the views of both levels from runs partition 23 and top 24 (364 MB) and
+read them back:
+
+.. code-block:: text
+
+   PASS  LEF antenna areas on all 587 signal pins
+   PASS  GDS bpf_partition cell holds 240106 shapes on 13 layers, bpf_partition.gds 240106 on 13
+   PASS  Liberty slow: clk insertion delay 4.199 to 4.748 ns
+   PASS  model: clock to dmd_valid 2.251 ns at fast, 3.317 ns at typ
+   PASS  bpf_top.pwr.v links with 33163 instances, 33163 of them on VDD
+   PASS  SDC func: clk period 8.333 ns (expected 8.333)
+         worst setup slack at slow 0.099 ns
+   HANDOFF CHECK PASSED
+
+``make check-handoff-bad`` failed on each of its broken views, as it must. Release 1.3's views
+were built again from commit 62d969e in a worktree of their own (``make``, then the LEF session
+of ``scripts/handoff_views.tcl`` on its top). That partition's views are byte-equal to
+partition 23's, and its top synthesized to release 1.3's 19,318 cells.
+``make check-lef-pins`` against them:
+
+.. code-block:: text
+
+   589 pins in the reference, 589 in the candidate, 0 differing
+   note: antenna data differ on 128 pins, shapes aside
+   LEF PINS EQUAL
+   411 pins in the reference, 411 in the candidate, 0 differing
+   note: antenna data differ on 0 pins, shapes aside
+   LEF PINS EQUAL
+
+The README's ``ring_clk`` row was read from the release run's own timing reports of top 24
+(``timing/<mode>/<corner>/sta.tsv``), with each endpoint and startpoint given the clock of its
+register or port. The least setup slack is +3.623 ns at slow, on the crossing from
+``request_address[1]`` into ``read_data_hold[1]``, which ``set_max_delay`` bounds to one
+``clk`` period. Within ``ring_clk`` setup is +20.320 ns. The least hold slack is +0.138 ns at
+fast, from ``reply_status[1]`` into the scan input of ``request_header[5]``. The flat report
+of both netlists (``make flat-report``) gives the same figures.
+
+``make port-budgets`` on top 24's flat report left ``doc/budgets.rst`` unchanged (21
+findings). Each figure of the ``port_budgets`` pending row was then checked by hand against
+the flat report's port lines and the budgets of ``constraints/bpf_partition.sdc``, such as
+``wr_idle`` of u_partition_3: 2.4 ns budget less 1.985 ns outside, 0.415 ns of margin.
+
+A slip in the build folder
+--------------------------
+
+The LEF session on release 1.3's top was started from a shell that had loaded that worktree's
+settings, and ``make check-lef-pins`` in the repository then inherited them. It synthesized
+both levels with the other worktree's settings and stopped in the partition's floorplan. Both
+levels were synthesized again with the repository's own settings: the partition's netlist
+equals that of the 62d969e worktree (the source paths aside), and the top's holds 19,309 cells
+and the four partitions, as recorded. Restoring the stage stamps then rebuilt the partition
+from its floorplan (25 minutes). Its views are byte-equal to partition 23's, and its DEF,
+netlists and parasitics equal the 62d969e worktree's. The top's databases were not touched.
+The hand-off views had been written before the slip, from partition 23 and top 24 as built.
+The LEF comparison ran with the views held as they were (``make -o``). Because the partition's
+final database is now newer than the partition's sign-off parasitics, ``make handoff`` stops
+until ``make signoff`` runs again, and ``make`` would build the top again.

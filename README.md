@@ -28,8 +28,8 @@ and every own check passed. `doc/release_1.4.rst` lists what changed and what is
 ## Targets and results
 
 The figures come from runs partition 23 and top 24 of commit 87258b6, read by
-`signoff run --release`, the own checks and `make signoff-extra-drc`. Later commits change
-documents only.
+`signoff run --release`, the own checks, `make signoff-extra-drc` and `make handoff
+check-handoff check-lef-pins`. Later commits change documents only.
 
 | Target | Limit | Release 1.4 | Run |
 | --- | --- | --- | --- |
@@ -50,7 +50,8 @@ documents only.
 | DMD load latency | at most 12 cycles | 10 cycles from the sequencer's request to the first `dmd_valid` | bench `workload` |
 | Cycles per block plane | at most 216 | 216 | bench `workload` |
 | Cells | partition 32,000, top 20,000 | 17,253 and 19,309 as synthesized | partition 23, top 24 |
-| LEF pins | as release 1.2 | not compared in release 1.4, whose pin placement scripts are release 1.3's; equal at both levels in release 1.3 | partition 21, top 22 |
+| Hand-off views | written and read back | HANDOFF CHECK PASSED at both levels | partition 23, top 24 |
+| LEF pins | as release 1.2 | equal release 1.3's at both levels (589 and 411 pins), which equal release 1.2's | partition 23, top 24 |
 
 ## Open items
 
@@ -66,8 +67,6 @@ documents only.
 - The bench's runs take about 50 s, over sign-off's advice of 40 s.
 - The ring node's race test (`make ring-race`) cannot show the third edge of the node's hold,
   because Verilator models no metastability. A node that holds for two edges also passes.
-- The partition and hand-off views of release 1.4 were not written and read back with
-  `make handoff check-handoff`, and its LEF pins were not compared with release 1.3's.
 - The mutant survivor `frame_start_q` of `bpf_partition` has only a bounded proof.
 
 ## Layout of the repository
